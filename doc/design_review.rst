@@ -1,0 +1,115 @@
+.. ===========================================================================
+.. design_review.rst    Findings of the plan reviews and their fixes
+.. ===========================================================================
+
+==========================
+Hazelton-NR design review
+==========================
+
+1. Plan review
+==============
+
+The plan of Hazelton-NR was reviewed against its requirements before design
+work began, by three reviewers who had no part in it and were given only
+the requirements and the plan. One covered ordinary operation, one limits,
+errors and mode changes, and one the budgets. They worked concrete cases
+through the plan and recomputed its budgets. The slot counts, the row
+timing and 14-row latency of all four planes, the store sizes and macro
+traffic, the arithmetic widths, the outline, the pin counts per edge and
+the stage and port budgets were found sound.
+
+The findings are listed below with the fix that the design now has, or the
+reason why none is possible, and the run that covers each. The runs are
+those of the testbench (Hazelton-NR specification, section 14.1).
+
+======  ==================================  ========  ==================================  ==================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==================
+DR-1    During reset every valid bit is     High      Every gate enable is the            reset (from a
+        low, so every clock gate stays                registered valid ORed with the      random start
+        closed, and the synchronously                 core reset. The reset lasts at      state), four-state
+        reset control registers behind                least four cycles (Hazelton-NR      simulation after
+        the gates keep their power-up                 specification, section 7).          reset
+        state through reset.
+DR-2    One 512 x 64 frame followed by no   High      The frame height is a               drain (one frame
+        traffic never ended, because a                configuration field, and the        then no traffic),
+        frame ended only at the next                  flush starts after row *H*. A       malformed (frames
+        packet or ``in_sof``, so its last             packet word or ``in_sof`` before    ended early)
+        14 raw rows (7,168 pixels) stayed             that row ends the frame, and the
+        inside.                                       word that ended it waits in the
+                                                      four-word input buffer.
+DR-3    Full load accepts 0.8 pixels per    High      None is possible at 1.25 cycles     Power script
+        cycle and half load 0.5, so the               per pixel. The ratio is measured    (idle, half-load
+        half-load ratio is at least 62.5%             as stated and compared with 60%,    and 2-of-5 ratios
+        + 0.375 x idle ratio, above the               and the miss stands pending with    on the routed
+        60% target for any gating.                    the bound. The idle ratio is        netlist) with the
+                                                      aimed at 5%, and the 2-of-5 ratio   runs workload,
+                                                      is reported as the gating check     idle, half and
+                                                      (Hazelton-NR specification,         quarter
+                                                      section 12.2).
+DR-4    With a weight sum of 1 and a        Medium    The average is N = floor((2 SX +    borders (flat 4095
+        centre of 4095 the blend rounded              SW) / 2 SW), rounded once, and N    field with weight
+        twice and gave N = 4096, which                and N' are clamped to 4095          sums of 1 and of
+        wraps to 0 in 12 bits.                        (Hazelton-NR interface, section     an even value)
+                                                      4.2).
+DR-5    ``rst_n`` falls 0.3 ns after an     Medium    The AND gates of the plan were      reset (reset
+        edge, the registered ``in_ready``             replaced by the reset               asserted in each
+        stays high at the next edge, and              synchronized on both edges, which   phase of a
+        the word taken there is lost.                 clears the port registers one       transfer)
+                                                      cycle before the core (section 2,
+                                                      case 1). Words taken before the
+                                                      ports are cleared are discarded
+                                                      by the reset (Hazelton-NR
+                                                      interface, section 7).
+DR-6    With one credit per accepted        Medium    A credit is reserved for each       drain (``out_ready``
+        pixel and an output buffer of *B*             slot that releases an output        low at frame start,
+        words, raw rows 0 to 13 release               pixel, known from the row           mid-frame and in
+        nothing, so the input stopped for             counter, and the buffer holds the   the flush)
+        good after *B* pixels.                        slot-to-output depth of the
+                                                      pipeline.
+DR-7    A clipped 3 x 3 mean of 4095 gave   Medium    The index is bits 11:8 of the       borders (clipped
+        the index (4095 + 128) >> 8 = 16              mean, a bit selection.              highlights)
+        by a rounded shift, outside the
+        16-entry noise table.
+DR-8    A 512 x 128 frame with its flush    Medium    The figure and the full-load        workload (figure
+        read about 1,340 cycles per 1,000             power window cover whole four-row   and flush cycles),
+        pixels, and the engine idled 6 to             periods from raw row 14 to the      sign-off goal on
+        9% of that run, so full-load                  last input row, and the flush is    the workload
+        power read low.                               reported separately.                figure, power
+                                                                                          window
+======  ==================================  ========  ==================================  ==================
+
+2. Second review
+================
+
+A second review of the plan worked further cases through it. Each case
+below held for the plan and has been fixed.
+
+======  ==================================  ========  ==================================  ==================
+Case    Failing case                        Severity  Fix                                 Covered by
+======  ==================================  ========  ==================================  ==================
+1       The AND gates of DR-5 put the       Medium    ``rst_n`` is synchronized on both   reset
+        asynchronous ``rst_n`` on a                   edges. The port registers are
+        combinational path to ``in_ready``            cleared first and the core one
+        and ``out_valid``, so these ports             cycle later, and no gate lies
+        were no longer register outputs.              between ``rst_n`` and a port.
+2       Words of a pass-through packet      High      Each pass-through word reserves a   packets (long
+        took no credit, so a long packet              credit before it enters the         pass-through
+        arriving while ``out_ready`` was              output buffer.                      packet with
+        low overflowed the output buffer.                                                 ``out_ready`` low)
+3       A frame shorter than 14 rows        High      Credits are charged only for        malformed (frames
+        charged credits for slots whose               slots that release an output        shorter than 14
+        output rows do not exist, so                  pixel.                              rows)
+        those credits never returned and
+        the block could hang.
+4       A frame cut off in mid-row by a     Medium    Fixed in the specification. The     model, malformed
+        packet word or ``in_sof`` had no              interrupted row is completed by     (frame cut off in
+        defined last row.                             repeating the last sample of each   mid-row)
+                                                      plane and becomes the last row
+                                                      (Hazelton-NR interface, section
+                                                      5).
+5       The one-word hold register kept     Medium    A four-word input buffer keeps      malformed (packet
+        the word that ended a frame early             every accepted word in order        words back to
+        but lost the second of two words              through the flush.                  back after an
+        accepted back to back.                                                            early end)
+======  ==================================  ========  ==================================  ==================

@@ -1,0 +1,621 @@
+.. ===========================================================================
+.. specification.rst    Design plan, floorplan, clocking and budgets
+.. ===========================================================================
+
+==========================
+Hazelton-NR specification
+==========================
+
+1. Design
+=========
+
+Hazelton-NR is the raw denoiser of the camera ISP. It takes a 12-bit Bayer
+stream in stripes of up to 512 raw columns, splits it into its four color
+planes and denoises each plane by non-local means at two pyramid levels.
+An upsample-merge unit then rebuilds each plane from the coarse level to the
+fine level and restores Bayer order. One engine serves both levels and all
+four planes at one plane-level sample per cycle, which costs 1.25 cycles per
+raw pixel before the edge overhead of section 4.
+
+The block is a flat ASAP7 partition of about 50,000 cells and ten
+fakeram_256x64 macros, clocked at 1.125 GHz (889 ps). It is hardened once
+and placed twice in the ISP, one instance per camera stream. The design
+level and top module are ``hazelton_nr``, the clock is ``clk`` and the
+modes are ``func`` and ``shift``.
+
+The ports, the stream protocol, the configuration packets, the arithmetic,
+the handling of irregular input and the reset sequence at the ports are
+specified in Hazelton-NR interface and are not repeated here. The NumPy
+model (``model/hnr_model.py``) is the reference for each output bit.
+
+2. Data flow and units
+======================
+
+Data flows from west to east through the units below, one module per file.
+
+=================  ======================  ===================================
+Unit               Module                  Function
+=================  ======================  ===================================
+Input              ``hnr_input``           Handshake, four-word input buffer,
+                                           packet parsing, Bayer phase, row
+                                           and column counts, row completion
+Configuration      ``hnr_config``          Noise tables (4 planes x 16),
+                                           weight tables (2 levels x 64),
+                                           stripe width and height, strength
+Search rows        ``hnr_search_rows``     Five macros with the fine and
+                                           coarse row stores, word packing
+Window             ``hnr_window``          Fine and coarse window registers,
+                                           border replication, noise scale
+Reduce             ``hnr_reduce``          5-tap binomial filter and
+                                           decimation from G0 to G1
+Lane               ``hnr_lane``            One search offset: patch SSD,
+                                           noise scaling, weight lookup
+Blend              ``hnr_blend``           Weight sums, division, strength
+                                           blend, coarse correction
+Detail rows        ``hnr_detail_rows``     Five macros with the fine results
+                                           and coarse correction rows
+Merge              ``hnr_merge``           Expansion of the correction,
+                                           addition, clamp, Bayer order
+Output             ``hnr_output``          Output buffer, credits, framing,
+                                           packet pass-through
+Control            ``hnr_control``         Frame and row sequencing, slot
+                                           schedule, flush, credit requests
+Macro wrapper      ``hnr_sram_256x64``     fakeram_256x64 with its read data
+                                           register
+Clock gate         ``hnr_clock_gate``      ICGx2_ASAP7_75t_R, SE from
+                                           ``scan_en``
+Reset              ``hnr_reset_sync``      Two-flop synchronizer, port and
+                                           core resets
+=================  ======================  ===================================
+
+The arithmetic of the reduce, lane, blend and merge units is given in
+Hazelton-NR interface, section 4.
+
+3. Row schedule and latency
+===========================
+
+Raw row *R* carries plane row *i* = *R* >> 1 of plane pair *R* mod 2
+(planes 0 and 1 in even raw rows, planes 2 and 3 in odd ones), the two
+planes alternating by column. A plane row of a 512-column stripe holds 256
+fine samples and 128 coarse samples. The window holds five plane rows, the
+four stored rows *i* - 4 to *i* - 1 and the live row *i*, and the engine
+takes the sample at the window centre, two rows and HALF columns behind the
+live sample (HALF is defined in section 4).
+
+The table gives, for one plane, the G0 plane row whose arrival completes
+each step of the schedule.
+
+==================================================================  =========
+Step                                                                At G0 row
+==================================================================  =========
+Fine row *r* denoised                                               *r* + 2
+G1 row *m* formed by the reduce filter                              2 *m* + 2
+Coarse row *j* denoised, correction row *j* written                 2 *j* + 6
+Fine row 2 *j* released (needs correction row *j*)                  2 *j* + 6
+Fine row 2 *j* - 1 released (needs correction rows *j* - 1, *j*)    2 *j* + 6
+==================================================================  =========
+
+An odd fine row *r* = 2 *j* - 1 is therefore released seven plane rows
+after it arrives, and an even one six, so output rows leave seven plane rows
+behind the input. The two plane pairs alternate by raw row, so seven plane
+rows are 14 raw rows. Output raw row *R* - 14 leaves while input raw row *R*
+arrives. While G0 row *t* arrives, the fine results of rows *t* - 6 to
+*t* - 2 wait for their corrections, which sets the detail store at five
+fine rows per plane (section 5).
+
+At the end of a frame the control unit replays the last row of each plane,
+which is bottom-edge replication, for 14 raw rows and the merge lag, until
+the last output row has left. A frame with an odd row count gets one more
+replay row of planes 2 and 3, which is not output. A frame shorter than 14
+rows takes the same flush and outputs only the rows it has.
+
+4. Slots and throughput
+=======================
+
+A slot is one cycle of the engine, which takes one plane-level sample per
+slot. Each plane row at both levels costs its samples plus HALF edge
+pushes, which shift a copy of the last column into the window to replicate
+the right edge. HALF is the reach of the window beyond its centre column,
+max(2, ``SEARCH_W``/2 + 1), where 2 is the reach of the 5-tap reduce filter.
+For the planned 3 x 3 window HALF is 2.
+
+G1 rows are formed on even plane rows (section 3), so the coarse work of
+plane pair 0 falls in raw rows with *R* mod 4 = 0 and that of plane pair 1
+in raw rows with *R* mod 4 = 1. The slots of one four-row period of a
+512-column stripe are counted below.
+
+==========  ==========  ==========  ============  ===========  ==========
+*R* mod 4   Planes      Fine        Coarse        Edge         Slots
+                        samples     samples       pushes
+==========  ==========  ==========  ============  ===========  ==========
+0           0, 1        512         256           8            776
+1           2, 3        512         256           8            776
+2           0, 1        512         0             4            516
+3           2, 3        512         0             4            516
+Period                  2,048       512           24           2,584
+==========  ==========  ==========  ============  ===========  ==========
+
+A period accepts 2,048 pixels in 2,584 slots, or 1,262 cycles per 1,000
+pixels. Without the edge pushes it would take 2,560 slots, or 1.25
+cycles per pixel. The limit is 1,270 cycles per 1,000 pixels (Hazelton-NR
+interface, section 6), which allows 2,600 cycles per period, so at most 16
+cycles of bubbles per period. A 12-megapixel frame takes about 13.5 ms in
+512-column stripes, flush excluded.
+
+In the busy rows the engine needs 776 cycles for 512 input pixels, so
+``in_ready`` is held low for the other 264. The workload run measures the
+figure (``FIGURE cycles_per_kpixel``) over whole four-row periods from raw
+row 14 to the last input row of a 512-column frame. The flush at the end of
+each frame is reported separately, because a 512 x 128 frame with its
+flush reads about 1,340 cycles per 1,000 pixels.
+
+5. Memories
+===========
+
+5.1 Stores
+----------
+
+Ten single-port fakeram_256x64 macros, each of 256 words of 64 bits, hold
+the row stores. Samples are packed five to a word in bits 59:0, so a fine
+plane row of 256 samples takes 52 words and a coarse plane row of 128
+samples 26 words. The sizes are derived below for a 512-column stripe.
+
+============  ===================================  ==========  =======  ========
+Store         Contents per plane                   Words per   Words    Capacity
+                                                   plane
+============  ===================================  ==========  =======  ========
+Search rows   4 fine rows of G0 (4 x 52 words),    312         1,248    1,280
+              4 coarse rows of G1 (4 x 26 words)
+Detail rows   5 fine rows of N0' and a merge lag   298         about    1,280
+              of about 40 samples (1,320 samples,              1,192
+              264 words), 1 correction row of D
+              and 8 samples (136 samples of 13
+              bits at 4 a word, 34 words)
+============  ===================================  ==========  =======  ========
+
+The search store keeps four rows of each level because the fifth row of the
+window is the live row. A stored word is read for the last time when its
+column enters the window as the oldest row, and the live samples then
+overwrite it in place. The detail store is a circular buffer per plane. Its
+fine part holds the five rows of section 3 and the merge lag, which keeps
+each read behind the write it depends on and ahead of the overwrite. Its
+correction part holds one row and 8 samples, because fine row 2 *j* - 1
+reads correction row *j* - 1 while row *j* is written. The lag is set in the
+RTL, so the detail total is given as about 1,192 words.
+
+5.2 Bank mapping
+----------------
+
+Each macro takes one access per cycle. In the search store, row slot *s*
+(0 to 3) of a plane *p* holds the plane rows *i* with *i* mod 4 = *s*. Word
+*k* of a slot is numbered *L* = (4 *p* + *s*) x 52 + *k* for the fine level
+and *L* = 832 + (4 *p* + *s*) x 26 + *k* for the coarse level, and is placed
+in macro *L* mod 5 at address *L* div 5, at most 249. Because 52 and 26 are
+2 and 1 modulo 5, the four row slots of one word index fall in four
+different macros, as the table shows.
+
+=======  ==========================  ===================================
+Level    *L* mod 5                   Macros of slots 0, 1, 2, 3,
+                                     relative to slot 0
+=======  ==========================  ===================================
+Fine     3 *p* + 2 *s* + *k*         +0, +2, +4, +1
+Coarse   2 + 4 *p* + *s* + *k*       +0, +1, +2, +3
+=======  ==========================  ===================================
+
+The four stored words that one window column needs are read together as a
+read group in one cycle. Five pushes of one plane at one level use one word
+index, so they need one read group and one write of the five live samples.
+Each push takes a slot, so at most two operations fall in five cycles, and
+one operation per cycle (a read group or a write) keeps each macro at one
+access per cycle with room for the row ends. Each window has a prefetch
+buffer for its next read group and a write buffer that collects the live
+samples. The detail store uses the same numbering and has prefetch and
+write buffers as well.
+
+6. Pipeline, clock gating and operand isolation
+===============================================
+
+6.1 Pipeline and credits
+------------------------
+
+The datapath does not stall. Each stage carries a valid bit, and a slot
+without input is a bubble with its valid bit low. ``out_ready`` acts through
+credits, so no stall net crosses the block. The output buffer holds as many
+words as the pipeline holds between a slot and its output pixel, and its
+free entries are the credits. The control unit reserves a credit for each
+slot that releases an output pixel, which it knows from its row counter,
+and the input unit reserves one for each word of a pass-through packet. A
+word that leaves the block returns one. Slots that release nothing, such as
+those of the first 14 raw rows, take no credit. When no credit is free the
+control unit issues no fine push, and the input waits behind ``in_ready``.
+
+Two paths cross a large part of the block: each window sample fans out to
+the subtractors of all lanes, and the merge adds detail words read from
+the macros. Both get a register stage at each end.
+
+6.2 Clock gating and operand isolation
+--------------------------------------
+
+Each stage register group is clocked through ``hnr_clock_gate``, a wrapper
+around the ICGx2_ASAP7_75t_R cell whose SE pin is driven by ``scan_en``. Its
+enable is the registered valid of the stage before, ORed with the core
+reset so that gated control registers see the edges that reset them
+(section 7). The enable register is copied for each group of gates and
+placed beside them, because a gate receives its clock earlier than its
+flops (section 11.2). The configuration tables are gated by their write
+enables. Only the reset synchronizer, the valid chain and the credit
+counter run ungated.
+
+A gated register holds its value. The inputs of the distance arithmetic in
+the lanes, of the weighting and division in the blend and of the merge
+adder therefore hold whenever their stage has no valid data, and no
+separate isolation cells are needed.
+
+Data registers have no reset. Control registers reset synchronously.
+
+7. Reset
+========
+
+``rst_n`` is asynchronous at the port and is sampled by two flops in series
+in ``hnr_reset_sync``, so both its assertion and its release act on clock
+edges. No register has an asynchronous reset, because the ASAP7 scan flops
+have none. The synchronizer output is the port reset, which clears the
+``in_ready`` and ``out_valid`` registers. One more flop delays it by a cycle
+into the core reset, which resets the control registers of all units. The
+ports are therefore cleared one cycle before the core. They open no
+earlier than the first edge at which the core is out of reset, because
+``in_ready`` and ``out_valid`` are held low while either reset is asserted.
+No port accepts or offers a transfer while the logic behind it is in reset,
+and no gate lies between ``rst_n`` and a port. The sequence edge by edge is
+given in Hazelton-NR interface, section 7.
+
+The minimum reset length follows from that sequence. Counting from edge *k*,
+the first edge that samples ``rst_n`` low, the synchronizer asserts the port
+reset at edge *k* + 1. The port registers and the core reset flop capture
+it at edge *k* + 2, and the core registers at edge *k* + 3. The core reset
+reaches the gate enables through the OR gate ahead of each gate latch,
+which is transparent while ``clk`` is low, so the gated clocks run at edge
+*k* + 3. ``rst_n`` must therefore stay low for four rising edges of ``clk``
+(*k* to *k* + 3): two for the synchronizer, one for the port registers and
+the enables, and one for the core to capture. ``clk`` must run during reset.
+A shorter pulse is not guaranteed to reset the block.
+
+After reset the width, height and strength hold their reset values, the
+noise and weight tables keep their contents, all valid bits are low and the
+block waits for a frame or a packet.
+
+8. Size
+=======
+
+The search window is the only sizing parameter. ``SEARCH_W`` may be 3 or 5
+and ``SEARCH_H`` 1 or 3, and the window sets the number of lanes, one for
+each offset other than zero. The design is planned at 3 x 3. The macros do
+not change with the window, and the throughput changes only through HALF.
+A five-column window has HALF = 3, which gives 2,596 slots per four-row
+period and 1,268 cycles per 1,000 pixels, still within the limit of 1,270.
+
+The legal windows are listed below. The cell counts, cell areas and core
+sizes are filled in from the recorded trial synthesis runs. The window is
+then set to the legal value whose count is nearest 50,000, and the outline
+(section 9.1) is fixed from that netlist at RTL freeze. The sign-off limit
+on the cell count is 100,000.
+
+==========  ======  ======  ==============  ========  ===============  ========
+Window      Lanes   HALF    Cycles per      Cells     Cell area        Core
+                            1,000 pixels              (um2)            (um)
+==========  ======  ======  ==============  ========  ===============  ========
+3 x 1       2       2       1,262
+3 x 3       8       2       1,262
+5 x 1       4       3       1,268
+5 x 3       14      3       1,268
+==========  ======  ======  ==============  ========  ===============  ========
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The ten macros occupy 10 x 16.72 x 42 = 7,022 um2. The core is a rectangle
+of 3:2, wide to tall, sized for 53% starting utilization::
+
+    core area = (cell area + 7,022 um2) / 0.53
+
+At 50,000 cells of 0.12 um2 on average the cell area is 6,000 um2 and the
+core area 24,570 um2, which gives a core of about 192 x 128 um. The outline
+is computed from the trial netlist and fixed at RTL freeze.
+
+9.2 Macros
+----------
+
+The macros (16.72 x 42 um) stand upright, because all their pins lie on one
+vertical edge, on M4. They sit flush with the north and south core edges,
+which leaves a band of 128 - 2 x 42 = 44 um between the two macro rows at
+the planned outline. The five search macros (``u_search.u_bank_0`` to
+``u_bank_4``) are placed in the west half and the five detail macros
+(``u_detail.u_bank_0`` to ``u_bank_4``) in the east half. Each macro turns
+its pin edge toward the logic it serves. Channels between macros are at
+least 15 um wide or are covered by a placement blockage.
+
+The band holds the datapath in its order from west to east: the input and
+configuration units at the west edge, the row store logic and the window
+array, the lanes placed around the window, the blend, and the merge and
+output registers at the east edge.
+
+9.3 Pins
+--------
+
+The pins are placed by interface as listed below. Signals route on M1 to
+M7 only.
+
+===============  ======  =======  ==========================================
+Interface        Pins    Edge     Position
+===============  ======  =======  ==========================================
+Input stream     21      West     Centred (``in_*``)
+Output stream    21      East     Centred (``out_*``)
+Scan             33      South    ``scan_en``, ``scan_in``, ``scan_out``
+Reset            1       South    ``rst_n``
+Clock            1       South    West end, at the southwest corner
+===============  ======  =======  ==========================================
+
+9.4 Power grid
+--------------
+
+The power grid uses the layers below. The M9 straps are the supply pins of
+the block, and the macros are connected to the grid. The static IR drop is
+at most 3% per rail, with each macro taken at 1.5 mW.
+
+=========  ===================================================================
+Layers     Use
+=========  ===================================================================
+M1, M2     Standard-cell rails
+M3, M4     Signals, macro pins on M4
+M5, M6     Straps
+M7         Signals, and stitches only where the vias between M6 and M8 need
+           them
+M8, M9     Mesh, with the M9 straps as supply pins
+=========  ===================================================================
+
+10. Clocking
+============
+
+The ISP clock controller drives ``clk`` at the southwest corner. From the
+pin the clock runs on a trunk with a non-default rule on M6 and M7 to the
+centre of the datapath band, about 96 um east and 64 um north of the pin at
+the planned outline, and from there through a balanced tree to the clock
+gates. Each gate drives a subtree of flops. The clock pins of the
+macros are leaves of the register tree and are balanced with the flops.
+
+The tree is aimed well inside its limits at SS, as the table shows, because
+the farthest gates and the east-edge output registers sit at the end of the
+longest branch.
+
+=================  ========  ========  ========
+Quantity           Aim       Limit     Margin
+=================  ========  ========  ========
+Insertion delay    300 ps    350 ps    50 ps
+Skew               60 ps     80 ps     20 ps
+=================  ========  ========  ========
+
+The port budgets are measured from the mean clock arrival (section 11.3),
+so the insertion delay itself does not reduce them.
+
+11. Timing budgets
+==================
+
+11.1 Stages
+-----------
+
+Setup is met at SS (0.63 V, 100 C). A stage between two flops has the
+budget below. The flop figures are typical values of the DFFHQN cells of
+the ASAP7 library at SS for a light load.
+
+=================================================  ==========
+Item                                               ps
+=================================================  ==========
+Clock period                                       889
+Setup uncertainty                                  -27
+Clock-to-output of the launching flop              about -80
+Setup of the capturing flop                        about -25
+5% late derate on clock-to-output and logic        about -40
+Logic and wire                                     about 717
+=================================================  ==========
+
+The derate on the clock branches that launch and capture do not share takes
+a few more picoseconds, so a stage has a little over 700 ps for logic and
+wire. SLVT cells are at most 25% of all cells, as the leakage budget of the
+phone processor requires, so synthesis starts from RVT cells and uses LVT
+and SLVT only where timing needs them.
+
+11.2 Gate enables
+-----------------
+
+The enable of a clock gate is launched by its enable register and captured
+by the latch of the gate. The gate receives its clock earlier than its
+flops by the delay through the gate and its subtree, about 60 ps, and its
+enable setup at SS is about 60 ps, some 35 ps more than a flop's. The
+enable path therefore has about 620 ps. It holds one register and one OR
+gate, and it meets this budget as long as each copy of the enable register
+is placed beside its gates.
+
+11.3 Ports
+----------
+
+Input and output delays in ``func`` are 355 ps and 400 ps, both measured
+from the mean clock arrival at the registers of the block. An input then
+has 889 - 355 - 27 = 507 ps to reach its first register, less that
+register's setup and its clock's deviation from the mean. An output has
+889 - 400 - 27 = 462 ps for its register's deviation from the mean, a
+clock-to-output of about 80 ps and the wire to the pin. A register beside
+the pin meets either budget with room for the wire and for the skew,
+wherever the logic behind it is placed. Each input is therefore registered
+at its edge, ``in_ready``, ``out_valid`` and the output word come straight
+from registers, and no path runs combinationally from an input to an
+output.
+
+11.4 Macros
+-----------
+
+The fakeram_256x64 model has a typical view only. It is used at all
+corners with a 10% derate, which turns its clock-to-data delay of 218 ps
+into 240 ps. Its read data is registered beside its pins, inside
+``hnr_sram_256x64``, so the path across the block to the merge adder starts
+at a flop. All timing and power figures at the macros rest on this
+typical-only model and are estimates.
+
+11.5 Hold
+---------
+
+Hold is met at FF with 8 ps of hold uncertainty. A macro input needs 50 ps
+of hold, or 58 ps with the uncertainty, which is more than the
+clock-to-output of a flop at FF (about 35 to 45 ps). Hold repair after the
+clock tree therefore adds delay on the macro input nets. Paths between flops need
+little, because the hold time of the DFFHQN cells is close to zero.
+
+12. Power
+=========
+
+12.1 Loads and targets
+----------------------
+
+Standard-cell power is compared with full load at the loads below. The
+pixel rates assume 1.25 cycles per pixel at full load, and ``out_ready`` is
+high at all loads.
+
+=============  =======================  ========  ========  ===========  ========
+Load           ``in_valid``             Pixels    Engine    Ratio to     Run
+                                        per       busy      full load
+                                        cycle
+=============  =======================  ========  ========  ===========  ========
+Full           Every cycle              0.8       100%      Reference    workload
+Idle           Never, clock running     0         0%        At most 15%  idle
+Half           Every other cycle        0.5       62.5%     At most 60%  half
+Two of five    2 of every 5 cycles      0.4       50%       Check only   quarter
+=============  =======================  ========  ========  ===========  ========
+
+12.2 Half-load bound
+--------------------
+
+Let *i* be the idle ratio. If each pixel costs the same energy at all
+loads, the power at a rate of *r* pixels per cycle is *i* + (1 - *i*) x
+*r* / 0.8 of full load. At half load *r* is 0.5, so the ratio is at least::
+
+    0.625 + 0.375 x i
+
+This is 62.5% even for a block that draws nothing when idle, so the
+half-load target of 60% cannot be met by any gating at 1.25 cycles per
+pixel. The edge pushes of section 4 lower the full-load rate to 0.793
+pixels per cycle and raise the bound to 0.631 + 0.369 x *i*. The half-load
+ratio is still measured as stated and compared with 60%, and the
+miss stands in ``signoff/pending`` with this bound. The design aims at an
+idle ratio of 5%, which puts the bound at 64.4%, or 64.9% with the edge
+pushes, about 4.4 to 4.9 points above the target.
+
+The power script also reports the ratio at 2 of every 5 cycles, half the
+full-load pixel rate, whose floor is 0.5 + 0.5 x *i* (0.505 + 0.495 x *i*
+with the edge pushes). A ratio close to this floor shows that the gating
+scales the power with the work. A ratio well above it shows clocks or
+operands that toggle without valid data.
+
+12.3 Measurement
+----------------
+
+Power is measured by the power script on the routed netlist with extracted
+parasitics at the typical corner, with the activity of the runs listed in
+section 12.1. The full-load window covers whole four-row periods from raw
+row 14 to the last input row, where the engine is busy in all cycles, and
+the workload run prints its start and end times. The SLVT share, insertion
+delay, skew and utilization are measured by the scripts of section 14.3.
+
+13. Modes
+=========
+
+The block has two modes, given below. Setup is checked at SS and hold at FF
+in both.
+
+=========  ==================  ================  ==============================
+Mode       ``clk`` period      ``scan_en``       Port budgets
+=========  ==================  ================  ==============================
+``func``   889 ps (1.125 GHz)  Held low          Inputs 355 ps, outputs 400 ps
+``shift``  10 ns (100 MHz)     High              Inputs 40%, outputs 45% of
+                                                 the period
+=========  ==================  ================  ==============================
+
+In ``shift`` the SE pins of all clock gates are high, so all scan flops are
+clocked. The 16 scan chains run from ``scan_in[n]`` to ``scan_out[n]``. They
+are stitched by location after the first global placement, and no chain
+ends on the first stage of the reset synchronizer. The ASAP7 scan flop has
+an inverting output only, so the data inverts at each flop along a chain.
+
+14. Verification and sign-off
+=============================
+
+14.1 Model and testbench
+------------------------
+
+This specification and the NumPy model come before the RTL. The
+self-checking testbench is written from the specification by someone other
+than the RTL's author. It drives only the ports and compares each output
+word with vectors that the model generates into ``tests/cases/``. It has
+the runs below, which together take less than 40 s.
+
+=============  =============================================================
+Run            Traffic
+=============  =============================================================
+workload       Full load on 512-column frames, with the throughput figure,
+               the flush cycles and the power window
+idle           Configured block, clock running, no valid input
+half           ``in_valid`` every other cycle
+quarter        ``in_valid`` on 2 of every 5 cycles
+random         Random valid and ready over several frames and packets
+packets        Configuration and pass-through packets, with a long
+               pass-through packet while ``out_ready`` is low
+borders        Stripes of 16 and 512 columns, flat full-scale fields, clipped
+               highlights, small and large heights
+malformed      All cases of Hazelton-NR interface, section 5, with short
+               and cut-off frames
+reset          Reset in mid-traffic and in each phase of a transfer, at the
+               minimum length, with an access in the first cycle after it
+strength0      Strength 0, where the output equals the input
+drain          One frame and then no traffic, and ``out_ready`` low for long
+               stretches at frame start, mid-frame and in the flush
+=============  =============================================================
+
+Hazelton-NR design review lists the run that covers each finding of the
+plan reviews.
+
+14.2 Sign-off
+-------------
+
+Sign-off is ``signoff run signoff/hazelton_nr.toml`` against the locked
+limits, in the modes of section 13. It runs the testbench on the RTL and
+the netlists with coverage and mutants, and checks equivalence, clock-domain
+crossings, setup and hold at SS and FF with extracted parasitics and 5% OCV,
+port budgets and skew at the port registers, slew, capacitance and fanout,
+placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
+Its goal ``bench_cycles_per_kpixel`` holds the workload figure to at most
+1,270.
+
+CI runs ``signoff run --only lock,design,bench``, the flow through global
+placement with an equivalence check of its last netlist against the RTL,
+``signoff run --early`` on the placed design, and the floorplan check of
+section 14.3. ``make signoff`` rebuilds the block from a clean checkout to
+GDS and runs the sign-off and the scripts below outside CI. Until one such
+run passes, each miss stands in ``signoff/pending`` with its figure.
+
+14.3 Project scripts
+--------------------
+
+Scripts of the project cover what the sign-off command does not measure.
+The block is flat, so no timing across a hierarchy is needed.
+
+=======================  =====================================================
+Script                   Checks
+=======================  =====================================================
+Scan shift simulation    A pattern shifts through each chain in ``shift``
+Four-state simulation    No control output is unknown after reset
+Power                    Idle, half-load and 2-of-5 ratios (section 12)
+Implementation figures   SLVT share, insertion delay, skew, utilization
+Floorplan check (CI)     Utilization, keep-outs, pin sides, macro orientation,
+                         scan chains, routing layers
+=======================  =====================================================
