@@ -1,0 +1,646 @@
+// ----------------------------------------------------------------------------
+// hnr_detail_rows.sv    Fine result and coarse correction row store
+// ----------------------------------------------------------------------------
+
+module hnr_detail_rows (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        core_reset,
+  input  logic        frame_clear,
+  input  logic        running,
+  input  logic [9:0]  width,
+
+  // Engine results
+  input  logic        result_valid,
+  input  logic        result_level,
+  input  logic        result_pair,
+  input  logic        result_last,
+  input  logic [11:0] result_value,
+  input  logic [12:0] result_correction,
+
+  // Merge slot
+  input  logic        release_valid,
+  input  logic [2:0]  release_column,
+  input  logic        release_right,
+  input  logic        release_row_end,
+  input  logic        release_lower,
+  output logic        merge_ready,
+  output logic [11:0] merge_fine,
+  output logic [12:0] merge_upper_first,
+  output logic [12:0] merge_upper_second,
+  output logic [12:0] merge_lower_first,
+  output logic [12:0] merge_lower_second
+);
+
+  // Each plane pair has a ring of fine result rows in raw column order,
+  // five samples a word, and a ring of correction rows with planes A and B
+  // interleaved, four samples a word. Rows start on a fresh word. Ring word
+  // k sits in macro k mod 5, so every ring is a whole number of addresses.
+  localparam int FINE_ADDRESSES       = 112;
+  localparam int CORRECTION_ADDRESSES = 16;
+  localparam int FINE_WORDS           = 5 * FINE_ADDRESSES;
+  localparam int CORRECTION_WORDS     = 5 * CORRECTION_ADDRESSES;
+  localparam int CORRECTION_BASE      = 2 * FINE_ADDRESSES;
+
+  localparam int FINE    = 0;
+  localparam int UPPER   = 1;
+  localparam int LOWER   = 2;
+  localparam int FEEDERS = 3;
+  localparam int DEPTH   = 3;
+
+  typedef struct packed {
+    logic [2:0] macro;
+    logic [6:0] address;
+  } pointer_t;
+
+  function automatic pointer_t advance(input pointer_t pointer, input int addresses);
+    pointer_t result;
+    if (pointer.macro != 3'd4) begin
+      result.macro   = pointer.macro + 3'd1;
+      result.address = pointer.address;
+    end else begin
+      result.macro   = 3'd0;
+      result.address = pointer.address == 7'(addresses - 1) ? 7'd0 : pointer.address + 7'd1;
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Row geometry
+  // ==========================================================================
+
+  logic [9:0] fine_samples;
+  logic [8:0] correction_samples;
+  logic [6:0] correction_row_words;
+  pointer_t   correction_row_pointer;
+
+  always_ff @(posedge clk) begin
+    fine_samples           <= width;
+    correction_samples     <= width[9:1];
+    correction_row_words   <= 7'((width + 10'd7) >> 3);
+    correction_row_pointer <= '{macro: 3'(correction_row_words % 7'd5),
+                                address: correction_row_words / 7'd5};
+  end
+
+  // ==========================================================================
+  // Writers
+  // ==========================================================================
+
+  logic        fine_take;
+  logic        correction_take;
+  logic        fine_complete;
+  logic        correction_complete;
+
+  logic [59:0] fine_collect;
+  logic [2:0]  fine_count;
+  logic        fine_pending;
+  logic [59:0] fine_pending_data;
+  logic        fine_pending_pair;
+
+  logic [51:0] correction_collect;
+  logic [1:0]  correction_count;
+  logic        correction_pending;
+  logic [51:0] correction_pending_data;
+  logic        correction_pending_pair;
+
+  assign fine_take           = result_valid && !result_level;
+  assign correction_take     = result_valid && result_level;
+  assign fine_complete       = fine_take && (fine_count == 3'd4 || result_last);
+  assign correction_complete = correction_take && (correction_count == 2'd3 || result_last);
+
+  always_ff @(posedge clk) begin
+    if (fine_take) begin
+      fine_collect[fine_count * 12 +: 12] <= result_value;
+    end
+    if (correction_take) begin
+      correction_collect[correction_count * 13 +: 13] <= result_correction;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fine_complete) begin
+      fine_pending_data                         <= fine_collect;
+      fine_pending_data[fine_count * 12 +: 12]  <= result_value;
+      fine_pending_pair                         <= result_pair;
+    end
+    if (correction_complete) begin
+      correction_pending_data                               <= correction_collect;
+      correction_pending_data[correction_count * 13 +: 13]  <= result_correction;
+      correction_pending_pair                               <= result_pair;
+    end
+  end
+
+  // ==========================================================================
+  // Ring state
+  // ==========================================================================
+
+  logic       fine_write_grant;
+  logic       correction_write_grant;
+  logic [FEEDERS-1:0] read_grant;
+
+  pointer_t    fine_write_pointer [2];
+  logic [19:0] fine_written [2];
+  pointer_t    correction_write_pointer [2];
+  logic [19:0] correction_written [2];
+
+  // Fine rows are read once, in order
+  logic        fine_pair;
+  logic [9:0]  fine_remaining;
+  pointer_t    fine_read_pointer [2];
+  logic [19:0] fine_read [2];
+
+  // The upper correction row of output row r is r / 2, so it is read twice:
+  // after an even row the pointer goes back to the start of the row.
+  logic        upper_pair;
+  logic        upper_odd;
+  logic [8:0]  upper_remaining;
+  pointer_t    upper_read_pointer [2];
+  logic [19:0] upper_read [2];
+  pointer_t    upper_start_pointer [2];
+  logic [19:0] upper_start [2];
+
+  // The lower correction row (r + 1) / 2 is read in odd output rows only, so
+  // it runs through the rows once, starting at row 1.
+  logic        lower_pair;
+  logic        lower_odd;
+  logic [8:0]  lower_remaining;
+  pointer_t    lower_read_pointer [2];
+  logic [19:0] lower_read [2];
+
+  logic [FEEDERS-1:0] read_request;
+  logic [FEEDERS-1:0][1:0] alloc_count;
+  logic [FEEDERS-1:0][1:0] alloc_tail;
+  logic [FEEDERS-1:0][1:0] fifo_head;
+  logic [FEEDERS-1:0]      pop;
+
+  assign read_request[FINE]  = running && alloc_count[FINE] != 2'(DEPTH)
+                               && fine_read[fine_pair] < fine_written[fine_pair];
+  assign read_request[UPPER] = running && alloc_count[UPPER] != 2'(DEPTH)
+                               && upper_read[upper_pair] < correction_written[upper_pair];
+  assign read_request[LOWER] = running && lower_odd && alloc_count[LOWER] != 2'(DEPTH)
+                               && lower_read[lower_pair] < correction_written[lower_pair];
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        fine_write_pointer[pair]       <= '0;
+        fine_written[pair]             <= '0;
+        correction_write_pointer[pair] <= '0;
+        correction_written[pair]       <= '0;
+      end
+    end else begin
+      if (fine_write_grant) begin
+        fine_write_pointer[fine_pending_pair] <= advance(fine_write_pointer[fine_pending_pair],
+                                                         FINE_ADDRESSES);
+        fine_written[fine_pending_pair]       <= fine_written[fine_pending_pair] + 20'd1;
+      end
+      if (correction_write_grant) begin
+        correction_write_pointer[correction_pending_pair] <=
+          advance(correction_write_pointer[correction_pending_pair], CORRECTION_ADDRESSES);
+        correction_written[correction_pending_pair] <= correction_written[correction_pending_pair] + 20'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      fine_pair      <= 1'b0;
+      fine_remaining <= fine_samples;
+      for (int pair = 0; pair < 2; pair++) begin
+        fine_read_pointer[pair] <= '0;
+        fine_read[pair]         <= '0;
+      end
+    end else if (read_grant[FINE]) begin
+      fine_read_pointer[fine_pair] <= advance(fine_read_pointer[fine_pair], FINE_ADDRESSES);
+      fine_read[fine_pair]         <= fine_read[fine_pair] + 20'd1;
+      if (fine_remaining <= 10'd5) begin
+        fine_remaining <= fine_samples;
+        fine_pair      <= !fine_pair;
+      end else begin
+        fine_remaining <= fine_remaining - 10'd5;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      upper_pair      <= 1'b0;
+      upper_odd       <= 1'b0;
+      upper_remaining <= correction_samples;
+      for (int pair = 0; pair < 2; pair++) begin
+        upper_read_pointer[pair]  <= '0;
+        upper_read[pair]          <= '0;
+        upper_start_pointer[pair] <= '0;
+        upper_start[pair]         <= '0;
+      end
+    end else if (read_grant[UPPER]) begin
+      if (upper_remaining <= 9'd4) begin
+        if (!upper_odd) begin
+          upper_read_pointer[upper_pair] <= upper_start_pointer[upper_pair];
+          upper_read[upper_pair]         <= upper_start[upper_pair];
+        end else begin
+          upper_read_pointer[upper_pair]  <= advance(upper_read_pointer[upper_pair], CORRECTION_ADDRESSES);
+          upper_read[upper_pair]          <= upper_read[upper_pair] + 20'd1;
+          upper_start_pointer[upper_pair] <= advance(upper_read_pointer[upper_pair], CORRECTION_ADDRESSES);
+          upper_start[upper_pair]         <= upper_read[upper_pair] + 20'd1;
+        end
+        upper_remaining <= correction_samples;
+        upper_pair      <= !upper_pair;
+        upper_odd       <= upper_odd ^ upper_pair;
+      end else begin
+        upper_read_pointer[upper_pair] <= advance(upper_read_pointer[upper_pair], CORRECTION_ADDRESSES);
+        upper_read[upper_pair]         <= upper_read[upper_pair] + 20'd1;
+        upper_remaining                <= upper_remaining - 9'd4;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      lower_pair      <= 1'b0;
+      lower_odd       <= 1'b0;
+      lower_remaining <= correction_samples;
+      for (int pair = 0; pair < 2; pair++) begin
+        lower_read_pointer[pair] <= correction_row_pointer;
+        lower_read[pair]         <= 20'(correction_row_words);
+      end
+    end else if (running && !lower_odd) begin
+      lower_pair <= !lower_pair;
+      lower_odd  <= lower_pair;
+    end else if (read_grant[LOWER]) begin
+      lower_read_pointer[lower_pair] <= advance(lower_read_pointer[lower_pair], CORRECTION_ADDRESSES);
+      lower_read[lower_pair]         <= lower_read[lower_pair] + 20'd1;
+      if (lower_remaining <= 9'd4) begin
+        lower_remaining <= correction_samples;
+        lower_pair      <= !lower_pair;
+        lower_odd       <= !lower_pair;
+      end else begin
+        lower_remaining <= lower_remaining - 9'd4;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Macro arbitration
+  // ==========================================================================
+
+  // One operation per cycle. Writes go first, and reads of the lower row,
+  // which follows its writer most closely, come next.
+  logic       read_any;
+  logic [1:0] read_feeder;
+  pointer_t   read_pointer;
+  logic [7:0] read_address;
+
+  always_comb begin
+    fine_write_grant       = fine_pending;
+    correction_write_grant = !fine_pending && correction_pending;
+    read_any               = !fine_pending && !correction_pending && |read_request;
+    read_grant             = '0;
+    if (read_request[LOWER]) begin
+      read_feeder  = 2'(LOWER);
+      read_pointer = lower_read_pointer[lower_pair];
+      read_address = 8'(CORRECTION_BASE) + 8'({lower_pair, 4'd0}) + 8'(read_pointer.address);
+    end else if (read_request[UPPER]) begin
+      read_feeder  = 2'(UPPER);
+      read_pointer = upper_read_pointer[upper_pair];
+      read_address = 8'(CORRECTION_BASE) + 8'({upper_pair, 4'd0}) + 8'(read_pointer.address);
+    end else begin
+      read_feeder  = 2'(FINE);
+      read_pointer = fine_read_pointer[fine_pair];
+      read_address = (fine_pair ? 8'(FINE_ADDRESSES) : 8'd0) + 8'(read_pointer.address);
+    end
+    if (read_any) begin
+      read_grant[read_feeder] = 1'b1;
+    end
+  end
+
+  logic [4:0]       macro_enable;
+  logic [4:0]       macro_write;
+  logic [7:0]       macro_address;
+  logic [63:0]      macro_write_data;
+  logic [4:0][63:0] macro_read_data;
+  pointer_t         write_pointer;
+
+  always_comb begin
+    macro_enable     = '0;
+    macro_write      = '0;
+    macro_address    = '0;
+    macro_write_data = '0;
+    write_pointer    = '0;
+    if (fine_write_grant) begin
+      write_pointer    = fine_write_pointer[fine_pending_pair];
+      macro_address    = (fine_pending_pair ? 8'(FINE_ADDRESSES) : 8'd0) + 8'(write_pointer.address);
+      macro_write_data = {4'd0, fine_pending_data};
+    end else if (correction_write_grant) begin
+      write_pointer    = correction_write_pointer[correction_pending_pair];
+      macro_address    = 8'(CORRECTION_BASE) + 8'({correction_pending_pair, 4'd0}) + 8'(write_pointer.address);
+      macro_write_data = {12'd0, correction_pending_data};
+    end else if (read_any) begin
+      macro_address = read_address;
+    end
+    if (fine_write_grant || correction_write_grant) begin
+      macro_enable[write_pointer.macro] = 1'b1;
+      macro_write[write_pointer.macro]  = 1'b1;
+    end else if (read_any) begin
+      macro_enable[read_pointer.macro] = 1'b1;
+    end
+  end
+
+  for (genvar bank = 0; bank < 5; bank++) begin : g_bank
+    hnr_sram_256x64 u_bank (
+      .clk        (clk),
+      .enable     (macro_enable[bank]),
+      .write      (macro_write[bank]),
+      .address    (macro_address),
+      .write_data (macro_write_data),
+      .read_data  (macro_read_data[bank])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      fine_pending       <= 1'b0;
+      correction_pending <= 1'b0;
+    end else begin
+      fine_pending       <= fine_complete || (fine_pending && !fine_write_grant);
+      correction_pending <= correction_complete || (correction_pending && !correction_write_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      fine_count       <= '0;
+      correction_count <= '0;
+    end else begin
+      if (fine_take) begin
+        fine_count <= fine_complete ? 3'd0 : fine_count + 3'd1;
+      end
+      if (correction_take) begin
+        correction_count <= correction_complete ? 2'd0 : correction_count + 2'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read return
+  // ==========================================================================
+
+  logic [3:1]      return_valid;
+  logic [3:1][1:0] return_feeder;
+  logic [3:1][1:0] return_entry;
+  logic [3:1][2:0] return_macro;
+  logic [63:0]     return_word;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= {return_valid[2:1], read_any};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_feeder[1] <= read_feeder;
+    return_entry[1]  <= alloc_tail[read_feeder];
+    return_macro[1]  <= read_pointer.macro;
+    for (int stage = 2; stage <= 3; stage++) begin
+      return_feeder[stage] <= return_feeder[stage - 1];
+      return_entry[stage]  <= return_entry[stage - 1];
+      return_macro[stage]  <= return_macro[stage - 1];
+    end
+  end
+
+  assign return_word = macro_read_data[return_macro[3]];
+
+  // ==========================================================================
+  // Feeder entries
+  // ==========================================================================
+
+  logic [FEEDERS-1:0][DEPTH-1:0] entry_valid;
+  logic [59:0] fine_entry [DEPTH];
+  logic [51:0] upper_entry [DEPTH];
+  logic [51:0] lower_entry [DEPTH];
+
+  for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_feeder
+    logic       enable;
+    logic       gated_clk;
+    logic [1:0] count;
+    logic [1:0] tail;
+    logic [1:0] head;
+
+    always_ff @(posedge clk) begin
+      enable <= (return_valid[2] && return_feeder[2] == 2'(feeder)) | core_reset;
+    end
+
+    hnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enable),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic [59:0] word;
+
+      always_ff @(posedge gated_clk) begin
+        if (return_valid[3] && return_entry[3] == 2'(entry)) begin
+          word <= return_word[59:0];
+        end
+      end
+
+      if (feeder == FINE) begin : g_fine
+        assign fine_entry[entry] = word;
+      end else if (feeder == UPPER) begin : g_upper
+        assign upper_entry[entry] = word[51:0];
+      end else begin : g_lower
+        assign lower_entry[entry] = word[51:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (frame_clear) begin
+        count <= '0;
+        tail  <= '0;
+        head  <= '0;
+      end else begin
+        if (read_grant[feeder]) begin
+          tail <= tail == 2'(DEPTH - 1) ? 2'd0 : tail + 2'd1;
+        end
+        if (pop[feeder]) begin
+          head <= head == 2'(DEPTH - 1) ? 2'd0 : head + 2'd1;
+        end
+        count <= count + 2'(read_grant[feeder]) - 2'(pop[feeder]);
+      end
+    end
+
+    assign alloc_count[feeder] = count;
+    assign alloc_tail[feeder]  = tail;
+    assign fifo_head[feeder]   = head;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int feeder = 0; feeder < FEEDERS; feeder++) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (frame_clear) begin
+          entry_valid[feeder][entry] <= 1'b0;
+        end else if (return_valid[3] && return_feeder[3] == 2'(feeder)
+                     && return_entry[3] == 2'(entry)) begin
+          entry_valid[feeder][entry] <= 1'b1;
+        end else if (pop[feeder] && fifo_head[feeder] == 2'(entry)) begin
+          entry_valid[feeder][entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Merge slot
+  // ==========================================================================
+
+  // Output column c of plane q = c / 2 needs corrections q / 2 and
+  // (q + 1) / 2 of its own plane, which are interleaved samples 2 (c / 4) + c[0]
+  // and two further on. The second lies in the next word for c mod 8 of 6 or 7.
+  logic [2:0]  fine_position;
+  logic [1:0]  upper_next;
+  logic [1:0]  lower_next;
+  logic        second_apart;
+  logic        second_next_word;
+  logic        correction_pop;
+  logic        upper_ready;
+  logic        lower_ready;
+  logic [59:0] fine_word;
+  logic [51:0] upper_word;
+  logic [51:0] upper_following;
+  logic [51:0] lower_word;
+  logic [51:0] lower_following;
+  logic [11:0] fine_sample;
+  logic [12:0] upper_first;
+  logic [12:0] upper_second;
+  logic [12:0] lower_first;
+  logic [12:0] lower_second;
+
+  assign upper_next       = fifo_head[UPPER] == 2'(DEPTH - 1) ? 2'd0 : fifo_head[UPPER] + 2'd1;
+  assign lower_next       = fifo_head[LOWER] == 2'(DEPTH - 1) ? 2'd0 : fifo_head[LOWER] + 2'd1;
+  assign second_apart     = release_column[1] && !release_right;
+  assign second_next_word = second_apart && release_column[2];
+  assign correction_pop   = release_column == 3'd7 || release_row_end;
+
+  assign upper_ready = entry_valid[UPPER][fifo_head[UPPER]]
+                       && (!second_next_word || entry_valid[UPPER][upper_next]);
+  assign lower_ready = entry_valid[LOWER][fifo_head[LOWER]]
+                       && (!second_next_word || entry_valid[LOWER][lower_next]);
+  assign merge_ready = entry_valid[FINE][fifo_head[FINE]] && upper_ready
+                       && (!release_lower || lower_ready);
+
+  assign pop[FINE]  = release_valid && (fine_position == 3'd4 || release_row_end);
+  assign pop[UPPER] = release_valid && correction_pop;
+  assign pop[LOWER] = release_valid && release_lower && correction_pop;
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      fine_position <= '0;
+    end else if (release_valid) begin
+      fine_position <= pop[FINE] ? 3'd0 : fine_position + 3'd1;
+    end
+  end
+
+  assign fine_word       = fine_entry[fifo_head[FINE]];
+  assign upper_word      = upper_entry[fifo_head[UPPER]];
+  assign upper_following = upper_entry[upper_next];
+  assign lower_word      = lower_entry[fifo_head[LOWER]];
+  assign lower_following = lower_entry[lower_next];
+
+  always_comb begin
+    fine_sample  = fine_word[fine_position * 12 +: 12];
+    upper_first  = upper_word[{release_column[2], release_column[0]} * 13 +: 13];
+    lower_first  = lower_word[{release_column[2], release_column[0]} * 13 +: 13];
+    if (!second_apart) begin
+      upper_second = upper_first;
+      lower_second = lower_first;
+    end else if (release_column[2]) begin
+      upper_second = upper_following[{1'b0, release_column[0]} * 13 +: 13];
+      lower_second = lower_following[{1'b0, release_column[0]} * 13 +: 13];
+    end else begin
+      upper_second = upper_word[{1'b1, release_column[0]} * 13 +: 13];
+      lower_second = lower_word[{1'b1, release_column[0]} * 13 +: 13];
+    end
+    if (!release_lower) begin
+      lower_first  = upper_first;
+      lower_second = upper_second;
+    end
+  end
+
+  logic merge_gated_clk;
+
+  hnr_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (release_valid | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (merge_gated_clk)
+  );
+
+  always_ff @(posedge merge_gated_clk) begin
+    merge_fine         <= fine_sample;
+    merge_upper_first  <= upper_first;
+    merge_upper_second <= upper_second;
+    merge_lower_first  <= lower_first;
+    merge_lower_second <= lower_second;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  logic        upper_even [2];
+  logic [19:0] correction_needed [2];
+
+  // Words still to be read: the fine reader's next word, the start of an
+  // upper row that will be read again, and the lower reader's next word
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      if (1'(pair) == upper_pair) begin
+        upper_even[pair] = !upper_odd;
+      end else if (pair == 0) begin
+        upper_even[pair] = upper_odd;
+      end else begin
+        upper_even[pair] = !upper_odd;
+      end
+      correction_needed[pair] = upper_even[pair] ? upper_start[pair] : upper_read[pair];
+      if (lower_read[pair] < correction_needed[pair]) begin
+        correction_needed[pair] = lower_read[pair];
+      end
+    end
+  end
+
+  fine_pending_overflow : assert property (@(posedge clk) disable iff (core_reset)
+    fine_complete |-> !fine_pending || fine_write_grant);
+
+  correction_pending_overflow : assert property (@(posedge clk) disable iff (core_reset)
+    correction_complete |-> !correction_pending || correction_write_grant);
+
+  fine_ring_overwrite : assert property (@(posedge clk) disable iff (core_reset)
+    fine_write_grant |-> fine_written[fine_pending_pair]
+                         < fine_read[fine_pending_pair] + 20'(FINE_WORDS));
+
+  correction_ring_overwrite : assert property (@(posedge clk) disable iff (core_reset)
+    correction_write_grant |-> correction_written[correction_pending_pair]
+                               < correction_needed[correction_pending_pair] + 20'(CORRECTION_WORDS));
+
+  fine_read_after_write : assert property (@(posedge clk) disable iff (core_reset)
+    read_grant[FINE] |-> fine_read[fine_pair] < fine_written[fine_pair]);
+
+  upper_read_after_write : assert property (@(posedge clk) disable iff (core_reset)
+    read_grant[UPPER] |-> upper_read[upper_pair] < correction_written[upper_pair]);
+
+  lower_read_after_write : assert property (@(posedge clk) disable iff (core_reset)
+    read_grant[LOWER] |-> lower_read[lower_pair] < correction_written[lower_pair]);
+
+  release_without_data : assert property (@(posedge clk) disable iff (core_reset)
+    release_valid |-> merge_ready);
+
+  for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_check
+    feeder_underflow : assert property (@(posedge clk) disable iff (core_reset)
+      pop[feeder] |-> alloc_count[feeder] != '0);
+  end
+
+endmodule

@@ -1,0 +1,615 @@
+// ----------------------------------------------------------------------------
+// hnr_search_rows.sv    Fine and coarse search row store
+// ----------------------------------------------------------------------------
+
+module hnr_search_rows (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        core_reset,
+  input  logic        frame_clear,
+  input  logic        running,
+  input  logic [9:0]  width,
+
+  // Engine slot
+  input  logic        push_valid,
+  input  logic        push_coarse,
+  input  logic        push_plane,
+  input  logic        push_pair,
+  input  logic        push_edge,
+  input  logic        push_first,
+  input  logic [2:0]  push_position,
+  input  logic        push_group_end,
+  input  logic [11:0] push_live,
+  input  logic        push_replay,
+  input  logic [2:0]  push_top,
+  input  logic        push_engine,
+  input  logic        push_reduce,
+  input  logic        push_last,
+  output logic [1:0]  fine_ready,
+  output logic [1:0]  coarse_ready,
+
+  // Assembled column
+  output logic        column_valid,
+  output logic [3:0]  column_enable,
+  output logic        column_engine_enable,
+  output logic        column_reduce_valid,
+  output logic        column_coarse,
+  output logic        column_plane,
+  output logic        column_pair,
+  output logic        column_edge,
+  output logic        column_first,
+  output logic        column_engine,
+  output logic        column_last,
+  output logic [59:0] column_data,
+  output logic [13:0] column_sum
+);
+
+  // Streams: 0 and 1 fine planes A and B, 2 and 3 coarse planes A and B
+  localparam int STREAMS = 4;
+  localparam int ENTRIES = 2;
+
+  // Word L of the store sits in macro L mod 5 at address L div 5. Fine row
+  // slot s of plane p starts at L = (4p + s) 52, coarse ones at
+  // 832 + (4p + s) 26, so the four slots of one word index fall in four
+  // different macros.
+  function automatic int stream_base(input int stream, input int pair);
+    int plane;
+    plane = 2 * pair + stream % 2;
+    if (stream < 2) begin
+      return 208 * plane;
+    end
+    return 832 + 104 * plane;
+  endfunction
+
+  function automatic int slot_stride(input int stream);
+    return stream < 2 ? 52 : 26;
+  endfunction
+
+  typedef struct packed {
+    logic [2:0] macro;
+    logic [7:0] address;
+  } location_t;
+
+  // ==========================================================================
+  // Row geometry
+  // ==========================================================================
+
+  logic [8:0] fine_columns;
+  logic [8:0] coarse_columns;
+
+  always_ff @(posedge clk) begin
+    fine_columns   <= 9'(width[9:1]);
+    coarse_columns <= 9'(width[9:2]);
+  end
+
+  // ==========================================================================
+  // Read generators
+  // ==========================================================================
+
+  logic [STREAMS-1:0] read_request;
+  logic [STREAMS-1:0] read_grant;
+  logic [STREAMS-1:0] write_request;
+  logic [STREAMS-1:0] write_grant;
+  logic [STREAMS-1:0] pop;
+  logic [STREAMS-1:0] fifo_head;
+  logic [STREAMS-1:0] alloc_tail;
+
+  logic [3:0][2:0]    request_macro [STREAMS];
+  logic [3:0][7:0]    request_address [STREAMS];
+  location_t          entry_write [STREAMS][ENTRIES];
+
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
+    localparam int STRIDE = slot_stride(stream);
+
+    // Offsets of slots 1 to 3 from slot 0, split into macro and address
+    localparam logic [2:0] OFFSET_MACRO_1   = 3'((STRIDE * 1) % 5);
+    localparam logic [2:0] OFFSET_MACRO_2   = 3'((STRIDE * 2) % 5);
+    localparam logic [2:0] OFFSET_MACRO_3   = 3'((STRIDE * 3) % 5);
+    localparam logic [7:0] OFFSET_ADDRESS_1 = 8'((STRIDE * 1) / 5);
+    localparam logic [7:0] OFFSET_ADDRESS_2 = 8'((STRIDE * 2) / 5);
+    localparam logic [7:0] OFFSET_ADDRESS_3 = 8'((STRIDE * 3) / 5);
+
+    localparam logic [2:0] BASE_MACRO_0   = 3'(stream_base(stream, 0) % 5);
+    localparam logic [7:0] BASE_ADDRESS_0 = 8'(stream_base(stream, 0) / 5);
+    localparam logic [2:0] BASE_MACRO_1   = 3'(stream_base(stream, 1) % 5);
+    localparam logic [7:0] BASE_ADDRESS_1 = 8'(stream_base(stream, 1) / 5);
+
+    logic       pair;
+    logic [1:0] row_slot;
+    logic [2:0] group_macro;
+    logic [7:0] group_address;
+    logic [8:0] remaining;
+    logic       last_group;
+    logic [1:0] count;
+    logic       tail;
+    logic       head;
+    logic [1:0] writes_due;
+    logic       single_group;
+
+    assign single_group = (stream < 2 ? fine_columns : coarse_columns) <= 9'd5;
+    location_t  write_location [ENTRIES];
+
+    logic [3:0][2:0] offset_macro;
+    logic [3:0][7:0] offset_address;
+    logic [3:0][2:0] slot_macro;
+    logic [3:0][7:0] slot_address;
+
+    assign offset_macro   = {OFFSET_MACRO_3, OFFSET_MACRO_2, OFFSET_MACRO_1, 3'd0};
+    assign offset_address = {OFFSET_ADDRESS_3, OFFSET_ADDRESS_2, OFFSET_ADDRESS_1, 8'd0};
+    assign last_group     = remaining <= 9'd5;
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      logic [3:0] sum;
+      logic       carry;
+      assign sum   = {1'b0, group_macro} + {1'b0, offset_macro[slot]};
+      assign carry = sum >= 4'd5;
+      assign slot_macro[slot]   = carry ? 3'(sum - 4'd5) : sum[2:0];
+      assign slot_address[slot] = group_address + offset_address[slot] + 8'(carry);
+    end
+
+    // Age a holds plane row i - 4 + a, which lives in slot (i + a) mod 4
+    for (genvar age = 0; age < 4; age++) begin : g_age
+      logic [1:0] slot;
+      assign slot = row_slot + 2'(age);
+      assign request_macro[stream][age]   = slot_macro[slot];
+      assign request_address[stream][age] = slot_address[slot];
+    end
+
+    // A coarse row of one group (W up to 20) reads the group just used two
+    // pops later, so its reads wait until the live samples are written back.
+    assign read_request[stream] = running && count != 2'(ENTRIES)
+                                  && (writes_due == '0 || !single_group);
+    assign fifo_head[stream]    = head;
+    assign alloc_tail[stream]   = tail;
+
+    // Rows run through the plane pairs in raw row order: (0, i), (1, i), (0, i + 1)
+    always_ff @(posedge clk) begin
+      if (frame_clear) begin
+        pair          <= 1'b0;
+        row_slot      <= '0;
+        group_macro   <= BASE_MACRO_0;
+        group_address <= BASE_ADDRESS_0;
+        remaining     <= stream < 2 ? fine_columns : coarse_columns;
+      end else if (read_grant[stream]) begin
+        if (last_group) begin
+          pair          <= !pair;
+          row_slot      <= row_slot + 2'(pair);
+          group_macro   <= pair ? BASE_MACRO_0 : BASE_MACRO_1;
+          group_address <= pair ? BASE_ADDRESS_0 : BASE_ADDRESS_1;
+          remaining     <= stream < 2 ? fine_columns : coarse_columns;
+        end else begin
+          group_macro   <= group_macro == 3'd4 ? 3'd0 : group_macro + 3'd1;
+          group_address <= group_address + 8'(group_macro == 3'd4);
+          remaining     <= remaining - 9'd5;
+        end
+      end
+    end
+
+    // Entry bookkeeping
+    always_ff @(posedge clk) begin
+      if (frame_clear) begin
+        count <= '0;
+        tail  <= 1'b0;
+        head  <= 1'b0;
+      end else begin
+        if (read_grant[stream]) begin
+          tail <= !tail;
+        end
+        if (pop[stream]) begin
+          head <= !head;
+        end
+        count <= count + 2'(read_grant[stream]) - 2'(pop[stream]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (frame_clear) begin
+        writes_due <= '0;
+      end else begin
+        writes_due <= writes_due + 2'(pop[stream]) - 2'(write_grant[stream]);
+      end
+    end
+
+    // The live row of the group goes back into the slot of age 0
+    always_ff @(posedge clk) begin
+      if (read_grant[stream]) begin
+        write_location[tail] <= '{macro: request_macro[stream][0],
+                                  address: request_address[stream][0]};
+      end
+    end
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_location
+      assign entry_write[stream][entry] = write_location[entry];
+    end
+
+    group_underflow : assert property (@(posedge clk) disable iff (core_reset)
+      pop[stream] |-> count != '0);
+  end
+
+  // ==========================================================================
+  // Macro arbitration
+  // ==========================================================================
+
+  // One operation per cycle keeps every macro at one access per cycle. Reads
+  // go ahead of new writes because a group is needed within a few pushes.
+  // A write that has waited a cycle goes first, because the last group of a
+  // row can be a single column and fill the buffer again two cycles later.
+  logic               write_any;
+  logic [1:0]         write_stream;
+  logic               read_any;
+  logic [1:0]         read_stream;
+  logic [STREAMS-1:0] write_waited;
+  logic               write_urgent;
+
+  assign write_urgent = |(write_request & write_waited);
+
+  always_comb begin
+    read_any = |read_request && !write_urgent;
+    if (read_request[0]) begin
+      read_stream = 2'd0;
+    end else if (read_request[1]) begin
+      read_stream = 2'd1;
+    end else if (read_request[2]) begin
+      read_stream = 2'd2;
+    end else begin
+      read_stream = 2'd3;
+    end
+    write_any    = |write_request && !read_any;
+    write_stream = '0;
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      if (write_request[stream] && (write_waited[stream] || !write_urgent)) begin
+        write_stream = 2'(stream);
+      end
+    end
+    write_grant = '0;
+    read_grant  = '0;
+    if (read_any) begin
+      read_grant[read_stream] = 1'b1;
+    end else if (write_any) begin
+      write_grant[write_stream] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Write buffers
+  // ==========================================================================
+
+  logic [STREAMS-1:0]        pending_valid;
+  logic [STREAMS-1:0][59:0]  pending_data;
+  location_t [STREAMS-1:0]   pending_location;
+
+  assign write_request = pending_valid;
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      write_waited <= '0;
+    end else begin
+      write_waited <= pending_valid & ~write_grant;
+    end
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  logic [4:0]        macro_enable;
+  logic [4:0]        macro_write;
+  logic [4:0][7:0]   macro_address;
+  logic [63:0]       macro_write_data;
+  logic [4:0][63:0]  macro_read_data;
+
+  always_comb begin
+    macro_enable     = '0;
+    macro_write      = '0;
+    macro_address    = '0;
+    macro_write_data = {4'd0, pending_data[write_stream]};
+    if (read_any) begin
+      for (int age = 0; age < 4; age++) begin
+        macro_enable[request_macro[read_stream][age]]  = 1'b1;
+        macro_address[request_macro[read_stream][age]] = request_address[read_stream][age];
+      end
+    end else if (write_any) begin
+      macro_enable[pending_location[write_stream].macro]  = 1'b1;
+      macro_write[pending_location[write_stream].macro]   = 1'b1;
+      macro_address[pending_location[write_stream].macro] = pending_location[write_stream].address;
+    end
+  end
+
+  for (genvar bank = 0; bank < 5; bank++) begin : g_bank
+    hnr_sram_256x64 u_bank (
+      .clk        (clk),
+      .enable     (macro_enable[bank]),
+      .write      (macro_write[bank]),
+      .address    (macro_address[bank]),
+      .write_data (macro_write_data),
+      .read_data  (macro_read_data[bank])
+    );
+  end
+
+  // ==========================================================================
+  // Read return
+  // ==========================================================================
+
+  // The read data is held from the third cycle after the request
+  logic [3:1]             return_valid;
+  logic [3:1][1:0]        return_stream;
+  logic [3:1]             return_entry;
+  logic [3:1][3:0][2:0]   return_macro;
+  logic [STREAMS-1:0]     entry_enable;
+  logic [STREAMS-1:0][ENTRIES-1:0] entry_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= {return_valid[2:1], read_any};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_stream[1] <= read_stream;
+    return_entry[1]  <= alloc_tail[read_stream];
+    return_macro[1]  <= request_macro[read_stream];
+    for (int stage = 2; stage <= 3; stage++) begin
+      return_stream[stage] <= return_stream[stage - 1];
+      return_entry[stage]  <= return_entry[stage - 1];
+      return_macro[stage]  <= return_macro[stage - 1];
+    end
+  end
+
+  logic [3:0][59:0] entry_words [STREAMS][ENTRIES];
+
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_entry_gate
+    logic gated_clk;
+
+    always_ff @(posedge clk) begin
+      entry_enable[stream] <= (return_valid[2] && return_stream[2] == 2'(stream)) | core_reset;
+    end
+
+    hnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable[stream]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      logic [3:0][59:0] words;
+
+      always_ff @(posedge gated_clk) begin
+        if (return_valid[3] && return_entry[3] == 1'(entry)) begin
+          for (int age = 0; age < 4; age++) begin
+            words[age] <= macro_read_data[return_macro[3][age]][59:0];
+          end
+        end
+      end
+
+      assign entry_words[stream][entry] = words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (frame_clear) begin
+          entry_valid[stream][entry] <= 1'b0;
+        end else if (return_valid[3] && return_stream[3] == 2'(stream)
+                     && return_entry[3] == 1'(entry)) begin
+          entry_valid[stream][entry] <= 1'b1;
+        end else if (pop[stream] && fifo_head[stream] == 1'(entry)) begin
+          entry_valid[stream][entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign fine_ready   = {entry_valid[1][fifo_head[1]], entry_valid[0][fifo_head[0]]};
+  assign coarse_ready = {entry_valid[3][fifo_head[3]], entry_valid[2][fifo_head[2]]};
+
+  // ==========================================================================
+  // Slot: sample selection
+  // ==========================================================================
+
+  logic [1:0]       push_stream;
+  logic [3:0][59:0] head_words;
+  logic [3:0][11:0] head_samples;
+
+  assign push_stream = {push_coarse, push_plane};
+
+  always_comb begin
+    pop = '0;
+    if (push_valid && !push_edge && push_group_end) begin
+      pop[push_stream] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    head_words = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (push_stream == 2'(stream)) begin
+        head_words = entry_words[stream][fifo_head[stream]];
+      end
+    end
+    for (int age = 0; age < 4; age++) begin
+      head_samples[age] = head_words[age][push_position * 12 +: 12];
+    end
+  end
+
+  // Stage 1 registers
+  logic             select_valid;
+  logic             select_gated_clk;
+  logic [1:0]       select_stream;
+  logic             select_pair;
+  logic             select_edge;
+  logic             select_first;
+  logic [2:0]       select_position;
+  logic             select_group_end;
+  logic [11:0]      select_live;
+  logic             select_replay;
+  logic [2:0]       select_top;
+  logic             select_engine;
+  logic             select_reduce;
+  logic             select_last;
+  logic [3:0][11:0] select_samples;
+  location_t        select_location;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= push_valid;
+    end
+  end
+
+  hnr_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (push_valid | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (select_gated_clk)
+  );
+
+  always_ff @(posedge select_gated_clk) begin
+    select_stream    <= push_stream;
+    select_pair      <= push_pair;
+    select_edge      <= push_edge;
+    select_first     <= push_first;
+    select_position  <= push_position;
+    select_group_end <= push_group_end;
+    select_live      <= push_live;
+    select_replay    <= push_replay;
+    select_top       <= push_top;
+    select_engine    <= push_engine;
+    select_reduce    <= push_reduce;
+    select_last      <= push_last;
+    select_samples   <= head_samples;
+    select_location  <= entry_write[push_stream][fifo_head[push_stream]];
+  end
+
+  // ==========================================================================
+  // Slot: column assembly
+  // ==========================================================================
+
+  // Rows above the top of the plane take row 0, which is age 4 - i, or the
+  // live sample itself in row 0. A replayed row below the bottom repeats the
+  // row above it.
+  logic [11:0]      live_sample;
+  logic [4:0][11:0] assembled;
+  logic [13:0]      middle_sum;
+
+  always_comb begin
+    if (!select_replay) begin
+      live_sample = select_live;
+    end else if (select_top == 3'd0) begin
+      live_sample = '0;
+    end else begin
+      live_sample = select_samples[3];
+    end
+    assembled[4] = live_sample;
+    for (int age = 0; age < 4; age++) begin
+      if (select_top == 3'd0) begin
+        assembled[age] = live_sample;
+      end else if (3'(age) < 3'd4 - select_top) begin
+        assembled[age] = select_samples[3'd4 - select_top];
+      end else begin
+        assembled[age] = select_samples[age];
+      end
+    end
+    middle_sum = 14'(assembled[1]) + 14'(assembled[2]) + 14'(assembled[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      column_valid         <= 1'b0;
+      column_enable        <= '1;
+      column_engine_enable <= 1'b1;
+      column_reduce_valid  <= 1'b0;
+    end else begin
+      column_reduce_valid  <= select_valid && select_reduce;
+      column_valid         <= select_valid;
+      column_engine_enable <= select_valid && select_engine;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        column_enable[stream] <= select_valid && select_stream == 2'(stream);
+      end
+    end
+  end
+
+  logic column_gated_clk;
+
+  hnr_clock_gate u_column_gate (
+    .clk       (clk),
+    .enable    (select_valid | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (column_gated_clk)
+  );
+
+  always_ff @(posedge column_gated_clk) begin
+    column_coarse <= select_stream[1];
+    column_plane  <= select_stream[0];
+    column_pair   <= select_pair;
+    column_edge   <= select_edge;
+    column_first  <= select_first;
+    column_engine <= select_engine;
+    column_last   <= select_last;
+    column_data   <= assembled;
+    column_sum    <= middle_sum;
+  end
+
+  // ==========================================================================
+  // Live row write-back
+  // ==========================================================================
+
+  logic [STREAMS-1:0][59:0] collect;
+
+  always_ff @(posedge clk) begin
+    if (select_valid && !select_edge) begin
+      collect[select_stream][select_position * 12 +: 12] <= live_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (select_valid && !select_edge && select_group_end && select_stream == 2'(stream)) begin
+        pending_data[stream] <= collect[stream];
+        pending_data[stream][select_position * 12 +: 12] <= live_sample;
+        pending_location[stream] <= select_location;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (frame_clear) begin
+        pending_valid[stream] <= 1'b0;
+      end else if (select_valid && !select_edge && select_group_end
+                   && select_stream == 2'(stream)) begin
+        pending_valid[stream] <= 1'b1;
+      end else if (write_grant[stream]) begin
+        pending_valid[stream] <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_check
+    write_buffer_overflow : assert property (@(posedge clk) disable iff (core_reset)
+      (select_valid && !select_edge && select_group_end && select_stream == 2'(stream))
+        |-> !pending_valid[stream] || write_grant[stream]);
+
+    group_missing : assert property (@(posedge clk) disable iff (core_reset)
+      (push_valid && !push_edge && push_stream == 2'(stream)) |-> entry_valid[stream][fifo_head[stream]]);
+  end
+
+  one_bank_access : assert property (@(posedge clk) disable iff (core_reset)
+    !(write_any && read_any));
+
+  for (genvar age = 1; age < 4; age++) begin : g_distinct
+    for (genvar other = 0; other < age; other++) begin : g_other
+      distinct_banks : assert property (@(posedge clk) disable iff (core_reset)
+        read_any |-> request_macro[read_stream][age] != request_macro[read_stream][other]);
+    end
+  end
+
+endmodule
