@@ -1,0 +1,149 @@
+.. ===========================================================================
+.. verification.rst    Testbench runs and their vectors
+.. ===========================================================================
+
+==========================
+Hazelton-NR verification
+==========================
+
+1. Testbench
+============
+
+The testbench ``hazelton_nr_tb`` drives Hazelton-NR through its ports alone
+and compares every output word, with its ``out_pkt``, ``out_sof`` and
+``out_eol`` bits, in order with the words that the NumPy model expects. It
+holds no arithmetic of its own. A run passes when every expected word has
+arrived and matched, no further word is offered for 300 cycles, and no
+protocol check has failed. Its last line is then ``BENCH PASS``, and any
+failure ends the run with ``BENCH FAIL`` and the reason. The first eight
+mismatches are printed with their word index (``+show=N`` prints *N*).
+
+The clock period is taken from ``+period_ns`` (0.889 ns by default). Inputs
+change 0.2 periods after the rising edge and the ports are sampled 0.3
+periods after it, so no value changes near an edge. Each run starts with
+``rst_n`` low for nine edges, and nothing is judged until that reset has
+reached the ports, because a gate-level run starts from a random state.
+
+The checks made in every run are listed below.
+
+==========================  ====================================================
+Check                       Failure
+==========================  ====================================================
+Output word                 Data, ``out_sof``, ``out_eol`` or ``out_pkt``
+                            differs from the expected word
+Output count                A word after the last expected one, or
+                            ``out_valid`` high in the 300 cycles after it
+Output hold                 ``out_valid`` falls or the word changes before
+                            ``out_ready`` takes it
+Reset window                A transfer at any edge from *k* + 2 to *j* + 2,
+                            with *k* the first edge that sees ``rst_n`` low
+                            and *j* the first that sees it high again
+Unknown values              ``in_ready`` or ``out_valid`` unknown after
+                            reset, or an unknown bit in a transferred word
+Watchdog                    20,000 cycles without a transfer, outside the
+                            stalls that the testbench itself imposes
+Vectors                     A missing or empty vector file, an unknown run
+==========================  ====================================================
+
+2. Vectors
+==========
+
+``model/gen_cases.py`` builds the input words of each run, passes them
+through the model and writes both to ``tests/cases/``. The files are
+generated and are not edited by hand. After a change of the model or of
+the search window they are written again with
+``python3 model/gen_cases.py --search 3x3``.
+
+Each word is one hexadecimal line of 19 bits, ``{pkt, sof, eol, data[15:0]}``.
+A run has one segment, and the reset run has six, separated by resets.
+Segment *n* of run NAME consists of three files.
+
+====================  ========================================================
+File                  Contents
+====================  ========================================================
+NAME_n_in.hex         Input words in stream order
+NAME_n_out.hex        Expected output words in stream order
+NAME_n_events.hex     Timing events, each tied to the acceptance of an input
+                      word: ``out_ready`` stalls, input gaps, resets with the
+                      handshake state in which they are asserted, and the
+                      measuring windows
+====================  ========================================================
+
+3. Runs
+=======
+
+The runs are selected by ``+test=NAME``, and the random run also takes
+``+seed=N`` for its valid and ready pattern. The sizes are the words of the
+input and of the expected output.
+
+=========  ============  =================================================  ==================
+Run        Words         Traffic and checks                                 Covers
+=========  ============  =================================================  ==================
+workload   15,564 in,    Full load on a 512 x 30 frame. Prints the cycles   DR-8
+           15,360 out    per 1,000 pixels over raw rows 14 to 29, the
+                         flush cycles and the power window
+idle       268 in,       A 16 x 4 frame, then 3,000 cycles with no valid    DR-3
+           64 out        input, in which ``out_valid`` stays low and the
+                         output word holds
+half       11,468 in,    ``in_valid`` every other cycle on a 512 x 22       DR-3
+           11,264 out    frame, with its power window
+quarter    11,468 in,    ``in_valid`` on 2 of every 5 cycles on a 512 x 22  DR-3
+           11,264 out    frame, with its power window
+random     3,780 in,     Random valid and ready in bursts over nine frames  DR-6
+           3,373 out     of 16 to 64 columns, with packets between them
+packets    2,399 in,     Every configuration field, partial and long        Case 2 of the
+           2,001 out     payloads, unknown fields, headers alone, and a     second review
+                         300-word pass-through packet while ``out_ready``
+                         is low for 3,000 cycles
+borders    14,364 in,    Widths 16, 20, 64 and 512, heights 2 to 128, flat  DR-4, DR-7
+           13,672 out    and speckled 4095 fields with W = 1, 2, 9 and 18,
+                         noise entry 15 alone large
+malformed  15,591 in,    Every case of Hazelton-NR interface, section 5,    DR-2, cases 3, 4
+           15,878 out    frames of 8 rows at 512 columns ended by height    and 5 of the
+                         and by ``in_sof``, a frame cut after 100 pixels    second review
+                         of a row, and early ends by words in consecutive
+                         cycles
+reset      13,849 in,    Six segments separated by resets of four           DR-1, DR-5, case 1
+           13,228 out    cycles (five when idle). The resets come with      of the second
+                         both ports transferring, while idle, with input    review
+                         waiting and output held in the flush, in a gap of
+                         a packet, and with a pixel in the first cycle.
+                         Each segment is offered during the reset before
+                         it. Width and strength return to their reset
+                         values
+strength0  4,790 in,     Strength 0 from reset and written as 0 and as      Hazelton-NR
+           4,576 out     0x20, with any table contents. The output equals   interface,
+                         the input                                          section 3.3
+drain      5,324 in,     One 256 x 20 frame and then no traffic.            DR-2, DR-6
+           5,120 out     ``out_ready`` low for 12,000 cycles from the
+                         frame start, 3,000 mid-frame and 3,000 in the
+                         flush
+=========  ============  =================================================  ==================
+
+Words output before a reset are checked against the segment as a prefix,
+because output latency is not specified. The last segment of the reset run
+is checked in full.
+
+4. Figures
+==========
+
+The workload, half, quarter and idle runs print these figures. The throughput window runs
+from the edge that accepts the last pixel of raw row 13 to the edge that
+accepts the last pixel of the last whole four-row period.
+
+========================  ====================================================
+Figure                    Meaning
+========================  ====================================================
+``cycles_per_kpixel``     Cycles per 1,000 accepted pixels in the window of
+                          the workload run (rows 14 to 29)
+``flush_cycles``          Cycles from the last accepted pixel of the workload
+                          frame to its last output word
+``workload_start_ns``,    Power window of the full load
+``workload_end_ns``
+``half_start_ns``,        Power window of the half load (rows 14 to 21)
+``half_end_ns``
+``quarter_start_ns``,     Power window of the 2-of-5 load (rows 14 to 21)
+``quarter_end_ns``
+``idle_start_ns``,        Idle window of 3,000 cycles, from 200 cycles after
+``idle_end_ns``           the last output word
+========================  ====================================================
