@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# hazelton_nr.toml    Sign-off configuration of Hazelton-NR
+# ----------------------------------------------------------------------------
+
+include = "signoff/hazelton_nr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/hazelton_nr/synth/hazelton_nr.v"
+def   = "build/hazelton_nr/place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hazelton_nr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hazelton_nr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
