@@ -143,6 +143,10 @@ module hazelton_nr
   logic        frame_clear;
   logic        running;
 
+  logic        fine_next_plane;
+  logic [2:0]  fine_next_position;
+  logic        coarse_next_plane;
+  logic [2:0]  coarse_next_position;
   logic        push_valid;
   logic        push_coarse;
   logic        push_plane;
@@ -171,6 +175,7 @@ module hazelton_nr
     .SEARCH_W (SEARCH_W)
   ) u_control (
     .clk             (clk),
+    .scan_en         (scan_en),
     .core_reset      (core_reset),
     .width           (width),
     .pix_valid       (pix_valid),
@@ -191,7 +196,11 @@ module hazelton_nr
     .coarse_ready    (coarse_ready),
     .merge_ready     (merge_ready),
     .frame_clear     (frame_clear),
-    .running         (running),
+    .running              (running),
+    .fine_next_plane      (fine_next_plane),
+    .fine_next_position   (fine_next_position),
+    .coarse_next_plane    (coarse_next_plane),
+    .coarse_next_position (coarse_next_position),
     .push_valid      (push_valid),
     .push_coarse     (push_coarse),
     .push_plane      (push_plane),
@@ -241,6 +250,10 @@ module hazelton_nr
     .frame_clear          (frame_clear),
     .running              (running),
     .width                (width),
+    .fine_next_plane      (fine_next_plane),
+    .fine_next_position   (fine_next_position),
+    .coarse_next_plane    (coarse_next_plane),
+    .coarse_next_position (coarse_next_position),
     .push_valid           (push_valid),
     .push_coarse          (push_coarse),
     .push_plane           (push_plane),
@@ -427,6 +440,7 @@ module hazelton_nr
     .clk                (clk),
     .scan_en            (scan_en),
     .core_reset         (core_reset),
+    .running            (running),
     .release_valid      (release_valid),
     .release_sof        (release_sof),
     .release_eol        (release_eol),

@@ -22,8 +22,19 @@ module hnr_blend #(
   output logic [TAG_WIDTH-1:0]        out_tag
 );
 
+  // A product of weight and pixel is below 2^20, so a sum of n of them
+  // takes 20 + ceil(log2 n) bits
+  function automatic int sum_width(input int terms);
+    sum_width = 20;
+    for (int span = 1; span < terms; span = span * 2) begin
+      sum_width = sum_width + 1;
+    end
+  endfunction
+
   localparam int TERMS         = LANES + 1;
   localparam int FIRST_HALF    = (TERMS + 1) / 2;
+  localparam int FIRST_WIDTH   = sum_width(FIRST_HALF);
+  localparam int SECOND_WIDTH  = sum_width(TERMS - FIRST_HALF);
   localparam int DIVIDE_STAGES = 6;
   localparam int LATENCY       = hnr_pkg::BLEND_LATENCY;
 
@@ -102,8 +113,8 @@ module hnr_blend #(
   // Stage 2: partial sums
   // ==========================================================================
 
-  logic [22:0] first_sum;
-  logic [22:0] second_sum;
+  logic [FIRST_WIDTH-1:0]  first_sum;
+  logic [SECOND_WIDTH-1:0] second_sum;
 
   always_comb begin
     first_sum  = '0;
@@ -116,13 +127,13 @@ module hnr_blend #(
     end
   end
 
-  logic [22:0]          stage2_first_sum;
-  logic [22:0]          stage2_second_sum;
-  logic [11:0]          stage2_weight_sum;
-  logic                 stage2_empty;
-  logic [11:0]          stage2_center;
-  logic [4:0]           stage2_strength;
-  logic [TAG_WIDTH-1:0] stage2_tag;
+  logic [FIRST_WIDTH-1:0]  stage2_first_sum;
+  logic [SECOND_WIDTH-1:0] stage2_second_sum;
+  logic [11:0]             stage2_weight_sum;
+  logic                    stage2_empty;
+  logic [11:0]             stage2_center;
+  logic [4:0]              stage2_strength;
+  logic [TAG_WIDTH-1:0]    stage2_tag;
 
   always_ff @(posedge stage_clock[2]) begin
     stage2_first_sum  <= first_sum;

@@ -9,6 +9,7 @@ module hnr_control
   parameter int LAG      = 64
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        core_reset,
   input  logic [9:0]  width,
 
@@ -41,6 +42,12 @@ module hnr_control
   output logic        frame_clear,
   output logic        running,
 
+  // Next push of each level, known before the slot choice
+  output logic        fine_next_plane,
+  output logic [2:0]  fine_next_position,
+  output logic        coarse_next_plane,
+  output logic [2:0]  coarse_next_position,
+
   // Engine slot
   output logic        push_valid,
   output logic        push_coarse,
@@ -71,7 +78,7 @@ module hnr_control
   localparam int HALF        = window_half(SEARCH_W);
   localparam int EDGES       = 2 * HALF;
   localparam int QUEUE_DEPTH = 8;
-  localparam int QUEUE_ROOM  = 3;
+  localparam int QUEUE_ROOM  = QUEUE_DEPTH - 2 - REDUCE_LATENCY;
   localparam int DRAIN       = 48;
 
   typedef enum logic [1:0] {
@@ -87,12 +94,14 @@ module hnr_control
 
   logic [9:0]  width_last;
   logic [9:0]  width_right;
+  logic [9:0]  width_before_right;
   logic [7:0]  coarse_last;
   logic [12:0] release_delay_start;
 
   always_ff @(posedge clk) begin
     width_last          <= width - 10'd1;
     width_right         <= width - 10'd2;
+    width_before_right  <= width - 10'd3;
     coarse_last         <= width[9:2] - 8'd1;
     release_delay_start <= 13'({width, 3'd0}) + 13'({width, 2'd0}) + 13'({width, 1'd0}) + 13'(LAG);
   end
@@ -112,12 +121,18 @@ module hnr_control
   logic [13:0] plane_rows;
   logic [12:0] coarse_rows;
 
-  assign running     = state == RUN;
-  assign frame_clear = core_reset | (state == SETTLE && settle_count == 2'd3);
+  logic run_flag;
+  logic clear_flag;
+
+  // Per-frame state of every unit clears in the last settle cycle
+  assign running     = run_flag;
+  assign frame_clear = core_reset | clear_flag;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       state        <= IDLE;
+      run_flag     <= 1'b0;
+      clear_flag   <= 1'b0;
       settle_count <= '0;
       drain_count  <= '0;
       drained_seen <= 1'b0;
@@ -133,15 +148,18 @@ module hnr_control
         end
         SETTLE: begin
           settle_count <= settle_count + 2'd1;
+          clear_flag   <= settle_count == 2'd2;
           if (settle_count == 2'd3) begin
-            state <= RUN;
+            state    <= RUN;
+            run_flag <= 1'b1;
           end
         end
         RUN: begin
           drain_count  <= '0;
           drained_seen <= 1'b0;
           if (frame_finished) begin
-            state <= FINISH;
+            state    <= FINISH;
+            run_flag <= 1'b0;
           end
         end
         default: begin
@@ -164,27 +182,47 @@ module hnr_control
   // Coarse sample queue
   // ==========================================================================
 
-  logic [QUEUE_DEPTH-1:0][11:0] queue_sample;
+  // The flags shift so that entry 0 is the head and the slot choice reads
+  // registers only. The samples sit in a circular buffer.
   logic [QUEUE_DEPTH-1:0]       queue_context;
   logic [QUEUE_DEPTH-1:0]       queue_last;
+  logic [QUEUE_DEPTH-1:0][11:0] queue_sample;
   logic [2:0]                   queue_head;
   logic [2:0]                   queue_tail;
   logic [3:0]                   queue_count;
+  logic [3:0]                   queue_write;
   logic                         queue_pop;
+  logic                         queue_gated_clk;
+
+  assign queue_write = queue_count - 4'(queue_pop);
 
   always_ff @(posedge clk) begin
-    if (reduce_valid) begin
-      queue_sample[queue_tail]  <= reduce_sample;
-      queue_context[queue_tail] <= reduce_context;
-      queue_last[queue_tail]    <= reduce_last;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (reduce_valid && queue_write == 4'(entry)) begin
+        queue_context[entry] <= reduce_context;
+        queue_last[entry]    <= reduce_last;
+      end else if (queue_pop && entry < QUEUE_DEPTH - 1) begin
+        queue_context[entry] <= queue_context[entry + 1];
+        queue_last[entry]    <= queue_last[entry + 1];
+      end
     end
+  end
+
+  hnr_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (reduce_valid | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (queue_gated_clk)
+  );
+
+  always_ff @(posedge queue_gated_clk) begin
+    queue_sample[queue_tail] <= reduce_sample;
   end
 
   always_ff @(posedge clk) begin
     if (frame_clear) begin
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
     end else begin
       if (reduce_valid) begin
         queue_tail <= queue_tail + 3'd1;
@@ -192,6 +230,13 @@ module hnr_control
       if (queue_pop) begin
         queue_head <= queue_head + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      queue_count <= '0;
+    end else begin
       queue_count <= queue_count + 4'(reduce_valid) - 4'(queue_pop);
     end
   end
@@ -206,20 +251,30 @@ module hnr_control
   logic [2:0]  edge_count;
   logic [2:0]  fine_position;
 
-  logic [13:0] plane_row;
   logic [8:0]  plane_column;
+  logic        column_zero;
   logic        row_start;
   logic        row_engine;
   logic        row_reduce;
   logic [2:0]  row_top;
 
-  assign plane_row    = row[14:1];
-  assign plane_column = column[9:1];
-  assign row_start    = column == '0 && !in_edges;
-  assign row_engine   = plane_row >= 14'd2 && (!ended || plane_row - 14'd2 < plane_rows);
-  assign row_reduce   = !plane_row[0] && plane_row >= 14'd2
-                        && (!ended || plane_row <= {coarse_rows, 1'b0} + 14'd4);
-  assign row_top      = plane_row >= 14'd4 ? 3'd4 : plane_row[2:0];
+  // Flags of the next row are kept ready and loaded when the row starts.
+  // The end of the frame never changes the flags of the row in progress.
+  logic [13:0] next_plane_row;
+  logic        next_engine;
+  logic        next_reduce;
+  logic [2:0]  next_top;
+
+  assign plane_column   = column[9:1];
+  assign row_start      = column_zero && !in_edges;
+  assign next_plane_row = 14'((row + 15'd1) >> 1);
+
+  always_ff @(posedge clk) begin
+    next_engine <= next_plane_row >= 14'd2 && (!ended || next_plane_row - 14'd2 < plane_rows);
+    next_reduce <= !next_plane_row[0] && next_plane_row >= 14'd2
+                   && (!ended || next_plane_row <= {coarse_rows, 1'b0} + 14'd4);
+    next_top    <= next_plane_row >= 14'd4 ? 3'd4 : next_plane_row[2:0];
+  end
 
   // ==========================================================================
   // Coarse row state
@@ -235,10 +290,18 @@ module hnr_control
   logic        coarse_engine;
   logic        coarse_replay;
   logic [2:0]  coarse_top;
+  logic [12:0] next_coarse_row;
+  logic        next_coarse_engine;
+  logic        next_coarse_replay;
+  logic [2:0]  next_coarse_top;
 
-  assign coarse_engine = coarse_row >= 13'd2 && (!ended || coarse_row - 13'd2 < coarse_rows);
-  assign coarse_replay = ended && coarse_row >= coarse_rows;
-  assign coarse_top    = coarse_row >= 13'd4 ? 3'd4 : coarse_row[2:0];
+  assign next_coarse_row = coarse_row + 13'(coarse_pair);
+
+  always_ff @(posedge clk) begin
+    next_coarse_engine <= next_coarse_row >= 13'd2 && (!ended || next_coarse_row - 13'd2 < coarse_rows);
+    next_coarse_replay <= ended && next_coarse_row >= coarse_rows;
+    next_coarse_top    <= next_coarse_row >= 13'd4 ? 3'd4 : next_coarse_row[2:0];
+  end
 
   // ==========================================================================
   // Output cursor
@@ -248,16 +311,20 @@ module hnr_control
   logic        out_active;
   logic [14:0] out_row;
   logic [9:0]  out_column;
-  logic [13:0] out_plane_row;
+  logic [13:0] next_out_row;
   logic        out_last_column;
+  logic        out_right;
+  logic        out_lower;
+  logic        next_lower;
 
-  assign out_plane_row   = out_row[14:1];
-  assign out_last_column = out_column == width_last;
+  // The flags that gate the slot choice are registers, set one column ahead
+  assign next_out_row = 14'((out_row + 15'd1) >> 1);
+  assign next_lower     = next_out_row[0] && (!ended || next_out_row[13:1] + 13'd1 < coarse_rows);
 
   assign release_column  = out_column[2:0];
-  assign release_right   = out_column >= width_right;
+  assign release_right   = out_right;
   assign release_row_end = out_last_column;
-  assign release_lower   = out_plane_row[0] && (!ended || out_plane_row[13:1] + 13'd1 < coarse_rows);
+  assign release_lower   = out_lower;
   assign release_sof     = out_row == '0 && out_column == '0;
   assign release_eol     = out_last_column;
   assign release_last    = out_last_column && ended && out_row == frame_rows - 15'd1;
@@ -279,7 +346,12 @@ module hnr_control
   logic        fine_go;
   logic        end_take;
 
-  assign coarse_candidate_plane = coarse_in_edges ? coarse_edge_count[0] : queue_context[queue_head];
+  assign coarse_candidate_plane = coarse_in_edges ? coarse_edge_count[0] : queue_context[0];
+
+  assign fine_next_plane      = fine_plane;
+  assign fine_next_position   = fine_position;
+  assign coarse_next_plane    = coarse_candidate_plane;
+  assign coarse_next_position = coarse_position[coarse_candidate_plane];
   assign coarse_go = running && (coarse_in_edges
                      || (queue_count != '0 && coarse_ready[coarse_candidate_plane]));
 
@@ -312,7 +384,7 @@ module hnr_control
       push_first     = !coarse_in_edges && coarse_column[coarse_candidate_plane] == '0;
       push_position  = coarse_position[coarse_candidate_plane];
       push_group_end = !coarse_in_edges && (coarse_position[coarse_candidate_plane] == 3'd4
-                       || queue_last[queue_head]);
+                       || queue_last[0]);
       push_live      = queue_sample[queue_head];
       push_replay    = coarse_replay;
       push_top       = coarse_top;
@@ -347,7 +419,11 @@ module hnr_control
       in_edges      <= 1'b0;
       edge_count    <= '0;
       fine_position <= '0;
+      column_zero   <= 1'b1;
       ended         <= 1'b0;
+      row_engine    <= 1'b0;
+      row_reduce    <= 1'b0;
+      row_top       <= '0;
       frame_rows    <= '0;
       plane_rows    <= '0;
       coarse_rows   <= '0;
@@ -365,7 +441,11 @@ module hnr_control
             edge_count    <= '0;
             row           <= row + 15'd1;
             column        <= '0;
+            column_zero   <= 1'b1;
             fine_position <= '0;
+            row_engine    <= next_engine;
+            row_reduce    <= next_reduce;
+            row_top       <= next_top;
           end else begin
             edge_count <= edge_count + 3'd1;
           end
@@ -373,7 +453,8 @@ module hnr_control
           if (column == width_last) begin
             in_edges <= 1'b1;
           end else begin
-            column <= column + 10'd1;
+            column      <= column + 10'd1;
+            column_zero <= 1'b0;
           end
           if (column[0]) begin
             fine_position <= fine_position == 3'd4 ? 3'd0 : fine_position + 3'd1;
@@ -395,15 +476,21 @@ module hnr_control
       coarse_position   <= '0;
       coarse_in_edges   <= 1'b0;
       coarse_edge_count <= '0;
+      coarse_engine     <= 1'b0;
+      coarse_replay     <= 1'b0;
+      coarse_top        <= '0;
     end else if (coarse_go) begin
       if (coarse_in_edges) begin
         if (coarse_edge_count == 3'(EDGES - 1)) begin
           coarse_in_edges   <= 1'b0;
           coarse_edge_count <= '0;
           coarse_pair       <= !coarse_pair;
-          coarse_row        <= coarse_row + 13'(coarse_pair);
+          coarse_row        <= next_coarse_row;
           coarse_column     <= '0;
           coarse_position   <= '0;
+          coarse_engine     <= next_coarse_engine;
+          coarse_replay     <= next_coarse_replay;
+          coarse_top        <= next_coarse_top;
         end else begin
           coarse_edge_count <= coarse_edge_count + 3'd1;
         end
@@ -412,7 +499,7 @@ module hnr_control
         coarse_position[coarse_candidate_plane] <=
           coarse_position[coarse_candidate_plane] == 3'd4 ? 3'd0
                                                           : coarse_position[coarse_candidate_plane] + 3'd1;
-        if (queue_last[queue_head] && coarse_candidate_plane) begin
+        if (queue_last[0] && coarse_candidate_plane) begin
           coarse_in_edges <= 1'b1;
         end
       end
@@ -423,33 +510,54 @@ module hnr_control
   // Output cursor
   // ==========================================================================
 
-  // The first pixel leaves LAG real pushes after the first push of raw row 14
+  // The first pixel leaves about LAG real pushes after the first push of raw
+  // row 14. The delay counts pushes a cycle late, which moves the start by a
+  // push at most, and the detail store makes every read wait for its write.
+  logic real_push;
+
   assign frame_finished = release_valid && release_last;
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      real_push <= 1'b0;
+    end else begin
+      real_push <= fine_go && !in_edges;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (frame_clear) begin
       release_delay <= release_delay_start;
       out_active    <= 1'b0;
-      out_row       <= '0;
-      out_column    <= '0;
-    end else if (fine_go && !in_edges) begin
-      if (!out_active) begin
-        if (release_delay == '0) begin
-          out_active <= 1'b1;
-        end else begin
-          release_delay <= release_delay - 13'd1;
-        end
+    end else if (real_push && !out_active) begin
+      if (release_delay == '0) begin
+        out_active <= 1'b1;
+      end else begin
+        release_delay <= release_delay - 13'd1;
       end
+    end else if (release_valid && release_last) begin
+      out_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      out_row         <= '0;
+      out_column      <= '0;
+      out_last_column <= 1'b0;
+      out_right       <= 1'b0;
+      out_lower       <= 1'b0;
+    end else begin
       if (release_valid) begin
         if (out_last_column) begin
           out_column <= '0;
           out_row    <= out_row + 15'd1;
+          out_lower  <= next_lower;
         end else begin
           out_column <= out_column + 10'd1;
         end
-        if (release_last) begin
-          out_active <= 1'b0;
-        end
+        out_last_column <= !out_last_column && out_column == width_right;
+        out_right       <= !out_last_column && out_column >= width_before_right;
       end
     end
   end
@@ -474,7 +582,7 @@ module hnr_control
     release_valid |-> !ended || out_row < frame_rows);
 
   coarse_row_order : assert property (@(posedge clk) disable iff (core_reset)
-    (queue_pop && queue_last[queue_head] && coarse_candidate_plane)
+    (queue_pop && queue_last[0] && coarse_candidate_plane)
       |-> coarse_column[1] == coarse_last && coarse_column[0] == coarse_last + 8'd1);
 
 endmodule

@@ -71,15 +71,10 @@ module hnr_detail_rows (
 
   logic [9:0] fine_samples;
   logic [8:0] correction_samples;
-  logic [6:0] correction_row_words;
-  pointer_t   correction_row_pointer;
 
   always_ff @(posedge clk) begin
-    fine_samples           <= width;
-    correction_samples     <= width[9:1];
-    correction_row_words   <= 7'((width + 10'd7) >> 3);
-    correction_row_pointer <= '{macro: 3'(correction_row_words % 7'd5),
-                                address: correction_row_words / 7'd5};
+    fine_samples       <= width;
+    correction_samples <= width[9:1];
   end
 
   // ==========================================================================
@@ -108,7 +103,16 @@ module hnr_detail_rows (
   assign fine_complete       = fine_take && (fine_count == 3'd4 || result_last);
   assign correction_complete = correction_take && (correction_count == 2'd3 || result_last);
 
-  always_ff @(posedge clk) begin
+  logic writer_gated_clk;
+
+  hnr_clock_gate u_writer_gate (
+    .clk       (clk),
+    .enable    (result_valid | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (writer_gated_clk)
+  );
+
+  always_ff @(posedge writer_gated_clk) begin
     if (fine_take) begin
       fine_collect[fine_count * 12 +: 12] <= result_value;
     end
@@ -117,7 +121,7 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge writer_gated_clk) begin
     if (fine_complete) begin
       fine_pending_data                         <= fine_collect;
       fine_pending_data[fine_count * 12 +: 12]  <= result_value;
@@ -160,9 +164,11 @@ module hnr_detail_rows (
   logic [19:0] upper_start [2];
 
   // The lower correction row (r + 1) / 2 is read in odd output rows only, so
-  // it runs through the rows once, starting at row 1.
+  // it runs through the rows once. It starts as output row -1, whose row 0
+  // it passes over without reading, which leaves it at the start of row 1.
   logic        lower_pair;
   logic        lower_odd;
+  logic        lower_skip;
   logic [8:0]  lower_remaining;
   pointer_t    lower_read_pointer [2];
   logic [19:0] lower_read [2];
@@ -173,12 +179,53 @@ module hnr_detail_rows (
   logic [FEEDERS-1:0][1:0] fifo_head;
   logic [FEEDERS-1:0]      pop;
 
+  // A feeder may read its next word once the writer has passed it. The test
+  // is kept per pair in a register, from the word counts of the cycle before,
+  // which only grow, so it can be late but never early.
+  logic [19:0] position [FEEDERS][2];
+  logic [19:0] written [FEEDERS][2];
+  logic [1:0]  readable [FEEDERS];
+  logic [FEEDERS-1:0] pair_now;
+
+  assign pair_now = {lower_pair, upper_pair, fine_pair};
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      position[FINE][pair]  = fine_read[pair];
+      position[UPPER][pair] = upper_read[pair];
+      position[LOWER][pair] = lower_read[pair];
+      written[FINE][pair]   = fine_written[pair];
+      written[UPPER][pair]  = correction_written[pair];
+      written[LOWER][pair]  = correction_written[pair];
+    end
+  end
+
+  for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_readable
+    for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+      logic now_written;
+      logic next_written;
+
+      assign now_written  = position[feeder][pair] < written[feeder][pair];
+      assign next_written = position[feeder][pair] + 20'd1 < written[feeder][pair];
+
+      always_ff @(posedge clk) begin
+        if (frame_clear) begin
+          readable[feeder][pair] <= 1'b0;
+        end else if (read_grant[feeder] && pair_now[feeder] == 1'(pair)) begin
+          readable[feeder][pair] <= next_written;
+        end else begin
+          readable[feeder][pair] <= now_written;
+        end
+      end
+    end
+  end
+
   assign read_request[FINE]  = running && alloc_count[FINE] != 2'(DEPTH)
-                               && fine_read[fine_pair] < fine_written[fine_pair];
+                               && readable[FINE][fine_pair];
   assign read_request[UPPER] = running && alloc_count[UPPER] != 2'(DEPTH)
-                               && upper_read[upper_pair] < correction_written[upper_pair];
-  assign read_request[LOWER] = running && lower_odd && alloc_count[LOWER] != 2'(DEPTH)
-                               && lower_read[lower_pair] < correction_written[lower_pair];
+                               && readable[UPPER][upper_pair];
+  assign read_request[LOWER] = running && lower_odd && !lower_skip && alloc_count[LOWER] != 2'(DEPTH)
+                               && readable[LOWER][lower_pair];
 
   always_ff @(posedge clk) begin
     if (frame_clear) begin
@@ -258,25 +305,29 @@ module hnr_detail_rows (
   always_ff @(posedge clk) begin
     if (frame_clear) begin
       lower_pair      <= 1'b0;
-      lower_odd       <= 1'b0;
+      lower_odd       <= 1'b1;
+      lower_skip      <= 1'b1;
       lower_remaining <= correction_samples;
       for (int pair = 0; pair < 2; pair++) begin
-        lower_read_pointer[pair] <= correction_row_pointer;
-        lower_read[pair]         <= 20'(correction_row_words);
+        lower_read_pointer[pair] <= '0;
+        lower_read[pair]         <= '0;
       end
-    end else if (running && !lower_odd) begin
-      lower_pair <= !lower_pair;
-      lower_odd  <= lower_pair;
-    end else if (read_grant[LOWER]) begin
+    end else if ((running && lower_skip) || read_grant[LOWER]) begin
       lower_read_pointer[lower_pair] <= advance(lower_read_pointer[lower_pair], CORRECTION_ADDRESSES);
       lower_read[lower_pair]         <= lower_read[lower_pair] + 20'd1;
       if (lower_remaining <= 9'd4) begin
         lower_remaining <= correction_samples;
         lower_pair      <= !lower_pair;
         lower_odd       <= !lower_pair;
+        if (lower_pair) begin
+          lower_skip <= 1'b0;
+        end
       end else begin
         lower_remaining <= lower_remaining - 9'd4;
       end
+    end else if (running && !lower_odd) begin
+      lower_pair <= !lower_pair;
+      lower_odd  <= lower_pair;
     end
   end
 
@@ -346,16 +397,50 @@ module hnr_detail_rows (
     end
   end
 
-  for (genvar bank = 0; bank < 5; bank++) begin : g_bank
-    hnr_sram_256x64 u_bank (
-      .clk        (clk),
-      .enable     (macro_enable[bank]),
-      .write      (macro_write[bank]),
-      .address    (macro_address),
-      .write_data (macro_write_data),
-      .read_data  (macro_read_data[bank])
-    );
-  end
+  hnr_sram_256x64 u_bank_0 (
+    .clk        (clk),
+    .enable     (macro_enable[0]),
+    .write      (macro_write[0]),
+    .address    (macro_address),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[0])
+  );
+
+  hnr_sram_256x64 u_bank_1 (
+    .clk        (clk),
+    .enable     (macro_enable[1]),
+    .write      (macro_write[1]),
+    .address    (macro_address),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[1])
+  );
+
+  hnr_sram_256x64 u_bank_2 (
+    .clk        (clk),
+    .enable     (macro_enable[2]),
+    .write      (macro_write[2]),
+    .address    (macro_address),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[2])
+  );
+
+  hnr_sram_256x64 u_bank_3 (
+    .clk        (clk),
+    .enable     (macro_enable[3]),
+    .write      (macro_write[3]),
+    .address    (macro_address),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[3])
+  );
+
+  hnr_sram_256x64 u_bank_4 (
+    .clk        (clk),
+    .enable     (macro_enable[4]),
+    .write      (macro_write[4]),
+    .address    (macro_address),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[4])
+  );
 
   always_ff @(posedge clk) begin
     if (frame_clear) begin
@@ -425,6 +510,8 @@ module hnr_detail_rows (
     logic       enable;
     logic       gated_clk;
     logic [1:0] count;
+    logic [1:0] allocs;
+    logic [1:0] pops;
     logic [1:0] tail;
     logic [1:0] head;
 
@@ -457,19 +544,27 @@ module hnr_detail_rows (
       end
     end
 
+    // Allocations and pops are counted apart, so that the late pop only
+    // enables registers
+    assign count = allocs - pops;
+
     always_ff @(posedge clk) begin
       if (frame_clear) begin
-        count <= '0;
-        tail  <= '0;
-        head  <= '0;
-      end else begin
-        if (read_grant[feeder]) begin
-          tail <= tail == 2'(DEPTH - 1) ? 2'd0 : tail + 2'd1;
-        end
-        if (pop[feeder]) begin
-          head <= head == 2'(DEPTH - 1) ? 2'd0 : head + 2'd1;
-        end
-        count <= count + 2'(read_grant[feeder]) - 2'(pop[feeder]);
+        allocs <= '0;
+        tail   <= '0;
+      end else if (read_grant[feeder]) begin
+        allocs <= allocs + 2'd1;
+        tail   <= tail == 2'(DEPTH - 1) ? 2'd0 : tail + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (frame_clear) begin
+        pops <= '0;
+        head <= '0;
+      end else if (pop[feeder]) begin
+        pops <= pops + 2'd1;
+        head <= head == 2'(DEPTH - 1) ? 2'd0 : head + 2'd1;
       end
     end
 
@@ -572,9 +667,11 @@ module hnr_detail_rows (
 
   logic merge_gated_clk;
 
+  // The slot is chosen in the cycle that loads these registers, so they load
+  // in every cycle of the frame. The merge captures them behind its own gate.
   hnr_clock_gate u_merge_gate (
     .clk       (clk),
-    .enable    (release_valid | core_reset),
+    .enable    (running | core_reset),
     .scan_en   (scan_en),
     .gated_clk (merge_gated_clk)
   );

@@ -97,14 +97,23 @@ module hnr_lane #(
   // Stage 2: squared differences
   // ==========================================================================
 
-  logic [8:0][23:0] stage2_square;
+  logic [8:0][23:0] square;
+
+  always_comb begin
+    for (int tap = 0; tap < 9; tap++) begin
+      square[tap] = stage1_difference[tap] * stage1_difference[tap];
+    end
+  end
+
+  // Bit 1 of a square is always zero, so it is not stored
+  logic [8:0][22:0] stage2_square;
   logic [11:0]      stage2_pixel;
   logic [15:0]      stage2_scale;
   logic             stage2_level;
 
   always_ff @(posedge stage_clock[2]) begin
     for (int tap = 0; tap < 9; tap++) begin
-      stage2_square[tap] <= stage1_difference[tap] * stage1_difference[tap];
+      stage2_square[tap] <= {square[tap][23:2], square[tap][0]};
     end
     stage2_pixel <= stage1_pixel;
     stage2_scale <= stage1_scale;
@@ -120,7 +129,7 @@ module hnr_lane #(
   always_comb begin
     distance = '0;
     for (int tap = 0; tap < 9; tap++) begin
-      distance = distance + stage2_square[tap];
+      distance = distance + {stage2_square[tap][22:1], 1'b0, stage2_square[tap][0]};
     end
   end
 

@@ -6,6 +6,7 @@ module hnr_merge (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        core_reset,
+  input  logic        running,
 
   // Merge slot
   input  logic        release_valid,
@@ -13,7 +14,7 @@ module hnr_merge (
   input  logic        release_eol,
   input  logic        release_last,
 
-  // Samples, registered in the cycle after the slot
+  // Samples, loaded in every cycle after a slot
   input  logic [11:0]        merge_fine,
   input  logic signed [12:0] merge_upper_first,
   input  logic signed [12:0] merge_upper_second,
@@ -29,32 +30,72 @@ module hnr_merge (
 );
 
   // ==========================================================================
-  // Stage 1: slot flags beside the samples
+  // Slot flags beside the samples
   // ==========================================================================
 
-  logic       sample_valid;
-  logic       sample_enable;
-  logic       sample_gated_clk;
-  logic [2:0] sample_flags;
+  logic       slot_valid;
+  logic       slot_gated_clk;
+  logic [2:0] slot_flags;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= release_valid;
+    end
+  end
+
+  // The slot is chosen in the cycle that loads this stage
+  hnr_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (running | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (slot_gated_clk)
+  );
+
+  always_ff @(posedge slot_gated_clk) begin
+    slot_flags <= {release_sof, release_eol, release_last};
+  end
+
+  // ==========================================================================
+  // Stage 1: samples held for the arithmetic
+  // ==========================================================================
+
+  logic                sample_valid;
+  logic                sample_enable;
+  logic                sample_gated_clk;
+  logic [11:0]         sample_fine;
+  logic signed [12:0]  sample_upper_first;
+  logic signed [12:0]  sample_upper_second;
+  logic signed [12:0]  sample_lower_first;
+  logic signed [12:0]  sample_lower_second;
+  logic [2:0]          sample_flags;
+  logic                slot_enable;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       sample_valid <= 1'b0;
     end else begin
-      sample_valid <= release_valid;
+      sample_valid <= slot_valid;
     end
-    sample_enable <= release_valid | core_reset;
+    slot_enable   <= release_valid | core_reset;
+    sample_enable <= slot_valid | core_reset;
   end
 
   hnr_clock_gate u_sample_gate (
     .clk       (clk),
-    .enable    (release_valid | core_reset),
+    .enable    (slot_enable),
     .scan_en   (scan_en),
     .gated_clk (sample_gated_clk)
   );
 
   always_ff @(posedge sample_gated_clk) begin
-    sample_flags <= {release_sof, release_eol, release_last};
+    sample_fine         <= merge_fine;
+    sample_upper_first  <= merge_upper_first;
+    sample_upper_second <= merge_upper_second;
+    sample_lower_first  <= merge_lower_first;
+    sample_lower_second <= merge_lower_second;
+    sample_flags        <= slot_flags;
   end
 
   // ==========================================================================
@@ -63,8 +104,8 @@ module hnr_merge (
 
   logic signed [14:0] correction_sum;
 
-  assign correction_sum = 15'(merge_upper_first) + 15'(merge_upper_second)
-                        + 15'(merge_lower_first) + 15'(merge_lower_second);
+  assign correction_sum = 15'(sample_upper_first) + 15'(sample_upper_second)
+                        + 15'(sample_lower_first) + 15'(sample_lower_second);
 
   logic                sum_valid;
   logic                sum_enable;
@@ -91,7 +132,7 @@ module hnr_merge (
 
   always_ff @(posedge sum_gated_clk) begin
     sum_correction <= correction_sum;
-    sum_fine       <= merge_fine;
+    sum_fine       <= sample_fine;
     sum_flags      <= sample_flags;
   end
 
@@ -125,7 +166,7 @@ module hnr_merge (
   );
 
   always_ff @(posedge out_gated_clk) begin
-    pix_data <= {4'd0, clamped};
+    pix_data                     <= {4'd0, clamped};
     {pix_sof, pix_eol, pix_last} <= sum_flags;
   end
 

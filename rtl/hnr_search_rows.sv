@@ -10,6 +10,12 @@ module hnr_search_rows (
   input  logic        running,
   input  logic [9:0]  width,
 
+  // Next push of each level
+  input  logic        fine_next_plane,
+  input  logic [2:0]  fine_next_position,
+  input  logic        coarse_next_plane,
+  input  logic [2:0]  coarse_next_position,
+
   // Engine slot
   input  logic        push_valid,
   input  logic        push_coarse,
@@ -121,13 +127,17 @@ module hnr_search_rows (
     logic [8:0] remaining;
     logic       last_group;
     logic [1:0] count;
+    logic [1:0] allocs;
+    logic [1:0] pops;
     logic       tail;
     logic       head;
     logic [1:0] writes_due;
+    logic [1:0] writes_asked;
+    logic [1:0] writes_done;
     logic       single_group;
+    location_t  write_location [ENTRIES];
 
     assign single_group = (stream < 2 ? fine_columns : coarse_columns) <= 9'd5;
-    location_t  write_location [ENTRIES];
 
     logic [3:0][2:0] offset_macro;
     logic [3:0][7:0] offset_address;
@@ -185,28 +195,43 @@ module hnr_search_rows (
       end
     end
 
-    // Entry bookkeeping
+    // Entry bookkeeping. Allocations and pops are counted apart, so that the
+    // late pop only enables a register.
+    assign count = allocs - pops;
+    assign tail  = allocs[0];
+    assign head  = pops[0];
+
     always_ff @(posedge clk) begin
       if (frame_clear) begin
-        count <= '0;
-        tail  <= 1'b0;
-        head  <= 1'b0;
-      end else begin
-        if (read_grant[stream]) begin
-          tail <= !tail;
-        end
-        if (pop[stream]) begin
-          head <= !head;
-        end
-        count <= count + 2'(read_grant[stream]) - 2'(pop[stream]);
+        allocs <= '0;
+      end else if (read_grant[stream]) begin
+        allocs <= allocs + 2'd1;
       end
     end
 
     always_ff @(posedge clk) begin
       if (frame_clear) begin
-        writes_due <= '0;
-      end else begin
-        writes_due <= writes_due + 2'(pop[stream]) - 2'(write_grant[stream]);
+        pops <= '0;
+      end else if (pop[stream]) begin
+        pops <= pops + 2'd1;
+      end
+    end
+
+    assign writes_due = writes_asked - writes_done;
+
+    always_ff @(posedge clk) begin
+      if (frame_clear) begin
+        writes_asked <= '0;
+      end else if (pop[stream]) begin
+        writes_asked <= writes_asked + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (frame_clear) begin
+        writes_done <= '0;
+      end else if (write_grant[stream]) begin
+        writes_done <= writes_done + 2'd1;
       end
     end
 
@@ -275,8 +300,8 @@ module hnr_search_rows (
   // ==========================================================================
 
   logic [STREAMS-1:0]        pending_valid;
-  logic [STREAMS-1:0][59:0]  pending_data;
-  location_t [STREAMS-1:0]   pending_location;
+  logic [59:0]               pending_data [STREAMS];
+  location_t                 pending_location [STREAMS];
 
   assign write_request = pending_valid;
 
@@ -315,16 +340,50 @@ module hnr_search_rows (
     end
   end
 
-  for (genvar bank = 0; bank < 5; bank++) begin : g_bank
-    hnr_sram_256x64 u_bank (
-      .clk        (clk),
-      .enable     (macro_enable[bank]),
-      .write      (macro_write[bank]),
-      .address    (macro_address[bank]),
-      .write_data (macro_write_data),
-      .read_data  (macro_read_data[bank])
-    );
-  end
+  hnr_sram_256x64 u_bank_0 (
+    .clk        (clk),
+    .enable     (macro_enable[0]),
+    .write      (macro_write[0]),
+    .address    (macro_address[0]),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[0])
+  );
+
+  hnr_sram_256x64 u_bank_1 (
+    .clk        (clk),
+    .enable     (macro_enable[1]),
+    .write      (macro_write[1]),
+    .address    (macro_address[1]),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[1])
+  );
+
+  hnr_sram_256x64 u_bank_2 (
+    .clk        (clk),
+    .enable     (macro_enable[2]),
+    .write      (macro_write[2]),
+    .address    (macro_address[2]),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[2])
+  );
+
+  hnr_sram_256x64 u_bank_3 (
+    .clk        (clk),
+    .enable     (macro_enable[3]),
+    .write      (macro_write[3]),
+    .address    (macro_address[3]),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[3])
+  );
+
+  hnr_sram_256x64 u_bank_4 (
+    .clk        (clk),
+    .enable     (macro_enable[4]),
+    .write      (macro_write[4]),
+    .address    (macro_address[4]),
+    .write_data (macro_write_data),
+    .read_data  (macro_read_data[4])
+  );
 
   // ==========================================================================
   // Read return
@@ -411,8 +470,12 @@ module hnr_search_rows (
   // ==========================================================================
 
   logic [1:0]       push_stream;
-  logic [3:0][59:0] head_words;
-  logic [3:0][11:0] head_samples;
+  logic [3:0][59:0] fine_words;
+  logic [3:0][59:0] coarse_words;
+  logic [3:0][11:0] fine_samples;
+  logic [3:0][11:0] coarse_samples;
+  location_t        fine_location;
+  location_t        coarse_location;
 
   assign push_stream = {push_coarse, push_plane};
 
@@ -423,15 +486,23 @@ module hnr_search_rows (
     end
   end
 
+  // Ages above the top of the plane
   always_comb begin
-    head_words = '0;
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      if (push_stream == 2'(stream)) begin
-        head_words = entry_words[stream][fifo_head[stream]];
-      end
-    end
     for (int age = 0; age < 4; age++) begin
-      head_samples[age] = head_words[age][push_position * 12 +: 12];
+      push_above[age] = 3'(age) < 3'd4 - push_top;
+    end
+  end
+
+  // Both candidates are selected before the slot choice, which then picks one
+  assign fine_words      = entry_words[{1'b0, fine_next_plane}][fifo_head[{1'b0, fine_next_plane}]];
+  assign coarse_words    = entry_words[{1'b1, coarse_next_plane}][fifo_head[{1'b1, coarse_next_plane}]];
+  assign fine_location   = entry_write[{1'b0, fine_next_plane}][fifo_head[{1'b0, fine_next_plane}]];
+  assign coarse_location = entry_write[{1'b1, coarse_next_plane}][fifo_head[{1'b1, coarse_next_plane}]];
+
+  always_comb begin
+    for (int age = 0; age < 4; age++) begin
+      fine_samples[age]   = fine_words[age][fine_next_position * 12 +: 12];
+      coarse_samples[age] = coarse_words[age][coarse_next_position * 12 +: 12];
     end
   end
 
@@ -446,7 +517,10 @@ module hnr_search_rows (
   logic             select_group_end;
   logic [11:0]      select_live;
   logic             select_replay;
-  logic [2:0]       select_top;
+  logic             select_top_row;
+  logic [3:0]       select_above;
+  logic [1:0]       select_row_zero;
+  logic [3:0]       push_above;
   logic             select_engine;
   logic             select_reduce;
   logic             select_last;
@@ -461,9 +535,12 @@ module hnr_search_rows (
     end
   end
 
+  // The slot is chosen in the cycle that loads this stage, so its gate opens
+  // for the whole frame. The stage feeds no arithmetic, and select_valid
+  // marks its contents, so it loads in every cycle of the frame.
   hnr_clock_gate u_select_gate (
     .clk       (clk),
-    .enable    (push_valid | core_reset),
+    .enable    (running | core_reset),
     .scan_en   (scan_en),
     .gated_clk (select_gated_clk)
   );
@@ -477,12 +554,14 @@ module hnr_search_rows (
     select_group_end <= push_group_end;
     select_live      <= push_live;
     select_replay    <= push_replay;
-    select_top       <= push_top;
+    select_top_row   <= push_top == 3'd0;
+    select_above     <= push_above;
+    select_row_zero  <= 2'(3'd4 - push_top);
     select_engine    <= push_engine;
     select_reduce    <= push_reduce;
     select_last      <= push_last;
-    select_samples   <= head_samples;
-    select_location  <= entry_write[push_stream][fifo_head[push_stream]];
+    select_samples   <= push_coarse ? coarse_samples : fine_samples;
+    select_location  <= push_coarse ? coarse_location : fine_location;
   end
 
   // ==========================================================================
@@ -499,17 +578,17 @@ module hnr_search_rows (
   always_comb begin
     if (!select_replay) begin
       live_sample = select_live;
-    end else if (select_top == 3'd0) begin
+    end else if (select_top_row) begin
       live_sample = '0;
     end else begin
       live_sample = select_samples[3];
     end
     assembled[4] = live_sample;
     for (int age = 0; age < 4; age++) begin
-      if (select_top == 3'd0) begin
+      if (select_top_row) begin
         assembled[age] = live_sample;
-      end else if (3'(age) < 3'd4 - select_top) begin
-        assembled[age] = select_samples[3'd4 - select_top];
+      end else if (select_above[age]) begin
+        assembled[age] = select_samples[select_row_zero];
       end else begin
         assembled[age] = select_samples[age];
       end
@@ -558,22 +637,40 @@ module hnr_search_rows (
   // Live row write-back
   // ==========================================================================
 
-  logic [STREAMS-1:0][59:0] collect;
-
-  always_ff @(posedge clk) begin
-    if (select_valid && !select_edge) begin
-      collect[select_stream][select_position * 12 +: 12] <= live_sample;
-    end
-  end
+  logic [STREAMS-1:0] select_enable;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (select_valid && !select_edge && select_group_end && select_stream == 2'(stream)) begin
-        pending_data[stream] <= collect[stream];
-        pending_data[stream][select_position * 12 +: 12] <= live_sample;
-        pending_location[stream] <= select_location;
+      select_enable[stream] <= (push_valid && push_stream == 2'(stream)) | core_reset;
+    end
+  end
+
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_collect
+    logic        gated_clk;
+    logic [59:0] collect;
+    logic [59:0] word;
+    location_t   location;
+
+    hnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (select_enable[stream]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (select_valid && !select_edge) begin
+        collect[select_position * 12 +: 12] <= live_sample;
+      end
+      if (select_valid && !select_edge && select_group_end) begin
+        word                             <= collect;
+        word[select_position * 12 +: 12] <= live_sample;
+        location                         <= select_location;
       end
     end
+
+    assign pending_data[stream]     = word;
+    assign pending_location[stream] = location;
   end
 
   always_ff @(posedge clk) begin
@@ -601,6 +698,30 @@ module hnr_search_rows (
     group_missing : assert property (@(posedge clk) disable iff (core_reset)
       (push_valid && !push_edge && push_stream == 2'(stream)) |-> entry_valid[stream][fifo_head[stream]]);
   end
+
+  // A group is never read while the live samples of a word it covers are
+  // still on their way back to the store
+  logic read_stale;
+
+  always_comb begin
+    read_stale = 1'b0;
+    for (int age = 0; age < 4; age++) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (pending_valid[stream] && pending_location[stream].macro == request_macro[read_stream][age]
+            && pending_location[stream].address == request_address[read_stream][age]) begin
+          read_stale = 1'b1;
+        end
+      end
+      if (select_valid && !select_edge && select_group_end
+          && select_location.macro == request_macro[read_stream][age]
+          && select_location.address == request_address[read_stream][age]) begin
+        read_stale = 1'b1;
+      end
+    end
+  end
+
+  read_after_write : assert property (@(posedge clk) disable iff (core_reset)
+    read_any |-> !read_stale);
 
   one_bank_access : assert property (@(posedge clk) disable iff (core_reset)
     !(write_any && read_any));
