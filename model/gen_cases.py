@@ -556,7 +556,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
-    parser.add_argument("--search", default="3x3",
+    parser.add_argument("--search", default="5x1",
                         help="search window SEARCH_W x SEARCH_H of the RTL")
     args = parser.parse_args()
     search_w, search_h = (int(v) for v in args.search.split("x"))

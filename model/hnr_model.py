@@ -163,7 +163,7 @@ def denoise_plane(plane, index, cfg, search_w, search_h):
     return np.clip(fine + expand(correction, h, w), 0, 4095)
 
 
-def denoise_frame(raw, cfg, search_w=3, search_h=3):
+def denoise_frame(raw, cfg, search_w=5, search_h=1):
     """Denoise a raw frame of whole rows, width a multiple of 4."""
     raw = np.asarray(raw, dtype=np.int64)
     out = raw.copy()
@@ -231,7 +231,7 @@ def emit_frame(rows, cfg, search_w, search_h):
     return result
 
 
-def run_stream(words, search_w=3, search_h=3, cfg=None):
+def run_stream(words, search_w=5, search_h=1, cfg=None):
     """Output words for a list of input words, in the order the block sends them.
 
     Returns the output words and the configuration left at the end. A frame

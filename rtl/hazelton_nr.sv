@@ -5,8 +5,8 @@
 module hazelton_nr
   import hnr_pkg::*;
 #(
-  parameter int SEARCH_W = 3,
-  parameter int SEARCH_H = 3
+  parameter int SEARCH_W = 5,
+  parameter int SEARCH_H = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
