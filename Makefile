@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------------
+# Makefile    Hazelton-NR implementation flow
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+DESIGN    := hazelton_nr
+BUILD     := build/$(DESIGN)
+THREADS   := 4
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_BLOCK    := flow/$(DESIGN)
+export FLOW_BUILD    := $(BUILD)
+export FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+export FLOW_THREADS  := $(THREADS)
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL          := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC          := $(sort $(wildcard constraints/*.sdc))
+SETUP        := $(FLOW_BLOCK)/setup.tcl
+
+export FLOW_RTL := $(RTL)
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+
+NETLIST   := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN := $(BUILD)/floorplan.odb
+GPLACE    := $(BUILD)/gplace.odb
+PLACE     := $(BUILD)/place.odb
+PICTURE   := $(BUILD)/place.png
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds a hash of its stage's inputs and is rewritten only when that
+# hash changes, so a stage runs again on new content, not on new dates.
+STAMPS := $(BUILD)/stamps
+
+INPUTS_synth     := $(RTL) $(SDC) $(SETUP) tools/synth.tcl tools/tools.mk
+INPUTS_floorplan := $(NETLIST) $(SDC) $(SETUP) tools/tools.mk \
+                    $(addprefix flow/lib/,read.tcl scan.tcl pdn.tcl) $(FLOW_BLOCK)/floorplan.tcl
+INPUTS_gplace    := $(FLOORPLAN) $(SDC) $(SETUP) tools/tools.mk \
+                    $(addprefix flow/lib/,read.tcl scan.tcl report.tcl global_place.tcl) $(FLOW_BLOCK)/clock.tcl
+INPUTS_place     := $(GPLACE) $(SDC) $(SETUP) tools/tools.mk \
+                    $(addprefix flow/lib/,read.tcl report.tcl detail_place.tcl) \
+                    $(FLOW_BLOCK)/clock.tcl $(FLOW_BLOCK)/eco.tcl
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.hash: $(NETLIST)
+$(STAMPS)/gplace.hash: $(FLOORPLAN)
+$(STAMPS)/place.hash: $(GPLACE)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan gplace place view
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+gplace: $(GPLACE)
+place: $(PLACE)
+view: $(PICTURE)
+
+$(NETLIST): $(STAMPS)/synth.hash
+	@mkdir -p $(BUILD)/logs
+	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/logs/synth.log
+
+$(FLOORPLAN): $(STAMPS)/floorplan.hash
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) $(FLOW_BLOCK)/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
+
+$(GPLACE): $(STAMPS)/gplace.hash
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/lib/global_place.tcl 2>&1 | tee $(BUILD)/logs/gplace.log
+
+$(PLACE): $(STAMPS)/place.hash
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/lib/detail_place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+
+# The placed picture for the README, drawn from the DEF
+$(PICTURE): $(PLACE) flow/lib/view.tcl
+	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/lib/view.tcl \
+	    2>&1 | tee $(BUILD)/logs/view.log
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan eqcheck eqcheck-synth eqcheck-gplace eqcheck-place early ci-flow
+
+# The placed design against the floorplan and scan targets
+CHECK_DEF ?= $(PLACE:.odb=.def)
+
+check-floorplan: $(CHECK_DEF:.def=.odb)
+	CHECK_DEF=$(CHECK_DEF) openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	    2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# Equivalence of each netlist with the RTL
+eqcheck: eqcheck-synth eqcheck-place
+
+eqcheck-synth: $(NETLIST)
+	$(EQCHECK_RUN) synth $(NETLIST) 2>&1 | tee $(BUILD)/logs/eqcheck_synth.log
+
+eqcheck-gplace: $(GPLACE)
+	$(EQCHECK_RUN) gplace $(GPLACE:.odb=.v) 2>&1 | tee $(BUILD)/logs/eqcheck_gplace.log
+
+eqcheck-place: $(PLACE)
+	$(EQCHECK_RUN) place $(PLACE:.odb=.v) 2>&1 | tee $(BUILD)/logs/eqcheck_place.log
+
+# Constraints and taps before routing, on a placed DEF
+EARLY_DEF ?= $(PLACE:.odb=.def)
+
+early: $(EARLY_DEF:.def=.odb)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) 2>&1 | tee $(BUILD)/logs/early.log
+
+# The continuous-integration part of the flow: through global placement
+ci-flow:
+	$(MAKE) gplace
+	$(MAKE) check-floorplan CHECK_DEF=$(GPLACE:.odb=.def)
+	$(MAKE) eqcheck-gplace
+	$(MAKE) early EARLY_DEF=$(GPLACE:.odb=.def)
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: clean FORCE
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

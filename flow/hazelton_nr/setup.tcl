@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# setup.tcl    Hazelton-NR settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+set design_name  hazelton_nr
+set platform_dir $::env(FLOW_PLATFORM)
+set build_dir    $::env(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Libraries and constraints
+# ----------------------------------------------------------------------------
+
+# Timing is closed at SS (0.63 V, 100 C). RVT is read first, so that it sets
+# the units and gives the flops and tie cells; LVT and SLVT follow.
+set vt_flavors {RVT LVT SLVT}
+set lib_dir    $platform_dir/lib/NLDM
+
+set slow_libs {}
+foreach vt $vt_flavors {
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# The macro has a typical view only, derated in the SDC
+set macro_master fakeram_256x64
+set macro_libs   [list $lib_dir/$macro_master.lib]
+
+set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/$macro_master.lef]
+
+set sdc_func constraints/hazelton_nr_func.sdc
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN for the scan swap.
+# The rest is the platform's list, less ICG*, which the RTL instantiates.
+# Synthesis maps to no scan flop, since the swap puts them in after the
+# floorplan, while layout may size them.
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set synth_dont_use [concat $dont_use SDF*]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization 0.53
+set core_aspect      1.5
+set core_margin      2.16
+set site_name        asap7sc7p5t
+
+set search_macros  {u_search.*}
+set detail_macros  {u_detail.*}
+set search_pins_to east
+set detail_pins_to west
+set macro_channel  15.0
+set macro_halo     2.0
+
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_across M4
+set pin_layer_along  M5
+set pin_pitch_stream 0.864
+set pin_pitch_south  0.480
+set clock_pin_offset 4.32
+
+set stream_in_pins  {in_valid in_ready in_sof in_eol in_pkt in_data[*]}
+set stream_out_pins {out_valid out_ready out_sof out_eol out_pkt out_data[*]}
+set south_pins      {rst_n scan_en scan_in[*] scan_out[*]}
+set clock_pin       clk
+
+set signal_layers M2-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width    0.018
+set rail_pitch    0.54
+set m5_width      0.12
+set m5_spacing    0.072
+set m5_pitch      5.4
+set m5_offset     0.3
+set m6_width      0.288
+set m6_spacing    0.096
+set m6_pitch      5.4
+set m6_offset     0.513
+set mesh_width    1.6
+set mesh_spacing  3.8
+set mesh_pitch    10.8
+set mesh_offset   2.0
+
+# Cut pitches that keep the stacked vias within the spacing rules of V6 and V8
+set cut_pitch_m5_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains   16
+set scan_enable   scan_en
+set scan_in_port  scan_in
+set scan_out_port scan_out
+set reset_port    rst_n
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.62
+set max_fanout    24

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# read.tcl    Libraries, design and constraints of a stage
+# ----------------------------------------------------------------------------
+#
+# The stage sets stage_input to the synthesized netlist or to the database
+# of the stage before, after it has sourced the block's setup.tcl.
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+if {[file extension $stage_input] eq ".odb"} {
+    read_db $stage_input
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+}
+
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+}
+
+if {[file extension $stage_input] ne ".odb"} {
+    read_verilog $stage_input
+    link_design $design_name
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and wires
+# ----------------------------------------------------------------------------
+
+read_sdc $sdc_func
+
+source $platform_dir/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use $dont_use
