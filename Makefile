@@ -97,6 +97,11 @@ $(PICTURE): $(PLACE) flow/lib/view.tcl
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/lib/view.tcl \
 	    2>&1 | tee $(BUILD)/logs/view.log
 
+# The README's picture, scaled down from the placed picture (ImageMagick)
+.PHONY: readme-picture
+readme-picture: $(PICTURE)
+	convert $(PICTURE) -resize 600x doc/images/hazelton_nr_placed.png
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -134,6 +139,18 @@ ci-flow:
 	$(MAKE) check-floorplan CHECK_DEF=$(GPLACE:.odb=.def)
 	$(MAKE) eqcheck-gplace
 	$(MAKE) early EARLY_DEF=$(GPLACE:.odb=.def)
+
+# Sign-off of the function: lock, design, bench, coverage and mutants
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff-function 2>&1 | tee $(BUILD)/logs/function.log
+
+# Everything that runs on each landing
+.PHONY: ci function
+ci:
+	@mkdir -p $(BUILD)/logs
+	$(MAKE) function
+	$(MAKE) ci-flow
 
 # ----------------------------------------------------------------------------
 # Housekeeping

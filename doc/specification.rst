@@ -294,21 +294,24 @@ not change with the window, and the throughput changes only through HALF.
 A five-column window has HALF = 3, which gives 2,596 slots per four-row
 period and 1,268 cycles per 1,000 pixels, still within the limit of 1,270.
 
-The legal windows are listed below. The cell counts, cell areas and core
-sizes are filled in from the recorded trial synthesis runs. The window is
-then set to the legal value whose count is nearest 50,000, and the outline
-(section 9.1) is fixed from that netlist at RTL freeze. The sign-off limit
-on the cell count is 100,000.
+The legal windows are listed below with the trial synthesis of each, all
+from one RTL at SS with registers kept (run record window-trial). The window
+is set to the legal value whose count is nearest 50,000, which is 5 x 1, and
+the outline (section 9.1) is fixed from that netlist at RTL freeze. The
+sign-off limit on the cell count is 100,000.
 
-==========  ======  ======  ==============  ========  ===============  ========
-Window      Lanes   HALF    Cycles per      Cells     Cell area        Core
-                            1,000 pixels              (um2)            (um)
-==========  ======  ======  ==============  ========  ===============  ========
-3 x 1       2       2       1,262
-3 x 3       8       2       1,262
-5 x 1       4       3       1,268
-5 x 3       14      3       1,268
-==========  ======  ======  ==============  ========  ===============  ========
+==========  ======  ======  ==============  ========  ===============
+Window      Lanes   HALF    Cycles per      Cells     Cell area
+                            1,000 pixels              (um2)
+==========  ======  ======  ==============  ========  ===============
+3 x 1       2       2       1,262           43,582    6,860
+3 x 3       8       2       1,262           78,376    11,767
+5 x 1       4       3       1,268           55,804    8,628
+5 x 3       14      3       1,268           113,830   16,713
+==========  ======  ======  ==============  ========  ===============
+
+The 5 x 1 netlist that the flow places (55,762 cells, 8,777 um2) gives a
+core of 212.33 x 140.40 um at 53.0% starting utilization.
 
 9. Floorplan
 ============
