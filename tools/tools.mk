@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# tools.mk    Commands of the synthesis, layout and equivalence tools
+# tools.mk    Commands of the synthesis, layout, simulation and equivalence tools
 # ----------------------------------------------------------------------------
 
 # Synthesis (gatesyn), by its Tcl script
@@ -10,3 +10,14 @@ PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 
 # Equivalence of a netlist with the RTL (eqcheck, reference by gatesyn)
 EQCHECK_RUN = python3 tools/eqcheck.py
+
+# Simulation (Poppy), four-state, compiled and run at once:
+# $(call SIM_RUN,TOP,OPTIONS AND FILES)
+SIM_RUN = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top $(1) $(2)
+
+# Cell and macro models as library files, without their timing
+SIM_MODELS = -nospecify $(foreach file,$(1),-v $(file))
+
+# The design's assertions see unknown state before reset has acted and
+# fail there, so the reset check leaves them to the testbench.
+SIM_NO_ASSERT = --no-assert
