@@ -153,6 +153,63 @@ ci:
 	$(MAKE) ci-flow
 
 # ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-shift reset-xcheck
+
+CHECKS     ?= $(BUILD)/checks
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
+
+# NETLIST, the synthesized netlist above, names the netlist to check when it
+# is given on the command line. Otherwise the latest stitched one is checked,
+# the routed netlist once it exists.
+STITCHED      := final route cts place gplace
+CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(firstword \
+                     $(wildcard $(patsubst %,$(BUILD)/%.v,$(STITCHED)))))
+
+# The kit has RVT models only. LVT and SLVT cells behave alike, so their
+# models are copies with the suffix renamed and the shared primitives left out.
+RVT_MODELS  := $(sort $(wildcard $(KIT_MODELS)/stdcell/asap7sc7p5t_*_RVT_*.v))
+VT_MODELS   := $(foreach vt,L SL,$(patsubst $(KIT_MODELS)/stdcell/%,$(CHECKS)/cells/$(vt)/%,$(RVT_MODELS)))
+CELL_MODELS := $(RVT_MODELS) $(VT_MODELS) $(KIT_MODELS)/stdcell/empty.v $(KIT_MODELS)/fakeram_256x64.v
+
+$(CHECKS)/cells/L/%.v: $(KIT_MODELS)/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/cells/SL/%.v: $(KIT_MODELS)/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# The macro model prints a line for every access with an unknown address.
+# Shift and reset make many, so those lines go to the log only.
+QUIET_MACRO := grep -v 'in fakeram_256x64$$'
+
+# Every chain flushed in shift mode, from scan_in to scan_out
+scan-shift: $(VT_MODELS)
+	@test -f "$(CHECK_NETLIST)" || { echo "scan-shift: FAIL, no stitched netlist '$(CHECK_NETLIST)'"; exit 1; }
+	@mkdir -p $(CHECKS)/scan
+	tclsh scripts/scan_chains.tcl $(CHECK_NETLIST) $(CHECKS)/scan/chains.txt
+	$(call SIM_RUN,scan_shift_tb,$(call SIM_MODELS,$(CELL_MODELS)) $(CHECK_NETLIST) tb/scan_shift_tb.sv) \
+	    +chains=$(CHECKS)/scan/chains.txt 2>&1 | tee $(CHECKS)/scan/shift.log | $(QUIET_MACRO)
+	@grep -q '^scan shift: .*, 16 of 16 chains pass$$' $(CHECKS)/scan/shift.log
+
+# Control outputs known after a minimum reset from an unknown state, on the
+# RTL and on NETLIST when it is given
+reset-xcheck: $(VT_MODELS)
+	@mkdir -p $(CHECKS)/reset
+	$(call SIM_RUN,reset_xcheck_tb,$(SIM_NO_ASSERT) $(call SIM_MODELS,$(CELL_MODELS)) $(RTL) tb/reset_xcheck_tb.sv) \
+	    2>&1 | tee $(CHECKS)/reset/rtl.log | $(QUIET_MACRO)
+	@grep -q '^reset check: 5 of 5 outputs known$$' $(CHECKS)/reset/rtl.log
+ifeq ($(origin NETLIST),command line)
+	@test -f "$(NETLIST)" || { echo "reset-xcheck: FAIL, no netlist '$(NETLIST)'"; exit 1; }
+	$(call SIM_RUN,reset_xcheck_tb,$(call SIM_MODELS,$(CELL_MODELS)) $(NETLIST) tb/reset_xcheck_tb.sv) \
+	    2>&1 | tee $(CHECKS)/reset/netlist.log | $(QUIET_MACRO)
+	@grep -q '^reset check: 5 of 5 outputs known$$' $(CHECKS)/reset/netlist.log
+endif
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 

@@ -261,7 +261,10 @@ First edge to sample ``rst_n`` high          Release starts
 Three edges later                            ``in_ready`` may rise
 ===========================================  =================================
 
-Words transferred before edge k+2 are discarded by the reset. The minimum
+Words transferred before edge k+2 are discarded by the reset. The
+``scan_out`` ports carry the last flop of each scan chain in every mode.
+Most chains end on table or data registers that have no reset, so their
+value in the functional mode is unspecified and must not be used. The minimum
 reset length is four cycles of ``clk`` with ``rst_n`` low. After reset the
 configuration registers hold their reset values, every pipeline is empty
 and the block waits for a frame or a packet.
