@@ -139,7 +139,7 @@ module hnr_blend #(
     stage2_first_sum  <= first_sum;
     stage2_second_sum <= second_sum;
     stage2_weight_sum <= stage1_weight_sum;
-    stage2_empty      <= stage1_weight_sum == 12'd0;
+    stage2_empty      <= stage1_weight_sum == 12'd0 || stage1_strength == 5'd0;
     stage2_center     <= stage1_center;
     stage2_strength   <= stage1_strength;
     stage2_tag        <= stage1_tag;
@@ -269,7 +269,9 @@ module hnr_blend #(
   // Stage 10: average and its offset from the center
   // ==========================================================================
 
-  // All weights zero leaves the center sample unchanged
+  // All weights zero leaves the center sample unchanged. Strength zero also
+  // takes the center, through the empty flag set at stage 2 where there is
+  // slack, so that unknown weight table entries cannot reach the result.
   logic [11:0] average;
   logic [12:0] offset;
 

@@ -86,17 +86,17 @@ module hnr_detail_rows (
   logic        fine_complete;
   logic        correction_complete;
 
-  logic [59:0] fine_collect;
-  logic [2:0]  fine_count;
-  logic        fine_pending;
-  logic [59:0] fine_pending_data;
-  logic        fine_pending_pair;
+  logic [4:0][11:0] fine_collect;
+  logic [2:0]       fine_count;
+  logic             fine_pending;
+  logic [4:0][11:0] fine_pending_data;
+  logic             fine_pending_pair;
 
-  logic [51:0] correction_collect;
-  logic [1:0]  correction_count;
-  logic        correction_pending;
-  logic [51:0] correction_pending_data;
-  logic        correction_pending_pair;
+  logic [3:0][12:0] correction_collect;
+  logic [1:0]       correction_count;
+  logic             correction_pending;
+  logic [3:0][12:0] correction_pending_data;
+  logic             correction_pending_pair;
 
   assign fine_take           = result_valid && !result_level;
   assign correction_take     = result_valid && result_level;
@@ -114,23 +114,23 @@ module hnr_detail_rows (
 
   always_ff @(posedge writer_gated_clk) begin
     if (fine_take) begin
-      fine_collect[fine_count * 12 +: 12] <= result_value;
+      fine_collect[fine_count] <= result_value;
     end
     if (correction_take) begin
-      correction_collect[correction_count * 13 +: 13] <= result_correction;
+      correction_collect[correction_count] <= result_correction;
     end
   end
 
   always_ff @(posedge writer_gated_clk) begin
     if (fine_complete) begin
-      fine_pending_data                         <= fine_collect;
-      fine_pending_data[fine_count * 12 +: 12]  <= result_value;
-      fine_pending_pair                         <= result_pair;
+      fine_pending_data             <= fine_collect;
+      fine_pending_data[fine_count] <= result_value;
+      fine_pending_pair             <= result_pair;
     end
     if (correction_complete) begin
-      correction_pending_data                               <= correction_collect;
-      correction_pending_data[correction_count * 13 +: 13]  <= result_correction;
-      correction_pending_pair                               <= result_pair;
+      correction_pending_data                   <= correction_collect;
+      correction_pending_data[correction_count] <= result_correction;
+      correction_pending_pair                   <= result_pair;
     end
   end
 

@@ -646,10 +646,10 @@ module hnr_search_rows (
   end
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_collect
-    logic        gated_clk;
-    logic [59:0] collect;
-    logic [59:0] word;
-    location_t   location;
+    logic             gated_clk;
+    logic [4:0][11:0] collect;
+    logic [4:0][11:0] word;
+    location_t        location;
 
     hnr_clock_gate u_gate (
       .clk       (clk),
@@ -660,12 +660,12 @@ module hnr_search_rows (
 
     always_ff @(posedge gated_clk) begin
       if (select_valid && !select_edge) begin
-        collect[select_position * 12 +: 12] <= live_sample;
+        collect[select_position] <= live_sample;
       end
       if (select_valid && !select_edge && select_group_end) begin
-        word                             <= collect;
-        word[select_position * 12 +: 12] <= live_sample;
-        location                         <= select_location;
+        word                  <= collect;
+        word[select_position] <= live_sample;
+        location              <= select_location;
       end
     end
 
