@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 
 DESIGN    := hazelton_nr
 BUILD     := build/$(DESIGN)
-THREADS   := 4
+THREADS   := 8
 FLOW_HOME ?= /opt/orfs/flow
 
 export FLOW_BLOCK    := flow/$(DESIGN)
@@ -36,6 +36,11 @@ NETLIST   := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN := $(BUILD)/floorplan.odb
 GPLACE    := $(BUILD)/gplace.odb
 PLACE     := $(BUILD)/place.odb
+CTS       := $(BUILD)/cts.odb
+GROUTE    := $(BUILD)/grt.odb
+ROUTE     := $(BUILD)/route.odb
+FINAL     := $(BUILD)/final.def
+GDS       := $(BUILD)/final.gds
 PICTURE   := $(BUILD)/place.png
 
 # ----------------------------------------------------------------------------
@@ -54,6 +59,13 @@ INPUTS_gplace    := $(FLOORPLAN) $(SDC) $(SETUP) tools/tools.mk \
 INPUTS_place     := $(GPLACE) $(SDC) $(SETUP) tools/tools.mk \
                     $(addprefix flow/lib/,read.tcl report.tcl detail_place.tcl) \
                     $(FLOW_BLOCK)/clock.tcl $(FLOW_BLOCK)/eco.tcl
+INPUTS_cts       := $(PLACE) $(SDC) $(SETUP) tools/tools.mk \
+                    $(addprefix flow/lib/,read.tcl report.tcl clock_tree.tcl) $(FLOW_BLOCK)/clock.tcl
+INPUTS_grt       := $(CTS) $(SDC) $(SETUP) tools/tools.mk \
+                    $(addprefix flow/lib/,read.tcl report.tcl global_route.tcl) $(FLOW_BLOCK)/clock.tcl
+INPUTS_route     := $(GROUTE) $(SDC) $(SETUP) tools/tools.mk \
+                    $(addprefix flow/lib/,read.tcl report.tcl detail_route.tcl) $(FLOW_BLOCK)/clock.tcl
+INPUTS_final     := $(ROUTE) $(SETUP) tools/tools.mk flow/lib/final.tcl $(FLOW_BLOCK)/eco_route.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -63,17 +75,26 @@ $(STAMPS)/%.hash: FORCE
 $(STAMPS)/floorplan.hash: $(NETLIST)
 $(STAMPS)/gplace.hash: $(FLOORPLAN)
 $(STAMPS)/place.hash: $(GPLACE)
+$(STAMPS)/cts.hash: $(PLACE)
+$(STAMPS)/grt.hash: $(CTS)
+$(STAMPS)/route.hash: $(GROUTE)
+$(STAMPS)/final.hash: $(ROUTE)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place view
+.PHONY: synth floorplan gplace place cts grt route final gds view
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 gplace: $(GPLACE)
 place: $(PLACE)
+cts: $(CTS)
+grt: $(GROUTE)
+route: $(ROUTE)
+final: $(FINAL)
+gds: $(GDS)
 view: $(PICTURE)
 
 $(NETLIST): $(STAMPS)/synth.hash
@@ -91,6 +112,41 @@ $(GPLACE): $(STAMPS)/gplace.hash
 $(PLACE): $(STAMPS)/place.hash
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_RUN) flow/lib/detail_place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+
+$(CTS): $(STAMPS)/cts.hash
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/lib/clock_tree.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+
+$(GROUTE): $(STAMPS)/grt.hash
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/lib/global_route.tcl 2>&1 | tee $(BUILD)/logs/grt.log
+
+$(ROUTE): $(STAMPS)/route.hash
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/lib/detail_route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+# The routed database after the scripted repairs of eco_route.tcl
+$(FINAL): $(STAMPS)/final.hash
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(PNR_RUN) flow/lib/final.tcl 2>&1 | tee $(BUILD)/logs/final.log
+
+# The GDS, streamed by KLayout from the final DEF and the cells' layouts.
+# The macro abstracts have no layout of their own.
+KLAYOUT_TECH := $(BUILD)/klayout/asap7.lyt
+CELL_GDS     := $(sort $(wildcard $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds))
+
+$(KLAYOUT_TECH): $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	        $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+	    --reference-dir $(BUILD)
+
+$(GDS): $(FINAL) $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(FINAL) -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    2>&1 | tee $(BUILD)/logs/gds.log
 
 # The placed picture for the README, drawn from the DEF
 $(PICTURE): $(PLACE) flow/lib/view.tcl
@@ -208,6 +264,9 @@ ifeq ($(origin NETLIST),command line)
 	    2>&1 | tee $(CHECKS)/reset/netlist.log | $(QUIET_MACRO)
 	@grep -q '^reset check: 5 of 5 outputs known$$' $(CHECKS)/reset/netlist.log
 endif
+
+# Power, SLVT share, clock tree and utilization figures
+-include $(sort $(wildcard mk/*.mk))
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/hazelton_nr/synth/hazelton_nr.v"
-def   = "build/hazelton_nr/place.def"
+def   = "build/hazelton_nr/final.def"
+gds   = "build/hazelton_nr/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

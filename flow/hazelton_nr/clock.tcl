@@ -1,68 +1,151 @@
 # ----------------------------------------------------------------------------
-# clock.tcl    Hazelton-NR clock wires and clock tree plan
+# clock.tcl    Hazelton-NR clock wires and clock tree
 # ----------------------------------------------------------------------------
 
 # Clock wires are estimated on M5 (19 ohm/um), not at the platform's
 # 51 ohm/um, which would make the tree look far slower than it routes
 set_wire_rc -clock -layer M5
 
+# Clock nets route on M4 to M7, whose resistance is about half that of M2
+# and M3, as the estimate above assumes
+if {$flow_stage eq "route"} {
+    set_routing_layers -signal $signal_layers -clock $clock_route_layers
+}
+
 # Up to placement the clock is ideal. The stage that builds the tree sources
-# this file with flow_stage set to cts and runs the plan below.
+# this file with flow_stage set to cts.
 if {$flow_stage eq "cts"} {
     set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
 
     # ------------------------------------------------------------------------
     # Macro clock pins
     # ------------------------------------------------------------------------
 
-    # The tree builder would put the macros on a macro tree of their own,
-    # clocked well before their flops, so their clock pins leave the clock
-    # net while the tree is built. Each remembers the flops that shared its
-    # net, the nearest of which it follows onto the register tree.
-    set macro_clock_pins {}
+    # The macro clock pins leave the clock net while the tree is built and
+    # get leaf buffers of their own afterwards, so that neither the tree
+    # builder nor a register leaf has to carry their 25 fF
+    set macros {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $macro_master} continue
-        set pin [$inst findITerm clk]
-        set siblings {}
-        foreach iterm [[$pin getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                lappend siblings [$iterm getInst]
-            }
+        if {[[$inst getMaster] getName] eq $macro_master} {
+            lappend macros $inst
+            [$inst findITerm clk] disconnect
         }
-        lappend macro_clock_pins $pin $siblings
-        $pin disconnect
     }
+
+    # ------------------------------------------------------------------------
+    # Trunk
+    # ------------------------------------------------------------------------
+
+    # The band between the two macro rows holds the datapath. The trunk runs
+    # from the root buffer at the southwest pin to a tap at its centre.
+    set core      [$block getCoreArea]
+    set band_low  [$core yMin]
+    set band_high [$core yMax]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box yMin] == [$core yMin]} {
+            set band_low [expr {max($band_low, [$box yMax])}]
+        } else {
+            set band_high [expr {min($band_high, [$box yMin])}]
+        }
+    }
+    set tap_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+    set tap_y [expr {($band_low + $band_high) / 2.0 / $dbu}]
+
+    set port_box [[$block findBTerm $clock_pin] getBBox]
+    set root_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+    set root_y   [expr {double([$core yMin]) / $dbu + 1.0}]
+
+    set root [insert_buffer -buffer_cell $clock_trunk_buffer -net $clock_pin \
+                  -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_tree]
+    set tap  [insert_buffer -buffer_cell $clock_trunk_buffer -net [[[$root findITerm Y] getNet] getName] \
+                  -location [list $tap_x $tap_y] -buffer_name clock_tap -net_name clock_trunk]
+    set trunk_net [[$root findITerm Y] getNet]
+    set_dont_touch [list [$root getName] [$tap getName]]
+
+    # Inner levels route on M6 and M7, leaves on the signal layers. The
+    # trunk takes twice the width and spacing, from the pin to the tap.
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    create_ndr -name clock_trunk -width [list $clock_ndr_layers *2] -spacing [list $clock_ndr_layers *2]
+    assign_ndr -ndr clock_trunk -net $clock_pin
+    assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+    detailed_placement
 
     # ------------------------------------------------------------------------
     # Tree
     # ------------------------------------------------------------------------
 
-    # Trunk and inner levels on M6 and M7, the trunk from the southwest pin
-    # at twice the width and spacing; leaves on the signal layers
-    set_routing_layers -signal $signal_layers -clock M6-M7
-    create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+    # Balanced tree from the tap to the clock gates and free registers. The
+    # bound on skew keeps the builder from spending skew on data paths.
+    clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none
+    estimate_parasitics -placement
 
-    # Balanced tree to the clock gates and registers, aimed at 300 ps of
-    # insertion and 60 ps of skew at SS. The bound on skew keeps the builder
-    # from spending it on data paths.
-    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-        -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-        -max_skew 60 -apply_ndr none
-    assign_ndr -ndr clock_trunk -net $clock_pin
+    # ------------------------------------------------------------------------
+    # Macro leaves
+    # ------------------------------------------------------------------------
 
-    # Each macro joins the leaf net of the nearest flop that shared its net
-    foreach {pin siblings} $macro_clock_pins {
-        set box [$pin getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest [lindex [lsort -integer -index 0 [lmap flop $siblings {
-            lassign [$flop getLocation] flop_x flop_y
-            list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $flop
-        }]] 0 1]
-        $pin connect [[$nearest findITerm CLK] getNet]
+    # Register leaves of the tree, with the arrival at their outputs
+    set corner [lindex $stage_corners 0]
+    set arrivals [lmap pin [all_registers -rise_clock $clock_pin -edge_triggered -clock_pins] {
+        clock_arrival $pin $corner
+    }]
+    set arrivals [lsearch -all -inline -not -exact $arrivals {}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    set leaf_arrival {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_buffers} continue
+        set output [$inst findITerm Y]
+        foreach iterm [[$output getNet] getITerms] {
+            if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                dict set leaf_arrival $inst [clock_arrival [get_pins [$inst getName]/Y] $corner]
+                break
+            }
+        }
     }
+
+    # Each macro is fed from the branch of the nearest leaves whose
+    # registers come closest to the mean arrival, through a buffer at its
+    # pin. Macros of the north row have their clock pins on the core edge,
+    # far from any leaf.
+    set reach [expr {round($macro_clock_reach * $dbu)}]
+    foreach inst $macros {
+        set pin [$inst findITerm clk]
+        set box [$pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        set best {}
+        dict for {leaf arrival} $leaf_arrival {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            if {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y) > $reach} continue
+            set late [expr {abs($arrival - $mean)}]
+            if {![llength $best] || $late < [lindex $best 0]} {
+                set best [list $late $leaf]
+            }
+        }
+        if {![llength $best]} {
+            error "clock: no register leaf within $macro_clock_reach um of [$inst getName]/clk"
+        }
+        set branch [[[lindex $best 1] findITerm A] getNet]
+
+        set macro_box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set buffer_x [expr {double([$macro_box xMin]) / $dbu - $macro_halo - 1.0}]
+        } else {
+            set buffer_x [expr {double([$macro_box xMax]) / $dbu + $macro_halo}]
+        }
+        set buffer_y [expr {min($pin_y, [$core yMax] - 2 * $dbu) / double($dbu)}]
+        $pin connect $branch
+        set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [$inst getName]/clk] \
+                        -location [list $buffer_x $buffer_y] -buffer_name clock_macro -net_name clock_macro]
+        set_dont_touch [list [$buffer getName]]
+    }
+    detailed_placement
 
     # Port budgets follow the tree, so the constraints are read again
     set clock_tree_built 1
     read_sdc $sdc_func
+    set_propagated_clock [all_clocks]
 }

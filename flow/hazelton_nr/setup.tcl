@@ -10,20 +10,29 @@ set build_dir    $::env(FLOW_BUILD)
 # Libraries and constraints
 # ----------------------------------------------------------------------------
 
-# Timing is closed at SS (0.63 V, 100 C). RVT is read first, so that it sets
-# the units and gives the flops and tie cells; LVT and SLVT follow.
+# Timing is closed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 25 C). RVT
+# is read first, so that it sets the units and gives the flops and tie
+# cells; LVT and SLVT follow.
 set vt_flavors {RVT LVT SLVT}
 set lib_dir    $platform_dir/lib/NLDM
 
-set slow_libs {}
-foreach vt $vt_flavors {
-    lappend slow_libs \
-        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+set corner_libs {}
+foreach corner {SS TT FF} {
+    set libs {}
+    foreach vt $vt_flavors {
+        lappend libs \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    dict set corner_libs $corner $libs
 }
+set slow_libs [dict get $corner_libs SS]
+
+# From the clock tree on, repair sees the slow and the fast corner at once
+set repair_corners {SS FF}
 
 # The macro has a typical view only, derated in the SDC
 set macro_master fakeram_256x64
@@ -120,3 +129,52 @@ set reset_port    rst_n
 
 set place_density 0.62
 set max_fanout    24
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers throughout: in RVT the same tree reached 337 ps of mean
+# insertion, against 275 ps in LVT, for about 900 cells of 59,000.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_layers       M6-M7
+set clock_route_layers M4-M7
+set clock_ndr_layers   M6:M7
+set clock_max_skew     60
+set clock_insertion    300
+
+# Each macro clock pin gets a leaf buffer of its own, fed from the branch of
+# a register leaf within this distance
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_reach  80.0
+
+# Hold is repaired at FF with a small margin for the routed wires
+set hold_margin        5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment        0.25
+set route_layer_adjustments {}
+set antenna_margin          15
+set antenna_rounds          3
+set route_iterations        64
+
+# Fill and decap cells of every threshold flavor, since a row's implant
+# follows the cells beside the gap
+set fill_cells {}
+foreach flavor {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repairs on the routed database
+# ----------------------------------------------------------------------------
+
+set eco_rounds       2
+set eco_setup_margin 0
+set eco_hold_margin  2

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 #
 # The stage sets stage_input to the synthesized netlist or to the database
-# of the stage before, after it has sourced the block's setup.tcl.
+# of the stage before, after it has sourced the block's setup.tcl. A stage
+# that sets stage_corners too gets one timing corner for each name in it.
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -20,8 +21,17 @@ if {[file extension $stage_input] eq ".odb"} {
     }
 }
 
-foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty $lib
+if {[info exists stage_corners]} {
+    define_corners {*}$stage_corners
+    foreach corner $stage_corners {
+        foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $slow_libs $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 if {[file extension $stage_input] ne ".odb"} {
