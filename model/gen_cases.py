@@ -30,6 +30,8 @@ import hnr_model as model  # noqa: E402
 #   4       WINDOW_START  none
 #   5       WINDOW_END    accepted pixels in the window
 #   6       FLUSH         output index of the last word of the frame
+#   7       BURST         words from the index on that must be accepted in
+#                         consecutive cycles
 
 STALL_OUT = 1
 GAP_IN = 2
@@ -37,6 +39,7 @@ RESET = 3
 WINDOW_START = 4
 WINDOW_END = 5
 FLUSH = 6
+BURST = 7
 
 IN_VALID = 8
 IN_READY = 4
@@ -374,16 +377,19 @@ def run_malformed(rng, search):
     seg.add(pixels(image[3, :100]))
     seg.add(rows_to_words(scene(rng, 3, 512)))
 
-    # Frame ended by a packet in consecutive cycles, then by in_sof
+    # Frame ended by a packet in consecutive cycles, then by in_sof. The word
+    # that ends the frame and the three after it fill the input buffer.
     seg.add(packet(0x46, 0x00, [7, 8, 9]))
     seg.add(config(width=32, height=16))
     image = scene(rng, 6, 32)
     seg.add(rows_to_words(image[:5]))
     seg.add(pixels(image[5, :7]))
-    seg.add(packet(0x47, 0x01, [0x0ABC, 0x0DEF]))
+    cut = seg.add(packet(0x47, 0x01, [0x0ABC, 0x0DEF]))
+    seg.event(BURST, cut, 4)
     seg.add(packet(model.BLOCK_ID, model.FIELD_HEIGHT, [6]))
     seg.add(rows_to_words(scene(rng, 3, 32)))
-    seg.add(rows_to_words(scene(rng, 6, 32)))
+    cut = seg.add(rows_to_words(scene(rng, 6, 32)))
+    seg.event(BURST, cut, 4)
     return [seg], {}
 
 

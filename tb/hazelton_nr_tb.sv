@@ -29,6 +29,7 @@ module hazelton_nr_tb;
   localparam int WINDOW_START = 4;
   localparam int WINDOW_END   = 5;
   localparam int FLUSH        = 6;
+  localparam int BURST        = 7;
 
   typedef enum int {FULL, HALF, QUARTER, RANDOM} pattern_t;
 
@@ -247,6 +248,10 @@ module hazelton_nr_tb;
   int  flush_start_cycle = -1;
   int  flush_last_word = -1;
 
+  int  burst_first = -1;
+  int  burst_last = -1;
+  int  burst_cycle = -1;
+
   int  quiet_start = -1;
   logic [18:0] idle_word;
 
@@ -303,6 +308,11 @@ module hazelton_nr_tb;
         FLUSH: begin
           flush_start_cycle = cycle;
           flush_last_word = argument;
+        end
+        BURST: begin
+          burst_first = index;
+          burst_last = index + argument - 1;
+          burst_cycle = cycle;
         end
         default: fail($sformatf("unknown event action %0d", action));
       endcase
@@ -369,6 +379,14 @@ module hazelton_nr_tb;
     h_out_ready = s_out_ready;
     h_out_word = s_out_word;
 
+    // Words that must follow an early frame end in consecutive cycles
+    if (in_transfer && next_in > burst_first && next_in <= burst_last) begin
+      if (cycle != burst_cycle + 1)
+        fail($sformatf("input words %0d to %0d not taken back to back: word %0d waited %0d cycles",
+                       burst_first, burst_last, next_in, cycle - burst_cycle - 1));
+      burst_cycle = cycle;
+    end
+
     if (in_transfer) begin
       start_events(next_in);
       next_in++;
@@ -388,6 +406,8 @@ module hazelton_nr_tb;
       reset_armed = 1'b0;
       out_stall_until = 0;
       in_gap_until = 0;
+      burst_first = -1;
+      burst_last = -1;
     end
   endtask
 
@@ -495,6 +515,22 @@ module hazelton_nr_tb;
   endtask
 
   // ==========================================================================
+  // Registered ports
+  // ==========================================================================
+
+  // Only rst_n moves after the sampling point, at up to 0.95 of the period,
+  // so a port that changes before the next edge has a path from rst_n.
+  task automatic check_steady();
+    logic [20:0] late;
+    late = {in_ready, out_valid, out_pkt, out_sof, out_eol, out_data};
+    if (!reset_acted)
+      return;
+    if (late !== {s_in_ready, s_out_valid, s_out_word})
+      fail($sformatf("outputs changed between clock edges: in_ready %b to %b, out_valid %b to %b, word %h to %h, rst_n %b",
+                     s_in_ready, late[20], s_out_valid, late[19], s_out_word, late[18:0], rst_n));
+  endtask
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
 
@@ -595,6 +631,8 @@ module hazelton_nr_tb;
       s_out_word = {out_pkt, out_sof, out_eol, out_data};
       check_reset();
       check_end();
+      #(0.68 * period_ns);
+      check_steady();
     end
   end
 
