@@ -154,7 +154,7 @@ The fine level is G0 = *P*. The coarse level G1 has ceil(*h*/2) rows and
 -------------------
 
 For each sample *x* = G[y][x] of a level, with the search window of
-``SEARCH_W`` by ``SEARCH_H`` offsets (3 by 3 in this design):
+``SEARCH_W`` by ``SEARCH_H`` offsets (5 by 1 in this design):
 
 1. The patch sum *S9* is the sum of the 3x3 samples around (y, x). The
    mean is ``(2*S9 + 9) // 18``, and the noise index is bits 11:8 of the

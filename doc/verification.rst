@@ -42,6 +42,12 @@ Unknown values              ``in_ready`` or ``out_valid`` unknown after
                             reset, or an unknown bit in a transferred word
 Watchdog                    20,000 cycles without a transfer, outside the
                             stalls that the testbench itself imposes
+Steady ports                An output port changes between its sample at
+                            0.3 and at 0.98 of the period, where only
+                            ``rst_n`` moves
+Back-to-back words          A word marked as a burst in the events, and the
+                            three after it, not accepted in consecutive
+                            cycles
 Vectors                     A missing or empty vector file, an unknown run
 ==========================  ====================================================
 
@@ -52,7 +58,7 @@ Vectors                     A missing or empty vector file, an unknown run
 through the model and writes both to ``tests/cases/``. The files are
 generated and are not edited by hand. After a change of the model or of
 the search window they are written again with
-``python3 model/gen_cases.py --search 3x3``.
+``python3 model/gen_cases.py --search 5x1``.
 
 Each word is one hexadecimal line of 19 bits, ``{pkt, sof, eol, data[15:0]}``.
 A run has one segment, and the reset run has six, separated by resets.
@@ -65,8 +71,9 @@ NAME_n_in.hex         Input words in stream order
 NAME_n_out.hex        Expected output words in stream order
 NAME_n_events.hex     Timing events, each tied to the acceptance of an input
                       word: ``out_ready`` stalls, input gaps, resets with the
-                      handshake state in which they are asserted, and the
-                      measuring windows
+                      handshake state in which they are asserted, the
+                      measuring windows, and the words that must be
+                      accepted back to back
 ====================  ========================================================
 
 3. Runs
