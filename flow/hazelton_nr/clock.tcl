@@ -24,13 +24,24 @@ if {$flow_stage eq "cts"} {
 
     # The macro clock pins leave the clock net while the tree is built and
     # get leaf buffers of their own afterwards, so that neither the tree
-    # builder nor a register leaf has to carry their 25 fF
+    # builder nor a register leaf has to carry their 25 fF. Each macro keeps
+    # the registers that shared its net, since only a leaf of theirs carries
+    # the same clock.
     set macros {}
+    set macro_siblings {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $macro_master} {
-            lappend macros $inst
-            [$inst findITerm clk] disconnect
+        if {[[$inst getMaster] getName] ne $macro_master} continue
+        set pin [$inst findITerm clk]
+        set siblings {}
+        foreach iterm [[$pin getNet] getITerms] {
+            set other [$iterm getInst]
+            if {[regexp {^(SDF|DFF)} [[$other getMaster] getName]]} {
+                lappend siblings $other
+            }
         }
+        lappend macros $inst
+        dict set macro_siblings $inst $siblings
+        $pin disconnect
     }
 
     # ------------------------------------------------------------------------
@@ -93,16 +104,25 @@ if {$flow_stage eq "cts"} {
     set arrivals [lsearch -all -inline -not -exact $arrivals {}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
+    # Leaf buffers that drive the registers of each macro's own clock net
+    set macro_leaves {}
     set leaf_arrival {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $clock_buffers} continue
-        set output [$inst findITerm Y]
-        foreach iterm [[$output getNet] getITerms] {
-            if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                dict set leaf_arrival $inst [clock_arrival [get_pins [$inst getName]/Y] $corner]
-                break
+    foreach inst $macros {
+        set leaves {}
+        foreach flop [dict get $macro_siblings $inst] {
+            foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $clock_buffers} {
+                    dict set leaves $driver 1
+                }
             }
         }
+        foreach leaf [dict keys $leaves] {
+            if {![dict exists $leaf_arrival $leaf]} {
+                dict set leaf_arrival $leaf [clock_arrival [get_pins [$leaf getName]/Y] $corner]
+            }
+        }
+        dict set macro_leaves $inst [dict keys $leaves]
     }
 
     # Each macro is fed from the branch of the nearest leaves whose
@@ -117,7 +137,8 @@ if {$flow_stage eq "cts"} {
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
         set best {}
-        dict for {leaf arrival} $leaf_arrival {
+        foreach leaf [dict get $macro_leaves $inst] {
+            set arrival [dict get $leaf_arrival $leaf]
             lassign [$leaf getLocation] leaf_x leaf_y
             if {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y) > $reach} continue
             set late [expr {abs($arrival - $mean)}]

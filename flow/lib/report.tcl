@@ -106,7 +106,7 @@ proc report_clock_tree {stage} {
         foreach pin $sinks {
             set arrival [clock_arrival $pin $corner]
             if {$arrival eq {}} continue
-            if {[get_property [$pin instance] is_macro]} {
+            if {[get_property [$pin instance] ref_name] eq $::macro_master} {
                 dict set macros [get_full_name $pin] $arrival
             } else {
                 dict set registers [get_full_name $pin] $arrival
