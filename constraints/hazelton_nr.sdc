@@ -19,7 +19,9 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # The functional mode holds scan_en low, so the scan multiplexers pass D and
 # the clock gates follow their enables. Shift mode times scan_en as an input.
-if {$scan_held} {
+# The layout flow sets layout_scan_free and times it in both, so that the
+# scan_en tree and the shift paths are built and repaired too.
+if {$scan_held && ![info exists ::layout_scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -27,7 +29,11 @@ if {$scan_held} {
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written with ideal_drivers set, since a
+# driving cell would be counted into every arc of the model
+if {![info exists ::ideal_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay
