@@ -89,12 +89,14 @@ if {[catch {
     # ------------------------------------------------------------------------
 
     # The starting utilization counts the cells and macros of the synthesized
-    # netlist, from which the outline was sized, over the core
+    # netlist, from which the outline was sized, over the core, with each
+    # flop at the area of its scan twin
     set netlist $build_dir/synth/$design_name.v
     set handle [open $netlist]
     set netlist_area 0.0
     while {[gets $handle line] >= 0} {
         if {[regexp {^\s+([A-Za-z0-9_]+)\s+\S+\s+\($} $line -> cell]} {
+            regsub {^DFFHQNx([0-9]+)(_ASAP7_75t_[A-Z]+)$} $cell {SDFHx\1\2} cell
             set master [$db findMaster $cell]
             if {$master ne "NULL"} {
                 set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]

@@ -15,11 +15,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # The core holds the trial netlist's cells and the macros at the starting
-# utilization, 3:2 wide to tall
+# utilization, 3:2 wide to tall. Each flop counts at the area of the scan
+# flop that replaces it below, so that the design as placed starts there.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([0-9]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> drive suffix]} {
+        set master [[ord::get_db] findMaster SDFHx$drive$suffix]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

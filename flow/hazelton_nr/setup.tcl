@@ -104,13 +104,17 @@ set m6_width      0.288
 set m6_spacing    0.096
 set m6_pitch      5.4
 set m6_offset     0.513
+set m7_width      0.544
+set m7_spacing    4.856
+set m7_pitch      10.8
+set m7_offset     1.0
 set mesh_width    1.6
 set mesh_spacing  3.8
 set mesh_pitch    10.8
 set mesh_offset   2.0
 
-# Cut pitches that keep the stacked vias within the spacing rules of V6 and V8
-set cut_pitch_m5_m8 {0.078 0.078}
+# Cut pitches that keep the vias within the spacing rules of V6 and V8
+set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 
 # ----------------------------------------------------------------------------
