@@ -148,6 +148,29 @@ $(GDS): $(FINAL) $(KLAYOUT_TECH)
 	    -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	    2>&1 | tee $(BUILD)/logs/gds.log
 
+# Hand-off views: abstract, timing models by corner, constraints by mode,
+# netlist, parasitics and GDS
+VIEWS     := $(BUILD)/views
+VIEW_LIBS := $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL) flow/lib/views.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	VIEW_CORNER=$* VIEW_MODE=func $(PNR_RUN) flow/lib/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_SS.lib
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(FINAL) flow/lib/views.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	VIEW_CORNER=SS VIEW_MODE=shift $(PNR_RUN) flow/lib/views.tcl 2>&1 | tee $(BUILD)/logs/views_shift.log
+
+$(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # The placed picture for the README, drawn from the DEF
 $(PICTURE): $(PLACE) flow/lib/view.tcl
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/lib/view.tcl \
