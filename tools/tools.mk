@@ -21,3 +21,8 @@ SIM_MODELS = -nospecify $(foreach file,$(1),-v $(file))
 # The design's assertions see unknown state before reset has acted and
 # fail there, so the reset check leaves them to the testbench.
 SIM_NO_ASSERT = --no-assert
+
+# Net activity (SAIF) of one scope, counted from a time in ticks of the
+# simulator's precision (1 ps) to the end of the run:
+# $(call SIM_ACTIVITY,FILE,SCOPE,FROM_TICKS)
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
