@@ -249,9 +249,10 @@ CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(firs
 
 # The kit has RVT models only. LVT and SLVT cells behave alike, so their
 # models are copies with the suffix renamed and the shared primitives left out.
-RVT_MODELS  := $(sort $(wildcard $(KIT_MODELS)/stdcell/asap7sc7p5t_*_RVT_*.v))
+# The fill, decap and tap cells of every flavor are empty modules.
+RVT_MODELS  := $(sort $(wildcard $(KIT_MODELS)/stdcell/asap7sc7p5t_*_RVT_*.v)) $(KIT_MODELS)/stdcell/empty.v
 VT_MODELS   := $(foreach vt,L SL,$(patsubst $(KIT_MODELS)/stdcell/%,$(CHECKS)/cells/$(vt)/%,$(RVT_MODELS)))
-CELL_MODELS := $(RVT_MODELS) $(VT_MODELS) $(KIT_MODELS)/stdcell/empty.v $(KIT_MODELS)/fakeram_256x64.v
+CELL_MODELS := $(RVT_MODELS) $(VT_MODELS) $(KIT_MODELS)/fakeram_256x64.v
 
 $(CHECKS)/cells/L/%.v: $(KIT_MODELS)/stdcell/%.v
 	@mkdir -p $(@D)

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# metrics.mk    SLVT share, clock tree and utilization figures
+# ----------------------------------------------------------------------------
+
+.PHONY: metrics slvt clock-tree utilization
+
+METRICS_DIR ?= $(BUILD)/metrics
+
+# DEF is the furthest stage's layout unless it is given. Parasitics come
+# from SPEF where it is given, else from the DEF's wires or placement.
+METRICS_STAGES := final route cts place
+DEF       ?= $(firstword $(wildcard $(patsubst %,$(BUILD)/%.def,$(METRICS_STAGES))))
+SPEF      ?=
+START_DEF ?= $(BUILD)/floorplan.def
+
+METRICS_CORNERS := SS TT FF
+
+# The figures are taken beside a running flow, so they get two threads
+slvt clock-tree utilization: THREADS := 2
+slvt clock-tree utilization: export FLOW_THREADS := 2
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# Every figure is taken, and the target fails if any of them misses
+metrics:
+	@status=0; \
+	for figure in slvt clock-tree utilization; do \
+	    $(MAKE) --no-print-directory $$figure || status=1; \
+	done; \
+	exit $$status
+
+slvt:
+	@mkdir -p $(METRICS_DIR)
+	METRICS_DEF=$(DEF) $(PNR_RUN) scripts/slvt_share.tcl 2>&1 | tee $(METRICS_DIR)/slvt.log
+	@grep -q '^slvt: PASS' $(METRICS_DIR)/slvt.log
+
+# One session per corner, so that a single corner's libraries are loaded
+clock-tree:
+	@mkdir -p $(METRICS_DIR)
+	@status=0; \
+	for corner in $(METRICS_CORNERS); do \
+	    METRICS_CORNER=$$corner METRICS_DEF=$(DEF) METRICS_SPEF=$(SPEF) METRICS_DIR=$(METRICS_DIR) \
+	        $(PNR_RUN) scripts/clock_latency.tcl 2>&1 | tee $(METRICS_DIR)/clock_tree_$$corner.log || status=1; \
+	    grep -q "^clock_tree_$$corner: PASS" $(METRICS_DIR)/clock_tree_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+utilization:
+	@mkdir -p $(METRICS_DIR)
+	METRICS_START_DEF=$(START_DEF) METRICS_DEF=$(DEF) $(PNR_RUN) scripts/utilization.tcl \
+	    2>&1 | tee $(METRICS_DIR)/utilization.log
+	@grep -q '^utilization: PASS' $(METRICS_DIR)/utilization.log
