@@ -171,15 +171,15 @@ $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The placed picture for the README, drawn from the DEF
-$(PICTURE): $(PLACE) flow/lib/view.tcl
-	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/lib/view.tcl \
-	    2>&1 | tee $(BUILD)/logs/view.log
+# Pictures of the placed and the routed block, drawn from the DEF
+$(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit \
+	    flow/lib/view.tcl 2>&1 | tee $(BUILD)/logs/view_$*.log
 
-# The README's picture, scaled down from the placed picture (ImageMagick)
+# The README's picture, scaled down from the routed one (ImageMagick)
 .PHONY: readme-picture
-readme-picture: $(PICTURE)
-	convert $(PICTURE) -resize 600x doc/images/hazelton_nr_placed.png
+readme-picture: $(BUILD)/final.png
+	convert $< -resize 600x doc/images/hazelton_nr_routed.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -230,6 +230,22 @@ ci:
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) function
 	$(MAKE) ci-flow
+
+# The whole block from a clean checkout: layout to GDS, hand-off views, the
+# full sign-off and the project's own figures. Every step after the layout
+# runs even where one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD)/logs
+	$(MAKE) gds views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) scan-shift NETLIST=$(FINAL:.def=.v) || status=1; \
+	$(MAKE) reset-xcheck NETLIST=$(FINAL:.def=.v) || status=1; \
+	$(MAKE) power || status=1; \
+	$(MAKE) metrics || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks
