@@ -88,10 +88,10 @@ below held for the plan and has been fixed.
 ======  ==================================  ========  ==================================  ==================
 Case    Failing case                        Severity  Fix                                 Covered by
 ======  ==================================  ========  ==================================  ==================
-1       The AND gates of DR-5 put the       Medium    ``rst_n`` is synchronized on both   reset
-        asynchronous ``rst_n`` on a                   edges. The port registers are
-        combinational path to ``in_ready``            cleared first and the core one
-        and ``out_valid``, so these ports             cycle later, and no gate lies
+1       The AND gates of DR-5 put the       Medium    ``rst_n`` is synchronized on both   reset (ports
+        asynchronous ``rst_n`` on a                   edges. The port registers are       steady between
+        combinational path to ``in_ready``            cleared first and the core one      edges while
+        and ``out_valid``, so these ports             cycle later, and no gate lies       ``rst_n`` moves)
         were no longer register outputs.              between ``rst_n`` and a port.
 2       Words of a pass-through packet      High      Each pass-through word reserves a   packets (long
         took no credit, so a long packet              credit before it enters the         pass-through
@@ -108,8 +108,11 @@ Case    Failing case                        Severity  Fix                       
                                                       plane and becomes the last row
                                                       (Hazelton-NR interface, section
                                                       5).
-5       The one-word hold register kept     Medium    A four-word input buffer keeps      malformed (packet
-        the word that ended a frame early             every accepted word in order        words back to
-        but lost the second of two words              through the flush.                  back after an
-        accepted back to back.                                                            early end)
+5       The one-word hold register kept     Medium    A four-word input buffer keeps      malformed (the
+        the word that ended a frame early             every accepted word in order        word that ends a
+        but lost the second of two words              through the flush.                  frame early and
+        accepted back to back.                                                            the three after
+                                                                                          it accepted in
+                                                                                          consecutive
+                                                                                          cycles)
 ======  ==================================  ========  ==================================  ==================

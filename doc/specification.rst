@@ -310,8 +310,8 @@ Window      Lanes   HALF    Cycles per      Cells     Cell area
 5 x 3       14      3       1,268           113,830   16,713
 ==========  ======  ======  ==============  ========  ===============
 
-The 5 x 1 netlist that the flow places (55,762 cells, 8,777 um2) gives a
-core of 212.33 x 140.40 um at 53.0% starting utilization.
+The 5 x 1 netlist that the flow places has 55,753 cells and 14,198
+registers, and gives the outline of section 9.1.
 
 9. Floorplan
 ============
@@ -328,13 +328,34 @@ At 50,000 cells of 0.12 um2 on average the cell area is 6,000 um2 and the
 core area 24,570 um2, which gives a core of about 192 x 128 um. The outline
 is computed from the trial netlist and fixed at RTL freeze.
 
+Every flop is replaced by its scan twin after the floorplan, so the cell
+area counts each flop at the area of its scan flop. The height is rounded
+to a multiple of eight rows (2.16 um), which keeps the pins of the north
+macros on M4 tracks, and the width to two sites. The core margin is
+2.16 um on every side. The table gives the outline that this rule yields
+for the netlist proposed for RTL freeze (commit a1d1398).
+
+==============================  ==================
+Quantity                        Value
+==============================  ==================
+Netlist cell area               8,786.4 um2
+Scan flop increase (14,198)     1,035.0 um2
+Macro area                      7,022.4 um2
+Core area at 53%                31,781 um2
+Core                            219.56 x 144.72 um
+Core area as drawn              31,775 um2
+Starting utilization            53.0%
+Die                             223.88 x 149.04 um
+==============================  ==================
+
 9.2 Macros
 ----------
 
 The macros (16.72 x 42 um) stand upright, because all their pins lie on one
 vertical edge, on M4. They sit flush with the north and south core edges,
 which leaves a band of 128 - 2 x 42 = 44 um between the two macro rows at
-the planned outline. The five search macros (``u_search.u_bank_0`` to
+the planned outline, and of 144.72 - 2 x 42 = 60.72 um at the outline of
+section 9.1. The five search macros (``u_search.u_bank_0`` to
 ``u_bank_4``) are placed in the west half and the five detail macros
 (``u_detail.u_bank_0`` to ``u_bank_4``) in the east half. Each macro turns
 its pin edge toward the logic it serves. Channels between macros are at
@@ -374,8 +395,8 @@ Layers     Use
 M1, M2     Standard-cell rails
 M3, M4     Signals, macro pins on M4
 M5, M6     Straps
-M7         Signals, and stitches only where the vias between M6 and M8 need
-           them
+M7         Signals, and straps of 0.544 um at a pitch of 10.8 um that join
+           the M6 straps to the M8 mesh
 M8, M9     Mesh, with the M9 straps as supply pins
 =========  ===================================================================
 
@@ -599,7 +620,8 @@ placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
 Its goal ``bench_cycles_per_kpixel`` holds the workload figure to at most
 1,270.
 
-CI runs ``signoff run --only lock,design,bench``, the flow through global
+CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the
+flow through global
 placement with an equivalence check of its last netlist against the RTL,
 ``signoff run --early`` on the placed design, and the floorplan check of
 section 14.3. ``make signoff`` rebuilds the block from a clean checkout to

@@ -5,3 +5,12 @@ synth-5x1,ae68e81,5x1,synthesis,-103.2,,,,,55804,8628.4,,window trial; nearest t
 synth-5x3,ae68e81,5x3,synthesis,-128.3,,,,,113830,16713.0,,window trial
 place-3x3,903fef1,3x3,detailed placement,-62.7,-2289.3,,,,83335,13649.8,57.9,lane product and weight lookup and detail-store pointers miss
 place-5x1,71af81a,5x1,detailed placement,4.1,0.0,,,,59241,10168.4,57.7,meets SS at 889 ps with scan flops and clock gates
+cts-0899092,0899092,5x1,clock tree,22.8,0.0,6.0,,,62750,10598.9,59.1,SS and FF in one session; tree 261 to 312 ps at SS
+route-0899092,0899092,5x1,detailed routing,24.6,0.0,5.4,0,0,64106,10709.0,59.4,router violations 0; timing on extracted wires
+so-full,0899092,5x1,sign-off,31.3,,-41.9,0,295,64154,10574.9,59.4,FAIL: macro clocks behind gates; scan_en untimed; M6 width and V7 enclosure
+so-next,78278dd,5x1,sign-off equiv electrical slack,26.4,,2.8,0,,64198,10702.7,59.4,the three checks pass after the macro clock and scan_en fixes
+place-a1d1398,a1d1398,5x1,detailed placement,-0.9,-0.9,,,,59465,10258.8,54.4,outline with scan flops 219.56 x 144.72 um; M7 straps
+cts-a1d1398,a1d1398,5x1,clock tree,11.0,0.0,7.0,,,63003,10672.0,55.7,tree 268 to 318 ps at SS
+grt-a1d1398,a1d1398,5x1,global routing,8.8,0.0,9.2,0,,64268,10764.9,56.0,no overflow
+final-a1d1398,a1d1398,5x1,final,9.5,0.0,8.5,0,0,64268,10764.9,56.0,repair rounds 0
+so-full2,a1d1398,5x1,sign-off,15.1,,7.5,0,0,64316,10628,55.6,28 checks pass; record not yet written
