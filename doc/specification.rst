@@ -243,8 +243,33 @@ reset so that gated control registers see the edges that reset them
 (section 7). The enable register is copied for each group of gates and
 placed beside them, because a gate receives its clock earlier than its
 flops (section 11.2). The configuration tables are gated by their write
-enables. Only the reset synchronizer, the valid chain and the credit
-counter run ungated.
+enables.
+
+The row stores, the macro wrappers and the control unit hold state that
+changes only while a frame is in flight. Their registers are gated by a
+frame enable, which the control unit computes one cycle ahead (high outside
+the idle state and during reset) and each unit registers as its own copy.
+The registers derived from the stripe width are gated by the write of the
+width, one cycle late. A macro wrapper's address, data and write registers
+load only while the frame enable is high, and its read data register only
+in the cycle after a read.
+
+The registers below run ungated, 205 of the 14,214 flops at synthesis.
+
+=============================  =================================================
+Group                          Reason
+=============================  =================================================
+Reset synchronizer             Must see every edge
+Valid chain                    Valid bits of every stage and buffer, and each
+                               wrapper's request and read flags, fall in the
+                               cycle after they are set
+Enable registers               The registered enables of the gates
+Credit counter, output valids  Change on ``out_ready`` in any cycle
+Frame sequencer                Must see a frame start in any idle cycle
+Input handshake                Moves on acceptance, which comes from
+                               ``in_valid`` too late for a gate enable, and
+                               the only earlier enable is high when idle
+=============================  =================================================
 
 A gated register holds its value. The inputs of the distance arithmetic in
 the lanes, of the weighting and division in the blend and of the merge

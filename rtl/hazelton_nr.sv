@@ -142,6 +142,7 @@ module hazelton_nr
   logic        merge_ready;
   logic        frame_clear;
   logic        running;
+  logic        frame_enable_next;
 
   logic        fine_next_plane;
   logic [2:0]  fine_next_position;
@@ -176,7 +177,9 @@ module hazelton_nr
   ) u_control (
     .clk             (clk),
     .scan_en         (scan_en),
+    .port_reset      (port_reset),
     .core_reset      (core_reset),
+    .cfg_valid       (cfg_valid),
     .width           (width),
     .pix_valid       (pix_valid),
     .pix_data        (pix_data),
@@ -197,6 +200,7 @@ module hazelton_nr
     .merge_ready     (merge_ready),
     .frame_clear     (frame_clear),
     .running              (running),
+    .frame_enable_next    (frame_enable_next),
     .fine_next_plane      (fine_next_plane),
     .fine_next_position   (fine_next_position),
     .coarse_next_plane    (coarse_next_plane),
@@ -249,6 +253,8 @@ module hazelton_nr
     .core_reset           (core_reset),
     .frame_clear          (frame_clear),
     .running              (running),
+    .frame_enable_next    (frame_enable_next),
+    .cfg_valid            (cfg_valid),
     .width                (width),
     .fine_next_plane      (fine_next_plane),
     .fine_next_position   (fine_next_position),
@@ -410,6 +416,8 @@ module hazelton_nr
     .core_reset         (core_reset),
     .frame_clear        (frame_clear),
     .running            (running),
+    .frame_enable_next  (frame_enable_next),
+    .cfg_valid          (cfg_valid),
     .width              (width),
     .result_valid       (result_valid),
     .result_level       (result_tag[2]),

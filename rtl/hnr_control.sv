@@ -10,7 +10,9 @@ module hnr_control
 ) (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        port_reset,
   input  logic        core_reset,
+  input  logic        cfg_valid,
   input  logic [9:0]  width,
 
   // Input items
@@ -41,6 +43,7 @@ module hnr_control
   // Frame state
   output logic        frame_clear,
   output logic        running,
+  output logic        frame_enable_next,
 
   // Next push of each level, known before the slot choice
   output logic        fine_next_plane,
@@ -97,8 +100,22 @@ module hnr_control
   logic [9:0]  width_before_right;
   logic [7:0]  coarse_last;
   logic [12:0] release_delay_start;
+  logic        geometry_enable;
+  logic        geometry_clock;
 
+  // The width changes only in the cycle after a configuration word
   always_ff @(posedge clk) begin
+    geometry_enable <= cfg_valid | core_reset;
+  end
+
+  hnr_clock_gate u_geometry_gate (
+    .clk       (clk),
+    .enable    (geometry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (geometry_clock)
+  );
+
+  always_ff @(posedge geometry_clock) begin
     width_last          <= width - 10'd1;
     width_right         <= width - 10'd2;
     width_before_right  <= width - 10'd3;
@@ -123,10 +140,16 @@ module hnr_control
 
   logic run_flag;
   logic clear_flag;
+  logic frame_start;
+  logic drain_over;
+  logic frame_enable;
+  logic frame_clock;
 
   // Per-frame state of every unit clears in the last settle cycle
   assign running     = run_flag;
   assign frame_clear = core_reset | clear_flag;
+  assign frame_start = pix_valid & pix_first;
+  assign drain_over  = drained_seen && drain_count == 6'(DRAIN);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -134,15 +157,13 @@ module hnr_control
       run_flag     <= 1'b0;
       clear_flag   <= 1'b0;
       settle_count <= '0;
-      drain_count  <= '0;
-      drained_seen <= 1'b0;
       frame_done   <= 1'b0;
     end else begin
       frame_done <= 1'b0;
       case (state)
         IDLE: begin
           settle_count <= '0;
-          if (pix_valid & pix_first) begin
+          if (frame_start) begin
             state <= SETTLE;
           end
         end
@@ -155,26 +176,52 @@ module hnr_control
           end
         end
         RUN: begin
-          drain_count  <= '0;
-          drained_seen <= 1'b0;
           if (frame_finished) begin
             state    <= FINISH;
             run_flag <= 1'b0;
           end
         end
         default: begin
-          if (frame_drained) begin
-            drained_seen <= 1'b1;
-          end
-          if (drain_count != 6'(DRAIN)) begin
-            drain_count <= drain_count + 6'd1;
-          end
-          if (drained_seen && drain_count == 6'(DRAIN)) begin
+          if (drain_over) begin
             frame_done <= 1'b1;
             state      <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // Per-frame gate enable
+  // The enable is set in every cycle outside IDLE and in every cycle of the
+  // core reset, so it covers frame_clear. It is formed a cycle ahead from
+  // the port reset, which leads the core reset by one cycle, and is
+  // registered again beside the gates of each unit.
+  assign frame_enable_next = port_reset
+                             || (!core_reset && (state == IDLE ? frame_start : (state != FINISH || !drain_over)));
+
+  always_ff @(posedge clk) begin
+    frame_enable <= frame_enable_next;
+  end
+
+  hnr_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_enable),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clock)
+  );
+
+  // Drain wait
+  always_ff @(posedge frame_clock) begin
+    if (core_reset || state == RUN) begin
+      drain_count  <= '0;
+      drained_seen <= 1'b0;
+    end else if (state == FINISH) begin
+      if (frame_drained) begin
+        drained_seen <= 1'b1;
+      end
+      if (drain_count != 6'(DRAIN)) begin
+        drain_count <= drain_count + 6'd1;
+      end
     end
   end
 
@@ -196,7 +243,7 @@ module hnr_control
 
   assign queue_write = queue_count - 4'(queue_pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (reduce_valid && queue_write == 4'(entry)) begin
         queue_context[entry] <= reduce_context;
@@ -219,7 +266,7 @@ module hnr_control
     queue_sample[queue_tail] <= reduce_sample;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       queue_head <= '0;
       queue_tail <= '0;
@@ -233,7 +280,7 @@ module hnr_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       queue_count <= '0;
     end else begin
@@ -269,7 +316,7 @@ module hnr_control
   assign row_start      = column_zero && !in_edges;
   assign next_plane_row = 14'((row + 15'd1) >> 1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     next_engine <= next_plane_row >= 14'd2 && (!ended || next_plane_row - 14'd2 < plane_rows);
     next_reduce <= !next_plane_row[0] && next_plane_row >= 14'd2
                    && (!ended || next_plane_row <= {coarse_rows, 1'b0} + 14'd4);
@@ -297,7 +344,7 @@ module hnr_control
 
   assign next_coarse_row = coarse_row + 13'(coarse_pair);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     next_coarse_engine <= next_coarse_row >= 13'd2 && (!ended || next_coarse_row - 13'd2 < coarse_rows);
     next_coarse_replay <= ended && next_coarse_row >= coarse_rows;
     next_coarse_top    <= next_coarse_row >= 13'd4 ? 3'd4 : next_coarse_row[2:0];
@@ -412,7 +459,7 @@ module hnr_control
   // Row job and frame end
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       row           <= '0;
       column        <= '0;
@@ -468,7 +515,7 @@ module hnr_control
   // Coarse rows
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       coarse_pair       <= 1'b0;
       coarse_row        <= '0;
@@ -517,7 +564,7 @@ module hnr_control
 
   assign frame_finished = release_valid && release_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       real_push <= 1'b0;
     end else begin
@@ -525,7 +572,7 @@ module hnr_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       release_delay <= release_delay_start;
       out_active    <= 1'b0;
@@ -540,7 +587,7 @@ module hnr_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       out_row         <= '0;
       out_column      <= '0;
@@ -571,6 +618,9 @@ module hnr_control
 
   queue_underflow : assert property (@(posedge clk) disable iff (core_reset)
     queue_pop |-> queue_count != '0);
+
+  reduce_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
+    reduce_valid |-> frame_enable);
 
   row_end_aligned : assert property (@(posedge clk) disable iff (core_reset)
     (fine_go && !in_edges && !ended) |-> pix_row_end == (column == width_last));

@@ -8,6 +8,8 @@ module hnr_detail_rows (
   input  logic        core_reset,
   input  logic        frame_clear,
   input  logic        running,
+  input  logic        frame_enable_next,
+  input  logic        cfg_valid,
   input  logic [9:0]  width,
 
   // Engine results
@@ -71,11 +73,45 @@ module hnr_detail_rows (
 
   logic [9:0] fine_samples;
   logic [8:0] correction_samples;
+  logic       geometry_enable;
+  logic       geometry_clock;
 
+  // The width changes only in the cycle after a configuration word
   always_ff @(posedge clk) begin
+    geometry_enable <= cfg_valid | core_reset;
+  end
+
+  hnr_clock_gate u_geometry_gate (
+    .clk       (clk),
+    .enable    (geometry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (geometry_clock)
+  );
+
+  always_ff @(posedge geometry_clock) begin
     fine_samples       <= width;
     correction_samples <= width[9:1];
   end
+
+  // ==========================================================================
+  // Per-frame gate
+  // ==========================================================================
+
+  // Results, writes, reads and releases happen only between the start of a
+  // frame and the end of its drain, and the ring state clears with the frame.
+  logic frame_enable;
+  logic frame_clock;
+
+  always_ff @(posedge clk) begin
+    frame_enable <= frame_enable_next;
+  end
+
+  hnr_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_enable),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clock)
+  );
 
   // ==========================================================================
   // Writers
@@ -208,7 +244,7 @@ module hnr_detail_rows (
       assign now_written  = position[feeder][pair] < written[feeder][pair];
       assign next_written = position[feeder][pair] + 20'd1 < written[feeder][pair];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge frame_clock) begin
         if (frame_clear) begin
           readable[feeder][pair] <= 1'b0;
         end else if (read_grant[feeder] && pair_now[feeder] == 1'(pair)) begin
@@ -227,7 +263,7 @@ module hnr_detail_rows (
   assign read_request[LOWER] = running && lower_odd && !lower_skip && alloc_count[LOWER] != 2'(DEPTH)
                                && readable[LOWER][lower_pair];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       for (int pair = 0; pair < 2; pair++) begin
         fine_write_pointer[pair]       <= '0;
@@ -249,7 +285,7 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       fine_pair      <= 1'b0;
       fine_remaining <= fine_samples;
@@ -269,7 +305,7 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       upper_pair      <= 1'b0;
       upper_odd       <= 1'b0;
@@ -302,7 +338,7 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       lower_pair      <= 1'b0;
       lower_odd       <= 1'b1;
@@ -398,48 +434,63 @@ module hnr_detail_rows (
   end
 
   hnr_sram_256x64 u_bank_0 (
-    .clk        (clk),
-    .enable     (macro_enable[0]),
-    .write      (macro_write[0]),
-    .address    (macro_address),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[0]),
+    .write              (macro_write[0]),
+    .address            (macro_address),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[0])
   );
 
   hnr_sram_256x64 u_bank_1 (
-    .clk        (clk),
-    .enable     (macro_enable[1]),
-    .write      (macro_write[1]),
-    .address    (macro_address),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[1])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[1]),
+    .write              (macro_write[1]),
+    .address            (macro_address),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[1])
   );
 
   hnr_sram_256x64 u_bank_2 (
-    .clk        (clk),
-    .enable     (macro_enable[2]),
-    .write      (macro_write[2]),
-    .address    (macro_address),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[2])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[2]),
+    .write              (macro_write[2]),
+    .address            (macro_address),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[2])
   );
 
   hnr_sram_256x64 u_bank_3 (
-    .clk        (clk),
-    .enable     (macro_enable[3]),
-    .write      (macro_write[3]),
-    .address    (macro_address),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[3])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[3]),
+    .write              (macro_write[3]),
+    .address            (macro_address),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[3])
   );
 
   hnr_sram_256x64 u_bank_4 (
-    .clk        (clk),
-    .enable     (macro_enable[4]),
-    .write      (macro_write[4]),
-    .address    (macro_address),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[4])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[4]),
+    .write              (macro_write[4]),
+    .address            (macro_address),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[4])
   );
 
   always_ff @(posedge clk) begin
@@ -452,7 +503,7 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       fine_count       <= '0;
       correction_count <= '0;
@@ -470,11 +521,12 @@ module hnr_detail_rows (
   // Read return
   // ==========================================================================
 
-  logic [3:1]      return_valid;
-  logic [3:1][1:0] return_feeder;
-  logic [3:1][1:0] return_entry;
-  logic [3:1][2:0] return_macro;
-  logic [63:0]     return_word;
+  logic [3:1]  return_valid;
+  logic [3:1]  return_enable;
+  logic [1:0]  return_feeder [4];
+  logic [1:0]  return_entry [4];
+  logic [2:0]  return_macro [4];
+  logic [63:0] return_word;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -484,15 +536,35 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
-    return_feeder[1] <= read_feeder;
-    return_entry[1]  <= alloc_tail[read_feeder];
-    return_macro[1]  <= read_pointer.macro;
-    for (int stage = 2; stage <= 3; stage++) begin
-      return_feeder[stage] <= return_feeder[stage - 1];
-      return_entry[stage]  <= return_entry[stage - 1];
-      return_macro[stage]  <= return_macro[stage - 1];
+  // A read is granted only while the frame gate is open, so the first stage
+  // loads on that gate and the later ones on the valid of the stage before.
+  assign return_enable    = {return_valid[2:1] | {2{core_reset}}, frame_enable};
+  assign return_feeder[0] = read_feeder;
+  assign return_entry[0]  = alloc_tail[read_feeder];
+  assign return_macro[0]  = read_pointer.macro;
+
+  for (genvar stage = 1; stage <= 3; stage++) begin : g_return
+    logic       gated_clk;
+    logic [1:0] feeder;
+    logic [1:0] entry;
+    logic [2:0] macro;
+
+    hnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (return_enable[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      feeder <= return_feeder[stage - 1];
+      entry  <= return_entry[stage - 1];
+      macro  <= return_macro[stage - 1];
     end
+
+    assign return_feeder[stage] = feeder;
+    assign return_entry[stage]  = entry;
+    assign return_macro[stage]  = macro;
   end
 
   assign return_word = macro_read_data[return_macro[3]];
@@ -548,7 +620,7 @@ module hnr_detail_rows (
     // enables registers
     assign count = allocs - pops;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
       if (frame_clear) begin
         allocs <= '0;
         tail   <= '0;
@@ -558,7 +630,7 @@ module hnr_detail_rows (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
       if (frame_clear) begin
         pops <= '0;
         head <= '0;
@@ -631,7 +703,7 @@ module hnr_detail_rows (
   assign pop[UPPER] = release_valid && correction_pop;
   assign pop[LOWER] = release_valid && release_lower && correction_pop;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       fine_position <= '0;
     end else if (release_valid) begin
@@ -734,6 +806,9 @@ module hnr_detail_rows (
 
   release_without_data : assert property (@(posedge clk) disable iff (core_reset)
     release_valid |-> merge_ready);
+
+  write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
+    (result_valid || fine_pending || correction_pending) |-> frame_enable);
 
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_check
     feeder_underflow : assert property (@(posedge clk) disable iff (core_reset)

@@ -8,6 +8,8 @@ module hnr_search_rows (
   input  logic        core_reset,
   input  logic        frame_clear,
   input  logic        running,
+  input  logic        frame_enable_next,
+  input  logic        cfg_valid,
   input  logic [9:0]  width,
 
   // Next push of each level
@@ -82,11 +84,45 @@ module hnr_search_rows (
 
   logic [8:0] fine_columns;
   logic [8:0] coarse_columns;
+  logic       geometry_enable;
+  logic       geometry_clock;
 
+  // The width changes only in the cycle after a configuration word
   always_ff @(posedge clk) begin
+    geometry_enable <= cfg_valid | core_reset;
+  end
+
+  hnr_clock_gate u_geometry_gate (
+    .clk       (clk),
+    .enable    (geometry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (geometry_clock)
+  );
+
+  always_ff @(posedge geometry_clock) begin
     fine_columns   <= 9'(width[9:1]);
     coarse_columns <= 9'(width[9:2]);
   end
+
+  // ==========================================================================
+  // Per-frame gate
+  // ==========================================================================
+
+  // Reads, pops and writes of the store happen only between the start of a
+  // frame and the end of its drain, and the state clears with the frame.
+  logic frame_enable;
+  logic frame_clock;
+
+  always_ff @(posedge clk) begin
+    frame_enable <= frame_enable_next;
+  end
+
+  hnr_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_enable),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clock)
+  );
 
   // ==========================================================================
   // Read generators
@@ -173,7 +209,7 @@ module hnr_search_rows (
     assign alloc_tail[stream]   = tail;
 
     // Rows run through the plane pairs in raw row order: (0, i), (1, i), (0, i + 1)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
       if (frame_clear) begin
         pair          <= 1'b0;
         row_slot      <= '0;
@@ -201,7 +237,7 @@ module hnr_search_rows (
     assign tail  = allocs[0];
     assign head  = pops[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
       if (frame_clear) begin
         allocs <= '0;
       end else if (read_grant[stream]) begin
@@ -209,7 +245,7 @@ module hnr_search_rows (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
       if (frame_clear) begin
         pops <= '0;
       end else if (pop[stream]) begin
@@ -219,7 +255,7 @@ module hnr_search_rows (
 
     assign writes_due = writes_asked - writes_done;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
       if (frame_clear) begin
         writes_asked <= '0;
       end else if (pop[stream]) begin
@@ -227,7 +263,7 @@ module hnr_search_rows (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
       if (frame_clear) begin
         writes_done <= '0;
       end else if (write_grant[stream]) begin
@@ -236,7 +272,7 @@ module hnr_search_rows (
     end
 
     // The live row of the group goes back into the slot of age 0
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
       if (read_grant[stream]) begin
         write_location[tail] <= '{macro: request_macro[stream][0],
                                   address: request_address[stream][0]};
@@ -305,7 +341,7 @@ module hnr_search_rows (
 
   assign write_request = pending_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       write_waited <= '0;
     end else begin
@@ -341,48 +377,63 @@ module hnr_search_rows (
   end
 
   hnr_sram_256x64 u_bank_0 (
-    .clk        (clk),
-    .enable     (macro_enable[0]),
-    .write      (macro_write[0]),
-    .address    (macro_address[0]),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[0]),
+    .write              (macro_write[0]),
+    .address            (macro_address[0]),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[0])
   );
 
   hnr_sram_256x64 u_bank_1 (
-    .clk        (clk),
-    .enable     (macro_enable[1]),
-    .write      (macro_write[1]),
-    .address    (macro_address[1]),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[1])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[1]),
+    .write              (macro_write[1]),
+    .address            (macro_address[1]),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[1])
   );
 
   hnr_sram_256x64 u_bank_2 (
-    .clk        (clk),
-    .enable     (macro_enable[2]),
-    .write      (macro_write[2]),
-    .address    (macro_address[2]),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[2])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[2]),
+    .write              (macro_write[2]),
+    .address            (macro_address[2]),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[2])
   );
 
   hnr_sram_256x64 u_bank_3 (
-    .clk        (clk),
-    .enable     (macro_enable[3]),
-    .write      (macro_write[3]),
-    .address    (macro_address[3]),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[3])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[3]),
+    .write              (macro_write[3]),
+    .address            (macro_address[3]),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[3])
   );
 
   hnr_sram_256x64 u_bank_4 (
-    .clk        (clk),
-    .enable     (macro_enable[4]),
-    .write      (macro_write[4]),
-    .address    (macro_address[4]),
-    .write_data (macro_write_data),
-    .read_data  (macro_read_data[4])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset              (core_reset),
+    .access_enable_next (frame_enable_next),
+    .enable             (macro_enable[4]),
+    .write              (macro_write[4]),
+    .address            (macro_address[4]),
+    .write_data         (macro_write_data),
+    .read_data          (macro_read_data[4])
   );
 
   // ==========================================================================
@@ -391,9 +442,9 @@ module hnr_search_rows (
 
   // The read data is held from the third cycle after the request
   logic [3:1]             return_valid;
-  logic [3:1][1:0]        return_stream;
-  logic [3:1]             return_entry;
-  logic [3:1][3:0][2:0]   return_macro;
+  logic [1:0]             return_stream [4];
+  logic                   return_entry [4];
+  logic [3:0][2:0]        return_macro [4];
   logic [STREAMS-1:0]     entry_enable;
   logic [STREAMS-1:0][ENTRIES-1:0] entry_valid;
 
@@ -405,15 +456,37 @@ module hnr_search_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
-    return_stream[1] <= read_stream;
-    return_entry[1]  <= alloc_tail[read_stream];
-    return_macro[1]  <= request_macro[read_stream];
-    for (int stage = 2; stage <= 3; stage++) begin
-      return_stream[stage] <= return_stream[stage - 1];
-      return_entry[stage]  <= return_entry[stage - 1];
-      return_macro[stage]  <= return_macro[stage - 1];
+  // A read is granted only while the frame gate is open, so the first stage
+  // loads on that gate and the later ones on the valid of the stage before.
+  logic [3:1] return_enable;
+
+  assign return_enable    = {return_valid[2:1] | {2{core_reset}}, frame_enable};
+  assign return_stream[0] = read_stream;
+  assign return_entry[0]  = alloc_tail[read_stream];
+  assign return_macro[0]  = request_macro[read_stream];
+
+  for (genvar stage = 1; stage <= 3; stage++) begin : g_return
+    logic            gated_clk;
+    logic [1:0]      stream;
+    logic            entry;
+    logic [3:0][2:0] macro;
+
+    hnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (return_enable[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stream <= return_stream[stage - 1];
+      entry  <= return_entry[stage - 1];
+      macro  <= return_macro[stage - 1];
     end
+
+    assign return_stream[stage] = stream;
+    assign return_entry[stage]  = entry;
+    assign return_macro[stage]  = macro;
   end
 
   logic [3:0][59:0] entry_words [STREAMS][ENTRIES];
@@ -722,6 +795,9 @@ module hnr_search_rows (
 
   read_after_write : assert property (@(posedge clk) disable iff (core_reset)
     read_any |-> !read_stale);
+
+  write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
+    |pending_valid |-> frame_enable);
 
   one_bank_access : assert property (@(posedge clk) disable iff (core_reset)
     !(write_any && read_any));

@@ -4,6 +4,9 @@
 
 module hnr_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        reset,
+  input  logic        access_enable_next,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -12,13 +15,29 @@ module hnr_sram_256x64 (
 );
 
   // Request registers next to the macro pins
+  // The request flag runs on the free clock, because it must fall in the
+  // cycle after a request. The rest loads only while a request is possible,
+  // which the parent announces a cycle ahead.
+  logic        access_enable;
+  logic        request_clock;
   logic        request_enable;
   logic        request_write;
   logic [7:0]  request_address;
   logic [63:0] request_data;
 
   always_ff @(posedge clk) begin
-    request_enable  <= enable;
+    access_enable  <= access_enable_next;
+    request_enable <= enable;
+  end
+
+  hnr_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (access_enable),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     request_write   <= write;
     request_address <= address;
     request_data    <= write_data;
@@ -40,15 +59,27 @@ module hnr_sram_256x64 (
   // The macro output is unknown after a cycle without a request, so it is
   // captured only in the cycle after a read and held until the next one.
   logic read_done;
+  logic read_clock;
 
   always_ff @(posedge clk) begin
     read_done <= request_enable & ~request_write;
   end
 
-  always_ff @(posedge clk) begin
+  hnr_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_done | reset),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (read_done) begin
       read_data <= macro_data;
     end
   end
+
+  // Checks
+  request_outside_access : assert property (@(posedge clk) disable iff (reset)
+    enable |-> access_enable);
 
 endmodule
