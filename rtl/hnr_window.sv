@@ -95,12 +95,14 @@ module hnr_window
       sums_shifted[COLS - 1] = incoming_sum;
     end
 
-    // The first column of a row fills the window, which replicates the left edge
+    // The first column of a row fills the window, which replicates the left
+    // edge. The gate alone selects the pushes, because a hold path on the
+    // valid would switch the select of every sample at loads below full.
     always_ff @(posedge gated_clk) begin
-      if (column_valid && column_first) begin
+      if (column_first) begin
         samples <= filled;
         sums    <= {COLS{column_sum}};
-      end else if (column_valid) begin
+      end else begin
         samples <= shifted;
         sums    <= sums_shifted;
       end
