@@ -151,6 +151,16 @@ if {$flow_stage eq "cts"} {
         }
         set branch [[[lindex $best 1] findITerm A] getNet]
 
+        # The macro's own buffer and its wire to the pin add about a buffer
+        # stage, so the macro is fed from the branch one level above its
+        # leaf where that level is a clock buffer
+        foreach iterm [$branch getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $clock_buffers} {
+                set branch [[$driver findITerm A] getNet]
+            }
+        }
+
         set macro_box [$inst getBBox]
         if {[$inst getOrient] eq "R0"} {
             set buffer_x [expr {double([$macro_box xMin]) / $dbu - $macro_halo - 1.0}]
