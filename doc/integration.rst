@@ -17,22 +17,24 @@ sends its result to demosaic from its east edge. The two instances share no
 signal, so each can be reset alone. The ports and the stream protocol are
 specified in Hazelton-NR interface, sections 2 to 6.
 
-The outline is about 192 x 128 um at the planned 50,000 cells. It is fixed
-from the trial netlist at RTL freeze, as Hazelton-NR specification,
-section 9.1, derives, and the LEF view gives the exact size.
+The outline proposed for RTL freeze is a die of 223.88 x 149.04 um with a
+core of 219.56 x 144.72 um, derived in Hazelton-NR specification,
+section 9.1. The LEF view gives the exact size.
 
 2. Hand-off views
 =================
 
-The views below are handed over for each release. ``make handoff`` builds
-them from the routed database into ``build/hazelton_nr/handoff/``.
+The views below are handed over for each release. ``make views`` builds
+them from the final database into ``build/hazelton_nr/views/``.
 
 ==========  ================================================================
 View        Contents
 ==========  ================================================================
 GDS         Layout of the block with the macros merged in
 LEF         Abstract with outline, pins, supply straps and obstructions
-Liberty     Timing model of the routed block at the SS and FF corners
+Liberty     Timing model of the routed block at SS, TT and FF, each
+            written in a session with that corner alone and with ideal
+            drivers at the inputs
 Netlist     Verilog netlist of the routed block, scan chains included
 SPEF        Parasitics extracted from the routed block
 SDC         Constraints of the modes ``func`` and ``shift``
@@ -122,56 +124,57 @@ Mode       ``clk``           ``scan_en``       Port budgets
 ``scan_en`` also drives the SE pins of all clock gates, so all scan flops are
 clocked while it is high. The ASAP7 scan flop has an inverting output only,
 so the data inverts at each flop along a chain. Pattern generation must use
-the routed netlist of the hand-off views. The chain lengths come from the
-recorded scan insertion run.
+the routed netlist of the hand-off views. The 14,214 scan flops form 16
+chains of 888 or 889 flops, stitched by location.
 
 8. Power figures
 ================
 
 The block hands over three standard-cell power figures, each with its
-activity source, as listed below. The figures are measured by the power
-script on the routed netlist with extracted parasitics at the typical
-corner. They have not been measured yet and will be entered from the
-recorded power run. The macros are taken at 1.5 mW each on top of the
-standard-cell power.
+activity source, as listed below. They are measured by ``make power`` on
+the routed netlist of commit 5c1daa5 with parasitics extracted at the
+typical corner (TT, 0.7 V, 25 C), from zero-delay simulations of the
+netlist over each run's window. Glitch power is left out. The macros are
+listed apart (31.6 mW for the ten at their Liberty figures) and are not
+part of the ratios.
 
-==========  ====================================  ==============  ==========
+==========  ====================================  ==============  ===========
 Figure      Activity source                       Target          Value
-==========  ====================================  ==============  ==========
-Full load   Workload run, whole four-row periods  Reference       To be
-            from raw row 14 to the last input                     measured
+==========  ====================================  ==============  ===========
+Full load   Workload run, whole four-row periods  Reference       31.56 mW
+            from raw row 14 to the last input
             row, ``in_valid`` high every cycle
-Idle        Idle run, clock running, no valid     At most 15% of  To be
-            input                                 full load       measured
-Half load   Half run, ``in_valid`` every other    At most 60% of  To be
-            cycle                                 full load       measured
-==========  ====================================  ==============  ==========
+Idle        Idle run, clock running, no valid     At most 15% of  2.56 mW,
+            input, 3,000 cycles                   full load       8.1%
+Half load   Half run, ``in_valid`` every other    At most 60% of  22.80 mW,
+            cycle, rows 14 to 21                  full load       72.2%
+==========  ====================================  ==============  ===========
 
 The half-load target cannot be met at 1.25 cycles per pixel, because the
 engine is busy in 62.5% of the cycles at half load (Hazelton-NR
-specification, section 12.2). The half-load figure is reported against 60%
-together with that bound. The power script also reports the ratio with
-``in_valid`` on 2 of every 5 cycles (quarter run) as a check of the clock
-gating.
+specification, section 12.2). With the measured idle ratio the bound is
+65.5%, and the measured ratio lies 6.7 points above it. The ratio with
+``in_valid`` on 2 of every 5 cycles (quarter run) is 62.8%, against a floor
+of 54.1%. Both show that a pixel costs more energy at the lower rates than
+at full load.
 
 9. Open items
 =============
 
-The block has not been signed off yet. This section is updated with each
-sign-off run, and until then each miss stands in ``signoff/pending`` with
-its figure. The items below are known to remain open.
+The sign-off command passes on the routed design of commit 5c1daa5. The
+items below remain open, and each target miss stands in
+``signoff/pending`` with its figure.
 
 =============================  ==============================================
 Item                           Status
 =============================  ==============================================
-Half-load power                Cannot meet 60%, bound in Hazelton-NR
-                               specification, section 12.2
+Half-load power                72.2% against 60%, bound 65.5% (Hazelton-NR
+                               specification, section 12.2)
 Timing and power at macros     Estimates, based on the typical-only
                                fakeram_256x64 model with a 10% derate
-Size and scan chains           Outline, cell count and chain lengths come
-                               from the recorded synthesis and scan
-                               insertion runs
-Measured figures               Power figures, IR drop, insertion delay and
-                               skew come from the recorded sign-off and
-                               power runs
+IR drop                        Measured with every M9 supply pin of the
+                               block as an ideal source; the ISP grid up to
+                               those pins adds to it
+Outline                        Proposed for RTL freeze, not yet fixed in
+                               the limits
 =============================  ==============================================

@@ -335,7 +335,7 @@ Window      Lanes   HALF    Cycles per      Cells     Cell area
 5 x 3       14      3       1,268           113,830   16,713
 ==========  ======  ======  ==============  ========  ===============
 
-The 5 x 1 netlist that the flow places has 55,753 cells and 14,198
+The 5 x 1 netlist that the flow places has 56,553 cells and 14,214
 registers, and gives the outline of section 9.1.
 
 9. Floorplan
@@ -358,15 +358,15 @@ area counts each flop at the area of its scan flop. The height is rounded
 to a multiple of eight rows (2.16 um), which keeps the pins of the north
 macros on M4 tracks, and the width to two sites. The core margin is
 2.16 um on every side. The table gives the outline that this rule yields
-for the netlist proposed for RTL freeze (commit a1d1398).
+for the netlist proposed for RTL freeze (commit 97ec621).
 
 ==============================  ==================
 Quantity                        Value
 ==============================  ==================
-Netlist cell area               8,786.4 um2
-Scan flop increase (14,198)     1,035.0 um2
+Netlist cell area               8,782.8 um2
+Scan flop increase (14,214)     1,036.2 um2
 Macro area                      7,022.4 um2
-Core area at 53%                31,781 um2
+Core area at 53%                31,776 um2
 Core                            219.56 x 144.72 um
 Core area as drawn              31,775 um2
 Starting utilization            53.0%

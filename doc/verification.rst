@@ -159,17 +159,17 @@ Figure                    Meaning
 =======================
 
 Sign-off measures line and branch coverage over the twelve runs and plants
-mutants in the RTL. The full sign-off of commit 60a78a8 (run so-full2)
-gave 99.5% of lines and 98.7% of branches, and its mutation draw of 50
-mutants left 7 alive. Each was worked through the RTL and applied by hand
-to a copy, which then passed every run. None changes a port in any way
-that the specification fixes, so no test can kill it, as the table
-explains.
+mutants in the RTL. The full sign-off of commit 5c1daa5 (run so-rec4) gave
+99.5% of lines and 98.7% of branches, and its mutation draw left 6 mutants
+alive. Each was worked through the RTL and applied by hand to a copy, which
+then passed every run. None changes a port in any way that the
+specification fixes, so no test can kill it, as the table explains. The
+numbers are those of run so-rec4.
 
 ========  ==================================  ==============================================
 Mutant    Change                              Why no run can see it
 ========  ==================================  ==============================================
-12        Stage-3 gate of the window's        Stage 3 then loads every cycle from stage 2,
+11        Stage-3 gate of the window's        Stage 3 then loads every cycle from stage 2,
           delay line always enabled           which changes only when its own valid is set.
                                               Only power changes.
 18        Sign bit of the select of the       The simulator drops the extra index bit and
@@ -188,25 +188,22 @@ Mutant    Change                              Why no run can see it
                                               unchanged. The RTL assertion
                                               ``coarse_row_order`` catches it in simulation
                                               of the RTL.
-100       End of frame taken during a coarse  The flush starts one cycle earlier. Latency
+99        End of frame taken during a coarse  The flush starts one cycle earlier. Latency
           push                                is not specified.
-108       Coarse window sums shift without    The enable implies the valid except in the
-          ``column_valid``                    cycle after reset, and the first push of each
-                                              row reloads the sums.
 ========  ==================================  ==============================================
 
 6. Checks of the layout
 =======================
 
 The project's own checks run on the routed netlist and layout. The table
-gives the results of commit 60a78a8.
+gives the results of commit 5c1daa5.
 
 =====================  ==============================  =====================================
 Check                  Command                         Result
 =====================  ==============================  =====================================
 Scan shift             ``make scan-shift``             16 of 16 chains shift a pattern from
                                                        ``scan_in`` to ``scan_out``
-                                                       (1,144 cycles at 10 ns)
+                                                       (1,145 cycles at 10 ns)
 Reset, four states     ``make reset-xcheck             5 of 5 control outputs known after a
                        NETLIST=build/hazelton_nr/      minimum reset, on the RTL and on the
                        final.v``                       routed netlist
@@ -217,9 +214,11 @@ utilization
 
 Known weaknesses of these checks:
 
-- The equivalence check of sign-off proves 42,220 of 43,481 compare points.
-  The remaining 1,261, the squares of the lanes' second stage, rest on
-  20,000 random cycles.
+- The equivalence check of sign-off proves 42,667 of 43,529 compare points
+  in run so-rec4. The remaining 862, the squares of the lanes' second
+  stage, rest on 20,000 random cycles.
+- The DRC deck of sign-off runs on 69 of the die's 345 windows, drawn by a
+  seed. Runs with other seeds are listed in the run table.
 - The kit's macro model ORs each write into the old word. The power
   simulations use a corrected copy. The scan shift and reset checks use
   the kit's model, which is enough for them because neither reads data

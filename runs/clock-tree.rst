@@ -44,14 +44,33 @@ Routed, extracted         269.8       261.0       304.2       43.2
 ``make metrics``, FF      ..          160.3       192.1       31.8
 ========================  ==========  ==========  ==========  ==========
 
-The latest sinks are the macro clock pins, 26 to 35 ps after the register
-mean, because each has a buffer of its own after the branch that feeds its
-leaf. The registers alone lie within 38 ps at SS. The tree meets the
-limits of 350 ps and 80 ps at every corner, but misses the aim of 300 ps at
-SS by 17 ps. Feeding the macro buffers from one level higher in the tree
-would bring the macros to the register mean, and was not tried.
+The latest sinks were the macro clock pins, 26 to 35 ps after the register
+mean, because each has a buffer of its own and up to 80 um of wire after
+the branch that fed its leaf. The registers alone lay within 38 ps at SS.
+The tree met the limits of 350 ps and 80 ps at every corner, but missed the
+aim of 300 ps at SS by 17 ps.
 
-Detailed routing of this build ended with 0 violations after 8 iterations,
-and with 0 antenna violations. The repair stage on the routed database ran
-no round, since extracted setup (+9.5 ps) and hold (+8.5 ps) were above
-their margins.
+The RTL changes of commits 338b660 and 97ec621 added clock gates, and on
+that layout the macros came 31 to 47 ps after the mean, for 311.7 ps of
+insertion and 63.1 ps of skew at SS. Commit 5c1daa5 feeds each macro buffer
+from the branch one level above its leaf, which takes out about the one
+buffer stage that the macro's own buffer adds. The macros then land 11 to
+16 ps either side of the register mean.
+
+========================  ==============  ==============  ==============
+``make metrics``          97ec621         5c1daa5         Aim / limit
+========================  ==============  ==============  ==============
+Insertion at SS           311.7 ps        285.3 ps        300 / 350 ps
+Skew at SS                63.1 ps         36.7 ps         60 / 80 ps
+Insertion at TT           238.6 ps        218.5 ps        350 ps
+Skew at TT                53.9 ps         34.0 ps         80 ps
+Insertion at FF           198.1 ps        181.3 ps        350 ps
+Skew at FF                48.8 ps         32.4 ps         80 ps
+Worst macro at SS         +46.8 ps        -16.4 ps
+Hold buffers and cells    65,747          64,399
+========================  ==============  ==============  ==============
+
+Detailed routing of each of these builds ended with 0 violations and 0
+antenna violations. The repair stage on the routed database ran no round,
+since extracted setup and hold were above their margins (+23.0 ps and
++8.0 ps at commit 5c1daa5).

@@ -14,3 +14,10 @@ cts-a1d1398,a1d1398,5x1,clock tree,11.0,0.0,7.0,,,63003,10672.0,55.7,tree 268 to
 grt-a1d1398,a1d1398,5x1,global routing,8.8,0.0,9.2,0,,64268,10764.9,56.0,no overflow
 final-a1d1398,a1d1398,5x1,final,9.5,0.0,8.5,0,0,64268,10764.9,56.0,repair rounds 0
 so-full2,a1d1398,5x1,sign-off,15.1,,7.5,0,0,64316,10628,55.6,28 checks pass; record not yet written
+so-rec2,338b660,5x1,sign-off,16.6,,4.4,0,0,64583,10660.4,55.9,PASS; frame-enable gating; idle 8.0% and half load 74.8% by make power
+final-97ec621,97ec621,5x1,final,23.1,0.0,7.0,0,0,65747,10811.2,56.1,window loads on its gate alone; repair rounds 0
+place-5c1daa5,5c1daa5,5x1,detailed placement,10.6,0.0,,,,60150,10191.8,54.2,same placement as 97ec621
+cts-5c1daa5,5c1daa5,5x1,clock tree,20.7,0.0,7.0,,,63012,10594.9,55.4,macro clock buffers fed one level above their leaf; skew 33.9 ps at SS
+grt-5c1daa5,5c1daa5,5x1,global routing,21.1,0.0,8.6,0,,64399,10703.0,55.8,no overflow
+final-5c1daa5,5c1daa5,5x1,final,23.0,0.0,8.0,0,0,64399,10703.0,55.8,0 router violations; repair rounds 0; insertion 285.3 ps and skew 36.7 ps at SS extracted
+so-rec4,5c1daa5,5x1,sign-off,31.0,,7.9,0,0,64447,10566.2,55.8,SIGNOFF PASS in both modes at SS TT FF; recorded in runs/signoff.csv
