@@ -373,6 +373,9 @@ Starting utilization            53.0%
 Die                             223.88 x 149.04 um
 ==============================  ==================
 
+From RTL freeze on, the outline stays as given in the table, and an RTL
+change needs a reason from a report, a review or a failing test.
+
 9.2 Macros
 ----------
 
