@@ -22,3 +22,4 @@ grt-5c1daa5,5c1daa5,5x1,global routing,21.1,0.0,8.6,0,,64399,10703.0,55.8,no ove
 final-5c1daa5,5c1daa5,5x1,final,23.0,0.0,8.0,0,0,64399,10703.0,55.8,0 router violations; repair rounds 0; insertion 285.3 ps and skew 36.7 ps at SS extracted
 so-rec4,5c1daa5,5x1,sign-off,31.0,,7.9,0,0,64447,10566.2,55.8,SIGNOFF PASS in both modes at SS TT FF; recorded in runs/signoff.csv
 so-drc2,5c1daa5,5x1,sign-off drc seed 2,,,,,0,,,,69 other windows of 345; 0 violations
+so-drc3,5c1daa5,5x1,sign-off drc seed 3,,,,,0,,,,69 other windows of 345; 0 violations
