@@ -116,3 +116,46 @@ Case    Failing case                        Severity  Fix                       
                                                                                           consecutive
                                                                                           cycles)
 ======  ==================================  ========  ==================================  ==================
+
+3. Review of the gating change
+==============================
+
+The frame-enable gating of the row stores, macro wrappers and control
+(commit 338b660) and the window load on its gate alone (commit 97ec621)
+change the clock gating after the plan review, so they were reviewed in the
+same way, by a reviewer who had no part in them. The cases below were
+worked through the RTL, and the old and new RTL were run in lockstep over
+about 6,400 frames and 5,900 resets, some from random register contents,
+with every port compared in every cycle. No failing case was found.
+
+==========================================  =======================================
+Case                                        Result
+==========================================  =======================================
+A gated register read or changed while      None can change in the idle state,
+the frame enable is low                     the only state with the enable low
+Flush and end of frame                      The enable stays high to the last
+                                            cycle of the flush, at least 49 cycles
+                                            after the last push
+Configuration packet and the width gate     The width-derived registers load in
+                                            the cycle after the write, before the
+                                            next frame can start
+Reset in mid-frame and at the edges of      Every enable copy is high in every
+the frame enable (DR-1)                     core reset cycle; 186 gated registers
+                                            known two edges after a minimum reset
+Macro request and read data                 Loaded in the cycles of the request
+                                            and of the read
+Enable depth at 889 ps                      Every new enable is a register or a
+                                            register ORed with the core reset;
+                                            worst enable slack +168 ps at SS
+Window loads during reset                   Overwritten by the first push of each
+                                            row before use
+==========================================  =======================================
+
+The review found one weakness of the testbench. Sign-off compiles the
+testbench without assertions, so the assertions that the change added
+(``write_outside_frame``, ``reduce_outside_frame``,
+``request_outside_access``) are not checked in the sign-off runs. A fault
+that closes the frame gate early still shows at the ports and fails the
+port comparison. The lockstep runs, with assertions on, used stripes of up
+to 512 columns and frames of up to 14 rows, and were not repeated at the
+netlist level.
