@@ -186,8 +186,9 @@ Mutant    Change                              Why no run can see it
           also counts on plane 0 pushes       ``>= HALF``. The planes alternate, and every
                                               row length up to 128 gives both compares
                                               unchanged. The RTL assertion
-                                              ``coarse_row_order`` catches it in simulation
-                                              of the RTL.
+                                              ``coarse_row_order`` catches it where
+                                              assertions are compiled in, which the
+                                              sign-off runs do not do.
 99        End of frame taken during a coarse  The flush starts one cycle earlier. Latency
           push                                is not specified.
 ========  ==================================  ==============================================
@@ -224,3 +225,6 @@ Known weaknesses of these checks:
   the kit's model, which is enough for them because neither reads data
   written to a macro.
 - The power simulations have no cell delays, so glitch power is left out.
+- Sign-off compiles the testbench without assertions, so the RTL's own
+  assertions are not checked in its runs (Hazelton-NR design review,
+  section 3).

@@ -79,7 +79,9 @@ Open:
   43,529 compare points (the lanes' squares), and six surviving mutants
   are equivalent at the ports (verification, section 5).
 - The sign-off DRC deck draws 69 of the die's 345 windows a run; two more
-  seeds were run (run table).
+  seeds were run, with no violation (run table).
+- Sign-off compiles the testbench without assertions, so the RTL's own
+  assertions are not checked in its runs (design review, section 3).
 
 ## Use
 
