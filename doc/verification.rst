@@ -213,6 +213,15 @@ SLVT, clock tree,      ``make metrics``                Section 14.3 of the speci
 utilization
 =====================  ==============================  =====================================
 
+Each of these checks was seen to fail once on a bad input: the scan shift
+on a copy of the routed netlist with one scan input tied low (747 flops on
+no chain), the reset check on a copy whose ``rst_n`` buffer is left
+floating (5 outputs unknown), the power script on an activity file of the wrong run, an
+empty window and a file with a fifth of its nets removed, the SLVT count on
+a layout with cells moved to SLVT past 25%, the clock script on a layout
+without the clock net and with a macro buffer moved to the far corner, and
+the utilization script on a different outline.
+
 Known weaknesses of these checks:
 
 - The equivalence check of sign-off proves 42,667 of 43,529 compare points

@@ -96,6 +96,8 @@ Open:
     make reset-xcheck NETLIST=build/hazelton_nr/final.v   # control outputs known after reset
     python3 model/gen_cases.py   # regenerate tests/cases from the model
 
+The figures above come from the steps of `make signoff` run one by one on
+one build; the target as a whole has not been run from a clean checkout.
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
 to a cache folder. Runs repeat exactly at the default of 8 threads.
 
