@@ -9,7 +9,8 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 
 # Equivalence of a netlist with the RTL (eqcheck, reference by gatesyn)
-EQCHECK_RUN = python3 tools/eqcheck.py
+EQUIV_RUN = python3 tools/eqcheck.py
+EQCHECK_RUN = $(EQUIV_RUN)
 
 # Simulation (Poppy), four-state, compiled and run at once:
 # $(call SIM_RUN,TOP,OPTIONS AND FILES)
