@@ -185,7 +185,7 @@ readme-picture: $(BUILD)/final.png
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan eqcheck eqcheck-synth eqcheck-gplace eqcheck-place early ci-flow
+.PHONY: check-floorplan equivalence equivalence-synth equivalence-gplace equivalence-place early ci-flow
 
 # The placed design against the floorplan and scan targets
 CHECK_DEF ?= $(PLACE:.odb=.def)
@@ -195,16 +195,16 @@ check-floorplan: $(CHECK_DEF:.def=.odb)
 	    2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # Equivalence of each netlist with the RTL
-eqcheck: eqcheck-synth eqcheck-place
+equivalence: equivalence-synth equivalence-place
 
-eqcheck-synth: $(NETLIST)
-	$(EQCHECK_RUN) synth $(NETLIST) 2>&1 | tee $(BUILD)/logs/eqcheck_synth.log
+equivalence-synth: $(NETLIST)
+	$(EQUIV_RUN) synth $(NETLIST) 2>&1 | tee $(BUILD)/logs/equivalence_synth.log
 
-eqcheck-gplace: $(GPLACE)
-	$(EQCHECK_RUN) gplace $(GPLACE:.odb=.v) 2>&1 | tee $(BUILD)/logs/eqcheck_gplace.log
+equivalence-gplace: $(GPLACE)
+	$(EQUIV_RUN) gplace $(GPLACE:.odb=.v) 2>&1 | tee $(BUILD)/logs/equivalence_gplace.log
 
-eqcheck-place: $(PLACE)
-	$(EQCHECK_RUN) place $(PLACE:.odb=.v) 2>&1 | tee $(BUILD)/logs/eqcheck_place.log
+equivalence-place: $(PLACE)
+	$(EQUIV_RUN) place $(PLACE:.odb=.v) 2>&1 | tee $(BUILD)/logs/equivalence_place.log
 
 # Constraints and taps before routing, on a placed DEF
 EARLY_DEF ?= $(PLACE:.odb=.def)
@@ -216,7 +216,7 @@ early: $(EARLY_DEF:.def=.odb)
 ci-flow:
 	$(MAKE) gplace
 	$(MAKE) check-floorplan CHECK_DEF=$(GPLACE:.odb=.def)
-	$(MAKE) eqcheck-gplace
+	$(MAKE) equivalence-gplace
 	$(MAKE) early EARLY_DEF=$(GPLACE:.odb=.def)
 
 # Sign-off of the function: lock, design, bench, coverage and mutants

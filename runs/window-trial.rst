@@ -12,8 +12,9 @@ the only sizing knob, so the three other legal windows were synthesized from
 the same RTL (commit ae68e81) by setting ``SEARCH_W`` and ``SEARCH_H`` on the
 top.
 
-The counts below are gatesyn's, before placement repair, with registers
-kept (no merging) and the ten macros outside the cell count.
+The counts below are those of the synthesis report, before placement
+repair, with registers kept (no merging) and the ten macros outside the
+cell count.
 
 ======  =====  ==========  =========  ===============  ================
 Window  Lanes  Cells       Registers  Cell area (um2)  Slack estimate
