@@ -10,7 +10,6 @@ PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 
 # Equivalence of a netlist with the RTL (eqcheck, reference by gatesyn)
 EQUIV_RUN = python3 tools/eqcheck.py
-EQCHECK_RUN = $(EQUIV_RUN)
 
 # Simulation (Poppy), four-state, compiled and run at once:
 # $(call SIM_RUN,TOP,OPTIONS AND FILES)
