@@ -88,6 +88,7 @@ Open:
     make ci          # what CI runs: sign-off of the function, flow through global placement, checks
     make function    # sign-off checks lock, design, bench, coverage, mutants
     make gds         # synthesis to GDS (build/hazelton_nr/)
+    make equivalence # the synthesized and placed netlists against the RTL
     make views       # hand-off views: LEF, Liberty at SS, TT and FF, SDC by mode, netlist, SPEF, GDS
     make signoff     # everything from a clean checkout: GDS, views, full sign-off, own checks
     make power       # idle, half-load and 2-of-5 power ratios at TT on the routed netlist
