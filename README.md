@@ -97,8 +97,10 @@ Open:
     make reset-xcheck NETLIST=build/hazelton_nr/final.v   # control outputs known after reset
     python3 model/gen_cases.py   # regenerate tests/cases from the model
 
-The figures above come from the steps of `make signoff` run one by one on
-one build; the target as a whole has not been run from a clean checkout.
+`make signoff`, run from a clean clone of commit c691acd, rebuilt the block
+and gave the same sign-off verdict and figures (the recorded figures were
+compared within 2%). It exits with an error because `make power` reports
+the half-load miss.
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
 to a cache folder. Runs repeat exactly at the default of 8 threads.
 
