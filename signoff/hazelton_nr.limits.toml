@@ -67,3 +67,23 @@ macro_mw = { fakeram_256x64 = 1.5 }
 [[goal]]
 figure = "bench_cycles_per_kpixel"
 max    = 1270
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 53% starting utilization at 3:2, with the scan flops counted
+[[goal]]
+figure = "die_area_um2"
+min    = 33360
+max    = 33370
+
+[[goal]]
+figure = "die_width_um"
+min    = 223.87
+max    = 223.89
+
+[[goal]]
+figure = "die_height_um"
+min    = 149.03
+max    = 149.05
