@@ -351,14 +351,14 @@ of 3:2, wide to tall, sized for 53% starting utilization::
 
 At 50,000 cells of 0.12 um2 on average the cell area is 6,000 um2 and the
 core area 24,570 um2, which gives a core of about 192 x 128 um. The outline
-is computed from the trial netlist and fixed at RTL freeze.
+was computed by this rule from the netlist of RTL freeze and is now fixed.
 
 Every flop is replaced by its scan twin after the floorplan, so the cell
 area counts each flop at the area of its scan flop. The height is rounded
 to a multiple of eight rows (2.16 um), which keeps the pins of the north
 macros on M4 tracks, and the width to two sites. The core margin is
-2.16 um on every side. The table gives the outline that this rule yields
-for the netlist proposed for RTL freeze (commit 97ec621).
+2.16 um on every side. The table gives the outline that this rule yielded
+for the netlist of RTL freeze (commit 97ec621).
 
 ==============================  ==================
 Quantity                        Value
@@ -373,8 +373,15 @@ Starting utilization            53.0%
 Die                             223.88 x 149.04 um
 ==============================  ==================
 
-From RTL freeze on, the outline stays as given in the table, and an RTL
-change needs a reason from a report, a review or a failing test.
+From RTL freeze on, the outline stays as given in the table. The die
+(223.884 x 149.04 um) is written into the block's setup as fixed figures and
+held by the sign-off limits on its area, width and height. The floorplan
+reports the starting utilization that a netlist gives in that outline and
+stops with an error outside 50% to 56%, since a netlist about 6% larger or
+smaller than the one of the freeze needs a new outline decision. The
+floorplan check holds the die to the same figures. An RTL change after the
+freeze names its reason (a report, a review finding or a failing test) in
+its commit message and in the run record that follows it.
 
 9.2 Macros
 ----------

@@ -117,12 +117,17 @@ if {[catch {
         }
     }
 
-    # Snapping the outline to rows and sites moves it by well under this
-    set utilization_tolerance 0.005
+    # The die is fixed at RTL freeze, and the netlist must still fit it
+    set die_w [expr {$die_ux - $die_lx}]
+    set die_h [expr {$die_uy - $die_ly}]
+    check "fixed outline" \
+        [expr {abs($die_w - $die_width) < 0.001 && abs($die_h - $die_height) < 0.001}] \
+        [format "die %.3f x %.3f um (fixed %.3f x %.3f)" $die_w $die_h $die_width $die_height]
+
     set starting [expr {$netlist_area / $core_w / $core_h}]
-    check "starting utilization" \
-        [expr {abs($starting - $core_utilization) <= $utilization_tolerance}] \
-        [format "%.3f of the core (target %.3f, tolerance %.3f)" $starting $core_utilization $utilization_tolerance]
+    lassign $utilization_range lowest highest
+    check "starting utilization" [expr {$starting >= $lowest && $starting <= $highest}] \
+        [format "%.3f of the core (%.2f at freeze, range %.2f to %.2f)" $starting $core_utilization $lowest $highest]
 
     set placed [expr {($placed_area + $macro_area) / $core_w / $core_h}]
     check "placed utilization" [expr {$placed < 0.80}] \

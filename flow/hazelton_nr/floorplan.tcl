@@ -14,9 +14,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the trial netlist's cells and the macros at the starting
-# utilization, 3:2 wide to tall. Each flop counts at the area of the scan
-# flop that replaces it below, so that the design as placed starts there.
+# The outline is fixed. The starting utilization that results counts the
+# netlist's cells and the macros over the core, each flop at the area of the
+# scan flop that replaces it below.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,21 +31,22 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set starting    [expr {($cell_area + $macro_area) / $core_width / $core_height}]
+puts [format "floorplan: core %.2f x %.2f um, starting utilization %.3f" $core_width $core_height $starting]
+lassign $utilization_range lowest highest
+if {$starting < $lowest || $starting > $highest} {
+    error [format "floorplan: starting utilization %.3f outside %.2f to %.2f of the fixed outline" \
+               $starting $lowest $highest]
+}
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-# The height goes in steps of eight rows (2.16 um), which keeps the pins of
-# the north macros on M4 tracks. The width then gives the area.
-set height_step [expr {8 * $row_height}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $height_step) * $height_step}]
-set width_step  [expr {2 * $site_width}]
-set core_width  [expr {round($core_area / $core_height / $width_step) * $width_step}]
 
 set core_lx $core_margin
 set core_ly $core_margin

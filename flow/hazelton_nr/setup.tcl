@@ -58,10 +58,16 @@ set synth_dont_use [concat $dont_use SDF*]
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_utilization 0.53
-set core_aspect      1.5
-set core_margin      2.16
-set site_name        asap7sc7p5t
+# The outline is fixed at RTL freeze (specification, section 9.1). A netlist
+# whose starting utilization leaves this range has grown or shrunk by about
+# 6% since the freeze, which needs a new outline rather than a silent fit.
+set die_width         223.884
+set die_height        149.04
+set core_margin       2.16
+set core_utilization  0.53
+set utilization_range {0.50 0.56}
+set core_aspect       1.5
+set site_name         asap7sc7p5t
 
 set search_macros  {u_search.*}
 set detail_macros  {u_detail.*}
