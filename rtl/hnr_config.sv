@@ -153,9 +153,19 @@ module hnr_config (
     // Tables
     // ------------------------------------------------------------------------
 
-    // Each entry has its own gate on its write enable. The tables keep their
-    // contents through reset.
+    // Each entry has its own gate on its write enable. The entry gates hang
+    // on one table gate that opens only for payload words, so that the
+    // clock tree to the 192 entry gates stands still outside packets. The
+    // tables keep their contents through reset.
     logic [63:0] entry_hit;
+    logic        table_gated_clk;
+
+    hnr_clock_gate u_table_gate (
+        .clk       (clk),
+        .enable    (payload),
+        .scan_en   (scan_en),
+        .gated_clk (table_gated_clk)
+    );
 
     for (genvar entry = 0; entry < 64; entry++) begin : g_hit
         assign entry_hit[entry] = payload & (index_q == 7'(entry));
@@ -167,7 +177,7 @@ module hnr_config (
             logic [15:0] value_q;
 
             hnr_clock_gate u_entry_gate (
-                .clk       (clk),
+                .clk       (table_gated_clk),
                 .enable    (entry_hit[entry] & field_noise_q[plane]),
                 .scan_en   (scan_en),
                 .gated_clk (entry_gated_clk)
@@ -186,7 +196,7 @@ module hnr_config (
             logic [7:0] value_q;
 
             hnr_clock_gate u_entry_gate (
-                .clk       (clk),
+                .clk       (table_gated_clk),
                 .enable    (entry_hit[entry] & field_weight_q[level]),
                 .scan_en   (scan_en),
                 .gated_clk (entry_gated_clk)
