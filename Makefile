@@ -153,15 +153,18 @@ $(GDS): $(FINAL) $(KLAYOUT_TECH)
 VIEWS     := $(BUILD)/views
 VIEW_LIBS := $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_SDCS := $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_LEF  := $(VIEWS)/$(DESIGN).lef
 
-.PHONY: views
-views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
+.PHONY: views release-views
+views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
 
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL) flow/lib/views.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
 	VIEW_CORNER=$* VIEW_MODE=func $(PNR_RUN) flow/lib/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
 
-$(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_SS.lib
+# The SS session writes these two beside its model
+$(VIEW_LEF) $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_SS.lib
+	@test -f $@ || { echo "views: FAIL, $< was built without $@; remove it to build both"; exit 1; }
 
 $(VIEWS)/$(DESIGN)_shift.sdc: $(FINAL) flow/lib/views.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
@@ -170,6 +173,12 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(FINAL) flow/lib/views.tcl
 $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The abstract and the timing models are committed in views/, and sign-off
+# holds them to the ones rebuilt from the routed block
+release-views: $(VIEW_LEF) $(VIEW_LIBS)
+	@mkdir -p views
+	cp $^ views/
 
 # Pictures of the placed and the routed block, drawn from the DEF
 $(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
