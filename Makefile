@@ -254,13 +254,14 @@ signoff:
 	$(MAKE) reset-xcheck NETLIST=$(FINAL:.def=.v) || status=1; \
 	$(MAKE) power || status=1; \
 	$(MAKE) metrics || status=1; \
+	$(MAKE) view-check || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: scan-shift reset-xcheck
+.PHONY: scan-shift reset-xcheck view-check
 
 CHECKS     ?= $(BUILD)/checks
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
@@ -313,6 +314,23 @@ ifeq ($(origin NETLIST),command line)
 	    2>&1 | tee $(CHECKS)/reset/netlist.log | $(QUIET_MACRO)
 	@grep -q '^reset check: 5 of 5 outputs known$$' $(CHECKS)/reset/netlist.log
 endif
+
+# Each corner's timing model against the block's own port timing on the
+# routed netlist and parasitics. VIEW_LIB, when given, is checked at every
+# corner of VIEW_CHECK_CORNERS in place of that corner's model.
+VIEW_CHECK_CORNERS ?= SS TT FF
+VIEW_LIB           ?=
+
+view-check: $(if $(VIEW_LIB),,$(VIEW_LIBS))
+	@mkdir -p $(CHECKS)/views
+	@status=0; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	    lib=$(if $(VIEW_LIB),$(VIEW_LIB),$(VIEWS)/$(DESIGN)_$$corner.lib); \
+	    VIEW_CORNER=$$corner VIEW_LIB=$$lib VIEW_NETLIST=$(FINAL:.def=.v) VIEW_SPEF=$(FINAL:.def=.spef) \
+	        $(PNR_RUN) scripts/view_check.tcl 2>&1 | tee $(CHECKS)/views/$$corner.log || status=1; \
+	    grep -q "^view_check_$$corner: PASS" $(CHECKS)/views/$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # Power, SLVT share, clock tree and utilization figures
 -include $(sort $(wildcard mk/*.mk))
