@@ -14,167 +14,364 @@ clock ``clk``. The ISP carries two instances, one for each concurrent camera
 stream, and both use the same views. Each instance takes the 16-bit
 valid/ready stream of the front-end correction block on its west edge and
 sends its result to demosaic from its east edge. The two instances share no
-signal, so each can be reset alone. The ports and the stream protocol are
-specified in Hazelton-NR interface, sections 2 to 6.
+signal, so each can be clocked, reset and tested alone. The ports and the
+stream protocol are specified in Hazelton-NR interface, sections 2 to 6.
 
-The outline proposed for RTL freeze is a die of 223.88 x 149.04 um with a
-core of 219.56 x 144.72 um, derived in Hazelton-NR specification,
-section 9.1. The LEF view gives the exact size.
+Every measured figure in these notes stands in the two tables of section
+11, each with the commit and the run that it comes from. The other sections
+refer to those rows by name.
 
 2. Hand-off views
 =================
 
 The views below are handed over for each release. ``make views`` builds
-them from the final database into ``build/hazelton_nr/views/``.
+them from the final database into ``build/hazelton_nr/views/``, and
+``make release-views`` copies the abstract and the three timing models into
+``views/``, where they are committed. Sign-off holds the committed copies to
+the rebuilt ones, and two rebuilds give the same bytes.
 
-==========  ================================================================
-View        Contents
-==========  ================================================================
-GDS         Layout of the block with the macros merged in
-LEF         Abstract with outline, pins, supply straps and obstructions
-Liberty     Timing model of the routed block at SS, TT and FF, each
-            written in a session with that corner alone and with ideal
-            drivers at the inputs
-Netlist     Verilog netlist of the routed block, scan chains included
-SPEF        Parasitics extracted from the routed block
-SDC         Constraints of the modes ``func`` and ``shift``
-==========  ================================================================
+==========  =========  ======================================================
+View        Committed  Contents
+==========  =========  ======================================================
+LEF         yes        Abstract with outline, signal pins, M9 supply pins
+                       and obstructions on M1 to M9
+Liberty     yes        Timing model of the routed block at SS, TT and FF
+Netlist     no         Verilog netlist of the routed block, scan chains
+                       included
+SPEF        no         Parasitics extracted from the routed block
+SDC         no         Constraints of the modes ``func`` and ``shift``, as
+                       the block was closed with them
+GDS         no         Layout of the block, standard cells merged in
+==========  =========  ======================================================
 
-3. Placement and pins
-=====================
+Each timing model is written in a session that holds its corner alone, from
+constraints without a driving cell at the ports, so that no arc carries the
+delay of a driver that the ISP does not have. Setup and hold hold the
+block's 5% derates. Clock-to-output and insertion delays are nominal,
+because the ISP's own derate scales them again when it times the model.
+``make view-check`` compares each model with the routed netlist and its
+parasitics at the same corner (table 11.2).
 
-The block is placed in the orientation of its LEF view, so that its input
-faces the front-end correction block and its output faces demosaic. The pin
-sides are listed below.
+3. Placement
+============
 
-===============  =======  ==================================================
-Interface        Edge     Position
-===============  =======  ==================================================
-Input stream     West     Centred on the edge
-Output stream    East     Centred on the edge
-Scan, reset      South    Along the edge
-``clk``          South    West end, at the southwest corner
-===============  =======  ==================================================
+3.1 Outline and orientation
+---------------------------
 
-Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh.
-ISP signals must therefore route around the block.
+The block is a rectangle of 223.884 x 149.04 um, with a core of 219.56 x
+144.72 um and a margin of 2.16 um on every side. Its origin is the
+southwest corner of the outline. The orientations below keep the input on
+the west edge and the output on the east edge, as the data flow of the ISP
+needs.
 
-4. Clock
+=============  ============  ===============================================
+Orientation    Streams       Effect on the other pins
+=============  ============  ===============================================
+R0 (N)         Kept          None
+MX (FS)        Kept          Scan and reset pins move to the north edge,
+                             and ``clk`` to the northwest corner
+MY (FN)        Swapped       Input on the east edge and output on the west
+                             edge, supply straps off the grid by 0.436 um
+R180 (S)       Swapped       As MY, and the south pins move north
+=============  ============  ===============================================
+
+Both instances can therefore stand in R0, or one in R0 and one in MX. The
+M9 supply straps run north to south over nearly the whole height, so MX
+leaves their x positions unchanged and one ISP grid serves both copies.
+A mirrored copy is a separate placement of the same views, and its clock
+pin, at the northwest corner, must be reached by its own branch of the ISP
+tree.
+
+3.2 Keep-out and layers
+-----------------------
+
+The abstract obstructs M1 to M9 over the whole outline. The block routes its
+signals on M2 to M7 and its supply mesh on M8 and M9, so the ISP may route
+no signal and no strap of its own across the block. ISP wires end at the
+block's pins, and the ISP supply joins the M9 supply pins only (section 4).
+
+The ISP keeps a placement halo of 2.16 um around the outline, the block's
+own core margin, so that no ISP cell sits against the pins on M4 and M5 at
+the edge. Where the two instances stand side by side, the channel between
+them is at least 15 um wide or is covered by a placement blockage, as for
+the macros inside the block.
+
+3.3 Pins
+--------
+
+The signal pins lie on the outline, as listed below. The input and output
+pins sit at a pitch of 0.864 um and the south pins at 0.48 um.
+
+===============  ======  =======  =====  =====================================
+Interface        Pins    Edge     Layer  Position
+===============  ======  =======  =====  =====================================
+Input stream     21      West     M4     Centred, ``in_*``
+Output stream    21      East     M4     Centred, ``out_*``
+Scan             33      South    M5     ``scan_en``, ``scan_in``,
+                                         ``scan_out``
+Reset            1       South    M5     ``rst_n``
+Clock            1       South    M5     x = 6.48 um, at the southwest
+                                         corner
+===============  ======  =======  =====  =====================================
+
+4. Power supply
+===============
+
+4.1 Supply pins
+---------------
+
+The supply pins are the M9 straps of the block's mesh, with VDD and VSS
+alternating. The table gives them from the LEF view, in coordinates of the
+outline in R0.
+
+======  =======  ===========  =========  ==========  ======================
+Net     Straps   First strap  Pitch      Width       Extent in y
+                 (left edge)
+======  =======  ===========  =========  ==========  ======================
+VDD     20       8.76 um      10.8 um    1.6 um      2.151 to 146.889 um
+VSS     20       14.16 um     10.8 um    1.6 um      2.151 to 146.889 um
+======  =======  ===========  =========  ==========  ======================
+
+The ISP grid must land on these straps on both instances. An instance is
+therefore placed so that its x origin plus 8.76 um falls on an ISP VDD
+strap of the same 10.8 um period, and a copy in MY or R180 needs its own
+offset (section 3.1).
+
+4.2 IR drop
+-----------
+
+The specification limits the static IR drop to 3% of the supply per rail,
+with each macro taken at 1.5 mW. The block's own drop (table 11.1, row IR
+drop) is measured with every M9 supply pin as an ideal source. The drops
+of the levels add, so the ISP grid, from its bumps to the block's M9 pins,
+must hold its own drop to the rest of the 3% (table 11.1, row IR drop left
+to the ISP) under both instances at once.
+
+5. Clock
 ========
 
 ``clk`` runs at 1.125 GHz (889 ps) in ``func`` and at 100 MHz in ``shift``.
-The ISP clock controller drives it at the southwest corner pin. Inside the
-block a trunk runs to the centre and a balanced tree to the clock gates. The
-tree aims at 300 ps of insertion delay and 60 ps of skew at SS, against
-limits of 350 ps and 80 ps. The measured insertion delay comes with the
-Liberty view, and the ISP clock tree is balanced to the ``clk`` pin with
-it.
+The ISP clock controller drives it at the southwest corner pin, which moves
+to the northwest corner in an MX copy. Inside the block a trunk runs to the
+centre and a balanced tree to the clock gates, the registers and the macro
+clock pins. Insertion delay and skew at each corner are given in table
+11.1.
 
-The input and output budgets of the block, 355 ps and 400 ps in ``func``,
-are measured from the mean clock arrival at the registers of the block. The
-ISP must deliver inputs and take outputs within the rest of the period,
-measured in the same way.
+The port budgets of the block count from the mean clock arrival at its
+registers (section 6). The ISP tree must therefore be balanced so that the
+ISP registers that exchange data with an instance see the clock at the
+instance's mean register arrival (table 11.1, row mean insertion, measured
+from the ``clk`` pin with the constraints' BUFx4 driver). To the ISP tree,
+the ``clk`` pin of an instance is therefore a sink that must see the clock
+earlier than the ISP's own registers by that mean insertion. The
+Liberty models carry the insertion as the clock pin's minimum and maximum
+clock tree paths, and their port arcs already count it, so timing with the
+models needs no latency of its own at the pin.
 
-5. Reset and start-up
-=====================
+6. Timing at the ports
+======================
+
+Every input is registered at its edge, and ``in_ready``, ``out_valid`` and
+the output word come straight from registers, so no path runs
+combinationally through the block. The budgets below are those of the
+block's constraints, counted from the mean clock arrival at its registers.
+
+=========  ==================  ==========================  ==========================
+Mode       ``clk`` period      Inputs (setup / hold)       Outputs (setup / hold)
+=========  ==================  ==========================  ==========================
+``func``   889 ps              355 ps max, 0 ps min        400 ps max, 0 ps min
+``shift``  10 ns               40% max, 0 min              45% max, 0 min
+=========  ==================  ==========================  ==========================
+
+An input may therefore arrive up to 355 ps after the mean clock edge at the
+block's registers, and must not change before that edge. An output is valid
+from the block no later than 400 ps before the next edge and holds until
+the edge itself. The ISP closes the rest of each path.
+
+The ISP times setup with the SS model and hold with the FF model, in both
+modes, and the TT model serves typical analysis. Table 11.2 gives the arcs
+of each model at ideal transitions. A flat timing of the ISP, with the
+block's netlist and SPEF, must see the same setup and hold at the ports
+within the 2 ps of the view check, with the one exception listed in
+section 10. The block's own worst hold slack (table 11.1, row hold slack)
+is the margin that a flat run can lose inside the block, through the ISP's
+clock and port wires, before a path inside it fails.
+
+7. Reset
+========
 
 ``rst_n`` is active low and may be asserted and released asynchronously,
 because it is synchronized inside the block on both edges. It must stay low
 for at least four rising edges of ``clk``, and ``clk`` must run during
 reset. The sequence at the ports is given in Hazelton-NR interface,
-section 7. A reset discards all words that the block holds, including the
-words transferred at the first two edges that sample ``rst_n`` low.
-``in_ready`` rises no earlier than three edges after the first edge that
-samples ``rst_n`` high.
+section 7, and the table below sums it up.
 
-After reset the stripe width is 512, the height 1,024 and the strength 0
-(Hazelton-NR interface, section 3.3). The noise and weight tables are not
-reset, so configuration packets must write them before the first frame with
-a strength above 0.
+===========================================  =================================
+Edge of ``clk``                              Ports
+===========================================  =================================
+k, the first to sample ``rst_n`` low         Unchanged
+k + 2                                        ``in_ready`` and ``out_valid`` low
+k + 3                                        All other state reset
+First edge to sample ``rst_n`` high          ``in_ready`` and ``out_valid``
+                                             still low
+Three edges later                            ``in_ready`` may rise
+===========================================  =================================
 
-6. Power supply and IR drop
-===========================
+Words transferred before edge k + 2 are discarded. While ``out_valid`` is
+low, ``out_data``, ``out_sof``, ``out_eol`` and ``out_pkt`` are not
+specified. After reset the stripe width is 512, the height 1,024 and the
+strength 0 (Hazelton-NR interface, section 3.3). The noise and weight
+tables are not reset, so configuration packets must write them before the
+first frame with a strength above 0. The two instances can be reset alone.
 
-The supply pins are the M9 straps of the power mesh, whose positions are in
-the LEF view. The ISP connects its supply to these straps on both
-instances.
-
-The static IR drop of the block is signed off at the specification's limit
-of 3% per rail, measured from its M9 supply pins with each macro taken at
-1.5 mW. This is the share of the block alone. The drop in the ISP grid up
-to those pins adds to it, so the ISP must hold the drop in its grid to its
-share of the total supply budget. The measured drop of the block comes from the
-recorded sign-off run.
-
-7. Scan
+8. Scan
 =======
 
 The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``, and
-one shift enable, ``scan_en``. The scan ports are on the south edge. The
-modes are listed below.
+one shift enable, ``scan_en``, all on the south edge. The chain lengths of
+the routed netlist are given in table 11.1. In ``shift`` the ISP drives
+``scan_en`` high and clocks ``clk`` at 100 MHz (10 ns). ``scan_en`` also
+drives the SE pins of all clock gates, so every scan flop is clocked while
+it is high. In ``func`` it must be held low.
 
-=========  ================  ================  ==============================
-Mode       ``clk``           ``scan_en``       Port budgets
-=========  ================  ================  ==============================
-``func``   1.125 GHz         Held low          Inputs 355 ps, outputs 400 ps
-``shift``  100 MHz           High              Inputs 40%, outputs 45% of
-                                               the period
-=========  ================  ================  ==============================
+The ISP connects the chains to its own scan ports or to its test
+compression, for example as 32 chains of the two instances side by side.
+A load or unload takes as many shift cycles as the longest chain, about
+8.9 us at 10 ns. The ASAP7 scan flop has an inverting output only, so data
+inverts at each flop along a chain. Pattern generation must use the routed
+netlist of the hand-off views, which gives the order and polarity of each
+chain. ``scan_out`` carries the last flop of each chain in every mode, and
+its value in ``func`` is not specified.
 
-``scan_en`` also drives the SE pins of all clock gates, so all scan flops are
-clocked while it is high. The ASAP7 scan flop has an inverting output only,
-so the data inverts at each flop along a chain. Pattern generation must use
-the routed netlist of the hand-off views. The 14,214 scan flops form 16
-chains of 888 or 889 flops, stitched by location.
-
-8. Power figures
+9. Power figures
 ================
 
-The block hands over three standard-cell power figures, each with its
-activity source, as listed below. They are measured by ``make power`` on
-the routed netlist of commit 5c1daa5 with parasitics extracted at the
-typical corner (TT, 0.7 V, 25 C), from zero-delay simulations of the
-netlist over each run's window. Glitch power is left out. The macros are
-listed apart (31.6 mW for the ten at their Liberty figures) and are not
-part of the ratios.
+The three standard-cell power figures and the 2-of-5 check are given in
+table 11.1, each with its activity source. They are measured by
+``make power`` on the routed netlist with parasitics extracted from the
+final DEF, at the typical corner (TT, 0.7 V, 25 C), from zero-delay
+simulations of the netlist. Each figure counts internal, switching and
+leakage power of the standard cells over the window of its bench run, with
+the clock tree included. Glitch power is left out. The macros are listed
+apart and are not part of the ratios. Each instance draws these figures, so
+the ISP carries twice each of them.
 
-==========  ====================================  ==============  ===========
-Figure      Activity source                       Target          Value
-==========  ====================================  ==============  ===========
-Full load   Workload run, whole four-row periods  Reference       31.56 mW
-            from raw row 14 to the last input
-            row, ``in_valid`` high every cycle
-Idle        Idle run, clock running, no valid     At most 15% of  2.56 mW,
-            input, 3,000 cycles                   full load       8.1%
-Half load   Half run, ``in_valid`` every other    At most 60% of  22.80 mW,
-            cycle, rows 14 to 21                  full load       72.2%
-==========  ====================================  ==============  ===========
+The bench runs that give the activity are listed below.
 
-The half-load target cannot be met at 1.25 cycles per pixel, because the
-engine is busy in 62.5% of the cycles at half load (Hazelton-NR
-specification, section 12.2). With the measured idle ratio the bound is
-65.5%, and the measured ratio lies 6.7 points above it. The ratio with
-``in_valid`` on 2 of every 5 cycles (quarter run) is 62.8%, against a floor
-of 54.1%. Both show that a pixel costs more energy at the lower rates than
-at full load.
+==========  ==========  ======================================================
+Figure      Run         Traffic
+==========  ==========  ======================================================
+Full load   workload    512-column frames with ``in_valid`` high every cycle
+                        and ``out_ready`` high, over whole four-row periods
+                        from raw row 14 to the last input row
+Idle        idle        Configured block, clock running, no valid input
+Half load   half        ``in_valid`` high every other cycle
+2 of 5      quarter     ``in_valid`` high on 2 of every 5 cycles
+==========  ==========  ======================================================
 
-9. Open items
-=============
+The half-load target of 60% cannot be met at 1.25 cycles per pixel,
+because the engine is busy in 62.5% of the cycles at half load
+(Hazelton-NR specification, section 12.2). With the measured idle ratio the
+bound is 62.5% + 0.375 x idle. The measured ratio lies above that bound
+because 19 clock gates stay open in every cycle of a frame, and because the
+valid and enable registers toggle every cycle at half load and stay
+constant at full load.
 
-The sign-off command passes on the routed design of commit 5c1daa5. The
-items below remain open, and each target miss stands in
-``signoff/pending`` with its figure.
+10. Known limits and open items
+===============================
+
+The items below stand as limits of the hand-off, and each target miss
+stands in ``signoff/pending`` with its figure.
 
 =============================  ==============================================
 Item                           Status
 =============================  ==============================================
-Half-load power                72.2% against 60%, bound 65.5% (Hazelton-NR
-                               specification, section 12.2)
+Half-load power                Missed against 60% (section 9)
 Timing and power at macros     Estimates, based on the typical-only
                                fakeram_256x64 model with a 10% derate
+Macro power                    The IR drop takes each macro at 1.5 mW, as
+                               the specification says. The power run gives
+                               about twice that at the macro's Liberty
+                               figures, and the drop at that power was not
+                               computed.
 IR drop                        Measured with every M9 supply pin of the
                                block as an ideal source; the ISP grid up to
                                those pins adds to it
+TT timing model                Its hold from a falling ``out_ready`` is
+                               2.11 ps below the block's, because the model
+                               leaves out a full adder's CON-to-SN arc on
+                               that path. SS and FF agree within 1 ps.
+Placement in the ISP           The orientations, halo, channel, strap
+                               offsets and clock balance above were not
+                               tried at an ISP level
 Outline                        Proposed for RTL freeze, not yet fixed in
                                the limits
 =============================  ==============================================
+
+11. Figures
+===========
+
+11.1 Routed block
+-----------------
+
+The figures of the routed block are listed below. Power is per instance,
+clock figures are nominal with the constraints' driving cell at ``clk``,
+and the runs are recorded in ``runs/``.
+
+==============================  ==================================  =========================
+Figure                          Value                               Source
+==============================  ==================================  =========================
+Max insertion, SS / TT / FF     285.3 / 218.5 / 181.3 ps            5c1daa5, ``make metrics``
+Mean insertion, SS / TT / FF    265.2 / 202.1 / 167.3 ps            5c1daa5, ``make metrics``
+Skew, SS / TT / FF              36.7 / 34.0 / 32.4 ps               5c1daa5, ``make metrics``
+Setup slack, SS                 +31.0 ps (``func``)                 5c1daa5, sign-off so-rec4
+Hold slack, FF                  +7.9 ps                             5c1daa5, sign-off so-rec4
+IR drop, worst rail             0.57% (4.0 mV at 0.7 V)             5c1daa5, sign-off so-rec4
+IR drop left to the ISP         2.43% of the supply                 3% less the row above
+Scan chains                     16: 10 of 888 and 6 of 889 flops    5c1daa5, ``make scan-shift``
+Full load                       31.558 mW, workload run, window     5c1daa5, ``make power``
+                                8,039 to 17,282 ns
+Idle                            2.559 mW, 8.1% of full load, idle   5c1daa5, ``make power``
+                                run, window 896 to 3,567 ns
+Half load                       22.799 mW, 72.2% (bound 65.5%),     5c1daa5, ``make power``
+                                half run, window 13,205 to
+                                20,547 ns
+2 of 5 (check)                  19.812 mW, 62.8% (floor 54.1%),     5c1daa5, ``make power``
+                                quarter run, window 16,451 to
+                                25,592 ns
+Macros, all ten                 31.6 mW at their Liberty figures,   5c1daa5, ``make power``
+                                workload run (estimate)
+==============================  ==================================  =========================
+
+11.2 Timing models
+------------------
+
+The arcs of the three models at ideal transitions and with no load beyond
+each output's own wire are listed below, as ``make view-check`` prints
+them. Each entry is the worst pin of its group: the highest setup, hold and
+late clock-to-output, and the lowest early clock-to-output. Setup and hold
+count from the rising clock edge at the ``clk`` pin, and rising and falling
+data are given as rise / fall. The clock tree paths are the earliest and
+latest arrival of the rising edge at a register or macro clock pin.
+
+=========================  =================  =================  =================
+Arc (ps), source 5c1daa5   SS                 TT                 FF
+=========================  =================  =================  =================
+Input stream setup         161.5 / 93.0       80.0 / 46.7        37.9 / 22.7
+Input stream hold          108.3 / 123.6      97.5 / 107.0       93.8 / 101.0
+``out_ready`` setup        180.9 / 192.4      116.9 / 122.3      84.1 / 86.7
+``out_ready`` hold         137.7 / 115.2      110.2 / 92.4       96.3 / 82.5
+``rst_n`` setup            -80.8 / -91.0      -68.9 / -75.1      -61.9 / -67.7
+``rst_n`` hold             152.8 / 167.3      118.2 / 129.6      99.0 / 106.3
+``scan_in`` setup          -11.8 / -8.9       -29.2 / -28.9      -40.2 / -39.0
+``scan_in`` hold           147.9 / 164.6      119.1 / 131.8      107.1 / 116.5
+``in_ready`` late          554.2 / 552.8      401.3 / 404.2      315.7 / 320.2
+``in_ready`` early         430.8 / 424.9      315.2 / 313.6      249.4 / 249.2
+Output stream late         515.8 / 506.6      367.9 / 364.7      286.8 / 286.6
+Output stream early        383.6 / 374.3      277.7 / 275.7      218.3 / 218.8
+``scan_out`` late          570.6 / 601.0      408.3 / 419.9      316.4 / 320.1
+``scan_out`` early         378.3 / 385.2      273.7 / 275.1      213.1 / 213.2
+Clock tree, min / max      215.5 / 267.6      161.0 / 205.2      130.3 / 169.8
+=========================  =================  =================  =================
+
+``scan_en`` has no arc in the models, because ``func`` holds it low.

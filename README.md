@@ -82,6 +82,10 @@ Open:
   seeds were run, with no violation (run table).
 - Sign-off compiles the testbench without assertions, so the RTL's own
   assertions are not checked in its runs (design review, section 3).
+- The TT timing model gives the hold of a falling `out_ready` 2.11 ps below
+  the block's, against the view check's 2 ps, because it leaves out a full
+  adder's CON-to-SN arc on that path (run record view-check). The SS and
+  FF models agree within 1 ps.
 
 ## Use
 
@@ -90,6 +94,8 @@ Open:
     make gds         # synthesis to GDS (build/hazelton_nr/)
     make equivalence # the synthesized and placed netlists against the RTL
     make views       # hand-off views: LEF, Liberty at SS, TT and FF, SDC by mode, netlist, SPEF, GDS
+    make release-views  # copy the rebuilt LEF and Liberty into views/, which sign-off holds to them
+    make view-check  # each corner's Liberty against the routed netlist's port timing
     make signoff     # everything from a clean checkout: GDS, views, full sign-off, own checks
     make power       # idle, half-load and 2-of-5 power ratios at TT on the routed netlist
     make metrics     # SLVT share, clock insertion and skew at each corner, utilization
@@ -128,4 +134,5 @@ platform comes from the installed flow scripts (`$FLOW_HOME/platforms/asap7`).
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
+| `views/` | released abstract and timing models, rebuilt by `make views` |
 | `runs/` | table of runs, sign-off record and records of the runs that decided something |
