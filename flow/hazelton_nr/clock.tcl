@@ -137,17 +137,23 @@ if {$flow_stage eq "cts"} {
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
         set best {}
+        set nearest {}
         foreach leaf [dict get $macro_leaves $inst] {
             set arrival [dict get $leaf_arrival $leaf]
             lassign [$leaf getLocation] leaf_x leaf_y
-            if {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y) > $reach} continue
+            set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+            if {![llength $nearest] || $distance < $nearest} {
+                set nearest $distance
+            }
+            if {$distance > $reach} continue
             set late [expr {abs($arrival - $mean)}]
             if {![llength $best] || $late < [lindex $best 0]} {
                 set best [list $late $leaf]
             }
         }
         if {![llength $best]} {
-            error "clock: no register leaf within $macro_clock_reach um of [$inst getName]/clk"
+            error "clock: no register leaf within $macro_clock_reach um of [$inst getName]/clk\
+                   ([llength [dict get $macro_leaves $inst]] leaves, nearest at [expr {$nearest / double($dbu)}] um)"
         }
         set branch [[[lindex $best 1] findITerm A] getNet]
 

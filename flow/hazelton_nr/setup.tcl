@@ -155,9 +155,11 @@ set clock_max_skew     60
 set clock_insertion    300
 
 # Each macro clock pin gets a leaf buffer of its own, fed from the branch of
-# a register leaf within this distance
+# a register leaf within this distance. With the configuration tables on a
+# gate of their own, the nearest leaf of one search macro's net stood
+# 81.8 um from its pin.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_reach  80.0
+set macro_clock_reach  100.0
 
 # Hold is repaired at FF with a small margin for the routed wires
 set hold_margin        5
