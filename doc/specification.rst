@@ -59,7 +59,8 @@ Merge              ``hnr_merge``           Expansion of the correction,
 Output             ``hnr_output``          Output buffer, credits, framing,
                                            packet pass-through
 Control            ``hnr_control``         Frame and row sequencing, slot
-                                           schedule, flush, credit requests
+                                           choice and slot stage, flush,
+                                           credit requests
 Macro wrapper      ``hnr_sram_256x64``     fakeram_256x64 with its read data
                                            register
 Clock gate         ``hnr_clock_gate``      ICGx2_ASAP7_75t_R, SE from
@@ -229,6 +230,22 @@ word that leaves the block returns one. Slots that release nothing, such as
 those of the first 14 raw rows, take no credit. When no credit is free the
 control unit issues no fine push, and the input waits behind ``in_ready``.
 
+The control unit chooses the slot of each cycle from its own registers and
+the readiness of the stores: a coarse push, a fine or edge push with or
+without an output release, or none. The choice is registered in the slot
+stage of the control unit, and the units act on the slot one cycle later.
+The choice itself takes the input word, the output credit and the coarse
+sample from the queue in its own cycle. A slot in the slot stage pops its
+search group or detail words only at the end of that cycle, so the
+readiness that the choice reads allows for that pop. A search group is
+ready when the entry after a popping one holds its read group, and a
+release is ready when the feeder words after the popping ones are held. A
+fine push waits while the coarse queue holds more than 2 of its 8 samples,
+which leaves room for the reduced samples of the pushes still between the
+slot stage and the queue (select, column and three reduce stages). The
+slot stage adds a cycle between input and output, and Hazelton-NR
+interface, section 6, leaves the output latency open.
+
 Two paths cross a large part of the block: each window sample fans out to
 the subtractors of all lanes, and the merge adds detail words read from
 the macros. Both get a register stage at each end.
@@ -245,22 +262,32 @@ placed beside them, because a gate receives its clock earlier than its
 flops (section 11.2). The configuration tables are gated by their write
 enables.
 
+The slot stage of the control unit (section 6.1) lets the stages that take
+a slot be gated like any other stage. The select stage of the search store
+is gated by a copy of the registered push valid, and the merge registers of
+the detail store and the slot flags of the merge unit by copies of the
+registered release valid. Each copy is registered from the slot choice, in
+the cycle that loads the slot stage.
+
 The row stores, the macro wrappers and the control unit hold state that
 changes only while a frame is in flight. Their registers are gated by a
 frame enable, which the control unit computes one cycle ahead (high outside
 the idle state and during reset) and each unit registers as its own copy.
+The control unit's own registers load on the slot choice, which is known
+only in its own cycle, so they cannot be gated by the slot.
 The registers derived from the stripe width are gated by the write of the
 width, one cycle late. A macro wrapper's address, data and write registers
 load only while the frame enable is high, and its read data register only
 in the cycle after a read.
 
-The registers below run ungated, 205 of the 14,214 flops at synthesis.
+The registers below run ungated, 210 of the 14,256 flops at synthesis.
 
 =============================  =================================================
 Group                          Reason
 =============================  =================================================
 Reset synchronizer             Must see every edge
-Valid chain                    Valid bits of every stage and buffer, and each
+Valid chain                    Valid bits of every stage and buffer, the push
+                               and release valids of the slot stage, and each
                                wrapper's request and read flags, fall in the
                                cycle after they are set
 Enable registers               The registered enables of the gates
@@ -497,6 +524,13 @@ enable path therefore has about 620 ps. It holds one register and one OR
 gate, and it meets this budget as long as each copy of the enable register
 is placed beside its gates.
 
+The enable registers of the slot gates take their D input from the slot
+choice of the control unit (the push and release valids before the slot
+stage). That path ends at a register and has the budget of a stage
+(section 11.1). It runs from the readiness of the stores through the
+choice, which is why the readiness is formed from registers of the stores
+and the slot stage alone.
+
 11.3 Ports
 ----------
 
@@ -563,18 +597,19 @@ loads, the power at a rate of *r* pixels per cycle is *i* + (1 - *i*) x
 
 This is 62.5% even for a block that draws nothing when idle, so the
 half-load target of 60% cannot be met by any gating at 1.25 cycles per
-pixel. The edge pushes of section 4 lower the full-load rate to 0.793
-pixels per cycle and raise the bound to 0.631 + 0.369 x *i*. The half-load
-ratio is still measured as stated and compared with 60%, and the
+pixel. With the 5 x 1 window (HALF 3, section 8) the edge pushes of
+section 4 take 2,596 slots a period, which lowers the full-load rate to
+0.789 pixels per cycle and raises the bound to 0.634 + 0.366 x *i*. The
+half-load ratio is still measured as stated and compared with 60%, and the
 miss stands in ``signoff/pending`` with this bound. The design aims at an
-idle ratio of 5%, which puts the bound at 64.4%, or 64.9% with the edge
-pushes, about 4.4 to 4.9 points above the target.
+idle ratio of 5%, which puts the bound at 64.4%, or 65.2% with the edge
+pushes, about 4.4 to 5.2 points above the target.
 
 The power script also reports the ratio at 2 of every 5 cycles, half the
-full-load pixel rate, whose floor is 0.5 + 0.5 x *i* (0.505 + 0.495 x *i*
-with the edge pushes). A ratio close to this floor shows that the gating
-scales the power with the work. A ratio well above it shows clocks or
-operands that toggle without valid data.
+full-load pixel rate, whose floor is 0.5 + 0.5 x *i* (0.507 + 0.493 x *i*
+with the edge pushes of the 5 x 1 window). A ratio close to this floor
+shows that the gating scales the power with the work. A ratio well above it
+shows clocks or operands that toggle without valid data.
 
 12.3 Measurement
 ----------------

@@ -144,10 +144,11 @@ module hazelton_nr
   logic        running;
   logic        frame_enable_next;
 
-  logic        fine_next_plane;
-  logic [2:0]  fine_next_position;
-  logic        coarse_next_plane;
-  logic [2:0]  coarse_next_position;
+  logic        push_valid_next;
+  logic        release_valid_next;
+  logic [2:0]  cursor_column;
+  logic        cursor_right;
+  logic        cursor_lower;
   logic        push_valid;
   logic        push_coarse;
   logic        push_plane;
@@ -201,10 +202,11 @@ module hazelton_nr
     .frame_clear     (frame_clear),
     .running              (running),
     .frame_enable_next    (frame_enable_next),
-    .fine_next_plane      (fine_next_plane),
-    .fine_next_position   (fine_next_position),
-    .coarse_next_plane    (coarse_next_plane),
-    .coarse_next_position (coarse_next_position),
+    .push_valid_next      (push_valid_next),
+    .release_valid_next   (release_valid_next),
+    .cursor_column        (cursor_column),
+    .cursor_right         (cursor_right),
+    .cursor_lower         (cursor_lower),
     .push_valid      (push_valid),
     .push_coarse     (push_coarse),
     .push_plane      (push_plane),
@@ -256,10 +258,7 @@ module hazelton_nr
     .frame_enable_next    (frame_enable_next),
     .cfg_valid            (cfg_valid),
     .width                (width),
-    .fine_next_plane      (fine_next_plane),
-    .fine_next_position   (fine_next_position),
-    .coarse_next_plane    (coarse_next_plane),
-    .coarse_next_position (coarse_next_position),
+    .push_valid_next      (push_valid_next),
     .push_valid           (push_valid),
     .push_coarse          (push_coarse),
     .push_plane           (push_plane),
@@ -425,6 +424,10 @@ module hazelton_nr
     .result_last        (result_tag[0]),
     .result_value       (result_value),
     .result_correction  (result_correction),
+    .release_valid_next (release_valid_next),
+    .cursor_column      (cursor_column),
+    .cursor_right       (cursor_right),
+    .cursor_lower       (cursor_lower),
     .release_valid      (release_valid),
     .release_column     (release_column),
     .release_right      (release_right),
@@ -448,7 +451,7 @@ module hazelton_nr
     .clk                (clk),
     .scan_en            (scan_en),
     .core_reset         (core_reset),
-    .running            (running),
+    .release_valid_next (release_valid_next),
     .release_valid      (release_valid),
     .release_sof        (release_sof),
     .release_eol        (release_eol),

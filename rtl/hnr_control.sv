@@ -45,11 +45,12 @@ module hnr_control
   output logic        running,
   output logic        frame_enable_next,
 
-  // Next push of each level, known before the slot choice
-  output logic        fine_next_plane,
-  output logic [2:0]  fine_next_position,
-  output logic        coarse_next_plane,
-  output logic [2:0]  coarse_next_position,
+  // Slot choice, a cycle ahead of the slot
+  output logic        push_valid_next,
+  output logic        release_valid_next,
+  output logic [2:0]  cursor_column,
+  output logic        cursor_right,
+  output logic        cursor_lower,
 
   // Engine slot
   output logic        push_valid,
@@ -81,7 +82,7 @@ module hnr_control
   localparam int HALF        = window_half(SEARCH_W);
   localparam int EDGES       = 2 * HALF;
   localparam int QUEUE_DEPTH = 8;
-  localparam int QUEUE_ROOM  = QUEUE_DEPTH - 2 - REDUCE_LATENCY;
+  localparam int QUEUE_ROOM  = QUEUE_DEPTH - 3 - REDUCE_LATENCY;
   localparam int DRAIN       = 48;
 
   typedef enum logic [1:0] {
@@ -368,13 +369,12 @@ module hnr_control
   assign next_out_row = 14'((out_row + 15'd1) >> 1);
   assign next_lower     = next_out_row[0] && (!ended || next_out_row[13:1] + 13'd1 < coarse_rows);
 
-  assign release_column  = out_column[2:0];
-  assign release_right   = out_right;
-  assign release_row_end = out_last_column;
-  assign release_lower   = out_lower;
-  assign release_sof     = out_row == '0 && out_column == '0;
-  assign release_eol     = out_last_column;
-  assign release_last    = out_last_column && ended && out_row == frame_rows - 15'd1;
+  logic out_last;
+
+  assign out_last      = out_last_column && ended && out_row == frame_rows - 15'd1;
+  assign cursor_column = out_column[2:0];
+  assign cursor_right  = out_right;
+  assign cursor_lower  = out_lower;
 
   // ==========================================================================
   // Slot choice
@@ -395,10 +395,6 @@ module hnr_control
 
   assign coarse_candidate_plane = coarse_in_edges ? coarse_edge_count[0] : queue_context[0];
 
-  assign fine_next_plane      = fine_plane;
-  assign fine_next_position   = fine_position;
-  assign coarse_next_plane    = coarse_candidate_plane;
-  assign coarse_next_position = coarse_position[coarse_candidate_plane];
   assign coarse_go = running && (coarse_in_edges
                      || (queue_count != '0 && coarse_ready[coarse_candidate_plane]));
 
@@ -412,47 +408,99 @@ module hnr_control
   assign fine_go      = running && !coarse_go && !end_marker && fine_ok;
   assign end_take     = running && !coarse_go && end_marker;
 
-  assign pix_take      = (fine_go && !in_edges && !ended) || end_take;
-  assign release_valid = fine_go && release_here;
-  assign credit_take   = release_valid;
-  assign queue_pop     = coarse_go && !coarse_in_edges;
+  assign pix_take           = (fine_go && !in_edges && !ended) || end_take;
+  assign push_valid_next    = coarse_go || fine_go;
+  assign release_valid_next = fine_go && release_here;
+  assign credit_take        = release_valid_next;
+  assign queue_pop          = coarse_go && !coarse_in_edges;
 
   // ==========================================================================
   // Slot description
   // ==========================================================================
 
+  logic        slot_plane;
+  logic        slot_pair;
+  logic        slot_edge;
+  logic        slot_first;
+  logic [2:0]  slot_position;
+  logic        slot_group_end;
+  logic [11:0] slot_live;
+  logic        slot_replay;
+  logic [2:0]  slot_top;
+  logic        slot_engine;
+  logic        slot_reduce;
+  logic        slot_last;
+
   always_comb begin
-    push_valid  = coarse_go || fine_go;
-    push_coarse = coarse_go;
     if (coarse_go) begin
-      push_plane     = coarse_candidate_plane;
-      push_pair      = coarse_pair;
-      push_edge      = coarse_in_edges;
-      push_first     = !coarse_in_edges && coarse_column[coarse_candidate_plane] == '0;
-      push_position  = coarse_position[coarse_candidate_plane];
-      push_group_end = !coarse_in_edges && (coarse_position[coarse_candidate_plane] == 3'd4
+      slot_plane     = coarse_candidate_plane;
+      slot_pair      = coarse_pair;
+      slot_edge      = coarse_in_edges;
+      slot_first     = !coarse_in_edges && coarse_column[coarse_candidate_plane] == '0;
+      slot_position  = coarse_position[coarse_candidate_plane];
+      slot_group_end = !coarse_in_edges && (coarse_position[coarse_candidate_plane] == 3'd4
                        || queue_last[0]);
-      push_live      = queue_sample[queue_head];
-      push_replay    = coarse_replay;
-      push_top       = coarse_top;
-      push_engine    = coarse_engine && (coarse_in_edges
+      slot_live      = queue_sample[queue_head];
+      slot_replay    = coarse_replay;
+      slot_top       = coarse_top;
+      slot_engine    = coarse_engine && (coarse_in_edges
                        || coarse_column[coarse_candidate_plane] >= 8'(HALF));
-      push_reduce    = 1'b0;
-      push_last      = coarse_in_edges && coarse_edge_count == 3'(EDGES - 1);
+      slot_reduce    = 1'b0;
+      slot_last      = coarse_in_edges && coarse_edge_count == 3'(EDGES - 1);
     end else begin
-      push_plane     = fine_plane;
-      push_pair      = row[0];
-      push_edge      = in_edges;
-      push_first     = !in_edges && plane_column == '0;
-      push_position  = fine_position;
-      push_group_end = !in_edges && (fine_position == 3'd4 || column >= width_right);
-      push_live      = pix_data;
-      push_replay    = ended;
-      push_top       = row_top;
-      push_engine    = row_engine && (in_edges || plane_column >= 9'(HALF));
-      push_reduce    = row_reduce;
-      push_last      = in_edges && edge_count == 3'(EDGES - 1);
+      slot_plane     = fine_plane;
+      slot_pair      = row[0];
+      slot_edge      = in_edges;
+      slot_first     = !in_edges && plane_column == '0;
+      slot_position  = fine_position;
+      slot_group_end = !in_edges && (fine_position == 3'd4 || column >= width_right);
+      slot_live      = pix_data;
+      slot_replay    = ended;
+      slot_top       = row_top;
+      slot_engine    = row_engine && (in_edges || plane_column >= 9'(HALF));
+      slot_reduce    = row_reduce;
+      slot_last      = in_edges && edge_count == 3'(EDGES - 1);
     end
+  end
+
+  // ==========================================================================
+  // Slot stage
+  // ==========================================================================
+
+  // The units act on a slot one cycle after its choice, so that each can
+  // gate its slot registers on a valid registered a cycle ahead. The choice
+  // itself takes the input item, the credit and the queue sample at once.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      push_valid    <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      push_valid    <= push_valid_next;
+      release_valid <= release_valid_next;
+    end
+  end
+
+  always_ff @(posedge frame_clock) begin
+    push_coarse     <= coarse_go;
+    push_plane      <= slot_plane;
+    push_pair       <= slot_pair;
+    push_edge       <= slot_edge;
+    push_first      <= slot_first;
+    push_position   <= slot_position;
+    push_group_end  <= slot_group_end;
+    push_live       <= slot_live;
+    push_replay     <= slot_replay;
+    push_top        <= slot_top;
+    push_engine     <= slot_engine;
+    push_reduce     <= slot_reduce;
+    push_last       <= slot_last;
+    release_column  <= out_column[2:0];
+    release_right   <= out_right;
+    release_row_end <= out_last_column;
+    release_lower   <= out_lower;
+    release_sof     <= out_row == '0 && out_column == '0;
+    release_eol     <= out_last_column;
+    release_last    <= out_last;
   end
 
   // ==========================================================================
@@ -562,7 +610,7 @@ module hnr_control
   // push at most, and the detail store makes every read wait for its write.
   logic real_push;
 
-  assign frame_finished = release_valid && release_last;
+  assign frame_finished = release_valid_next && out_last;
 
   always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
@@ -582,7 +630,7 @@ module hnr_control
       end else begin
         release_delay <= release_delay - 13'd1;
       end
-    end else if (release_valid && release_last) begin
+    end else if (frame_finished) begin
       out_active <= 1'b0;
     end
   end
@@ -595,7 +643,7 @@ module hnr_control
       out_right       <= 1'b0;
       out_lower       <= 1'b0;
     end else begin
-      if (release_valid) begin
+      if (release_valid_next) begin
         if (out_last_column) begin
           out_column <= '0;
           out_row    <= out_row + 15'd1;
@@ -629,7 +677,7 @@ module hnr_control
     (running && pix_valid && pix_end && !in_edges) |-> column == '0);
 
   release_needs_row : assert property (@(posedge clk) disable iff (core_reset)
-    release_valid |-> !ended || out_row < frame_rows);
+    release_valid_next |-> !ended || out_row < frame_rows);
 
   coarse_row_order : assert property (@(posedge clk) disable iff (core_reset)
     (queue_pop && queue_last[0] && coarse_candidate_plane)

@@ -21,6 +21,10 @@ module hnr_detail_rows (
   input  logic [12:0] result_correction,
 
   // Merge slot
+  input  logic        release_valid_next,
+  input  logic [2:0]  cursor_column,
+  input  logic        cursor_right,
+  input  logic        cursor_lower,
   input  logic        release_valid,
   input  logic [2:0]  release_column,
   input  logic        release_right,
@@ -673,8 +677,6 @@ module hnr_detail_rows (
   logic        second_apart;
   logic        second_next_word;
   logic        correction_pop;
-  logic        upper_ready;
-  logic        lower_ready;
   logic [59:0] fine_word;
   logic [51:0] upper_word;
   logic [51:0] upper_following;
@@ -692,12 +694,30 @@ module hnr_detail_rows (
   assign second_next_word = second_apart && release_column[2];
   assign correction_pop   = release_column == 3'd7 || release_row_end;
 
-  assign upper_ready = entry_valid[UPPER][fifo_head[UPPER]]
-                       && (!second_next_word || entry_valid[UPPER][upper_next]);
-  assign lower_ready = entry_valid[LOWER][fifo_head[LOWER]]
-                       && (!second_next_word || entry_valid[LOWER][lower_next]);
-  assign merge_ready = entry_valid[FINE][fifo_head[FINE]] && upper_ready
-                       && (!release_lower || lower_ready);
+  // Readiness of the next release
+  // The release in the slot stage pops its words only at the end of the
+  // cycle, so the choice looks at the heads as they will be after that pop.
+  logic [FEEDERS-1:0][1:0] head_after;
+  logic [1:0]              upper_after_next;
+  logic [1:0]              lower_after_next;
+  logic                    cursor_next_word;
+  logic                    upper_after_ready;
+  logic                    lower_after_ready;
+
+  for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_head_after
+    assign head_after[feeder] = !pop[feeder] ? fifo_head[feeder]
+                              : fifo_head[feeder] == 2'(DEPTH - 1) ? 2'd0 : fifo_head[feeder] + 2'd1;
+  end
+
+  assign upper_after_next  = head_after[UPPER] == 2'(DEPTH - 1) ? 2'd0 : head_after[UPPER] + 2'd1;
+  assign lower_after_next  = head_after[LOWER] == 2'(DEPTH - 1) ? 2'd0 : head_after[LOWER] + 2'd1;
+  assign cursor_next_word  = cursor_column[1] && !cursor_right && cursor_column[2];
+  assign upper_after_ready = entry_valid[UPPER][head_after[UPPER]]
+                             && (!cursor_next_word || entry_valid[UPPER][upper_after_next]);
+  assign lower_after_ready = entry_valid[LOWER][head_after[LOWER]]
+                             && (!cursor_next_word || entry_valid[LOWER][lower_after_next]);
+  assign merge_ready       = entry_valid[FINE][head_after[FINE]] && upper_after_ready
+                             && (!cursor_lower || lower_after_ready);
 
   assign pop[FINE]  = release_valid && (fine_position == 3'd4 || release_row_end);
   assign pop[UPPER] = release_valid && correction_pop;
@@ -737,13 +757,17 @@ module hnr_detail_rows (
     end
   end
 
+  // Open in the cycle of the registered release
+  logic merge_open;
   logic merge_gated_clk;
 
-  // The slot is chosen in the cycle that loads these registers, so they load
-  // in every cycle of the frame. The merge captures them behind its own gate.
+  always_ff @(posedge clk) begin
+    merge_open <= release_valid_next;
+  end
+
   hnr_clock_gate u_merge_gate (
     .clk       (clk),
-    .enable    (running | core_reset),
+    .enable    (merge_open | core_reset),
     .scan_en   (scan_en),
     .gated_clk (merge_gated_clk)
   );
@@ -804,8 +828,17 @@ module hnr_detail_rows (
   lower_read_after_write : assert property (@(posedge clk) disable iff (core_reset)
     read_grant[LOWER] |-> lower_read[lower_pair] < correction_written[lower_pair]);
 
+  // Words of the release in the slot stage
+  logic upper_ready;
+  logic lower_ready;
+
+  assign upper_ready = entry_valid[UPPER][fifo_head[UPPER]]
+                       && (!second_next_word || entry_valid[UPPER][upper_next]);
+  assign lower_ready = entry_valid[LOWER][fifo_head[LOWER]]
+                       && (!second_next_word || entry_valid[LOWER][lower_next]);
+
   release_without_data : assert property (@(posedge clk) disable iff (core_reset)
-    release_valid |-> merge_ready);
+    release_valid |-> entry_valid[FINE][fifo_head[FINE]] && upper_ready && (!release_lower || lower_ready));
 
   write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
     (result_valid || fine_pending || correction_pending) |-> frame_enable);

@@ -6,9 +6,9 @@ module hnr_merge (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        core_reset,
-  input  logic        running,
 
   // Merge slot
+  input  logic        release_valid_next,
   input  logic        release_valid,
   input  logic        release_sof,
   input  logic        release_eol,
@@ -34,6 +34,7 @@ module hnr_merge (
   // ==========================================================================
 
   logic       slot_valid;
+  logic       slot_open;
   logic       slot_gated_clk;
   logic [2:0] slot_flags;
 
@@ -43,12 +44,12 @@ module hnr_merge (
     end else begin
       slot_valid <= release_valid;
     end
+    slot_open <= release_valid_next;
   end
 
-  // The slot is chosen in the cycle that loads this stage
   hnr_clock_gate u_slot_gate (
     .clk       (clk),
-    .enable    (running | core_reset),
+    .enable    (slot_open | core_reset),
     .scan_en   (scan_en),
     .gated_clk (slot_gated_clk)
   );

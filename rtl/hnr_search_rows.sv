@@ -12,13 +12,8 @@ module hnr_search_rows (
   input  logic        cfg_valid,
   input  logic [9:0]  width,
 
-  // Next push of each level
-  input  logic        fine_next_plane,
-  input  logic [2:0]  fine_next_position,
-  input  logic        coarse_next_plane,
-  input  logic [2:0]  coarse_next_position,
-
   // Engine slot
+  input  logic        push_valid_next,
   input  logic        push_valid,
   input  logic        push_coarse,
   input  logic        push_plane,
@@ -535,20 +530,22 @@ module hnr_search_rows (
     end
   end
 
-  assign fine_ready   = {entry_valid[1][fifo_head[1]], entry_valid[0][fifo_head[0]]};
-  assign coarse_ready = {entry_valid[3][fifo_head[3]], entry_valid[2][fifo_head[2]]};
+  // The slot choice is a cycle ahead of the pop of the slot before, so it
+  // looks past a group that is being popped
+  logic [STREAMS-1:0] next_head;
+
+  assign next_head    = fifo_head ^ pop;
+  assign fine_ready   = {entry_valid[1][next_head[1]], entry_valid[0][next_head[0]]};
+  assign coarse_ready = {entry_valid[3][next_head[3]], entry_valid[2][next_head[2]]};
 
   // ==========================================================================
   // Slot: sample selection
   // ==========================================================================
 
   logic [1:0]       push_stream;
-  logic [3:0][59:0] fine_words;
-  logic [3:0][59:0] coarse_words;
-  logic [3:0][11:0] fine_samples;
-  logic [3:0][11:0] coarse_samples;
-  location_t        fine_location;
-  location_t        coarse_location;
+  logic [3:0][59:0] push_words;
+  logic [3:0][11:0] push_samples;
+  location_t        push_location;
 
   assign push_stream = {push_coarse, push_plane};
 
@@ -566,16 +563,12 @@ module hnr_search_rows (
     end
   end
 
-  // Both candidates are selected before the slot choice, which then picks one
-  assign fine_words      = entry_words[{1'b0, fine_next_plane}][fifo_head[{1'b0, fine_next_plane}]];
-  assign coarse_words    = entry_words[{1'b1, coarse_next_plane}][fifo_head[{1'b1, coarse_next_plane}]];
-  assign fine_location   = entry_write[{1'b0, fine_next_plane}][fifo_head[{1'b0, fine_next_plane}]];
-  assign coarse_location = entry_write[{1'b1, coarse_next_plane}][fifo_head[{1'b1, coarse_next_plane}]];
+  assign push_words    = entry_words[push_stream][fifo_head[push_stream]];
+  assign push_location = entry_write[push_stream][fifo_head[push_stream]];
 
   always_comb begin
     for (int age = 0; age < 4; age++) begin
-      fine_samples[age]   = fine_words[age][fine_next_position * 12 +: 12];
-      coarse_samples[age] = coarse_words[age][coarse_next_position * 12 +: 12];
+      push_samples[age] = push_words[age][push_position * 12 +: 12];
     end
   end
 
@@ -608,12 +601,16 @@ module hnr_search_rows (
     end
   end
 
-  // The slot is chosen in the cycle that loads this stage, so its gate opens
-  // for the whole frame. The stage feeds no arithmetic, and select_valid
-  // marks its contents, so it loads in every cycle of the frame.
+  // Open in the cycle of the registered push
+  logic select_open;
+
+  always_ff @(posedge clk) begin
+    select_open <= push_valid_next;
+  end
+
   hnr_clock_gate u_select_gate (
     .clk       (clk),
-    .enable    (running | core_reset),
+    .enable    (select_open | core_reset),
     .scan_en   (scan_en),
     .gated_clk (select_gated_clk)
   );
@@ -633,8 +630,8 @@ module hnr_search_rows (
     select_engine    <= push_engine;
     select_reduce    <= push_reduce;
     select_last      <= push_last;
-    select_samples   <= push_coarse ? coarse_samples : fine_samples;
-    select_location  <= push_coarse ? coarse_location : fine_location;
+    select_samples   <= push_samples;
+    select_location  <= push_location;
   end
 
   // ==========================================================================
