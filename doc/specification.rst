@@ -61,8 +61,9 @@ Output             ``hnr_output``          Output buffer, credits, framing,
 Control            ``hnr_control``         Frame and row sequencing, slot
                                            choice and slot stage, flush,
                                            credit requests
-Macro wrapper      ``hnr_sram_256x64``     fakeram_256x64 with its read data
-                                           register
+Macro wrapper      ``hnr_sram_256x64``     fakeram_256x64 with its request
+                                           registers, gated by its registered
+                                           request, and its read data register
 Clock gate         ``hnr_clock_gate``      ICGx2_ASAP7_75t_R, SE from
                                            ``scan_en``
 Reset              ``hnr_reset_sync``      Two-flop synchronizer, port and
@@ -213,6 +214,28 @@ buffer for its next read group and a write buffer that collects the live
 samples. The detail store uses the same numbering and has prefetch and
 write buffers as well.
 
+Each store chooses the operation of a cycle in the cycle before and holds
+it in grant registers. The choice reads the next values of the counts and
+flags that it depends on, so it grants what the same rules would grant in
+the cycle itself. The macros of the granted operation are known with the
+choice, and each wrapper registers its own request as the enable of its
+request registers (section 6.2). A read generator moves on its grant, so a
+stream of the search store, or a feeder of the detail store, is never
+granted reads in two consecutive cycles. The group or word of its next read
+is then in its registers when the choice is made. The rule can delay a read
+only while more than one prefetch entry of a stream or feeder is free,
+which happens at the start of a frame, and the workload figure (section 4)
+does not change with it.
+
+The detail store forms its read requests from its readable flags of the
+present cycle, not from their next values, to keep the compare of the word
+counts off the grant path. A read can therefore be granted a cycle late,
+but never early, because the written counts only grow. The choice takes
+the running flag of the cycle before, so the first read of a frame is
+granted one cycle after the frame starts running. For the same reason one
+read can be granted in the cycle after the last release, and it fills a
+prefetch entry that the next frame clear empties.
+
 6. Pipeline, clock gating and operand isolation
 ===============================================
 
@@ -262,32 +285,35 @@ placed beside them, because a gate receives its clock earlier than its
 flops (section 11.2). The configuration tables are gated by their write
 enables.
 
-The slot stage of the control unit (section 6.1) lets the stages that take
-a slot be gated like any other stage. The select stage of the search store
-is gated by a copy of the registered push valid, and the merge registers of
-the detail store and the slot flags of the merge unit by copies of the
+The slot stage of the control unit (section 6.1) and the grant registers
+of the stores (section 5.2) let the stages that take a slot or a grant be
+gated like any other stage. The select stage of the search store is gated
+by a copy of the registered push valid, and the merge registers of the
+detail store and the slot flags of the merge unit by copies of the
 registered release valid. Each copy is registered from the slot choice, in
-the cycle that loads the slot stage.
+the cycle that loads the slot stage. The first read return stage of each
+store is gated by its read grant, and a macro wrapper's address, data and
+write registers by its own registered request.
 
-The row stores, the macro wrappers and the control unit hold state that
-changes only while a frame is in flight. Their registers are gated by a
-frame enable, which the control unit computes one cycle ahead (high outside
-the idle state and during reset) and each unit registers as its own copy.
-The control unit's own registers load on the slot choice, which is known
-only in its own cycle, so they cannot be gated by the slot.
-The registers derived from the stripe width are gated by the write of the
-width, one cycle late. A macro wrapper's address, data and write registers
-load only while the frame enable is high, and its read data register only
-in the cycle after a read.
+The row stores and the control unit hold further state that changes only
+while a frame is in flight. Their registers are gated by a frame enable,
+which the control unit computes one cycle ahead (high outside the idle
+state and during reset) and each unit registers as its own copy. The
+control unit's own registers load on the slot choice, which is known only
+in its own cycle, so they cannot be gated by the slot. The registers
+derived from the stripe width are gated by the write of the width, one
+cycle late. A macro wrapper's read data register loads only in the cycle
+after a read.
 
-The registers below run ungated, 210 of the 14,256 flops at synthesis.
+The registers below run ungated, 230 of the 14,272 flops at synthesis.
 
 =============================  =================================================
 Group                          Reason
 =============================  =================================================
 Reset synchronizer             Must see every edge
 Valid chain                    Valid bits of every stage and buffer, the push
-                               and release valids of the slot stage, and each
+                               and release valids of the slot stage, the
+                               grant registers of the stores, and each
                                wrapper's request and read flags, fall in the
                                cycle after they are set
 Enable registers               The registered enables of the gates
@@ -526,10 +552,14 @@ is placed beside its gates.
 
 The enable registers of the slot gates take their D input from the slot
 choice of the control unit (the push and release valids before the slot
-stage). That path ends at a register and has the budget of a stage
-(section 11.1). It runs from the readiness of the stores through the
-choice, which is why the readiness is formed from registers of the stores
-and the slot stage alone.
+stage), and the request register of each macro wrapper from the grant
+choice of its store (section 5.2). These paths end at a register and have
+the budget of a stage (section 11.1). The slot choice runs from the
+readiness of the stores, which is therefore formed from registers of the
+stores and the slot stage alone. The grant choice runs from the next
+values of the store counts and ends at the wrapper beside its macro, so its
+next values are written as shallow cases of the present counts, and the
+detail store takes readable as a register (section 5.2).
 
 11.3 Ports
 ----------

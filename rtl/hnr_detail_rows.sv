@@ -213,7 +213,8 @@ module hnr_detail_rows (
   pointer_t    lower_read_pointer [2];
   logic [19:0] lower_read [2];
 
-  logic [FEEDERS-1:0] read_request;
+  logic [FEEDERS-1:0] next_read_request;
+  logic [FEEDERS-1:0][1:0] next_alloc_count;
   logic [FEEDERS-1:0][1:0] alloc_count;
   logic [FEEDERS-1:0][1:0] alloc_tail;
   logic [FEEDERS-1:0][1:0] fifo_head;
@@ -260,12 +261,18 @@ module hnr_detail_rows (
     end
   end
 
-  assign read_request[FINE]  = running && alloc_count[FINE] != 2'(DEPTH)
-                               && readable[FINE][fine_pair];
-  assign read_request[UPPER] = running && alloc_count[UPPER] != 2'(DEPTH)
-                               && readable[UPPER][upper_pair];
-  assign read_request[LOWER] = running && lower_odd && !lower_skip && alloc_count[LOWER] != 2'(DEPTH)
-                               && readable[LOWER][lower_pair];
+  // Read requests of the next cycle
+  // They take readable and the reader flags of this cycle, not their next
+  // values, to keep the compare of the counts off the grant path. A feeder
+  // is not read in two cycles in a row, so its position and pair are the
+  // same in the next cycle, and readable can only be late.
+  assign next_read_request[FINE]  = running && !read_grant[FINE] && next_alloc_count[FINE] != 2'(DEPTH)
+                                    && readable[FINE][fine_pair];
+  assign next_read_request[UPPER] = running && !read_grant[UPPER] && next_alloc_count[UPPER] != 2'(DEPTH)
+                                    && readable[UPPER][upper_pair];
+  assign next_read_request[LOWER] = running && lower_odd && !lower_skip && !read_grant[LOWER]
+                                    && next_alloc_count[LOWER] != 2'(DEPTH)
+                                    && readable[LOWER][lower_pair];
 
   always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
@@ -376,32 +383,108 @@ module hnr_detail_rows (
   // ==========================================================================
 
   // One operation per cycle. Writes go first, and reads of the lower row,
-  // which follows its writer most closely, come next.
+  // which follows its writer most closely, come next. The pending flags are
+  // registers, so the write grant is formed in its own cycle. The read grant
+  // is chosen a cycle ahead from the next pending flags and held in
+  // registers, so that each macro wrapper gates its request registers on
+  // its own registered request.
+  logic       next_fine_pending;
+  logic       next_correction_pending;
+  logic       next_read_any;
+  logic [1:0] next_read_feeder;
+  logic [FEEDERS-1:0] next_read_grant;
+
+  always_comb begin
+    next_read_any   = !next_fine_pending && !next_correction_pending && |next_read_request;
+    next_read_grant = '0;
+    if (next_read_request[LOWER]) begin
+      next_read_feeder = 2'(LOWER);
+    end else if (next_read_request[UPPER]) begin
+      next_read_feeder = 2'(UPPER);
+    end else begin
+      next_read_feeder = 2'(FINE);
+    end
+    if (next_read_any) begin
+      next_read_grant[next_read_feeder] = 1'b1;
+    end
+  end
+
   logic       read_any;
   logic [1:0] read_feeder;
   pointer_t   read_pointer;
   logic [7:0] read_address;
 
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_any    <= 1'b0;
+      read_feeder <= '0;
+      read_grant  <= '0;
+    end else begin
+      read_any    <= next_read_any;
+      read_feeder <= next_read_feeder;
+      read_grant  <= next_read_grant;
+    end
+  end
+
+  assign fine_write_grant       = fine_pending;
+  assign correction_write_grant = !fine_pending && correction_pending;
+
   always_comb begin
-    fine_write_grant       = fine_pending;
-    correction_write_grant = !fine_pending && correction_pending;
-    read_any               = !fine_pending && !correction_pending && |read_request;
-    read_grant             = '0;
-    if (read_request[LOWER]) begin
-      read_feeder  = 2'(LOWER);
+    if (read_feeder == 2'(LOWER)) begin
       read_pointer = lower_read_pointer[lower_pair];
       read_address = 8'(CORRECTION_BASE) + 8'({lower_pair, 4'd0}) + 8'(read_pointer.address);
-    end else if (read_request[UPPER]) begin
-      read_feeder  = 2'(UPPER);
+    end else if (read_feeder == 2'(UPPER)) begin
       read_pointer = upper_read_pointer[upper_pair];
       read_address = 8'(CORRECTION_BASE) + 8'({upper_pair, 4'd0}) + 8'(read_pointer.address);
     end else begin
-      read_feeder  = 2'(FINE);
       read_pointer = fine_read_pointer[fine_pair];
       read_address = (fine_pair ? 8'(FINE_ADDRESSES) : 8'd0) + 8'(read_pointer.address);
     end
-    if (read_any) begin
-      read_grant[read_feeder] = 1'b1;
+  end
+
+  // Macro requests of the next cycle
+  // A writer's next macro is its pointer after this cycle's write. A reader
+  // granted next was not granted now, so its pointer stays.
+  logic       next_fine_pair;
+  logic       next_correction_pair;
+  logic [2:0] next_fine_macro;
+  logic [2:0] next_correction_macro;
+  logic [2:0] next_read_macro;
+  logic [4:0] next_access;
+
+  function automatic logic [2:0] macro_after(input logic [2:0] macro, input logic step);
+    if (!step) begin
+      return macro;
+    end
+    return macro == 3'd4 ? 3'd0 : macro + 3'd1;
+  endfunction
+
+  assign next_fine_pair        = fine_complete ? result_pair : fine_pending_pair;
+  assign next_correction_pair  = correction_complete ? result_pair : correction_pending_pair;
+  assign next_fine_macro       = macro_after(fine_write_pointer[next_fine_pair].macro,
+                                             fine_write_grant && fine_pending_pair == next_fine_pair);
+  assign next_correction_macro = macro_after(correction_write_pointer[next_correction_pair].macro,
+                                             correction_write_grant
+                                             && correction_pending_pair == next_correction_pair);
+
+  always_comb begin
+    if (next_read_feeder == 2'(LOWER)) begin
+      next_read_macro = lower_read_pointer[lower_pair].macro;
+    end else if (next_read_feeder == 2'(UPPER)) begin
+      next_read_macro = upper_read_pointer[upper_pair].macro;
+    end else begin
+      next_read_macro = fine_read_pointer[fine_pair].macro;
+    end
+    next_access = '0;
+    if (next_fine_pending) begin
+      next_access[next_fine_macro] = 1'b1;
+    end else if (next_correction_pending) begin
+      next_access[next_correction_macro] = 1'b1;
+    end else if (next_read_any) begin
+      next_access[next_read_macro] = 1'b1;
+    end
+    if (core_reset) begin
+      next_access = '0;
     end
   end
 
@@ -441,7 +524,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[0]),
     .enable             (macro_enable[0]),
     .write              (macro_write[0]),
     .address            (macro_address),
@@ -453,7 +536,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[1]),
     .enable             (macro_enable[1]),
     .write              (macro_write[1]),
     .address            (macro_address),
@@ -465,7 +548,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[2]),
     .enable             (macro_enable[2]),
     .write              (macro_write[2]),
     .address            (macro_address),
@@ -477,7 +560,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[3]),
     .enable             (macro_enable[3]),
     .write              (macro_write[3]),
     .address            (macro_address),
@@ -489,7 +572,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[4]),
     .enable             (macro_enable[4]),
     .write              (macro_write[4]),
     .address            (macro_address),
@@ -497,13 +580,19 @@ module hnr_detail_rows (
     .read_data          (macro_read_data[4])
   );
 
+  // The next values leave out frame_clear, which comes from afar. No result
+  // arrives or is pending while the frame clears outside a reset, and a
+  // reset clears the read grant and the macro requests.
+  assign next_fine_pending       = fine_complete || (fine_pending && !fine_write_grant);
+  assign next_correction_pending = correction_complete || (correction_pending && !correction_write_grant);
+
   always_ff @(posedge clk) begin
     if (frame_clear) begin
       fine_pending       <= 1'b0;
       correction_pending <= 1'b0;
     end else begin
-      fine_pending       <= fine_complete || (fine_pending && !fine_write_grant);
-      correction_pending <= correction_complete || (correction_pending && !correction_write_grant);
+      fine_pending       <= next_fine_pending;
+      correction_pending <= next_correction_pending;
     end
   end
 
@@ -540,9 +629,9 @@ module hnr_detail_rows (
     end
   end
 
-  // A read is granted only while the frame gate is open, so the first stage
-  // loads on that gate and the later ones on the valid of the stage before.
-  assign return_enable    = {return_valid[2:1] | {2{core_reset}}, frame_enable};
+  // Each stage loads on the valid of the stage before, the first on the
+  // registered grant
+  assign return_enable    = {return_valid[2:1], read_any} | {3{core_reset}};
   assign return_feeder[0] = read_feeder;
   assign return_entry[0]  = alloc_tail[read_feeder];
   assign return_macro[0]  = read_pointer.macro;
@@ -644,7 +733,8 @@ module hnr_detail_rows (
       end
     end
 
-    assign alloc_count[feeder] = count;
+    assign alloc_count[feeder]      = count;
+    assign next_alloc_count[feeder] = allocs + 2'(read_grant[feeder]) - pops - 2'(pop[feeder]);
     assign alloc_tail[feeder]  = tail;
     assign fifo_head[feeder]   = head;
   end
@@ -842,6 +932,9 @@ module hnr_detail_rows (
 
   write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
     (result_valid || fine_pending || correction_pending) |-> frame_enable);
+
+  write_at_clear : assert property (@(posedge clk) disable iff (core_reset)
+    frame_clear |-> !result_valid && !fine_pending && !correction_pending);
 
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_check
     feeder_underflow : assert property (@(posedge clk) disable iff (core_reset)

@@ -123,17 +123,20 @@ module hnr_search_rows (
   // Read generators
   // ==========================================================================
 
-  logic [STREAMS-1:0] read_request;
+  logic [STREAMS-1:0] next_read_request;
+  logic [STREAMS-1:0] next_write_request;
   logic [STREAMS-1:0] read_grant;
-  logic [STREAMS-1:0] write_request;
   logic [STREAMS-1:0] write_grant;
   logic [STREAMS-1:0] pop;
+  logic [STREAMS-1:0] completion;
+  logic [2:0]         next_write_macro [STREAMS];
   logic [STREAMS-1:0] fifo_head;
   logic [STREAMS-1:0] alloc_tail;
 
   logic [3:0][2:0]    request_macro [STREAMS];
   logic [3:0][7:0]    request_address [STREAMS];
   location_t          entry_write [STREAMS][ENTRIES];
+  logic [4:0]         read_macros [STREAMS];
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     localparam int STRIDE = slot_stride(stream);
@@ -188,6 +191,14 @@ module hnr_search_rows (
       assign slot_address[slot] = group_address + offset_address[slot] + 8'(carry);
     end
 
+    // The four slots of a group, whatever their ages
+    always_comb begin
+      read_macros[stream] = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        read_macros[stream][slot_macro[slot]] = 1'b1;
+      end
+    end
+
     // Age a holds plane row i - 4 + a, which lives in slot (i + a) mod 4
     for (genvar age = 0; age < 4; age++) begin : g_age
       logic [1:0] slot;
@@ -196,12 +207,24 @@ module hnr_search_rows (
       assign request_address[stream][age] = slot_address[slot];
     end
 
-    // A coarse row of one group (W up to 20) reads the group just used two
-    // pops later, so its reads wait until the live samples are written back.
-    assign read_request[stream] = running && count != 2'(ENTRIES)
-                                  && (writes_due == '0 || !single_group);
-    assign fifo_head[stream]    = head;
-    assign alloc_tail[stream]   = tail;
+    // The read request of the next cycle, from the next counts. A coarse row
+    // of one group (W up to 20) reads the group just used two pops later, so
+    // its reads wait until the live samples are written back.
+    // The next values are written as cases of the present counts, which keeps
+    // adders off the path to the macro request registers. A grant or a write
+    // can only meet a count below its limit.
+    logic next_full;
+    logic next_written_back;
+
+    assign next_full         = !pop[stream] && (count == 2'(ENTRIES) || (count == 2'd1 && read_grant[stream]));
+    assign next_written_back = !pop[stream] && (writes_due == '0 || (writes_due == 2'd1 && write_grant[stream]));
+
+    // A stream is not read in two cycles in a row, so that the generator
+    // holds the group of the next read before the grant is chosen
+    assign next_read_request[stream] = running && !read_grant[stream] && !next_full
+                                       && (next_written_back || !single_group);
+    assign fifo_head[stream]         = head;
+    assign alloc_tail[stream]        = tail;
 
     // Rows run through the plane pairs in raw row order: (0, i), (1, i), (0, i + 1)
     always_ff @(posedge frame_clock) begin
@@ -280,6 +303,12 @@ module hnr_search_rows (
 
     group_underflow : assert property (@(posedge clk) disable iff (core_reset)
       pop[stream] |-> count != '0);
+
+    read_into_full : assert property (@(posedge clk) disable iff (core_reset)
+      read_grant[stream] |-> count != 2'(ENTRIES));
+
+    write_not_due : assert property (@(posedge clk) disable iff (core_reset)
+      write_grant[stream] |-> writes_due != '0);
   end
 
   // ==========================================================================
@@ -290,39 +319,85 @@ module hnr_search_rows (
   // go ahead of new writes because a group is needed within a few pushes.
   // A write that has waited a cycle goes first, because the last group of a
   // row can be a single column and fill the buffer again two cycles later.
-  logic               write_any;
-  logic [1:0]         write_stream;
-  logic               read_any;
-  logic [1:0]         read_stream;
-  logic [STREAMS-1:0] write_waited;
-  logic               write_urgent;
+  // The grant is chosen a cycle ahead from the next values of the requests
+  // and held in registers, so that each macro wrapper gates its request
+  // registers on its own registered request.
+  logic               next_write_any;
+  logic [1:0]         next_write_stream;
+  logic               next_read_any;
+  logic [1:0]         next_read_stream;
+  logic [STREAMS-1:0] next_write_waited;
+  logic               next_write_urgent;
+  logic [STREAMS-1:0] next_read_grant;
+  logic [STREAMS-1:0] next_write_grant;
 
-  assign write_urgent = |(write_request & write_waited);
+  assign next_write_urgent = |(next_write_request & next_write_waited);
 
   always_comb begin
-    read_any = |read_request && !write_urgent;
-    if (read_request[0]) begin
-      read_stream = 2'd0;
-    end else if (read_request[1]) begin
-      read_stream = 2'd1;
-    end else if (read_request[2]) begin
-      read_stream = 2'd2;
+    next_read_any = |next_read_request && !next_write_urgent;
+    if (next_read_request[0]) begin
+      next_read_stream = 2'd0;
+    end else if (next_read_request[1]) begin
+      next_read_stream = 2'd1;
+    end else if (next_read_request[2]) begin
+      next_read_stream = 2'd2;
     end else begin
-      read_stream = 2'd3;
+      next_read_stream = 2'd3;
     end
-    write_any    = |write_request && !read_any;
-    write_stream = '0;
+    next_write_any    = |next_write_request && !next_read_any;
+    next_write_stream = '0;
     for (int stream = STREAMS - 1; stream >= 0; stream--) begin
-      if (write_request[stream] && (write_waited[stream] || !write_urgent)) begin
-        write_stream = 2'(stream);
+      if (next_write_request[stream] && (next_write_waited[stream] || !next_write_urgent)) begin
+        next_write_stream = 2'(stream);
       end
     end
-    write_grant = '0;
-    read_grant  = '0;
-    if (read_any) begin
-      read_grant[read_stream] = 1'b1;
-    end else if (write_any) begin
-      write_grant[write_stream] = 1'b1;
+    next_write_grant = '0;
+    next_read_grant  = '0;
+    if (next_read_any) begin
+      next_read_grant[next_read_stream] = 1'b1;
+    end else if (next_write_any) begin
+      next_write_grant[next_write_stream] = 1'b1;
+    end
+  end
+
+  logic       write_any;
+  logic [1:0] write_stream;
+  logic       read_any;
+  logic [1:0] read_stream;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_any     <= 1'b0;
+      read_stream  <= '0;
+      read_grant   <= '0;
+      write_any    <= 1'b0;
+      write_stream <= '0;
+      write_grant  <= '0;
+    end else begin
+      read_any     <= next_read_any;
+      read_stream  <= next_read_stream;
+      read_grant   <= next_read_grant;
+      write_any    <= next_write_any;
+      write_stream <= next_write_stream;
+      write_grant  <= next_write_grant;
+    end
+  end
+
+  // Macro requests of the next cycle
+  logic [4:0] next_access;
+
+  always_comb begin
+    next_access = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (next_read_grant[stream]) begin
+        next_access = next_access | read_macros[stream];
+      end
+      if (next_write_grant[stream]) begin
+        next_access[next_write_macro[stream]] = 1'b1;
+      end
+    end
+    if (core_reset) begin
+      next_access = '0;
     end
   end
 
@@ -334,15 +409,8 @@ module hnr_search_rows (
   logic [59:0]               pending_data [STREAMS];
   location_t                 pending_location [STREAMS];
 
-  assign write_request = pending_valid;
-
-  always_ff @(posedge frame_clock) begin
-    if (frame_clear) begin
-      write_waited <= '0;
-    end else begin
-      write_waited <= pending_valid & ~write_grant;
-    end
-  end
+  // A write waits a cycle when it is pending and not granted
+  assign next_write_waited = pending_valid & ~write_grant;
 
   // ==========================================================================
   // Macros
@@ -375,7 +443,7 @@ module hnr_search_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[0]),
     .enable             (macro_enable[0]),
     .write              (macro_write[0]),
     .address            (macro_address[0]),
@@ -387,7 +455,7 @@ module hnr_search_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[1]),
     .enable             (macro_enable[1]),
     .write              (macro_write[1]),
     .address            (macro_address[1]),
@@ -399,7 +467,7 @@ module hnr_search_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[2]),
     .enable             (macro_enable[2]),
     .write              (macro_write[2]),
     .address            (macro_address[2]),
@@ -411,7 +479,7 @@ module hnr_search_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[3]),
     .enable             (macro_enable[3]),
     .write              (macro_write[3]),
     .address            (macro_address[3]),
@@ -423,7 +491,7 @@ module hnr_search_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[4]),
     .enable             (macro_enable[4]),
     .write              (macro_write[4]),
     .address            (macro_address[4]),
@@ -451,11 +519,11 @@ module hnr_search_rows (
     end
   end
 
-  // A read is granted only while the frame gate is open, so the first stage
-  // loads on that gate and the later ones on the valid of the stage before.
+  // Each stage loads on the valid of the stage before, the first on the
+  // registered grant
   logic [3:1] return_enable;
 
-  assign return_enable    = {return_valid[2:1] | {2{core_reset}}, frame_enable};
+  assign return_enable    = {return_valid[2:1], read_any} | {3{core_reset}};
   assign return_stream[0] = read_stream;
   assign return_entry[0]  = alloc_tail[read_stream];
   assign return_macro[0]  = request_macro[read_stream];
@@ -743,16 +811,24 @@ module hnr_search_rows (
     assign pending_location[stream] = location;
   end
 
-  always_ff @(posedge clk) begin
+  // A word completes in the select stage and is written from the buffer.
+  // The write requests of the next cycle leave out frame_clear, which comes
+  // from afar. No word is pending or completes while the frame clears
+  // outside a reset, and a reset clears the grant registers.
+  always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (frame_clear) begin
-        pending_valid[stream] <= 1'b0;
-      end else if (select_valid && !select_edge && select_group_end
-                   && select_stream == 2'(stream)) begin
-        pending_valid[stream] <= 1'b1;
-      end else if (write_grant[stream]) begin
-        pending_valid[stream] <= 1'b0;
-      end
+      completion[stream]         = select_valid && !select_edge && select_group_end
+                                   && select_stream == 2'(stream);
+      next_write_request[stream] = completion[stream] || (pending_valid[stream] && !write_grant[stream]);
+      next_write_macro[stream]   = completion[stream] ? select_location.macro : pending_location[stream].macro;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      pending_valid <= '0;
+    end else begin
+      pending_valid <= next_write_request;
     end
   end
 
@@ -762,8 +838,13 @@ module hnr_search_rows (
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_check
     write_buffer_overflow : assert property (@(posedge clk) disable iff (core_reset)
-      (select_valid && !select_edge && select_group_end && select_stream == 2'(stream))
-        |-> !pending_valid[stream] || write_grant[stream]);
+      completion[stream] |-> !pending_valid[stream] || write_grant[stream]);
+
+    write_without_word : assert property (@(posedge clk) disable iff (core_reset)
+      write_grant[stream] |-> pending_valid[stream]);
+
+    write_at_clear : assert property (@(posedge clk) disable iff (core_reset)
+      frame_clear |-> !pending_valid[stream] && !completion[stream]);
 
     group_missing : assert property (@(posedge clk) disable iff (core_reset)
       (push_valid && !push_edge && push_stream == 2'(stream)) |-> entry_valid[stream][fifo_head[stream]]);

@@ -16,8 +16,8 @@ module hnr_sram_256x64 (
 
   // Request registers next to the macro pins
   // The request flag runs on the free clock, because it must fall in the
-  // cycle after a request. The rest loads only while a request is possible,
-  // which the parent announces a cycle ahead.
+  // cycle after a request. The rest loads only on a request, which the
+  // parent announces a cycle ahead.
   logic        access_enable;
   logic        request_clock;
   logic        request_enable;
@@ -32,7 +32,7 @@ module hnr_sram_256x64 (
 
   hnr_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (access_enable),
+    .enable    (access_enable | reset),
     .scan_en   (scan_en),
     .gated_clk (request_clock)
   );
@@ -81,5 +81,8 @@ module hnr_sram_256x64 (
   // Checks
   request_outside_access : assert property (@(posedge clk) disable iff (reset)
     enable |-> access_enable);
+
+  access_without_request : assert property (@(posedge clk) disable iff (reset)
+    access_enable |-> enable);
 
 endmodule
