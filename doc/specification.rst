@@ -295,17 +295,29 @@ the cycle that loads the slot stage. The first read return stage of each
 store is gated by its read grant, and a macro wrapper's address, data and
 write registers by its own registered request.
 
-The row stores and the control unit hold further state that changes only
-while a frame is in flight. Their registers are gated by a frame enable,
-which the control unit computes one cycle ahead (high outside the idle
-state and during reset) and each unit registers as its own copy. The
-control unit's own registers load on the slot choice, which is known only
-in its own cycle, so they cannot be gated by the slot. The registers
+The state of the row stores is gated by the same grants. Each stream of the
+search store has a gate for its read generator, allocation count, written
+count and write locations, opened by a copy of its read or write grant.
+Each writer of the detail store is gated by a copy of its pending flag, and
+each reader with its allocation count by a copy of its read grant. The
+lower reader also steps without a grant while it passes a row that it does
+not read, so its copy is also set from the next values of its flags while
+the frame runs, and in the cycle of frame_clear, because the first of those
+steps comes in the first running cycle. Every one of these gates also
+opens on frame_clear.
+
+The control unit and the rest of the row stores (pop counts, readable
+flags, result counts and the position in the fine word) hold state that
+changes only while a frame is in flight. Their registers are gated by a
+frame enable, which the control unit computes one cycle ahead (high outside
+the idle state and during reset) and each unit registers as its own copy.
+The control unit's own registers load on the slot choice, which is known
+only in its own cycle, so they cannot be gated by the slot. The registers
 derived from the stripe width are gated by the write of the width, one
 cycle late. A macro wrapper's read data register loads only in the cycle
 after a read.
 
-The registers below run ungated, 230 of the 14,272 flops at synthesis.
+The registers below run ungated, 239 of the 14,281 flops at synthesis.
 
 =============================  =================================================
 Group                          Reason
@@ -552,14 +564,15 @@ is placed beside its gates.
 
 The enable registers of the slot gates take their D input from the slot
 choice of the control unit (the push and release valids before the slot
-stage), and the request register of each macro wrapper from the grant
-choice of its store (section 5.2). These paths end at a register and have
-the budget of a stage (section 11.1). The slot choice runs from the
-readiness of the stores, which is therefore formed from registers of the
-stores and the slot stage alone. The grant choice runs from the next
-values of the store counts and ends at the wrapper beside its macro, so its
-next values are written as shallow cases of the present counts, and the
-detail store takes readable as a register (section 5.2).
+stage). The request register of each macro wrapper and the gate copies of
+the store state take theirs from the grant choice of the store (section
+5.2). These paths end at a register and have the budget of a stage
+(section 11.1). The slot choice runs from the readiness of the stores,
+which is therefore formed from registers of the stores and the slot stage
+alone. The grant choice runs from the next values of the store counts and
+ends at the wrapper beside its macro. The search store therefore writes its
+next counts as shallow cases of the present ones, and the detail store
+takes readable as a register (section 5.2).
 
 11.3 Ports
 ----------

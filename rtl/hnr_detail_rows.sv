@@ -101,8 +101,9 @@ module hnr_detail_rows (
   // Per-frame gate
   // ==========================================================================
 
-  // Results, writes, reads and releases happen only between the start of a
-  // frame and the end of its drain, and the ring state clears with the frame.
+  // The readable flags, the pops and the result counts load only between the
+  // start of a frame and the end of its drain, and clear with the frame. The
+  // writers and readers load behind gates of their own.
   logic frame_enable;
   logic frame_clock;
 
@@ -181,6 +182,9 @@ module hnr_detail_rows (
   logic       fine_write_grant;
   logic       correction_write_grant;
   logic [FEEDERS-1:0] read_grant;
+  logic       next_fine_pending;
+  logic       next_correction_pending;
+  logic [FEEDERS-1:0] next_read_grant;
 
   pointer_t    fine_write_pointer [2];
   logic [19:0] fine_written [2];
@@ -274,29 +278,102 @@ module hnr_detail_rows (
                                     && next_alloc_count[LOWER] != 2'(DEPTH)
                                     && readable[LOWER][lower_pair];
 
-  always_ff @(posedge frame_clock) begin
+  // Ring gates
+  // Each writer and reader loads only on its own grant and on frame_clear,
+  // and the lower reader also on the steps that pass a row without reading.
+  // Those steps start in the first running cycle, so the lower gate also
+  // opens in the cycle of frame_clear, the last one before running.
+  logic               lower_step;
+  logic               next_lower_odd;
+  logic               next_lower_skip;
+  logic               fine_write_open;
+  logic               correction_write_open;
+  logic [FEEDERS-1:0] reader_open;
+  logic               fine_write_clock;
+  logic               correction_write_clock;
+  wire  [FEEDERS-1:0] reader_clock;
+
+  assign lower_step = (running && lower_skip) || read_grant[LOWER];
+
+  always_comb begin
+    next_lower_odd  = lower_odd;
+    next_lower_skip = lower_skip;
     if (frame_clear) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        fine_write_pointer[pair]       <= '0;
-        fine_written[pair]             <= '0;
-        correction_write_pointer[pair] <= '0;
-        correction_written[pair]       <= '0;
+      next_lower_odd  = 1'b1;
+      next_lower_skip = 1'b1;
+    end else if (lower_step) begin
+      if (lower_remaining <= 9'd4) begin
+        next_lower_odd = !lower_pair;
+        if (lower_pair) begin
+          next_lower_skip = 1'b0;
+        end
       end
-    end else begin
-      if (fine_write_grant) begin
-        fine_write_pointer[fine_pending_pair] <= advance(fine_write_pointer[fine_pending_pair],
-                                                         FINE_ADDRESSES);
-        fine_written[fine_pending_pair]       <= fine_written[fine_pending_pair] + 20'd1;
-      end
-      if (correction_write_grant) begin
-        correction_write_pointer[correction_pending_pair] <=
-          advance(correction_write_pointer[correction_pending_pair], CORRECTION_ADDRESSES);
-        correction_written[correction_pending_pair] <= correction_written[correction_pending_pair] + 20'd1;
-      end
+    end else if (running && !lower_odd) begin
+      next_lower_odd = lower_pair;
     end
   end
 
-  always_ff @(posedge frame_clock) begin
+  always_ff @(posedge clk) begin
+    fine_write_open       <= next_fine_pending;
+    correction_write_open <= next_correction_pending;
+    reader_open[FINE]     <= next_read_grant[FINE];
+    reader_open[UPPER]    <= next_read_grant[UPPER];
+    reader_open[LOWER]    <= next_read_grant[LOWER] || frame_clear
+                             || (running && (next_lower_skip || !next_lower_odd));
+  end
+
+  hnr_clock_gate u_fine_write_gate (
+    .clk       (clk),
+    .enable    (fine_write_open | frame_clear),
+    .scan_en   (scan_en),
+    .gated_clk (fine_write_clock)
+  );
+
+  hnr_clock_gate u_correction_write_gate (
+    .clk       (clk),
+    .enable    (correction_write_open | frame_clear),
+    .scan_en   (scan_en),
+    .gated_clk (correction_write_clock)
+  );
+
+  for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_reader_gate
+    hnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reader_open[feeder] | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (reader_clock[feeder])
+    );
+  end
+
+  // Writers
+  always_ff @(posedge fine_write_clock) begin
+    if (frame_clear) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        fine_write_pointer[pair] <= '0;
+        fine_written[pair]       <= '0;
+      end
+    end else if (fine_write_grant) begin
+      fine_write_pointer[fine_pending_pair] <= advance(fine_write_pointer[fine_pending_pair], FINE_ADDRESSES);
+      fine_written[fine_pending_pair]       <= fine_written[fine_pending_pair] + 20'd1;
+    end
+  end
+
+  always_ff @(posedge correction_write_clock) begin
+    if (frame_clear) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        correction_write_pointer[pair] <= '0;
+        correction_written[pair]       <= '0;
+      end
+    end else if (correction_write_grant) begin
+      correction_write_pointer[correction_pending_pair] <=
+        advance(correction_write_pointer[correction_pending_pair], CORRECTION_ADDRESSES);
+      correction_written[correction_pending_pair] <= correction_written[correction_pending_pair] + 20'd1;
+    end
+  end
+
+  // Readers
+
+  always_ff @(posedge reader_clock[FINE]) begin
     if (frame_clear) begin
       fine_pair      <= 1'b0;
       fine_remaining <= fine_samples;
@@ -316,7 +393,7 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge frame_clock) begin
+  always_ff @(posedge reader_clock[UPPER]) begin
     if (frame_clear) begin
       upper_pair      <= 1'b0;
       upper_odd       <= 1'b0;
@@ -349,32 +426,27 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge frame_clock) begin
+  always_ff @(posedge reader_clock[LOWER]) begin
+    lower_odd  <= next_lower_odd;
+    lower_skip <= next_lower_skip;
     if (frame_clear) begin
       lower_pair      <= 1'b0;
-      lower_odd       <= 1'b1;
-      lower_skip      <= 1'b1;
       lower_remaining <= correction_samples;
       for (int pair = 0; pair < 2; pair++) begin
         lower_read_pointer[pair] <= '0;
         lower_read[pair]         <= '0;
       end
-    end else if ((running && lower_skip) || read_grant[LOWER]) begin
+    end else if (lower_step) begin
       lower_read_pointer[lower_pair] <= advance(lower_read_pointer[lower_pair], CORRECTION_ADDRESSES);
       lower_read[lower_pair]         <= lower_read[lower_pair] + 20'd1;
       if (lower_remaining <= 9'd4) begin
         lower_remaining <= correction_samples;
         lower_pair      <= !lower_pair;
-        lower_odd       <= !lower_pair;
-        if (lower_pair) begin
-          lower_skip <= 1'b0;
-        end
       end else begin
         lower_remaining <= lower_remaining - 9'd4;
       end
     end else if (running && !lower_odd) begin
       lower_pair <= !lower_pair;
-      lower_odd  <= lower_pair;
     end
   end
 
@@ -388,11 +460,8 @@ module hnr_detail_rows (
   // is chosen a cycle ahead from the next pending flags and held in
   // registers, so that each macro wrapper gates its request registers on
   // its own registered request.
-  logic       next_fine_pending;
-  logic       next_correction_pending;
   logic       next_read_any;
   logic [1:0] next_read_feeder;
-  logic [FEEDERS-1:0] next_read_grant;
 
   always_comb begin
     next_read_any   = !next_fine_pending && !next_correction_pending && |next_read_request;
@@ -713,7 +782,7 @@ module hnr_detail_rows (
     // enables registers
     assign count = allocs - pops;
 
-    always_ff @(posedge frame_clock) begin
+    always_ff @(posedge reader_clock[feeder]) begin
       if (frame_clear) begin
         allocs <= '0;
         tail   <= '0;
@@ -936,9 +1005,22 @@ module hnr_detail_rows (
   write_at_clear : assert property (@(posedge clk) disable iff (core_reset)
     frame_clear |-> !result_valid && !fine_pending && !correction_pending);
 
+  // Every load of a writer or reader has its gate open
+  fine_writer_held : assert property (@(posedge clk) disable iff (core_reset)
+    fine_write_grant |-> fine_write_open);
+
+  correction_writer_held : assert property (@(posedge clk) disable iff (core_reset)
+    correction_write_grant |-> correction_write_open);
+
+  lower_reader_held : assert property (@(posedge clk) disable iff (core_reset)
+    (lower_step || (running && !lower_odd)) |-> reader_open[LOWER]);
+
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_check
     feeder_underflow : assert property (@(posedge clk) disable iff (core_reset)
       pop[feeder] |-> alloc_count[feeder] != '0);
+
+    reader_held : assert property (@(posedge clk) disable iff (core_reset)
+      read_grant[feeder] |-> reader_open[feeder]);
   end
 
 endmodule

@@ -103,8 +103,9 @@ module hnr_search_rows (
   // Per-frame gate
   // ==========================================================================
 
-  // Reads, pops and writes of the store happen only between the start of a
-  // frame and the end of its drain, and the state clears with the frame.
+  // The pop counts load only between the start of a frame and the end of its
+  // drain, and clear with the frame. The rest of each stream's state loads
+  // behind the gate of its stream.
   logic frame_enable;
   logic frame_clock;
 
@@ -125,6 +126,8 @@ module hnr_search_rows (
 
   logic [STREAMS-1:0] next_read_request;
   logic [STREAMS-1:0] next_write_request;
+  logic [STREAMS-1:0] next_read_grant;
+  logic [STREAMS-1:0] next_write_grant;
   logic [STREAMS-1:0] read_grant;
   logic [STREAMS-1:0] write_grant;
   logic [STREAMS-1:0] pop;
@@ -226,8 +229,25 @@ module hnr_search_rows (
     assign fifo_head[stream]         = head;
     assign alloc_tail[stream]        = tail;
 
+    // Stream gate
+    // The generator, the allocations, the written count and the write
+    // locations load only on a grant of the stream or on frame_clear.
+    logic stream_open;
+    logic stream_clock;
+
+    always_ff @(posedge clk) begin
+      stream_open <= next_read_grant[stream] | next_write_grant[stream];
+    end
+
+    hnr_clock_gate u_stream_gate (
+      .clk       (clk),
+      .enable    (stream_open | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (stream_clock)
+    );
+
     // Rows run through the plane pairs in raw row order: (0, i), (1, i), (0, i + 1)
-    always_ff @(posedge frame_clock) begin
+    always_ff @(posedge stream_clock) begin
       if (frame_clear) begin
         pair          <= 1'b0;
         row_slot      <= '0;
@@ -255,7 +275,7 @@ module hnr_search_rows (
     assign tail  = allocs[0];
     assign head  = pops[0];
 
-    always_ff @(posedge frame_clock) begin
+    always_ff @(posedge stream_clock) begin
       if (frame_clear) begin
         allocs <= '0;
       end else if (read_grant[stream]) begin
@@ -281,7 +301,7 @@ module hnr_search_rows (
       end
     end
 
-    always_ff @(posedge frame_clock) begin
+    always_ff @(posedge stream_clock) begin
       if (frame_clear) begin
         writes_done <= '0;
       end else if (write_grant[stream]) begin
@@ -290,7 +310,7 @@ module hnr_search_rows (
     end
 
     // The live row of the group goes back into the slot of age 0
-    always_ff @(posedge frame_clock) begin
+    always_ff @(posedge stream_clock) begin
       if (read_grant[stream]) begin
         write_location[tail] <= '{macro: request_macro[stream][0],
                                   address: request_address[stream][0]};
@@ -309,6 +329,9 @@ module hnr_search_rows (
 
     write_not_due : assert property (@(posedge clk) disable iff (core_reset)
       write_grant[stream] |-> writes_due != '0);
+
+    stream_held : assert property (@(posedge clk) disable iff (core_reset)
+      (read_grant[stream] || write_grant[stream]) |-> stream_open);
   end
 
   // ==========================================================================
@@ -328,8 +351,6 @@ module hnr_search_rows (
   logic [1:0]         next_read_stream;
   logic [STREAMS-1:0] next_write_waited;
   logic               next_write_urgent;
-  logic [STREAMS-1:0] next_read_grant;
-  logic [STREAMS-1:0] next_write_grant;
 
   assign next_write_urgent = |(next_write_request & next_write_waited);
 
