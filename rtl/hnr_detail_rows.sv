@@ -21,6 +21,10 @@ module hnr_detail_rows (
   input  logic [12:0] result_correction,
 
   // Merge slot
+  input  logic        release_valid_next,
+  input  logic [2:0]  cursor_column,
+  input  logic        cursor_right,
+  input  logic        cursor_lower,
   input  logic        release_valid,
   input  logic [2:0]  release_column,
   input  logic        release_right,
@@ -97,8 +101,9 @@ module hnr_detail_rows (
   // Per-frame gate
   // ==========================================================================
 
-  // Results, writes, reads and releases happen only between the start of a
-  // frame and the end of its drain, and the ring state clears with the frame.
+  // The readable flags, the pops and the result counts load only between the
+  // start of a frame and the end of its drain, and clear with the frame. The
+  // writers and readers load behind gates of their own.
   logic frame_enable;
   logic frame_clock;
 
@@ -177,6 +182,9 @@ module hnr_detail_rows (
   logic       fine_write_grant;
   logic       correction_write_grant;
   logic [FEEDERS-1:0] read_grant;
+  logic       next_fine_pending;
+  logic       next_correction_pending;
+  logic [FEEDERS-1:0] next_read_grant;
 
   pointer_t    fine_write_pointer [2];
   logic [19:0] fine_written [2];
@@ -209,7 +217,8 @@ module hnr_detail_rows (
   pointer_t    lower_read_pointer [2];
   logic [19:0] lower_read [2];
 
-  logic [FEEDERS-1:0] read_request;
+  logic [FEEDERS-1:0] next_read_request;
+  logic [FEEDERS-1:0][1:0] next_alloc_count;
   logic [FEEDERS-1:0][1:0] alloc_count;
   logic [FEEDERS-1:0][1:0] alloc_tail;
   logic [FEEDERS-1:0][1:0] fifo_head;
@@ -256,36 +265,115 @@ module hnr_detail_rows (
     end
   end
 
-  assign read_request[FINE]  = running && alloc_count[FINE] != 2'(DEPTH)
-                               && readable[FINE][fine_pair];
-  assign read_request[UPPER] = running && alloc_count[UPPER] != 2'(DEPTH)
-                               && readable[UPPER][upper_pair];
-  assign read_request[LOWER] = running && lower_odd && !lower_skip && alloc_count[LOWER] != 2'(DEPTH)
-                               && readable[LOWER][lower_pair];
+  // Read requests of the next cycle
+  // They take readable and the reader flags of this cycle, not their next
+  // values, to keep the compare of the counts off the grant path. A feeder
+  // is not read in two cycles in a row, so its position and pair are the
+  // same in the next cycle, and readable can only be late.
+  assign next_read_request[FINE]  = running && !read_grant[FINE] && next_alloc_count[FINE] != 2'(DEPTH)
+                                    && readable[FINE][fine_pair];
+  assign next_read_request[UPPER] = running && !read_grant[UPPER] && next_alloc_count[UPPER] != 2'(DEPTH)
+                                    && readable[UPPER][upper_pair];
+  assign next_read_request[LOWER] = running && lower_odd && !lower_skip && !read_grant[LOWER]
+                                    && next_alloc_count[LOWER] != 2'(DEPTH)
+                                    && readable[LOWER][lower_pair];
 
-  always_ff @(posedge frame_clock) begin
+  // Ring gates
+  // Each writer and reader loads only on its own grant and on frame_clear,
+  // and the lower reader also on the steps that pass a row without reading.
+  // Those steps start in the first running cycle, so the lower gate also
+  // opens in the cycle of frame_clear, the last one before running.
+  logic               lower_step;
+  logic               next_lower_odd;
+  logic               next_lower_skip;
+  logic               fine_write_open;
+  logic               correction_write_open;
+  logic [FEEDERS-1:0] reader_open;
+  logic               fine_write_clock;
+  logic               correction_write_clock;
+  wire  [FEEDERS-1:0] reader_clock;
+
+  assign lower_step = (running && lower_skip) || read_grant[LOWER];
+
+  always_comb begin
+    next_lower_odd  = lower_odd;
+    next_lower_skip = lower_skip;
     if (frame_clear) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        fine_write_pointer[pair]       <= '0;
-        fine_written[pair]             <= '0;
-        correction_write_pointer[pair] <= '0;
-        correction_written[pair]       <= '0;
+      next_lower_odd  = 1'b1;
+      next_lower_skip = 1'b1;
+    end else if (lower_step) begin
+      if (lower_remaining <= 9'd4) begin
+        next_lower_odd = !lower_pair;
+        if (lower_pair) begin
+          next_lower_skip = 1'b0;
+        end
       end
-    end else begin
-      if (fine_write_grant) begin
-        fine_write_pointer[fine_pending_pair] <= advance(fine_write_pointer[fine_pending_pair],
-                                                         FINE_ADDRESSES);
-        fine_written[fine_pending_pair]       <= fine_written[fine_pending_pair] + 20'd1;
-      end
-      if (correction_write_grant) begin
-        correction_write_pointer[correction_pending_pair] <=
-          advance(correction_write_pointer[correction_pending_pair], CORRECTION_ADDRESSES);
-        correction_written[correction_pending_pair] <= correction_written[correction_pending_pair] + 20'd1;
-      end
+    end else if (running && !lower_odd) begin
+      next_lower_odd = lower_pair;
     end
   end
 
-  always_ff @(posedge frame_clock) begin
+  always_ff @(posedge clk) begin
+    fine_write_open       <= next_fine_pending;
+    correction_write_open <= next_correction_pending;
+    reader_open[FINE]     <= next_read_grant[FINE];
+    reader_open[UPPER]    <= next_read_grant[UPPER];
+    reader_open[LOWER]    <= next_read_grant[LOWER] || frame_clear
+                             || (running && (next_lower_skip || !next_lower_odd));
+  end
+
+  hnr_clock_gate u_fine_write_gate (
+    .clk       (clk),
+    .enable    (fine_write_open | frame_clear),
+    .scan_en   (scan_en),
+    .gated_clk (fine_write_clock)
+  );
+
+  hnr_clock_gate u_correction_write_gate (
+    .clk       (clk),
+    .enable    (correction_write_open | frame_clear),
+    .scan_en   (scan_en),
+    .gated_clk (correction_write_clock)
+  );
+
+  for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_reader_gate
+    hnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (reader_open[feeder] | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (reader_clock[feeder])
+    );
+  end
+
+  // Writers
+  always_ff @(posedge fine_write_clock) begin
+    if (frame_clear) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        fine_write_pointer[pair] <= '0;
+        fine_written[pair]       <= '0;
+      end
+    end else if (fine_write_grant) begin
+      fine_write_pointer[fine_pending_pair] <= advance(fine_write_pointer[fine_pending_pair], FINE_ADDRESSES);
+      fine_written[fine_pending_pair]       <= fine_written[fine_pending_pair] + 20'd1;
+    end
+  end
+
+  always_ff @(posedge correction_write_clock) begin
+    if (frame_clear) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        correction_write_pointer[pair] <= '0;
+        correction_written[pair]       <= '0;
+      end
+    end else if (correction_write_grant) begin
+      correction_write_pointer[correction_pending_pair] <=
+        advance(correction_write_pointer[correction_pending_pair], CORRECTION_ADDRESSES);
+      correction_written[correction_pending_pair] <= correction_written[correction_pending_pair] + 20'd1;
+    end
+  end
+
+  // Readers
+
+  always_ff @(posedge reader_clock[FINE]) begin
     if (frame_clear) begin
       fine_pair      <= 1'b0;
       fine_remaining <= fine_samples;
@@ -305,7 +393,7 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge frame_clock) begin
+  always_ff @(posedge reader_clock[UPPER]) begin
     if (frame_clear) begin
       upper_pair      <= 1'b0;
       upper_odd       <= 1'b0;
@@ -338,32 +426,27 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge frame_clock) begin
+  always_ff @(posedge reader_clock[LOWER]) begin
+    lower_odd  <= next_lower_odd;
+    lower_skip <= next_lower_skip;
     if (frame_clear) begin
       lower_pair      <= 1'b0;
-      lower_odd       <= 1'b1;
-      lower_skip      <= 1'b1;
       lower_remaining <= correction_samples;
       for (int pair = 0; pair < 2; pair++) begin
         lower_read_pointer[pair] <= '0;
         lower_read[pair]         <= '0;
       end
-    end else if ((running && lower_skip) || read_grant[LOWER]) begin
+    end else if (lower_step) begin
       lower_read_pointer[lower_pair] <= advance(lower_read_pointer[lower_pair], CORRECTION_ADDRESSES);
       lower_read[lower_pair]         <= lower_read[lower_pair] + 20'd1;
       if (lower_remaining <= 9'd4) begin
         lower_remaining <= correction_samples;
         lower_pair      <= !lower_pair;
-        lower_odd       <= !lower_pair;
-        if (lower_pair) begin
-          lower_skip <= 1'b0;
-        end
       end else begin
         lower_remaining <= lower_remaining - 9'd4;
       end
     end else if (running && !lower_odd) begin
       lower_pair <= !lower_pair;
-      lower_odd  <= lower_pair;
     end
   end
 
@@ -372,32 +455,105 @@ module hnr_detail_rows (
   // ==========================================================================
 
   // One operation per cycle. Writes go first, and reads of the lower row,
-  // which follows its writer most closely, come next.
+  // which follows its writer most closely, come next. The pending flags are
+  // registers, so the write grant is formed in its own cycle. The read grant
+  // is chosen a cycle ahead from the next pending flags and held in
+  // registers, so that each macro wrapper gates its request registers on
+  // its own registered request.
+  logic       next_read_any;
+  logic [1:0] next_read_feeder;
+
+  always_comb begin
+    next_read_any   = !next_fine_pending && !next_correction_pending && |next_read_request;
+    next_read_grant = '0;
+    if (next_read_request[LOWER]) begin
+      next_read_feeder = 2'(LOWER);
+    end else if (next_read_request[UPPER]) begin
+      next_read_feeder = 2'(UPPER);
+    end else begin
+      next_read_feeder = 2'(FINE);
+    end
+    if (next_read_any) begin
+      next_read_grant[next_read_feeder] = 1'b1;
+    end
+  end
+
   logic       read_any;
   logic [1:0] read_feeder;
   pointer_t   read_pointer;
   logic [7:0] read_address;
 
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_any    <= 1'b0;
+      read_feeder <= '0;
+      read_grant  <= '0;
+    end else begin
+      read_any    <= next_read_any;
+      read_feeder <= next_read_feeder;
+      read_grant  <= next_read_grant;
+    end
+  end
+
+  assign fine_write_grant       = fine_pending;
+  assign correction_write_grant = !fine_pending && correction_pending;
+
   always_comb begin
-    fine_write_grant       = fine_pending;
-    correction_write_grant = !fine_pending && correction_pending;
-    read_any               = !fine_pending && !correction_pending && |read_request;
-    read_grant             = '0;
-    if (read_request[LOWER]) begin
-      read_feeder  = 2'(LOWER);
+    if (read_feeder == 2'(LOWER)) begin
       read_pointer = lower_read_pointer[lower_pair];
       read_address = 8'(CORRECTION_BASE) + 8'({lower_pair, 4'd0}) + 8'(read_pointer.address);
-    end else if (read_request[UPPER]) begin
-      read_feeder  = 2'(UPPER);
+    end else if (read_feeder == 2'(UPPER)) begin
       read_pointer = upper_read_pointer[upper_pair];
       read_address = 8'(CORRECTION_BASE) + 8'({upper_pair, 4'd0}) + 8'(read_pointer.address);
     end else begin
-      read_feeder  = 2'(FINE);
       read_pointer = fine_read_pointer[fine_pair];
       read_address = (fine_pair ? 8'(FINE_ADDRESSES) : 8'd0) + 8'(read_pointer.address);
     end
-    if (read_any) begin
-      read_grant[read_feeder] = 1'b1;
+  end
+
+  // Macro requests of the next cycle
+  // A writer's next macro is its pointer after this cycle's write. A reader
+  // granted next was not granted now, so its pointer stays.
+  logic       next_fine_pair;
+  logic       next_correction_pair;
+  logic [2:0] next_fine_macro;
+  logic [2:0] next_correction_macro;
+  logic [2:0] next_read_macro;
+  logic [4:0] next_access;
+
+  function automatic logic [2:0] macro_after(input logic [2:0] macro, input logic step);
+    if (!step) begin
+      return macro;
+    end
+    return macro == 3'd4 ? 3'd0 : macro + 3'd1;
+  endfunction
+
+  assign next_fine_pair        = fine_complete ? result_pair : fine_pending_pair;
+  assign next_correction_pair  = correction_complete ? result_pair : correction_pending_pair;
+  assign next_fine_macro       = macro_after(fine_write_pointer[next_fine_pair].macro,
+                                             fine_write_grant && fine_pending_pair == next_fine_pair);
+  assign next_correction_macro = macro_after(correction_write_pointer[next_correction_pair].macro,
+                                             correction_write_grant
+                                             && correction_pending_pair == next_correction_pair);
+
+  always_comb begin
+    if (next_read_feeder == 2'(LOWER)) begin
+      next_read_macro = lower_read_pointer[lower_pair].macro;
+    end else if (next_read_feeder == 2'(UPPER)) begin
+      next_read_macro = upper_read_pointer[upper_pair].macro;
+    end else begin
+      next_read_macro = fine_read_pointer[fine_pair].macro;
+    end
+    next_access = '0;
+    if (next_fine_pending) begin
+      next_access[next_fine_macro] = 1'b1;
+    end else if (next_correction_pending) begin
+      next_access[next_correction_macro] = 1'b1;
+    end else if (next_read_any) begin
+      next_access[next_read_macro] = 1'b1;
+    end
+    if (core_reset) begin
+      next_access = '0;
     end
   end
 
@@ -437,7 +593,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[0]),
     .enable             (macro_enable[0]),
     .write              (macro_write[0]),
     .address            (macro_address),
@@ -449,7 +605,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[1]),
     .enable             (macro_enable[1]),
     .write              (macro_write[1]),
     .address            (macro_address),
@@ -461,7 +617,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[2]),
     .enable             (macro_enable[2]),
     .write              (macro_write[2]),
     .address            (macro_address),
@@ -473,7 +629,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[3]),
     .enable             (macro_enable[3]),
     .write              (macro_write[3]),
     .address            (macro_address),
@@ -485,7 +641,7 @@ module hnr_detail_rows (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset              (core_reset),
-    .access_enable_next (frame_enable_next),
+    .access_enable_next (next_access[4]),
     .enable             (macro_enable[4]),
     .write              (macro_write[4]),
     .address            (macro_address),
@@ -493,13 +649,19 @@ module hnr_detail_rows (
     .read_data          (macro_read_data[4])
   );
 
+  // The next values leave out frame_clear, which comes from afar. No result
+  // arrives or is pending while the frame clears outside a reset, and a
+  // reset clears the read grant and the macro requests.
+  assign next_fine_pending       = fine_complete || (fine_pending && !fine_write_grant);
+  assign next_correction_pending = correction_complete || (correction_pending && !correction_write_grant);
+
   always_ff @(posedge clk) begin
     if (frame_clear) begin
       fine_pending       <= 1'b0;
       correction_pending <= 1'b0;
     end else begin
-      fine_pending       <= fine_complete || (fine_pending && !fine_write_grant);
-      correction_pending <= correction_complete || (correction_pending && !correction_write_grant);
+      fine_pending       <= next_fine_pending;
+      correction_pending <= next_correction_pending;
     end
   end
 
@@ -536,9 +698,9 @@ module hnr_detail_rows (
     end
   end
 
-  // A read is granted only while the frame gate is open, so the first stage
-  // loads on that gate and the later ones on the valid of the stage before.
-  assign return_enable    = {return_valid[2:1] | {2{core_reset}}, frame_enable};
+  // Each stage loads on the valid of the stage before, the first on the
+  // registered grant
+  assign return_enable    = {return_valid[2:1], read_any} | {3{core_reset}};
   assign return_feeder[0] = read_feeder;
   assign return_entry[0]  = alloc_tail[read_feeder];
   assign return_macro[0]  = read_pointer.macro;
@@ -620,7 +782,7 @@ module hnr_detail_rows (
     // enables registers
     assign count = allocs - pops;
 
-    always_ff @(posedge frame_clock) begin
+    always_ff @(posedge reader_clock[feeder]) begin
       if (frame_clear) begin
         allocs <= '0;
         tail   <= '0;
@@ -640,7 +802,8 @@ module hnr_detail_rows (
       end
     end
 
-    assign alloc_count[feeder] = count;
+    assign alloc_count[feeder]      = count;
+    assign next_alloc_count[feeder] = allocs + 2'(read_grant[feeder]) - pops - 2'(pop[feeder]);
     assign alloc_tail[feeder]  = tail;
     assign fifo_head[feeder]   = head;
   end
@@ -673,8 +836,6 @@ module hnr_detail_rows (
   logic        second_apart;
   logic        second_next_word;
   logic        correction_pop;
-  logic        upper_ready;
-  logic        lower_ready;
   logic [59:0] fine_word;
   logic [51:0] upper_word;
   logic [51:0] upper_following;
@@ -692,12 +853,30 @@ module hnr_detail_rows (
   assign second_next_word = second_apart && release_column[2];
   assign correction_pop   = release_column == 3'd7 || release_row_end;
 
-  assign upper_ready = entry_valid[UPPER][fifo_head[UPPER]]
-                       && (!second_next_word || entry_valid[UPPER][upper_next]);
-  assign lower_ready = entry_valid[LOWER][fifo_head[LOWER]]
-                       && (!second_next_word || entry_valid[LOWER][lower_next]);
-  assign merge_ready = entry_valid[FINE][fifo_head[FINE]] && upper_ready
-                       && (!release_lower || lower_ready);
+  // Readiness of the next release
+  // The release in the slot stage pops its words only at the end of the
+  // cycle, so the choice looks at the heads as they will be after that pop.
+  logic [FEEDERS-1:0][1:0] head_after;
+  logic [1:0]              upper_after_next;
+  logic [1:0]              lower_after_next;
+  logic                    cursor_next_word;
+  logic                    upper_after_ready;
+  logic                    lower_after_ready;
+
+  for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_head_after
+    assign head_after[feeder] = !pop[feeder] ? fifo_head[feeder]
+                              : fifo_head[feeder] == 2'(DEPTH - 1) ? 2'd0 : fifo_head[feeder] + 2'd1;
+  end
+
+  assign upper_after_next  = head_after[UPPER] == 2'(DEPTH - 1) ? 2'd0 : head_after[UPPER] + 2'd1;
+  assign lower_after_next  = head_after[LOWER] == 2'(DEPTH - 1) ? 2'd0 : head_after[LOWER] + 2'd1;
+  assign cursor_next_word  = cursor_column[1] && !cursor_right && cursor_column[2];
+  assign upper_after_ready = entry_valid[UPPER][head_after[UPPER]]
+                             && (!cursor_next_word || entry_valid[UPPER][upper_after_next]);
+  assign lower_after_ready = entry_valid[LOWER][head_after[LOWER]]
+                             && (!cursor_next_word || entry_valid[LOWER][lower_after_next]);
+  assign merge_ready       = entry_valid[FINE][head_after[FINE]] && upper_after_ready
+                             && (!cursor_lower || lower_after_ready);
 
   assign pop[FINE]  = release_valid && (fine_position == 3'd4 || release_row_end);
   assign pop[UPPER] = release_valid && correction_pop;
@@ -737,13 +916,17 @@ module hnr_detail_rows (
     end
   end
 
+  // Open in the cycle of the registered release
+  logic merge_open;
   logic merge_gated_clk;
 
-  // The slot is chosen in the cycle that loads these registers, so they load
-  // in every cycle of the frame. The merge captures them behind its own gate.
+  always_ff @(posedge clk) begin
+    merge_open <= release_valid_next;
+  end
+
   hnr_clock_gate u_merge_gate (
     .clk       (clk),
-    .enable    (running | core_reset),
+    .enable    (merge_open | core_reset),
     .scan_en   (scan_en),
     .gated_clk (merge_gated_clk)
   );
@@ -804,15 +987,40 @@ module hnr_detail_rows (
   lower_read_after_write : assert property (@(posedge clk) disable iff (core_reset)
     read_grant[LOWER] |-> lower_read[lower_pair] < correction_written[lower_pair]);
 
+  // Words of the release in the slot stage
+  logic upper_ready;
+  logic lower_ready;
+
+  assign upper_ready = entry_valid[UPPER][fifo_head[UPPER]]
+                       && (!second_next_word || entry_valid[UPPER][upper_next]);
+  assign lower_ready = entry_valid[LOWER][fifo_head[LOWER]]
+                       && (!second_next_word || entry_valid[LOWER][lower_next]);
+
   release_without_data : assert property (@(posedge clk) disable iff (core_reset)
-    release_valid |-> merge_ready);
+    release_valid |-> entry_valid[FINE][fifo_head[FINE]] && upper_ready && (!release_lower || lower_ready));
 
   write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
     (result_valid || fine_pending || correction_pending) |-> frame_enable);
 
+  write_at_clear : assert property (@(posedge clk) disable iff (core_reset)
+    frame_clear |-> !result_valid && !fine_pending && !correction_pending);
+
+  // Every load of a writer or reader has its gate open
+  fine_writer_held : assert property (@(posedge clk) disable iff (core_reset)
+    fine_write_grant |-> fine_write_open);
+
+  correction_writer_held : assert property (@(posedge clk) disable iff (core_reset)
+    correction_write_grant |-> correction_write_open);
+
+  lower_reader_held : assert property (@(posedge clk) disable iff (core_reset)
+    (lower_step || (running && !lower_odd)) |-> reader_open[LOWER]);
+
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_check
     feeder_underflow : assert property (@(posedge clk) disable iff (core_reset)
       pop[feeder] |-> alloc_count[feeder] != '0);
+
+    reader_held : assert property (@(posedge clk) disable iff (core_reset)
+      read_grant[feeder] |-> reader_open[feeder]);
   end
 
 endmodule
