@@ -159,3 +159,55 @@ that closes the frame gate early still shows at the ports and fails the
 port comparison. The lockstep runs, with assertions on, used stripes of up
 to 512 columns and frames of up to 14 rows, and were not repeated at the
 netlist level.
+
+4. Review of the slot gating
+============================
+
+Gating by the slot (commits 32308be, 0f9a8ca and 55d253a) changes the
+architecture after RTL freeze. The control unit registers its slot choice
+into a push stage and a release stage (part A), each row store chooses its
+macro grant a cycle ahead (part B), and the frame gates of the row stores
+are split by stream, writer and reader (part C). The change was written up
+first and reviewed before any RTL, by a reviewer who had no part in it and
+had the specification and the change. The reviewer worked the cases below
+cycle by cycle through the RTL and timed the paths that the look-ahead grant
+would start from on the routed design of commit 5c1daa5 at SS. Nothing was
+simulated in the review. The table lists the failing cases.
+
+======  ==================================  ========  ==================================  ==================
+Case    Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==================
+SG-1    Detail store look-ahead formed      High      The detail read requests of the     Placement timing
+        from the D input of ``readable``.             look-ahead start from the           (+56 ps on the
+        That D arrives at 1,051 ps against            ``readable`` register, and a        detail request
+        1,083 ps required at SS, and the              feeder granted in the cycle before  path), sign-off
+        arbiter after it adds 503 ps, so              is not granted again. A read is     setup, workload
+        the registered grant would miss by            granted at most a cycle later,      figure 1,268
+        about 500 ps.                                 which the three-entry feeders
+                                                      absorb.
+SG-2    The lower reader's gate, enabled    Low       The running term of that enable     Assertion that the
+        by the running flag of the cycle              also takes ``frame_clear``, which   lower reader group
+        before, is closed in the first                is high exactly in the last         holds while its
+        cycle of a frame, in which the                settle cycle.                       gate is closed, in
+        lower pointer must step.                                                          the bench with
+                                                                                          assertions
+SG-3    The power estimate quotes the       Low       Section 12.2 of the specification   Power record
+        half-load bound as 62.5% + 0.375              quotes the bound for the 5 x 1
+        x idle. With the edge pushes of               window.
+        the 5 x 1 window (1,268 cycles per
+        1,000 pixels) it is 63.4% + 0.366
+        x idle.
+======  ==================================  ========  ==================================  ==================
+
+The cases that did not fail include: readiness of the row stores and the
+merge with a pop still in flight, credits with ``out_ready`` low, pass-through
+packets, the coarse queue room (2, safe, with the workload figure to confirm
+that it does not throttle), the 512-column row end and the shortest rows,
+frame start and end, an early end by a packet word or ``in_sof``, the flush,
+the core reset in mid-frame, scan, and the four-state reset check. Every new
+enable is a copy of the valid one stage ahead, or of the registered grant,
+ORed with the core reset and registered beside its gate (requirement 5).
+
+The bench does not exercise the merge readiness that looks past a pop still
+in flight: a version without it also passes all twelve runs. It stays in
+the RTL on the reviewer's case and is listed as a weakness of the bench.

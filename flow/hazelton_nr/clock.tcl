@@ -129,7 +129,14 @@ if {$flow_stage eq "cts"} {
     # registers come closest to the mean arrival, through a buffer at its
     # pin. Macros of the north row have their clock pins on the core edge,
     # far from any leaf.
+    #
+    # The macro's own buffer and its wire to the pin add about a buffer
+    # stage, so the macro is fed from the branch one level above its leaf
+    # where that level is a clock buffer. A branch feeds one macro buffer
+    # where another is in reach: six macros on one small branch buffer
+    # once came 55 ps late.
     set reach [expr {round($macro_clock_reach * $dbu)}]
+    set used_branches {}
     foreach inst $macros {
         set pin [$inst findITerm clk]
         set box [$pin getBBox]
@@ -146,26 +153,27 @@ if {$flow_stage eq "cts"} {
                 set nearest $distance
             }
             if {$distance > $reach} continue
+
+            set branch [[$leaf findITerm A] getNet]
+            foreach iterm [$branch getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $clock_buffers} {
+                    set branch [[$driver findITerm A] getNet]
+                }
+            }
+            set shared [expr {[$branch getName] in $used_branches}]
             set late [expr {abs($arrival - $mean)}]
-            if {![llength $best] || $late < [lindex $best 0]} {
-                set best [list $late $leaf]
+            if {![llength $best] || $shared < [lindex $best 0]
+                || ($shared == [lindex $best 0] && $late < [lindex $best 1])} {
+                set best [list $shared $late $branch]
             }
         }
         if {![llength $best]} {
             error "clock: no register leaf within $macro_clock_reach um of [$inst getName]/clk\
                    ([llength [dict get $macro_leaves $inst]] leaves, nearest at [expr {$nearest / double($dbu)}] um)"
         }
-        set branch [[[lindex $best 1] findITerm A] getNet]
-
-        # The macro's own buffer and its wire to the pin add about a buffer
-        # stage, so the macro is fed from the branch one level above its
-        # leaf where that level is a clock buffer
-        foreach iterm [$branch getITerms] {
-            set driver [$iterm getInst]
-            if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $clock_buffers} {
-                set branch [[$driver findITerm A] getNet]
-            }
-        }
+        set branch [lindex $best 2]
+        lappend used_branches [$branch getName]
 
         set macro_box [$inst getBBox]
         if {[$inst getOrient] eq "R0"} {
