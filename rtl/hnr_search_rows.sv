@@ -799,7 +799,7 @@ module hnr_search_rows (
   write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
     |pending_valid |-> frame_enable);
 
-  one_bank_access : assert property (@(posedge clk) disable iff (core_reset)
+  one_bank_access : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(write_any && read_any));
 
   for (genvar age = 1; age < 4; age++) begin : g_distinct
