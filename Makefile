@@ -229,6 +229,7 @@ function:
 ci:
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) function
+	$(MAKE) bench-rtl
 	$(MAKE) ci-flow
 
 # The whole block from a clean checkout: layout to GDS, hand-off views, the

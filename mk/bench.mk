@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# bench.mk    Testbench runs on the RTL in four states
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-rtl
+
+BENCH_DIR     ?= $(CHECKS)/bench
+BENCH_RTL_DIR ?= rtl
+BENCH_CHECKS  := tb/gating_check.sv
+BENCH_UNITS   := window lane reduce blend merge
+
+# BENCH_RTL_DIR names a copy of the RTL to run instead, with the same files
+BENCH_PACKAGES := $(sort $(wildcard $(BENCH_RTL_DIR)/*_pkg.sv))
+BENCH_RTL      := $(BENCH_PACKAGES) $(filter-out $(BENCH_PACKAGES),$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
+
+# The kit's macro model ORs every write into the old word, so a row that is
+# written a second time reads back wrong data. The copy stores the word.
+BENCH_MACRO := $(BENCH_DIR)/models/fakeram_256x64.v
+
+$(BENCH_MACRO): $(KIT_MODELS)/fakeram_256x64.v
+	@mkdir -p $(@D)
+	sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@.new
+	@grep -q 'mem\[addr_in\] <= wd_in;' $@.new || { echo "bench-rtl: FAIL, no macro write to mend in $<"; exit 1; }
+	mv $@.new $@
+
+# Every run of design.json, in four states, with the design's assertions
+# and the stage gating checks bound in. A run passes when the simulator
+# exits 0, the testbench ends with BENCH PASS and every gated unit reports
+# its check without a failure.
+bench-rtl: $(BENCH_MACRO)
+	@test -n "$(strip $(BENCH_RTL))" || { echo "bench-rtl: FAIL, no RTL in '$(BENCH_RTL_DIR)'"; exit 1; }
+	@rm -rf $(BENCH_DIR)/runs
+	@mkdir -p $(BENCH_DIR)/runs
+	@python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(BENCH_DIR)/runs.txt
+	@test -s $(BENCH_DIR)/runs.txt || { echo "bench-rtl: FAIL, no runs in design.json"; exit 1; }
+	@status=0; runs=0; passed=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    log=$(BENCH_DIR)/runs/$$name.log; \
+	    runs=$$((runs + 1)); \
+	    reasons=""; \
+	    $(call SIM_RUN,hazelton_nr_tb,$(call SIM_MODELS,$(RVT_MODELS) $(BENCH_MACRO)) \
+	        $(BENCH_RTL) tb/hazelton_nr_tb.sv $(BENCH_CHECKS)) $$plusargs \
+	        < /dev/null > $$log 2>&1 || reasons="$$reasons, exit $$?"; \
+	    grep -q '^BENCH PASS$$' $$log || reasons="$$reasons, no BENCH PASS"; \
+	    ! grep -q '^BENCH FAIL' $$log || reasons="$$reasons, $$(grep -m1 '^BENCH FAIL' $$log)"; \
+	    for unit in $(BENCH_UNITS); do \
+	        grep -q "^gating check: $$unit, .*, 0 failures$$" $$log || reasons="$$reasons, gating check of $$unit"; \
+	    done; \
+	    if [ -z "$$reasons" ]; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result="FAIL$$reasons"; status=1; \
+	        grep -m3 -E '^ERROR|^BENCH FAIL' $$log || true; \
+	    fi; \
+	    echo "bench-rtl: $$name: $$result"; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench-rtl: $$passed of $$runs runs pass on $(BENCH_RTL_DIR)"; \
+	exit $$status

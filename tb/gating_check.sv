@@ -1,0 +1,127 @@
+// ============================================================================
+// gating_check.sv    Stage clock gates open only for valid data
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// Gate n must be enabled only in a cycle in which valid[n], the valid of the
+// data that its registers capture, is set. The cycle of the core reset and
+// the one after it are exempt, because every enable is forced on by the
+// reset and the registered copies hold it for one more cycle.
+module hnr_gating_check #(
+  parameter string UNIT  = "",
+  parameter int    GATES = 1
+) (
+  input logic             clk,
+  input logic             reset,
+  input logic [GATES-1:0] enable,
+  input logic [GATES-1:0] valid
+);
+
+  logic reset_before = 1'b1;
+  int   opened [GATES];
+  int   failures = 0;
+
+  always @(posedge clk)
+    reset_before <= reset;
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
+    open_without_data : assert property (@(posedge clk)
+        (!reset && !reset_before && enable[gate]) |-> valid[gate])
+      else begin
+        failures++;
+        $error("gating check: %s gate %0d enabled without valid data", UNIT, gate);
+      end
+
+    enable_known : assert property (@(posedge clk)
+        (!reset && !reset_before) |-> !$isunknown(enable[gate]) && !$isunknown(valid[gate]))
+      else begin
+        failures++;
+        $error("gating check: %s gate %0d enable or valid unknown after reset", UNIT, gate);
+      end
+
+    always @(posedge clk)
+      if (reset === 1'b0 && enable[gate] === 1'b1)
+        opened[gate]++;
+  end
+
+  final begin
+    int total;
+    total = 0;
+    foreach (opened[gate])
+      total += opened[gate];
+    $display("gating check: %s, %0d gates, %0d loads, %0d failures", UNIT, GATES, total, failures);
+  end
+
+endmodule
+
+// ============================================================================
+// Stage gates of the datapath
+// ============================================================================
+
+// Window: the four window streams, the shift, index and engine stages, and
+// the six stages of the center delay line
+bind hnr_window hnr_gating_check #(
+  .UNIT  ("window"),
+  .GATES (7 + hnr_pkg::LANE_LATENCY)
+) u_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({g_delay[6].u_gate.enable, g_delay[5].u_gate.enable, g_delay[4].u_gate.enable,
+            g_delay[3].u_gate.enable, g_delay[2].u_gate.enable, g_delay[1].u_gate.enable,
+            u_engine_gate.enable, u_index_gate.enable, u_shift_gate.enable,
+            g_window[3].u_gate.enable, g_window[2].u_gate.enable,
+            g_window[1].u_gate.enable, g_window[0].u_gate.enable}),
+  .valid  ({delay_valid[5:0], index_valid, shift_valid, column_valid && column_engine,
+            column_valid && {column_coarse, column_plane} == 2'd3,
+            column_valid && {column_coarse, column_plane} == 2'd2,
+            column_valid && {column_coarse, column_plane} == 2'd1,
+            column_valid && {column_coarse, column_plane} == 2'd0})
+);
+
+// Lanes: one gate per stage
+bind hnr_lane hnr_gating_check #(
+  .UNIT  ("lane"),
+  .GATES (hnr_pkg::LANE_LATENCY)
+) u_gating_check (
+  .clk    (clk),
+  .reset  (reset),
+  .enable (gate_enable),
+  .valid  ({valid[hnr_pkg::LANE_LATENCY-1:1], in_valid})
+);
+
+// Reduce: column, sample and output stages, and the history of each context
+bind hnr_reduce hnr_gating_check #(
+  .UNIT  ("reduce"),
+  .GATES (5)
+) u_gating_check (
+  .clk    (clk),
+  .reset  (reset),
+  .enable ({g_history_gate[1].gate.enable, g_history_gate[0].gate.enable,
+            output_gate.enable, sample_gate.enable, column_gate.enable}),
+  .valid  ({push_valid && stage1_context, push_valid && !stage1_context,
+            sample_valid, push_valid, in_valid})
+);
+
+// Blend: one gate per stage
+bind hnr_blend hnr_gating_check #(
+  .UNIT  ("blend"),
+  .GATES (hnr_pkg::BLEND_LATENCY)
+) u_gating_check (
+  .clk    (clk),
+  .reset  (reset),
+  .enable (gate_enable),
+  .valid  ({valid[hnr_pkg::BLEND_LATENCY-1:1], in_valid})
+);
+
+// Merge: sample, sum and output stages. The slot flags load in every
+// running cycle behind a frame gate and are not checked.
+bind hnr_merge hnr_gating_check #(
+  .UNIT  ("merge"),
+  .GATES (3)
+) u_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({u_out_gate.enable, u_sum_gate.enable, u_sample_gate.enable}),
+  .valid  ({sum_valid, sample_valid, slot_valid})
+);
