@@ -527,6 +527,7 @@ module hnr_detail_rows (
   logic [1:0]  return_entry [4];
   logic [2:0]  return_macro [4];
   logic [63:0] return_word;
+  logic [1:0]  read_tail;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -540,7 +541,7 @@ module hnr_detail_rows (
   // loads on that gate and the later ones on the valid of the stage before.
   assign return_enable    = {return_valid[2:1] | {2{core_reset}}, frame_enable};
   assign return_feeder[0] = read_feeder;
-  assign return_entry[0]  = alloc_tail[read_feeder];
+  assign return_entry[0]  = read_tail;
   assign return_macro[0]  = read_pointer.macro;
 
   for (genvar stage = 1; stage <= 3; stage++) begin : g_return
@@ -567,7 +568,21 @@ module hnr_detail_rows (
     assign return_macro[stage]  = macro;
   end
 
-  assign return_word = macro_read_data[return_macro[3]];
+  // Indices past the last feeder or macro read zero
+  always_comb begin
+    read_tail = '0;
+    for (int feeder = 0; feeder < FEEDERS; feeder++) begin
+      if (read_feeder == 2'(feeder)) begin
+        read_tail = alloc_tail[feeder];
+      end
+    end
+    return_word = '0;
+    for (int macro = 0; macro < 5; macro++) begin
+      if (return_macro[3] == 3'(macro)) begin
+        return_word = macro_read_data[macro];
+      end
+    end
+  end
 
   // ==========================================================================
   // Feeder entries
@@ -685,6 +700,9 @@ module hnr_detail_rows (
   logic [12:0] upper_second;
   logic [12:0] lower_first;
   logic [12:0] lower_second;
+  logic [FEEDERS-1:0] head_valid;
+  logic        upper_next_valid;
+  logic        lower_next_valid;
 
   assign upper_next       = fifo_head[UPPER] == 2'(DEPTH - 1) ? 2'd0 : fifo_head[UPPER] + 2'd1;
   assign lower_next       = fifo_head[LOWER] == 2'(DEPTH - 1) ? 2'd0 : fifo_head[LOWER] + 2'd1;
@@ -692,11 +710,46 @@ module hnr_detail_rows (
   assign second_next_word = second_apart && release_column[2];
   assign correction_pop   = release_column == 3'd7 || release_row_end;
 
-  assign upper_ready = entry_valid[UPPER][fifo_head[UPPER]]
-                       && (!second_next_word || entry_valid[UPPER][upper_next]);
-  assign lower_ready = entry_valid[LOWER][fifo_head[LOWER]]
-                       && (!second_next_word || entry_valid[LOWER][lower_next]);
-  assign merge_ready = entry_valid[FINE][fifo_head[FINE]] && upper_ready
+  // Entries at the heads and after them. An index past the last entry
+  // reads an empty entry.
+  always_comb begin
+    head_valid       = '0;
+    upper_next_valid = 1'b0;
+    lower_next_valid = 1'b0;
+    fine_word        = '0;
+    upper_word       = '0;
+    upper_following  = '0;
+    lower_word       = '0;
+    lower_following  = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int feeder = 0; feeder < FEEDERS; feeder++) begin
+        if (fifo_head[feeder] == 2'(entry)) begin
+          head_valid[feeder] = entry_valid[feeder][entry];
+        end
+      end
+      if (fifo_head[FINE] == 2'(entry)) begin
+        fine_word = fine_entry[entry];
+      end
+      if (fifo_head[UPPER] == 2'(entry)) begin
+        upper_word = upper_entry[entry];
+      end
+      if (fifo_head[LOWER] == 2'(entry)) begin
+        lower_word = lower_entry[entry];
+      end
+      if (upper_next == 2'(entry)) begin
+        upper_next_valid = entry_valid[UPPER][entry];
+        upper_following  = upper_entry[entry];
+      end
+      if (lower_next == 2'(entry)) begin
+        lower_next_valid = entry_valid[LOWER][entry];
+        lower_following  = lower_entry[entry];
+      end
+    end
+  end
+
+  assign upper_ready = head_valid[UPPER] && (!second_next_word || upper_next_valid);
+  assign lower_ready = head_valid[LOWER] && (!second_next_word || lower_next_valid);
+  assign merge_ready = head_valid[FINE] && upper_ready
                        && (!release_lower || lower_ready);
 
   assign pop[FINE]  = release_valid && (fine_position == 3'd4 || release_row_end);
@@ -711,14 +764,13 @@ module hnr_detail_rows (
     end
   end
 
-  assign fine_word       = fine_entry[fifo_head[FINE]];
-  assign upper_word      = upper_entry[fifo_head[UPPER]];
-  assign upper_following = upper_entry[upper_next];
-  assign lower_word      = lower_entry[fifo_head[LOWER]];
-  assign lower_following = lower_entry[lower_next];
-
   always_comb begin
-    fine_sample  = fine_word[fine_position * 12 +: 12];
+    fine_sample = '0;
+    for (int position = 0; position < 5; position++) begin
+      if (fine_position == 3'(position)) begin
+        fine_sample = fine_word[position * 12 +: 12];
+      end
+    end
     upper_first  = upper_word[{release_column[2], release_column[0]} * 13 +: 13];
     lower_first  = lower_word[{release_column[2], release_column[0]} * 13 +: 13];
     if (!second_apart) begin

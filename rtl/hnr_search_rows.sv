@@ -490,6 +490,19 @@ module hnr_search_rows (
   end
 
   logic [3:0][59:0] entry_words [STREAMS][ENTRIES];
+  logic [3:0][59:0] return_words;
+
+  // Returned words by age. A macro index past the last macro reads zero.
+  always_comb begin
+    return_words = '0;
+    for (int age = 0; age < 4; age++) begin
+      for (int macro = 0; macro < 5; macro++) begin
+        if (return_macro[3][age] == 3'(macro)) begin
+          return_words[age] = macro_read_data[macro][59:0];
+        end
+      end
+    end
+  end
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_entry_gate
     logic gated_clk;
@@ -511,7 +524,7 @@ module hnr_search_rows (
       always_ff @(posedge gated_clk) begin
         if (return_valid[3] && return_entry[3] == 1'(entry)) begin
           for (int age = 0; age < 4; age++) begin
-            words[age] <= macro_read_data[return_macro[3][age]][59:0];
+            words[age] <= return_words[age];
           end
         end
       end
@@ -572,10 +585,19 @@ module hnr_search_rows (
   assign fine_location   = entry_write[{1'b0, fine_next_plane}][fifo_head[{1'b0, fine_next_plane}]];
   assign coarse_location = entry_write[{1'b1, coarse_next_plane}][fifo_head[{1'b1, coarse_next_plane}]];
 
+  // A position past the fifth sample of a word reads zero
   always_comb begin
+    fine_samples   = '0;
+    coarse_samples = '0;
     for (int age = 0; age < 4; age++) begin
-      fine_samples[age]   = fine_words[age][fine_next_position * 12 +: 12];
-      coarse_samples[age] = coarse_words[age][coarse_next_position * 12 +: 12];
+      for (int position = 0; position < 5; position++) begin
+        if (fine_next_position == 3'(position)) begin
+          fine_samples[age] = fine_words[age][position * 12 +: 12];
+        end
+        if (coarse_next_position == 3'(position)) begin
+          coarse_samples[age] = coarse_words[age][position * 12 +: 12];
+        end
+      end
     end
   end
 

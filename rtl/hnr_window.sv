@@ -286,6 +286,6 @@ module hnr_window
 
   assign blend_center        = delay_center[LANE_LATENCY];
   assign blend_tag           = delay_tag[LANE_LATENCY];
-  assign blend_center_weight = weight_table[(blend_tag[TAG_WIDTH - 1] ? 64 : 0) * 8 +: 8];
+  assign blend_center_weight = blend_tag[TAG_WIDTH - 1] ? weight_table[64 * 8 +: 8] : weight_table[7:0];
 
 endmodule
