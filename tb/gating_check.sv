@@ -30,14 +30,14 @@ module hnr_gating_check #(
         (!reset && !reset_before && enable[gate]) |-> valid[gate])
       else begin
         failures++;
-        $error("gating check: %s gate %0d enabled without valid data", UNIT, gate);
+        $error("gating check: %s gate %0d enabled without valid data in %m", UNIT, gate);
       end
 
     enable_known : assert property (@(posedge clk)
         (!reset && !reset_before) |-> !$isunknown(enable[gate]) && !$isunknown(valid[gate]))
       else begin
         failures++;
-        $error("gating check: %s gate %0d enable or valid unknown after reset", UNIT, gate);
+        $error("gating check: %s gate %0d enable or valid unknown after reset in %m", UNIT, gate);
       end
 
     always @(posedge clk)
@@ -50,8 +50,35 @@ module hnr_gating_check #(
     total = 0;
     foreach (opened[gate])
       total += opened[gate];
-    $display("gating check: %s, %0d gates, %0d loads, %0d failures", UNIT, GATES, total, failures);
+    $display("gating check: %s, %0d gates, %0d loads, %0d failures in %m", UNIT, GATES, total, failures);
   end
+
+endmodule
+
+// The read data register of a macro wrapper must load only in the cycle
+// after a read at the macro pins.
+module hnr_read_gating_check (
+  input logic clk,
+  input logic reset,
+  input logic macro_enable,
+  input logic macro_write,
+  input logic enable
+);
+
+  logic read_before = 1'b0;
+
+  always @(posedge clk)
+    read_before <= macro_enable === 1'b1 && macro_write === 1'b0;
+
+  hnr_gating_check #(
+    .UNIT  ("macro"),
+    .GATES (1)
+  ) u_check (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (enable),
+    .valid  (read_before)
+  );
 
 endmodule
 
@@ -124,4 +151,13 @@ bind hnr_merge hnr_gating_check #(
   .reset  (core_reset),
   .enable ({u_out_gate.enable, u_sum_gate.enable, u_sample_gate.enable}),
   .valid  ({sum_valid, sample_valid, slot_valid})
+);
+
+// Macro wrappers: the read data register
+bind hnr_sram_256x64 hnr_read_gating_check u_gating_check (
+  .clk          (clk),
+  .reset        (reset),
+  .macro_enable (ram.ce_in),
+  .macro_write  (ram.we_in),
+  .enable       (u_read_gate.enable)
 );
