@@ -158,4 +158,6 @@ testbench without assertions, so the assertions that the change added
 that closes the frame gate early still shows at the ports and fails the
 port comparison. The lockstep runs, with assertions on, used stripes of up
 to 512 columns and frames of up to 14 rows, and were not repeated at the
-netlist level.
+netlist level. ``make bench-rtl`` now runs every testbench run on the RTL
+with these assertions compiled in, in CI (Hazelton-NR verification,
+section 1).

@@ -51,6 +51,42 @@ Back-to-back words          A word marked as a burst in the events, and the
 Vectors                     A missing or empty vector file, an unknown run
 ==========================  ====================================================
 
+Sign-off runs the testbench in two states and without the RTL's
+assertions. ``make bench-rtl`` therefore runs the same twelve runs, as
+``design.json`` lists them, on the RTL in the simulator's four-state mode,
+with the RTL's assertions compiled in and with the gating checks of
+``tb/gating_check.sv`` bound to the design. ``make ci`` runs it, and the
+twelve runs take about 40 s. A run passes when the simulator exits with 0,
+the testbench prints ``BENCH PASS`` and every gated unit below has printed
+its summary without a failure. A missing RTL folder, a crash or a missing
+summary fails the run. ``BENCH_RTL_DIR`` names a copy of the RTL to run
+instead.
+
+The gating check fails when a gate is enabled at an edge at which the
+data that its registers capture is not valid. The edge of the core reset
+and the one after it are exempt, because every enable is forced on in
+reset and its registered copies hold that for one more cycle. The gates
+checked are listed below.
+
+===============  =====  ====================================================
+Unit             Gates  Valid data at the gate
+===============  =====  ====================================================
+Window           13     A column push of the gate's stream, an engine push,
+                        and the valid of each later stage and of the six
+                        stages of the center delay line
+Lane (each)      6      ``in_valid`` and the valid of each earlier stage
+Reduce           5      Input column, history of each context, sample and
+                        output stages
+Blend            11     ``in_valid`` and the valid of each earlier stage
+Merge            3      Slot, sample and sum valids
+Macro wrapper    1      A read at the macro pins in the cycle before
+(each)
+===============  =====  ====================================================
+
+The frame gates (row stores, control, the wrappers' request registers, the
+slot flags of the merge and the detail words ahead of it), the
+configuration tables, the input and the output unit are not checked.
+
 2. Vectors
 ==========
 
@@ -161,37 +197,52 @@ Figure                    Meaning
 Sign-off measures line and branch coverage over the twelve runs and plants
 mutants in the RTL. The full sign-off of commit 5c1daa5 (run so-rec4) gave
 99.5% of lines and 98.7% of branches, and its mutation draw left 6 mutants
-alive. Each was worked through the RTL and applied by hand to a copy, which
-then passed every run. None changes a port in any way that the
-specification fixes, so no test can kill it, as the table explains. The
-numbers are those of run so-rec4.
+alive. None changes a port in any way that the specification fixes, so no
+run of the testbench in two states can kill it. Four of them break a rule
+that ``make bench-rtl`` checks. Each mutant was applied by hand to a copy
+of the RTL, as its row of the sign-off's mutant list describes it, and
+``make bench-rtl`` was run on the copy. The table gives the result, with
+the mutant numbers of run so-rec4. The same runs pass on the RTL.
 
-========  ==================================  ==============================================
-Mutant    Change                              Why no run can see it
-========  ==================================  ==============================================
-11        Stage-3 gate of the window's        Stage 3 then loads every cycle from stage 2,
-          delay line always enabled           which changes only when its own valid is set.
-                                              Only power changes.
-18        Sign bit of the select of the       The simulator drops the extra index bit and
-          lower detail word inverted          returns the correct field. In four-state
-                                              semantics the read is out of range and gives
-                                              X, which the bench would see, but sign-off
-                                              simulates in two states.
-90        Bank 0 read register also loads     The read data is used only at the edge after
-          after a write                       a read. The extra load lands where a second
-                                              read would and is never used.
-94        ``item_free`` forced to 1 at frame  Between frames the pixel item register is
-          start                               always empty, so the signal is 1 there anyway.
-96        Plane 1's coarse column counter     The counter feeds only ``== 0`` and
-          also counts on plane 0 pushes       ``>= HALF``. The planes alternate, and every
-                                              row length up to 128 gives both compares
-                                              unchanged. The RTL assertion
-                                              ``coarse_row_order`` catches it where
-                                              assertions are compiled in, which the
-                                              sign-off runs do not do.
-99        End of frame taken during a coarse  The flush starts one cycle earlier. Latency
-          push                                is not specified.
-========  ==================================  ==============================================
+========  ==================================  ================================  ============
+Mutant    Change                              What sees it                      Runs failed
+========  ==================================  ================================  ============
+11        Stage-3 gate of the window's        Gating check, window gate 9       12 of 12
+          delay line always enabled
+18        Sign bit of the select of the       Four-state run, unknown output    11 of 12
+          lower detail word inverted, so      word (first at word 58 to 1026)
+          the select reads past the end
+90        Bank 0 read register also loads     Gating check, read data gate of   12 of 12
+          after a write                       ``u_search.u_bank_0``
+94        ``item_free`` forced to 1 at frame  Nothing                           0 of 12
+          start
+96        Plane 1's coarse column counter     RTL assertion                     11 of 12
+          also takes bit 3 on plane 0 pushes  ``coarse_row_order``
+99        End of frame taken during a coarse  Nothing                           0 of 12
+          push
+========  ==================================  ================================  ============
+
+On mutants 18 and 96 only the idle run, whose one frame is 16 x 4, passes.
+
+Mutants 94 and 99 stay unseen for the reasons below.
+
+- Mutant 94. Between frames the pixel item register is always empty, so
+  ``item_free`` is 1 there anyway and the start of a frame is unchanged.
+- Mutant 99. The flush starts one cycle earlier. Output latency is not
+  specified, and no check of the RTL depends on that cycle.
+
+The sign-off's mutant check runs only the testbench of ``design.json`` in
+two states, so it still counts all six as survivors. The checks of
+``make bench-rtl`` run in CI beside it.
+
+The RTL was written so that every value is defined. The reference of the
+equivalence checker had named nine reads that can pass the end of a
+vector, such as read data by a 3-bit index of five macros, and a weight
+lookup written as a variable shift. Each is now a select over the existing
+entries that gives zero past the last one, which no run reaches. The
+remaining unknowns of the reference are the don't-care data of three
+control registers in ``hnr_control`` for the case in which they hold
+their value, which the RTL does not contain as written.
 
 6. Checks of the layout
 =======================
@@ -234,6 +285,6 @@ Known weaknesses of these checks:
   the kit's model, which is enough for them because neither reads data
   written to a macro.
 - The power simulations have no cell delays, so glitch power is left out.
-- Sign-off compiles the testbench without assertions, so the RTL's own
-  assertions are not checked in its runs (Hazelton-NR design review,
-  section 3).
+- Sign-off compiles the testbench without assertions. The RTL's own
+  assertions and the gating checks run only in ``make bench-rtl``, on the
+  RTL and not on the netlists.

@@ -76,17 +76,21 @@ Open:
   9.1: a die of 223.88 x 149.04 um at 53% starting utilization. The outline
   is not yet in the limits.
 - The equivalence proof of sign-off rests on random simulation for 862 of
-  43,529 compare points (the lanes' squares), and six surviving mutants
-  are equivalent at the ports (verification, section 5).
+  43,529 compare points (the lanes' squares).
+- Sign-off's mutant check counts six survivors. Four of them fail the
+  four-state RTL runs of `make bench-rtl` (gating checks, an RTL assertion,
+  an unknown output word), and two are equivalent at the ports
+  (verification, section 5).
 - The sign-off DRC deck draws 69 of the die's 345 windows a run; two more
   seeds were run, with no violation (run table).
-- Sign-off compiles the testbench without assertions, so the RTL's own
-  assertions are not checked in its runs (design review, section 3).
+- Sign-off compiles the testbench without assertions. The RTL's own
+  assertions run in `make bench-rtl`, on the RTL only.
 
 ## Use
 
-    make ci          # what CI runs: sign-off of the function, flow through global placement, checks
+    make ci          # what CI runs: sign-off of the function, RTL runs, flow through global placement, checks
     make function    # sign-off checks lock, design, bench, coverage, mutants
+    make bench-rtl   # every testbench run on the RTL in four states, with assertions and gating checks
     make gds         # synthesis to GDS (build/hazelton_nr/)
     make equivalence # the synthesized and placed netlists against the RTL
     make views       # hand-off views: LEF, Liberty at SS, TT and FF, SDC by mode, netlist, SPEF, GDS
