@@ -158,10 +158,6 @@ testbench without assertions, so the assertions that the change added
 that closes the frame gate early still shows at the ports and fails the
 port comparison. The lockstep runs, with assertions on, used stripes of up
 to 512 columns and frames of up to 14 rows, and were not repeated at the
-netlist level.
-
-4. Review of the slot gating
-============================
 
 Gating by the slot (commits 32308be, 0f9a8ca and 55d253a) changes the
 architecture after RTL freeze. The control unit registers its slot choice
@@ -211,3 +207,10 @@ ORed with the core reset and registered beside its gate (requirement 5).
 The bench does not exercise the merge readiness that looks past a pop still
 in flight: a version without it also passes all twelve runs. It stays in
 the RTL on the reviewer's case and is listed as a weakness of the bench.
+=======
+netlist level. ``make bench-rtl`` now runs every testbench run on the RTL
+with these assertions compiled in, in CI (Hazelton-NR verification,
+section 1).
+
+4. Review of the slot gating
+=====================

@@ -689,6 +689,7 @@ module hnr_detail_rows (
   logic [1:0]  return_entry [4];
   logic [2:0]  return_macro [4];
   logic [63:0] return_word;
+  logic [1:0]  read_tail;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -702,7 +703,7 @@ module hnr_detail_rows (
   // registered grant
   assign return_enable    = {return_valid[2:1], read_any} | {3{core_reset}};
   assign return_feeder[0] = read_feeder;
-  assign return_entry[0]  = alloc_tail[read_feeder];
+  assign return_entry[0]  = read_tail;
   assign return_macro[0]  = read_pointer.macro;
 
   for (genvar stage = 1; stage <= 3; stage++) begin : g_return
@@ -729,7 +730,21 @@ module hnr_detail_rows (
     assign return_macro[stage]  = macro;
   end
 
-  assign return_word = macro_read_data[return_macro[3]];
+  // Indices past the last feeder or macro read zero
+  always_comb begin
+    read_tail = '0;
+    for (int feeder = 0; feeder < FEEDERS; feeder++) begin
+      if (read_feeder == 2'(feeder)) begin
+        read_tail = alloc_tail[feeder];
+      end
+    end
+    return_word = '0;
+    for (int macro = 0; macro < 5; macro++) begin
+      if (return_macro[3] == 3'(macro)) begin
+        return_word = macro_read_data[macro];
+      end
+    end
+  end
 
   // ==========================================================================
   // Feeder entries
@@ -853,6 +868,33 @@ module hnr_detail_rows (
   assign second_next_word = second_apart && release_column[2];
   assign correction_pop   = release_column == 3'd7 || release_row_end;
 
+  // Words at the heads and after them. An index past the last entry reads
+  // an empty word.
+  always_comb begin
+    fine_word       = '0;
+    upper_word      = '0;
+    upper_following = '0;
+    lower_word      = '0;
+    lower_following = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (fifo_head[FINE] == 2'(entry)) begin
+        fine_word = fine_entry[entry];
+      end
+      if (fifo_head[UPPER] == 2'(entry)) begin
+        upper_word = upper_entry[entry];
+      end
+      if (fifo_head[LOWER] == 2'(entry)) begin
+        lower_word = lower_entry[entry];
+      end
+      if (upper_next == 2'(entry)) begin
+        upper_following = upper_entry[entry];
+      end
+      if (lower_next == 2'(entry)) begin
+        lower_following = lower_entry[entry];
+      end
+    end
+  end
+
   // Readiness of the next release
   // The release in the slot stage pops its words only at the end of the
   // cycle, so the choice looks at the heads as they will be after that pop.
@@ -860,6 +902,9 @@ module hnr_detail_rows (
   logic [1:0]              upper_after_next;
   logic [1:0]              lower_after_next;
   logic                    cursor_next_word;
+  logic [FEEDERS-1:0]      after_valid;
+  logic                    upper_after_next_valid;
+  logic                    lower_after_next_valid;
   logic                    upper_after_ready;
   logic                    lower_after_ready;
 
@@ -871,11 +916,29 @@ module hnr_detail_rows (
   assign upper_after_next  = head_after[UPPER] == 2'(DEPTH - 1) ? 2'd0 : head_after[UPPER] + 2'd1;
   assign lower_after_next  = head_after[LOWER] == 2'(DEPTH - 1) ? 2'd0 : head_after[LOWER] + 2'd1;
   assign cursor_next_word  = cursor_column[1] && !cursor_right && cursor_column[2];
-  assign upper_after_ready = entry_valid[UPPER][head_after[UPPER]]
-                             && (!cursor_next_word || entry_valid[UPPER][upper_after_next]);
-  assign lower_after_ready = entry_valid[LOWER][head_after[LOWER]]
-                             && (!cursor_next_word || entry_valid[LOWER][lower_after_next]);
-  assign merge_ready       = entry_valid[FINE][head_after[FINE]] && upper_after_ready
+
+  always_comb begin
+    after_valid            = '0;
+    upper_after_next_valid = 1'b0;
+    lower_after_next_valid = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int feeder = 0; feeder < FEEDERS; feeder++) begin
+        if (head_after[feeder] == 2'(entry)) begin
+          after_valid[feeder] = entry_valid[feeder][entry];
+        end
+      end
+      if (upper_after_next == 2'(entry)) begin
+        upper_after_next_valid = entry_valid[UPPER][entry];
+      end
+      if (lower_after_next == 2'(entry)) begin
+        lower_after_next_valid = entry_valid[LOWER][entry];
+      end
+    end
+  end
+
+  assign upper_after_ready = after_valid[UPPER] && (!cursor_next_word || upper_after_next_valid);
+  assign lower_after_ready = after_valid[LOWER] && (!cursor_next_word || lower_after_next_valid);
+  assign merge_ready       = after_valid[FINE] && upper_after_ready
                              && (!cursor_lower || lower_after_ready);
 
   assign pop[FINE]  = release_valid && (fine_position == 3'd4 || release_row_end);
@@ -890,14 +953,13 @@ module hnr_detail_rows (
     end
   end
 
-  assign fine_word       = fine_entry[fifo_head[FINE]];
-  assign upper_word      = upper_entry[fifo_head[UPPER]];
-  assign upper_following = upper_entry[upper_next];
-  assign lower_word      = lower_entry[fifo_head[LOWER]];
-  assign lower_following = lower_entry[lower_next];
-
   always_comb begin
-    fine_sample  = fine_word[fine_position * 12 +: 12];
+    fine_sample = '0;
+    for (int position = 0; position < 5; position++) begin
+      if (fine_position == 3'(position)) begin
+        fine_sample = fine_word[position * 12 +: 12];
+      end
+    end
     upper_first  = upper_word[{release_column[2], release_column[0]} * 13 +: 13];
     lower_first  = lower_word[{release_column[2], release_column[0]} * 13 +: 13];
     if (!second_apart) begin

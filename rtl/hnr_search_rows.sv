@@ -574,6 +574,19 @@ module hnr_search_rows (
   end
 
   logic [3:0][59:0] entry_words [STREAMS][ENTRIES];
+  logic [3:0][59:0] return_words;
+
+  // Returned words by age. A macro index past the last macro reads zero.
+  always_comb begin
+    return_words = '0;
+    for (int age = 0; age < 4; age++) begin
+      for (int macro = 0; macro < 5; macro++) begin
+        if (return_macro[3][age] == 3'(macro)) begin
+          return_words[age] = macro_read_data[macro][59:0];
+        end
+      end
+    end
+  end
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_entry_gate
     logic gated_clk;
@@ -595,7 +608,7 @@ module hnr_search_rows (
       always_ff @(posedge gated_clk) begin
         if (return_valid[3] && return_entry[3] == 1'(entry)) begin
           for (int age = 0; age < 4; age++) begin
-            words[age] <= macro_read_data[return_macro[3][age]][59:0];
+            words[age] <= return_words[age];
           end
         end
       end
@@ -655,9 +668,15 @@ module hnr_search_rows (
   assign push_words    = entry_words[push_stream][fifo_head[push_stream]];
   assign push_location = entry_write[push_stream][fifo_head[push_stream]];
 
+  // A position past the fifth sample of a word reads zero
   always_comb begin
+    push_samples = '0;
     for (int age = 0; age < 4; age++) begin
-      push_samples[age] = push_words[age][push_position * 12 +: 12];
+      for (int position = 0; position < 5; position++) begin
+        if (push_position == 3'(position)) begin
+          push_samples[age] = push_words[age][position * 12 +: 12];
+        end
+      end
     end
   end
 
@@ -898,7 +917,7 @@ module hnr_search_rows (
   write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
     |pending_valid |-> frame_enable);
 
-  one_bank_access : assert property (@(posedge clk) disable iff (core_reset)
+  one_bank_access : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(write_any && read_any));
 
   for (genvar age = 1; age < 4; age++) begin : g_distinct
