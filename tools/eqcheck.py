@@ -5,19 +5,21 @@
 #
 # Usage: python3 tools/eqcheck.py STAGE NETLIST, from the project root, with
 # FLOW_BLOCK, FLOW_BUILD, FLOW_PLATFORM, FLOW_RTL and FLOW_THREADS set as by
-# the Makefile. The exit code is eqcheck's: only 0 is a pass.
+# the Makefile. Only exit code 0 is a pass.
 
+import json
 import os
 import re
 import shutil
 import subprocess
 import sys
 
-# Tap cells have no logic and no Liberty view
-IGNORED_CELLS = ["TAPCELL_ASAP7_75t_R"]
+# Findings of the reference that leave a value of the RTL unknown
+UNKNOWN_FINDINGS = {"x", "z", "undriven", "full_case", "parallel_case"}
 
-# Findings of the reference under which an x of the RTL may take any value
-DONT_CARE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+# EQUIV_UNKNOWN=any proves the netlist with every unknown of the RTL free to
+# take any value. That run is for diagnosis only and never passes.
+UNKNOWN_POLICY = os.environ.get("EQUIV_UNKNOWN", "refuse")
 
 
 def setup_value(names):
@@ -39,13 +41,28 @@ def strip_port(text, port):
                   lambda match: f"wire{match.group(1) or ''} {port};", text, count=1)
 
 
+def strip_cells(text, masters):
+    """The netlist without the unconnected instances of the given masters."""
+    pattern = r"^[ \t]*(?:" + "|".join(map(re.escape, masters)) + r")[ \t]+\S+[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n"
+    return re.subn(pattern, "", text, flags=re.M)
+
+
 def main():
     stage, netlist = sys.argv[1], sys.argv[2]
-    (design,), (libs_slow), (libs_macro), (scan_out,), (scan_enable,) = setup_value(
-        ["design_name", "slow_libs", "macro_libs", "scan_out_port", "scan_enable"])
+    if UNKNOWN_POLICY not in ("refuse", "any"):
+        print(f"equivalence {stage}: FAIL, EQUIV_UNKNOWN must be refuse or any")
+        return 4
+    names = ["design_name", "slow_libs", "macro_libs", "scan_out_port", "scan_enable",
+             "tap_master", "fill_cells"]
+    (design,), libs_slow, libs_macro, (scan_out,), (scan_enable,), taps, fills = setup_value(names)
     libs = libs_slow + libs_macro
     rtl = os.environ["FLOW_RTL"].split()
     threads = os.environ["FLOW_THREADS"]
+
+    # Tap, fill and decap cells have no logic and no Liberty view. They are
+    # taken out of the copy of the netlist, so that no_guess can stop the run
+    # on any other cell that would be dropped.
+    physical_cells = taps + fills
 
     # eqcheck refuses paths through links and inputs in its own folder
     work = os.path.join(os.path.realpath(os.environ["FLOW_BUILD"]), "eqcheck", stage)
@@ -66,19 +83,30 @@ def main():
         command += ["--remove-port", scan_out]
     subprocess.run(command + rtl, check=True)
 
+    # Unknown sources of the RTL
+    with open(reference + ".found") as handle:
+        findings = [line.split(None, 1) for line in handle if line.strip()]
+    unknowns = [(kind, place.strip()) for kind, place in findings if kind in UNKNOWN_FINDINGS]
+    for kind, place in unknowns:
+        print(f"equivalence {stage}: unknown source ({kind}) {place}")
+    if unknowns and UNKNOWN_POLICY == "refuse":
+        print(f"equivalence {stage}: FAIL, the reference reports {len(unknowns)} unknown "
+              f"sources of the RTL (listed above), which must be removed from the RTL")
+        return 1
+
     with open(netlist) as handle:
         text = handle.read()
     if stitched:
         text = strip_port(text, scan_out)
+    text, removed = strip_cells(text, physical_cells)
+    print(f"equivalence {stage}: {removed} tap, fill and decap cells left out")
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(text)
 
     stages = os.path.join(os.path.realpath(os.environ["FLOW_BUILD"]), "synth", "stages")
     shutil.copytree(stages, os.path.join(inputs, "stages"))
 
-    with open(reference + ".found") as handle:
-        kinds = {line.split()[0] for line in handle if line.strip()}
-    golden_x = "dont_care" if kinds & DONT_CARE_FINDINGS else "free"
+    golden_x = "dont_care" if UNKNOWN_POLICY == "any" else "free"
 
     job = [
         "input_paths:",
@@ -92,7 +120,7 @@ def main():
         "coarse_cells: true",
         "clock: ['clk']",
         "hints: ['in/stages']",
-        "ignored_cells: [" + ", ".join(IGNORED_CELLS) + "]",
+        "no_guess: true",
         f"threads: {threads}",
         "budget_wall_s: 3600",
         "report_json: 'report.json'",
@@ -104,7 +132,26 @@ def main():
         handle.write("\n".join(job) + "\n")
 
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
-    print(f"eqcheck {stage}: exit {result.returncode} ({'equivalent' if result.returncode == 0 else 'not proved'})")
+
+    # Points proved, from the report
+    try:
+        with open(os.path.join(work, "report.json")) as handle:
+            report = json.load(handle)
+        comparison = report["comparison"]
+        golden = report["designs"][0]["compare_points"]
+        print(f"equivalence {stage}: {comparison['compare_points_compared']} of "
+              f"{golden['collected']} compare points of the RTL compared, "
+              f"{golden['open']} open, {comparison['differences_found']} different, "
+              f"{report['resources']['wall_s']:.0f} s")
+    except (OSError, KeyError, ValueError):
+        print(f"equivalence {stage}: no readable report")
+
+    if result.returncode == 0 and UNKNOWN_POLICY == "any":
+        print(f"equivalence {stage}: FAIL, proved only with unknowns of the RTL free "
+              f"(EQUIV_UNKNOWN=any), which is not a pass")
+        return 1
+    verdict = "PASS" if result.returncode == 0 else f"FAIL (exit {result.returncode})"
+    print(f"equivalence {stage}: {verdict}")
     return result.returncode
 
 
