@@ -185,7 +185,8 @@ readme-picture: $(BUILD)/final.png
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan equivalence equivalence-synth equivalence-gplace equivalence-place early ci-flow
+.PHONY: check-floorplan equivalence equivalence-synth equivalence-gplace equivalence-place equivalence-final \
+        early ci-flow
 
 # The placed design against the floorplan and scan targets
 CHECK_DEF ?= $(PLACE:.odb=.def)
@@ -194,8 +195,9 @@ check-floorplan: $(CHECK_DEF:.def=.odb)
 	CHECK_DEF=$(CHECK_DEF) openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
 	    2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
-# Equivalence of each netlist with the RTL
-equivalence: equivalence-synth equivalence-place
+# Equivalence of each netlist with the RTL. Every target fails while the
+# RTL has a source of unknown values (EQUIV_UNKNOWN, tools/README.rst).
+equivalence: equivalence-synth equivalence-place equivalence-final
 
 equivalence-synth: $(NETLIST)
 	$(EQUIV_RUN) synth $(NETLIST) 2>&1 | tee $(BUILD)/logs/equivalence_synth.log
@@ -205,6 +207,11 @@ equivalence-gplace: $(GPLACE)
 
 equivalence-place: $(PLACE)
 	$(EQUIV_RUN) place $(PLACE:.odb=.v) 2>&1 | tee $(BUILD)/logs/equivalence_place.log
+
+# The routed netlist, with clock tree, hold buffers and scan chains, in
+# functional mode
+equivalence-final: $(FINAL)
+	$(EQUIV_RUN) final $(FINAL:.def=.v) 2>&1 | tee $(BUILD)/logs/equivalence_final.log
 
 # Constraints and taps before routing, on a placed DEF
 EARLY_DEF ?= $(PLACE:.odb=.def)
@@ -241,6 +248,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) equivalence-final || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FINAL:.def=.v) || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(FINAL:.def=.v) || status=1; \
 	$(MAKE) power || status=1; \
