@@ -226,7 +226,9 @@ Known weaknesses of these checks:
 
 - The equivalence check of sign-off proves 42,667 of 43,529 compare points
   in run so-rec4. The remaining 862, the squares of the lanes' second
-  stage, rest on 20,000 random cycles.
+  stage, rest on 20,000 random cycles. The project's own equivalence job
+  proves them only while unknown values of the RTL may take any value
+  (section 7).
 - The DRC deck of sign-off runs on 69 of the die's 345 windows, drawn by a
   seed. Runs with other seeds are listed in the run table.
 - The kit's macro model ORs each write into the old word. The power
@@ -237,3 +239,78 @@ Known weaknesses of these checks:
 - Sign-off compiles the testbench without assertions, so the RTL's own
   assertions are not checked in its runs (Hazelton-NR design review,
   section 3).
+
+7. Equivalence
+==============
+
+Two checks compare the netlists with the RTL. The rtl check of sign-off
+compares the routed netlist bit by bit, and leaves to random cycles what
+its proof does not reach. The project's own job (``make equivalence``)
+proves the synthesized, placed and routed netlists against a reference
+that synthesis writes from the RTL, with the intermediate netlists of the
+same synthesis run as a guide, and passes only on a complete proof. Scan
+is held off (``scan_en`` at 0), ``scan_out`` is removed from both sides,
+and tap, fill and decap cells are removed from the copy of the netlist. Any
+other cell that the equivalence checker would drop stops the run.
+
+The job compares the values of the RTL as they are. An unknown value of
+the RTL is never free to match the netlist, and the job fails, listing
+them, while synthesis of the reference reports any source of unknown
+values (an x, z, undriven net, or full or parallel case). Such a source
+would otherwise hide any difference behind it. ``EQUIV_UNKNOWN=any`` runs
+the proof with those values free, for diagnosis only, and that run fails
+even when the proof completes.
+
+The reference of commit 5c1daa5 reports 11 sources of unknown values: the
+window's weight select (``hnr_window.sv`` line 289), eight nets of the
+detail rows, and an index and a constant at the top level. Synthesis also
+warns of ten reads that can pass the end of a vector, three in the search
+rows and seven in the detail rows. No undriven net and no full or parallel
+case is reported. The runs below used 6 threads on the netlists of sign-off run so-rec4, whose
+synthesized netlist is the one that the rtl check of that run compared.
+The diagnosis runs let unknown values take any value, and the forced runs
+keep them and ignore the sources.
+
+==========================  ===========  ======================================  ========
+Run                         Unknowns     Result                                  Time
+==========================  ===========  ======================================  ========
+Routed, rtl check of        any value    42,667 of 43,529 points proved, 862     1,389 s
+sign-off                                 on 64 random runs of 20,000 cycles
+Routed, job as committed    kept         FAIL, 11 sources listed, no proof       1 s
+Synthesized, diagnosis      any value    1,804 of 1,804 points proved            27 s
+Placed, diagnosis           any value    1,788 of 1,788 points proved            28 s
+Routed, diagnosis           any value    1,788 of 1,788 points proved            38 s
+Routed, proof forced        kept         no answer, no pairing of registers      231 s
+                                         found
+Routed, proof forced,       kept         no answer at the time limit             2,500 s
+reset named
+==========================  ===========  ======================================  ========
+
+A point of the job is a word: one of the 21 outputs (37 in the synthesized
+netlist, which keeps the scan outputs), the next state of one of 1,017 register words, or
+one of 750 macro input pins. A proof covers every point at once, so in the
+diagnosis runs the lanes' squares are proven with the rest. A
+copy of the routed netlist with one gate of lane 0's squarer changed
+(``_071639_`` from XNOR2 to XOR2) was not proven in a diagnosis run (no
+answer after 239 s), so the job failed on it.
+
+The routed netlist is therefore proven equal to the RTL only where the
+RTL's unknown values may take any value, and ``make equivalence-final``
+fails. With the unknowns kept, the equivalence checker finds no relation
+between the registers. It reports 9,679 points that differ under its own
+pairing of registers and 1,298 registers without a partner. The unknown
+values are the likely cause, since the same netlist is proven when they
+are free. Once the RTL has no source of
+unknown values, the reference holds no unknown value and both settings set
+the same problem, so the routed netlist is expected to pass as in the
+diagnosis run. That run has not been made.
+
+Each change was seen to fail on a bad input:
+
+- ``make equivalence-final`` on the RTL of commit 5c1daa5 fails with its
+  11 sources of unknown values, before any proof.
+- The routed netlist with the changed squarer gate fails (no answer, exit
+  code 2).
+- A draft of the job that named the fill and decap cells as ignored,
+  instead of removing them, was refused at once, because the job lets no
+  cell be dropped unseen.

@@ -78,6 +78,11 @@ Open:
 - The equivalence proof of sign-off rests on random simulation for 862 of
   43,529 compare points (the lanes' squares), and six surviving mutants
   are equivalent at the ports (verification, section 5).
+- The project's own equivalence job proves every netlist, squares included,
+  only while the RTL's unknown values may take any value. It fails on the
+  11 sources of unknown values that synthesis reports in the RTL, and
+  `make equivalence` and CI's flow fail with it until they are removed
+  (verification, section 7).
 - The sign-off DRC deck draws 69 of the die's 345 windows a run; two more
   seeds were run, with no violation (run table).
 - Sign-off compiles the testbench without assertions, so the RTL's own
@@ -88,7 +93,7 @@ Open:
     make ci          # what CI runs: sign-off of the function, flow through global placement, checks
     make function    # sign-off checks lock, design, bench, coverage, mutants
     make gds         # synthesis to GDS (build/hazelton_nr/)
-    make equivalence # the synthesized and placed netlists against the RTL
+    make equivalence # the synthesized, placed and routed netlists against the RTL
     make views       # hand-off views: LEF, Liberty at SS, TT and FF, SDC by mode, netlist, SPEF, GDS
     make signoff     # everything from a clean checkout: GDS, views, full sign-off, own checks
     make power       # idle, half-load and 2-of-5 power ratios at TT on the routed netlist
