@@ -81,6 +81,11 @@ Open:
   four-state RTL runs of `make bench-rtl` (gating checks, an RTL assertion,
   an unknown output word), and two are equivalent at the ports
   (verification, section 5).
+- The project's own equivalence job proves every netlist, squares included,
+  only while the RTL's unknown values may take any value. It fails on the
+  11 sources of unknown values that synthesis reports in the RTL, and
+  `make equivalence` and CI's flow fail with it until they are removed
+  (verification, section 7).
 - The sign-off DRC deck draws 69 of the die's 345 windows a run; two more
   seeds were run, with no violation (run table).
 - Sign-off compiles the testbench without assertions. The RTL's own
@@ -96,7 +101,7 @@ Open:
     make function    # sign-off checks lock, design, bench, coverage, mutants
     make bench-rtl   # every testbench run on the RTL in four states, with assertions and gating checks
     make gds         # synthesis to GDS (build/hazelton_nr/)
-    make equivalence # the synthesized and placed netlists against the RTL
+    make equivalence # the synthesized, placed and routed netlists against the RTL
     make views       # hand-off views: LEF, Liberty at SS, TT and FF, SDC by mode, netlist, SPEF, GDS
     make release-views  # copy the rebuilt LEF and Liberty into views/, which sign-off holds to them
     make view-check  # each corner's Liberty against the routed netlist's port timing
