@@ -152,34 +152,61 @@ module hnr_control
   assign frame_start = pix_valid & pix_first;
   assign drain_over  = drained_seen && drain_count == 6'(DRAIN);
 
+  // The settle count and the run flag take their next values from a
+  // decode of the state in which every value is defined, so that synthesis
+  // leaves no free value behind the state case.
+  logic [1:0] settle_next;
+  logic       run_next;
+
+  always_comb begin
+    settle_next = settle_count;
+    run_next    = run_flag;
+    if (state == IDLE) begin
+      settle_next = '0;
+    end
+    if (state == SETTLE) begin
+      settle_next = settle_count + 2'd1;
+      if (settle_count == 2'd3) begin
+        run_next = 1'b1;
+      end
+    end
+    if (state == RUN && frame_finished) begin
+      run_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      state        <= IDLE;
       run_flag     <= 1'b0;
-      clear_flag   <= 1'b0;
       settle_count <= '0;
-      frame_done   <= 1'b0;
+    end else begin
+      run_flag     <= run_next;
+      settle_count <= settle_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      state      <= IDLE;
+      clear_flag <= 1'b0;
+      frame_done <= 1'b0;
     end else begin
       frame_done <= 1'b0;
       case (state)
         IDLE: begin
-          settle_count <= '0;
           if (frame_start) begin
             state <= SETTLE;
           end
         end
         SETTLE: begin
-          settle_count <= settle_count + 2'd1;
-          clear_flag   <= settle_count == 2'd2;
+          clear_flag <= settle_count == 2'd2;
           if (settle_count == 2'd3) begin
-            state    <= RUN;
-            run_flag <= 1'b1;
+            state <= RUN;
           end
         end
         RUN: begin
           if (frame_finished) begin
-            state    <= FINISH;
-            run_flag <= 1'b0;
+            state <= FINISH;
           end
         end
         default: begin
@@ -620,18 +647,31 @@ module hnr_control
     end
   end
 
+  // As for the run flag, every next value of out_active is defined
+  logic out_active_next;
+
+  always_comb begin
+    out_active_next = out_active;
+    if (real_push && !out_active) begin
+      out_active_next = release_delay == '0;
+    end else if (frame_finished) begin
+      out_active_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
       release_delay <= release_delay_start;
-      out_active    <= 1'b0;
-    end else if (real_push && !out_active) begin
-      if (release_delay == '0) begin
-        out_active <= 1'b1;
-      end else begin
-        release_delay <= release_delay - 13'd1;
-      end
-    end else if (frame_finished) begin
+    end else if (real_push && !out_active && release_delay != '0) begin
+      release_delay <= release_delay - 13'd1;
+    end
+  end
+
+  always_ff @(posedge frame_clock) begin
+    if (frame_clear) begin
       out_active <= 1'b0;
+    end else begin
+      out_active <= out_active_next;
     end
   end
 

@@ -1050,16 +1050,36 @@ module hnr_detail_rows (
     read_grant[LOWER] |-> lower_read[lower_pair] < correction_written[lower_pair]);
 
   // Words of the release in the slot stage
-  logic upper_ready;
-  logic lower_ready;
+  logic [FEEDERS-1:0] head_valid;
+  logic               upper_next_valid;
+  logic               lower_next_valid;
+  logic               upper_ready;
+  logic               lower_ready;
 
-  assign upper_ready = entry_valid[UPPER][fifo_head[UPPER]]
-                       && (!second_next_word || entry_valid[UPPER][upper_next]);
-  assign lower_ready = entry_valid[LOWER][fifo_head[LOWER]]
-                       && (!second_next_word || entry_valid[LOWER][lower_next]);
+  always_comb begin
+    head_valid       = '0;
+    upper_next_valid = 1'b0;
+    lower_next_valid = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int feeder = 0; feeder < FEEDERS; feeder++) begin
+        if (fifo_head[feeder] == 2'(entry)) begin
+          head_valid[feeder] = entry_valid[feeder][entry];
+        end
+      end
+      if (upper_next == 2'(entry)) begin
+        upper_next_valid = entry_valid[UPPER][entry];
+      end
+      if (lower_next == 2'(entry)) begin
+        lower_next_valid = entry_valid[LOWER][entry];
+      end
+    end
+  end
+
+  assign upper_ready = head_valid[UPPER] && (!second_next_word || upper_next_valid);
+  assign lower_ready = head_valid[LOWER] && (!second_next_word || lower_next_valid);
 
   release_without_data : assert property (@(posedge clk) disable iff (core_reset)
-    release_valid |-> entry_valid[FINE][fifo_head[FINE]] && upper_ready && (!release_lower || lower_ready));
+    release_valid |-> head_valid[FINE] && upper_ready && (!release_lower || lower_ready));
 
   write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
     (result_valid || fine_pending || correction_pending) |-> frame_enable);

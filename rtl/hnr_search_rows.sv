@@ -659,6 +659,8 @@ module hnr_search_rows (
   end
 
   // Ages above the top of the plane
+  logic [3:0] push_above;
+
   always_comb begin
     for (int age = 0; age < 4; age++) begin
       push_above[age] = 3'(age) < 3'd4 - push_top;
@@ -694,7 +696,6 @@ module hnr_search_rows (
   logic             select_top_row;
   logic [3:0]       select_above;
   logic [1:0]       select_row_zero;
-  logic [3:0]       push_above;
   logic             select_engine;
   logic             select_reduce;
   logic             select_last;
