@@ -270,11 +270,12 @@ Half load   half        ``in_valid`` high every other cycle
 ==========  ==========  ======================================================
 
 The half-load target of 60% cannot be met at 1.25 cycles per pixel,
-because the engine is busy in 62.5% of the cycles at half load
-(Hazelton-NR specification, section 12.2). With the measured idle ratio the
-bound is 62.5% + 0.375 x idle. The measured ratio lies above that bound
-because 19 clock gates stay open in every cycle of a frame, and because the
-valid and enable registers toggle every cycle at half load and stay
+because the engine is busy in about 63% of the cycles at half load
+(Hazelton-NR specification, section 12.2). With the edge pushes of the
+5 x 1 window and the measured idle ratio the bound is 63.4% + 0.366 x
+idle, 66.3%. The measured ratio lies 2.4 points above that bound, because
+the control unit's frame gate stays open in every cycle of a frame and the
+enable and valid registers on the free clock toggle at half load and stay
 constant at full load.
 
 10. Known limits and open items
@@ -297,15 +298,16 @@ Macro power                    The IR drop takes each macro at 1.5 mW, as
 IR drop                        Measured with every M9 supply pin of the
                                block as an ideal source; the ISP grid up to
                                those pins adds to it
-TT timing model                Its hold from a falling ``out_ready`` is
-                               2.11 ps below the block's, because the model
-                               leaves out a full adder's CON-to-SN arc on
-                               that path. SS and FF agree within 1 ps.
+Timing models                  The model writer leaves a full adder's
+                               CON-to-SN arc out where it lies on a port
+                               path. The models of commit c28622a agree
+                               with the block within 1 ps, but a later
+                               layout can show a difference again.
 Placement in the ISP           The orientations, halo, channel, strap
                                offsets and clock balance above were not
                                tried at an ISP level
-Outline                        Proposed for RTL freeze, not yet fixed in
-                               the limits
+Outline                        Fixed at RTL freeze and held by the
+                               sign-off limits
 =============================  ==============================================
 
 11. Figures
@@ -355,23 +357,23 @@ data are given as rise / fall. The clock tree paths are the earliest and
 latest arrival of the rising edge at a register or macro clock pin.
 
 =========================  =================  =================  =================
-Arc (ps), source 5c1daa5   SS                 TT                 FF
+Arc (ps), source c28622a   SS                 TT                 FF
 =========================  =================  =================  =================
-Input stream setup         161.5 / 93.0       80.0 / 46.7        37.9 / 22.7
-Input stream hold          108.3 / 123.6      97.5 / 107.0       93.8 / 101.0
-``out_ready`` setup        180.9 / 192.4      116.9 / 122.3      84.1 / 86.7
-``out_ready`` hold         137.7 / 115.2      110.2 / 92.4       96.3 / 82.5
-``rst_n`` setup            -80.8 / -91.0      -68.9 / -75.1      -61.9 / -67.7
-``rst_n`` hold             152.8 / 167.3      118.2 / 129.6      99.0 / 106.3
-``scan_in`` setup          -11.8 / -8.9       -29.2 / -28.9      -40.2 / -39.0
-``scan_in`` hold           147.9 / 164.6      119.1 / 131.8      107.1 / 116.5
-``in_ready`` late          554.2 / 552.8      401.3 / 404.2      315.7 / 320.2
-``in_ready`` early         430.8 / 424.9      315.2 / 313.6      249.4 / 249.2
-Output stream late         515.8 / 506.6      367.9 / 364.7      286.8 / 286.6
-Output stream early        383.6 / 374.3      277.7 / 275.7      218.3 / 218.8
-``scan_out`` late          570.6 / 601.0      408.3 / 419.9      316.4 / 320.1
-``scan_out`` early         378.3 / 385.2      273.7 / 275.1      213.1 / 213.2
-Clock tree, min / max      215.5 / 267.6      161.0 / 205.2      130.3 / 169.8
+Input stream setup         131.8 / 126.3      65.1 / 60.4        30.2 / 26.1
+Input stream hold          165.6 / 182.0      131.8 / 142.7      114.8 / 122.8
+``out_ready`` setup        144.3 / 138.4      97.8 / 93.7        73.4 / 70.6
+``out_ready`` hold         183.2 / 169.1      138.1 / 126.3      111.4 / 105.5
+``rst_n`` setup            -92.6 / -105.9     -82.3 / -89.5      -74.8 / -80.9
+``rst_n`` hold             167.1 / 184.5      133.6 / 146.2      115.0 / 121.6
+``scan_in`` setup          -54.6 / -63.4      -55.8 / -61.1      -58.0 / -58.4
+``scan_in`` hold           182.7 / 194.6      142.2 / 155.6      125.4 / 135.8
+``in_ready`` late          558.7 / 565.6      406.9 / 410.0      320.0 / 320.2
+``in_ready`` early         471.8 / 467.9      336.4 / 335.4      259.6 / 259.7
+Output stream late         568.5 / 563.1      404.3 / 403.5      310.6 / 311.8
+Output stream early        467.9 / 460.2      335.2 / 335.6      260.9 / 263.0
+``scan_out`` late          580.6 / 604.0      413.1 / 421.3      316.0 / 318.6
+``scan_out`` early         384.6 / 389.6      276.4 / 278.0      214.1 / 214.4
+Clock tree, min / max      233.8 / 294.2      176.4 / 217.1      143.7 / 176.0
 =========================  =================  =================  =================
 
 ``scan_en`` has no arc in the models, because ``func`` holds it low.

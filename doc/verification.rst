@@ -235,33 +235,63 @@ The sign-off's mutant check runs only the testbench of ``design.json`` in
 two states, so it still counts all six as survivors. The checks of
 ``make bench-rtl`` run in CI beside it.
 
+The full sign-off of the final design, commit c28622a (run so-final),
+drew a new set of mutants and left five alive. Their numbers differ from
+those of run so-rec4. Three are changes that the table above already
+covers, and the other two are the unseen kinds of that table.
+
+========  ==================================  ================================================
+Mutant    Change                              Status
+========  ==================================  ================================================
+20        As mutant 18 of so-rec4             Applied by hand to a copy of commit c28622a:
+                                              ``make bench-rtl`` fails 11 of 12 runs
+                                              (unknown output word)
+90        As mutant 90 of so-rec4             Applied by hand to all five search banks of a
+                                              copy of commit c28622a: the gating check fails
+                                              12 of 12 runs
+96        As mutant 96 of so-rec4             Seen by ``coarse_row_order`` on the RTL of
+                                              so-rec4. Two hand-made copies on commit c28622a
+                                              also changed the output words, so they were not
+                                              faithful to the mutant, and it was not rerun
+94        As mutant 94 of so-rec4             Unseen, for the reason above
+98        As mutant 99 of so-rec4             Unseen, for the reason above
+========  ==================================  ================================================
+
+Run so-final measured 99.x% of lines and 98.x% of branches.
+
 The RTL was written so that every value is defined. The reference of the
 equivalence checker had named nine reads that can pass the end of a
 vector, such as read data by a 3-bit index of five macros, and a weight
 lookup written as a variable shift. Each is now a select over the existing
-entries that gives zero past the last one, which no run reaches. The
-remaining unknowns of the reference are the don't-care data of three
-control registers in ``hnr_control`` for the case in which they hold
-their value, which the RTL does not contain as written.
+entries that gives zero past the last one, which no run reaches. Commit
+c28622a also gave the next values of three control registers of
+``hnr_control`` (the settle count, the run flag and ``out_active``) a
+decode in which every value is defined, and wrote the detail store's
+release check by loop, after which the reference reports no source of
+unknown values (section 7).
 
 6. Checks of the layout
 =======================
 
 The project's own checks run on the routed netlist and layout. The table
-gives the results of commit 5c1daa5.
+gives the results of commit c28622a.
 
 =====================  ==============================  =====================================
 Check                  Command                         Result
 =====================  ==============================  =====================================
 Scan shift             ``make scan-shift``             16 of 16 chains shift a pattern from
                                                        ``scan_in`` to ``scan_out``
-                                                       (1,145 cycles at 10 ns)
+                                                       (1,149 cycles at 10 ns)
 Reset, four states     ``make reset-xcheck             5 of 5 control outputs known after a
                        NETLIST=build/hazelton_nr/      minimum reset, on the RTL and on the
                        final.v``                       routed netlist
 Power ratios           ``make power``                  Section 12.2 of the specification
 SLVT, clock tree,      ``make metrics``                Section 14.3 of the specification
 utilization
+Timing models          ``make view-check``             Each corner's Liberty model within
+                                                       2 ps of the block at its ports
+Equivalence            ``make equivalence``            Synthesized, placed and routed
+                                                       netlists proven (section 7)
 =====================  ==============================  =====================================
 
 Each of these checks was seen to fail once on a bad input: the scan shift
@@ -275,11 +305,10 @@ the utilization script on a different outline.
 
 Known weaknesses of these checks:
 
-- The equivalence check of sign-off proves 42,667 of 43,529 compare points
-  in run so-rec4. The remaining 862, the squares of the lanes' second
-  stage, rest on 20,000 random cycles. The project's own equivalence job
-  proves them only while unknown values of the RTL may take any value
-  (section 7).
+- The equivalence check of sign-off leaves the squares of the lanes'
+  second stage to random cycles (862 of 43,529 compare points in run
+  so-rec4). The project's own equivalence job proves them, with the rest,
+  on the netlists of commit c28622a (section 7).
 - The DRC deck of sign-off runs on 69 of the die's 345 windows, drawn by a
   seed. Runs with other seeds are listed in the run table.
 - The kit's macro model ORs each write into the old word. The power
@@ -345,16 +374,26 @@ copy of the routed netlist with one gate of lane 0's squarer changed
 (``_071639_`` from XNOR2 to XOR2) was not proven in a diagnosis run (no
 answer after 239 s), so the job failed on it.
 
-The routed netlist is therefore proven equal to the RTL only where the
-RTL's unknown values may take any value, and ``make equivalence-final``
-fails. With the unknowns kept, the equivalence checker finds no relation
-between the registers. It reports 9,679 points that differ under its own
-pairing of registers and 1,298 registers without a partner. The unknown
-values are the likely cause, since the same netlist is proven when they
-are free. Once the RTL has no source of
-unknown values, the reference holds no unknown value and both settings set
-the same problem, so the routed netlist is expected to pass as in the
-diagnosis run. That run has not been made.
+Those runs made the RTL's unknown sources visible. Commits f746432 and
+c28622a then wrote every read past the end of a vector, the window's
+weight select and the next values of three control registers so that every
+value is defined, and the reference of commit c28622a reports no source of
+unknown values. With the RTL's values kept, the job then proves every
+netlist of that commit in full, the lanes' squares included (4 threads).
+
+==========================  ===========  ======================================  ========
+Run, commit c28622a         Unknowns     Result                                  Time
+==========================  ===========  ======================================  ========
+Synthesized                 kept         1,834 of 1,834 points proved            20 s
+Placed                      kept         1,818 of 1,818 points proved            35 s
+Routed                      kept         1,818 of 1,818 points proved            31 s
+==========================  ===========  ======================================  ========
+
+The synthesized, placed and routed netlists of commit c28622a are therefore
+fully proven equal to the RTL by the project's job. Sign-off's own rtl
+check still leaves the lanes' squares to random cycles (sign-off run
+so-final), so for those points the proof of the project's job is
+the only one.
 
 Each change was seen to fail on a bad input:
 

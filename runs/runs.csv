@@ -23,3 +23,7 @@ final-5c1daa5,5c1daa5,5x1,final,23.0,0.0,8.0,0,0,64399,10703.0,55.8,0 router vio
 so-rec4,5c1daa5,5x1,sign-off,31.0,,7.9,0,0,64447,10566.2,55.8,SIGNOFF PASS in both modes at SS TT FF; recorded in runs/signoff.csv
 so-drc2,5c1daa5,5x1,sign-off drc seed 2,,,,,0,,,,69 other windows of 345; 0 violations
 so-drc3,5c1daa5,5x1,sign-off drc seed 3,,,,,0,,,,69 other windows of 345; 0 violations
+final-9825ec1,9825ec1,5x1,final,23.4,0.0,7.3,0,0,65805,10822.6,56.2,configuration entry gates on one table gate; make power idle 6.6% half 71.7%
+final-a468d03,a468d03,5x1,final,23.7,0.0,8.6,0,0,66218,10914.5,56.4,slot gating; make power idle 8.0% half 68.8%; insertion 339.7 ps skew 77.8 ps at SS (six macro buffers on one branch)
+final-d3e6f98,d3e6f98,5x1,final,12.3,0.0,7.8,0,0,65295,,,one macro buffer per branch; insertion 325.4 ps skew 61.8 ps at SS; make power idle 8.1% half 68.8%
+final-c28622a,c28622a,5x1,final,18.2,0.0,4.7,0,0,65184,10785.7,56.0,every RTL value defined; insertion 310.1 ps skew 47.1 ps at SS; make power idle 7.9% half 68.7%; equivalence of the routed netlist proven with the RTL's values kept

@@ -96,3 +96,20 @@ The check was also run on bad inputs, and failed on each:
 
 The minimum pulse width and minimum period arcs of the clock pin, and the
 arcs at table points other than the first, were not checked.
+
+Layout with the slot gating
+===========================
+
+The views of the layout of commit c28622a were rebuilt (``make views
+release-views``) and checked again with ``make view-check``. All three
+corners now pass, and the TT hold difference of the earlier layout is gone,
+since the path through that adder is no longer the worst at TT.
+
+::
+
+    view_check_SS: PASS 304 of 304 figures within 2.0 ps, worst +0.95 ps at scan_out[11] output_max_fall
+    view_check_TT: PASS 304 of 304 figures within 2.0 ps, worst +0.45 ps at scan_out[10] output_max_fall
+    view_check_FF: PASS 304 of 304 figures within 2.0 ps, worst +0.51 ps at scan_out[10] output_max_fall
+
+The model writer still leaves the adder's CON-to-SN arc out where it lies on
+a port path, so a later layout can show the difference again.

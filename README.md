@@ -12,88 +12,95 @@ placed twice in the ISP.
 ![Routed layout](doc/images/hazelton_nr_routed.png)
 
 The picture (`make readme-picture`) is the routed block of commit
-5c1daa5: five search-row macros in the west half, five detail-row macros
+c28622a: five search-row macros in the west half, five detail-row macros
 in the east half, the datapath in the band between them, the input stream
 on the west edge, the output stream on the east edge, and the clock, reset
-and scan pins on the south edge. The die is 223.88 x 149.04 um, with a
-core of 219.56 x 144.72 um.
+and scan pins on the south edge. The outline is fixed at RTL freeze: a die
+of 223.884 x 149.04 um with a core of 219.56 x 144.72 um.
+
+## Release 1.0
+
+Release 1.0 is the design of commit c28622a with its records (run record
+release-1.0 in `runs/`). The hand-off views are built by `make views`; the
+abstract LEF and the Liberty models at SS, TT and FF are committed in
+`views/`, and sign-off holds them to the rebuilt ones. GDS, netlist, SPEF
+and SDC are rebuilt by make. `doc/integration.rst` is the datasheet for
+the ISP integrators.
 
 ## Targets and results
 
-All figures come from commit 5c1daa5 and the runs named in the last
-column (records and table in `runs/`). Power and timing through the macros
-rest on the macro's typical-only Liberty view and are estimates.
+All figures come from the layout of commit c28622a and the runs named in
+the last column (records and table in `runs/`). Power and timing through
+the macros rest on the macro's typical-only Liberty view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 889 ps | setup slack +31.0 ps (func at SS; +176.8 at TT, +248.9 at FF; shift +5.10 ns) | sign-off so-rec4 |
-| Hold, FF and every corner, with the macros' 50 ps | met | hold slack +7.9 ps at FF (+12.5 at TT, +18.0 at SS), both modes | sign-off so-rec4 |
-| Port budgets | inputs 355 ps, outputs 400 ps | met, from the mean clock arrival; port registers within 19.5 ps of the mean | sign-off so-rec4 |
-| Clock insertion at SS | at most 350 ps (aim 300) | 285.3 ps (TT 218.5, FF 181.3) | `make metrics` |
-| Clock skew at SS | at most 80 ps (aim 60) | 36.7 ps (TT 34.0, FF 32.4) | `make metrics` |
-| Idle power | at most 15% of full load | 8.1% (2.56 of 31.56 mW at TT) | `make power` |
-| Half-load power | at most 60% of full load | **72.2%, missed**; bound 65.5% (DR-3) | `make power` |
-| 2-of-5 power (gating check) | floor 54.1% | 62.8% | `make power` |
-| SLVT share | at most 25% of cells | 7.0% (4,494 of 64,447 logic cells) | `make metrics` |
-| Static IR drop | at most 3% per rail | 0.57% (worst rail), with the M9 pins as ideal sources | sign-off so-rec4 |
-| Throughput | at most 1,270 cycles per 1,000 pixels | 1,268 | bench workload run |
-| Size | about 50,000 cells | 56,553 at synthesis (window 5 x 1); 64,447 routed with buffers, clock tree and hold cells | synthesis report, sign-off so-rec4 |
-| Starting utilization | 53% | 53.0% (55.4% routed) | `make metrics` |
-| DRC, LVS, antennas | clean | 0 router and 0 DRC violations, LVS passes; ASAP7 has no antenna rules | sign-off so-rec4 |
-| Scan | 16 chains | 16 of 16 shift through on the routed netlist | `make scan-shift` |
+| Clock at SS, 0.63 V, 100 C | 889 ps | setup slack +23.3 ps (func at SS; +192.0 at TT, +257.2 at FF; shift +5.11 ns) | sign-off so-final |
+| Hold, FF and every corner, with the macros' 50 ps | met | hold slack +3.1 ps at FF (+13.2 at TT, +18.0 at SS), both modes | sign-off so-final |
+| Port budgets | inputs 355 ps, outputs 400 ps | met, from the mean clock arrival; port registers within 28.0 ps of the mean | sign-off so-final |
+| Clock insertion at SS | at most 350 ps (aim 300) | 310.1 ps (TT 229.9, FF 187.5); aim missed by 10.1 ps | `make metrics` |
+| Clock skew at SS | at most 80 ps (aim 60) | 47.1 ps (TT 31.4, FF 25.9) | `make metrics` |
+| Idle power | at most 15% of full load (aim 5%) | 7.9% (2.29 of 28.84 mW at TT) | `make power` |
+| Half-load power | at most 60% of full load | **68.7%, missed**; bound 66.3% (specification, section 12.2) | `make power` |
+| 2-of-5 power (gating check) | floor 54.0% | 57.4% | `make power` |
+| SLVT share | at most 25% of cells | 5.4% (3,551 of 65,232 logic cells) | `make metrics` |
+| Static IR drop | at most 3% per rail | 0.53% (worst rail), with the M9 pins as ideal sources | sign-off so-final |
+| Throughput | at most 1,270 cycles per 1,000 pixels | 1,268 | sign-off so-final, workload run |
+| Size | about 50,000 cells | 56,902 at synthesis (window 5 x 1); 65,232 routed with buffers, clock tree and hold cells | sign-off so-final, `make metrics` |
+| Outline and starting utilization | fixed at 53% | die 33,368 um2 (223.884 x 149.04 um); 53.2% at start, 55.6% routed | sign-off so-final, `make metrics` |
+| DRC, LVS, antennas | clean | 0 router and 0 DRC violations, LVS passes; ASAP7 has no antenna rules | sign-off so-final |
+| Equivalence of the netlists | proven | synthesized, placed and routed netlists fully proven against the RTL | `make equivalence` |
+| Timing models | match the block | SS, TT and FF within 2 ps at every port | `make view-check` |
+| Scan | 16 chains | 16 of 16 shift through on the routed netlist (893 flops at most) | `make scan-shift` |
 | Control outputs after reset | known | 5 of 5 known on the RTL and the routed netlist | `make reset-xcheck` |
 
 ## Sign-off state
 
 `signoff run signoff/hazelton_nr.toml` gives **SIGNOFF PASS** on the
-routed design of commit 5c1daa5, in both modes (`func` at 889 ps and
-`shift` at 10 ns) at SS, TT and FF (run so-rec4, recorded in
-`runs/signoff.csv`; excerpts in `runs/signoff-report.rst`): 28 checks
-pass, and frozen, antenna, rebuilt, levels and faults have nothing to
-judge. The command does not judge the power ratios of the specification. Of those, the
+routed design of commit c28622a, in both modes (`func` at 889 ps and
+`shift` at 10 ns) at SS, TT and FF (run so-final, recorded in
+`runs/signoff.csv`; excerpts in `runs/signoff-report.rst`): 29 checks pass,
+and frozen, antenna, levels and faults have nothing to judge. The command
+does not judge the power ratios of the specification. Of those, the
 half-load target is missed and stands in `signoff/pending` under a key of
 the project's own, so the block does not meet every target of the
-specification. The figures that rest on the macros' typical-only Liberty
-view (timing through the macros, macro power, IR drop) are estimates.
+specification, and `signoff run --release` fails on that open row (run
+record release-1.0). The figures that rest on the macros' typical-only
+Liberty view (timing through the macros, macro power, IR drop) are
+estimates.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the bit-exact model, the full-size RTL
-with the search window at 5 x 1, the testbench (12 runs), coverage (99.5%
-of lines, 98.7% of branches) and mutants in CI, constraints for both modes,
-the flow from synthesis through scan, floorplan, power grid, placement,
-clock tree, routing and the routed-repair stage to the GDS, the hand-off
-views (`make views`), the full sign-off, and the project's checks of scan,
-reset, power, SLVT share, clock tree and utilization.
+with the search window at 5 x 1, frozen with its outline, the testbench (12
+runs) in two states for sign-off and in four states with the RTL's
+assertions and gating checks (`make bench-rtl`), coverage (99.6% of lines,
+98.4% of branches) and mutants in CI, constraints for both modes, the flow
+from synthesis through scan, floorplan, power grid, placement, clock tree,
+routing and the routed-repair stage to the GDS, the hand-off views and
+their check, the equivalence proofs of every netlist, the full sign-off,
+and the project's checks of scan, reset, power, SLVT share, clock tree and
+utilization.
 
 Open:
 
-- Half-load power, 72.2% of full load against 60%. The target cannot be
-  met at 1.25 cycles per pixel (bound 65.5%); the 6.7 points above the
-  bound come mostly from 19 gates held open in every cycle of a frame
-  (run record power).
-- RTL freeze is proposed with the outline of the specification, section
-  9.1: a die of 223.88 x 149.04 um at 53% starting utilization. The outline
-  is not yet in the limits.
-- The equivalence proof of sign-off rests on random simulation for 862 of
-  43,529 compare points (the lanes' squares).
-- Sign-off's mutant check counts six survivors. Four of them fail the
-  four-state RTL runs of `make bench-rtl` (gating checks, an RTL assertion,
-  an unknown output word), and two are equivalent at the ports
+- Half-load power, 68.7% of full load against 60%, after three attempts
+  (run record power). The target cannot be met at 1.25 cycles per pixel
+  (bound 66.3%); the 2.4 points above the bound come from the control
+  unit's frame gate and the enable registers on the free clock.
+- The idle ratio is 7.9% against the aim of 5% of the design review
+  (DR-3), and clock insertion at SS is 310.1 ps against the aim of 300 ps;
+  both limits are met.
+- Sign-off's own equivalence check leaves 833 register next states (the
+  lanes' squares) to random cycles; the project's job proves them.
+- Sign-off's mutant check counts five survivors in run so-final. Three are
+  seen by `make bench-rtl`, and two are equivalent at the ports
   (verification, section 5).
-- The project's own equivalence job proves every netlist, squares included,
-  only while the RTL's unknown values may take any value. It fails on the
-  11 sources of unknown values that synthesis reports in the RTL, and
-  `make equivalence` and CI's flow fail with it until they are removed
-  (verification, section 7).
-- The sign-off DRC deck draws 69 of the die's 345 windows a run; two more
-  seeds were run, with no violation (run table).
+- The sign-off DRC deck draws 69 of the die's 345 windows a run; the other
+  seeds of the run table were run on earlier layouts.
 - Sign-off compiles the testbench without assertions. The RTL's own
-  assertions run in `make bench-rtl`, on the RTL only.
-- The TT timing model gives the hold of a falling `out_ready` 2.11 ps below
-  the block's, against the view check's 2 ps, because it leaves out a full
-  adder's CON-to-SN arc on that path (run record view-check). The SS and
-  FF models agree within 1 ps.
+  assertions and the gating checks run in `make bench-rtl`, on the RTL
+  only.
 
 ## Use
 
@@ -112,10 +119,9 @@ Open:
     make reset-xcheck NETLIST=build/hazelton_nr/final.v   # control outputs known after reset
     python3 model/gen_cases.py   # regenerate tests/cases from the model
 
-`make signoff`, run from a clean clone of commit c691acd, rebuilt the block
-and gave the same sign-off verdict and figures (the recorded figures were
-compared within 2%). It exits with an error because `make power` reports
-the half-load miss.
+`make signoff` rebuilds everything from a clean checkout (run record
+release-1.0). It exits with an error because `make power` reports the
+half-load miss.
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
 to a cache folder. Runs repeat exactly at the default of 8 threads.
 
