@@ -323,25 +323,25 @@ and the runs are recorded in ``runs/``.
 ==============================  ==================================  =========================
 Figure                          Value                               Source
 ==============================  ==================================  =========================
-Max insertion, SS / TT / FF     285.3 / 218.5 / 181.3 ps            5c1daa5, ``make metrics``
-Mean insertion, SS / TT / FF    265.2 / 202.1 / 167.3 ps            5c1daa5, ``make metrics``
-Skew, SS / TT / FF              36.7 / 34.0 / 32.4 ps               5c1daa5, ``make metrics``
-Setup slack, SS                 +31.0 ps (``func``)                 5c1daa5, sign-off so-rec4
-Hold slack, FF                  +7.9 ps                             5c1daa5, sign-off so-rec4
-IR drop, worst rail             0.57% (4.0 mV at 0.7 V)             5c1daa5, sign-off so-rec4
-IR drop left to the ISP         2.43% of the supply                 3% less the row above
-Scan chains                     16: 10 of 888 and 6 of 889 flops    5c1daa5, ``make scan-shift``
-Full load                       31.558 mW, workload run, window     5c1daa5, ``make power``
+Max insertion, SS / TT / FF     310.1 / 229.9 / 187.5 ps            c28622a, ``make metrics``
+Mean insertion, SS / TT / FF    283.0 / 212.6 / 173.4 ps            c28622a, ``make metrics``
+Skew, SS / TT / FF              47.1 / 31.4 / 25.9 ps               c28622a, ``make metrics``
+Setup slack, SS                 +23.3 ps (``func``)                 c28622a, sign-off so-final
+Hold slack, FF                  +3.1 ps                             c28622a, sign-off so-final
+IR drop, worst rail             0.53% (3.7 mV at 0.7 V)             c28622a, sign-off so-final
+IR drop left to the ISP         2.47% of the supply                 3% less the row above
+Scan chains                     16: 7 of 892 and 9 of 893 flops     c28622a, ``make scan-shift``
+Full load                       28.841 mW, workload run, window     c28622a, ``make power``
                                 8,039 to 17,282 ns
-Idle                            2.559 mW, 8.1% of full load, idle   5c1daa5, ``make power``
-                                run, window 896 to 3,567 ns
-Half load                       22.799 mW, 72.2% (bound 65.5%),     5c1daa5, ``make power``
-                                half run, window 13,205 to
-                                20,547 ns
-2 of 5 (check)                  19.812 mW, 62.8% (floor 54.1%),     5c1daa5, ``make power``
+Idle                            2.289 mW, 7.9% of full load, idle   c28622a, ``make power``
+                                run, window 897 to 3,568 ns
+Half load                       19.823 mW, 68.7% (bound 66.3%),     c28622a, ``make power``
+                                half run, window 13,200 to
+                                20,538 ns
+2 of 5 (check)                  16.567 mW, 57.4% (floor 54.0%),     c28622a, ``make power``
                                 quarter run, window 16,451 to
                                 25,592 ns
-Macros, all ten                 31.6 mW at their Liberty figures,   5c1daa5, ``make power``
+Macros, all ten                 31.6 mW at their Liberty figures,   c28622a, ``make power``
                                 workload run (estimate)
 ==============================  ==================================  =========================
 

@@ -257,7 +257,7 @@ Mutant    Change                              Status
 98        As mutant 99 of so-rec4             Unseen, for the reason above
 ========  ==================================  ================================================
 
-Run so-final measured 99.x% of lines and 98.x% of branches.
+Run so-final measured 99.6% of lines and 98.4% of branches.
 
 The RTL was written so that every value is defined. The reference of the
 equivalence checker had named nine reads that can pass the end of a
