@@ -400,8 +400,10 @@ Window      Lanes   HALF    Cycles per      Cells     Cell area
 5 x 3       14      3       1,268           113,830   16,713
 ==========  ======  ======  ==============  ========  ===============
 
-The 5 x 1 netlist that the flow places has 56,553 cells and 14,214
-registers, and gives the outline of section 9.1.
+The 5 x 1 netlist of RTL freeze had 56,553 cells and 14,214 registers,
+and gave the outline of section 9.1. The netlist of release 1.0 (commit
+c28622a), with the slot gating, has 56,902 cells and 14,281 registers, and
+starts at 53.2% of the fixed core.
 
 9. Floorplan
 ============

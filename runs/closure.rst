@@ -13,7 +13,10 @@ setup paths at SS and hold paths at FF of each mode, as sign-off reports
 them, each named by its group. It was printed by ``python3
 scripts/path_table.py build/so-final`` from the sign-off timing reports;
 the group of a path follows its endpoint, and a hold path into a scan input
-pin (SI) is a scan chain link.
+pin (SI) is a scan chain link. The script stops with an error where it
+cannot parse every path of a report or find a group for one; on a copy of
+run so-rec4's reports with one slack line altered it stopped with
+``path_table: FAIL, 4 paths parsed of 5``.
 
 =====  ========  ========  ===============  ==================================================  =====================================================
 Mode   Check     Slack ps  Group            Start                                               End
