@@ -27,3 +27,7 @@ final-9825ec1,9825ec1,5x1,final,23.4,0.0,7.3,0,0,65805,10822.6,56.2,configuratio
 final-a468d03,a468d03,5x1,final,23.7,0.0,8.6,0,0,66218,10914.5,56.4,slot gating; make power idle 8.0% half 68.8%; insertion 339.7 ps skew 77.8 ps at SS (six macro buffers on one branch)
 final-d3e6f98,d3e6f98,5x1,final,12.3,0.0,7.8,0,0,65295,,,one macro buffer per branch; insertion 325.4 ps skew 61.8 ps at SS; make power idle 8.1% half 68.8%
 final-c28622a,c28622a,5x1,final,18.2,0.0,4.7,0,0,65184,10785.7,56.0,every RTL value defined; insertion 310.1 ps skew 47.1 ps at SS; make power idle 7.9% half 68.7%; equivalence of the routed netlist proven with the RTL's values kept
+so-final,c28622a,5x1,sign-off,23.3,,3.1,0,0,65232,10648.9,55.6,SIGNOFF PASS in both modes at SS TT FF (29 checks); recorded in runs/signoff.csv
+so-release,c28622a,5x1,sign-off --release,23.3,,3.1,0,0,65232,,,SIGNOFF PASS with the release bars (30 checks)
+so-drc-final2,c28622a,5x1,sign-off drc seed 2,,,,,0,,,,69 other windows of 345; 0 violations
+so-drc-final3,c28622a,5x1,sign-off drc seed 3,,,,,0,,,,69 other windows of 345; 0 violations

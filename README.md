@@ -64,8 +64,8 @@ and frozen, antenna, levels and faults have nothing to judge. The command
 does not judge the power ratios of the specification. Of those, the
 half-load target is missed and stands in `signoff/pending` under a key of
 the project's own, so the block does not meet every target of the
-specification, and `signoff run --release` fails on that open row (run
-record release-1.0). The figures that rest on the macros' typical-only
+specification. `signoff run --release` passes (30 checks), since that row
+is not a key that the command judges (run record release-1.0). The figures that rest on the macros' typical-only
 Liberty view (timing through the macros, macro power, IR drop) are
 estimates.
 
@@ -96,8 +96,8 @@ Open:
 - Sign-off's mutant check counts five survivors in run so-final. Three are
   seen by `make bench-rtl`, and two are equivalent at the ports
   (verification, section 5).
-- The sign-off DRC deck draws 69 of the die's 345 windows a run; the other
-  seeds of the run table were run on earlier layouts.
+- The sign-off DRC deck draws 69 of the die's 345 windows a run; seeds 2
+  and 3 of the final layout found no violation either (run table).
 - Sign-off compiles the testbench without assertions. The RTL's own
   assertions and the gating checks run in `make bench-rtl`, on the RTL
   only.
@@ -119,9 +119,10 @@ Open:
     make reset-xcheck NETLIST=build/hazelton_nr/final.v   # control outputs known after reset
     python3 model/gen_cases.py   # regenerate tests/cases from the model
 
-`make signoff` rebuilds everything from a clean checkout (run record
-release-1.0). It exits with an error because `make power` reports the
-half-load miss.
+`make signoff`, run from a clean clone of commit 7d66ea4 with an empty
+build folder, rebuilt everything in 40 minutes and gave the same verdict
+and figures as above (run record release-1.0). It exits with an error
+because `make power` reports the half-load miss.
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
 to a cache folder. Runs repeat exactly at the default of 8 threads.
 
