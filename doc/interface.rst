@@ -106,6 +106,7 @@ Field    Name             Words    Contents
 0x01     ``WIDTH``        1        Stripe width *W* in raw columns
 0x02     ``HEIGHT``       1        Frame height *H* in raw rows
 0x03     ``STRENGTH``     1        Blend strength *s*, bits 4:0
+0x04     ``CORING``       1        Coring threshold *t*, bits 3:0
 0x10+p   ``NOISE[p]``     16       Inverse noise variance of plane p, entries
                                    0 to 15, 16 bits each
 0x20+l   ``WEIGHT[l]``    64       Weight table of level l (0 fine, 1 coarse),
@@ -123,9 +124,13 @@ Register       Rule                                              Reset
 *H*            min(value, 16382), rounded down to even, then     1024
                at least 2
 *s*            min(bits 4:0, 16)                                 0
+*t*            bits 3:0, 0 to 15                                 0
 ``NOISE``      written as given                                  unspecified
 ``WEIGHT``     written as given                                  unspecified
 =============  ================================================  ==========
+
+Field 0x04 was added in release 1.1. Release 1.0 consumes it as one of the
+other field codes and ignores it, which gives the same output as *t* at 0.
 
 A frame uses the configuration that stands when its first word is
 accepted. Because packets are taken only between frames, a packet never
@@ -183,8 +188,11 @@ The widths that follow are exact: *S9* 16 bits, *SSD* 28 bits, the product
 ---------
 
 The fine result is N0' of G0. The coarse correction is ``D = N1' - G1``, a
-13-bit signed value. The output sample of plane row *r* and plane column *q*
-is::
+13-bit signed value. Coring then replaces every *D* with ``-t <= D <= t`` by
+0, where *t* is the threshold of section 3.3. With *t* at 0 only a zero
+correction meets the rule, so the output is that of release 1.0. The
+output sample of plane row *r* and plane column *q* is computed from the
+cored values::
 
     r0 = r >> 1,  r1 = min((r + 1) >> 1, rows of G1 - 1)
     q0 = q >> 1,  q1 = min((q + 1) >> 1, w/2 - 1)
