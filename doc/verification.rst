@@ -132,12 +132,13 @@ half       11,468 in,    ``in_valid`` every other cycle on a 512 x 22       DR-3
            11,264 out    frame, with its power window
 quarter    11,468 in,    ``in_valid`` on 2 of every 5 cycles on a 512 x 22  DR-3
            11,264 out    frame, with its power window
-random     3,780 in,     Random valid and ready in bursts over nine frames  DR-6
-           3,373 out     of 16 to 64 columns, with packets between them
-packets    2,399 in,     Every configuration field, partial and long        Case 2 of the
-           2,001 out     payloads, unknown fields, headers alone, and a     second review
-                         300-word pass-through packet while ``out_ready``
-                         is low for 3,000 cycles
+random     4,578 in,     Random valid and ready in bursts over nine frames  DR-6,
+           4,147 out     of 16 to 64 columns, with packets between them,    section 3.1
+                         then three frames cored by random threshold words
+packets    9,906 in,     Every configuration field, partial and long        Case 2 of the
+           9,240 out     payloads, unknown fields, headers alone, and a     second review,
+                         300-word pass-through packet while ``out_ready``   section 3.1
+                         is low for 3,000 cycles, then the coring cases
 borders    14,364 in,    Widths 16, 20, 64 and 512, heights 2 to 128, flat  DR-4, DR-7
            13,672 out    and speckled 4095 fields with W = 1, 2, 9 and 18,
                          noise entry 15 alone large
@@ -146,14 +147,14 @@ malformed  15,591 in,    Every case of Hazelton-NR interface, section 5,    DR-2
                          and by ``in_sof``, a frame cut after 100 pixels    second review
                          of a row, and early ends by words in consecutive
                          cycles
-reset      13,849 in,    Six segments separated by resets of four           DR-1, DR-5, case 1
-           13,228 out    cycles (five when idle). The resets come with      of the second
-                         both ports transferring, while idle, with input    review
-                         waiting and output held in the flush, in a gap of
+reset      14,367 in,    Six segments separated by resets of four           DR-1, DR-5, case 1
+           13,740 out    cycles (five when idle). The resets come with      of the second
+                         both ports transferring, while idle, with input    review,
+                         waiting and output held in the flush, in a gap of  section 3.1
                          a packet, and with a pixel in the first cycle.
                          Each segment is offered during the reset before
-                         it. Width and strength return to their reset
-                         values
+                         it. Width, strength and the coring threshold
+                         return to their reset values
 strength0  4,790 in,     Strength 0 from reset and written as 0 and as      Hazelton-NR
            4,576 out     0x20, with any table contents. The output equals   interface,
                          the input                                          section 3.3
@@ -166,6 +167,89 @@ drain      5,324 in,     One 256 x 20 frame and then no traffic.            DR-2
 Words output before a reset are checked against the segment as a prefix,
 because output latency is not specified. The last segment of the reset run
 is checked in full.
+
+3.1 Coring cases
+----------------
+
+Release 1.1 adds the coring threshold *t* of Hazelton-NR interface,
+sections 3.3 and 4.3. Its cases extend the packets, random and reset runs.
+Each extended stream starts with the input and expected words of release
+1.0, so every check of release 1.0 is kept. The workload and the other
+runs write no field 0x04, run at *t* = 0 and are unchanged. The cases are
+listed below in stream order.
+
+=======  ==================================================  =====================
+Run      Case                                                Expected outcome
+=======  ==================================================  =====================
+packets  *t* = 1, 7 and 15, each on a uniform noise frame    Corrections from -t
+         and on a smooth ripple frame (32 x 24, strength     to t are 0
+         16)
+packets  Threshold packet right after the last row of a      Taken after the
+         frame, which the block accepts only after the       flush, the frame
+         flush                                               keeps its *t*
+packets  Threshold packet (15) in the tenth row of a frame   The ended frame keeps
+         of height 24, with a pass-through threshold packet  *t* = 1, the next
+         behind it, the four words accepted back to back     uses 15
+packets  Header alone                                        *t* stays 15
+packets  70 payload words, the first 0xA5F3, the others 12   *t* = 3
+packets  0x0FF0, then threshold packets of targets 0x4F and  *t* = 0, the packets
+         0x00                                                pass through
+random   Three frames after threshold words drawn from 16    *t* from bits 3:0
+         random bits, under random valid and ready
+reset    *t* = 15 written before the idle reset, and a       *t* = 0
+         cored frame added to the last segment
+=======  ==================================================  =====================
+
+For each frame with *t* above 0 the generator prints how many coarse
+corrections *D* of its four planes lie at -t-1, -t, t and t+1, and how
+many lie within t. It fails when a frame of the packets run misses one of
+the four values, and when a threshold of 15 left over from before the
+reset would not change the output of the last reset segment (the first
+changed word is 742, the first word of the added frame). The counts below
+were printed by ``python3 model/gen_cases.py --search 5x1`` at commit
+58967a6. Frames are numbered from 0 in each run.
+
+=======  =====  ===  ======  ====  ===  ====  =========
+Run      Frame  t    -t-1    -t    t    t+1   Within t
+=======  =====  ===  ======  ====  ===  ====  =========
+packets  3      1    15      18    17   15    53 of 192
+packets  4      1    2       8     9    2     42 of 192
+packets  5      7    6       4     3    5     100 of 192
+packets  6      7    1       2     1    2     69 of 192
+packets  7      15   1       4     3    5     120 of 192
+packets  8      15   8       3     3    1     144 of 192
+packets  9      1    4       8     5    5     20 of 96
+packets  10     15   4       3     1    2     100 of 192
+packets  11     3    7       2     15   10    68 of 192
+random   9      13   1       0     1    0     27 of 32
+random   10     5    0       3     3    4     67 of 72
+random   11     4    3       4     3    8     44 of 96
+=======  =====  ===  ======  ====  ===  ====  =========
+
+Frames 3 to 8 are the threshold sweep, frame 9 is the frame ended by the
+threshold packet, frame 10 follows the header alone and frame 11 the long
+payload. Frame 12 of the packets run is at *t* = 0 and is not listed.
+
+The results of ``make bench-rtl`` at commit 58967a6, on the RTL of release
+1.0, are given below. Every run without a frame at *t* above 0 passes, and
+the runs with one fail on the words of the first cored frame, so the cases
+see the change. The reset run writes *t* = 15 but uses it on no frame, and
+passes.
+
+=================  ======  =================================================
+Run                Result  First mismatch
+=================  ======  =================================================
+packets            FAIL    Output word 2005 (frame 3, *t* = 1, raw row 0,
+                           column 4): 0xF11 against 0xF12
+random, seed 1     FAIL    Output word 3373 (frame 9, *t* = 13, first word):
+                           0xCEF against 0xCE6
+random, seed 2     FAIL    As seed 1
+Other nine runs    PASS
+=================  ======  =================================================
+
+The same streams, with expected words made by the model with *t* forced to
+0, pass all twelve runs on the RTL of release 1.0. The traffic, bursts and
+resets of the new cases therefore need nothing of the RTL but coring.
 
 4. Figures
 ==========
