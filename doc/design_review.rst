@@ -158,6 +158,12 @@ testbench without assertions, so the assertions that the change added
 that closes the frame gate early still shows at the ports and fails the
 port comparison. The lockstep runs, with assertions on, used stripes of up
 to 512 columns and frames of up to 14 rows, and were not repeated at the
+netlist level. ``make bench-rtl`` now runs every testbench run on the RTL
+with these assertions compiled in, in CI (Hazelton-NR verification,
+section 1).
+
+4. Review of the slot gating
+============================
 
 Gating by the slot (commits 32308be, 0f9a8ca and 55d253a) changes the
 architecture after RTL freeze. The control unit registers its slot choice
@@ -207,10 +213,68 @@ ORed with the core reset and registered beside its gate (requirement 5).
 The bench does not exercise the merge readiness that looks past a pop still
 in flight: a version without it also passes all twelve runs. It stays in
 the RTL on the reviewer's case and is listed as a weakness of the bench.
-=======
-netlist level. ``make bench-rtl`` now runs every testbench run on the RTL
-with these assertions compiled in, in CI (Hazelton-NR verification,
-section 1).
 
-4. Review of the slot gating
-=====================
+5. Review of the coring change
+==============================
+
+Coring of the coarse correction (release 1.1, built as ECO 1 on release
+1.0) adds configuration field 0x04 and changes the arithmetic of
+Hazelton-NR interface, section 4.3. The change and its planned RTL were
+written up first and reviewed before the patch's RTL was written, by a
+reviewer who had no part in the change and had the specification, the
+change and the release 1.0 RTL. The reviewer traced the cases below
+through the RTL with short simulations of release 1.0, evaluated the
+planned compare in the simulator and worked the model's arithmetic on ramp
+frames. The table lists the failing cases.
+
+======  ==================================  ========  ==================================  ==================
+Case    Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==================
+CR-1    At *t* = 15 a correction of 5 is    High      ``hnr_detail_rows`` compares        packets (frames 3
+        not cored. The planned compare                ``$signed(result_correction)``      to 11: *D* at
+        ``D >= -t && D <= t`` mixes the               with ``$signed({1'b0, coring})``.   -t-1, -t, t and
+        unsigned port and the unsigned                At *t* = 15 it zeroes -15 and 15    t+1 in every
+        threshold, so it is evaluated                 and passes -16 and 16.              frame), random
+        unsigned and holds only for *D* =                                                 (frames 9 to 11)
+        0. Release 1.0's cases pass with
+        the fault, since they use *t* = 0.
+CR-2    [CORING 0x000F][frame B] right      Medium    The rule is stated in stream        packets (a CORING
+        after frame A: B's first word is              order for every field               packet right after
+        accepted at cycle 309, while the              (Hazelton-NR interface, section     a frame's last row,
+        register still holds 0, and B is              3.3). The RTL and the model         and one that ends
+        processed with *t* = 15. Read                 already behave so.                  a frame early)
+        literally, the rule "the value
+        that stands when its first word
+        is accepted" gives *t* = 0.
+CR-3    The interface says that             Low       The sentence now describes the      packets
+        ``in_ready`` is low during the                four-word input buffer
+        flush, but four words are                     (Hazelton-NR interface, section
+        accepted in cycles 307 to 310 of              6).
+        that flush.
+CR-4    The model copies a frame's          Low       ``coring`` is part of the model's   packets and random
+        configuration field by field. A               configuration and of its copy.      fail on release
+        threshold added only to the                   The coring runs are seen to fail    1.0, which shows
+        register set leaves every frame               on release 1.0 (Hazelton-NR         that the model
+        at *t* = 0, and together with                 verification, section 3.1).         cores
+        CR-1 a *t* = 15 test would pass
+        with coring inactive on both
+        sides.
+======  ==================================  ========  ==================================  ==================
+
+The cases that did not fail include the CORING packet during the flush of
+the frame before it. Its words wait in the input buffer until the frame is
+done, the last correction of that frame is taken about 200 cycles before
+the frame is finished, and the register loads four edges after the frame is
+done. The same holds when the CORING header itself ends the frame early.
+Every correction that an output pixel reads is written before its release,
+so no stream changes the threshold while a frame's corrections are being
+written. A header alone, a payload of 70 words, a CORING header followed by
+another packet, CORING packets for other targets, values with bits 15:4
+set, a reset around the payload and the throughput were also found sound.
+
+The reviewer proposed two tests that the cases do not hold: ramp frames
+of slopes 13, 14 and 15, which give every value from -16 to 16 in one
+frame, and a reset between a CORING header and its payload. The
+threshold-side counts of the packets run cover the first purpose. The
+second is listed as a weakness of the bench (Hazelton-NR verification,
+section 3.1).

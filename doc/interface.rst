@@ -132,9 +132,10 @@ Register       Rule                                              Reset
 Field 0x04 was added in release 1.1. Release 1.0 consumes it as one of the
 other field codes and ignores it, which gives the same output as *t* at 0.
 
-A frame uses the configuration that stands when its first word is
-accepted. Because packets are taken only between frames, a packet never
-meets a frame in flight. The tables are not reset. With *s* at 0 the output
+A frame uses the configuration written by the packets that come before its
+first word in the input stream. A packet that ends a frame, or follows it,
+takes effect from the next frame. Because packets are taken only between
+frames, a packet never meets a frame in flight. The tables are not reset. With *s* at 0 the output
 equals the input whatever the tables hold.
 
 4. Arithmetic
@@ -242,8 +243,10 @@ accepted word is ever lost.
 ==============================
 
 The block accepts at most one word per cycle and may hold ``in_ready`` low at
-any time. It holds ``in_ready`` low while it flushes the last rows of a
-frame and in the busy rows of the row schedule. In steady rows of a
+any time. After the word that ends a frame it accepts words until its
+four-word input buffer is full, and then holds ``in_ready`` low until the
+flush of the frame's last rows has finished. It also holds ``in_ready`` low
+in the busy rows of the row schedule. In steady rows of a
 512-column frame, with ``in_valid`` and ``out_ready`` always high, it
 accepts 1,000 pixels in at most 1,270 cycles. ``out_ready`` low stops the
 output without loss, and in time stops the input. Output latency is not

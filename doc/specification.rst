@@ -41,7 +41,8 @@ Input              ``hnr_input``           Handshake, four-word input buffer,
                                            and column counts, row completion
 Configuration      ``hnr_config``          Noise tables (4 planes x 16),
                                            weight tables (2 levels x 64),
-                                           stripe width and height, strength
+                                           stripe width and height,
+                                           strength, coring threshold
 Search rows        ``hnr_search_rows``     Five macros with the fine and
                                            coarse row stores, word packing
 Window             ``hnr_window``          Fine and coarse window registers,
@@ -53,7 +54,8 @@ Lane               ``hnr_lane``            One search offset: patch SSD,
 Blend              ``hnr_blend``           Weight sums, division, strength
                                            blend, coarse correction
 Detail rows        ``hnr_detail_rows``     Five macros with the fine results
-                                           and coarse correction rows
+                                           and coarse correction rows, coring
+                                           of the corrections as written
 Merge              ``hnr_merge``           Expansion of the correction,
                                            addition, clamp, Bayer order
 Output             ``hnr_output``          Output buffer, credits, framing,
@@ -370,7 +372,8 @@ which is transparent while ``clk`` is low, so the gated clocks run at edge
 the enables, and one for the core to capture. ``clk`` must run during reset.
 A shorter pulse is not guaranteed to reset the block.
 
-After reset the width, height and strength hold their reset values, the
+After reset the width, height, strength and coring threshold hold their
+reset values, the
 noise and weight tables keep their contents, all valid bits are low and the
 block waits for a frame or a packet.
 
@@ -617,44 +620,43 @@ little, because the hold time of the DFFHQN cells is close to zero.
 ----------------------
 
 Standard-cell power is compared with full load at the loads below. The
-pixel rates assume 1.25 cycles per pixel at full load, and ``out_ready`` is
-high at all loads.
+engine shares follow from the full-load rate of 0.789 pixels per cycle
+(section 12.2), and ``out_ready`` is high at all loads.
 
 =============  =======================  ========  ========  ===========  ========
 Load           ``in_valid``             Pixels    Engine    Ratio to     Run
                                         per       busy      full load
                                         cycle
 =============  =======================  ========  ========  ===========  ========
-Full           Every cycle              0.8       100%      Reference    workload
+Full           Every cycle              0.789     100%      Reference    workload
 Idle           Never, clock running     0         0%        At most 15%  idle
-Half           Every other cycle        0.5       62.5%     At most 60%  half
-Two of five    2 of every 5 cycles      0.4       50%       Check only   quarter
+Half           Every other cycle        0.5       63.4%     At most 60%  half
+Two of five    2 of every 5 cycles      0.4       50.7%     Check only   quarter
 =============  =======================  ========  ========  ===========  ========
 
 12.2 Half-load bound
 --------------------
 
-Let *i* be the idle ratio. If each pixel costs the same energy at all
-loads, the power at a rate of *r* pixels per cycle is *i* + (1 - *i*) x
-*r* / 0.8 of full load. At half load *r* is 0.5, so the ratio is at least::
+Let *i* be the idle ratio and *f* the pixel rate at full load. If each
+pixel costs the same energy at all loads, the power at a rate of *r* pixels
+per cycle is *i* + (1 - *i*) x *r* / *f* of full load. With the 5 x 1 window
+(HALF 3, section 8) the edge pushes of section 4 take 2,596 slots a period,
+so the block accepts 1,000 pixels in 1,268 cycles and *f* is 0.789. At half
+load *r* is 0.5, so the ratio is at least::
 
-    0.625 + 0.375 x i
+    0.634 + 0.366 x i
 
-This is 62.5% even for a block that draws nothing when idle, so the
-half-load target of 60% cannot be met by any gating at 1.25 cycles per
-pixel. With the 5 x 1 window (HALF 3, section 8) the edge pushes of
-section 4 take 2,596 slots a period, which lowers the full-load rate to
-0.789 pixels per cycle and raises the bound to 0.634 + 0.366 x *i*. The
-half-load ratio is still measured as stated and compared with 60%, and the
-miss stands in ``signoff/pending`` with this bound. The design aims at an
-idle ratio of 5%, which puts the bound at 64.4%, or 65.2% with the edge
-pushes, about 4.4 to 5.2 points above the target.
+The half-load target of 60% therefore cannot be met by any gating, even
+with nothing drawn when idle. The half-load ratio is still measured as
+stated and compared with 60%, and the miss stands in ``signoff/pending``
+with this bound. The design aims at an idle ratio of 5%, which puts the
+bound at 65.2%, 5.2 points above the target. The power script prints this
+bound beside the measured ratio.
 
 The power script also reports the ratio at 2 of every 5 cycles, half the
-full-load pixel rate, whose floor is 0.5 + 0.5 x *i* (0.507 + 0.493 x *i*
-with the edge pushes of the 5 x 1 window). A ratio close to this floor
-shows that the gating scales the power with the work. A ratio well above it
-shows clocks or operands that toggle without valid data.
+full-load pixel rate, whose floor is 0.507 + 0.493 x *i*. A ratio close to
+this floor shows that the gating scales the power with the work. A ratio
+well above it shows clocks or operands that toggle without valid data.
 
 12.3 Measurement
 ----------------

@@ -56,14 +56,15 @@ set loads {
 }
 
 # Ratios to full load in percent. Each lower bound, base plus a share of the
-# idle ratio, follows from the pixel rates (0.8, 0.5 and 0.4 pixel per
-# cycle), since a pixel costs the same energy at every rate.
+# idle ratio, follows from the pixel rates, 0.5 and 0.4 pixel per cycle
+# against 0.789 at full load, since a pixel costs the same energy at every
+# rate (specification, section 12.2).
 set limit(idle)          15.0
 set limit(half)          60.0
-set bound_base(half)     62.5
-set bound_idle(half)     0.375
-set bound_base(quarter)  50.0
-set bound_idle(quarter)  0.5
+set bound_base(half)     63.4
+set bound_idle(half)     0.366
+set bound_base(quarter)  50.7
+set bound_idle(quarter)  0.493
 
 # ----------------------------------------------------------------------------
 # Design at TT
@@ -331,7 +332,7 @@ foreach {run name} $loads {
         $ratio $limit_text $bound_text $verdict]
 }
 lappend lines ""
-lappend lines "Bound: the lowest ratio that the pixel rate allows (design review, DR-3),"
+lappend lines "Bound: the lowest ratio that the pixel rate allows (specification, section 12.2),"
 lappend lines "$bound_base(half) % + $bound_idle(half) x idle ratio at half load and\
     $bound_base(quarter) % + $bound_idle(quarter) x idle ratio at 2 of 5."
 lappend lines "Macro power is listed apart and is not part of the ratios."
