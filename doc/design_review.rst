@@ -263,7 +263,7 @@ CR-4    The model copies a frame's          Low       ``coring`` is part of the 
 
 The cases that did not fail include the CORING packet during the flush of
 the frame before it. Its words wait in the input buffer until the frame is
-done, the last correction of that frame is taken about 200 cycles before
+done, the last correction of that frame is taken about 150 cycles before
 the frame is finished, and the register loads four edges after the frame is
 done. The same holds when the CORING header itself ends the frame early.
 Every correction that an output pixel reads is written before its release,
