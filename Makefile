@@ -205,8 +205,9 @@ check-floorplan: $(CHECK_DEF:.def=.odb)
 	    2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # Equivalence of each netlist with the RTL. Every target fails while the
-# RTL has a source of unknown values (EQUIV_UNKNOWN, tools/README.rst).
-equivalence: equivalence-synth equivalence-place equivalence-final
+# RTL has a source of unknown values (EQUIV_UNKNOWN, tools/README.rst). The
+# ECO's routed netlist is proven against the patched RTL (mk/eco1.mk).
+equivalence: equivalence-synth equivalence-place equivalence-final eco1-equivalence
 
 equivalence-synth: $(NETLIST)
 	$(EQUIV_RUN) synth $(NETLIST) 2>&1 | tee $(BUILD)/logs/equivalence_synth.log
@@ -247,10 +248,12 @@ ci:
 	$(MAKE) function
 	$(MAKE) bench-rtl
 	$(MAKE) ci-flow
+	$(MAKE) eco1-ci
 
 # The whole block from a clean checkout: layout to GDS, hand-off views, the
-# full sign-off and the project's own figures. Every step after the layout
-# runs even where one before it fails, and the target fails if any did.
+# full sign-off and the project's own figures, then the same for ECO 1 on
+# that layout. Every step after the layout runs even where one before it
+# fails, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs
@@ -264,6 +267,7 @@ signoff:
 	$(MAKE) power || status=1; \
 	$(MAKE) metrics || status=1; \
 	$(MAKE) view-check || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -21,7 +21,8 @@ ECO1_STAMP := $(ECO1_BUILD)/stamps
 # The patch is applied to a copy of the committed tree, so the frozen
 # sources stay as they are. Sign-off runs its bench from the project root,
 # so the copy's configuration names the copy's files and cases.
-ECO1_SOURCES := $(ECO1_PATCH) $(RTL) design.json $(sort $(wildcard model/*.py tb/*.sv tests/cases/*))
+ECO1_SOURCES := $(ECO1_PATCH) $(RTL) design.json Makefile tools/tools.mk \
+                $(sort $(wildcard mk/*.mk model/*.py tb/*.sv tests/cases/*))
 
 $(ECO1_STAMP)/tree.hash: FORCE
 	@mkdir -p $(@D)

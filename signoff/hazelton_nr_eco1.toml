@@ -139,6 +139,6 @@ built     = "build/hazelton_nr_eco1/views/hazelton_nr_FF.lib"
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/hazelton_nr_eco1/tree/tests/cases/"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"

@@ -42,6 +42,12 @@ proc eco_net {spec} {
     return $net
 }
 
+# Register names from the netlist keep their bus brackets escaped in the
+# database, as those that the netlist reader made
+proc eco_db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_master {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
@@ -126,7 +132,7 @@ proc eco_apply {} {
 
     foreach flop $::eco_flops {
         lassign $flop name master d clock qn
-        set inst [odb::dbInst_create $block [eco_master $master] $name]
+        set inst [odb::dbInst_create $block [eco_master $master] [eco_db_name $name]]
         foreach {pin spec} [list D $d QN $qn] {
             set net [eco_net $spec]
             [$inst findITerm $pin] connect $net
@@ -285,7 +291,7 @@ proc eco_clock_and_scan {} {
     set ::eco_stitched {}
     foreach flop $::eco_flops {
         lassign $flop name master d clock qn
-        set inst [$block findInst $name]
+        set inst [$block findInst [eco_db_name $name]]
 
         lassign $clock kind source
         if {$kind eq "gate"} {
