@@ -45,7 +45,22 @@ eco1-tree: $(ECO1_BUILD)/design.json
 # The patched RTL with the frozen design's synthesis script and settings
 ECO1_NETLIST := $(ECO1_BUILD)/synth/$(DESIGN).v
 
-$(ECO1_NETLIST): $(ECO1_BUILD)/design.json tools/synth.tcl tools/tools.mk $(SETUP) $(SDC)
+# Each stage runs again when the content of its inputs changes
+ECO1_INPUTS_synth  = $(ECO1_RTL) $(SDC) $(SETUP) tools/synth.tcl tools/tools.mk
+ECO1_INPUTS_edits  = $(ECO1_NETLIST) $(NETLIST) $(FINAL:.def=.v) scripts/eco_cones.py
+ECO1_INPUTS_layout = $(ECO1_EDITS) $(FINAL:.def=.odb) $(SDC) $(SETUP) tools/tools.mk $(FLOW_BLOCK)/clock.tcl \
+                     $(addprefix flow/lib/,read.tcl report.tcl eco_netlist.tcl eco_layout.tcl)
+
+$(ECO1_STAMP)/synth.hash $(ECO1_STAMP)/edits.hash $(ECO1_STAMP)/layout.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_INPUTS_$(basename $(@F))) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_STAMP)/synth.hash: $(ECO1_BUILD)/design.json
+$(ECO1_STAMP)/edits.hash: $(ECO1_NETLIST) $(NETLIST) $(FINAL)
+$(ECO1_STAMP)/layout.hash: $(ECO1_EDITS) $(FINAL)
+
+$(ECO1_NETLIST): $(ECO1_STAMP)/synth.hash
 	@mkdir -p $(ECO1_BUILD)/logs
 	FLOW_BUILD=$(ECO1_BUILD) FLOW_RTL="$(ECO1_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO1_BUILD)/logs/synth.log
 
@@ -58,7 +73,7 @@ ECO1_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
                  $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
 ECO1_EDITS := $(ECO1_BUILD)/eco/edits.tcl
 
-$(ECO1_EDITS): $(ECO1_NETLIST) $(NETLIST) $(FINAL) scripts/eco_cones.py
+$(ECO1_EDITS): $(ECO1_STAMP)/edits.hash
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --frozen $(NETLIST) --patched $(ECO1_NETLIST) --routed $(FINAL:.def=.v) \
 	    --lef $(ECO1_LEFS) --liberty $(ECO1_LIBS) --inserted 'scan_out*' \
@@ -71,8 +86,7 @@ eco1-edits: $(ECO1_EDITS)
 # ----------------------------------------------------------------------------
 
 # Starts from release 1.0's routed database, which it reads only
-$(ECO1_FINAL): $(ECO1_EDITS) $(FINAL) $(SETUP) $(SDC) tools/tools.mk \
-               $(addprefix flow/lib/,read.tcl report.tcl eco_netlist.tcl eco_layout.tcl) $(FLOW_BLOCK)/clock.tcl
+$(ECO1_FINAL): $(ECO1_STAMP)/layout.hash
 	@mkdir -p $(ECO1_BUILD)/logs $(ECO1_BUILD)/reports
 	FLOW_BUILD=$(ECO1_BUILD) ECO_START=$(FINAL:.def=.odb) ECO_EDITS=$(ECO1_EDITS) \
 	    $(PNR_RUN) flow/lib/eco_layout.tcl 2>&1 | tee $(ECO1_BUILD)/logs/eco_layout.log

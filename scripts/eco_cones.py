@@ -295,6 +295,10 @@ def main():
     def inserted(name):
         return any(fnmatch.fnmatchcase(name, pattern) for pattern in options.inserted)
 
+    missing = sorted(name for name in frozen.cells if frozen.is_sequential(name) and name not in routed.cells)
+    if missing:
+        raise SystemExit(f"eco_cones: FAIL, frozen registers missing from the routed netlist: {missing[:5]}")
+
     # Nets of the patched design that depend on a new register, which the
     # routed netlist cannot hold
     new_outputs = [net for name, (master, pins) in patched.cells.items()
