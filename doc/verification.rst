@@ -97,7 +97,7 @@ the search window they are written again with
 ``python3 model/gen_cases.py --search 5x1``.
 
 Each word is one hexadecimal line of 19 bits, ``{pkt, sof, eol, data[15:0]}``.
-A run has one segment, and the reset run has six, separated by resets.
+A run has one segment, and the reset run has nine, separated by resets.
 Segment *n* of run NAME consists of three files.
 
 ====================  ========================================================
@@ -135,8 +135,8 @@ quarter    11,468 in,    ``in_valid`` on 2 of every 5 cycles on a 512 x 22  DR-3
 random     4,578 in,     Random valid and ready in bursts over nine frames  DR-6,
            4,147 out     of 16 to 64 columns, with packets between them,    section 3.1
                          then three frames cored by random threshold words
-packets    9,906 in,     Every configuration field, partial and long        Case 2 of the
-           9,240 out     payloads, unknown fields, headers alone, and a     second review,
+packets    14,736 in,    Every configuration field, partial and long        Case 2 of the
+           13,848 out    payloads, unknown fields, headers alone, and a     second review,
                          300-word pass-through packet while ``out_ready``   section 3.1
                          is low for 3,000 cycles, then the coring cases
 borders    14,364 in,    Widths 16, 20, 64 and 512, heights 2 to 128, flat  DR-4, DR-7
@@ -147,14 +147,15 @@ malformed  15,591 in,    Every case of Hazelton-NR interface, section 5,    DR-2
                          and by ``in_sof``, a frame cut after 100 pixels    second review
                          of a row, and early ends by words in consecutive
                          cycles
-reset      14,367 in,    Six segments separated by resets of four           DR-1, DR-5, case 1
-           13,740 out    cycles (five when idle). The resets come with      of the second
+reset      17,031 in,    Nine segments separated by resets of four          DR-1, DR-5, case 1
+           15,789 out    cycles (five when idle). The resets come with      of the second
                          both ports transferring, while idle, with input    review,
                          waiting and output held in the flush, in a gap of  section 3.1
-                         a packet, and with a pixel in the first cycle.
-                         Each segment is offered during the reset before
-                         it. Width, strength and the coring threshold
-                         return to their reset values
+                         a packet, with a pixel in the first cycle, in a
+                         frame at *t* = 15 and between a threshold header
+                         and its payload. Each segment is offered during
+                         the reset before it. Width, strength and the
+                         coring threshold return to their reset values
 strength0  4,790 in,     Strength 0 from reset and written as 0 and as      Hazelton-NR
            4,576 out     0x20, with any table contents. The output equals   interface,
                          the input                                          section 3.3
@@ -194,47 +195,105 @@ packets  Header alone                                        *t* stays 15
 packets  70 payload words, the first 0xA5F3, the others 12   *t* = 3
 packets  0x0FF0, then threshold packets of targets 0x4F and  *t* = 0, the packets
          0x00                                                pass through
+packets  Ramp frames of slopes 13, 14 and 15, each at        Ramps at *t* = 15 and
+         *t* = 15, 8 and 0                                   8 differ from *t* = 0
 random   Three frames after threshold words drawn from 16    *t* from bits 3:0
          random bits, under random valid and ready
-reset    *t* = 15 written before the idle reset, and a       *t* = 0
-         cored frame added to the last segment
+reset    *t* = 15 written before the idle reset, then the    *t* = 0
+         frames of segment 5
+reset    Ramp of 32 rows at *t* = 15, reset in row 24 with   Cored words up to the
+         both input handshake signals high                   reset
+reset    Ramp with its tables and no threshold packet        *t* = 0
+reset    Threshold header without ``in_eol``, reset before   0x000F passes through,
+         its payload, then the word 0x000F with ``in_pkt``   the ramp is at *t* = 0
+         and ``in_eol`` and a ramp
 =======  ==================================================  =====================
+
+A ramp frame is 32 x 16, with raw pixel (r, c) = 1000 + slope x (c >> 1),
+strength 16, every noise entry 0 and ``WEIGHT[1][0]`` = 1, and every other
+weight 0. Each coarse offset then weighs 1 and the fine level returns the
+input (N0' = x), so *D* comes from the coarse ramp alone and is the same in
+every row. The thresholds are written as 0xFFFF (*t* = 15 with bits 15:4
+set), 0xFFF8 (*t* = 8) and 0x0010 (*t* = 0 with bits 3:0 clear). The
+corrections of each slope and the output samples, of 512, that differ from
+the same ramp at *t* = 0 are given below.
+
+=====  ========================  ===============  ==============
+Slope  D values                  Changed, t = 15  Changed, t = 8
+=====  ========================  ===============  ==============
+13     -15, -6, 0, 1, 7, 14      352              256
+14     -16, -6, 0, 1, 8, 15      288              256
+15     -18, -6, 0, 1, 8, 16      256              256
+=====  ========================  ===============  ==============
+
+The three slopes put *D* at -16, -15, 15 and 16. A compare that cores
+\|D\| <= 14 instead of 15 changes 96 samples of slope 13 and 64 of slope 14,
+and one that cores \|D\| <= 16 changes 96 of slope 14 and 64 of slope 15. An
+unsigned compare cores nothing, and every ramp then gives its *t* = 0
+output.
+
+The reset cases use the ramp of slope 14. The ramp of segment 5 is reset
+at pixel 16 of row 24, after 263 of its output words have been checked
+against the cored model. In segment 7 the reset follows the acceptance of
+the header at once, so the parser holds the field of a packet whose payload
+never arrives. After it the word 0x000F is the header of a one-word packet
+of target 0x00, and would set *t* = 15 if it were taken as that payload.
 
 For each frame with *t* above 0 the generator prints how many coarse
 corrections *D* of its four planes lie at -t-1, -t, t and t+1, and how
-many lie within t. It fails when a frame of the packets run misses one of
-the four values, and when a threshold of 15 left over from before the
-reset would not change the output of the last reset segment (the first
-changed word is 742, the first word of the added frame). The counts below
-were printed by ``python3 model/gen_cases.py --search 5x1`` at commit
-58967a6. Frames are numbered from 0 in each run.
+many lie within t. It fails in four cases:
 
-=======  =====  ===  ======  ====  ===  ====  =========
-Run      Frame  t    -t-1    -t    t    t+1   Within t
-=======  =====  ===  ======  ====  ===  ====  =========
-packets  3      1    15      18    17   15    53 of 192
-packets  4      1    2       8     9    2     42 of 192
-packets  5      7    6       4     3    5     100 of 192
-packets  6      7    1       2     1    2     69 of 192
-packets  7      15   1       4     3    5     120 of 192
-packets  8      15   8       3     3    1     144 of 192
-packets  9      1    4       8     5    5     20 of 96
-packets  10     15   4       3     1    2     100 of 192
-packets  11     3    7       2     15   10    68 of 192
-random   9      13   1       0     1    0     27 of 32
-random   10     5    0       3     3    4     67 of 72
-random   11     4    3       4     3    8     44 of 96
-=======  =====  ===  ======  ====  ===  ====  =========
+- a frame of the packets run before the ramps misses one of the four
+  values;
+- a ramp at *t* = 15 gives the same output words as that ramp at *t* = 0;
+- a threshold of 15 left over from before a reset would not change the
+  expected words of segment 5, 6 or 8 of the reset run (first changed
+  words 742, 0 and 1);
+- the header of segment 7, kept across its reset, would not change the
+  expected words of segment 8.
+
+The ramp check was seen to fail with the *t* = 15 payloads replaced by
+0x0010, and with a model whose configuration copy leaves out *t*. The last
+check was seen to fail with the header of segment 7 given ``in_eol``. The
+counts below were printed by the generator of eco/coring.patch
+(``python3 model/gen_cases.py --search 5x1``). Frames are numbered from 0
+in each run, and in each segment of the reset run.
+
+=============  =====  ===  ======  ====  ===  ====  =========
+Run            Frame  t    -t-1    -t    t    t+1   Within t
+=============  =====  ===  ======  ====  ===  ====  =========
+packets        3      1    15      18    17   15    53 of 192
+packets        4      1    2       8     9    2     42 of 192
+packets        5      7    6       4     3    5     100 of 192
+packets        6      7    1       2     1    2     69 of 192
+packets        7      15   1       4     3    5     120 of 192
+packets        8      15   8       3     3    1     144 of 192
+packets        9      1    4       8     5    5     20 of 96
+packets        10     15   4       3     1    2     100 of 192
+packets        11     3    7       2     15   10    68 of 192
+packets        13     15   0       16    0    0     128 of 128
+packets        14     8    0       0     0    0     96 of 128
+packets        16     15   16      0     16   0     112 of 128
+packets        17     8    0       0     16   0     96 of 128
+packets        19     15   0       0     0    16    96 of 128
+packets        20     8    0       0     16   0     96 of 128
+random         9      13   1       0     1    0     27 of 32
+random         10     5    0       3     3    4     67 of 72
+random         11     4    3       4     3    8     44 of 96
+reset, seg. 5  3      15   32      0     32   0     224 of 256
+=============  =====  ===  ======  ====  ===  ====  =========
 
 Frames 3 to 8 are the threshold sweep, frame 9 is the frame ended by the
 threshold packet, frame 10 follows the header alone and frame 11 the long
-payload. Frame 12 of the packets run is at *t* = 0 and is not listed.
+payload. Frame 12 of the packets run is at *t* = 0, and frames 13 to 21
+are the ramps of slopes 13, 14 and 15 at *t* = 15, 8 and 0.
 
-The results of ``make bench-rtl`` at commit 58967a6, on the RTL of release
-1.0, are given below. Every run without a frame at *t* above 0 passes, and
-the runs with one fail on the words of the first cored frame, so the cases
-see the change. The reset run writes *t* = 15 but uses it on no frame, and
-passes.
+The cases of eco/coring.patch pass all twelve runs of ``make bench-rtl``
+on the RTL of eco/coring.patch, in 30 to 38 s on 2 threads. The packets
+run takes 42,327 cycles against 28,200 without the ramps. Their results on
+the RTL of release 1.0 are given below. Every run without a checked frame
+at *t* above 0 passes, and the runs with one fail on the words of the first
+cored frame, so the cases see the change.
 
 =================  ======  =================================================
 Run                Result  First mismatch
@@ -244,12 +303,25 @@ packets            FAIL    Output word 2005 (frame 3, *t* = 1, raw row 0,
 random, seed 1     FAIL    Output word 3373 (frame 9, *t* = 13, first word):
                            0xCEF against 0xCE6
 random, seed 2     FAIL    As seed 1
-Other nine runs    PASS
+reset              FAIL    Output word 1254 of segment 5 (first word of the
+                           ramp at *t* = 15): 0x3F7 against 0x3E8
+Other eight runs   PASS
 =================  ======  =================================================
 
-The same streams, with expected words made by the model with *t* forced to
-0, pass all twelve runs on the RTL of release 1.0. The traffic, bursts and
-resets of the new cases therefore need nothing of the RTL but coring.
+The packets run stops at 100 errors, before its ramps. With that limit
+raised in a local copy of the testbench, release 1.0 mismatches exactly the
+samples of the ramp table above (352, 256, 288, 256, 256 and 256 words at
+*t* = 15 and 8) and no word of the ramps at *t* = 0. The same streams, with
+expected words made by the model with *t* forced to 0, pass all twelve runs
+on the RTL of release 1.0. The traffic, bursts and resets of the new cases
+therefore need nothing of the RTL but coring.
+
+Two faulty copies of the RTL of eco/coring.patch show that the reset cases
+see a threshold or a packet state that survives a reset. A copy whose
+``coring_q`` keeps its value through the core reset fails the reset run at
+output word 1 of segment 6, and a copy whose input parser stays in its
+own-packet state through reset loses the word 0x000F at output word 0 of
+segment 8.
 
 4. Figures
 ==========
@@ -342,6 +414,41 @@ Mutant    Change                              Status
 ========  ==================================  ================================================
 
 Run so-final measured 99.6% of lines and 98.4% of branches.
+
+The sign-off of the ECO (configuration ``hazelton_nr_eco1``) drew 54
+mutants on the RTL of eco/coring.patch. It caught 44, judged 3 equivalent,
+set 1 aside and left 6 alive. Four of the survivors (90, 94, 96 and 98) are
+the kinds of mutants 90, 94, 96 and 99 of run so-rec4 in the first table,
+and were not applied again. The two new survivors were applied by hand to
+copies of the RTL of eco/coring.patch, and ``make bench-rtl`` was run on
+each copy with the cases of eco/coring.patch. The results are given below.
+
+========  ==================================  ================================  ============
+Mutant    Change                              What sees it                      Runs failed
+========  ==================================  ================================  ============
+21        Bit 7 of slot 3 of                  Nothing, equivalent at the ports  0 of 12
+          ``correction_collect`` inverted at
+          every take into slots 0 to 2
+22        Bit 6 of the select of the second   Four-state run, unknown output    11 of 12
+          lower correction inverted, so the   word (first at word 58 to 1026)
+          select reads past the end
+========  ==================================  ================================  ============
+
+Mutant 22 is of the kind of mutant 18 of so-rec4, and again only the idle
+run passes. Its one frame has a single coarse row per plane, so no lower
+correction row is read.
+
+Mutant 21 cannot change a port. Slot 3 of ``correction_collect`` reaches
+the detail macros only in a word closed by ``result_last`` after slots 0
+and 1, which ends each coarse row when the stripe width is 4 mod 8. A word
+that fills slot 3 takes that sample from the writer input directly. The
+merge selects slot 3 only for sample 4k + 3 of a row (the first correction
+at raw columns 5 and 7 of each 8, the second at column 3). In a row that
+ends with a short word that sample does not exist, and the second
+correction of raw columns W - 2 and W - 1 is replaced by the first
+(``release_right``), so the changed bit is written but never selected. In
+the borders run 6 correction words of the 20-column frame differ from
+those of the RTL in that bit, and every output word matches.
 
 The RTL was written so that every value is defined. The reference of the
 equivalence checker had named nine reads that can pass the end of a
