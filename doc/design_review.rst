@@ -234,8 +234,9 @@ CR-1    At *t* = 15 a correction of 5 is    High      ``hnr_detail_rows`` compar
         not cored. The planned compare                ``$signed(result_correction)``      to 11: *D* at
         ``D >= -t && D <= t`` mixes the               with ``$signed({1'b0, coring})``.   -t-1, -t, t and
         unsigned port and the unsigned                At *t* = 15 it zeroes -15 and 15    t+1 in every
-        threshold, so it is evaluated                 and passes -16 and 16.              frame), random
-        unsigned and holds only for *D* =                                                 (frames 9 to 11)
+        threshold, so it is evaluated                 and passes -16 and 16.              frame, and the
+        unsigned and holds only for *D* =                                                 ramp frames),
+                                                                                          random
         0. Release 1.0's cases pass with
         the fault, since they use *t* = 0.
 CR-2    [CORING 0x000F][frame B] right      Medium    The rule is stated in stream        packets (a CORING
@@ -272,9 +273,7 @@ written. A header alone, a payload of 70 words, a CORING header followed by
 another packet, CORING packets for other targets, values with bits 15:4
 set, a reset around the payload and the throughput were also found sound.
 
-The reviewer proposed two tests that the cases do not hold: ramp frames
-of slopes 13, 14 and 15, which give every value from -16 to 16 in one
-frame, and a reset between a CORING header and its payload. The
-threshold-side counts of the packets run cover the first purpose. The
-second is listed as a weakness of the bench (Hazelton-NR verification,
-section 3.1).
+The reviewer also proposed ramp frames of slopes 13, 14 and 15, which give
+every value from -16 to 16 in one frame, and a reset between a CORING
+header and its payload. Both are now cases of the packets and reset runs
+(Hazelton-NR verification, section 3.1).

@@ -52,6 +52,12 @@ because the ISP's own derate scales them again when it times the model.
 ``make view-check`` compares each model with the routed netlist and its
 parasitics at the same corner (table 11.2).
 
+Release 1.1 is built as an ECO on release 1.0's routed block (section 12).
+``make eco1-views`` builds its views into ``build/hazelton_nr_eco1/views/``,
+and ``make eco1-release-views`` commits its abstract and timing models in
+``views/eco1/``, apart from those of release 1.0. Its own sign-off
+configuration holds them to the rebuilt ones.
+
 3. Placement
 ============
 
@@ -377,3 +383,64 @@ Clock tree, min / max      233.8 / 294.2      176.4 / 217.1      143.7 / 176.0
 =========================  =================  =================  =================
 
 ``scan_en`` has no arc in the models, because ``func`` holds it low.
+
+11.3 Timing models of release 1.1
+---------------------------------
+
+The arcs of the release 1.1 models are listed below in the form of table
+11.2, as ``make eco1-view-check`` prints them for the ECO's layout of
+commit 9743752.
+
+=========================  =================  =================  =================
+Arc (ps), release 1.1      SS                 TT                 FF
+=========================  =================  =================  =================
+Input stream setup         130.5 / 125.0      64.1 / 59.4        29.5 / 25.4
+Input stream hold          167.1 / 183.5      132.9 / 143.8      115.5 / 123.5
+``out_ready`` setup        143.2 / 137.2      97.1 / 93.0        72.9 / 70.1
+``out_ready`` hold         185.1 / 170.4      139.1 / 127.4      112.2 / 106.3
+``rst_n`` setup            -94.3 / -107.6     -83.5 / -90.6      -75.6 / -81.6
+``rst_n`` hold             168.9 / 186.3      134.8 / 147.4      115.9 / 122.4
+``scan_in`` setup          -57.0 / -65.8      -57.9 / -63.2      -59.8 / -60.2
+``scan_in`` hold           184.8 / 196.1      143.6 / 156.6      126.1 / 136.6
+``in_ready`` late          555.7 / 563.2      405.4 / 408.5      318.9 / 319.0
+``in_ready`` early         473.2 / 469.4      337.5 / 336.4      260.4 / 260.4
+Output stream late         570.8 / 565.4      405.8 / 405.0      311.7 / 312.8
+Output stream early        470.1 / 462.3      336.6 / 337.0      261.9 / 264.3
+``scan_out`` late          583.4 / 606.8      415.7 / 423.9      318.2 / 320.8
+``scan_out`` early         386.6 / 391.6      277.7 / 279.3      215.0 / 215.4
+Clock tree, min / max      235.2 / 296.2      178.6 / 219.6      144.9 / 176.8
+=========================  =================  =================  =================
+
+12. Release 1.1
+===============
+
+Release 1.1 adds configuration field 0x04, ``CORING``, whose threshold *t*
+(bits 3:0 of its one payload word, reset 0) replaces every coarse
+correction from -*t* to *t* by 0 (Hazelton-NR interface, sections 3.3 and
+4.3). With *t* at 0, or with no CORING packet, the output equals that of
+release 1.0 for every input stream. Release 1.0 consumes field 0x04 and
+ignores it. Nothing else of the function changes.
+
+The block was changed as an ECO on release 1.0's routed database, so its
+outline, pins, pin order, placement of every cell that it kept and clock
+tree are those of release 1.0, as sign-off's frozen check confirms. The
+differences that the integrators see are listed below.
+
+=====================  ========================================================
+Item                   Release 1.1 against release 1.0
+=====================  ========================================================
+LEF                    Identical, byte for byte
+Ports and pins         Unchanged
+Timing models          New models (``views/eco1/``). The arcs of table 11.3
+                       lie within 3.0 ps of those of table 11.2 at every
+                       corner. Checked against the release 1.1 block, the
+                       release 1.0 models miss by up to 7.6 ps on single
+                       pins at SS (early clock-to-output of the output
+                       stream), so release 1.1 must be timed with its own
+                       models.
+Clock insertion, SS    312.2 ps max, 47.5 ps skew (310.1 and 47.1 before)
+Scan chains            Five more flops: 5 chains of 892, 9 of 893, one of
+                       894 and one of 895
+Power                  Ratios unchanged: idle 7.9%, half load 68.7%
+=====================  ========================================================
+
