@@ -92,12 +92,13 @@ eco_moved $start_places "routing"
 # size the new cells only. A hold miss gets one buffer ahead of its end
 # pin, since repair_timing -hold also pads ends across the whole block
 # that meet hold narrowly.
-proc eco_hold_buffers {margin master} {
+proc eco_hold_buffers {margin master {only {}}} {
     set pins {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 \
                           -endpoint_path_count 1 -sort_by_slack] {
         set pin [$path_end endpoint]
         if {[$pin is_top_level_port]} continue
+        if {$only ne {} && ![dict exists $only [string map {\\ {}} [get_full_name [$pin instance]]]]} continue
         lappend pins [get_full_name $pin]
     }
     foreach pin [lsort -unique $pins] {
@@ -114,9 +115,38 @@ foreach inst $eco_added {
     dict set new_cells [$inst getName] 1
 }
 set hold_master BUFx2_ASAP7_75t_R
+
+# Sign-off read the scan links into the new registers 3.2 ps below this
+# stage's timing (run record eco1), so the registers that the ECO added,
+# changed or stitched get a wider hold margin than the rest
+set register_hold_margin 6
+set eco_registers {}
+foreach flop $eco_flops {
+    dict set eco_registers [lindex $flop 0] 1
+}
+foreach edit $eco_pins {
+    dict set eco_registers [lindex $edit 0] 1
+}
+foreach entry $eco_stitched {
+    dict set eco_registers [string map {\\ {}} [lindex $entry 1]] 1
+}
+
+proc eco_register_hold_misses {margin registers} {
+    set misses 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 \
+                          -endpoint_path_count 1] {
+        set pin [$path_end endpoint]
+        if {![$pin is_top_level_port] && [dict exists $registers [string map {\\ {}} [get_full_name [$pin instance]]]]} {
+            incr misses
+        }
+    }
+    return $misses
+}
+
 set eco_round 0
 while {$eco_round < $eco_rounds
-       && ([sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin)} {
+       && ([sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin
+           || [eco_register_hold_misses $register_hold_margin $eco_registers])} {
     puts [format "eco round %d: setup %.1f ps, hold %.1f ps" $eco_round [sta::worst_slack -max] [sta::worst_slack -min]]
     set start_cells {}
     set known $new_cells
@@ -134,7 +164,8 @@ while {$eco_round < $eco_rounds
         unset_dont_touch [get_cells $start_cells]
         eco_restore $start_places [eco_moved $start_places "setup repair"]
     }
-    puts "eco round $eco_round: [eco_hold_buffers $eco_hold_margin $hold_master] hold buffers"
+    puts "eco round $eco_round: [eco_hold_buffers $eco_hold_margin $hold_master] hold buffers,\
+          [eco_hold_buffers $register_hold_margin $hold_master $eco_registers] at the ECO's registers"
     foreach inst [$block getInsts] {
         if {![dict exists $known [$inst getName]]} {
             dict set new_cells [$inst getName] 1
