@@ -389,24 +389,24 @@ Clock tree, min / max      233.8 / 294.2      176.4 / 217.1      143.7 / 176.0
 
 The arcs of the release 1.1 models are listed below in the form of table
 11.2, as ``make eco1-view-check`` prints them for the ECO's layout of
-commit 9743752.
+commit a3a4e46.
 
 =========================  =================  =================  =================
 Arc (ps), release 1.1      SS                 TT                 FF
 =========================  =================  =================  =================
 Input stream setup         130.5 / 125.0      64.1 / 59.4        29.5 / 25.4
-Input stream hold          167.1 / 183.5      132.9 / 143.8      115.5 / 123.5
-``out_ready`` setup        143.2 / 137.2      97.1 / 93.0        72.9 / 70.1
-``out_ready`` hold         185.1 / 170.4      139.1 / 127.4      112.2 / 106.3
-``rst_n`` setup            -94.3 / -107.6     -83.5 / -90.6      -75.6 / -81.6
-``rst_n`` hold             168.9 / 186.3      134.8 / 147.4      115.9 / 122.4
+Input stream hold          167.1 / 183.5      132.8 / 143.8      115.5 / 123.5
+``out_ready`` setup        143.2 / 137.2      97.0 / 93.0        72.9 / 70.1
+``out_ready`` hold         185.1 / 170.3      139.1 / 127.3      112.2 / 106.3
+``rst_n`` setup            -94.3 / -107.6     -83.5 / -90.6      -75.5 / -81.6
+``rst_n`` hold             168.8 / 186.2      134.8 / 147.4      115.9 / 122.4
 ``scan_in`` setup          -57.0 / -65.8      -57.9 / -63.2      -59.8 / -60.2
 ``scan_in`` hold           184.8 / 196.1      143.6 / 156.6      126.1 / 136.6
 ``in_ready`` late          555.7 / 563.2      405.4 / 408.5      318.9 / 319.0
 ``in_ready`` early         473.2 / 469.4      337.5 / 336.4      260.4 / 260.4
 Output stream late         570.8 / 565.4      405.8 / 405.0      311.7 / 312.8
-Output stream early        470.1 / 462.3      336.6 / 337.0      261.9 / 264.3
-``scan_out`` late          583.4 / 606.8      415.7 / 423.9      318.2 / 320.8
+Output stream early        470.1 / 462.2      336.6 / 337.0      261.9 / 264.3
+``scan_out`` late          583.4 / 606.8      415.7 / 423.9      318.1 / 320.8
 ``scan_out`` early         386.6 / 391.6      277.7 / 279.3      215.0 / 215.4
 Clock tree, min / max      235.2 / 296.2      178.6 / 219.6      144.9 / 176.8
 =========================  =================  =================  =================

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: eco1 eco1-tree eco1-synth eco1-edits eco1-layout eco1-gds eco1-views eco1-release-views \
-        eco1-equivalence eco1-view-check eco1-function eco1-ci eco1-bench-rtl eco1-signoff
+        eco1-equivalence eco1-view-check eco1-function eco1-ci eco1-bench-rtl eco1-signoff eco1-picture
 
 ECO1       := $(DESIGN)_eco1
 ECO1_BUILD := build/$(ECO1)
@@ -189,3 +189,9 @@ eco1-signoff:
 	exit $$status
 
 eco1: eco1-signoff
+
+# Picture of the ECO's routed block for the README
+eco1-picture: $(ECO1_FINAL)
+	PICTURE_DEF=$(ECO1_FINAL) PICTURE_PNG=$(ECO1_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -no_splash -exit flow/lib/view.tcl 2>&1 | tee $(ECO1_BUILD)/logs/view_final.log
+	convert $(ECO1_BUILD)/final.png -resize 600x doc/images/hazelton_nr_eco1_routed.png

@@ -31,3 +31,9 @@ so-final,c28622a,5x1,sign-off,23.3,,3.1,0,0,65232,10648.9,55.6,SIGNOFF PASS in b
 so-release,c28622a,5x1,sign-off --release,23.3,,3.1,0,0,65232,,,SIGNOFF PASS with the release bars (30 checks)
 so-drc-final2,c28622a,5x1,sign-off drc seed 2,,,,,0,,,,69 other windows of 345; 0 violations
 so-drc-final3,c28622a,5x1,sign-off drc seed 3,,,,,0,,,,69 other windows of 345; 0 violations
+eco1-layout,a3a4e46,5x1,ECO on release 1.0's routed database,19.3,,5.0,0,0,65289,10655.9,55.64,stage's own timing; 104 changed and 5 new registers; 218 cells added and 161 removed; one repair round
+so-eco-t1,7ba48a6,5x1,sign-off ECO trial,23.8,,2.8,0,0,65287,10655.9,,SIGNOFF FAIL: power and ir (workload named without the copy's cases); parasitics (17 nets of the new registers); record (no row yet)
+so-eco-t2,592bd99,5x1,sign-off ECO parasitics power ir frozen,,,,0,,,,,parasitics power ir frozen pass after escaping the new register names
+so-eco-final,9743752,5x1,sign-off ECO --record,23.8,,0.4,0,0,65287,10655.9,,SIGNOFF PASS (30 checks); hold +0.4 ps on the new scan link into coring_q[0]
+so-eco-slack,a3a4e46,5x1,sign-off ECO slack parasitics,23.8,,4.4,0,,,,,hold margin of 6 ps at the ECO's registers; two hold buffers
+so-eco-final2,a3a4e46,5x1,sign-off ECO --record,23.8,,4.4,0,0,65289,10655.9,55.64,SIGNOFF PASS (30 checks); 0 moved; 218 added; 565 nets rerouted

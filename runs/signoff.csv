@@ -21,3 +21,25 @@ hazelton_nr,setup_slack_ns,0.02332
 hazelton_nr,synth_cells,56902
 hazelton_nr,timed_endpoints,73910
 hazelton_nr,wire_length_um,395411
+hazelton_nr_eco1,bench_cycles_per_kpixel,1268
+hazelton_nr_eco1,bench_flush_cycles,8919
+hazelton_nr_eco1,bench_half_end_ns,20538
+hazelton_nr_eco1,bench_half_start_ns,13200
+hazelton_nr_eco1,bench_idle_end_ns,3568
+hazelton_nr_eco1,bench_idle_start_ns,897
+hazelton_nr_eco1,bench_quarter_end_ns,25592
+hazelton_nr_eco1,bench_quarter_start_ns,16451
+hazelton_nr_eco1,bench_workload_end_ns,17282
+hazelton_nr_eco1,bench_workload_start_ns,8039
+hazelton_nr_eco1,cell_area_um2,10655.9
+hazelton_nr_eco1,core_area_um2,31775.3
+hazelton_nr_eco1,die_area_um2,33367.7
+hazelton_nr_eco1,excepted_endpoints,0
+hazelton_nr_eco1,exceptions,1
+hazelton_nr_eco1,hold_slack_ns,0.004363
+hazelton_nr_eco1,period_ns,0.889
+hazelton_nr_eco1,power_mw,75.3295
+hazelton_nr_eco1,setup_slack_ns,0.023804
+hazelton_nr_eco1,synth_cells,57072
+hazelton_nr_eco1,timed_endpoints,73935
+hazelton_nr_eco1,wire_length_um,398373

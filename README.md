@@ -27,6 +27,48 @@ abstract LEF and the Liberty models at SS, TT and FF are committed in
 and SDC are rebuilt by make. `doc/integration.rst` is the datasheet for
 the ISP integrators.
 
+## Release 1.1
+
+Release 1.1 adds the coring threshold of configuration field 0x04 (`CORING`,
+bits 3:0, reset 0), which replaces every coarse correction from -*t* to *t*
+by 0 before the expansion (interface, sections 3.3 and 4.3). With *t* at 0
+the output is bit-identical to release 1.0. It is built as ECO 1 on release
+1.0's routed database: the RTL, model, generator, testbench and cases are
+the patch `eco/coring.patch`, which make applies to a copy of the tree, and
+the layout is the scripted stage `flow/lib/eco_layout.tcl`, which reads
+release 1.0's database and writes its own in `build/hazelton_nr_eco1/`
+(run record eco1). Release 1.0 is still rebuilt and signed off unchanged.
+Its views are committed in `views/eco1/`; the LEF is identical to release
+1.0's, and the timing models differ by up to 3.0 ps (integration notes,
+section 12).
+
+![Routed layout of release 1.1](doc/images/hazelton_nr_eco1_routed.png)
+
+`signoff run signoff/hazelton_nr_eco1.toml` gives **SIGNOFF PASS** on the
+ECO's layout of commit a3a4e46 (run so-eco-final2, recorded in
+`runs/signoff.csv`), in both modes at SS, TT and FF, with the same locked
+limits, its `[frozen]` table and its own goals. The figures below come from
+that layout; release 1.0's are in the next section.
+
+| Target | Release 1.0 (c28622a) | Release 1.1 (a3a4e46) | Source |
+|---|---|---|---|
+| Setup slack, SS | +23.3 ps | +23.8 ps | sign-off so-final, so-eco-final2 |
+| Hold slack, FF | +3.1 ps | +4.4 ps | sign-off so-final, so-eco-final2 |
+| Cells moved, added, removed, resized | - | 0, 218, 161, 0 (ceilings 0, 311) | sign-off so-eco-final2 |
+| Nets rerouted | - | 565 (ceiling 1,416) | sign-off so-eco-final2 |
+| Idle, half load, 2 of 5 | 7.9%, 68.7%, 57.4% | 7.9%, 68.7%, 57.4% | `make power` |
+| Full load | 28.841 mW | 28.871 mW | `make power` |
+| Clock insertion / skew at SS | 310.1 / 47.1 ps | 312.2 / 47.5 ps | `make metrics` |
+| SLVT share | 5.44% | 5.45% | `make metrics` |
+| Utilization, start / routed | 53.16% / 55.61% | 53.16% / 55.64% | `make metrics` |
+| Throughput | 1,268 cycles per 1,000 pixels | 1,268 | sign-off bench |
+| Scan | 16 of 16 chains | 16 of 16 (five flops added) | `make scan-shift` |
+| Reset | 5 of 5 outputs known | 5 of 5 | `make reset-xcheck` |
+| Equivalence of the routed netlist | proven against the RTL | proven against the patched RTL | `make equivalence` |
+| Timing models | within 2 ps | within 2 ps | `make view-check`, `make eco1-view-check` |
+
+Half-load power stays in `signoff/pending` at 68.7% for both releases.
+
 ## Targets and results
 
 All figures come from the layout of commit c28622a and the runs named in
@@ -80,7 +122,10 @@ from synthesis through scan, floorplan, power grid, placement, clock tree,
 routing and the routed-repair stage to the GDS, the hand-off views and
 their check, the equivalence proofs of every netlist, the full sign-off,
 and the project's checks of scan, reset, power, SLVT share, clock tree and
-utilization.
+utilization. Release 1.1 (ECO 1): the change reviewed before its RTL
+(design review, section 5) and specified in place, its patch, the ECO stage
+on release 1.0's database, its views, its equivalence proof, its own
+sign-off (SIGNOFF PASS) and the same project checks on its layout.
 
 Open:
 
@@ -101,6 +146,14 @@ Open:
 - Sign-off compiles the testbench without assertions. The RTL's own
   assertions and the gating checks run in `make bench-rtl`, on the RTL
   only.
+- Release 1.1: sign-off's mutant draw on the patched RTL leaves six
+  survivors. Survivor 22 is seen by the four-state runs, 21 is equivalent
+  at the ports, and 90, 94, 96 and 98 are the kinds of release 1.0's table
+  (verification, section 5). The cause of a 44 ps setup loss on the
+  `out_ready` path after the ECO's routing, which repair recovered, was not
+  found (run record eco1). Release 1.0's timing models miss the release 1.1
+  block by up to 7.6 ps on single pins, so the two releases must be timed
+  with their own models.
 
 ## Use
 
@@ -112,7 +165,11 @@ Open:
     make views       # hand-off views: LEF, Liberty at SS, TT and FF, SDC by mode, netlist, SPEF, GDS
     make release-views  # copy the rebuilt LEF and Liberty into views/, which sign-off holds to them
     make view-check  # each corner's Liberty against the routed netlist's port timing
-    make signoff     # everything from a clean checkout: GDS, views, full sign-off, own checks
+    make signoff     # everything from a clean checkout: GDS, views, full sign-off, own checks, then ECO 1
+    make eco1-tree   # release 1.1: the patch applied to a copy of the tree
+    make eco1-gds eco1-views   # ECO 1 on release 1.0's routed database, its GDS and views
+    make eco1-signoff          # ECO 1's views, sign-off and own checks
+    make eco1-ci     # ECO 1's lock, design and bench checks, as CI runs them
     make power       # idle, half-load and 2-of-5 power ratios at TT on the routed netlist
     make metrics     # SLVT share, clock insertion and skew at each corner, utilization
     make scan-shift  # shift through every chain of the latest netlist
@@ -150,5 +207,6 @@ platform comes from the installed flow scripts (`$FLOW_HOME/platforms/asap7`).
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `views/` | released abstract and timing models, rebuilt by `make views` |
+| `views/` | released abstract and timing models, rebuilt by `make views`; release 1.1's in `views/eco1/` |
+| `eco/` | the patch of release 1.1 (ECO 1) |
 | `runs/` | table of runs, sign-off record and records of the runs that decided something |
