@@ -494,6 +494,17 @@ a layout with cells moved to SLVT past 25%, the clock script on a layout
 without the clock net and with a macro buffer moved to the far corner, and
 the utilization script on a different outline.
 
+The same checks ran on the ECO's layout of commit a3a4e46 (release 1.1),
+with the ECO's own targets of mk/eco1.mk: 16 of 16 chains (1,151 cycles at
+10 ns), 5 of 5 outputs known on the patched RTL and the routed netlist, the
+three models within 0.95 ps, and the power and clock figures of run record
+eco1. ``make eco1-bench-rtl`` runs the twelve runs on the patched RTL in
+four states, 12 of 12 passing. The ECO's own scripts were seen to fail on a
+bad input too: the edit script on a routed netlist with one register taken
+out and on a netlist whose cells lack a LEF, the writer of the copy's
+design description on a copy without its RTL, and the view check on
+release 1.0's models against the ECO's block (up to 7.6 ps apart).
+
 Known weaknesses of these checks:
 
 - The equivalence check of sign-off leaves the squares of the lanes'
@@ -595,3 +606,9 @@ Each change was seen to fail on a bad input:
 - A draft of the job that named the fill and decap cells as ignored,
   instead of removing them, was refused at once, because the job lets no
   cell be dropped unseen.
+
+Release 1.1 is proven in the same way. ``make eco1-equivalence`` takes the
+reference from the patched copy of the RTL and proves the ECO's routed
+netlist of commit a3a4e46 against it: 1,818 of 1,818 points in 29 s. The
+same netlist against release 1.0's RTL fails (exit code 2, no point
+compared), since its collector registers take the cored corrections.
