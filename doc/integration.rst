@@ -344,7 +344,7 @@ Idle                            2.289 mW, 7.9% of full load, idle   c28622a, ``m
 Half load                       19.823 mW, 68.7% (bound 66.3%),     c28622a, ``make power``
                                 half run, window 13,200 to
                                 20,538 ns
-2 of 5 (check)                  16.567 mW, 57.4% (floor 54.0%),     c28622a, ``make power``
+2 of 5 (check)                  16.567 mW, 57.4% (floor 54.6%),     c28622a, ``make power``
                                 quarter run, window 16,451 to
                                 25,592 ns
 Macros, all ten                 31.6 mW at their Liberty figures,   c28622a, ``make power``

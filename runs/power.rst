@@ -129,6 +129,8 @@ open in every frame cycle (mainly the control unit's frame gate, whose
 registers load on the slot choice itself) and 0.52 mW in the 239 flops on
 the free clock, whose enables toggle at half load and not at full load.
 
-The bound column of ``make power`` gives the DR-3 form, 62.5% + 0.375 x
+The bound column of ``make power`` gave the DR-3 form, 62.5% + 0.375 x
 idle, which leaves out the edge pushes and is therefore 0.9 points lower
-than the bound of section 12.2 for this window.
+than the bound of section 12.2 for this window. Since commit 4f19f80 the
+script prints the bound of section 12.2, 63.4% + 0.366 x idle (66.3% here),
+and the floor at 2 of 5, 50.7% + 0.493 x idle (54.6%).

@@ -84,7 +84,7 @@ the macros rest on the macro's typical-only Liberty view and are estimates.
 | Clock skew at SS | at most 80 ps (aim 60) | 47.1 ps (TT 31.4, FF 25.9) | `make metrics` |
 | Idle power | at most 15% of full load (aim 5%) | 7.9% (2.29 of 28.84 mW at TT) | `make power` |
 | Half-load power | at most 60% of full load | **68.7%, missed**; bound 66.3% (specification, section 12.2) | `make power` |
-| 2-of-5 power (gating check) | floor 54.0% | 57.4% | `make power` |
+| 2-of-5 power (gating check) | floor 54.6% (specification, section 12.2) | 57.4% | `make power` |
 | SLVT share | at most 25% of cells | 5.4% (3,551 of 65,232 logic cells) | `make metrics` |
 | Static IR drop | at most 3% per rail | 0.53% (worst rail), with the M9 pins as ideal sources | sign-off so-final |
 | Throughput | at most 1,270 cycles per 1,000 pixels | 1,268 | sign-off so-final, workload run |
