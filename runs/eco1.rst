@@ -194,6 +194,13 @@ of 894 and one of 895 flops. Half-load power stays pending at 68.7% for
 both releases, against the bound of 66.3% of the specification (section
 12.2).
 
+The models of release 1.0, checked against the release 1.1 block by the
+view check, miss by up to 7.6 ps at SS, on the early clock-to-output of
+``out_data[15]``. Neither the output net of its register nor its clock
+nets were rerouted. Their extracted load rose by 1.0 fF and the clock
+arrival by 1.9 ps, which points at the coupling to rerouted neighbouring
+wires. This was not traced further.
+
 6. What was not run
 ===================
 

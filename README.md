@@ -153,7 +153,10 @@ Open:
   `out_ready` path after the ECO's routing, which repair recovered, was not
   found (run record eco1). Release 1.0's timing models miss the release 1.1
   block by up to 7.6 ps on single pins, so the two releases must be timed
-  with their own models.
+  with their own models. On the worst pin, `out_data[15]`, neither the
+  register's output net nor its clock nets were rerouted, but their
+  extracted load and arrival grew (1.0 fF, 1.9 ps), which points at the
+  coupling to rerouted neighbours; this was not traced further.
 
 ## Use
 
