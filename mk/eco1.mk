@@ -5,14 +5,16 @@
 .PHONY: eco1 eco1-tree eco1-synth eco1-edits eco1-layout eco1-gds eco1-views eco1-release-views \
         eco1-equivalence eco1-view-check eco1-function eco1-ci eco1-bench-rtl eco1-signoff eco1-picture
 
-ECO1       := $(DESIGN)_eco1
-ECO1_BUILD := build/$(ECO1)
-ECO1_TREE  := $(ECO1_BUILD)/tree
-ECO1_PATCH := eco/coring.patch
-ECO1_RTL   := $(patsubst rtl/%,$(ECO1_TREE)/rtl/%,$(RTL))
-ECO1_FINAL := $(ECO1_BUILD)/final.def
-ECO1_VIEWS := $(ECO1_BUILD)/views
-ECO1_STAMP := $(ECO1_BUILD)/stamps
+ECO1         := $(DESIGN)_eco1
+ECO1_BUILD   := build/$(ECO1)
+ECO1_TREE    := $(ECO1_BUILD)/tree
+ECO1_PATCH   := eco/coring.patch
+ECO1_RTL     := $(patsubst rtl/%,$(ECO1_TREE)/rtl/%,$(RTL))
+ECO1_FINAL   := $(ECO1_BUILD)/final.def
+ECO1_NETLIST := $(ECO1_BUILD)/synth/$(DESIGN).v
+ECO1_EDITS   := $(ECO1_BUILD)/eco/edits.tcl
+ECO1_VIEWS   := $(ECO1_BUILD)/views
+ECO1_STAMP   := $(ECO1_BUILD)/stamps
 
 # ----------------------------------------------------------------------------
 # Patched tree
@@ -43,7 +45,6 @@ eco1-tree: $(ECO1_BUILD)/design.json
 # ----------------------------------------------------------------------------
 
 # The patched RTL with the frozen design's synthesis script and settings
-ECO1_NETLIST := $(ECO1_BUILD)/synth/$(DESIGN).v
 
 # Each stage runs again when the content of its inputs changes
 ECO1_INPUTS_synth  = $(ECO1_RTL) $(SDC) $(SETUP) tools/synth.tcl tools/tools.mk
@@ -71,8 +72,6 @@ ECO1_LEFS := $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_PLATFOR
              $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 ECO1_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
                  $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
-ECO1_EDITS := $(ECO1_BUILD)/eco/edits.tcl
-
 $(ECO1_EDITS): $(ECO1_STAMP)/edits.hash
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --frozen $(NETLIST) --patched $(ECO1_NETLIST) --routed $(FINAL:.def=.v) \
