@@ -37,3 +37,6 @@ so-eco-t2,592bd99,5x1,sign-off ECO parasitics power ir frozen,,,,0,,,,,parasitic
 so-eco-final,9743752,5x1,sign-off ECO --record,23.8,,0.4,0,0,65287,10655.9,,SIGNOFF PASS (30 checks); hold +0.4 ps on the new scan link into coring_q[0]
 so-eco-slack,a3a4e46,5x1,sign-off ECO slack parasitics,23.8,,4.4,0,,,,,hold margin of 6 ps at the ECO's registers; two hold buffers
 so-eco-final2,a3a4e46,5x1,sign-off ECO --record,23.8,,4.4,0,0,65289,10655.9,55.64,SIGNOFF PASS (30 checks); 0 moved; 218 added; 565 nets rerouted
+so-eco-release,a3a4e46,5x1,sign-off ECO --release,23.8,,4.4,0,0,65289,10655.9,55.64,SIGNOFF PASS with the release bars (31 checks)
+clone-1.0,79d80a6,5x1,make signoff in a clean clone,23.3,,3.1,0,0,65232,,55.61,release 1.0 SIGNOFF PASS (29 checks); stopped at the ECO's layout hash (fixed in 0c27766)
+clone-eco1,0c27766,5x1,make eco1-signoff in the same clone,23.8,,4.4,0,0,65289,10655.9,55.64,SIGNOFF PASS (30 checks); DEF and netlist equal to the main build; exit 1 only for the half-load miss

@@ -179,7 +179,7 @@ Open:
     make reset-xcheck NETLIST=build/hazelton_nr/final.v   # control outputs known after reset
     python3 model/gen_cases.py   # regenerate tests/cases from the model
 
-`make signoff`, run from a clean clone of commit 7d66ea4 with an empty
+`make signoff` for release 1.1 is recorded in run record release-1.1 (clean clone of commit 79d80a6, ECO completed after commit 0c27766). For release 1.0, `make signoff`, run from a clean clone of commit 7d66ea4 with an empty
 build folder, rebuilt everything in 40 minutes and gave the same verdict
 and figures as above (run record release-1.0). It exits with an error
 because `make power` reports the half-load miss.
