@@ -47,8 +47,9 @@ section 12).
 `signoff run signoff/hazelton_nr_eco1.toml` gives **SIGNOFF PASS** on the
 ECO's layout of commit a3a4e46 (run so-eco-final2, recorded in
 `runs/signoff.csv`), in both modes at SS, TT and FF, with the same locked
-limits, its `[frozen]` table and its own goals. The figures below come from
-that layout; release 1.0's are in the next section.
+limits, its `[frozen]` table and its own goals, and `--release` passes
+too (31 checks, run record release-1.1). The figures below come from that
+layout; release 1.0's are in the next section.
 
 | Target | Release 1.0 (c28622a) | Release 1.1 (a3a4e46) | Source |
 |---|---|---|---|
