@@ -277,3 +277,219 @@ The reviewer also proposed ramp frames of slopes 13, 14 and 15, which give
 every value from -16 to 16 in one frame, and a reset between a CORING
 header and its payload. Both are now cases of the packets and reset runs
 (Hazelton-NR verification, section 3.1).
+
+6. Review of the spare cells and of ECO 2
+=========================================
+
+Release 1.2 adds spare cells to release 1.1's routed database without a
+change of function. Release 1.3 (ECO 2) then widens the coring threshold
+of configuration field 0x04 to bits 4:0, using only those spares and new
+metal. The spare-cell plan and the change, with its planned RTL, were
+reviewed before the spares were built and before the RTL of ECO 2 was
+written, by a reviewer who had no part in either. The reviewer had both
+write-ups, the specification and the interface, the release 1.1 RTL and
+model, and release 1.1's routed layout (DEF, netlist, extracted parasitics
+and the list of the cells that ECO 1 placed).
+
+Positions and wire lengths were measured in the DEF. Release 1.1's paths
+through the compare were timed at SS, and its scan links at FF, with the
+extracted parasitics and the clock, uncertainty and derates of the
+functional constraints. The new stages were estimated with load models in
+the timing tool. The planned compare was evaluated in the simulator, and
+a gate model of release 1.1's compare, with and without the proposed
+patch, was checked on every value of *D* and *t*. The model was run on
+ramp frames of slope 12 to 41 at strengths 12 to 16. The layout stage, the
+router, the testbench and the sign-off were not run for either release.
+The failing cases are listed below.
+
+======  ==================================  ========  ==================================  ==================
+Case    Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==================
+SP-1    Release 1.2 fails the project's     High      The scan shift run's chain trace    scan shift run and
+        own scan checks. The scan chain               and the floorplan check count       floorplan check on
+        trace of the scan shift run counts            unused spare flops apart: a spare   releases 1.2 and
+        every SDFH instance and fails on              flop whose D is still on its        1.3
+        any that no chain reaches, so the             group's tie net may stay off the
+        112 spare flops give "112 scan                chains, and one with SE on its tie
+        flops on no chain". The floorplan             net is not a stray enable. A flop
+        check, run on the release 1.2 DEF,            used by a fix must be on a chain.
+        fails the same flops because their            Both were seen to fail on a
+        SE pins are tied low and not on               netlist with one more flop off the
+        the ``scan_en`` tree.                         chains.
+SP-2    Ten of the 16 kinds in a group      Medium    Fixed before the build. The groups  spare check (mix,
+        (NAND2xp5, NOR2xp33, NAND3xp33,               hold x1 kinds (XOR2x2 and XNOR2x2,  count)
+        NOR3xp33, AOI21xp5, OAI21xp5,                 which are smaller than x1). With
+        AOI22xp5, OAI22xp5, XOR2xp5,                  the changes below, 57 groups and
+        XNOR2xp5) match ``*xp*_ASAP7*`` on            19 clock gates take 169.8 um2,
+        the flow's don't-use list. None of            1.59% of 10,655.9 um2.
+        the 65,289 routed cells of release
+        1.1 has that kind. Their output
+        limit is 23 fF, half that of the
+        x1 cells, and a 90 um wire with
+        its pins comes to about 15 fF.
+SP-3    The configuration groups are        Medium    Every group has a coordinate in     spare check
+        placed at the centroid of                     the plan. The configuration groups  (density); ECO 2
+        u_config's registers, (204.9,                 are at the coring registers (150,   timing (run record
+        32.9), which the 2,048 table                  84), the settings gate (104, 74)    eco2)
+        registers set. The registers that             and the tables (205, 36), and the
+        ECO 2 touches are elsewhere:                  detail pair at the compare, (182,
+        ``coring_q[3:0]`` at x 140 to 161             99) and (194, 99). ECO 2 takes
+        and y 79 to 87, the settings gate             ``coring_q[4]`` from band group
+        at (104.3, 73.4) and its leaf                 22.
+        buffer at (191.0, 75.1). If
+        ``coring_q[4]`` and its next-state
+        gate come from a configuration
+        group, the hold-select net of the
+        coring registers (an INVx1, 121.5
+        ps now, path slack +131.2 ps at
+        SS) grows by about 110 um. A load
+        model of that net gives +324 ps,
+        which leaves a slack of about -190
+        ps. The plan also puts the detail
+        groups both at the register
+        centroid, (147.8, 90.8), and at
+        the compare, 45 um further east.
+SP-4    The group list adds up to 22        Low       The plan states 23 cells a group    goals of the
+        cells, not 21: 2 INV, 3 BUF, 2                (with SP-5's third tie cell) and    release 1.2
+        NAND2, 2 NOR2, 9 single gates, 2              19 clock gates, and the ceiling on  sign-off
+        SDFHx1 and 2 TIELO. A ceiling on              ``cells_added`` is 57 x 23 + 19 =
+        ``cells_added`` from 21 would be              1,330.
+        1,195 against the 1,251 cells
+        placed, and the goal fails.
+SP-5    The gate tie net of a group drives  Low       Three TIELOx1 a group: one for the  spare check
+        41 input pins (about 38 fF with x1            flops and the clock gate (11        (largest tie
+        kinds), against the flow's maximum            pins), and two for the gates,       fan-out 22)
+        fanout of 24. Sign-off passes,                filled in turn (at most 22 pins).
+        because TIELOx1 has no limit in               The spares and tie nets are marked
+        its Liberty view. A repair step               don't-touch in the database.
+        that runs after the spares are
+        placed buffers or splits that net,
+        which adds cells and breaks the
+        metal-only rule of release 1.3.
+E2-1    ECO 1's flow resynthesizes the RTL  High      The ECO stage does not copy         make
+        and copies the changed register               register cones. It finds the        eco2-equivalence,
+        cones. For ECO 2 those are the                rectification points by             and the packets
+        same 104 collector and pending                simulation: three nets of the       run on release
+        registers, for which ECO 1 copied             compare (``eco1__022583_``,         1.3's RTL
+        197 gates: OA331, OAI22, INV, OR2,            ``eco1__039083_`` and
+        AO32, MAJ, AND4/5 and OR4/5. Only             ``eco1__046751_``), cut from their
+        INV and OAI22 of these are among              old drivers. Their new cones take
+        the spares, and 197 gates is more             11 gates of the patched netlist,
+        than three times the gates within             mapped onto 20 spare gates, and
+        25 um of the compare.                         one spare BUFx4f drives the 13
+                                                      loads of ``eco1__046751_``.
+E2-2    ``coring_q[4]`` joins the settings  Medium    ``coring_q[4]`` is                  hold in the
+        leaf (BUFx4, 9 sinks, 69.4 um).               ``spare_22_sdfh_1`` of band group   release 1.3
+        Every fF added to that leaf delays            22, on the settings leaf. Hold      sign-off
+        all its sinks by about 0.6 ps at              after routing is given in run
+        FF (1.3 ps at SS). The scan link              record eco2. No spare buffer was
+        into ``strength_q[4]`` on the same            needed for the ``strength_q[4]``
+        leaf reads +4.5 ps of hold at FF              link.
+        (+4.8 ps at sign-off, the
+        second-worst hold of release 1.1).
+        A branch of 36 to 56 um to a
+        configuration group adds 3.5 to
+        5.3 ps, which fails that link or
+        leaves it within 1 ps.
+E2-3    With ECO 1's rule (the new flop     Medium    Stitched as proposed, behind        scan shift run on
+        just ahead of the nearest old                 ``coring_q[3]`` and ahead of word   release 1.3, hold
+        flop), the new link runs from a               21 of entry 1 of feeder 1, with SE  in its sign-off
+        flop of another leaf into the                 from ``coring_q[3]``. The rule is
+        settings leaf, which arrives late             general: the new register follows
+        (145 to 151 ps at FF, against 136             the nearest register on its own
+        ps at a lane gate). The links into            clock leaf.
+        that leaf read +4.5 to +32.8 ps.
+        The link into ``coring_q[0]``
+        reads +14.0 ps only with ECO 1's
+        hold buffer ``eco1_hold10489`` (15
+        ps), so it is about -1 ps without
+        one, and release 1.3 can add no
+        buffer.
+E2-4    The ramp frames of release 1.1      Medium    Ramp frames at *t* = 15, 16 and     packets
+        (slopes 13 to 15 at strength 16)              31, with a *t* = 0 reference, were
+        have corrections from -18 to 16               added to the packets run. The
+        only. Their payloads 0xFFFF,                  generator fails unless each of
+        0xFFF8 and 0x0010 mean *t* = 31,              -t-1, -t, t and t+1 occurs in
+        24 and 16 in release 1.3, so no               them.
+        frame has D at -t-1, -t, t and
+        t+1, and the *t* = 0 reference of
+        the ramp check is gone.
+E2-5    The change calls release 1.3        Medium    The release 1.3 sign-off keeps      frozen and goals
+        metal-only, but ECO 1's layout                ``base_layers`` and                 of the release 1.3
+        stage takes the fill out and puts             ``clock_tree``, lists only the      sign-off
+        it back, sweeps dead gates,                   spare flop under ``except``, and
+        buffers hold misses and resizes               has goals of 0 on added, removed,
+        new cells. All of these change                resized and moved cells. The ECO
+        base layers. The frozen keys                  stage changes no fill, sweeps
+        planned for release 1.2                       nothing and adds no buffer.
+        (placement, clock_tree) do not
+        show a metal-only change, and the
+        spare flop becomes a new clock
+        sink.
+E2-6    The change says that nothing else   Low       The change lists the model, the     packets, random
+        changes, but the model takes bits             case generator, the cases and the   and reset runs on
+        3:0 (``legal_coring`` is ``value &            interface rows, and the second      release 1.3
+        0xF``). Release 1.1 cases write               patch holds all of them.
+        payloads with bit 4 set: 0xA5F3
+        gives *t* = 3 in 1.1 and 19 in
+        1.3, 0x0FF0 gives 0 and 16, 0xFFFF
+        gives 15 and 31, and there are the
+        ramp payloads and random words.
+        The expected outputs of those
+        cases change.
+E2-7    The change says that streams which  Low       The interface, section 3.3, states  packets
+        set bit 4 differ. They differ only            the condition.
+        in frames that have a correction
+        with (t mod 16) < \|D\| <= t. At
+        0x0011, 0x001F and 0xFFF0, release
+        1.1 takes *t* = 1, 15 and 0, and
+        release 1.3 takes 17, 31 and 16. A
+        frame with every \|D\| outside 2
+        to 17, 16 to 31 or 1 to 16 gives
+        the same output from both.
+======  ==================================  ========  ==================================  ==================
+
+The cases that did not fail are listed here with their figures. The
+planned compare (``coring_threshold`` as signed [5:0] of ``{1'b0,
+coring}``) matches -t <= D <= t on all 262,144 pairs of D and t. At *t* =
+16 it keeps -17 and 17 and cores -16 and 16. At *t* = 31, -31 in 13 bits is
+1111111100001, so D = -32 (1111111100000) is kept, -31 and 31 are cored
+and 32 is kept. The model's ``abs(D) <= t`` gives the same four results.
+If the port were widened but the threshold left at signed [4:0], *t* of 16
+to 31 would read as -16 to -1 and nothing would be cored (768 mismatches),
+which the ramp frames of E2-4 catch. The gate model of release 1.1's
+compare matches the rule on all 131,072 pairs with *t* up to 15.
+
+Within 25 um of the compare's AND-OR gate (193.2, 99.6), the plan's
+positions give band groups 23 and 24 and north group 43 (13.9, 17.7 and
+15.4 um), plus the two detail groups if they are placed at the compare.
+Within 25 um of the coring registers (centroid 146.8, 84.0) they give band
+groups 22, 14, 21 and 13 (10.8 to 22.7 um). The patch needs two NAND2, two
+NOR2, one OAI21, one AOI21 and one INV for the compare, and one SDFHx1,
+one AO22, one NOR2 and one INV for the register. Two groups cover that,
+with three more in reach. One SDFHx1 on the settings gate is enough for
+``coring_q[4]``, with an AO22 holding its value on the configuration words
+that are not the first word of a CORING payload. No spare clock gate is
+needed.
+
+At SS the t4 path to the pending registers is estimated at +335 ps of
+slack from band group 22, and at +250 ps from a configuration group 90 um
+away. The longest threshold net of release 1.1 (the inverted
+``coring_q[2]``) is 88.6 um long at 13.5 fF, which is about 0.15 fF/um. The path from ``result_correction`` through the compare to the
+pending registers reads +242.1 ps now. The added stage costs about 65 ps
+of gates and a few ps of wire, which leaves about +170 ps. The centroid
+of u_config's registers lies 78 um (Manhattan) from the compare and 115 um
+from the centroid of u_detail's registers.
+
+No standard cell is farther than 17.2 um from a group centre, against the
+floor of 25 um. The spares take 133.5 um2 with the plan's kinds and 166
+um2 with x1 kinds. That is 1.25% and 1.56% of the 10,656 um2 of routed
+standard cells, against the floor of 1%. A group leaks about 2.7 nW at TT,
+and all spares together about 0.19 uW, against a full load of 28.871 mW
+and an idle ratio of 7.9% (about 2.3 mW), so neither the power figures nor the IR drop
+change measurably. The 16 chains stay as they are in release 1.2. In
+release 1.3 one chain grows by one flop. Spare flops with every input
+tied low, including CLK, hold their state and drive nothing, and a spare
+clock gate with CLK, ENA and SE low holds GCLK low. Sixteen groups sit in
+the soft placement blockages of the macro channels. They are still needed,
+because without them a cell lies 54.9 um from the nearest group.
