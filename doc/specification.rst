@@ -760,4 +760,113 @@ Power                    Idle, half-load and 2-of-5 ratios (section 12)
 Implementation figures   SLVT share, insertion delay, skew, utilization
 Floorplan check (CI)     Utilization, keep-outs, pin sides, macro orientation,
                          scan chains, routing layers
+Spare check (CI)         Count, mix, spread, density and tie-off of the spare
+                         cells (section 15)
 =======================  =====================================================
+
+15. Spare cells
+===============
+
+Release 1.2 adds spare cells to the routed database of release 1.1, so that
+a later functional fix costs metal masks only. The spares add no function,
+and no cell of release 1.1 moves. Release 1.3 (ECO 2) is the first fix made
+on them.
+
+15.1 Groups
+-----------
+
+The spares stand in 57 groups. Each group holds the 23 cells of the table
+below, and every third group holds one clock gate as well. The kinds are
+those that synthesis and repair may use in this design, so the xp and x1p
+sizes of the kit are not among them. XOR2x2 and XNOR2x2 are smaller than
+their x1 twins.
+
+==============================  =====  ==========================================
+Cell                            Count  Use in a fix
+==============================  =====  ==========================================
+INVx2_ASAP7_75t_R               2      Inversion, polarity of a term
+BUFx2_ASAP7_75t_R               2      Timing buffer, hold delay
+BUFx4f_ASAP7_75t_R              1      Timing buffer for a net of many loads
+NAND2x1, NOR2x1 (RVT)           2 + 2  Compare and enable terms
+NAND3x1, NOR3x1 (RVT)           1 + 1  Wider terms
+AOI21x1, OAI21x1 (RVT)          1 + 1  Compare terms, carry stages
+AOI22x1, OAI22x1 (RVT)          1 + 1  Mux select, compare terms
+XOR2x2, XNOR2x2 (RVT)           1 + 1  Equality and compare terms
+AO22x1_ASAP7_75t_R              1      Mux, hold path of a register bit
+SDFHx1_ASAP7_75t_R              2      Register or counter bit (the scan flop)
+TIELOx1_ASAP7_75t_R             3      Tie-off of the group's inputs
+ICGx2_ASAP7_75t_L               1/3    Clock gate of a new register group
+==============================  =====  ==========================================
+
+A group is sized for one of the usual small fixes: a compare term of a few
+bits, a mux select, an enable term, a register or counter bit in the
+configuration or control logic with its hold and reset gates (SDFHx1, AO22x1
+and NOR2x1), or a timing buffer. A fix that needs more takes the groups
+next to it, and every part of the core has at least three groups within
+25 um.
+
+15.2 Spread
+-----------
+
+The groups lie on a grid over the band between the macro rows and in the
+channels between the macros, with more groups over the configuration,
+control, output and detail-row logic. Group centres are given in um.
+
+===============  =====================================  ============================
+Region           Centres                                Groups
+===============  =====================================  ============================
+Band             y = 56, 74, 92; x = 16 + 27.6 k        24
+South channels   y = 14, 34; x = 12.3, 32.6, 71.3,      14
+                 111.9, 152.5, 191.3, 211.6
+North channels   y = 115, 137; x = 30.8, 71.3, 111.9,   10
+                 152.5, 193.1
+Configuration    (150, 84) coring registers, (104, 74)  3
+                 settings gate, (205, 36) tables
+Control          (32, 80), (50, 80)                     2
+Output           (66, 93), (78, 93)                     2
+Detail rows      (182, 99), (194, 99), at the coarse    2
+                 correction compare
+===============  =====================================  ============================
+
+The plan must meet three floors, which the spare check measures on the
+routed DEF: the spares hold at least 1% of the area of the other standard
+cells, no standard cell lies farther than 25 um from a group centre, and
+the groups per unit area over the configuration, control and output
+registers exceed those over the whole core. Release 1.2 gives 1,330 cells
+and 169.8 um2 (1.59% of 10,655.9 um2), a worst distance of 17.3 um, and
+2.78, 5.74 and 10.44 groups per 1,000 um2 over the configuration, control
+and output registers against 2.30 over the core.
+
+15.3 Tie-off and scan
+---------------------
+
+Every input of a spare is tied low through a tie cell of its own group, and
+every output is left open. One tie cell serves the two flops and the clock
+gate (11 inputs), and the gates take the other two in turn (at most 22
+inputs each). A spare flop, with D, SI, SE and CLK low, holds its state and
+drives nothing, and a spare clock gate holds its output low. The spares and
+their tie nets are marked don't-touch in the database, so that no later
+repair step buffers or resizes them.
+
+The spare flops are outside the 16 scan chains until a fix uses them. The
+scan checks count a spare flop whose D is still on its tie net apart, and
+fail on any other flop that no chain reaches. A fix that uses a spare flop
+stitches it into a chain by metal.
+
+15.4 Stage and fixes
+--------------------
+
+The spares are placed in the gaps of release 1.1's routed database with
+every start cell locked, and only the tie nets are routed. Every other wire
+is held, except the signal nets whose M2 wires lie over a new pin, which
+are routed again. A clock net is never routed again. The same method routes
+a fix: the nets that the fix names, and the nets over its new pins, are
+routed, and every other wire keeps its shapes.
+
+A fix is found as rectification points: the nets whose values must change,
+driven by a new cone that is mapped onto the spare kinds and placed on the
+free spares nearest its loads. The old driver of such a net stays in place
+with its output open. A new register is a spare flop on the clock leaf of
+the nearest register of its clock gate, and joins the chain right behind
+that register.
+

@@ -342,14 +342,22 @@ if {[catch {
         }
     }
 
+    # Unused spare flops have SE on their group's tie net, and are counted apart
     set enable_nets [through_buffers [[$block findBTerm $scan_enable] getNet]]
     set stray_enables 0
+    set spare_enables 0
     foreach inst $scan_flops {
-        if {[[$inst findITerm SE] getNet] ni $enable_nets} {
-            incr stray_enables
+        set net [[$inst findITerm SE] getNet]
+        if {$net ni $enable_nets} {
+            if {[regexp {^spare_} [$inst getName]] && $net ne "NULL" && [regexp {^spare_\d+_tie_\d+$} [$net getName]]} {
+                incr spare_enables
+            } else {
+                incr stray_enables
+            }
         }
     }
-    check "scan enable" [expr {$stray_enables == 0}] "$stray_enables scan flops with SE off the $scan_enable tree"
+    check "scan enable" [expr {$stray_enables == 0}] \
+        "$stray_enables scan flops with SE off the $scan_enable tree, $spare_enables unused spare flops tied off"
 
     set in_chains {}
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -398,8 +406,16 @@ if {[catch {
         check "scan chain $chain" [expr {$fault eq "" && $length > 0}] \
             [expr {$fault eq "" ? "$length flops from $scan_in_port\[$chain\] to $scan_out_port\[$chain\]" : $fault}]
     }
-    check "scan chains complete" [expr {[dict size $in_chains] == [llength $scan_flops]}] \
-        "[dict size $in_chains] of [llength $scan_flops] scan flops on the $scan_chains chains"
+    set spares_off 0
+    foreach inst $scan_flops {
+        set data [[$inst findITerm D] getNet]
+        if {![dict exists $in_chains $inst] && [regexp {^spare_} [$inst getName]]
+            && $data ne "NULL" && [regexp {^spare_\d+_tie_\d+$} [$data getName]]} {
+            incr spares_off
+        }
+    }
+    check "scan chains complete" [expr {[dict size $in_chains] + $spares_off == [llength $scan_flops]}] \
+        "[dict size $in_chains] of [llength $scan_flops] scan flops on the $scan_chains chains, $spares_off unused spare flops apart"
 
 } error]} {
     puts "FAIL  check could not run: $error"

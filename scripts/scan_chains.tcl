@@ -32,6 +32,7 @@ set alias {}
 set loads {}
 set output_net {}
 set flops {}
+set spare_data {}
 set chain_count 0
 
 foreach statement [split $text ";"] {
@@ -66,6 +67,9 @@ foreach statement [split $text ";"] {
         continue
     }
     foreach {-> pin net} [regexp -all -inline {\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)} $body] {
+        if {$kind eq "flop" && $pin eq "D" && [regexp {^spare_} $inst]} {
+            dict set spare_data $inst $net
+        }
         if {$pin eq $in_pin} {
             dict lappend loads $net [list $inst $kind]
         } elseif {$pin eq $out_pin} {
@@ -195,8 +199,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 
-set left_off [expr {[llength $flops] - [dict size $on_chain]}]
-puts "scan_chains: [llength $flops] scan flops, [dict size $on_chain] on $chain_count chains"
+# A spare flop stays off the chains until a fix uses it. One whose D is
+# still on its group's tie net is counted apart, and any other flop off the
+# chains fails.
+set spares_off 0
+foreach inst $flops {
+    if {![dict exists $on_chain $inst] && [dict exists $spare_data $inst]
+        && [regexp {^spare_\d+_tie_\d+$} [dict get $spare_data $inst]]} {
+        incr spares_off
+    }
+}
+set left_off [expr {[llength $flops] - [dict size $on_chain] - $spares_off}]
+puts "scan_chains: [llength $flops] scan flops, [dict size $on_chain] on $chain_count chains,\
+      $spares_off unused spare flops off the chains"
 if {$left_off > 0} {
     puts "scan_chains: FAIL, $left_off scan flops on no chain"
     incr failed

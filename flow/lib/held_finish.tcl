@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# held_finish.tcl    Final database and views from a spliced DEF
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_BLOCK)/setup.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(HELD_FINISH_DEF)
+
+set stage_corners $repair_corners
+define_corners {*}$stage_corners
+foreach corner $repair_corners {
+    foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+set flow_stage       route
+set clock_tree_built 1
+set ::layout_scan_free 1
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+source flow/lib/report.tcl
+source $::env(FLOW_BLOCK)/clock.tcl
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Reports and views
+# ----------------------------------------------------------------------------
+
+file mkdir $build_dir/reports
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+puts [format "held_finish: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_stage final
+report_clock_tree final
+check_antennas -report_file $build_dir/reports/final_antennas.txt
+
+# Unused spares and the tie nets stay out of reach of later repair steps
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            set used 1
+        }
+    }
+    $inst setDoNotTouch [expr {!$used}]
+}
+foreach net [$block getNets] {
+    if {[string match spare_*_tie_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
