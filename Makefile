@@ -206,8 +206,10 @@ check-floorplan: $(CHECK_DEF:.def=.odb)
 
 # Equivalence of each netlist with the RTL. Every target fails while the
 # RTL has a source of unknown values (EQUIV_UNKNOWN, tools/README.rst). The
-# ECO's routed netlist is proven against the patched RTL (mk/eco1.mk).
-equivalence: equivalence-synth equivalence-place equivalence-final eco1-equivalence
+# ECOs' routed netlists are proven against their patched RTL (mk/eco1.mk,
+# mk/spares.mk, mk/eco2.mk).
+equivalence: equivalence-synth equivalence-place equivalence-final eco1-equivalence spares-equivalence \
+             eco2-equivalence eco2-equivalence-old
 
 equivalence-synth: $(NETLIST)
 	$(EQUIV_RUN) synth $(NETLIST) 2>&1 | tee $(BUILD)/logs/equivalence_synth.log
@@ -249,11 +251,14 @@ ci:
 	$(MAKE) bench-rtl
 	$(MAKE) ci-flow
 	$(MAKE) eco1-ci
+	$(MAKE) spares-ci
+	$(MAKE) eco2-ci
 
 # The whole block from a clean checkout: layout to GDS, hand-off views, the
 # full sign-off and the project's own figures, then the same for ECO 1 on
-# that layout. Every step after the layout runs even where one before it
-# fails, and the target fails if any did.
+# that layout, the spare cells on ECO 1 and ECO 2 on the spares. Every step
+# after the layout runs even where one before it fails, and the target
+# fails if any did.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs
@@ -268,6 +273,8 @@ signoff:
 	$(MAKE) metrics || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) spares-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
