@@ -106,7 +106,7 @@ Field    Name             Words    Contents
 0x01     ``WIDTH``        1        Stripe width *W* in raw columns
 0x02     ``HEIGHT``       1        Frame height *H* in raw rows
 0x03     ``STRENGTH``     1        Blend strength *s*, bits 4:0
-0x04     ``CORING``       1        Coring threshold *t*, bits 3:0
+0x04     ``CORING``       1        Coring threshold *t*, bits 4:0
 0x10+p   ``NOISE[p]``     16       Inverse noise variance of plane p, entries
                                    0 to 15, 16 bits each
 0x20+l   ``WEIGHT[l]``    64       Weight table of level l (0 fine, 1 coarse),
@@ -124,13 +124,20 @@ Register       Rule                                              Reset
 *H*            min(value, 16382), rounded down to even, then     1024
                at least 2
 *s*            min(bits 4:0, 16)                                 0
-*t*            bits 3:0, 0 to 15                                 0
+*t*            bits 4:0, 0 to 31                                 0
 ``NOISE``      written as given                                  unspecified
 ``WEIGHT``     written as given                                  unspecified
 =============  ================================================  ==========
 
 Field 0x04 was added in release 1.1. Release 1.0 consumes it as one of the
 other field codes and ignores it, which gives the same output as *t* at 0.
+Release 1.1 (and 1.2) takes *t* from bits 3:0, 0 to 15, and release 1.3
+from bits 4:0. Both ignore the higher bits. A stream gives the same output
+from releases 1.1 and 1.3 unless a ``CORING`` payload sets bit 4 and a frame
+that uses it has a coarse correction *D* with (*t* mod 16) < \|D\| <= *t*,
+where *t* is the release 1.3 value. At 0x0011, 0x001F and 0xFFF0, for
+example, release 1.1 takes *t* = 1, 15 and 0 and release 1.3 takes 17, 31
+and 16.
 
 A frame uses the configuration written by the packets that come before its
 first word in the input stream. A packet that ends a frame, or follows it,
