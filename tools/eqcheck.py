@@ -100,10 +100,25 @@ def main():
         text = strip_port(text, scan_out)
     text, removed = strip_cells(text, physical_cells)
     print(f"equivalence {stage}: {removed} tap, fill and decap cells left out")
+
+    # A spare flop that a metal-only fix made a register keeps its spare's
+    # name in the layout. EQUIV_RENAME pairs it with the RTL's register
+    # (SPARE=REGISTER, space-separated), on the copy of the netlist only.
+    for pair in os.environ.get("EQUIV_RENAME", "").split():
+        spare, register = pair.split("=", 1)
+        text, count = re.subn(r"(\s)" + re.escape(spare) + r"(\s*\()",
+                              lambda m: m.group(1) + "\\" + register + " " + m.group(2), text)
+        if count != 1:
+            print(f"equivalence {stage}: FAIL, {spare} is found {count} times in the netlist")
+            return 1
+        print(f"equivalence {stage}: {spare} is compared as {register}")
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(text)
 
-    stages = os.path.join(os.path.realpath(os.environ["FLOW_BUILD"]), "synth", "stages")
+    # EQUIV_STAGES names the synthesis of another build, for a layout that
+    # takes its netlist from there (the spare cells take release 1.1's)
+    stages = os.environ.get("EQUIV_STAGES") or os.path.join(
+        os.path.realpath(os.environ["FLOW_BUILD"]), "synth", "stages")
     shutil.copytree(stages, os.path.join(inputs, "stages"))
 
     golden_x = "dont_care" if UNKNOWN_POLICY == "any" else "free"
