@@ -153,19 +153,30 @@ eco2-release-views: $(ECO2_VIEW_LEF) $(ECO2_VIEW_LIBS)
 # Checks
 # ----------------------------------------------------------------------------
 
-# The routed netlist against the RTL with both patches
+# The routed netlist against the RTL with both patches. The spare flop that
+# holds the new register is compared under the register's name.
 eco2-equivalence: $(ECO2_FINAL)
-	FLOW_BUILD=$(ECO2_BUILD) FLOW_RTL="$(ECO2_RTL)" $(EQUIV_RUN) final $(ECO2_FINAL:.def=.v) \
+	FLOW_BUILD=$(ECO2_BUILD) FLOW_RTL="$(ECO2_RTL)" \
+	    EQUIV_RENAME="$$(cat $(ECO2_WORK)/registers.txt)" $(EQUIV_RUN) final $(ECO2_FINAL:.def=.v) \
 	    2>&1 | tee $(ECO2_BUILD)/logs/equivalence_final.log
 
-# The same netlist against release 1.1's RTL, which must fail
+# The same netlist against release 1.1's RTL, which must fail. A failure
+# counts only where the proof ran to a verdict (its report was read): found
+# different, or undecided, as eqcheck answers here since the new register
+# has no partner in that RTL. Its hints come from release 1.1's synthesis,
+# which matches that RTL.
 eco2-equivalence-old: $(ECO2_FINAL)
 	@mkdir -p $(ECO2_BUILD)/old
-	FLOW_BUILD=$(ECO2_BUILD)/old FLOW_RTL="$(ECO1_RTL)" $(EQUIV_RUN) final $(ECO2_FINAL:.def=.v) \
-	    2>&1 | tee $(ECO2_BUILD)/logs/equivalence_old.log; \
-	status=$${PIPESTATUS[0]}; \
-	if [ $$status = 0 ]; then echo "eco2-equivalence-old: FAIL, release 1.1's RTL was proven equal"; exit 1; fi; \
-	echo "eco2-equivalence-old: PASS, release 1.1's RTL differs (exit $$status)"
+	-FLOW_BUILD=$(ECO2_BUILD)/old FLOW_RTL="$(ECO1_RTL)" EQUIV_STAGES=$(ECO1_BUILD)/synth/stages \
+	    EQUIV_RENAME="$$(cat $(ECO2_WORK)/registers.txt)" \
+	    $(EQUIV_RUN) final $(ECO2_FINAL:.def=.v) 2>&1 | tee $(ECO2_BUILD)/logs/equivalence_old.log
+	@if grep -q 'compare points of the RTL compared' $(ECO2_BUILD)/logs/equivalence_old.log \
+	    && grep -q '^equivalence final: FAIL (exit [12])' $(ECO2_BUILD)/logs/equivalence_old.log; then \
+	    echo "eco2-equivalence-old: PASS, not proven against release 1.1's RTL:" \
+	         "$$(grep '^equivalence final: [0-9]' $(ECO2_BUILD)/logs/equivalence_old.log)"; \
+	else \
+	    echo "eco2-equivalence-old: FAIL, the proof against release 1.1's RTL passed or gave no verdict"; exit 1; \
+	fi
 
 eco2-view-check: $(ECO2_VIEW_LIBS)
 	@mkdir -p $(ECO2_CHECKS)/views

@@ -94,7 +94,7 @@ spares-release-views: $(SPARES_VIEW_LEF) $(SPARES_VIEW_LIBS)
 
 # The spares add no function: the routed netlist against release 1.1's RTL
 spares-equivalence: $(SPARES_FINAL)
-	FLOW_BUILD=$(SPARES_BUILD) FLOW_RTL="$(ECO1_RTL)" $(EQUIV_RUN) final $(SPARES_FINAL:.def=.v) \
+	FLOW_BUILD=$(SPARES_BUILD) FLOW_RTL="$(ECO1_RTL)" EQUIV_STAGES=$(ECO1_BUILD)/synth/stages $(EQUIV_RUN) final $(SPARES_FINAL:.def=.v) \
 	    2>&1 | tee $(SPARES_BUILD)/logs/equivalence_final.log
 
 spares-view-check: $(SPARES_VIEW_LIBS)

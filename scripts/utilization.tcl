@@ -21,7 +21,7 @@ proc layout_areas {def_file} {
     set halo  [expr {round($::macro_halo * $dbu)}]
 
     set areas [dict create core [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}] \
-                   logic 0.0 physical 0.0 macro 0.0 halo 0.0 cells 0]
+                   logic 0.0 physical 0.0 macro 0.0 halo 0.0 cells 0 spare 0.0 spares 0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -33,6 +33,9 @@ proc layout_areas {def_file} {
             dict set areas halo  [expr {[dict get $areas halo] + double($width) * $height / $dbu / $dbu - $area}]
         } elseif {[$master getType] in $::physical_types} {
             dict set areas physical [expr {[dict get $areas physical] + $area}]
+        } elseif {[string match spare_* [$inst getName]]} {
+            dict set areas spare [expr {[dict get $areas spare] + $area}]
+            dict incr areas spares
         } else {
             dict set areas logic [expr {[dict get $areas logic] + $area}]
             dict incr areas cells
@@ -81,11 +84,13 @@ if {[catch {
 
     # Utilization counts logic cells and macros over the core, the basis on
     # which the outline was sized. Logic cells over the core less the macros
-    # and their halos are reported beside it.
+    # and their halos are reported beside it. Spare cells (specification,
+    # section 15) are counted apart from the logic cells.
     puts [format "%-28s %12s %12s" "" [file tail $start_def] [file tail $final_def]]
     puts [format "%-28s %12d %12d" "logic cells" [dict get $start cells] [dict get $final cells]]
-    foreach {label key} {"core um2" core "logic cell area um2" logic "physical-only area um2" physical \
-                         "macro area um2" macro "macro halo area um2" halo} {
+    puts [format "%-28s %12d %12d" "spare cells" [dict get $start spares] [dict get $final spares]]
+    foreach {label key} {"core um2" core "logic cell area um2" logic "spare cell area um2" spare \
+                         "physical-only area um2" physical "macro area um2" macro "macro halo area um2" halo} {
         puts [format "%-28s %12.1f %12.1f" $label [dict get $start $key] [dict get $final $key]]
     }
     foreach layout {start final} {
@@ -95,11 +100,15 @@ if {[catch {
             [expr {100 * ([dict get $areas logic] + [dict get $areas macro]) / $core}]
         dict set figures $layout free \
             [expr {100 * [dict get $areas logic] / ($core - [dict get $areas macro] - [dict get $areas halo])}]
+        dict set figures $layout spares \
+            [expr {100 * ([dict get $areas logic] + [dict get $areas spare] + [dict get $areas macro]) / $core}]
     }
     puts [format "%-28s %11.2f%% %11.2f%%" "utilization" \
               [dict get $figures start utilization] [dict get $figures final utilization]]
     puts [format "%-28s %11.2f%% %11.2f%%" "outside macros and halos" \
               [dict get $figures start free] [dict get $figures final free]]
+    puts [format "%-28s %11.2f%% %11.2f%%" "utilization with spares" \
+              [dict get $figures start spares] [dict get $figures final spares]]
 
     # ------------------------------------------------------------------------
     # Result
@@ -108,9 +117,11 @@ if {[catch {
     set starting [dict get $figures start utilization]
     set verdict [expr {abs($starting - $utilization_target) <= $utilization_tolerance ? "PASS" : "MISS"}]
     puts [format "utilization: %s start %.2f %% (target %.0f %%, within %.1f points), final %.2f %%;\
-                  logic cells and macros over the core; %.2f %% and %.2f %% outside macros and halos; %s, %s" \
+                  logic cells and macros over the core; %.2f %% and %.2f %% outside macros and halos;\
+                  %.2f %% with %d spare cells; %s, %s" \
               $verdict $starting $utilization_target $utilization_tolerance [dict get $figures final utilization] \
-              [dict get $figures start free] [dict get $figures final free] $start_def $final_def]
+              [dict get $figures start free] [dict get $figures final free] [dict get $figures final spares] \
+              [dict get $final spares] $start_def $final_def]
 
 } error]} {
     puts "utilization: FAIL $error"

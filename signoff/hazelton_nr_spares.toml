@@ -22,6 +22,10 @@ start  = "build/hazelton_nr_eco1/final.def"
 keep   = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
 reason = "the spares are placed in the gaps of release 1.1's routed database, every start cell locked"
 
+# The spare flops and clock gates count as clock-tree cells, though their
+# clock pins are tied low and no clock reaches them (specification, 15.3)
+except = ["spare_*_sdfh_*", "spare_*_icg_*"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

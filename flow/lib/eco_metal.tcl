@@ -207,6 +207,14 @@ foreach name [lsort [dict keys $touched]] {
 close $file
 puts "eco_metal: [dict size $touched] nets touched"
 
+# Spare flops that became registers, for the equivalence proof
+set file [open $out_dir/registers.txt w]
+foreach entry $stitched {
+    lassign $entry register name
+    puts $file "$name=$register"
+}
+close $file
+
 set file [open $out_dir/pins.txt w]
 puts $file [join [lsort -unique $new_pins] "\n"]
 close $file
