@@ -537,9 +537,50 @@ def step_assign(options):
     # Edits
     # ------------------------------------------------------------------------
 
+    # A shared net may have twins that carry the same values, such as the
+    # buffered copies of the reset. Each boundary takes the twin whose
+    # driver lies nearest the spares that read it, so that no far net gets
+    # the new loads. Nets that the cuts reach, and spare nets, are no twins.
+    reach = set(t["routed"] for t in state["targets"].values() if t["kind"] == "cut")
+    front = list(reach)
+    while front:
+        net = front.pop()
+        for cell, _ in routed.loads.get(net, []):
+            if routed.is_sequential(cell):
+                continue
+            master, pins = routed.cells[cell]
+            for p, n in pins.items():
+                if directions[master][p] == "OUTPUT" and n not in reach:
+                    reach.add(n)
+                    front.append(n)
+    twins = defaultdict(list)
+    for net, value in routed_values.items():
+        source = routed.driver.get(net)
+        if source is None or source[0] is None or net in reach or net.startswith("clknet"):
+            continue
+        if SPARE.match(source[0]) or routed.is_sequential(source[0]) or source[0] not in places:
+            continue
+        twins[value].append(net)
+    boundary = dict(state["boundary"])
+    moved_boundaries = []
+    for port, spec in state["boundary"].items():
+        if spec[0] != "net":
+            continue
+        readers = [places[assignment[c]] for c, _ in mapped.loads.get(port, []) if c in assignment]
+        candidates = twins.get(routed_values[spec[1]], [])
+        if not readers or len(candidates) < 2:
+            continue
+        centre = (sum(x for x, _ in readers) / len(readers), sum(y for _, y in readers) / len(readers))
+        best = min(candidates, key=lambda n: (math.dist(places[routed.driver[n][0]], centre), n))
+        if best != spec[1]:
+            moved_boundaries.append((spec[1], best, math.dist(places[routed.driver[spec[1]][0]], centre)
+                                     if spec[1] in routed.driver and routed.driver[spec[1]][0] in places else -1,
+                                     math.dist(places[routed.driver[best][0]], centre)))
+            boundary[port] = ["net", best]
+
     def net_spec(net):
         if net in mapped.inputs:
-            spec = state["boundary"][net]
+            spec = boundary[net]
             if spec[0] == "register":
                 return ["pin", assignment[spec[1]], "QN"]
             return spec
@@ -615,6 +656,9 @@ def step_assign(options):
             master = routed.cells[spare][0]
             distance = math.dist(places[spare], spots[cell])
             summary.write(f"  {spare:24s} {master:24s} for {cell:40s} {distance:6.1f} um from its place\n")
+        summary.write("\nshared nets taken from a nearer twin\n")
+        for before, after, far, near in moved_boundaries:
+            summary.write(f"  {before:30s} -> {after:30s} driver {far:6.1f} -> {near:6.1f} um from its readers\n")
         summary.write("\nbuffers\n")
         for buffer, net, count, distance in buffers:
             summary.write(f"  {buffer:24s} drives {net} ({count} loads), {distance:5.1f} um from their centre\n")

@@ -34,8 +34,10 @@ if {[catch {
     # Cells by threshold flavor
     # ------------------------------------------------------------------------
 
+    # Spare cells (specification, section 15) are counted apart
     set logic    {R 0 L 0 SL 0}
     set physical {R 0 L 0 SL 0}
+    set spares   {R 0 L 0 SL 0}
     set unknown  {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
@@ -44,6 +46,8 @@ if {[catch {
             lappend unknown [$master getName]
         } elseif {[$master getType] in $physical_types} {
             dict incr physical $flavor
+        } elseif {[string match spare_* [$inst getName]]} {
+            dict incr spares $flavor
         } else {
             dict incr logic $flavor
         }
@@ -68,6 +72,9 @@ if {[catch {
                   $with_physical [expr {100.0 * $with_physical / $all_cells}]]
     }
     puts [format "%-8s %10d %8s %12d" total $logic_cells "" $all_cells]
+    set spare_cells [tcl::mathop::+ {*}[dict values $spares]]
+    puts [format "spare cells %d (R %d, L %d, SL %d), not in the figures above" $spare_cells \
+              [dict get $spares R] [dict get $spares L] [dict get $spares SL]]
 
     # ------------------------------------------------------------------------
     # Result
