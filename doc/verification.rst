@@ -323,6 +323,70 @@ output word 1 of segment 6, and a copy whose input parser stays in its
 own-packet state through reset loses the word 0x000F at output word 0 of
 segment 8.
 
+3.2 Cases of the wider threshold
+--------------------------------
+
+Release 1.3 takes *t* from bits 4:0 of the ``CORING`` payload (Hazelton-NR
+interface, section 3.3). Its cases are part of eco/coring_range.patch,
+which make applies after eco/coring.patch. Every case file whose ``CORING``
+payloads keep bit 4 clear is byte-identical to release 1.1's. Four output
+files change: random and reset, where release 1.1's payloads 0x2D34 and
+0xFFFF now mean *t* = 20 and 31, and both packets files, whose existing
+payloads 0xA5F3 and 0x0FF0 now mean 19 and 16 and which gain the frames
+below. The ramps of section 3.1 are replaced in release 1.3's packets run,
+since their payloads 0xFFFF, 0xFFF8 and 0x0010 would mean 31, 24 and 16.
+
+=======  ==================================================  =====================
+Run      Case                                                Checks
+=======  ==================================================  =====================
+packets  *t* = 15 (0xFFEF), 16 (0x8010), 17 (0xFFF1), 31     Corrections from -t
+         (0xFFFF) and 0 (0xFFE0) in turn, each of 16, 17     to t are 0; bits
+         and 31 on a noise frame and a smooth frame          15:5 ignored
+packets  Ramp frames at *t* = 0 (0x0000, the reference),     D at -t-1, -t, t and
+         15 (0xFFEF), 16 (0xFFF0), 17 (0xFFF1) and 31        t+1 in each ramp of
+         (0xFFFF), each plane with its own slope at          15, 16, 17 and 31
+         strength 8
+packets  *t* from 15 to 16 and from 31 to 0 between frames   Both frames around
+                                                             each change differ
+random   Threshold words of 16 random bits, among them       *t* from bits 4:0
+         0x2D34 (*t* = 20)
+reset    0xFFFF (*t* = 31) before a reset                    *t* = 0 after it
+=======  ==================================================  =====================
+
+The generator fails unless each of 16, 17 and 31 has corrections at -t-1,
+-t, t and t+1 in its frames and ramps, the ramps at 15 and at 16 each hold
+four corrections at -16 and four at +16, a ramp runs at *t* = 0, and every
+change of *t* alters both frames around it. Going from 15 to 16 changes 40
+output samples of the ramps. It was seen to fail on five bad inputs.
+
+On the RTL of both patches all twelve runs of ``make eco2-bench-rtl`` pass
+in four states. On release 1.1's RTL the runs that set bit 4 fail and the
+other eight pass. With the error limit raised in a local copy of the
+testbench, release 1.1 mismatches the packets run in 5,229 words, exactly
+where the model with bits 3:0 differs, including 312, 232 and 112 words of
+the ramps at 16, 17 and 31, and no word of the ramps at 0 and 15.
+
+=================  ======  =================================================
+Run                Result  First mismatch on release 1.1's RTL
+=================  ======  =================================================
+packets            FAIL    Output word 7699 (the frame after 0xA5F3)
+random, seed 1     FAIL    Output word 3761 (the frame at *t* = 20)
+random, seed 2     FAIL    As seed 1
+reset              FAIL    Output word 1280 (the frame after 0xFFFF)
+Other eight runs   PASS
+=================  ======  =================================================
+
+A copy of the RTL with the threshold left at signed [4:0] reads *t* of 16
+to 31 as negative and cores nothing there. It fails both random runs, the
+packets run (every frame at 16, 17 and 31) and the reset run.
+
+Known limits of these cases: each ramp correction occurs only near the row
+ends, four times a frame at the same column; the ramps at 17 and 31 are
+checked against the model, with no reference ramp at the same slopes in
+the stream; all ramps run at strength 8; the random run's frame at *t* =
+20 cores every correction; on release 1.1's RTL the packets run stops at
+100 errors, before its ramps.
+
 4. Figures
 ==========
 
