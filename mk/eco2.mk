@@ -95,18 +95,29 @@ eco2-edits: $(ECO2_EDITS)
 # ----------------------------------------------------------------------------
 
 # Starts from release 1.2's routed database, which it reads only. The
-# patch's nets are routed with every other wire held.
+# patch's nets are routed with every other wire held. A first pass finds
+# the register inputs whose hold slack falls under the margin, and the
+# second pass, from the same start, adds a spare buffer ahead of each.
+ECO2_HOLD_MARGIN := 3
+ECO2_PASS        := $(ECO2_BUILD)/pass1
+
+define ECO2_ROUND
+	@mkdir -p $(1)/eco $(1)/logs
+	FLOW_BUILD=$(1) ECO_START=$(SPARES_FINAL:.def=.odb) ECO_EDITS=$(ECO2_EDITS) ECO_OUT=$(1)/eco ECO_REPAIRS=$(2) \
+	    $(PNR_RUN) flow/lib/eco_metal.tcl 2>&1 | tee $(1)/logs/eco_metal.log
+	FLOW_BUILD=$(1) HELD_ROUTE_DEF=$(1)/eco/patched.def HELD_ROUTE_NETS=$(1)/eco/nets.txt \
+	    HELD_ROUTE_PINS=$(1)/eco/pins.txt HELD_ROUTE_OUT=$(1)/eco/routed.def \
+	    $(PNR_RUN) flow/lib/held_route.tcl 2>&1 | tee $(1)/logs/held_route.log
+	python3 scripts/def_splice.py --patched $(1)/eco/patched.def --routed $(1)/eco/routed.def \
+	    --nets $(1)/eco/routed.def.nets --out $(1)/eco/spliced.def
+	FLOW_BUILD=$(1) HELD_FINISH_DEF=$(1)/eco/spliced.def $(3) \
+	    $(PNR_RUN) flow/lib/held_finish.tcl 2>&1 | tee $(1)/logs/held_finish.log
+endef
+
 $(ECO2_FINAL): $(ECO2_STAMP)/layout.hash
-	@mkdir -p $(ECO2_BUILD)/logs $(ECO2_WORK)
-	FLOW_BUILD=$(ECO2_BUILD) ECO_START=$(SPARES_FINAL:.def=.odb) ECO_EDITS=$(ECO2_EDITS) ECO_OUT=$(ECO2_WORK) \
-	    $(PNR_RUN) flow/lib/eco_metal.tcl 2>&1 | tee $(ECO2_BUILD)/logs/eco_metal.log
-	FLOW_BUILD=$(ECO2_BUILD) HELD_ROUTE_DEF=$(ECO2_WORK)/patched.def HELD_ROUTE_NETS=$(ECO2_WORK)/nets.txt \
-	    HELD_ROUTE_PINS=$(ECO2_WORK)/pins.txt HELD_ROUTE_OUT=$(ECO2_WORK)/routed.def \
-	    $(PNR_RUN) flow/lib/held_route.tcl 2>&1 | tee $(ECO2_BUILD)/logs/held_route.log
-	python3 scripts/def_splice.py --patched $(ECO2_WORK)/patched.def --routed $(ECO2_WORK)/routed.def \
-	    --nets $(ECO2_WORK)/routed.def.nets --out $(ECO2_WORK)/spliced.def
-	FLOW_BUILD=$(ECO2_BUILD) HELD_FINISH_DEF=$(ECO2_WORK)/spliced.def \
-	    $(PNR_RUN) flow/lib/held_finish.tcl 2>&1 | tee $(ECO2_BUILD)/logs/held_finish.log
+	rm -rf $(ECO2_PASS)
+	$(call ECO2_ROUND,$(ECO2_PASS),none,HELD_REPAIR_OUT=$(ECO2_WORK)/repairs.txt HELD_REPAIR_MARGIN=$(ECO2_HOLD_MARGIN))
+	$(call ECO2_ROUND,$(ECO2_BUILD),$(ECO2_WORK)/repairs.txt,)
 
 eco2-layout: $(ECO2_FINAL)
 

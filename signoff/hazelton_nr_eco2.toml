@@ -50,9 +50,9 @@ name = "fakeram_256x64"
 # ----------------------------------------------------------------------------
 
 # Metal only: no cell is added, removed, resized or moved. The ceiling on
-# rerouted nets follows from the patch (run record eco2): the 53 nets that
-# the edits name, and the 21 held nets over the new pins with a quarter of
-# them again.
+# rerouted nets follows from the patch (run record eco2): the 59 nets that
+# the edits and the two hold buffers name, and the 22 held nets over the
+# new pins with a quarter of them again.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -71,7 +71,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 80
+max    = 90
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 set start_places [eco_record_places]
 set touched {}
 set new_pins {}
+set stitched_repairs {}
 
 proc eco_inst {name} {
     set block [ord::get_db_block]
@@ -177,6 +178,37 @@ foreach entry $eco_spare_flops {
     puts "eco_metal: $register is $name, clocked and scanned behind [$previous getName], ahead of [$next_inst getName]"
 }
 
+# Hold repair with spare buffers: the buffer takes the register input's
+# net, and the input moves to the buffer's output
+set repairs {}
+if {[info exists ::env(ECO_REPAIRS)] && [file exists $::env(ECO_REPAIRS)]} {
+    set file [open $::env(ECO_REPAIRS)]
+    set repairs [split [string trim [read $file]] "\n"]
+    close $file
+}
+set count 0
+foreach entry $repairs {
+    if {$entry eq ""} continue
+    lassign $entry name pin spare
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_metal: no cell $name to repair"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    $iterm disconnect
+    dict set touched [$net getName] 1
+    set buffer [eco_inst $spare]
+    eco_attach $buffer A $net
+    set out [odb::dbNet_create $block eco2_hold_$count]
+    eco_attach $buffer Y $out
+    $iterm connect $out
+    lappend new_pins [list $name $pin]
+    lappend stitched_repairs [list $name $pin $spare]
+    puts "eco_metal: hold buffer $spare ahead of $name/$pin"
+    incr count
+}
+
 set moved [eco_moved $start_places "edits"]
 if {[llength $moved]} {
     error "eco_metal: [llength $moved] cells moved"
@@ -195,6 +227,9 @@ foreach entry $eco_cuts {
 }
 foreach entry $stitched {
     puts $report [format "register %-40s %-20s behind %s, ahead of %s" {*}$entry]
+}
+foreach entry $stitched_repairs {
+    puts $report [format "hold     %-40s %-4s %s" {*}$entry]
 }
 close $report
 

@@ -41,6 +41,48 @@ report_stage final
 report_clock_tree final
 check_antennas -report_file $build_dir/reports/final_antennas.txt
 
+# A metal-only fix may mend hold with spare buffers only. HELD_REPAIR_OUT
+# asks for the register inputs whose hold slack is under HELD_REPAIR_MARGIN
+# (ps) at either corner, each with the free spare BUFx2 nearest to it.
+if {[info exists ::env(HELD_REPAIR_OUT)]} {
+    set block [ord::get_db_block]
+    set margin $::env(HELD_REPAIR_MARGIN)
+    set taken {}
+    set file [open $::env(HELD_REPAIR_OUT) w]
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        set pin [$path_end endpoint]
+        if {[$pin is_top_level_port]} continue
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach spare [$block getInsts] {
+            set name [$spare getName]
+            if {![string match spare_*_buf_* $name] || [dict exists $taken $name]} continue
+            set out [[$spare findITerm Y] getNet]
+            if {$out ne "NULL" && [llength [$out getITerms]] > 1} continue
+            lassign [$spare getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "held_finish: no free spare buffer for [get_full_name $pin]"
+        }
+        dict set taken $best 1
+        puts $file [list [$inst getName] [get_name [$pin port]] $best]
+        puts [format "held_finish: hold %.1f ps at %s, spare %s %.1f um away" [expr {[$path_end slack] * 1e12}] \
+                  [get_full_name $pin] $best [expr {$best_distance / 1000.0}]]
+    }
+    close $file
+}
+
 # Unused spares and the tie nets stay out of reach of later repair steps
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

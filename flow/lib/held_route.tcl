@@ -146,8 +146,11 @@ puts "held_route: $held nets held, [dict size $routed] nets to route"
 # Routing of the listed nets
 # ----------------------------------------------------------------------------
 
+# A clock net that a change names takes the layers of the tree's inner
+# levels. On the signal layers the settings gate's leaf came out on M4
+# and its sinks' slew rose from 41 to 64 ps at TT, over the 60 ps limit.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion
 detailed_route -output_drc $::env(HELD_ROUTE_OUT).drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter $route_iterations -verbose 1
