@@ -380,16 +380,16 @@ E2-1    ECO 1's flow resynthesizes the RTL  High      The ECO stage does not cop
                                                       loads of ``eco1__046751_``.
 E2-2    ``coring_q[4]`` joins the settings  Medium    ``coring_q[4]`` is                  hold in the
         leaf (BUFx4, 9 sinks, 69.4 um).               ``spare_22_sdfh_1`` of band group   release 1.3
-        Every fF added to that leaf delays            22, on the settings leaf. Hold      sign-off
-        all its sinks by about 0.6 ps at              after routing is given in run
-        FF (1.3 ps at SS). The scan link              record eco2. No spare buffer was
-        into ``strength_q[4]`` on the same            needed for the ``strength_q[4]``
-        leaf reads +4.5 ps of hold at FF              link.
-        (+4.8 ps at sign-off, the
-        second-worst hold of release 1.1).
-        A branch of 36 to 56 um to a
-        configuration group adds 3.5 to
-        5.3 ps, which fails that link or
+        Every fF added to that leaf delays            22, on the settings leaf. After     sign-off
+        all its sinks by about 0.6 ps at              routing, the links into
+        FF (1.3 ps at SS). The scan link              ``strength_q[1]`` and
+        into ``strength_q[4]`` on the same            ``strength_q[4]`` read -1.5 and
+        leaf reads +4.5 ps of hold at FF              +2.4 ps of hold in the stage's
+        (+4.8 ps at sign-off, the                     timing, so the stage puts a spare
+        second-worst hold of release 1.1).            BUFx2 of group 15 ahead of each
+        A branch of 36 to 56 um to a                  (``spare_15_buf_2`` and
+        configuration group adds 3.5 to               ``spare_15_buf_1``), as proposed.
+        5.3 ps, which fails that link or              The stage then reads +5.1 ps.
         leaves it within 1 ps.
 E2-3    With ECO 1's rule (the new flop     Medium    Stitched as proposed, behind        scan shift run on
         just ahead of the nearest old                 ``coring_q[3]`` and ahead of word   release 1.3, hold

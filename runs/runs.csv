@@ -40,3 +40,11 @@ so-eco-final2,a3a4e46,5x1,sign-off ECO --record,23.8,,4.4,0,0,65289,10655.9,55.6
 so-eco-release,a3a4e46,5x1,sign-off ECO --release,23.8,,4.4,0,0,65289,10655.9,55.64,SIGNOFF PASS with the release bars (31 checks)
 clone-1.0,79d80a6,5x1,make signoff in a clean clone,23.3,,3.1,0,0,65232,,55.61,release 1.0 SIGNOFF PASS (29 checks); stopped at the ECO's layout hash (fixed in 0c27766)
 clone-eco1,0c27766,5x1,make eco1-signoff in the same clone,23.8,,4.4,0,0,65289,10655.9,55.64,SIGNOFF PASS (30 checks); DEF and netlist equal to the main build; exit 1 only for the half-load miss
+spares-layout-1,9495d26,5x1,spare cells on release 1.1's routed database,17.6,,2.6,0,0,65289,10655.9,55.64,stage's own timing; 56 groups; 13 clock nets over new pins routed again: settings-leaf hold link fell to +2.6 ps; clock nets held from then on (cells and area without the 1330 spares; 56.17% utilization with them)
+spares-layout,9495d26,5x1,spare cells on release 1.1's routed database,18.6,,5.3,0,0,65289,10655.9,55.64,stage's own timing; 57 groups and 1330 cells; 914 nets routed and 69040 held; no clock net routed (cells and area without the 1330 spares; 56.17% utilization with them)
+so-spares1,9495d26,5x1,sign-off spares,24.0,,4.5,0,0,65289,10655.9,,SIGNOFF FAIL: frozen (133 spare flops and clock gates counted as clock-tree cells) and record (no row yet) (cells and area without the 1330 spares; 56.17% utilization with them)
+so-spares-final,e51b8c1,5x1,sign-off spares --record,24.0,,4.5,0,0,65289,10655.9,55.64,SIGNOFF PASS (30 checks); 1330 added; 0 removed or moved; 801 nets rerouted (cells and area without the 1330 spares; 56.17% utilization with them)
+eco2-layout-1,ffa0384,5x1,metal-only ECO 2 on release 1.2's spares,14.2,,2.9,0,0,65289,10655.9,55.64,stage's own timing; 3 cuts; 20 spare gates and one buffer; reset term on net2143 (credit path -10 ps) (cells and area without the 1330 spares; 56.17% utilization with them)
+eco2-layout-2,67241a6,5x1,metal-only ECO 2 on release 1.2's spares,14.3,,2.9,0,0,65289,10655.9,55.64,reset term from the nearest twin _015671_ (credit path -4.8 ps); settings leaf on M4/M5: 63.8 ps slew at TT (cells and area without the 1330 spares; 56.17% utilization with them)
+so-eco2-1,357947b,5x1,sign-off ECO 2,,,,0,,65289,,,stopped after FAIL clocks: slew 62.2 ps at TT on the settings leaf (limit 60) (cells and area without the 1330 spares; 56.17% utilization with them)
+eco2-layout,f3129df,5x1,metal-only ECO 2 on release 1.2's spares,16.1,,5.1,0,0,65289,10655.9,55.64,leaf on M6/M7 (57.9 ps at TT); two spare hold buffers from the first pass; 81 nets routed and 69894 held (cells and area without the 1330 spares; 56.17% utilization with them)
