@@ -184,7 +184,7 @@ eco2-equivalence-old: $(ECO2_FINAL)
 	@if grep -q 'compare points of the RTL compared' $(ECO2_BUILD)/logs/equivalence_old.log \
 	    && grep -q '^equivalence final: FAIL (exit [12])' $(ECO2_BUILD)/logs/equivalence_old.log; then \
 	    echo "eco2-equivalence-old: PASS, not proven against release 1.1's RTL:" \
-	         "$$(grep '^equivalence final: [0-9]' $(ECO2_BUILD)/logs/equivalence_old.log)"; \
+	         "$$(grep 'compare points of the RTL' $(ECO2_BUILD)/logs/equivalence_old.log)"; \
 	else \
 	    echo "eco2-equivalence-old: FAIL, the proof against release 1.1's RTL passed or gave no verdict"; exit 1; \
 	fi

@@ -43,6 +43,28 @@ hazelton_nr_eco1,setup_slack_ns,0.023804
 hazelton_nr_eco1,synth_cells,57072
 hazelton_nr_eco1,timed_endpoints,73935
 hazelton_nr_eco1,wire_length_um,398373
+hazelton_nr_eco2,bench_cycles_per_kpixel,1268
+hazelton_nr_eco2,bench_flush_cycles,8919
+hazelton_nr_eco2,bench_half_end_ns,20538
+hazelton_nr_eco2,bench_half_start_ns,13200
+hazelton_nr_eco2,bench_idle_end_ns,3568
+hazelton_nr_eco2,bench_idle_start_ns,897
+hazelton_nr_eco2,bench_quarter_end_ns,25592
+hazelton_nr_eco2,bench_quarter_start_ns,16451
+hazelton_nr_eco2,bench_workload_end_ns,17282
+hazelton_nr_eco2,bench_workload_start_ns,8039
+hazelton_nr_eco2,cell_area_um2,10825.7
+hazelton_nr_eco2,core_area_um2,31775.3
+hazelton_nr_eco2,die_area_um2,33367.7
+hazelton_nr_eco2,excepted_endpoints,0
+hazelton_nr_eco2,exceptions,1
+hazelton_nr_eco2,hold_slack_ns,0.003282
+hazelton_nr_eco2,period_ns,0.889
+hazelton_nr_eco2,power_mw,75.3646
+hazelton_nr_eco2,setup_slack_ns,0.023913
+hazelton_nr_eco2,synth_cells,57168
+hazelton_nr_eco2,timed_endpoints,73940
+hazelton_nr_eco2,wire_length_um,399875
 hazelton_nr_spares,bench_cycles_per_kpixel,1268
 hazelton_nr_spares,bench_flush_cycles,8919
 hazelton_nr_spares,bench_half_end_ns,20538
