@@ -444,3 +444,45 @@ Scan chains            Five more flops: 5 chains of 892, 9 of 893, one of
 Power                  Ratios unchanged: idle 7.9%, half load 68.7%
 =====================  ========================================================
 
+13. Releases 1.2 and 1.3
+========================
+
+Release 1.2 adds 1,330 spare cells in 57 groups to release 1.1's routed
+database (Hazelton-NR specification, section 15), with the function of
+release 1.1. Release 1.3 takes the coring threshold *t* from bits 4:0 of
+the ``CORING`` payload, 0 to 31 (Hazelton-NR interface, section 3.3), and
+is a metal-only change on release 1.2: every cell of release 1.2 stays
+where it is, and the change uses 20 spare gates, one spare buffer and one
+spare flop. A stream gives the same output from releases 1.1 and 1.3
+unless a ``CORING`` payload sets bit 4 and a frame that uses it has a
+coarse correction *D* with (*t* mod 16) < \|D\| <= *t*. Both releases were
+changed on the routed database of the one before, and sign-off's frozen
+check confirms that outline, pins, pin order and clock tree are kept, and
+for release 1.3 the base layers as well. The differences that the
+integrators see are listed below.
+
+=====================  ==================================  ==================================
+Item                   Release 1.2 against release 1.1     Release 1.3 against release 1.2
+=====================  ==================================  ==================================
+LEF                    Same pins and shapes; the supply    Identical, byte for byte
+                       pins are written first
+Ports and pins         Unchanged                           Unchanged
+Timing models          New models (``views/spares/``).     New models (``views/eco2/``).
+                       Release 1.1's models meet the       Release 1.2's models meet the
+                       release 1.2 block within 4.7 ps     release 1.3 block within 2.3 ps
+                       at SS, 2.9 at TT and 2.2 at FF      at SS, 1.7 at TT and 1.2 at FF
+Clock insertion, SS    312.2 ps max, 47.6 ps skew          314.5 ps max, 49.8 ps skew
+Scan chains            Unchanged; 114 spare flops are      One flop more (``coring_q[4]``,
+                       outside the chains                  behind ``coring_q[3]``): 5 chains
+                                                           of 892, 9 of 893, one of 894 and
+                                                           one of 896
+Power                  Full load 28.888 mW (+0.017 mW,     Full load 28.904 mW (+0.016
+                       the spares' leakage); ratios        mW); ratios unchanged
+                       unchanged
+Base layers            1,330 cells added in the gaps,      Unchanged; metal and vias only
+                       fill around them renewed
+=====================  ==================================  ==================================
+
+Each release must be timed with its own models. The spare cells are
+marked don't-touch in the block's database, so that no later repair step
+of the block buffers or resizes them.
