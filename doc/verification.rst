@@ -525,6 +525,13 @@ decode in which every value is defined, and wrote the detail store's
 release check by loop, after which the reference reports no source of
 unknown values (section 7).
 
+The sign-offs of releases 1.2 (``hazelton_nr_spares``, on the RTL of
+eco/coring.patch) and 1.3 (``hazelton_nr_eco2``, on the RTL of both
+patches, run so-eco2-final) left the same six survivors, 21, 22, 90, 94,
+96 and 98, with the same changes. None lies in the threshold register or
+the compare of release 1.3, whose changes the four runs with bit 4 set
+see (section 3.2), and the table above stands for them.
+
 6. Checks of the layout
 =======================
 
@@ -568,6 +575,17 @@ bad input too: the edit script on a routed netlist with one register taken
 out and on a netlist whose cells lack a LEF, the writer of the copy's
 design description on a copy without its RTL, and the view check on
 release 1.0's models against the ECO's block (up to 7.6 ps apart).
+
+Releases 1.2 and 1.3 ran the same checks with their own targets of
+mk/spares.mk and mk/eco2.mk: 16 of 16 chains on both (1,151 and 1,152
+cycles at 10 ns), with 114 and 113 unused spare flops counted apart, 5 of
+5 outputs known, the models of each release within 0.95 ps of its block,
+and ``make eco2-bench-rtl`` 12 of 12 on the RTL of both patches in four
+states. The spare check passes on both layouts and on the placed database
+of CI, and its self-test sees twelve bad inputs fail. The scan chain trace
+and the floorplan check were seen to fail on a spare flop that a fix uses
+but leaves off the chains, and ``def_splice.py`` on a net that the patched
+DEF lacks.
 
 Known weaknesses of these checks:
 
@@ -676,3 +694,14 @@ reference from the patched copy of the RTL and proves the ECO's routed
 netlist of commit a3a4e46 against it: 1,818 of 1,818 points in 29 s. The
 same netlist against release 1.0's RTL fails (exit code 2, no point
 compared), since its collector registers take the cored corrections.
+
+Release 1.2's routed netlist is proven against release 1.1's RTL, with the
+hints of release 1.1's synthesis (``EQUIV_STAGES``): 1,818 of 1,818 points
+in 40 s. Release 1.3's routed netlist is proven against the RTL of both
+patches with the hints of its own synthesis, the spare flop
+``spare_22_sdfh_1`` compared under the name of ``coring_q[4]``
+(``EQUIV_RENAME``): 1,818 of 1,818 points in 31 s. Against release 1.1's
+RTL the same netlist gives no proof (exit code 2, no point compared), which
+``make eco2-equivalence-old`` requires. Without the renaming, or with the
+hints of release 1.1's synthesis against the RTL of both patches, the job
+found no relation between the registers and gave no proof either.
