@@ -31,4 +31,27 @@ CLONE_RUN
 3. Release runs of the new configurations
 =========================================
 
-RELEASE_RUNS
+Both ran on the main build at commit cda098d, whose layouts and views are
+those of the recorded sign-offs (so-spares-final, so-eco2-final).
+
+=============================================================  ==================================
+Command                                                        Result
+=============================================================  ==================================
+``signoff run signoff/hazelton_nr_spares.toml -j 8 --release``  SIGNOFF PASS, 31 checks (record
+                                                               compared with ``runs/signoff.csv``)
+``signoff run signoff/hazelton_nr_eco2.toml -j 8 --release``    SIGNOFF PASS, 31 checks (record
+                                                               compared)
+=============================================================  ==================================
+
+The half-load row of ``signoff/pending`` is the project's own key, which
+the command does not judge, so the release bars pass with it.
+
+4. CI
+=====
+
+``.ci/run`` with ``env -i`` and an empty HOME, on a clean clone of commit
+cda098d, passed in 646 s. It ran the function sign-off, the twelve RTL
+runs in four states, the flow through placement with the floorplan check
+and the early sign-off, and the lock, design and bench checks of releases
+1.1 and 1.3, and placed the spares on the placed database, where the spare
+check (with its self-test) and the floorplan check passed.
