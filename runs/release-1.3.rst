@@ -26,7 +26,39 @@ power`` reports the listed half-load miss, 68.7% on both releases.
 2. Clean-clone run of all four releases
 =======================================
 
-CLONE_RUN
+One ``make signoff`` in a clean clone of commit e18ccc0 (in ``/work``
+beside the lock, with an empty build folder) ran uninterrupted from 05:37
+to 08:50, 3 h 13 min, while other sign-off runs shared the machine. It
+rebuilt release 1.0, ECO 1, the spares and ECO 2 and ran each sign-off and
+the project's scripts on each.
+
+=================  ========================================  ==============================
+Release            Sign-off in the clone                     Project's scripts
+=================  ========================================  ==============================
+1.0                SIGNOFF PASS, 30 checks (record           all pass but the half-load
+                   compared)                                 miss (68.7%)
+1.1                SIGNOFF PASS, 31 checks (record           all pass but the half-load
+                   compared)                                 miss
+1.2                SIGNOFF PASS, 31 checks (record           all pass but the half-load
+                   compared)                                 miss; spare check passes
+1.3                30 checks pass; record fails: the         all pass but the half-load
+                   clone's commit predates the recorded      miss; eco2-equivalence 1,818
+                   row of ``hazelton_nr_eco2``               points, eco2-equivalence-old
+                                                             passes (no proof, exit 2)
+=================  ========================================  ==============================
+
+The clone's DEFs and netlists of releases 1.2 and 1.3 equal those of the
+main build (headers aside). Its figures line for release 1.3 gives the same
+values as run so-eco2-final (setup 0.023913 ns, hold 0.003282 ns, 57,168
+synthesized cells), and its power (28.904 mW, 7.9%, 68.7%, 57.4%), clock
+tree (314.5 / 49.8 ps at SS), SLVT (5.451%), utilization (55.64%), scan
+(16 of 16), reset (5 of 5) and view checks (within 0.95 ps) equal the
+README. The row of ``hazelton_nr_eco2`` was committed in 40abef8, after
+the clone's commit; the ``--release`` run below, at a commit that holds
+it, compares the record and passes. The make exits with an error because
+of the half-load miss of each release and that record check. A second
+uninterrupted run from a commit that holds every row was not made.
+
 
 3. Release runs of the new configurations
 =========================================

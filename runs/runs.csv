@@ -49,3 +49,6 @@ eco2-layout-2,67241a6,5x1,metal-only ECO 2 on release 1.2's spares,14.3,,2.9,0,0
 so-eco2-1,357947b,5x1,sign-off ECO 2,,,,0,,65289,,,stopped after FAIL clocks: slew 62.2 ps at TT on the settings leaf (limit 60) (cells and area without the 1330 spares; 56.17% utilization with them)
 eco2-layout,f3129df,5x1,metal-only ECO 2 on release 1.2's spares,16.1,,5.1,0,0,65289,10655.9,55.64,leaf on M6/M7 (57.9 ps at TT); two spare hold buffers from the first pass; 81 nets routed and 69894 held (cells and area without the 1330 spares; 56.17% utilization with them)
 so-eco2-final,e18ccc0,5x1,sign-off ECO 2 --record,23.9,,3.3,0,0,65289,10655.9,55.64,SIGNOFF PASS (30 checks); 0 added removed resized or moved; 75 nets rerouted; base layers kept (cells and area without the 1330 spares; 56.17% utilization with them)
+so-spares-release,cda098d,5x1,sign-off spares --release,24.0,,4.5,0,0,65289,10655.9,55.64,SIGNOFF PASS with the release bars (31 checks)
+so-eco2-release,cda098d,5x1,sign-off ECO 2 --release,23.9,,3.3,0,0,65289,10655.9,55.64,SIGNOFF PASS with the release bars (31 checks)
+clone-1.3,e18ccc0,5x1,make signoff in a clean clone (all four releases),23.9,,3.3,0,0,65289,10655.9,55.64,uninterrupted in 3 h 13 min; 1.0 PASS 30; 1.1 PASS 31; 1.2 PASS 31; 1.3 30 pass and record fails (row committed later); DEFs equal to the main build

@@ -92,6 +92,10 @@ Open:
   be timed with its own models.
 - ECO 2 still loads one shared reset net, which costs a path of +105.6 ps
   slack 4.8 ps (run record eco2).
+- In the clean-clone `make signoff` of commit e18ccc0, release 1.3's
+  sign-off failed only its record check, since that commit predates the
+  recorded row; `--release` at a later commit passes it. No second
+  uninterrupted run was made.
 - Two instances have not been placed together at an ISP level; IR drop is
   taken with the M9 pins as ideal sources.
 
@@ -112,7 +116,8 @@ The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
 to a cache folder. Runs repeat exactly at the default of 8 threads.
 `make signoff` exits with an error only because `make power` reports the
 half-load miss. The release runs of releases 1.2 and 1.3, and the
-clean-clone `make signoff` of all four, are in run record release-1.3.
+clean-clone `make signoff` of all four (3 h 13 min, every release rebuilt
+with the same figures), are in run record release-1.3.
 
 ## Tools
 
