@@ -6,7 +6,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 DESIGN    := hazelton_nr
-BUILD     := build/$(DESIGN)
+CONFIG    := hazelton_nr_b
+BUILD     := build/$(CONFIG)
 THREADS   := 8
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -205,11 +206,8 @@ check-floorplan: $(CHECK_DEF:.def=.odb)
 	    2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # Equivalence of each netlist with the RTL. Every target fails while the
-# RTL has a source of unknown values (EQUIV_UNKNOWN, tools/README.rst). The
-# ECOs' routed netlists are proven against their patched RTL (mk/eco1.mk,
-# mk/spares.mk, mk/eco2.mk).
-equivalence: equivalence-synth equivalence-place equivalence-final eco1-equivalence spares-equivalence \
-             eco2-equivalence eco2-equivalence-old
+# RTL has a source of unknown values (EQUIV_UNKNOWN, tools/README.rst).
+equivalence: equivalence-synth equivalence-place equivalence-final
 
 equivalence-synth: $(NETLIST)
 	$(EQUIV_RUN) synth $(NETLIST) 2>&1 | tee $(BUILD)/logs/equivalence_synth.log
@@ -229,7 +227,7 @@ equivalence-final: $(FINAL)
 EARLY_DEF ?= $(PLACE:.odb=.def)
 
 early: $(EARLY_DEF:.def=.odb)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) 2>&1 | tee $(BUILD)/logs/early.log
+	signoff run signoff/$(CONFIG).toml --early $(EARLY_DEF) 2>&1 | tee $(BUILD)/logs/early.log
 
 # The continuous-integration part of the flow: through global placement
 ci-flow:
@@ -240,7 +238,7 @@ ci-flow:
 
 # Sign-off of the function: lock, design, bench, coverage and mutants
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff-function 2>&1 | tee $(BUILD)/logs/function.log
 
 # Everything that runs on each landing
@@ -250,9 +248,7 @@ ci:
 	$(MAKE) function
 	$(MAKE) bench-rtl
 	$(MAKE) ci-flow
-	$(MAKE) eco1-ci
 	$(MAKE) spares-ci
-	$(MAKE) eco2-ci
 
 # The whole block from a clean checkout: layout to GDS, hand-off views, the
 # full sign-off and the project's own figures, then the same for ECO 1 on
@@ -264,7 +260,7 @@ signoff:
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	signoff run signoff/$(CONFIG).toml 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) equivalence-final || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FINAL:.def=.v) || status=1; \
@@ -272,9 +268,6 @@ signoff:
 	$(MAKE) power || status=1; \
 	$(MAKE) metrics || status=1; \
 	$(MAKE) view-check || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
-	$(MAKE) spares-signoff || status=1; \
-	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -59,11 +59,20 @@ class Segment:
     def __init__(self):
         self.words = []
         self.events = []
+        self.stale_coring = ()
+        self.stale_words = []
+        self.ramps = []
+        self.sides = []
+        self.changes = []
 
     def add(self, words):
         start = len(self.words)
         self.words += words
         return start
+
+    def frames(self):
+        """Frames begun so far, one for every pixel word with in_sof."""
+        return sum(1 for w in self.words if (w >> 17) & 1 and not (w >> 18) & 1)
 
     def event(self, action, index, argument=0):
         assert 0 <= index < len(self.words) and 0 <= argument < 1 << 16
@@ -86,7 +95,8 @@ def packet(target, field, payload=(), sof_bits=()):
     return words
 
 
-def config(width=None, height=None, strength=None, noise=None, weight=None):
+def config(width=None, height=None, strength=None, noise=None, weight=None,
+           coring=None):
     words = []
     if width is not None:
         words += packet(model.BLOCK_ID, model.FIELD_WIDTH, [width])
@@ -102,6 +112,8 @@ def config(width=None, height=None, strength=None, noise=None, weight=None):
         for level in range(2):
             words += packet(model.BLOCK_ID, model.FIELD_WEIGHT + level,
                             [int(v) for v in weight[level]])
+    if coring is not None:
+        words += packet(model.BLOCK_ID, model.FIELD_CORING, [coring])
     return words
 
 
@@ -145,6 +157,22 @@ def scene(rng, height, width):
     return np.clip(np.rint(raw), 0, 4095).astype(np.int64)
 
 
+def noise_field(rng, height, width, amplitude, level=None):
+    """Uniform samples around a level, random unless given."""
+    if level is None:
+        level = int(rng.integers(amplitude, 4096 - amplitude))
+    return level + rng.integers(-amplitude, amplitude + 1, (height, width))
+
+
+def smooth_field(rng, height, width, amplitude, period):
+    """Slow ripple with a little noise on it."""
+    y, x = np.mgrid[0:height, 0:width].astype(float)
+    phase = rng.uniform(0.0, 2.0 * np.pi)
+    base = 2000 + amplitude * np.sin(2 * np.pi * x / period + phase) * np.cos(np.pi * y / period)
+    raw = base + rng.normal(0.0, 2.0, base.shape)
+    return np.clip(np.rint(raw), 0, 4095).astype(np.int64)
+
+
 def noise_tables(scale=1.0):
     table = np.zeros((4, 16), dtype=np.int64)
     for plane in range(4):
@@ -172,10 +200,58 @@ def flat_weights(fine_zero, coarse_zero):
 NOISE = noise_tables()
 WEIGHT = weight_tables()
 
+# Ramp frames. With every noise entry at 0 each coarse offset weighs 1 and
+# the fine level weighs nothing, so N0' = x and D comes from the coarse ramp
+# alone. A ramp can give each color plane its own slope, and D is non-zero
+# only near the two ends of each coarse row.
+RAMP_WIDTH = 32
+RAMP_HEIGHT = 16
+RAMP_STRENGTH = 8
+
+# Ramps of the packets run, as threshold payload and slope per plane. At
+# strength 8 the slopes 26, 28, 30 and 32 end the coarse rows with D of 14
+# to 17 and of -15, -16, -17 and -19, so the one frame serves t = 0, 15 and
+# 16. Slopes 29, 31, 32 and 33 give 15 to 18 and -17 to -19, and slopes 53,
+# 54, 58 and 60 give 28, 29, 31 and 32 and -31, -32, -34 and -35.
+RAMPS = (
+    (0x0000, (26, 28, 30, 32)),
+    (0xFFEF, (26, 28, 30, 32)),
+    (0xFFF0, (26, 28, 30, 32)),
+    (0xFFF1, (29, 31, 32, 33)),
+    (0xFFFF, (53, 54, 58, 60)),
+)
+
+# Thresholds that the ramps must meet at -t-1, -t, t and t+1, and the
+# least number of corrections at -16 and at 16 in the ramps at t = 15 and
+# at t = 16
+RAMP_BOUNDARIES = (15, 16, 17, 31)
+RAMP_SIXTEENS = 4
+
+# Thresholds above 15: payload, noise amplitude around 3000, ripple
+# amplitude and ripple period
+SWEEP = ((0x8010, 150, 150, 24), (0xFFF1, 200, 150, 24), (0xFFFF, 300, 150, 12))
+
 
 def full_config(width, height, strength, noise=NOISE, weight=WEIGHT):
     return config(width=width, height=height, strength=strength,
                   noise=noise, weight=weight)
+
+
+def ramp(slope, height=RAMP_HEIGHT):
+    """Raw ramp across the columns, the same in every row pair.
+
+    A slope of four values gives each color plane its own, in plane order.
+    """
+    slopes = np.broadcast_to(np.asarray(slope, dtype=np.int64), (4,)).reshape(2, 2)
+    rows = np.arange(height) & 1
+    columns = np.arange(RAMP_WIDTH, dtype=np.int64)
+    return 1000 + slopes[rows[:, None], columns[None, :] & 1] * (columns >> 1)
+
+
+def ramp_config(coring=None, height=RAMP_HEIGHT, strength=16):
+    return config(width=RAMP_WIDTH, height=height, strength=strength,
+                  noise=np.zeros((4, 16), dtype=np.int64),
+                  weight=flat_weights(0, 1), coring=coring)
 
 
 # ----------------------------------------------------------------------------
@@ -229,6 +305,16 @@ def run_random(rng, search):
         seg.add(rows_to_words(scene(rng, height, width), high_bits=rng))
         seg.add(packet(int(rng.choice([0x01, 0x80])), 0x07,
                        [int(v) for v in rng.integers(0, 1 << 16, int(rng.integers(1, 20)))]))
+
+    # Coring thresholds from random words
+    for _ in range(3):
+        seg.add(config(strength=int(rng.integers(8, 17)), coring=int(rng.integers(0, 1 << 16))))
+        width = int(rng.choice([16, 24, 32, 48]))
+        height = int(rng.integers(2, 7)) * 2
+        seg.add(config(width=width, height=height))
+        amplitude = int(rng.integers(20, 200))
+        seg.add(rows_to_words(noise_field(rng, height, width, amplitude), high_bits=rng))
+        seg.add(packet(0x80, model.FIELD_CORING, [int(rng.integers(0, 1 << 16))]))
     return [seg], {}
 
 
@@ -268,6 +354,71 @@ def run_packets(rng, search):
     seg.add(packet(0x10, 0x02, [4]))
     seg.add(rows_to_words(scene(rng, 12, 48)))
     seg.add(packet(0x33, 0x44, [0xBEEF] * 9))
+
+    # Coring thresholds on noise and smooth frames. Each threshold packet
+    # follows the last row of a frame at once.
+    seg.add(full_config(32, 24, 16))
+    first_cored = seg.frames()
+    for threshold, amplitude in ((1, 40), (7, 100), (15, 200)):
+        seg.add(config(coring=threshold))
+        seg.add(rows_to_words(noise_field(rng, 24, 32, amplitude)))
+        seg.add(rows_to_words(smooth_field(rng, 24, 32, 150, 24)))
+    seg.add(config(coring=1))
+
+    # Threshold packet ends a frame early, with a pass-through threshold
+    # packet in the input buffer behind it
+    image = noise_field(rng, 10, 32, 40)
+    seg.add(rows_to_words(image[:9]))
+    seg.add(pixels(image[9, :12]))
+    cut = seg.add(config(coring=15))
+    seg.event(BURST, cut, 4)
+    seg.add(packet(0x4D, model.FIELD_CORING, [1]))
+
+    # Header alone keeps the threshold
+    seg.add(packet(model.BLOCK_ID, model.FIELD_CORING))
+    seg.add(rows_to_words(noise_field(rng, 24, 32, 200)))
+
+    # Every frame from the first threshold on has corrections at -t-1, -t, t
+    # and t+1
+    seg.sides += [[frame] for frame in range(first_cored, seg.frames())]
+
+    # First of 70 payload words, bits 15:5 ignored
+    seg.add(packet(model.BLOCK_ID, model.FIELD_CORING, [0xA5F3] + [0x000C] * 69))
+    seg.add(rows_to_words(noise_field(rng, 24, 32, 60)))
+
+    # Bits 3:0 clear with bit 4 set give 16, other targets pass through
+    seg.add(config(coring=0x0FF0))
+    seg.add(packet(0x4F, model.FIELD_CORING, [15]))
+    seg.add(packet(0x00, model.FIELD_CORING, [0xFFFF, 7]))
+    seg.add(rows_to_words(noise_field(rng, 24, 32, 100)))
+
+    # Ramps at t = 0, 15, 16, 17 and 31, the first as the reference. The
+    # ramp at t = 15 and 16 has four corrections at -16 and four at 16, and
+    # every threshold packet follows the last row of a ramp at once.
+    seg.add(ramp_config(strength=RAMP_STRENGTH))
+    for payload, slopes in RAMPS:
+        if seg.ramps:
+            seg.changes.append(seg.ramps[-1])
+        seg.add(config(coring=payload))
+        seg.ramps.append(seg.frames())
+        seg.add(rows_to_words(ramp(slopes)))
+
+    # Thresholds 16, 17 and 31, each on a noise and a smooth frame, from
+    # payloads with bits above bit 4 set. The sweep starts at t = 15 on a
+    # frame of 8 rows and ends at t = 0 on another, and every threshold
+    # packet follows the last row of a frame at once.
+    seg.add(full_config(32, 8, 16))
+    seg.add(config(coring=0xFFEF))
+    seg.add(rows_to_words(noise_field(rng, 8, 32, 100)))
+    for payload, noise, ripple, period in SWEEP:
+        seg.changes.append(seg.frames() - 1)
+        seg.add(config(height=24, coring=payload))
+        seg.sides.append([seg.frames(), seg.frames() + 1])
+        seg.add(rows_to_words(noise_field(rng, 24, 32, noise, 3000)))
+        seg.add(rows_to_words(smooth_field(rng, 24, 32, ripple, period)))
+    seg.changes.append(seg.frames() - 1)
+    seg.add(config(height=8, coring=0xFFE0))
+    seg.add(rows_to_words(noise_field(rng, 8, 32, 60)))
     return [seg], {}
 
 
@@ -403,11 +554,13 @@ def run_reset(rng, search):
     seg.reset(start + 64 * 18, length=4, when=0, care=15, value=15)
     segments.append(seg)
 
-    # Reset values of width and strength, then reset while idle
+    # Reset values of width and strength, then reset while idle. The
+    # threshold written before the reset must not reach later segments.
     seg = Segment()
     seg.add(config(height=16))
     seg.add(rows_to_words(scene(rng, 16, 512)))
     seg.reset(len(seg.words) - 1, length=5, when=1, wait=True)
+    seg.add(config(coring=15))
     segments.append(seg)
 
     # Input waiting and output held in the flush
@@ -436,11 +589,45 @@ def run_reset(rng, search):
 
     # Checked frames
     seg = Segment()
+    seg.stale_coring = (15,)
     seg.add(full_config(32, 20, 12))
     seg.add(rows_to_words(scene(rng, 20, 32)))
     seg.add(packet(0x30, 0x00, [1, 2, 3, 4, 5]))
     seg.add(config(width=16, height=6, strength=16))
     seg.add(rows_to_words(scene(rng, 6, 16)))
+    seg.add(config(width=32, height=16))
+    seg.add(rows_to_words(noise_field(rng, 16, 32, 100)))
+
+    # Reset in row 24 of a ramp of 32 rows at t = 31, once its first
+    # output rows have been checked
+    seg.add(ramp_config(coring=0xFFFF, height=32))
+    start = seg.add(rows_to_words(ramp(14, 32)))
+    seg.reset(start + 24 * RAMP_WIDTH + 16, length=4, when=1,
+              care=IN_VALID | IN_READY, value=IN_VALID | IN_READY)
+    segments.append(seg)
+
+    # Ramp without a threshold packet. Its corrections lie within 16, so
+    # bit 4 of t left over alone would be seen.
+    seg = Segment()
+    seg.stale_coring = (15, 16, 31)
+    seg.add(ramp_config())
+    seg.add(rows_to_words(ramp(14)))
+    seg.reset(len(seg.words) - 1, length=4, when=2, wait=True)
+    segments.append(seg)
+
+    # Reset between a threshold header and its payload
+    seg = Segment()
+    seg.add(packet(model.BLOCK_ID, model.FIELD_CORING, [0x000F])[:1])
+    seg.reset(0, length=4, when=0)
+    segments.append(seg)
+
+    # The payload word after the reset is a header of target 0x00
+    seg = Segment()
+    seg.stale_coring = (15,)
+    seg.stale_words = segments[-1].words
+    seg.add([model.word(0x000F, eol=1, pkt=1)])
+    seg.add(ramp_config())
+    seg.add(rows_to_words(ramp(14)))
     segments.append(seg)
     return segments, {}
 
@@ -523,6 +710,151 @@ def check_highlights(image, noise, search):
     assert model.noise_index(9 * 4095) == 15
 
 
+def frame_corrections(raw, cfg, search):
+    """Coarse corrections of every plane of a frame, before coring."""
+    values = []
+    for index in range(4):
+        plane = raw[index >> 1::2, index & 1::2]
+        values.append(model.coarse_correction(plane, index, cfg, *search).ravel())
+    return np.concatenate(values)
+
+
+def side_counts(correction, threshold):
+    return [int(np.count_nonzero(correction == value))
+            for value in (-threshold - 1, -threshold, threshold, threshold + 1)]
+
+
+def check_thresholds(name, number, frames, search, sides):
+    """Print how many corrections of each cored frame lie at and next to t.
+
+    Each group of frames in sides shares one t, and its corrections together
+    must include -t-1, -t, t and t+1.
+    """
+    corrections = [frame_corrections(raw, cfg, search) for raw, cfg in frames]
+    for frame, (raw, cfg) in enumerate(frames):
+        threshold = cfg.coring
+        if threshold == 0:
+            continue
+        correction = corrections[frame]
+        cored = int(np.count_nonzero(np.abs(correction) <= threshold))
+        print("%-10s %d  frame %2d  t %2d  D = -t-1, -t, t, t+1: %3d %3d %3d %3d"
+              "  |D| <= t: %4d of %4d"
+              % (name, number, frame, threshold, *side_counts(correction, threshold),
+                 cored, correction.size))
+    for group in sides:
+        threshold = frames[group[0]][1].coring
+        assert threshold > 0 and all(frames[k][1].coring == threshold for k in group)
+        counts = side_counts(np.concatenate([corrections[k] for k in group]), threshold)
+        assert min(counts) > 0, "%s %d frames %s: t = %d not met on both sides" % (
+            name, number, group, threshold)
+
+
+def check_changes(name, number, frames, changes, search):
+    """Frames on either side of a change of t must each differ at the other t."""
+    for before in changes:
+        pair = frames[before:before + 2]
+        thresholds = [cfg.coring for _, cfg in pair]
+        assert len(pair) == 2 and thresholds[0] != thresholds[1]
+        for (raw, cfg), other in zip(pair, reversed(thresholds)):
+            swapped = cfg.copy()
+            swapped.coring = other
+            changed = np.count_nonzero(model.denoise_frame(raw, cfg, *search)
+                                       != model.denoise_frame(raw, swapped, *search))
+            print("%-10s %d  frames %2d, %2d  t %2d to %2d  samples changed at t %2d: %4d"
+                  % (name, number, before, before + 1, *thresholds, other, changed))
+            assert changed > 0, "%s %d: change of t after frame %d not seen" % (
+                name, number, before)
+
+
+def check_stale_coring(name, number, seg, expected, search):
+    """A threshold left over from before the reset must change the output."""
+    for threshold in seg.stale_coring:
+        cfg = model.Config()
+        cfg.coring = threshold
+        stale, _ = model.run_stream(seg.words, *search, cfg=cfg)
+        first = next((k for k, (a, b) in enumerate(zip(expected, stale)) if a != b), None)
+        assert first is not None, (
+            "%s %d: t = %d left over would not be seen" % (name, number, threshold))
+        print("%-10s %d  t %d left over from before the reset first changes output word %d"
+              % (name, number, threshold, first))
+
+
+def check_stale_words(name, number, seg, expected, search):
+    """Words cut off by the reset must change the output if they were kept."""
+    stale, _ = model.run_stream(seg.stale_words + seg.words, *search)
+    first = next((k for k, (a, b) in enumerate(zip(expected, stale)) if a != b),
+                 min(len(expected), len(stale)))
+    assert stale != expected, "%s %d: words before the reset would not be seen" % (name, number)
+    print("%-10s %d  words cut off by the reset would first change output word %d"
+          % (name, number, first))
+
+
+def check_ramps(name, number, seg, expected, frames, search):
+    """Check the ramp frames against the reference and the boundaries.
+
+    A ramp at t = 0 must be present and every other ramp must differ from
+    itself at t = 0. The ramps at each t of RAMP_BOUNDARIES must together
+    hold -t-1, -t, t and t+1, and those at t = 15 and at t = 16 must each
+    hold RAMP_SIXTEENS corrections at -16 and at 16.
+    """
+    size = RAMP_WIDTH * RAMP_HEIGHT
+    starts = [k for k, w in enumerate(expected) if (w >> 17) & 1 and not (w >> 18) & 1]
+    assert len(starts) == len(frames)
+    corrections = {}
+    for frame in seg.ramps:
+        raw, cfg = frames[frame]
+        block = expected[starts[frame]:starts[frame] + size]
+        assert raw.shape == (RAMP_HEIGHT, RAMP_WIDTH) and len(block) == size
+        assert not any((w >> 18) & 1 for w in block)
+        corrections.setdefault(cfg.coring, []).append(frame_corrections(raw, cfg, search))
+        if cfg.coring == 0:
+            continue
+        plain = cfg.copy()
+        plain.coring = 0
+        reference = model.denoise_frame(raw, plain, *search).ravel()
+        changed = int(np.count_nonzero(np.array([w & 0xFFF for w in block]) != reference))
+        print("%-10s %d  ramp frame %2d  t %2d  samples changed against t 0: %3d"
+              % (name, number, frame, cfg.coring, changed))
+        assert changed > 0, "%s %d: ramp frame %d at t = %d equals t = 0" % (
+            name, number, frame, cfg.coring)
+    assert 0 in corrections, "%s %d: no ramp at t = 0" % (name, number)
+
+    # Boundaries
+    for threshold in RAMP_BOUNDARIES:
+        assert threshold in corrections, "%s %d: no ramp at t = %d" % (name, number, threshold)
+        values = np.concatenate(corrections[threshold])
+        counts = side_counts(values, threshold)
+        print("%-10s %d  ramps at t %2d  D = -t-1, -t, t, t+1: %3d %3d %3d %3d"
+              % (name, number, threshold, *counts))
+        assert min(counts) > 0, "%s %d: ramps at t = %d not met on both sides" % (
+            name, number, threshold)
+
+    # Change from 15 to 16
+    for threshold in (15, 16):
+        values = np.concatenate(corrections[threshold])
+        sixteens = [int(np.count_nonzero(values == value)) for value in (-16, 16)]
+        print("%-10s %d  ramps at t %2d  D = -16, 16: %3d %3d"
+              % (name, number, threshold, *sixteens))
+        assert min(sixteens) >= RAMP_SIXTEENS, (
+            "%s %d: ramps at t = %d hold too few corrections at -16 and 16"
+            % (name, number, threshold))
+
+
+def compare_four_bit_threshold(name, number, seg, expected, search):
+    """Print the output words that differ where t is taken from bits 3:0, as in release 1.1."""
+    five_bits = model.legal_coring
+    model.legal_coring = lambda value: value & 0xF
+    try:
+        older, _ = model.run_stream(seg.words, *search)
+    finally:
+        model.legal_coring = five_bits
+    assert len(older) == len(expected)
+    changed = [k for k, (a, b) in enumerate(zip(expected, older)) if a != b]
+    if changed:
+        print("%-10s %d  t from bits 3:0 changes %d output words, the first %d"
+              % (name, number, len(changed), changed[0]))
+
+
 # ----------------------------------------------------------------------------
 # Writing
 # ----------------------------------------------------------------------------
@@ -540,7 +872,17 @@ def generate(name, builder, seed, out_dir, search_w, search_h):
     segments, options = builder(rng, (search_w, search_h))
     summary = []
     for number, seg in enumerate(segments):
-        expected, _ = model.run_stream(seg.words, search_w, search_h)
+        frames = []
+        expected, _ = model.run_stream(seg.words, search_w, search_h, frames=frames)
+        check_thresholds(name, number, frames, (search_w, search_h), seg.sides)
+        check_changes(name, number, frames, seg.changes, (search_w, search_h))
+        if seg.ramps:
+            check_ramps(name, number, seg, expected, frames, (search_w, search_h))
+        if seg.stale_coring:
+            check_stale_coring(name, number, seg, expected, (search_w, search_h))
+        if seg.stale_words:
+            check_stale_words(name, number, seg, expected, (search_w, search_h))
+        compare_four_bit_threshold(name, number, seg, expected, (search_w, search_h))
         assert len(seg.words) < 1 << 16 and len(expected) < 1 << 16
         if options.get("identity"):
             pixel_words = [model.word(w & 0xFFF, sof=(w >> 17) & 1, eol=(w >> 16) & 1)

@@ -13,6 +13,7 @@ BLOCK_ID = 0x4E
 FIELD_WIDTH = 0x01
 FIELD_HEIGHT = 0x02
 FIELD_STRENGTH = 0x03
+FIELD_CORING = 0x04
 FIELD_NOISE = 0x10
 FIELD_WEIGHT = 0x20
 
@@ -31,6 +32,7 @@ class Config:
         self.width = WIDTH_MAX
         self.height = 1024
         self.strength = 0
+        self.coring = 0
         self.noise = np.zeros((4, 16), dtype=np.int64)
         self.weight = np.zeros((2, 64), dtype=np.int64)
 
@@ -39,6 +41,7 @@ class Config:
         other.width = self.width
         other.height = self.height
         other.strength = self.strength
+        other.coring = self.coring
         other.noise = self.noise.copy()
         other.weight = self.weight.copy()
         return other
@@ -58,6 +61,10 @@ def legal_height(value):
 
 def legal_strength(value):
     return min(value & 0x1F, 16)
+
+
+def legal_coring(value):
+    return value & 0x1F
 
 
 # ----------------------------------------------------------------------------
@@ -151,14 +158,25 @@ def expand(correction, h, w):
     return (total + 2) >> 2
 
 
-def denoise_plane(plane, index, cfg, search_w, search_h):
-    g0 = plane.astype(np.int64)
+def coarse_correction(g0, index, cfg, search_w, search_h):
+    """Coarse correction D = N1' - G1 of one plane, before coring."""
     g1 = reduce_level(g0)
-    fine = nlm_level(g0, cfg.noise[index], cfg.weight[0], cfg.strength,
-                     search_w, search_h)
     coarse = nlm_level(g1, cfg.noise[index], cfg.weight[1], cfg.strength,
                        search_w, search_h)
-    correction = coarse - g1
+    return coarse - g1
+
+
+def core(correction, threshold):
+    """Corrections from -t to t are replaced by 0."""
+    return np.where(np.abs(correction) <= threshold, 0, correction)
+
+
+def denoise_plane(plane, index, cfg, search_w, search_h):
+    g0 = plane.astype(np.int64)
+    fine = nlm_level(g0, cfg.noise[index], cfg.weight[0], cfg.strength,
+                     search_w, search_h)
+    correction = core(coarse_correction(g0, index, cfg, search_w, search_h),
+                      cfg.coring)
     h, w = g0.shape
     return np.clip(fine + expand(correction, h, w), 0, 4095)
 
@@ -200,6 +218,8 @@ def apply_packet(cfg, words):
         cfg.height = legal_height(payload[0])
     elif field == FIELD_STRENGTH:
         cfg.strength = legal_strength(payload[0])
+    elif field == FIELD_CORING:
+        cfg.coring = legal_coring(payload[0])
     elif FIELD_NOISE <= field < FIELD_NOISE + 4:
         for k, value in enumerate(payload[:16]):
             cfg.noise[field - FIELD_NOISE, k] = value
@@ -216,12 +236,14 @@ def complete_row(row, width):
     return row
 
 
-def emit_frame(rows, cfg, search_w, search_h):
+def emit_frame(rows, cfg, search_w, search_h, frames):
     width = cfg.width
     count = len(rows)
     raw = np.array(rows, dtype=np.int64)
     if count % 2:
         raw = np.vstack([raw, raw[-2:-1] if count >= 2 else raw[-1:]])
+    if frames is not None:
+        frames.append((raw, cfg))
     out = denoise_frame(raw, cfg, search_w, search_h)[:count]
     result = []
     for r in range(count):
@@ -231,11 +253,13 @@ def emit_frame(rows, cfg, search_w, search_h):
     return result
 
 
-def run_stream(words, search_w=5, search_h=1, cfg=None):
+def run_stream(words, search_w=5, search_h=1, cfg=None, frames=None):
     """Output words for a list of input words, in the order the block sends them.
 
     Returns the output words and the configuration left at the end. A frame
-    or packet still open at the end of the list gives no output.
+    or packet still open at the end of the list gives no output. A list
+    given as frames collects the raw samples and configuration of every
+    frame that is output, odd row counts already extended.
     """
     cfg = Config() if cfg is None else cfg
     out = []
@@ -267,7 +291,7 @@ def run_stream(words, search_w=5, search_h=1, cfg=None):
             if pkt or sof:
                 if row:
                     frame.append(complete_row(row, frame_cfg.width))
-                out += emit_frame(frame, frame_cfg, search_w, search_h)
+                out += emit_frame(frame, frame_cfg, search_w, search_h, frames)
                 state = "between"
                 continue
             if discard:
@@ -280,7 +304,7 @@ def run_stream(words, search_w=5, search_h=1, cfg=None):
                 frame.append(complete_row(row, frame_cfg.width))
                 row = []
             if len(frame) == frame_cfg.height:
-                out += emit_frame(frame, frame_cfg, search_w, search_h)
+                out += emit_frame(frame, frame_cfg, search_w, search_h, frames)
                 state = "between"
             index += 1
             continue

@@ -77,6 +77,7 @@ module hazelton_nr
   logic [9:0]           width;
   logic [13:0]          height;
   logic [4:0]           strength;
+  logic [4:0]           coring;
   logic [4*16*16-1:0]   noise_table;
   logic [2*64*8-1:0]    weight_table;
 
@@ -120,6 +121,7 @@ module hazelton_nr
     .width        (width),
     .height       (height),
     .strength     (strength),
+    .coring       (coring),
     .noise_table  (noise_table),
     .weight_table (weight_table)
   );
@@ -418,6 +420,7 @@ module hazelton_nr
     .frame_enable_next  (frame_enable_next),
     .cfg_valid          (cfg_valid),
     .width              (width),
+    .coring             (coring),
     .result_valid       (result_valid),
     .result_level       (result_tag[2]),
     .result_pair        (result_tag[1]),

@@ -19,6 +19,7 @@ module hnr_config (
     output logic [9:0]    width,
     output logic [13:0]   height,
     output logic [4:0]    strength,
+    output logic [4:0]    coring,
     output logic [1023:0] noise_table,
     output logic [1023:0] weight_table
 );
@@ -26,6 +27,7 @@ module hnr_config (
     localparam logic [7:0] FIELD_WIDTH    = 8'h01;
     localparam logic [7:0] FIELD_HEIGHT   = 8'h02;
     localparam logic [7:0] FIELD_STRENGTH = 8'h03;
+    localparam logic [7:0] FIELD_CORING   = 8'h04;
     localparam logic [5:0] FIELD_NOISE    = 6'b0001_00;
     localparam logic [6:0] FIELD_WEIGHT   = 7'b0010_000;
 
@@ -73,6 +75,7 @@ module hnr_config (
     logic       field_width_q;
     logic       field_height_q;
     logic       field_strength_q;
+    logic       field_coring_q;
     logic [3:0] field_noise_q;
     logic [1:0] field_weight_q;
     logic [6:0] index_q;
@@ -94,6 +97,7 @@ module hnr_config (
             field_width_q <= 1'b0;
             field_height_q <= 1'b0;
             field_strength_q <= 1'b0;
+            field_coring_q <= 1'b0;
             field_noise_q <= '0;
             field_weight_q <= '0;
             index_q <= PAST_TABLES;
@@ -101,6 +105,7 @@ module hnr_config (
             field_width_q <= cfg_data[7:0] == FIELD_WIDTH;
             field_height_q <= cfg_data[7:0] == FIELD_HEIGHT;
             field_strength_q <= cfg_data[7:0] == FIELD_STRENGTH;
+            field_coring_q <= cfg_data[7:0] == FIELD_CORING;
             for (int plane = 0; plane < 4; plane++)
                 field_noise_q[plane] <= cfg_data[7:0] == {FIELD_NOISE, 2'(plane)};
             for (int level = 0; level < 2; level++)
@@ -112,7 +117,7 @@ module hnr_config (
     end
 
     // ------------------------------------------------------------------------
-    // Width, height and strength
+    // Width, height, strength and coring
     // ------------------------------------------------------------------------
 
     logic        first_word;
@@ -120,6 +125,7 @@ module hnr_config (
     logic [9:0]  width_q;
     logic [13:0] height_q;
     logic [4:0]  strength_q;
+    logic [4:0]  coring_q;
 
     assign first_word = payload & (index_q == 7'd0);
 
@@ -135,6 +141,7 @@ module hnr_config (
             width_q <= 10'd512;
             height_q <= 14'd1024;
             strength_q <= 5'd0;
+            coring_q <= 5'd0;
         end else begin
             if (first_word & field_width_q)
                 width_q <= legal_width(cfg_data);
@@ -142,12 +149,15 @@ module hnr_config (
                 height_q <= legal_height(cfg_data);
             if (first_word & field_strength_q)
                 strength_q <= legal_strength(cfg_data[4:0]);
+            if (first_word & field_coring_q)
+                coring_q <= cfg_data[4:0];
         end
     end
 
     assign width = width_q;
     assign height = height_q;
     assign strength = strength_q;
+    assign coring = coring_q;
 
     // ------------------------------------------------------------------------
     // Tables

@@ -11,6 +11,7 @@ module hnr_detail_rows (
   input  logic        frame_enable_next,
   input  logic        cfg_valid,
   input  logic [9:0]  width,
+  input  logic [4:0]  coring,
 
   // Engine results
   input  logic        result_valid,
@@ -139,6 +140,17 @@ module hnr_detail_rows (
   logic [3:0][12:0] correction_pending_data;
   logic             correction_pending_pair;
 
+  // Coring replaces a coarse correction within +-t by zero. D is signed and
+  // t is not, so both are compared as signed values of their own width.
+  logic signed [5:0] coring_threshold;
+  logic              correction_small;
+  logic [12:0]       cored_correction;
+
+  assign coring_threshold = $signed({1'b0, coring});
+  assign correction_small = $signed(result_correction) >= -coring_threshold
+                         && $signed(result_correction) <= coring_threshold;
+  assign cored_correction = correction_small ? 13'd0 : result_correction;
+
   assign fine_take           = result_valid && !result_level;
   assign correction_take     = result_valid && result_level;
   assign fine_complete       = fine_take && (fine_count == 3'd4 || result_last);
@@ -158,7 +170,7 @@ module hnr_detail_rows (
       fine_collect[fine_count] <= result_value;
     end
     if (correction_take) begin
-      correction_collect[correction_count] <= result_correction;
+      correction_collect[correction_count] <= cored_correction;
     end
   end
 
@@ -170,7 +182,7 @@ module hnr_detail_rows (
     end
     if (correction_complete) begin
       correction_pending_data                   <= correction_collect;
-      correction_pending_data[correction_count] <= result_correction;
+      correction_pending_data[correction_count] <= cored_correction;
       correction_pending_pair                   <= result_pair;
     end
   end

@@ -114,8 +114,12 @@ module hazelton_nr_tb;
   int          segment;
   bit          last_segment;
 
+  // A patched copy of the tree runs from the project root, so +cases names
+  // the copy's folder of vectors
+  string cases = CASES;
+
   function automatic string case_file(int number, string kind);
-    return $sformatf("%s%s_%0d_%s.hex", CASES, test, number, kind);
+    return $sformatf("%s%s_%0d_%s.hex", cases, test, number, kind);
   endfunction
 
   function automatic bit file_exists(string path);
@@ -593,6 +597,7 @@ module hazelton_nr_tb;
       test = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("show=%d", shown));
+    void'($value$plusargs("cases=%s", cases));
     random_state = 32'h9E37_79B9 ^ 32'(seed);
     if (random_state == 0)
       random_state = 32'h1234_5678;

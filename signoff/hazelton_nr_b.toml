@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
-# hazelton_nr.toml    Sign-off configuration of Hazelton-NR
+# hazelton_nr_b.toml    Sign-off configuration of revision B
 # ----------------------------------------------------------------------------
 
 include = "signoff/hazelton_nr.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/hazelton_nr/synth/hazelton_nr.v"
-def   = "build/hazelton_nr/final.def"
-gds   = "build/hazelton_nr/final.gds"
+synth = "build/hazelton_nr_b/synth/hazelton_nr.v"
+def   = "build/hazelton_nr_b/final.def"
+gds   = "build/hazelton_nr_b/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -40,27 +40,6 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
-# Released views
-# ----------------------------------------------------------------------------
-
-# make release-views copies these from the views that make views rebuilds
-[[rebuilt]]
-committed = "views/hazelton_nr.lef"
-built     = "build/hazelton_nr/views/hazelton_nr.lef"
-
-[[rebuilt]]
-committed = "views/hazelton_nr_SS.lib"
-built     = "build/hazelton_nr/views/hazelton_nr_SS.lib"
-
-[[rebuilt]]
-committed = "views/hazelton_nr_TT.lib"
-built     = "build/hazelton_nr/views/hazelton_nr_TT.lib"
-
-[[rebuilt]]
-committed = "views/hazelton_nr_FF.lib"
-built     = "build/hazelton_nr/views/hazelton_nr_FF.lib"
-
-# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
@@ -68,3 +47,17 @@ built     = "build/hazelton_nr/views/hazelton_nr_FF.lib"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
+# Computed figures
+# ----------------------------------------------------------------------------
+
+# Recorded without bounds; the power targets of revision B are judged by
+# make power
+[[goal]]
+figure = "stdcell_power_mw"
+value  = "power_mw - macro_power_mw"
+
+[[goal]]
+figure = "stdcell_clock_share"
+value  = "clock_power_mw / (power_mw - macro_power_mw)"
