@@ -73,3 +73,23 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.hash $(VT_MODELS) $(POWER_MACRO)
 power: $(patsubst %,$(POWER_DIR)/%.saif,$(POWER_LOADS))
 	POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(SPEF) POWER_DIR=$(POWER_DIR) \
 	    $(PNR_RUN) scripts/power.tcl 2>&1 | tee $(POWER_DIR)/power.log
+
+# ----------------------------------------------------------------------------
+# Power by instance
+# ----------------------------------------------------------------------------
+
+# The breakdown reads the activity that make power left in POWER_DIR and
+# writes only to BREAKDOWN_DIR, so a released build can be broken down in
+# place. The activity must be of the same netlist, which the script checks.
+BREAKDOWN_DIR   ?= $(POWER_DIR)/breakdown
+BREAKDOWN_LOADS ?= $(POWER_LOADS)
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(SPEF) POWER_DIR=$(POWER_DIR) \
+	BREAKDOWN_DIR=$(BREAKDOWN_DIR) BREAKDOWN_LOADS="$(BREAKDOWN_LOADS)" \
+	    $(PNR_RUN) scripts/power_breakdown.tcl 2>&1 | tee $(BREAKDOWN_DIR)/breakdown.log
+	python3 scripts/power_groups.py --netlist $(POWER_NETLIST) --dir $(BREAKDOWN_DIR) \
+	    --loads $(BREAKDOWN_LOADS) --output $(BREAKDOWN_DIR)/groups.txt 2>&1 | tee -a $(BREAKDOWN_DIR)/breakdown.log

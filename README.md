@@ -110,6 +110,7 @@ Open:
     make equivalence    # every netlist against its RTL
     make bench-rtl      # every testbench run on the RTL in four states
     make power metrics  # power ratios, SLVT share, clock tree, utilization
+    make power-breakdown # power by instance, cell group and unit, from make power's activity
     python3 model/gen_cases.py   # regenerate tests/cases from the model
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
