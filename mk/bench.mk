@@ -6,8 +6,9 @@
 
 BENCH_DIR     ?= $(CHECKS)/bench
 BENCH_RTL_DIR ?= rtl
-BENCH_CHECKS  := tb/gating_check.sv
+BENCH_CHECKS  := tb/gating_check.sv tb/branch_check.sv
 BENCH_UNITS   := window lane reduce blend merge macro
+BENCH_BRANCHES := reduce window 'lane 0' 'lane 1' 'lane 2' 'lane 3' blend merge search detail control
 
 # BENCH_RTL_DIR names a copy of the RTL to run instead, with the same files
 BENCH_PACKAGES := $(sort $(wildcard $(BENCH_RTL_DIR)/*_pkg.sv))
@@ -49,6 +50,10 @@ bench-rtl: $(BENCH_MACRO)
 	        grep -q "^gating check: $$unit, " $$log || reasons="$$reasons, no gating check of $$unit"; \
 	    done; \
 	    ! grep -q '^gating check: .*, [1-9][0-9]* failures ' $$log || reasons="$$reasons, gating check failed"; \
+	    for branch in $(BENCH_BRANCHES); do \
+	        grep -q "^branch check: $$branch, " $$log || reasons="$$reasons, no branch check of $$branch"; \
+	    done; \
+	    ! grep -q '^branch check: .*, [1-9][0-9]* failures ' $$log || reasons="$$reasons, branch check failed"; \
 	    if [ -z "$$reasons" ]; then \
 	        result=PASS; passed=$$((passed + 1)); \
 	    else \

@@ -234,6 +234,58 @@ module hazelton_nr
   );
 
   // ==========================================================================
+  // Branch gates
+  // ==========================================================================
+
+  // The reduce, window, lane, blend and merge units hold no work outside a
+  // frame, so each runs on a gate of its own that its copy of the frame
+  // enable opens. A copy stays high for one edge after the core reset,
+  // which returns the enables that the reset set back to zero.
+  logic reduce_branch_enable;
+  logic window_branch_enable;
+  logic blend_branch_enable;
+  logic merge_branch_enable;
+  logic reduce_clock;
+  logic window_clock;
+  logic blend_clock;
+  logic merge_clock;
+
+  always_ff @(posedge clk) begin
+    reduce_branch_enable <= frame_enable_next | core_reset;
+    window_branch_enable <= frame_enable_next | core_reset;
+    blend_branch_enable  <= frame_enable_next | core_reset;
+    merge_branch_enable  <= frame_enable_next | core_reset;
+  end
+
+  hnr_clock_gate u_reduce_branch_gate (
+    .clk       (clk),
+    .enable    (reduce_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (reduce_clock)
+  );
+
+  hnr_clock_gate u_window_branch_gate (
+    .clk       (clk),
+    .enable    (window_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clock)
+  );
+
+  hnr_clock_gate u_blend_branch_gate (
+    .clk       (clk),
+    .enable    (blend_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (blend_clock)
+  );
+
+  hnr_clock_gate u_merge_branch_gate (
+    .clk       (clk),
+    .enable    (merge_branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clock)
+  );
+
+  // ==========================================================================
   // Search rows and windows
   // ==========================================================================
 
@@ -293,7 +345,7 @@ module hazelton_nr
   );
 
   hnr_reduce u_reduce (
-    .clk         (clk),
+    .clk         (reduce_clock),
     .scan_en     (scan_en),
     .reset       (core_reset),
     .in_valid    (column_reduce_valid),
@@ -319,7 +371,7 @@ module hazelton_nr
     .SEARCH_W  (SEARCH_W),
     .TAG_WIDTH (TAG_WIDTH)
   ) u_window (
-    .clk                  (clk),
+    .clk                  (window_clock),
     .scan_en              (scan_en),
     .core_reset           (core_reset),
     .column_valid         (column_valid),
@@ -357,12 +409,26 @@ module hazelton_nr
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int POSITION = lane < CENTER ? lane : lane + 1;
 
+    logic branch_enable;
+    logic lane_clock;
+
+    always_ff @(posedge clk) begin
+      branch_enable <= frame_enable_next | core_reset;
+    end
+
+    hnr_clock_gate u_branch_gate (
+      .clk       (clk),
+      .enable    (branch_enable),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clock)
+    );
+
     hnr_lane #(
       .OFFSET_Y    (POSITION / SEARCH_W - SEARCH_H / 2),
       .OFFSET_X    (POSITION % SEARCH_W - SEARCH_W / 2),
       .WINDOW_COLS (COLS)
     ) u_lane (
-      .clk          (clk),
+      .clk          (lane_clock),
       .scan_en      (scan_en),
       .reset        (core_reset),
       .in_valid     (engine_valid),
@@ -385,7 +451,7 @@ module hazelton_nr
     .LANES     (LANES),
     .TAG_WIDTH (TAG_WIDTH)
   ) u_blend (
-    .clk              (clk),
+    .clk              (blend_clock),
     .scan_en          (scan_en),
     .reset            (core_reset),
     .in_valid         (lane_valid[0]),
@@ -451,7 +517,7 @@ module hazelton_nr
   logic        pix_last;
 
   hnr_merge u_merge (
-    .clk                (clk),
+    .clk                (merge_clock),
     .scan_en            (scan_en),
     .core_reset         (core_reset),
     .release_valid_next (release_valid_next),

@@ -284,7 +284,7 @@ module hnr_control
   end
 
   hnr_clock_gate u_queue_gate (
-    .clk       (clk),
+    .clk       (frame_clock),
     .enable    (reduce_valid | core_reset),
     .scan_en   (scan_en),
     .gated_clk (queue_gated_clk)

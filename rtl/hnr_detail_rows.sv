@@ -99,6 +99,28 @@ module hnr_detail_rows (
   end
 
   // ==========================================================================
+  // Branch gate
+  // ==========================================================================
+
+  // The store holds no work outside a frame, so its gates, grants, requests
+  // and valids run on a gate that its copy of the frame enable opens. The
+  // copy stays high for one edge after the core reset, which returns the
+  // enables that the reset set back to zero.
+  logic branch_enable;
+  logic branch_clock;
+
+  always_ff @(posedge clk) begin
+    branch_enable <= frame_enable_next | core_reset;
+  end
+
+  hnr_clock_gate u_branch_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clock)
+  );
+
+  // ==========================================================================
   // Per-frame gate
   // ==========================================================================
 
@@ -113,7 +135,7 @@ module hnr_detail_rows (
   end
 
   hnr_clock_gate u_frame_gate (
-    .clk       (clk),
+    .clk       (branch_clock),
     .enable    (frame_enable),
     .scan_en   (scan_en),
     .gated_clk (frame_clock)
@@ -159,7 +181,7 @@ module hnr_detail_rows (
   logic writer_gated_clk;
 
   hnr_clock_gate u_writer_gate (
-    .clk       (clk),
+    .clk       (branch_clock),
     .enable    (result_valid | core_reset),
     .scan_en   (scan_en),
     .gated_clk (writer_gated_clk)
@@ -325,7 +347,7 @@ module hnr_detail_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     fine_write_open       <= next_fine_pending;
     correction_write_open <= next_correction_pending;
     reader_open[FINE]     <= next_read_grant[FINE];
@@ -335,14 +357,14 @@ module hnr_detail_rows (
   end
 
   hnr_clock_gate u_fine_write_gate (
-    .clk       (clk),
+    .clk       (branch_clock),
     .enable    (fine_write_open | frame_clear),
     .scan_en   (scan_en),
     .gated_clk (fine_write_clock)
   );
 
   hnr_clock_gate u_correction_write_gate (
-    .clk       (clk),
+    .clk       (branch_clock),
     .enable    (correction_write_open | frame_clear),
     .scan_en   (scan_en),
     .gated_clk (correction_write_clock)
@@ -350,7 +372,7 @@ module hnr_detail_rows (
 
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_reader_gate
     hnr_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (branch_clock),
       .enable    (reader_open[feeder] | frame_clear),
       .scan_en   (scan_en),
       .gated_clk (reader_clock[feeder])
@@ -495,7 +517,7 @@ module hnr_detail_rows (
   pointer_t   read_pointer;
   logic [7:0] read_address;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     if (core_reset) begin
       read_any    <= 1'b0;
       read_feeder <= '0;
@@ -602,7 +624,7 @@ module hnr_detail_rows (
   end
 
   hnr_sram_256x64 u_bank_0 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[0]),
@@ -614,7 +636,7 @@ module hnr_detail_rows (
   );
 
   hnr_sram_256x64 u_bank_1 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[1]),
@@ -626,7 +648,7 @@ module hnr_detail_rows (
   );
 
   hnr_sram_256x64 u_bank_2 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[2]),
@@ -638,7 +660,7 @@ module hnr_detail_rows (
   );
 
   hnr_sram_256x64 u_bank_3 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[3]),
@@ -650,7 +672,7 @@ module hnr_detail_rows (
   );
 
   hnr_sram_256x64 u_bank_4 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[4]),
@@ -667,7 +689,7 @@ module hnr_detail_rows (
   assign next_fine_pending       = fine_complete || (fine_pending && !fine_write_grant);
   assign next_correction_pending = correction_complete || (correction_pending && !correction_write_grant);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     if (frame_clear) begin
       fine_pending       <= 1'b0;
       correction_pending <= 1'b0;
@@ -703,7 +725,7 @@ module hnr_detail_rows (
   logic [63:0] return_word;
   logic [1:0]  read_tail;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     if (core_reset) begin
       return_valid <= '0;
     end else begin
@@ -725,7 +747,7 @@ module hnr_detail_rows (
     logic [2:0] macro;
 
     hnr_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (branch_clock),
       .enable    (return_enable[stage]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
@@ -776,12 +798,12 @@ module hnr_detail_rows (
     logic [1:0] tail;
     logic [1:0] head;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge branch_clock) begin
       enable <= (return_valid[2] && return_feeder[2] == 2'(feeder)) | core_reset;
     end
 
     hnr_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (branch_clock),
       .enable    (enable),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
@@ -835,7 +857,7 @@ module hnr_detail_rows (
     assign fifo_head[feeder]   = head;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     for (int feeder = 0; feeder < FEEDERS; feeder++) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (frame_clear) begin
@@ -994,12 +1016,12 @@ module hnr_detail_rows (
   logic merge_open;
   logic merge_gated_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     merge_open <= release_valid_next;
   end
 
   hnr_clock_gate u_merge_gate (
-    .clk       (clk),
+    .clk       (branch_clock),
     .enable    (merge_open | core_reset),
     .scan_en   (scan_en),
     .gated_clk (merge_gated_clk)

@@ -118,12 +118,23 @@ module hnr_output #(
 
     assign stored = store_count_q != '0;
 
+    // The entry gates hang on one gate that opens for any write, so that
+    // their part of the clock tree stops between writes
+    logic entries_gated_clk;
+
+    hnr_clock_gate u_entries_gate (
+        .clk       (clk),
+        .enable    (write_valid_q | core_reset),
+        .scan_en   (scan_en),
+        .gated_clk (entries_gated_clk)
+    );
+
     for (genvar entry = 0; entry < STORE; entry++) begin : g_entry
         logic        entry_gated_clk;
         logic [18:0] value_q;
 
         hnr_clock_gate u_entry_gate (
-            .clk       (clk),
+            .clk       (entries_gated_clk),
             .enable    ((write_valid_q & (write_index_q == INDEX_W'(entry))) | core_reset),
             .scan_en   (scan_en),
             .gated_clk (entry_gated_clk)

@@ -100,6 +100,28 @@ module hnr_search_rows (
   end
 
   // ==========================================================================
+  // Branch gate
+  // ==========================================================================
+
+  // The store holds no work outside a frame, so its gates, grants, requests
+  // and valids run on a gate that its copy of the frame enable opens. The
+  // copy stays high for one edge after the core reset, which returns the
+  // enables that the reset set back to zero.
+  logic branch_enable;
+  logic branch_clock;
+
+  always_ff @(posedge clk) begin
+    branch_enable <= frame_enable_next | core_reset;
+  end
+
+  hnr_clock_gate u_branch_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (branch_clock)
+  );
+
+  // ==========================================================================
   // Per-frame gate
   // ==========================================================================
 
@@ -114,7 +136,7 @@ module hnr_search_rows (
   end
 
   hnr_clock_gate u_frame_gate (
-    .clk       (clk),
+    .clk       (branch_clock),
     .enable    (frame_enable),
     .scan_en   (scan_en),
     .gated_clk (frame_clock)
@@ -235,12 +257,12 @@ module hnr_search_rows (
     logic stream_open;
     logic stream_clock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge branch_clock) begin
       stream_open <= next_read_grant[stream] | next_write_grant[stream];
     end
 
     hnr_clock_gate u_stream_gate (
-      .clk       (clk),
+      .clk       (branch_clock),
       .enable    (stream_open | frame_clear),
       .scan_en   (scan_en),
       .gated_clk (stream_clock)
@@ -386,7 +408,7 @@ module hnr_search_rows (
   logic       read_any;
   logic [1:0] read_stream;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     if (core_reset) begin
       read_any     <= 1'b0;
       read_stream  <= '0;
@@ -461,7 +483,7 @@ module hnr_search_rows (
   end
 
   hnr_sram_256x64 u_bank_0 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[0]),
@@ -473,7 +495,7 @@ module hnr_search_rows (
   );
 
   hnr_sram_256x64 u_bank_1 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[1]),
@@ -485,7 +507,7 @@ module hnr_search_rows (
   );
 
   hnr_sram_256x64 u_bank_2 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[2]),
@@ -497,7 +519,7 @@ module hnr_search_rows (
   );
 
   hnr_sram_256x64 u_bank_3 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[3]),
@@ -509,7 +531,7 @@ module hnr_search_rows (
   );
 
   hnr_sram_256x64 u_bank_4 (
-    .clk                (clk),
+    .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
     .access_enable_next (next_access[4]),
@@ -532,7 +554,7 @@ module hnr_search_rows (
   logic [STREAMS-1:0]     entry_enable;
   logic [STREAMS-1:0][ENTRIES-1:0] entry_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     if (core_reset) begin
       return_valid <= '0;
     end else begin
@@ -556,7 +578,7 @@ module hnr_search_rows (
     logic [3:0][2:0] macro;
 
     hnr_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (branch_clock),
       .enable    (return_enable[stage]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
@@ -591,12 +613,12 @@ module hnr_search_rows (
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_entry_gate
     logic gated_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge branch_clock) begin
       entry_enable[stream] <= (return_valid[2] && return_stream[2] == 2'(stream)) | core_reset;
     end
 
     hnr_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (branch_clock),
       .enable    (entry_enable[stream]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
@@ -617,7 +639,7 @@ module hnr_search_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (frame_clear) begin
@@ -702,7 +724,7 @@ module hnr_search_rows (
   logic [3:0][11:0] select_samples;
   location_t        select_location;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     if (core_reset) begin
       select_valid <= 1'b0;
     end else begin
@@ -713,12 +735,12 @@ module hnr_search_rows (
   // Open in the cycle of the registered push
   logic select_open;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     select_open <= push_valid_next;
   end
 
   hnr_clock_gate u_select_gate (
-    .clk       (clk),
+    .clk       (branch_clock),
     .enable    (select_open | core_reset),
     .scan_en   (scan_en),
     .gated_clk (select_gated_clk)
@@ -775,7 +797,7 @@ module hnr_search_rows (
     middle_sum = 14'(assembled[1]) + 14'(assembled[2]) + 14'(assembled[3]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     if (core_reset) begin
       column_valid         <= 1'b0;
       column_enable        <= '1;
@@ -794,7 +816,7 @@ module hnr_search_rows (
   logic column_gated_clk;
 
   hnr_clock_gate u_column_gate (
-    .clk       (clk),
+    .clk       (branch_clock),
     .enable    (select_valid | core_reset),
     .scan_en   (scan_en),
     .gated_clk (column_gated_clk)
@@ -818,7 +840,7 @@ module hnr_search_rows (
 
   logic [STREAMS-1:0] select_enable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       select_enable[stream] <= (push_valid && push_stream == 2'(stream)) | core_reset;
     end
@@ -831,7 +853,7 @@ module hnr_search_rows (
     location_t        location;
 
     hnr_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (branch_clock),
       .enable    (select_enable[stream]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
@@ -865,7 +887,7 @@ module hnr_search_rows (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clock) begin
     if (frame_clear) begin
       pending_valid <= '0;
     end else begin
