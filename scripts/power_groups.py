@@ -50,8 +50,16 @@ HOLD = re.compile(r"(^|_)hold\d+$")
 SPARE = re.compile(r"^spare_")
 
 
+# The branch gates of the datapath units and their enable registers stand in
+# the top module, named after their unit
+BRANCH = re.compile(r"^(reduce|window|blend|merge)_branch_|^u_(reduce|window|blend|merge)_branch_gate\.")
+
+
 def unit_of_name(name):
     """The unit that a hierarchical name belongs to, or None"""
+    branch = BRANCH.match(name)
+    if branch:
+        return "u_" + (branch.group(1) or branch.group(2))
     if "." not in name:
         return None
     return name.split(".", 1)[0]
