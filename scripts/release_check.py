@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# release_check.py    Verdicts and own checks of releases 1.0 to 1.3
+# ----------------------------------------------------------------------------
+"""Judge a make signoff that rebuilt releases 1.0 to 1.3.
+
+That make signoff exits non-zero because of the listed half-load power miss,
+so each release is judged instead by its sign-off report and by the lines
+that the project's own checks print into the make log.
+"""
+
+import argparse
+import json
+import re
+import sys
+from collections import namedtuple
+
+Check = namedtuple("Check", "label pattern count")
+Release = namedtuple("Release", "number config start checks allowed")
+
+# ----------------------------------------------------------------------------
+# Releases and their checks
+# ----------------------------------------------------------------------------
+
+MAKE = r"^make(\[\d+\])?: "
+
+
+def signoff_line(config):
+    return Check("sign-off", rf"^SIGNOFF PASS {config}:", 1)
+
+
+# Every release runs these on its routed netlist. The reset check runs on the
+# RTL and on the netlist, and prints its line for each.
+LAYOUT_CHECKS = [
+    Check("scan shift", r"^scan shift: .*, 16 of 16 chains pass$", 1),
+    Check("reset check", r"^reset check: 5 of 5 outputs known$", 2),
+    Check("power", r"^power: (every target met|MISS half load)$", 1),
+    Check("slvt", r"^slvt: PASS ", 1),
+    Check("clock tree SS", r"^clock_tree_SS: PASS ", 1),
+    Check("clock tree TT", r"^clock_tree_TT: PASS ", 1),
+    Check("clock tree FF", r"^clock_tree_FF: PASS ", 1),
+    Check("utilization", r"^utilization: PASS ", 1),
+    Check("view check SS", r"^view_check_SS: PASS ", 1),
+    Check("view check TT", r"^view_check_TT: PASS ", 1),
+    Check("view check FF", r"^view_check_FF: PASS ", 1),
+]
+
+EQUIVALENCE = Check("equivalence", r"^equivalence final: PASS$", 1)
+BENCH_RTL = Check("bench-rtl", r"^bench-rtl: ([1-9][0-9]*) of \1 runs pass on rtl$", 1)
+SPARE_CHECK = Check("spare check", r"^spare_check: PASS$", 1)
+NEGATIVE_PROOF = Check("eco2-equivalence-old", r"^eco2-equivalence-old: PASS\b", 1)
+
+# The half-load miss of signoff/pending, as each release's power step prints
+# it: the table row, the script's last line and make's report of the step
+HALF_LOAD_MISS = [
+    (r"^half load .* MISS$", 1),
+    (r"^power: MISS half load$", 1),
+    (MAKE + r"\*\*\* \[mk/power\.mk:\d+: power\] Error 1$", 1),
+]
+
+
+def wrapper_error(makefile, target):
+    return (MAKE + rf"\*\*\* \[{re.escape(makefile)}:\d+: {target}\] Error 1$", 1)
+
+
+# The ECO 2 proof against release 1.1's RTL must fail, and make ignores its
+# exit. Its wrapper's error and that of the top-level signoff target follow
+# from the half-load miss, since every other failure prints its own line.
+RELEASES = [
+    Release("1.0", "hazelton_nr", None,
+            [signoff_line("hazelton_nr"), EQUIVALENCE] + LAYOUT_CHECKS,
+            HALF_LOAD_MISS),
+    Release("1.1", "hazelton_nr_eco1", r"^(\S*/)?make eco1-gds eco1-views$",
+            [signoff_line("hazelton_nr_eco1"), EQUIVALENCE, BENCH_RTL] + LAYOUT_CHECKS,
+            HALF_LOAD_MISS + [wrapper_error("mk/eco1.mk", "eco1-signoff")]),
+    Release("1.2", "hazelton_nr_spares", r"^(\S*/)?make spares-gds spares-views$",
+            [signoff_line("hazelton_nr_spares"), SPARE_CHECK, EQUIVALENCE] + LAYOUT_CHECKS,
+            HALF_LOAD_MISS + [wrapper_error("mk/spares.mk", "spares-signoff")]),
+    Release("1.3", "hazelton_nr_eco2", r"^(\S*/)?make eco2-gds eco2-views$",
+            [signoff_line("hazelton_nr_eco2"), SPARE_CHECK, EQUIVALENCE, NEGATIVE_PROOF, BENCH_RTL]
+            + LAYOUT_CHECKS,
+            HALF_LOAD_MISS + [
+                (r"^equivalence final: FAIL \(exit [12]\)$", 1),
+                (MAKE + r"\[mk/eco2\.mk:\d+: eco2-equivalence-old\] Error [12] \(ignored\)$", 1),
+                wrapper_error("mk/eco2.mk", "eco2-signoff"),
+                wrapper_error("Makefile", "signoff"),
+            ]),
+]
+
+FAILURE = re.compile(r"\b(FAIL|FAILED|MISS|ERROR)\b|" + MAKE + r"\*\*\* |\(ignored\)$|^SIGNOFF (?!PASS )")
+
+
+# ----------------------------------------------------------------------------
+# Sign-off reports
+# ----------------------------------------------------------------------------
+
+def read_report(path, config, problems):
+    """Verdict, passed checks and lock message of one report.json"""
+    try:
+        with open(path) as file:
+            report = json.load(file)
+    except OSError as error:
+        problems.append(f"{config}: cannot read {path}: {error.strerror}")
+        return None
+    except ValueError as error:
+        problems.append(f"{config}: {path} is not JSON: {error}")
+        return None
+
+    checks = report.get("checks") if isinstance(report, dict) else None
+    if not isinstance(checks, dict) or not checks or "verdict" not in report:
+        problems.append(f"{config}: {path} has no verdict or no checks")
+        return None
+    if report.get("name") != config:
+        problems.append(f"{config}: {path} is the report of '{report.get('name')}'")
+
+    statuses = {}
+    for name, check in checks.items():
+        if not isinstance(check, dict) or "status" not in check:
+            problems.append(f"{config}: check '{name}' of {path} has no status")
+            return None
+        statuses[name] = check["status"]
+
+    passed = sum(status == "pass" for status in statuses.values())
+    not_applicable = sum(status == "n/a" for status in statuses.values())
+
+    if report["verdict"] != "PASS":
+        failed = []
+        for name, status in statuses.items():
+            if status in ("pass", "n/a"):
+                continue
+            texts = [item.get("text", "") for item in checks[name].get("items", [])
+                     if isinstance(item, dict) and item.get("status") != "pass"]
+            failed.append(f"{name} ({status}: {'; '.join(texts)})" if texts else f"{name} ({status})")
+        problems.append(f"{config}: verdict {report['verdict']}, failed: {', '.join(failed) or 'none named'}")
+
+    lock = checks.get("lock")
+    if lock is None:
+        problems.append(f"{config}: {path} has no lock check")
+        lock_message = "no lock check"
+    else:
+        texts = [item.get("text", "") for item in lock.get("items", []) if isinstance(item, dict)]
+        lock_message = f"{lock['status']}: {'; '.join(texts or lock.get('notes', [])) or 'no message'}"
+
+    return {
+        "verdict": report["verdict"],
+        "passed": f"{passed} of {len(statuses)} ({not_applicable} n/a)",
+        "lock": lock_message,
+    }
+
+
+# ----------------------------------------------------------------------------
+# Make log
+# ----------------------------------------------------------------------------
+
+def split_log(lines, problems):
+    """The log's lines cut into one section per release, at each ECO's first step"""
+    starts = [0]
+    for release in RELEASES[1:]:
+        found = [number for number, line in enumerate(lines) if re.search(release.start, line)]
+        if len(found) != 1:
+            problems.append(f"log: {len(found)} lines start release {release.number} "
+                            f"('{release.start}'), expected 1")
+            return None
+        if found[0] <= starts[-1]:
+            problems.append(f"log: release {release.number} starts before the release ahead of it")
+            return None
+        starts.append(found[0])
+    starts.append(len(lines))
+    return [lines[starts[index]:starts[index + 1]] for index in range(len(RELEASES))]
+
+
+def judge_section(release, lines, problems):
+    """Each check's result in one release's part of the log"""
+    results = {}
+    for check in release.checks:
+        count = sum(1 for line in lines if re.search(check.pattern, line))
+        if count == check.count:
+            miss = check.label == "power" and any(line == "power: MISS half load" for line in lines)
+            results[check.label] = "listed miss" if miss else "pass"
+        else:
+            results[check.label] = "no line" if count == 0 else f"{count} lines"
+            problems.append(f"{release.config}: {check.label}: {count} lines match "
+                            f"'{check.pattern}', expected {check.count}")
+
+    allowed = [[re.compile(pattern), limit] for pattern, limit in release.allowed]
+    for line in lines:
+        if not FAILURE.search(line):
+            continue
+        for entry in allowed:
+            if entry[0].search(line) and entry[1] > 0:
+                entry[1] -= 1
+                break
+        else:
+            problems.append(f"{release.config}: failure line: {line.strip()}")
+    return results
+
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+def print_tables(reports, results):
+    print("Sign-off of releases 1.0 to 1.3")
+    print()
+    print(f"{'Release':<8} {'Configuration':<19} {'Verdict':<8} {'Checks passed':<18} Lock check")
+    for release in RELEASES:
+        report = reports.get(release.config)
+        verdict, passed, lock = ((report["verdict"], report["passed"], report["lock"])
+                                 if report else ("none", "-", "no report"))
+        print(f"{release.number:<8} {release.config:<19} {verdict:<8} {passed:<18} {lock}")
+    print()
+
+    labels = []
+    for release in RELEASES:
+        labels += [check.label for check in release.checks if check.label not in labels]
+    header = "".join(f" {release.number:<12}" for release in RELEASES)
+    print(f"{'Check':<22}{header}".rstrip())
+    for label in labels:
+        cells = ""
+        for release in RELEASES:
+            cells += f" {results.get(release.config, {}).get(label, '-'):<12}"
+        print(f"{label:<22}{cells}".rstrip())
+    print()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--reports", required=True, help="folder that holds NAME/report.json")
+    parser.add_argument("--log", required=True, help="log of the make signoff")
+    arguments = parser.parse_args()
+
+    problems = []
+    reports = {}
+    for release in RELEASES:
+        report = read_report(f"{arguments.reports}/{release.config}/report.json", release.config, problems)
+        if report:
+            reports[release.config] = report
+
+    results = {}
+    try:
+        with open(arguments.log, errors="replace") as file:
+            lines = file.read().splitlines()
+    except OSError as error:
+        problems.append(f"log: cannot read {arguments.log}: {error.strerror}")
+        lines = None
+    sections = split_log(lines, problems) if lines is not None else None
+    if sections:
+        for release, section in zip(RELEASES, sections):
+            results[release.config] = judge_section(release, section, problems)
+
+    print_tables(reports, results)
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        print(f"release-check: FAIL, {len(problems)} problems")
+        return 1
+    misses = sum(result.get("power") == "listed miss" for result in results.values())
+    print(f"release-check: PASS, releases 1.0 to 1.3 signed off, half-load power miss in {misses} of 4 (listed)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
