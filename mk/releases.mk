@@ -71,4 +71,5 @@ releases: releases-tree
 	$(RELEASES_ENV) $(RELEASES_MAKE) -C $(RELEASES_TREE) signoff THREADS=$(THREADS) >> $(RELEASES_LOG) 2>&1 || status=$$?; \
 	echo "releases: end $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), make signoff exit $$status" | tee -a $(RELEASES_LOG)
 	python3 scripts/release_check.py --reports $(RELEASES_TREE)/build/signoff --log $(RELEASES_LOG) \
+	    --pending $(RELEASES_TREE)/signoff/pending \
 	    | tee $(RELEASES_DIR)/check.txt

@@ -51,7 +51,9 @@ SPARE_CHECK = Check("spare check", r"^spare_check: PASS$", 1)
 NEGATIVE_PROOF = Check("eco2-equivalence-old", r"^eco2-equivalence-old: PASS\b", 1)
 
 # The half-load miss of signoff/pending, as each release's power step prints
-# it: the table row, the script's last line and make's report of the step
+# it: the table row, the script's last line and make's report of the step.
+# The miss is allowed only while its row stands in that file.
+PENDING_KEY = "half_load_power"
 HALF_LOAD_MISS = [
     (r"^half load .* MISS$", 1),
     (r"^power: MISS half load$", 1),
@@ -87,6 +89,7 @@ RELEASES = [
             ]),
 ]
 
+# Failure lines: a failing word of a check or of sign-off, or an error of make
 FAILURE = re.compile(r"\b(FAIL|FAILED|MISS|ERROR)\b|" + MAKE + r"\*\*\* |\(ignored\)$|^SIGNOFF (?!PASS )")
 
 
@@ -153,36 +156,49 @@ def read_report(path, config, problems):
 # ----------------------------------------------------------------------------
 
 def split_log(lines, problems):
-    """The log's lines cut into one section per release, at each ECO's first step"""
-    starts = [0]
+    """The log cut into one part per release, at each ECO's first step. A
+    release whose first step is not found, or not found once, gets no part."""
+    starts = {RELEASES[0].number: 0}
     for release in RELEASES[1:]:
         found = [number for number, line in enumerate(lines) if re.search(release.start, line)]
-        if len(found) != 1:
+        if len(found) == 1:
+            starts[release.number] = found[0]
+        else:
             problems.append(f"log: {len(found)} lines start release {release.number} "
                             f"('{release.start}'), expected 1")
-            return None
-        if found[0] <= starts[-1]:
-            problems.append(f"log: release {release.number} starts before the release ahead of it")
-            return None
-        starts.append(found[0])
-    starts.append(len(lines))
-    return [lines[starts[index]:starts[index + 1]] for index in range(len(RELEASES))]
+
+    found = [starts[release.number] for release in RELEASES if release.number in starts]
+    if found != sorted(found):
+        problems.append("log: the releases do not start in the order 1.0 to 1.3")
+        return [[] for release in RELEASES]
+
+    sections = []
+    for release in RELEASES:
+        if release.number not in starts:
+            sections.append([])
+            continue
+        later = [start for start in found if start > starts[release.number]]
+        sections.append(lines[starts[release.number]:min(later, default=len(lines))])
+    return sections
 
 
-def judge_section(release, lines, problems):
-    """Each check's result in one release's part of the log"""
+def judge_section(release, lines, listed, problems):
+    """Each check's result in one release's part of the log. Where signoff/pending
+    does not list the half-load miss, the power step must meet every target."""
     results = {}
     for check in release.checks:
-        count = sum(1 for line in lines if re.search(check.pattern, line))
+        pattern = check.pattern if listed or check.label != "power" else r"^power: every target met$"
+        count = sum(1 for line in lines if re.search(pattern, line))
         if count == check.count:
             miss = check.label == "power" and any(line == "power: MISS half load" for line in lines)
             results[check.label] = "listed miss" if miss else "pass"
         else:
             results[check.label] = "no line" if count == 0 else f"{count} lines"
             problems.append(f"{release.config}: {check.label}: {count} lines match "
-                            f"'{check.pattern}', expected {check.count}")
+                            f"'{pattern}', expected {check.count}")
 
-    allowed = [[re.compile(pattern), limit] for pattern, limit in release.allowed]
+    allowed = [[re.compile(pattern), limit] for pattern, limit in release.allowed
+               if listed or (pattern, limit) not in HALF_LOAD_MISS]
     for line in lines:
         if not FAILURE.search(line):
             continue
@@ -227,9 +243,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--reports", required=True, help="folder that holds NAME/report.json")
     parser.add_argument("--log", required=True, help="log of the make signoff")
+    parser.add_argument("--pending", required=True, help="signoff/pending of the rebuilt commit")
     arguments = parser.parse_args()
 
     problems = []
+    try:
+        with open(arguments.pending) as file:
+            listed = any(line.split()[:1] == [PENDING_KEY] for line in file)
+    except OSError as error:
+        problems.append(f"pending: cannot read {arguments.pending}: {error.strerror}")
+        listed = False
     reports = {}
     for release in RELEASES:
         report = read_report(f"{arguments.reports}/{release.config}/report.json", release.config, problems)
@@ -243,16 +266,15 @@ def main():
     except OSError as error:
         problems.append(f"log: cannot read {arguments.log}: {error.strerror}")
         lines = None
-    sections = split_log(lines, problems) if lines is not None else None
-    if sections:
-        for release, section in zip(RELEASES, sections):
-            results[release.config] = judge_section(release, section, problems)
+    if lines is not None:
+        for release, section in zip(RELEASES, split_log(lines, problems)):
+            results[release.config] = judge_section(release, section, listed, problems)
 
     print_tables(reports, results)
     if problems:
         for problem in problems:
             print(f"  {problem}")
-        print(f"release-check: FAIL, {len(problems)} problems")
+        print(f"release-check: FAIL, {len(problems)} problem{'s' if len(problems) > 1 else ''}")
         return 1
     misses = sum(result.get("power") == "listed miss" for result in results.values())
     print(f"release-check: PASS, releases 1.0 to 1.3 signed off, half-load power miss in {misses} of 4 (listed)")
