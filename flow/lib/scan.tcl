@@ -12,6 +12,7 @@
 
 # Each DFFHQNxN is replaced by SDFHxN of the same threshold and name. SE goes
 # to the scan enable port, SI is left open until the chains are stitched.
+# Spare cells keep their tie-offs.
 proc scan_swap {} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -20,7 +21,8 @@ proc scan_swap {} {
     set swapped 0
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
-        if {![regexp {^DFFHQNx([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+        if {![regexp {^DFFHQNx([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]
+            || [string match spare_* [$inst getName]]} {
             continue
         }
         set scan_master [$db findMaster SDFHx$drive$suffix]
@@ -82,13 +84,15 @@ proc scan_reset_first_stages {} {
 # Flops are cut into vertical stripes of equal count, one chain a stripe.
 # Each chain climbs the west half of its stripe and comes down the east
 # half, so that it starts and ends near the scan pins on the south edge.
+# Spare flops stay off the chains, with SI on their tie net, until a fix
+# uses them.
 proc scan_stitch {} {
     set block [ord::get_db_block]
     set chains $::scan_chains
 
     set flops {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lassign [$inst getLocation] x y
             lappend flops [list $inst $x $y]
         }
