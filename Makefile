@@ -54,7 +54,8 @@ STAMPS := $(BUILD)/stamps
 
 INPUTS_synth     := $(RTL) $(SDC) $(SETUP) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan := $(NETLIST) $(SDC) $(SETUP) tools/tools.mk \
-                    $(addprefix flow/lib/,read.tcl scan.tcl pdn.tcl) $(FLOW_BLOCK)/floorplan.tcl
+                    $(addprefix flow/lib/,read.tcl scan.tcl spare_groups.tcl pdn.tcl) \
+                    $(addprefix $(FLOW_BLOCK)/,floorplan.tcl spares.tcl)
 INPUTS_gplace    := $(FLOORPLAN) $(SDC) $(SETUP) tools/tools.mk \
                     $(addprefix flow/lib/,read.tcl scan.tcl report.tcl global_place.tcl) $(FLOW_BLOCK)/clock.tcl
 INPUTS_place     := $(GPLACE) $(SDC) $(SETUP) tools/tools.mk \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl    Hazelton-NR outline, macros, pins, taps, grid and scan
+# floorplan.tcl    Hazelton-NR outline, macros, pins, taps, scan, spares, grid
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_BLOCK)/setup.tcl
@@ -166,10 +166,49 @@ place_edge_pins $south_pins      south $middle_x $pin_pitch_south  $pin_layer_al
 place_edge_pins $clock_pin       south [expr {$core_lx + $clock_pin_offset}] 0 $pin_layer_along
 
 # ----------------------------------------------------------------------------
-# Scan flops and power grid
+# Scan flops
 # ----------------------------------------------------------------------------
 
 scan_swap
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares are legalized at their group centres and fixed before global
+# placement, so that placement, repair, the clock tree and fill work around
+# them. Their tie nets are routed with the other signal nets.
+source flow/lib/spare_groups.tcl
+source $::env(FLOW_BLOCK)/spares.tcl
+lassign [spare_create] spares tie_nets
+spare_legalize $spares
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
+spare_protect $spares $tie_nets
+spare_report $build_dir/reports/spare_cells.txt $spares
+
+# A centre over a macro or a full row would scatter its group
+set spare_reach_limit 6.0
+lassign [spare_reach $spares] reach farthest
+if {$reach > $spare_reach_limit} {
+    error [format "floorplan: %s lies %.1f um from its group's centre, over %.1f um" \
+               $farthest $reach $spare_reach_limit]
+}
+
+set spare_area 0.0
+foreach inst $spares {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set with_spares [expr {($cell_area + $spare_area + $macro_area) / $core_width / $core_height}]
+puts [format "floorplan: %d spare cells of %.1f um2, starting utilization %.3f with them" \
+          [llength $spares] $spare_area $with_spares]
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
 source flow/lib/pdn.tcl
 
 # ----------------------------------------------------------------------------
@@ -180,8 +219,10 @@ set report [open $build_dir/reports/floorplan.txt w]
 puts $report [format "%-24s %10.1f um2" "netlist cell area" $cell_area]
 puts $report [format "%-24s %10.1f um2" "macro area" $macro_area]
 puts $report [format "%-24s %10.2f x %.2f um" "core" $core_width $core_height]
-puts $report [format "%-24s %10.3f" "starting utilization" \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-24s %10.3f" "starting utilization" $starting]
+puts $report [format "%-24s %10.1f um2" "spare cell area" $spare_area]
+puts $report [format "%-24s %10.3f" "with spare cells" $with_spares]
+puts $report [format "%-24s %10.1f um" "farthest spare" $reach]
 puts $report [format "%-24s %10.2f um" "macro channel" $channel]
 close $report
 
