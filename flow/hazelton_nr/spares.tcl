@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# spares.tcl    Spare-cell groups of release 1.2
+# spares.tcl    Spare-cell groups and kinds
 # ----------------------------------------------------------------------------
 
 # Group centres in um (specification, section 15). The band and the
@@ -56,8 +56,8 @@ set spare_groups {
     {46   111.9  137.0 north}
     {47   152.5  137.0 north}
     {48   193.1  137.0 north}
-    {49   150.0   84.0 config}
-    {50   104.0   74.0 config}
+    {49   193.0   84.0 config}
+    {50   114.0   82.0 config}
     {51    32.0   80.0 control}
     {52    50.0   80.0 control}
     {53    66.0   93.0 output}
