@@ -252,10 +252,9 @@ ci:
 	$(MAKE) spares-ci
 
 # The whole block from a clean checkout: layout to GDS, hand-off views, the
-# full sign-off and the project's own figures, then the same for ECO 1 on
-# that layout, the spare cells on ECO 1 and ECO 2 on the spares. Every step
-# after the layout runs even where one before it fails, and the target
-# fails if any did.
+# full sign-off and the project's own figures and checks. Every step after
+# the layout runs even where one before it fails, and the target fails if
+# any did.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs
@@ -269,6 +268,7 @@ signoff:
 	$(MAKE) power || status=1; \
 	$(MAKE) metrics || status=1; \
 	$(MAKE) view-check || status=1; \
+	$(MAKE) spares-check || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -14,18 +14,13 @@ SPARE_CHECK      = python3 scripts/spare_check.py --lef $(SPARE_LEFS) --plan $(S
 
 # A layout after a fix may use spares: SPARE_CHECK_USED=1 then lists them
 spares-check:
-	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) $(if $(SPARE_CHECK_USED),,--expect-unused)
+	@mkdir -p $(BUILD)/logs
+	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) $(if $(SPARE_CHECK_USED),,--expect-unused) \
+	    2>&1 | tee $(BUILD)/logs/spare_check_$(notdir $(basename $(SPARE_CHECK_DEF))).log
 
-# The spares placed on the detailed placement, which is quick, and the
-# spare check and the floorplan check on that DEF. The spare check is first
-# seen to fail on bad input.
-SPARES_CI := $(BUILD)/spares-ci
-
-spares-ci:
-	@mkdir -p $(BUILD)/logs $(SPARES_CI)
-	$(MAKE) place
-	FLOW_BUILD=$(SPARES_CI) SPARES_START=$(PLACE) SPARES_OUT=$(SPARES_CI) \
-	    $(PNR_RUN) flow/lib/spare_cells.tcl 2>&1 | tee $(BUILD)/logs/spares_ci.log
-	python3 scripts/spare_check.py --self-test
-	$(SPARE_CHECK) --def $(SPARES_CI)/patched.def --expect-unused
-	$(MAKE) check-floorplan CHECK_DEF=$(SPARES_CI)/patched.def
+# The spares of the global placement, which CI builds. The spare check is
+# first seen to fail on bad input.
+spares-ci: $(GPLACE)
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/spare_check.py --self-test 2>&1 | tee $(BUILD)/logs/spare_check_self_test.log
+	$(MAKE) spares-check SPARE_CHECK_DEF=$(GPLACE:.odb=.def)
