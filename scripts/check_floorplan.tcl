@@ -107,6 +107,7 @@ if {[catch {
 
     set macro_area 0.0
     set placed_area 0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -114,6 +115,9 @@ if {[catch {
             set macro_area [expr {$macro_area + $area}]
         } else {
             set placed_area [expr {$placed_area + $area}]
+        }
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
         }
     }
 
@@ -124,10 +128,13 @@ if {[catch {
         [expr {abs($die_w - $die_width) < 0.001 && abs($die_h - $die_height) < 0.001}] \
         [format "die %.3f x %.3f um (fixed %.3f x %.3f)" $die_w $die_h $die_width $die_height]
 
+    # The spare cells, placed with the floorplan, are reported beside it
     set starting [expr {$netlist_area / $core_w / $core_h}]
+    set with_spares [expr {($netlist_area + $spare_area) / $core_w / $core_h}]
     lassign $utilization_range lowest highest
     check "starting utilization" [expr {$starting >= $lowest && $starting <= $highest}] \
-        [format "%.3f of the core (%.2f at freeze, range %.2f to %.2f)" $starting $core_utilization $lowest $highest]
+        [format "%.3f of the core, %.3f with %.1f um2 of spare cells (%.2f at freeze, range %.2f to %.2f)" \
+             $starting $with_spares $spare_area $core_utilization $lowest $highest]
 
     set placed [expr {($placed_area + $macro_area) / $core_w / $core_h}]
     check "placed utilization" [expr {$placed < 0.80}] \
