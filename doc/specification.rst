@@ -738,11 +738,12 @@ Its goal ``bench_cycles_per_kpixel`` holds the workload figure to at most
 1,270.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants``, the
-flow through global
-placement with an equivalence check of its last netlist against the RTL,
-``signoff run --early`` on the placed design, and the floorplan check of
-section 14.3. ``make signoff`` rebuilds the block from a clean checkout to
-GDS and runs the sign-off and the scripts below outside CI. Until one such
+flow through global placement with an equivalence check of its last
+netlist against the RTL, ``signoff run --early`` on the placed design, and
+the floorplan and spare checks of section 14.3 on the global placement.
+``make signoff`` rebuilds the block from a clean checkout to GDS and runs
+the sign-off and the scripts below outside CI, the spare check on the
+routed DEF among them. Until one such
 run passes, each miss stands in ``signoff/pending`` with its figure.
 
 14.3 Project scripts
@@ -767,19 +768,22 @@ Spare check (CI)         Count, mix, spread, density and tie-off of the spare
 15. Spare cells
 ===============
 
-Release 1.2 adds spare cells to the routed database of release 1.1, so that
-a later functional fix costs metal masks only. The spares add no function,
-and no cell of release 1.1 moves. Release 1.3 (ECO 2) is the first fix made
-on them.
+Spare cells are placed with the floorplan, so that a later functional fix
+costs metal masks only. Each group is legalized at its centre and fixed
+before global placement, and placement, repair, the clock tree, fill and
+the router work around the spares. The spares add no function. Release 1.2
+added the same groups to release 1.1's routed database with every other
+cell locked, and revision B builds them into the layout from the floorplan
+on instead, so that no routed wire has to give way to them.
 
 15.1 Groups
 -----------
 
 The spares stand in 57 groups. Each group holds the 23 cells of the table
-below, and every third group holds one clock gate as well. The kinds are
-those that synthesis and repair may use in this design, so the xp and x1p
-sizes of the kit are not among them. XOR2x2 and XNOR2x2 are smaller than
-their x1 twins.
+below, and every third group holds one clock gate as well, which gives
+1,330 cells of 169.8 um2. The kinds are those that synthesis and repair may
+use in this design, so the xp and x1p sizes of the kit are not among them.
+XOR2x2 and XNOR2x2 are smaller than their x1 twins.
 
 ==============================  =====  ==========================================
 Cell                            Count  Use in a fix
@@ -802,15 +806,21 @@ A group is sized for one of the usual small fixes: a compare term of a few
 bits, a mux select, an enable term, a register or counter bit in the
 configuration or control logic with its hold and reset gates (SDFHx1, AO22x1
 and NOR2x1), or a timing buffer. A fix that needs more takes the groups
-next to it, and every part of the core has at least three groups within
-25 um.
+next to it.
 
 15.2 Spread
 -----------
 
 The groups lie on a grid over the band between the macro rows and in the
 channels between the macros, with more groups over the configuration,
-control, output and detail-row logic. Group centres are given in um.
+control, output and detail-row logic. The outline, the macros and the band
+are those of release 1.2, so the grid and the channel groups keep their
+centres. The extra groups were checked against the layouts of revision B
+built with the spares in place. Two of them move, because the logic that
+they serve is placed elsewhere in revision B: the coring registers lie at
+x 191 to 196 and y 78 to 91, beside the correction registers of the detail
+rows, and the settings gate is placed by the clock tree between x 107 and
+124 and y 77 and 87. The table gives the centres in um.
 
 ===============  =====================================  ============================
 Region           Centres                                Groups
@@ -820,7 +830,7 @@ South channels   y = 14, 34; x = 12.3, 32.6, 71.3,      14
                  111.9, 152.5, 191.3, 211.6
 North channels   y = 115, 137; x = 30.8, 71.3, 111.9,   10
                  152.5, 193.1
-Configuration    (150, 84) coring registers, (104, 74)  3
+Configuration    (193, 84) coring registers, (114, 82)  3
                  settings gate, (205, 36) tables
 Control          (32, 80), (50, 80)                     2
 Output           (66, 93), (78, 93)                     2
@@ -829,39 +839,69 @@ Detail rows      (182, 99), (194, 99), at the coarse    2
 ===============  =====================================  ============================
 
 The plan must meet three floors, which the spare check measures on the
-routed DEF: the spares hold at least 1% of the area of the other standard
-cells, no standard cell lies farther than 25 um from a group centre, and
-the groups per unit area over the configuration, control and output
-registers exceed those over the whole core. Release 1.2 gives 1,330 cells
-and 169.8 um2 (1.59% of 10,655.9 um2), a worst distance of 17.3 um, and
-2.78, 5.74 and 10.44 groups per 1,000 um2 over the configuration, control
-and output registers against 2.30 over the core.
+DEF of global placement and on the routed DEF. The spares hold at least 1%
+of the area of the other standard cells, no standard cell lies farther
+than 25 um from a group centre, and the groups per unit area over the
+configuration, control and output registers exceed those over the whole
+core. The table gives revision B's figures.
 
-15.3 Tie-off and scan
----------------------
+=================================  ================  ================
+Figure                             Global placement  Routed
+=================================  ================  ================
+Spare area, share of other cells   1.68%             1.59%
+Worst distance to a group centre   22.7 um           16.8 um
+Groups per 1,000 um2, core         2.30              2.30
+Configuration registers            2.63              2.68
+Control registers                  3.34              3.36
+Output registers                   3.23              3.23
+=================================  ================  ================
+
+15.3 Placement
+--------------
+
+The floorplan stage builds the groups after the scan swap and before the
+power grid. Each cell starts at its group's centre, the spares are
+legalized while every other cell is held, and they are then fixed. A group
+packs into about 3 x 2.5 um, and no spare lies more than 1.3 um from its
+centre. The stage stops when a spare lands more than 6 um from its centre,
+which a centre over a macro or a full row would cause.
+
+The starting utilization is 53.2% without the spares and 53.7% with them.
+The range of section 9.1 applies to the netlist alone. Global placement
+treats the groups as fixed cells, and the logic settles around them. In
+squares of 10 x 10 um at the centres, the routed cell density is 48.5%
+with the spares (45.4% logic) against 46.6% at the same places in a layout
+without them, and the core average is 43.8%.
+
+15.4 Tie-off, scan and repair
+-----------------------------
 
 Every input of a spare is tied low through a tie cell of its own group, and
 every output is left open. One tie cell serves the two flops and the clock
 gate (11 inputs), and the gates take the other two in turn (at most 22
 inputs each). A spare flop, with D, SI, SE and CLK low, holds its state and
-drives nothing, and a spare clock gate holds its output low. The spares and
-their tie nets are marked don't-touch in the database, so that no later
-repair step buffers or resizes them.
+drives nothing, and a spare clock gate holds its output low. Because their
+clock pins are on tie nets, the clock tree does not reach the spare flops
+and clock gates. The tie nets are routed by the global and detailed router
+with the other signal nets.
 
-The spare flops are outside the 16 scan chains until a fix uses them. The
-scan checks count a spare flop whose D is still on its tie net apart, and
-fail on any other flop that no chain reaches. A fix that uses a spare flop
+The spares are fixed, and they and their tie nets are marked don't-touch
+in the database, so that no repair step buffers, resizes or moves them. The scan swap and the
+chain stitch after global placement skip every ``spare_*`` cell, so the
+spare flops are outside the 16 scan chains until a fix uses them. The scan
+checks count a spare flop whose D is still on its tie net apart, and fail
+on any other flop that no chain reaches. A fix that uses a spare flop
 stitches it into a chain by metal.
 
-15.4 Stage and fixes
---------------------
+15.5 Fixes
+----------
 
-The spares are placed in the gaps of release 1.1's routed database with
-every start cell locked, and only the tie nets are routed. Every other wire
-is held, except the signal nets whose M2 wires lie over a new pin, which
-are routed again. A clock net is never routed again. The same method routes
-a fix: the nets that the fix names, and the nets over its new pins, are
-routed, and every other wire keeps its shapes.
+A fix is made on the routed database. Only the nets that the fix names,
+and any signal net whose M2 wires lie over a pin that it connects, are
+routed again, and every other wire keeps its shapes. A clock net is never
+routed again. The routed-database stage that added release 1.2's spares
+uses the same groups and the same method, and stays available for a block
+whose layout was built without spares.
 
 A fix is found as rectification points: the nets whose values must change,
 driven by a new cone that is mapped onto the spare kinds and placed on the
@@ -869,4 +909,3 @@ free spares nearest its loads. The old driver of such a net stays in place
 with its output open. A new register is a spare flop on the clock leaf of
 the nearest register of its clock gate, and joins the chain right behind
 that register.
-
