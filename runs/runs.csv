@@ -52,3 +52,6 @@ so-eco2-final,e18ccc0,5x1,sign-off ECO 2 --record,23.9,,3.3,0,0,65289,10655.9,55
 so-spares-release,cda098d,5x1,sign-off spares --release,24.0,,4.5,0,0,65289,10655.9,55.64,SIGNOFF PASS with the release bars (31 checks)
 so-eco2-release,cda098d,5x1,sign-off ECO 2 --release,23.9,,3.3,0,0,65289,10655.9,55.64,SIGNOFF PASS with the release bars (31 checks)
 clone-1.3,e18ccc0,5x1,make signoff in a clean clone (all four releases),23.9,,3.3,0,0,65289,10655.9,55.64,uninterrupted in 3 h 13 min; 1.0 PASS 30; 1.1 PASS 31; 1.2 PASS 31; 1.3 30 pass and record fails (row committed later); DEFs equal to the main build
+spares-b-trial1,uncommitted,5x1,final with spares fixed before global placement,9.2,0.0,5.6,0,0,65000,10597.9,55.45,groups 49 50 53 54 moved to the logic of the layout without spares; the output unit moved back to x 58-78 so the output groups were taken back (run record spares-b); cells and area without the 1330 spares
+spares-b-trial2,cc0b588,5x1,final with spares fixed before global placement,16.2,0.0,6.6,0,0,64450,10595.3,55.44,release 1.2's plan unchanged; one repair round; coring registers at x 193 and settings gate at (107 87) away from groups 49 and 50; cells and area without the 1330 spares
+spares-b,c783d50,5x1,final with spares fixed before global placement,25.9,0.0,8.4,0,0,64889,10660.9,55.65,groups 49 and 50 moved; spare check PASS on gplace.def and final.def; floorplan check 98 of 98 on gplace.def; starting utilization 53.2% and 53.7% with the spares; cells and area without the 1330 spares (56.19% with them)
