@@ -252,11 +252,22 @@ ci:
 	$(MAKE) spares-ci
 
 # The whole block from a clean checkout: layout to GDS, hand-off views, the
-# full sign-off and the project's own figures and checks. Every step after
-# the layout runs even where one before it fails, and the target fails if
-# any did.
-.PHONY: signoff
+# full sign-off and the project's own figures. Every step after the layout
+# runs even where one before it fails, and the target fails if any did.
+# Releases 1.0 to 1.3 are rebuilt from their commit at the same time
+# (mk/releases.mk), with a log of their own.
+.PHONY: signoff signoff-b
 signoff:
+	@mkdir -p $(BUILD)/logs
+	@status=0; \
+	echo "signoff: releases 1.0 to 1.3 are rebuilt alongside, log $(BUILD)/logs/releases.log"; \
+	$(MAKE) releases > $(BUILD)/logs/releases.log 2>&1 & releases=$$!; \
+	$(MAKE) signoff-b || status=1; \
+	wait $$releases || { status=1; echo "signoff: FAIL, rebuild of releases 1.0 to 1.3, see $(BUILD)/logs/releases.log"; }; \
+	tail -n 40 $(BUILD)/logs/releases.log; \
+	exit $$status
+
+signoff-b:
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) gds views
 	@status=0; \
