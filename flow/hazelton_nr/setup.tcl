@@ -52,6 +52,7 @@ set sdc_func constraints/hazelton_nr_func.sdc
 # Synthesis maps to no scan flop, since the swap puts them in after the
 # floorplan, while layout may size them.
 set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
 set synth_dont_use [concat $dont_use SDF*]
 
 # ----------------------------------------------------------------------------
@@ -155,14 +156,16 @@ set clock_max_skew     60
 set clock_insertion    300
 
 # Each macro clock pin gets a leaf buffer of its own, fed from the branch of
-# a register leaf within this distance. With the configuration tables on a
-# gate of their own, the nearest leaf of one search macro's net stood
-# 81.8 um from its pin.
+# a register leaf within this distance. With the store registers on their
+# branch gate, the nearest leaf of one search macro's net stood 126.3 um
+# from its pin.
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_reach  100.0
+set macro_clock_reach  160.0
 
-# Hold is repaired at FF with a small margin for the routed wires
-set hold_margin        5
+# Hold is repaired at FF with a small margin for the routed wires, and
+# with a wider one on the scan inputs (read.tcl)
+set hold_margin         5
+set scan_in_hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -50,6 +50,13 @@ if {![info exists view_mode]} {
 }
 read_sdc $sdc_func
 
+# A scan input reaches the first flop of its chain over a short path, which
+# the small margin of the routed repair left thin at FF. The layout takes
+# these inputs as arriving earlier, so that repair leaves them more margin.
+if {![info exists view_mode]} {
+    set_input_delay {*}$outside -min [expr {-$scan_in_hold_margin}] [get_ports {scan_in[*]}]
+}
+
 source $platform_dir/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops drop analysis
@@ -57,3 +64,15 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $dont_use
+
+# Hold repair takes the delay cells, which the small-drive pattern above
+# bars: one HB cell stands for a chain of two to four BUFx2 at a fraction
+# of their switched capacitance
+unset_dont_use [get_lib_cells $hold_delay_cells]
+
+# Sizing, buffering and placement price standard-cell power by the
+# activity of random inputs, since the steps otherwise spend it freely on
+# paths that meet timing
+if {![info exists view_mode]} {
+    set_power_test -vectorless
+}
