@@ -362,7 +362,7 @@ module hazelton_nr
   logic                 engine_valid;
   logic                 engine_level;
   logic [BITS-1:0]      engine_window;
-  logic [15:0]          engine_scale;
+  logic [15:0]          lane_scale;
   logic [11:0]          blend_center;
   logic [7:0]           blend_center_weight;
   logic [TAG_WIDTH-1:0] blend_tag;
@@ -391,7 +391,7 @@ module hazelton_nr
     .engine_valid         (engine_valid),
     .engine_level         (engine_level),
     .engine_window        (engine_window),
-    .engine_scale         (engine_scale),
+    .lane_scale           (lane_scale),
     .blend_center         (blend_center),
     .blend_center_weight  (blend_center_weight),
     .blend_tag            (blend_tag)
@@ -434,7 +434,7 @@ module hazelton_nr
       .in_valid     (engine_valid),
       .in_level     (engine_level),
       .in_window    (engine_window),
-      .in_scale     (engine_scale),
+      .in_scale     (lane_scale),
       .weight_table (weight_table),
       .out_valid    (lane_valid[lane]),
       .out_weight   (lane_weight[lane * 8 +: 8]),

@@ -83,13 +83,11 @@ module hnr_lane #(
 
   logic [8:0][11:0] stage1_difference;
   logic [11:0]      stage1_pixel;
-  logic [15:0]      stage1_scale;
   logic             stage1_level;
 
   always_ff @(posedge stage_clock[1]) begin
     stage1_difference <= difference;
     stage1_pixel      <= candidate;
-    stage1_scale      <= in_scale;
     stage1_level      <= in_level;
   end
 
@@ -108,7 +106,6 @@ module hnr_lane #(
   // Bit 1 of a square is always zero, so it is not stored
   logic [8:0][22:0] stage2_square;
   logic [11:0]      stage2_pixel;
-  logic [15:0]      stage2_scale;
   logic             stage2_level;
 
   always_ff @(posedge stage_clock[2]) begin
@@ -116,7 +113,6 @@ module hnr_lane #(
       stage2_square[tap] <= {square[tap][23:2], square[tap][0]};
     end
     stage2_pixel <= stage1_pixel;
-    stage2_scale <= stage1_scale;
     stage2_level <= stage1_level;
   end
 
@@ -141,7 +137,8 @@ module hnr_lane #(
   always_ff @(posedge stage_clock[3]) begin
     stage3_distance <= distance;
     stage3_pixel    <= stage2_pixel;
-    stage3_scale    <= stage2_scale;
+    // The scale comes from the window two cycles after the window itself
+    stage3_scale    <= in_scale;
     stage3_level    <= stage2_level;
   end
 

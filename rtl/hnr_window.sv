@@ -30,11 +30,11 @@ module hnr_window
   input  logic [4*16*16-1:0] noise_table,
   input  logic [2*64*8-1:0]  weight_table,
 
-  // Lanes
+  // Lanes, with the scale a cycle behind the window
   output logic        engine_valid,
   output logic        engine_level,
   output logic [WINDOW_ROWS*window_cols(SEARCH_W)*12-1:0] engine_window,
-  output logic [15:0] engine_scale,
+  output logic [15:0] lane_scale,
 
   // Blend side, aligned with the lane outputs
   output logic [11:0]          blend_center,
@@ -201,19 +201,18 @@ module hnr_window
   end
 
   // ==========================================================================
-  // Stage 3: lane-side window copy and scale lookup
+  // Stage 3: scale lookup
   // ==========================================================================
 
-  logic                 engine_gated_clk;
-  logic [TAG_WIDTH-1:0] engine_tag;
+  // The lanes take the window from stage 2. They need the scale only in
+  // their fourth stage, so it follows the window by a cycle here and one
+  // copy serves all lanes until their third stage.
+  logic        engine_gated_clk;
+  logic [15:0] engine_scale;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      engine_valid <= 1'b0;
-    end else begin
-      engine_valid <= index_valid;
-    end
-  end
+  assign engine_valid  = index_valid;
+  assign engine_window = index_window;
+  assign engine_level  = index_tag[TAG_WIDTH - 1];
 
   hnr_clock_gate u_engine_gate (
     .clk       (clk),
@@ -223,12 +222,8 @@ module hnr_window
   );
 
   always_ff @(posedge engine_gated_clk) begin
-    engine_window <= index_window;
-    engine_scale  <= noise_table[index_entry * 16 +: 16];
-    engine_tag    <= index_tag;
+    engine_scale <= noise_table[index_entry * 16 +: 16];
   end
-
-  assign engine_level = engine_tag[TAG_WIDTH - 1];
 
   // ==========================================================================
   // Center and tag delay to the lane outputs
@@ -239,9 +234,9 @@ module hnr_window
   logic [11:0]            delay_center [LANE_LATENCY+1];
   logic [TAG_WIDTH-1:0]   delay_tag [LANE_LATENCY+1];
 
-  assign delay_valid[0]  = engine_valid;
-  assign delay_center[0] = engine_window[(2 * COLS + HALF) * 12 +: 12];
-  assign delay_tag[0]    = engine_tag;
+  assign delay_valid[0]  = index_valid;
+  assign delay_center[0] = index_window[(2 * COLS + HALF) * 12 +: 12];
+  assign delay_tag[0]    = index_tag;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -263,7 +258,7 @@ module hnr_window
 
     // The first stage captures in the cycle in which its input is valid
     if (stage == 1) begin : g_first
-      assign enable = engine_valid | core_reset;
+      assign enable = index_valid | core_reset;
     end else begin : g_later
       assign enable = delay_enable[stage - 1];
     end
@@ -278,6 +273,13 @@ module hnr_window
     always_ff @(posedge gated_clk) begin
       center <= delay_center[stage - 1];
       tag    <= delay_tag[stage - 1];
+    end
+
+    // The scale of the item that the lanes hold in their second stage
+    if (stage == 2) begin : g_scale
+      always_ff @(posedge gated_clk) begin
+        lane_scale <= engine_scale;
+      end
     end
 
     assign delay_center[stage] = center;
