@@ -493,3 +493,109 @@ tied low, including CLK, hold their state and drive nothing, and a spare
 clock gate with CLK, ENA and SE low holds GCLK low. Sixteen groups sit in
 the soft placement blockages of the macro channels. They are still needed,
 because without them a cell lies 54.9 um from the nearest group.
+
+7. Review of revision B
+=======================
+
+Revision B is a new base-layer revision with release 1.3's function,
+outline, pins, macros and limits, released as 2.0. It recovers
+standard-cell power. Before its power changes and its new spare placement
+were written, their plan went to one reviewer with no part in them, who
+was given only the requirements and the plan. The plan quoted the
+per-instance power breakdown of release 1.3 (full load, idle and half
+load, by cell group and unit) and the specification's sections 6.2, 10,
+11.2, 11.5, 12 and 15 as they stood. It proposed branch gates above the
+unit gates (P1), gated macro clocks (P2), a third attempt on the flow,
+spares placed before global placement, and fixes of the two thin margins
+of release 1.3.
+
+The reviewer worked idle, half load cycle by cycle, 2 of 5, the enable
+path of every new gate at SS, hold on every new enable at FF, scan shift,
+reset alone and in traffic with the first cycle after it, a frame
+boundary with configuration packets, the macro accesses under a gated
+clock, the spares before global placement and the two margins, and
+recomputed the breakdown. The estimates were an idle ratio of 2.5 to 3.7%
+with P1 and P2, a half-load ratio of 68.3 to 68.6% and full load of 28.5
+to 28.9 mW. The findings and what was done with each are listed below.
+
+======  ==================================  ========  ==================================  ==================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==================
+RV-1    In the half-load run a frame is     High      Not fixed. The control unit's       make power, half
+        in flight in every cycle, so the              registers load on the slot choice   load and 2 of 5 on
+        branch gates pass every edge and              of their own cycle (section 6.2),   each routed layout
+        P1 saves at half load what it                 and a gate enable formed a cycle    (run record
+        saves at full load. A saving                  ahead from registered state was     revision-b)
+        equal at both loads lowers the                not written. P1 and the later
+        ratio by 1.1 points per mW, so                changes were measured at half load
+        67.0% needs about 1.5 mW of it.               as the review predicted (69.1% to
+                                                      69.2%), and the half-load aim of
+                                                      revision B stays pending with the
+                                                      review's cause.
+RV-2    The full-load target rests on a     Medium    Each change was measured at full    make power and
+        third attempt that the plan had               load on its routed layout. P1 cost  make
+        not sized, and P1 adds to the                 0.64 mW at full load (deeper gated  power-breakdown on
+        pools that it must cut.                       subtrees, lane flops sized up).     each layout
+                                                      Two firm changes followed: hold
+                                                      repair with the kit's delay cells
+                                                      and sizing that prices power (flow,
+                                                      -1.15 mW), and the lanes taking the
+                                                      window from the index stage with
+                                                      one shared scale copy (RTL).
+RV-3    The output gate under the pointer   Medium    Fixed in the plan before the RTL.   clock tree report
+        gate would put the east-edge                  The output and pointer gates stay   and sign-off
+        output registers one gate deeper              at the root. Only the 31 entry      insertion
+        on the longest branch to save                 gates hang on a new gate opened by
+        about 1 uW.                                   ``write_valid_q`` or reset.
+RV-4    With the spares fixed before        Medium    The extra groups were checked on    spare check in CI
+        global placement, nothing ties the            layouts with spares. Two moved to   on the global
+        dense groups to their registers,              where revision B places the coring  placement and in
+        and the density floor could fail              registers and the settings gate.    make signoff on
+        on the global placement.                      The check runs on the global        the final DEF
+                                                      placement in CI; its margins over
+                                                      the floor are thin and listed.
+RV-5    The plan showed P1 exact at the     Medium    Every branch copy is high from the  branch check in
+        end of a frame and in reset, but              cycle after the frame start, and    make bench-rtl,
+        not at its start; the queue gate,             ``frame_clear`` comes later, in the 12 runs in four
+        the gates that open on                        settling state. The branch check    states (packets,
+        ``frame_clear`` and the lower                 asserts at every closed edge that   reset, borders,
+        reader's copy could need an edge              ``frame_clear`` is low and every    drain, random)
+        that a closed branch blocks.                  gate and register under the branch
+                                                      is quiet.
+RV-6    The ICGx2 of ``hnr_clock_gate``     Medium    P2 was not built. The macros hang   clock tree report
+        in place of a BUFx12 macro leaf               on their store's branch gate, with  (macro arrival at
+        changes the macro clock arrival.              their BUFx12 leaf fed one level     SS), sign-off
+                                                      above a register leaf of that       timing
+                                                      branch as before.
+RV-7    The pointer gate's enable           Low       The pointer gate is unchanged. The  sign-off clock
+        (``write_valid_q`` or ``stored``              entries gate's enable is two        gating checks
+        or reset) loses about 85 ps of                registers and one OR gate.
+        budget under P1.
+RV-8    The reset value of the branch       Low       The copies have no reset. Each      reset check (four
+        copies was not stated; a copy                 takes the frame enable ORed with    states), branch
+        reset to 0 would keep its branch              the core reset, so it is high in    check
+        closed through reset.                         every reset cycle and one edge
+                                                      after.
+RV-9    The spares join every netlist       Low       The spare flops' clock, D, SE and   CI flow through
+        from the floorplan on, so checks              SI are on tie nets. The floorplan   global placement,
+        that never saw them run on them.              check and the scan trace count      equivalence of the
+                                                      them apart; equivalence proves the  placed netlist,
+                                                      global placement's netlist          floorplan check
+                                                      (1,818 points); utilization is
+                                                      reported with and without them.
+RV-10   The slew fix protects the new       Low       Revision B builds a new tree: its   sign-off clocks
+        tree, not the fix method that                 worst clock slew is in run record   check; specification
+        made the margin thin.                         revision-b. Section 15.4 asks a     section 15.4
+                                                      fix that joins a register to a
+                                                      clock leaf to check that leaf's
+                                                      slew in its own sign-off before
+                                                      it is routed again.
+RV-11   The plan's breakdown did not add    Low       The per-unit counts of free flops   make power-breakdown
+        up: free flops by unit, hold                  in the plan were estimated from     on release 1.3
+        buffers 4,550 against 4,079.                  their power, not counted. The run
+                                                      record gives the counts from the
+                                                      netlist (4,550 cells named hold in
+                                                      release 1.3; 4,079 chains end at a
+                                                      register in revision B's first
+                                                      layout).
+======  ==================================  ========  ==================================  ==================
