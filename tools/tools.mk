@@ -5,8 +5,10 @@
 # Synthesis (gatesyn), by its Tcl script
 SYNTH_RUN = gatesyn tools/synth.tcl
 
-# Floorplan, power grid and placement (laypnr, which takes OpenROAD's Tcl)
+# Floorplan, power grid and placement (laypnr, which takes OpenROAD's Tcl),
+# with the tool's own settings sourced by every stage
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
+export FLOW_TOOL_HOOK := tools/layout_hook.tcl
 
 # Equivalence of a netlist with the RTL (eqcheck, reference by gatesyn)
 EQUIV_RUN = python3 tools/eqcheck.py
