@@ -53,21 +53,21 @@ PICTURE   := $(BUILD)/place.png
 STAMPS := $(BUILD)/stamps
 
 INPUTS_synth     := $(RTL) $(SDC) $(SETUP) tools/synth.tcl tools/tools.mk
-INPUTS_floorplan := $(NETLIST) $(SDC) $(SETUP) tools/tools.mk \
+INPUTS_floorplan := $(NETLIST) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.tcl \
                     $(addprefix flow/lib/,read.tcl scan.tcl spare_groups.tcl pdn.tcl) \
                     $(addprefix $(FLOW_BLOCK)/,floorplan.tcl spares.tcl)
-INPUTS_gplace    := $(FLOORPLAN) $(SDC) $(SETUP) tools/tools.mk \
+INPUTS_gplace    := $(FLOORPLAN) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.tcl \
                     $(addprefix flow/lib/,read.tcl scan.tcl report.tcl global_place.tcl) $(FLOW_BLOCK)/clock.tcl
-INPUTS_place     := $(GPLACE) $(SDC) $(SETUP) tools/tools.mk \
+INPUTS_place     := $(GPLACE) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.tcl \
                     $(addprefix flow/lib/,read.tcl report.tcl detail_place.tcl) \
                     $(FLOW_BLOCK)/clock.tcl $(FLOW_BLOCK)/eco.tcl
-INPUTS_cts       := $(PLACE) $(SDC) $(SETUP) tools/tools.mk \
+INPUTS_cts       := $(PLACE) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.tcl \
                     $(addprefix flow/lib/,read.tcl report.tcl clock_tree.tcl) $(FLOW_BLOCK)/clock.tcl
-INPUTS_grt       := $(CTS) $(SDC) $(SETUP) tools/tools.mk \
+INPUTS_grt       := $(CTS) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.tcl \
                     $(addprefix flow/lib/,read.tcl report.tcl global_route.tcl) $(FLOW_BLOCK)/clock.tcl
-INPUTS_route     := $(GROUTE) $(SDC) $(SETUP) tools/tools.mk \
+INPUTS_route     := $(GROUTE) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.tcl \
                     $(addprefix flow/lib/,read.tcl report.tcl detail_route.tcl) $(FLOW_BLOCK)/clock.tcl
-INPUTS_final     := $(ROUTE) $(SETUP) tools/tools.mk flow/lib/final.tcl $(FLOW_BLOCK)/eco_route.tcl
+INPUTS_final     := $(ROUTE) $(SETUP) tools/tools.mk tools/layout_hook.tcl flow/lib/final.tcl $(FLOW_BLOCK)/eco_route.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -176,11 +176,12 @@ $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The abstract and the timing models are committed in views/, and sign-off
-# holds them to the ones rebuilt from the routed block
+# Revision B's abstract and timing models are committed in views/b/, and
+# sign-off holds them to the ones rebuilt from the routed block. Those of
+# releases 1.0 to 1.3 stay in views/ as they were released.
 release-views: $(VIEW_LEF) $(VIEW_LIBS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p views/b
+	cp $^ views/b/
 
 # Pictures of the placed and the routed block, drawn from the DEF
 $(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
@@ -279,6 +280,7 @@ signoff-b:
 	$(MAKE) power || status=1; \
 	$(MAKE) metrics || status=1; \
 	$(MAKE) view-check || status=1; \
+	$(MAKE) lef-check || status=1; \
 	$(MAKE) spares-check || status=1; \
 	exit $$status
 
@@ -356,6 +358,15 @@ view-check: $(if $(VIEW_LIB),,$(VIEW_LIBS))
 	    grep -q "^view_check_$$corner: PASS" $(CHECKS)/views/$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# The abstract's pins against release 1.3's, which the integrators' floorplan
+# holds, whatever the order of the pins in the file
+LEF_REFERENCE := views/eco2/$(DESIGN).lef
+
+.PHONY: lef-check
+lef-check: $(VIEW_LEF)
+	@mkdir -p $(CHECKS)
+	python3 scripts/lef_pins.py $(VIEW_LEF) $(LEF_REFERENCE) | tee $(CHECKS)/lef_pins.txt
 
 # Power, SLVT share, clock tree and utilization figures
 -include $(sort $(wildcard mk/*.mk))

@@ -70,9 +70,7 @@ set_dont_use $dont_use
 # of their switched capacitance
 unset_dont_use [get_lib_cells $hold_delay_cells]
 
-# Sizing, buffering and placement price standard-cell power by the
-# activity of random inputs, since the steps otherwise spend it freely on
-# paths that meet timing
-if {![info exists view_mode]} {
-    set_power_test -vectorless
+# The layout tool's own settings for every stage (tools/)
+if {![info exists view_mode] && [info exists ::env(FLOW_TOOL_HOOK)]} {
+    source $::env(FLOW_TOOL_HOOK)
 }
