@@ -21,6 +21,30 @@ hazelton_nr,setup_slack_ns,0.02332
 hazelton_nr,synth_cells,56902
 hazelton_nr,timed_endpoints,73910
 hazelton_nr,wire_length_um,395411
+hazelton_nr_b,bench_cycles_per_kpixel,1268
+hazelton_nr_b,bench_flush_cycles,8919
+hazelton_nr_b,bench_half_end_ns,20538
+hazelton_nr_b,bench_half_start_ns,13200
+hazelton_nr_b,bench_idle_end_ns,3568
+hazelton_nr_b,bench_idle_start_ns,897
+hazelton_nr_b,bench_quarter_end_ns,25592
+hazelton_nr_b,bench_quarter_start_ns,16451
+hazelton_nr_b,bench_workload_end_ns,17282
+hazelton_nr_b,bench_workload_start_ns,8039
+hazelton_nr_b,cell_area_um2,10625
+hazelton_nr_b,core_area_um2,31775.3
+hazelton_nr_b,die_area_um2,33367.7
+hazelton_nr_b,excepted_endpoints,0
+hazelton_nr_b,exceptions,1
+hazelton_nr_b,hold_slack_ns,0.008699
+hazelton_nr_b,period_ns,0.889
+hazelton_nr_b,power_mw,74.0902
+hazelton_nr_b,setup_slack_ns,0.028762
+hazelton_nr_b,stdcell_clock_share,0.216233
+hazelton_nr_b,stdcell_power_mw,27.3068
+hazelton_nr_b,synth_cells,56520
+hazelton_nr_b,timed_endpoints,72183
+hazelton_nr_b,wire_length_um,392353
 hazelton_nr_eco1,bench_cycles_per_kpixel,1268
 hazelton_nr_eco1,bench_flush_cycles,8919
 hazelton_nr_eco1,bench_half_end_ns,20538

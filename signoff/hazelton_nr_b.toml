@@ -40,6 +40,27 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+
+# make release-views copies these from the views that make views rebuilds
+[[rebuilt]]
+committed = "views/b/hazelton_nr.lef"
+built     = "build/hazelton_nr_b/views/hazelton_nr.lef"
+
+[[rebuilt]]
+committed = "views/b/hazelton_nr_SS.lib"
+built     = "build/hazelton_nr_b/views/hazelton_nr_SS.lib"
+
+[[rebuilt]]
+committed = "views/b/hazelton_nr_TT.lib"
+built     = "build/hazelton_nr_b/views/hazelton_nr_TT.lib"
+
+[[rebuilt]]
+committed = "views/b/hazelton_nr_FF.lib"
+built     = "build/hazelton_nr_b/views/hazelton_nr_FF.lib"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
