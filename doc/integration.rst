@@ -24,10 +24,11 @@ refer to those rows by name.
 2. Hand-off views
 =================
 
-The views below are handed over for each release. ``make views`` builds
-them from the final database into ``build/hazelton_nr/views/``, and
-``make release-views`` copies the abstract and the three timing models into
-``views/``, where they are committed. Sign-off holds the committed copies to
+The views below are handed over for each release. For release 2.0
+``make views`` builds them from the final database into
+``build/hazelton_nr_b/views/``, and ``make release-views`` copies the
+abstract and the three timing models into ``views/b/``, where they are
+committed. Sign-off holds the committed copies to
 the rebuilt ones, and two rebuilds give the same bytes.
 
 ==========  =========  ======================================================
@@ -52,11 +53,10 @@ because the ISP's own derate scales them again when it times the model.
 ``make view-check`` compares each model with the routed netlist and its
 parasitics at the same corner (table 11.2).
 
-Release 1.1 is built as an ECO on release 1.0's routed block (section 12).
-``make eco1-views`` builds its views into ``build/hazelton_nr_eco1/views/``,
-and ``make eco1-release-views`` commits its abstract and timing models in
-``views/eco1/``, apart from those of release 1.0. Its own sign-off
-configuration holds them to the rebuilt ones.
+The views of releases 1.0 to 1.3 stay committed as they were released, in
+``views/``, ``views/eco1/``, ``views/spares/`` and ``views/eco2/``.
+``make releases`` rebuilds those releases from commit 2a97655, where each
+release's own sign-off configuration holds its views to the rebuilt ones.
 
 3. Placement
 ============
@@ -486,3 +486,66 @@ Base layers            1,330 cells added in the gaps,      Unchanged; metal and 
 Each release must be timed with its own models. The spare cells are
 marked don't-touch in the block's database, so that no later repair step
 of the block buffers or resizes them.
+
+14. Release 2.0 (revision B)
+============================
+
+Release 2.0 is revision B of the block: a new base-layer layout with
+release 1.3's function, outline, pins, macros and limits, built by the
+flow from its own source. It recovers standard-cell power with branch
+gates above the unit gates, hold repair with delay cells, sizing that
+prices power, and lanes that take the window from the index stage
+(run record revision-b). Its views are committed in ``views/b/``, and
+``make views`` builds them into ``build/hazelton_nr_b/views/``. The
+differences that the integrators see are listed below.
+
+=====================  ======================================================
+Item                   Release 2.0 against release 1.3
+=====================  ======================================================
+Outline, pins          Unchanged. ``make lef-check`` finds every pin of the
+                       abstract, with its direction, use, layer and
+                       rectangles, equal to release 1.3's (79 pins, 118
+                       shapes); the supply pins are written last, as in
+                       releases 1.0 and 1.1
+Supply pins            The same 20 VDD and 20 VSS straps on M9
+Timing models          New models (``views/b/``), which must be used for
+                       this release. Each agrees with the block's own port
+                       timing within 0.94 ps at SS, 0.49 ps at TT and 0.50 ps
+                       at FF (``make view-check``)
+Clock insertion, SS    339.9 ps at the latest sink, a search macro's clock
+                       pin, and 46.3 ps of skew (314.5 and 49.8 ps in
+                       release 1.3)
+Scan chains            16 chains, 7 of 870 and 9 of 871 flops (13,929 in
+                       all, against 14,287 in release 1.3); the 114 spare
+                       flops stay outside them
+Spare cells            The same 57 groups and 1,330 cells, now placed and
+                       fixed before global placement (Hazelton-NR
+                       specification, section 15); groups 49 and 50 moved
+                       to the coring registers and the settings gate
+Power                  Full load 27.615 mW (28.904 mW in release 1.3);
+                       idle 2.1%, half load 69.5% and 2 of 5 58.3% of full
+                       load; macros at idle 1.289 mW (31.5 mW in release
+                       1.3), because their clocks stop with their row
+                       store's branch gate
+Latency                One cycle shorter from input to output, which the
+                       interface leaves open (Hazelton-NR interface,
+                       section 6)
+=====================  ======================================================
+
+The power figures come from ``make power`` on the routed netlist, with the
+activity sources of section 9 (the workload, idle, half and quarter runs
+of the testbench), at TT. The macro figures rest on the typical-only macro
+view and are estimates.
+
+The review of release 1.3 noted that the abstracts of releases 1.0 and 1.1
+had no VDD or VSS pins. They have them: ``views/hazelton_nr.lef`` and
+``views/eco1/hazelton_nr.lef`` hold ``PIN VDD`` and ``PIN VSS`` with the
+same 20 + 20 M9 straps as releases 1.2 and 1.3, and ``make lef-check``
+finds all their pins equal to release 1.3's. They differ only in the
+order of the pins in the file. The views script writes the pins in the
+order in which the database holds them. The flow of releases 1.0, 1.1 and
+2.0 creates the supply pins with the power grid, after the signal pins.
+The spare stage of release 1.2, which release 1.3 inherits, reads its
+database back from a DEF, whose pin section lists the supply pins first.
+An integration flow that reads the abstract by pin name sees no
+difference.

@@ -319,23 +319,38 @@ derived from the stripe width are gated by the write of the width, one
 cycle late. A macro wrapper's read data register loads only in the cycle
 after a read.
 
-The registers below run ungated, 239 of the 14,281 flops at synthesis.
+Above the unit gates stand branch gates. The reduce, window, blend and
+merge units, each lane and each row store have one, and every clock gate,
+macro wrapper and valid, grant or enable register of the unit takes its
+clock from it. A branch gate is enabled by the unit's own copy of the
+frame enable (high outside the idle state and in every cycle of the core
+reset), registered beside it from the frame enable's next value ORed with
+the core reset, so that it also passes the edge after the reset that
+returns the reset-forced enables to zero. A row store's frame gate hangs on
+its branch gate, and the control unit's queue gate on its frame gate. The
+31 entry gates of the output buffer hang on one gate opened by
+``write_valid_q`` or the reset. Outside a frame the branch gates are closed
+and the units' part of the clock tree stops. Two rules keep this exact, and
+the branch check of the testbench asserts them at every edge at which a
+branch gate is closed: no gate under it is enabled, and no register under
+it would change if it were clocked.
+
+The registers below run on the free clock, 52 of the 13,929 flops of the
+routed block (spares apart).
 
 =============================  =================================================
 Group                          Reason
 =============================  =================================================
 Reset synchronizer             Must see every edge
-Valid chain                    Valid bits of every stage and buffer, the push
-                               and release valids of the slot stage, the
-                               grant registers of the stores, and each
-                               wrapper's request and read flags, fall in the
-                               cycle after they are set
-Enable registers               The registered enables of the gates
-Credit counter, output valids  Change on ``out_ready`` in any cycle
+Root gate enables              The registered enables of the gates that stand
+                               at the root: branch, frame and geometry gates
 Frame sequencer                Must see a frame start in any idle cycle
 Input handshake                Moves on acceptance, which comes from
                                ``in_valid`` too late for a gate enable, and
                                the only earlier enable is high when idle
+Credit counter, output valids  Change on ``out_ready`` in any cycle
+Slot valids                    The push and release valids of the control
+                               unit's slot stage
 =============================  =================================================
 
 A gated register holds its value. The inputs of the distance arithmetic in
@@ -511,9 +526,12 @@ M8, M9     Mesh, with the M9 straps as supply pins
 The ISP clock controller drives ``clk`` at the southwest corner. From the
 pin the clock runs on a trunk with a non-default rule on M6 and M7 to the
 centre of the datapath band, about 96 um east and 64 um north of the pin at
-the planned outline, and from there through a balanced tree to the clock
-gates. Each gate drives a subtree of flops. The clock pins of the
-macros are leaves of the register tree and are balanced with the flops.
+the planned outline, and from there through a balanced tree to the gates
+at the root: the branch gates of the units, the frame and geometry gates
+and the free registers (section 6.2). Each branch gate drives a subtree of
+unit gates, and each unit gate a subtree of flops. The clock pins of the
+macros are leaves of their row store's branch tree, fed one level above a
+register leaf of that tree, and are balanced with the flops.
 
 The tree is aimed well inside its limits at SS, as the table shows, because
 the farthest gates and the east-edge output registers sit at the end of the
@@ -567,6 +585,13 @@ enable path therefore has about 620 ps. It holds one register and one OR
 gate, and it meets this budget as long as each copy of the enable register
 is placed beside its gates.
 
+A branch gate stands one level nearer the root than the gates of its unit,
+so it receives its clock earlier than the unit's flops by its own subtree,
+a unit gate and that gate's subtree, about 110 to 160 ps at SS. Its enable
+path holds only its copy register, placed beside it, and has about 520 ps.
+A unit gate and its enable register both take their clock from the branch
+gate, so the unit gate's path keeps the budget above.
+
 The enable registers of the slot gates take their D input from the slot
 choice of the control unit (the push and release valids before the slot
 stage). The request register of each macro wrapper and the gate copies of
@@ -611,7 +636,12 @@ Hold is met at FF with 8 ps of hold uncertainty. A macro input needs 50 ps
 of hold, or 58 ps with the uncertainty, which is more than the
 clock-to-output of a flop at FF (about 35 to 45 ps). Hold repair after the
 clock tree therefore adds delay on the macro input nets. Paths between flops need
-little, because the hold time of the DFFHQN cells is close to zero.
+little, because the hold time of the DFFHQN cells is close to zero, but
+those between sibling gated branches lose the arrival difference of the
+branches. Hold repair takes the kit's HB delay cells, one of which stands
+for a chain of two to four small buffers. A scan input reaches the first
+flop of its chain over a short path, so the layout repairs these paths to
+10 ps more than the others.
 
 12. Power
 =========
@@ -667,6 +697,25 @@ section 12.1. The full-load window covers whole four-row periods from raw
 row 14 to the last input row, where the engine is busy in all cycles, and
 the workload run prints its start and end times. The SLVT share, insertion
 delay, skew and utilization are measured by the scripts of section 14.3.
+The power breakdown gives each instance's power from the same activity,
+summed by unit and by cell group (tree buffers above the gates, buffers
+under them, gates, free and gated flops, hold buffers, spares and logic).
+
+12.4 Aims of revision B
+-----------------------
+
+Revision B (release 2.0) keeps every limit above and aims at the figures
+below, which the power script judges. Its measured figures are in the
+README and in the run record of revision B.
+
+======================  ==============  ==============
+Figure                  Release 1.3     Revision B aim
+======================  ==============  ==============
+Full load               28.904 mW       At most 28.0 mW
+Idle to full load       7.9%            At most 5.0%
+Half to full load       68.7%           At most 67.0%
+2 of 5 to full load     57.4%           Reported beside its floor
+======================  ==============  ==============
 
 13. Modes
 =========
@@ -908,4 +957,6 @@ driven by a new cone that is mapped onto the spare kinds and placed on the
 free spares nearest its loads. The old driver of such a net stays in place
 with its output open. A new register is a spare flop on the clock leaf of
 the nearest register of its clock gate, and joins the chain right behind
-that register.
+that register. A clock leaf that takes a new register is held to 50 ps of
+slew at TT, below the limit of 60 ps, and the fix's own sign-off checks the
+slew of every clock net before the fix is released.

@@ -6,6 +6,13 @@
 Hazelton-NR verification
 ==========================
 
+Since release 2.0 the source holds release 1.3's function, and the four
+files of release 1.3's testbench (``hazelton_nr_tb.sv``,
+``power_window.sv``, ``scan_shift_tb.sv`` and ``reset_xcheck_tb.sv``) are
+locked. The make targets of releases 1.1 to 1.3 named below (``eco1-*``,
+``spares-*``, ``eco2-*``) exist at commit 2a97655, whose ``make signoff``
+``make releases`` runs.
+
 1. Testbench
 ============
 
@@ -85,7 +92,43 @@ Macro wrapper    1      A read at the macro pins in the cycle before
 
 The frame gates (row stores, control, the wrappers' request registers, the
 slot flags of the merge and the detail words ahead of it), the
-configuration tables, the input and the output unit are not checked.
+configuration tables, the input and the output unit are not checked. Every
+gate check above kept its meaning in revision B, and none was removed.
+
+The branch gates of revision B (specification, section 6.2) are checked by
+``tb/branch_check.sv``, which ``make bench-rtl`` binds as well. At every
+edge of the free clock at which a branch gate is closed, each item of its
+unit must be quiet: the core reset and ``frame_clear`` are low, no gate
+under the branch is enabled, and every valid, grant, request and enable
+register under it and the inputs that would load it are zero, so that no
+register under a closed branch would change if it were clocked. Each
+branch prints a summary with the number of closed edges, and a run fails
+on a missing summary or a failure. With the window's copy of the frame
+enable lacking its reset term, the check failed in every run (window items
+0, 3 and 5). The output's entries gate needs no check, since its enable is
+the OR of the entry enables' terms.
+
+===============  =====  ====================================================
+Branch           Items  Quiet while closed
+===============  =====  ====================================================
+Reduce           8      Reset, input valid, valid and enable registers
+Window           11     Reset, column valids and enables, shift, index and
+                        delay-line valids and enables
+Lane (each)      4      Reset, ``engine_valid``, valid and enable registers
+Blend            4      Reset, ``in_valid``, valid and enable registers
+Merge            11     Reset, release valids, slot, sample and sum valids
+                        and enables, ``pix_write``
+Search rows      51     Reset, clear, push valids, next and present grants,
+                        return valids, entry, select and column enables,
+                        pending writes, stream gate copies, and each macro
+                        wrapper's request, access and read flags
+Detail rows      46     Reset, clear, running, result valid, pending
+                        writes, read grants, return valids, reader and
+                        writer gate copies, feeder enables, merge gate copy,
+                        and each macro wrapper's flags
+Control          2      Reset and ``reduce_valid`` (queue gate under the
+                        frame gate)
+===============  =====  ====================================================
 
 2. Vectors
 ==========
