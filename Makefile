@@ -191,7 +191,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
 # The README's picture, scaled down from the routed one (ImageMagick)
 .PHONY: readme-picture
 readme-picture: $(BUILD)/final.png
-	convert $< -resize 600x doc/images/hazelton_nr_routed.png
+	convert $< -resize 600x doc/images/hazelton_nr_b_routed.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -225,6 +225,25 @@ equivalence-place: $(PLACE)
 equivalence-final: $(FINAL)
 	$(EQUIV_RUN) final $(FINAL:.def=.v) 2>&1 | tee $(BUILD)/logs/equivalence_final.log
 
+# The routed netlist with one gate changed in the cone of a blend register
+# must fail the proof with a counterexample. A proof that passes, or that
+# ends without a verdict, fails this target.
+EQUIV_BAD          := $(BUILD)/bad
+EQUIV_BAD_REGISTER := u_blend.stage1_product[0]$$_DFF_P_
+
+.PHONY: equivalence-bad
+equivalence-bad: $(FINAL)
+	@mkdir -p $(EQUIV_BAD)
+	python3 scripts/bad_netlist.py $(FINAL:.def=.v) '$(EQUIV_BAD_REGISTER)' $(EQUIV_BAD)/final.v
+	-FLOW_BUILD=$(EQUIV_BAD) EQUIV_STAGES=$(BUILD)/synth/stages $(EQUIV_RUN) final $(EQUIV_BAD)/final.v \
+	    2>&1 | tee $(BUILD)/logs/equivalence_bad.log
+	@if grep -q '^equivalence final: FAIL' $(BUILD)/logs/equivalence_bad.log \
+	    && grep -q ' [1-9][0-9]* different' $(BUILD)/logs/equivalence_bad.log; then \
+	    echo "equivalence-bad: PASS, $$(grep 'compare points of the RTL' $(BUILD)/logs/equivalence_bad.log)"; \
+	else \
+	    echo "equivalence-bad: FAIL, the proof of the changed netlist passed or found no difference"; exit 1; \
+	fi
+
 # Constraints and taps before routing, on a placed DEF
 EARLY_DEF ?= $(PLACE:.odb=.def)
 
@@ -235,6 +254,7 @@ early: $(EARLY_DEF:.def=.odb)
 ci-flow:
 	$(MAKE) gplace
 	$(MAKE) check-floorplan CHECK_DEF=$(GPLACE:.odb=.def)
+	$(MAKE) scan-shift NETLIST=$(GPLACE:.odb=.v)
 	$(MAKE) equivalence-gplace
 	$(MAKE) early EARLY_DEF=$(GPLACE:.odb=.def)
 
