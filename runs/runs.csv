@@ -55,3 +55,9 @@ clone-1.3,e18ccc0,5x1,make signoff in a clean clone (all four releases),23.9,,3.
 spares-b-trial1,uncommitted,5x1,final with spares fixed before global placement,9.2,0.0,5.6,0,0,65000,10597.9,55.45,groups 49 50 53 54 moved to the logic of the layout without spares; the output unit moved back to x 58-78 so the output groups were taken back (run record spares-b); cells and area without the 1330 spares
 spares-b-trial2,cc0b588,5x1,final with spares fixed before global placement,16.2,0.0,6.6,0,0,64450,10595.3,55.44,release 1.2's plan unchanged; one repair round; coring registers at x 193 and settings gate at (107 87) away from groups 49 and 50; cells and area without the 1330 spares
 spares-b,c783d50,5x1,final with spares fixed before global placement,25.9,0.0,8.4,0,0,64889,10660.9,55.65,groups 49 and 50 moved; spare check PASS on gplace.def and final.def; floorplan check 98 of 98 on gplace.def; starting utilization 53.2% and 53.7% with the spares; cells and area without the 1330 spares (56.19% with them)
+b-fold,e3449e3,5x1,final of the folded source with the flow of release 1.0,20.2,,6.8,0,0,,,,release 1.3's function; make power 28.933 mW full load; idle 7.9%; half 68.8%; sign-off parasitics/slack/clocks/electrical only (so-b0): setup +24.9 hold +7.2 clock slew 31.7 ps
+b-branch,65b45ad,5x1,final with branch gates (power attempt 1),23.0,,6.0,0,0,64336,,,idle 2.0% (0.603 mW); full load 29.576 mW; half 69.1%; first try stopped in the clock stage: macro clock leaf 126.3 um beyond the 100 um reach
+b-flow,f713ca6,5x1,final with hold delay cells and power priced in layout (attempt 2),7.8,,3.8,0,0,64635,,,full load 28.431 mW; idle 2.1%; half 69.2%; hold buffers 0.473 to 0.266 mW
+b-lanes,e24f7ad,5x1,final with lanes fed from the index stage (attempt 3) and no spares,13.3,,9.1,0,0,64642,,,full load 27.444 mW; idle 2.0%; half 69.4%; one repair round
+b-final,e24f7ad,5x1,final with spares fixed before global placement,20.3,,8.8,0,0,64460,10624.96,55.00,full load 27.615 mW; idle 2.1%; half 69.5%; 2 of 5 58.3%; cells without the 1330 spares; the same DEF rebuilt at 4d4d02b byte for byte
+so-b-final,257b258,5x1,sign-off revision B --record,28.8,,8.7,0,0,65790,10624.96,55.97,SIGNOFF PASS 29 checks; clock slew 31.9 ps; IR 0.53%; insertion 339.9 ps skew 46.3 ps at SS (make metrics)
