@@ -36,7 +36,7 @@ proc through_buffers {net} {
         set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} continue
             foreach out [[$iterm getInst] getITerms] {
                 set next [$out getNet]
                 if {[$out isOutputSignal] && $next ne "NULL" && $next ni $reached} {

@@ -26,7 +26,7 @@ regsub -all {/\*.*?\*/} $text {} text
 # Scan flops shift SI to QN, buffers pass A to Y, inverters invert it
 set flop_pattern     {^SDF[HL]x}
 set buffer_pattern   {^(BUFx|HB[0-9])}
-set inverter_pattern {^INVx}
+set inverter_pattern {^(INVx|CKINVDCx)}
 
 set alias {}
 set loads {}
