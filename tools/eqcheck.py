@@ -143,6 +143,15 @@ def main():
     ]
     if stitched:
         job.append(f"constants: {{{scan_enable}: 0}}")
+
+    # EQUIV_RESET=PORT compares the two designs from a reset held low on that
+    # port for the minimum reset length, so that a netlist that differs gives
+    # a counterexample from reset rather than no relation between registers
+    reset = os.environ.get("EQUIV_RESET", "")
+    if reset:
+        job.append(f"reset: {{{reset}: 0}}")
+        job.append("reset_cycles: 4")
+        job.append(f"trace_vcd: '{stage}_difference.vcd'")
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
 
