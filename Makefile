@@ -235,7 +235,7 @@ EQUIV_BAD_REGISTER := u_blend.stage1_product[0]$$_DFF_P_
 equivalence-bad: $(FINAL)
 	@mkdir -p $(EQUIV_BAD)
 	python3 scripts/bad_netlist.py $(FINAL:.def=.v) '$(EQUIV_BAD_REGISTER)' $(EQUIV_BAD)/final.v
-	-FLOW_BUILD=$(EQUIV_BAD) EQUIV_STAGES=$(BUILD)/synth/stages $(EQUIV_RUN) final $(EQUIV_BAD)/final.v \
+	-FLOW_BUILD=$(EQUIV_BAD) EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_RESET=rst_n $(EQUIV_RUN) final $(EQUIV_BAD)/final.v \
 	    2>&1 | tee $(BUILD)/logs/equivalence_bad.log
 	@if grep -q '^equivalence final: FAIL' $(BUILD)/logs/equivalence_bad.log \
 	    && grep -q ' [1-9][0-9]* different' $(BUILD)/logs/equivalence_bad.log; then \
