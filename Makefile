@@ -10,6 +10,7 @@ CONFIG    := hazelton_nr_b
 BUILD     := build/$(CONFIG)
 THREADS   := 8
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 export FLOW_BLOCK    := flow/$(DESIGN)
 export FLOW_BUILD    := $(BUILD)
@@ -225,11 +226,11 @@ equivalence-place: $(PLACE)
 equivalence-final: $(FINAL)
 	$(EQUIV_RUN) final $(FINAL:.def=.v) 2>&1 | tee $(BUILD)/logs/equivalence_final.log
 
-# The routed netlist with one gate changed in the cone of a blend register
+# The routed netlist with one gate changed in the cone of the input count
 # must fail the proof with a counterexample. A proof that passes, or that
 # ends without a verdict, fails this target.
 EQUIV_BAD          := $(BUILD)/bad
-EQUIV_BAD_REGISTER := u_blend.stage1_product[0]$$_DFF_P_
+EQUIV_BAD_REGISTER := u_input.count_q[0]$$_DFF_P_
 
 .PHONY: equivalence-bad
 equivalence-bad: $(FINAL)

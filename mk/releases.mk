@@ -68,7 +68,8 @@ releases: releases-tree
 	@echo "releases: start $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), commit $(RELEASES_COMMIT), $(THREADS) threads" \
 	    | tee $(RELEASES_LOG)
 	@status=0; \
-	$(RELEASES_ENV) $(RELEASES_MAKE) -C $(RELEASES_TREE) signoff THREADS=$(THREADS) >> $(RELEASES_LOG) 2>&1 || status=$$?; \
+	$(RELEASES_ENV) $(RELEASES_MAKE) -C $(RELEASES_TREE) signoff THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) \
+	    >> $(RELEASES_LOG) 2>&1 || status=$$?; \
 	echo "releases: end $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), make signoff exit $$status" | tee -a $(RELEASES_LOG)
 	python3 scripts/release_check.py --reports $(RELEASES_TREE)/build/signoff --log $(RELEASES_LOG) \
 	    --pending $(RELEASES_TREE)/signoff/pending \
