@@ -82,3 +82,13 @@ value  = "power_mw - macro_power_mw"
 [[goal]]
 figure = "stdcell_clock_share"
 value  = "clock_power_mw / (power_mw - macro_power_mw)"
+
+# ----------------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------------
+
+# Clock gate rules that no port shows, checked at the gate and macro cells
+[[extra_bench]]
+top      = "hazelton_nr_gates_tb"
+files    = ["tests/bench/cell_gate_check.sv", "tests/bench/hazelton_nr_gates_tb.sv"]
+plusargs = ["+test=idle", "+test=random +seed=3"]
