@@ -130,6 +130,10 @@ Control          2      Reset and ``reduce_valid`` (queue gate under the
                         frame gate)
 ===============  =====  ====================================================
 
+The mutant runs of sign-off simulate a netlist to which these checks
+cannot bind. A second testbench checks two of the gating rules in those
+runs, at the clock gate and macro cells (section 5).
+
 2. Vectors
 ==========
 
@@ -574,6 +578,148 @@ patches, run so-eco2-final) left the same six survivors, 21, 22, 90, 94,
 96 and 98, with the same changes. None lies in the threshold register or
 the compare of release 1.3, whose changes the four runs with bit 4 set
 see (section 3.2), and the table above stands for them.
+
+The sign-off of revision B (configuration ``hazelton_nr_b``, on the RTL of
+commit e24f7ad) left seven mutants alive. Their numbers are those of that
+run, and the table gives the outcome of each.
+
+========  ==================================  ================================================
+Mutant    Change                              Status
+========  ==================================  ================================================
+13        Branch gate of lane 1 always        Caught by the gate bench (below)
+          enabled
+22        As mutant 21 of the ECO             Changes no port, for the reason above
+23        Bit 6 of the offset of the second   Four-state run, unknown output word. Unseen in
+          lower correction set, so the        two states (below)
+          select reads past the end
+90        As mutant 90 of so-rec4, search     Caught by the gate bench
+          bank 0 only
+94        As mutant 94 of so-rec4             Changes no port (below)
+96        As mutant 96 of so-rec4             RTL assertion ``coarse_row_order``, and no
+                                              port (below)
+98        As mutant 99 of so-rec4             Output timing only (below)
+========  ==================================  ================================================
+
+Mutants 13 and 90 break rules of the clock gating (specification, section
+6.2) that no port shows: a gate that stays open outside a frame, and a read
+data register that also loads after a write. The gating and branch checks
+of ``make bench-rtl`` bind to RTL modules and their signals. The mutant
+runs of sign-off have neither, because they simulate a flattened netlist of
+the mutated RTL in which only the clock gate and macro cells keep their
+instance names. A second testbench, ``hazelton_nr_gates_tb`` in
+tests/bench, therefore binds its checks to the cells ICGx2_ASAP7_75t_R and
+fakeram_256x64, and pairs each wrapper's read gate with its macro by
+instance name. It feeds segment 0 of one case of tests/cases to the block,
+compares every output word, waits 200 cycles after the last one and then
+holds the inputs idle for 1,000 cycles. Its two checks are given below.
+
+======================  ========================================================
+Check                   Failure
+======================  ========================================================
+Idle gates              A clock gate enabled at a falling edge of its clock in
+                        the idle window. All 27 gates on the free clock are
+                        seen there, and a gate behind a closed one gets no edge
+Read data register      The read gate of a macro wrapper enabled, from the
+                        eighth edge after reset, in a cycle that does not
+                        follow a read at its macro pins
+======================  ========================================================
+
+The gate bench is an extra bench of the sign-off configuration of revision
+B, so it counts for coverage and mutants but not at a release. Its two runs
+are listed below, with their times on the RTL.
+
+========================  ====================================================  ======
+Run                       Traffic                                               Time
+========================  ====================================================  ======
+``+test=idle``            The 16 x 4 frame of the idle run at full rate         0.2 s
+``+test=random +seed=3``  The frames and packets of the random run, with        1.2 s
+                          ``in_valid`` at 70% and ``out_ready`` at 60%
+========================  ====================================================  ======
+
+Each of the two mutants was applied by hand to a copy of the RTL: the
+enable of lane 1's branch gate tied high, and the read flag of search bank
+0 (a parameter of the copy's wrapper) set by writes as well. The gate bench
+was built from each copy with the simulator options of sign-off. Every run
+fails on both copies and passes on the RTL.
+
+========  ========================  ==================================================
+Mutant    Run                       First failure
+========  ========================  ==================================================
+13        ``+test=idle``            Clock gate ``g_lane[1].u_branch_gate.icg`` open
+                                    in the idle window, at 902 ns
+13        ``+test=random +seed=3``  The same, at 16,416 ns
+90        ``+test=idle``            Read data register of ``u_search.u_bank_0``
+                                    loads without a read, at 222 ns
+90        ``+test=random +seed=3``  The same, at 407 ns
+========  ========================  ==================================================
+
+The other five stay unseen for the reasons below. Each was applied by hand
+to a copy of the RTL for ``make bench-rtl``. The RTL was also simulated in
+two states beside the sign-off's own netlist of the mutants, with the
+mutant switched on, and every output port of the two was compared in every
+cycle. Both took the input words of the malformed, random, packets,
+borders, reset and strength0 runs, without their events, with the same
+valid and ready at three rates and three seeds (54 runs each for mutants
+22, 94, 96 and 98).
+
+- Mutant 22 is the change of mutant 21 of the ECO's sign-off. Revision B
+  changed only the clocks of the detail store, so the argument above
+  stands. No port differed in any cycle, and ``make bench-rtl`` passes 12
+  of 12 runs on the copy.
+- Mutant 23 moves the select of the second lower correction past the end of
+  its 52-bit word, which reads unknown values. ``make bench-rtl`` on the
+  copy fails 11 of 12 runs with an unknown output word (first at word 58 to
+  1026), and the idle run passes, as for mutant 18 of so-rec4. The two-state
+  simulator of sign-off keeps only the six bits of an index that address a
+  52-bit vector, so there the mutated select reads the same bits as the RTL,
+  and no bench of the mutant check can catch it.
+- Mutant 94 lets the parser start a frame while a pixel item still waits.
+  No item waits while the parser is between frames. An item is set by the
+  pixels of a frame and by its end, the parser leaves the frame only on
+  ``frame_done``, and the control unit raises ``frame_done`` only after it
+  has taken the end. So ``item_free`` is 1 wherever the mutant acts. No
+  port differed, and ``make bench-rtl`` passes 12 of 12 runs on the copy.
+- Mutant 96 makes each coarse push of plane 0 also write bit 3 of plane 1's
+  column count, with bit 3 of plane 0's new count. The queue alternates the
+  planes, so plane 1 then stands at plane 0's old count *k* and changes only
+  for *k* of 7 mod 8, where both counts are already past HALF. The count is
+  compared only with 0 and with HALF and is cleared at each row end, so
+  neither compare changes. A calculation of both counts for every row of 4
+  to 128 coarse columns confirms it. ``coarse_row_order`` sees the wrong
+  count at the row end: ``make bench-rtl`` fails 11 of 12 runs on the copy,
+  and the idle run passes. No port differed.
+- Mutant 98 takes the end of a frame in a cycle of a coarse push, not in the
+  first cycle after the coarse pushes. The fine pushes wait for the end
+  either way. The flags that the end sets are read at the next fine row, and
+  at a coarse row boundary during those pushes, where the coarse row is
+  still below the frame's coarse row count and the flags come out as before.
+  The flush therefore starts earlier and the output words are the same.
+  ``make bench-rtl`` passes 12 of 12 runs on the copy, and the workload's
+  flush takes 8,918 cycles against 8,919. In the side by side runs a port
+  differed in some cycle in 41 of 54 runs, and no word or order of words
+  differed. Output latency is not specified (Hazelton-NR interface, section
+  6), so a test that caught the mutant would fix a latency that the
+  specification leaves open.
+
+The mutant check of revision B is compared below without and with the gate
+bench, on the same draw (commits e24f7ad and 804c0da, sign-off with
+``--only lock,design,bench,coverage,mutants``). Coverage stays at 99.6% of
+lines and 98.4% of branches.
+
+=====================  ==========================  ==========================
+Draw                   Without the gate bench      With the gate bench
+=====================  ==========================  ==========================
+All modules            27 of 30 caught (90.0%)     28 of 30 caught (93.3%)
+Control logic          16 of 20 caught (80.0%)     17 of 20 caught (85.0%)
+Survivors              13, 22, 23, 90, 94, 96, 98  22, 23, 94, 96, 98
+Mutant check           517 s                       679 s
+=====================  ==========================  ==========================
+
+The gate bench adds 1.3 s of runs to the 19 s of the main testbench.
+
+Known limits of the gate bench: it runs in two states only, its idle
+window follows the last frame and not a gap between frames, and it checks
+no other gate enable than the read gates outside that window.
 
 6. Checks of the layout
 =======================
