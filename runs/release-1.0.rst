@@ -18,8 +18,7 @@ same as in the main build: SIGNOFF PASS with 29 checks, full load 28.841
 mW, idle 7.9%, half load 68.7%, insertion 310.1 ps and skew 47.1 ps at SS,
 SLVT 5.444%, starting utilization 53.16%, 16 of 16 chains, 5 of 5 outputs
 known, 1,818 of 1,818 points proven, and all three models within 2 ps. The
-lock check was not applicable in the clone, which has no lock folder
-beside it. The target exits with an error, only because ``make power``
+lock check was not applicable in the clone. The target exits with an error, only because ``make power``
 reports the half-load miss.
 
 ``signoff run signoff/hazelton_nr.toml -j 6 --release --out

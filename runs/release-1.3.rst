@@ -26,8 +26,8 @@ power`` reports the listed half-load miss, 68.7% on both releases.
 2. Clean-clone run of all four releases
 =======================================
 
-One ``make signoff`` in a clean clone of commit e18ccc0 (in ``/work``
-beside the lock, with an empty build folder) ran uninterrupted from 05:37
+One ``make signoff`` in a clean clone of commit e18ccc0, with an empty
+build folder, ran uninterrupted from 05:37
 to 08:50, 3 h 13 min, while other sign-off runs shared the machine. It
 rebuilt release 1.0, ECO 1, the spares and ECO 2 and ran each sign-off and
 the project's scripts on each.
@@ -56,8 +56,9 @@ tree (314.5 / 49.8 ps at SS), SLVT (5.451%), utilization (55.64%), scan
 README. The row of ``hazelton_nr_eco2`` was committed in 40abef8, after
 the clone's commit; the ``--release`` run below, at a commit that holds
 it, compares the record and passes. The make exits with an error because
-of the half-load miss of each release and that record check. A second
-uninterrupted run from a commit that holds every row was not made.
+of the half-load miss of each release and that record check. The rebuild
+of releases 1.0 to 1.3 from commit 2a97655, which holds every row, within
+release 2.0's clean-clone run is in run record release-2.0.
 
 
 3. Release runs of the new configurations
