@@ -61,3 +61,6 @@ b-flow,f713ca6,5x1,final with hold delay cells and power priced in layout (attem
 b-lanes,e24f7ad,5x1,final with lanes fed from the index stage (attempt 3) and no spares,13.3,,9.1,0,0,64642,,,full load 27.444 mW; idle 2.0%; half 69.4%; one repair round
 b-final,e24f7ad,5x1,final with spares fixed before global placement,20.3,,8.8,0,0,64460,10624.96,55.00,full load 27.615 mW; idle 2.1%; half 69.5%; 2 of 5 58.3%; cells without the 1330 spares; the same DEF rebuilt at 4d4d02b byte for byte
 so-b-final,257b258,5x1,sign-off revision B --record,28.8,,8.7,0,0,65790,10624.96,55.97,SIGNOFF PASS 29 checks; clock slew 31.9 ps; IR 0.53%; insertion 339.9 ps skew 46.3 ps at SS (make metrics)
+so-b-release,4063bce,5x1,sign-off revision B --release,28.8,,8.7,0,0,65790,10624.96,55.97,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
+ci-b,4063bce,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 927 s; e9448cb passed in 936 s
+clone-2.0,fb4e11b,5x1,make signoff in a clean clone (revision B and releases 1.0 to 1.3),28.8,,8.7,0,0,65790,10624.96,55.97,revision B SIGNOFF PASS 30 with record; DEF equal to so-b-final; releases 1.0 to 1.3 SIGNOFF PASS 29/30/30/30 with records; release 1.3's last scripts and the release check still running at the record (run record release-2.0)

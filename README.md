@@ -118,8 +118,11 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
 to a cache folder. Runs repeat exactly at a fixed thread count (8 by
 default). `make signoff` exits with an error only because `make power`
-reports the listed half-load miss; the release record (run record
-release-2.0) gives one uninterrupted clean-clone run and its time.
+reports the listed half-load miss. Run record release-2.0 gives the
+clean-clone run of commit fb4e11b: revision B and all four older releases
+signed off (SIGNOFF PASS, records compared), and the run's last scripts of
+release 1.3 and its release check had not finished when the record was
+written.
 
 ## Tools
 
