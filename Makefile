@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 DESIGN    := hazelton_nr
-CONFIG    := hazelton_nr_b
+CONFIG    := hazelton_nr_c
 BUILD     := build/$(CONFIG)
 THREADS   := 8
 FLOW_HOME ?= /opt/orfs/flow

@@ -960,3 +960,151 @@ the nearest register of its clock gate, and joins the chain right behind
 that register. A clock leaf that takes a new register is held to 50 ps of
 slew at TT, below the limit of 60 ps, and the fix's own sign-off checks the
 slew of every clock net before the fix is released.
+
+16. The 1.25 GHz grade
+======================
+
+Revision C closes the block at 800 ps (1.25 GHz) at SS, with hold at FF,
+with the function, outline, pins and macros of release 2.0. The same routed
+layout is signed off at the 1.125 GHz limits of this specification too, so
+one netlist serves both grades. The grade changes only the limits below;
+every other limit and target of this specification holds at both.
+
+16.1 Limits and configurations
+------------------------------
+
+The grade's limits differ from the specification's as follows.
+
+=======================  ======================  ======================
+Item                     1.125 GHz               1.25 GHz grade
+=======================  ======================  ======================
+``clk`` in ``func``      889 ps                  800 ps
+Input / output delay     355 / 400 ps            320 / 360 ps
+Macro power for IR drop  1.5 mW each             1.67 mW each
+=======================  ======================  ======================
+
+The two sign-off configurations read the same layout.
+
+=============================  ========================================
+Configuration                  Limits and constraints
+=============================  ========================================
+``hazelton_nr_c``              The grade's limits, ``hazelton_nr_c_func.sdc``
+``hazelton_nr_c_1125``         The specification's limits, ``hazelton_nr_func.sdc``
+=============================  ========================================
+
+The layout is built at the grade's period. Power, activity for the IR drop
+and the ratios of section 12 are measured at 800 ps for the grade.
+
+16.2 Stage budget
+-----------------
+
+A stage between two flops has the budget below at 800 ps. The derate on
+the clock branches that launch and capture do not share cost about 30 ps on
+release 2.0's worst paths (5% of about 300 ps of insertion on each side,
+less the shared part), against about 20 ps of nominal skew, so it is
+counted as an item of its own.
+
+=================================================  ==========
+Item                                               ps
+=================================================  ==========
+Clock period                                       800
+Setup uncertainty                                  -27
+Clock-to-output of the launching flop              about -80
+Setup of the capturing flop                        about -25
+5% late derate on clock-to-output and logic        about -35
+Derate on the unshared clock branches              about -30
+Logic and wire                                     about 600
+=================================================  ==========
+
+Synthesis is run at 800 ps, and a stage is cut in RTL where its logic
+alone takes more than about 600 ps there, so that placement, the scan
+flops and routing keep some margin.
+
+16.3 Gate enables, ports, macros and hold
+-----------------------------------------
+
+The gate-enable budgets of section 11.2 lose the 89 ps of the shorter
+period. A unit gate's enable has about 531 ps and a branch gate's about
+431 ps, and each still holds one register and one OR gate at most.
+
+An input has 800 - 320 - 27 = 453 ps to reach its first register, and an
+output 800 - 360 - 27 = 413 ps for its register's deviation from the mean,
+its clock-to-output and the wire to the pin. The registered ports of
+section 11.3 meet both.
+
+The macro's clock-to-data delay is 240 ps with its 10% derate
+(section 11.4). The read data is registered beside the macro pins, which
+leaves about 400 ps for that wire even with the macro's clock gate
+(section 16.6) in its clock path.
+
+Hold at FF is repaired as in section 11.5, with 5 ps of margin and 15 ps on
+the scan inputs.
+
+16.4 Lanes
+----------
+
+A 12 x 12 square and the sum of nine squares each took most of a period at
+800 ps, so the square and the sum are spread over three stages. The square
+of a difference *d* is built from two half squares, *d* x *d*\ [5:0] and
+*d* x *d*\ [11:6], each a 12 x 6 product of 18 bits, and
+*d*\ :sup:`2` = *d* x *d*\ [5:0] + 64 x *d* x *d*\ [11:6] exactly. The lane
+has seven stages.
+
+=====  =================================================  ===============
+Stage  Result                                             Register bits
+=====  =================================================  ===============
+1      Absolute differences of the nine taps              9 x 12
+2      Half squares of each tap                           9 x 2 x 18
+3      Sum of the six half squares of each window row     3 x 26
+4      Patch distance, the sum of the three row sums      28
+5      Four 28 x 4 products of the distance and scale     4 x 32
+6      Rounded sum, saturation and table index            7
+7      Weight table read                                  8
+=====  =================================================  ===============
+
+The noise scale is multiplied in its own stage, as before. The candidate
+pixel and the level follow the stages.
+
+16.5 Division
+-------------
+
+The blend divides 2 SX + SW by 2 SW in six stages of two quotient bits, as
+in release 2.0 (stages 4 to 9 of the blend). Each stage now forms the three
+trial differences *t* - *D*, *t* - 2 *D* and *t* - 3 *D* at once from the
+same partial remainder *t*, and the largest non-negative one gives the two
+quotient bits and the next remainder. This is the same quotient as two
+restoring steps in a row, with one subtraction and a four-way choice in
+place of two subtractions in series. The blend keeps its 11 stages, and the
+lane and blend latencies are stated in ``hnr_pkg``.
+
+16.6 Output buffer, queue and macro gates
+-----------------------------------------
+
+A credit is held from the slot choice that takes it until its word has
+left the output buffer and the returned credit is registered (section 6.1).
+The lanes and the blend are not on this path, because a released pixel was
+written into the detail store rows earlier. ``hnr_pkg`` states the cycles
+of the credit's path, and the output buffer's depth is their sum, so that a
+cycle added on that path adds an entry. The coarse queue's room is its
+depth less the stages from the slot stage to the queue, also taken from the
+package (section 6.1).
+
+Each macro wrapper has a clock gate of its own, opened by the registered
+chip enable of the macro, so the macro's clock pin sees an edge only in a
+cycle in which it is accessed. The gate is placed and fixed beside the
+macro's clock pin with the floorplan, and the clock tree takes its clock
+pin as an ordinary sink. This replaces the leaf buffers of section 10,
+which were fed from a register leaf of the macro's clock net within a
+reach, and which left a search macro's pin 126 um from its nearest leaf in
+release 2.0.
+
+16.7 Clock tree and power
+-------------------------
+
+The aims of section 10 hold at the grade: 300 ps of insertion and 60 ps of
+skew at SS, against limits of 350 ps and 80 ps.
+
+Full-load standard-cell power at TT is at most 30.7 mW at 1.25 GHz, the
+same 24.55 pJ per cycle as release 2.0. Idle is at most 15% of full load,
+with an aim of 5%. The half-load ratio is reported against 60% and against
+release 2.0's 69.5%, with the bound of section 12.2.

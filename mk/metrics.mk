@@ -52,3 +52,18 @@ utilization:
 	METRICS_START_DEF=$(START_DEF) METRICS_DEF=$(DEF) $(PNR_RUN) scripts/utilization.tcl \
 	    2>&1 | tee $(METRICS_DIR)/utilization.log
 	@grep -q '^utilization: PASS' $(METRICS_DIR)/utilization.log
+
+# ----------------------------------------------------------------------------
+# Timing of a signed-off layout at both grades
+# ----------------------------------------------------------------------------
+
+# GRADE_RUN is a sign-off run folder with its layout, SS parasitics and SS
+# timing script; the layout is timed at 889 and 800 ps in one session
+.PHONY: grade-timing
+GRADE_RUN ?= build/signoff/$(CONFIG)
+
+grade-timing:
+	@mkdir -p $(METRICS_DIR)
+	GRADE_RUN=$(GRADE_RUN) GRADE_OUT=$(METRICS_DIR) $(PNR_RUN) scripts/grade_timing.tcl \
+	    2>&1 | tee $(METRICS_DIR)/grade_timing.log
+	@grep -q '^grade_timing: PASS' $(METRICS_DIR)/grade_timing.log

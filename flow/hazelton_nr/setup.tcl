@@ -45,7 +45,9 @@ set cell_lefs  [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $platform_dir/lef/$macro_master.lef]
 
-set sdc_func constraints/hazelton_nr_func.sdc
+# Revision C is built at the 1.25 GHz grade's period; the same layout is
+# also signed off at the specification's 1.125 GHz (hazelton_nr_func.sdc)
+set sdc_func constraints/hazelton_nr_c_func.sdc
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN for the scan swap.
 # The rest is the platform's list, less ICG*, which the RTL instantiates.
