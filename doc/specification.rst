@@ -998,11 +998,12 @@ and the ratios of section 12 are measured at 800 ps for the grade.
 16.2 Stage budget
 -----------------
 
-A stage between two flops has the budget below at 800 ps. The derate on
-the clock branches that launch and capture do not share cost about 30 ps on
-release 2.0's worst paths (5% of about 300 ps of insertion on each side,
-less the shared part), against about 20 ps of nominal skew, so it is
-counted as an item of its own.
+A stage between two flops has the budget below at 800 ps. On release 2.0's
+worst paths the launch clock arrived 38 to 57 ps after the capture clock
+with the 5% derates, of which the timer gave 15 to 41 ps back as the
+pessimism of the shared clock path, leaving 15 to 42 ps. The nominal skew of
+the same pairs was 8 to 28 ps, so the clock's share of a stage is counted
+as about 30 ps.
 
 =================================================  ==========
 Item                                               ps
@@ -1012,7 +1013,7 @@ Setup uncertainty                                  -27
 Clock-to-output of the launching flop              about -80
 Setup of the capturing flop                        about -25
 5% late derate on clock-to-output and logic        about -35
-Derate on the unshared clock branches              about -30
+Launch after capture, derated, less pessimism      about -30
 Logic and wire                                     about 600
 =================================================  ==========
 
@@ -1037,25 +1038,26 @@ The macro's clock-to-data delay is 240 ps with its 10% derate
 leaves about 400 ps for that wire even with the macro's clock gate
 (section 16.6) in its clock path.
 
-Hold at FF is repaired as in section 11.5, with 5 ps of margin and 15 ps on
-the scan inputs.
+Hold at FF is repaired as in section 11.5, with the scan inputs repaired to
+10 ps more than the other paths.
 
 16.4 Lanes
 ----------
 
 A 12 x 12 square and the sum of nine squares each took most of a period at
-800 ps, so the square and the sum are spread over three stages. The square
-of a difference *d* is built from two half squares, *d* x *d*\ [5:0] and
-*d* x *d*\ [11:6], each a 12 x 6 product of 18 bits, and
-*d*\ :sup:`2` = *d* x *d*\ [5:0] + 64 x *d* x *d*\ [11:6] exactly. The lane
-has seven stages.
+800 ps, so the square and the sum are spread over three stages. A
+difference *d* = 64 *h* + *l* (*h* = *d*\ [11:6], *l* = *d*\ [5:0]) has
+the square 4096 *h*\ :sup:`2` + *l*\ :sup:`2` + 128 *h* *l*. The two small
+squares do not overlap, so stage 2 keeps them as one 24-bit word beside
+the 12-bit cross product, three 6 x 6 products in all. The lane has seven
+stages.
 
 =====  =================================================  ===============
 Stage  Result                                             Register bits
 =====  =================================================  ===============
 1      Absolute differences of the nine taps              9 x 12
-2      Half squares of each tap                           9 x 2 x 18
-3      Sum of the six half squares of each window row     3 x 26
+2      Squares word and cross product of each tap         9 x (24 + 12)
+3      Sum of the three squares of each window row        3 x 26
 4      Patch distance, the sum of the three row sums      28
 5      Four 28 x 4 products of the distance and scale     4 x 32
 6      Rounded sum, saturation and table index            7
@@ -1069,10 +1071,11 @@ pixel and the level follow the stages.
 -------------
 
 The blend divides 2 SX + SW by 2 SW in six stages of two quotient bits, as
-in release 2.0 (stages 4 to 9 of the blend). Each stage now forms the three
-trial differences *t* - *D*, *t* - 2 *D* and *t* - 3 *D* at once from the
-same partial remainder *t*, and the largest non-negative one gives the two
-quotient bits and the next remainder. This is the same quotient as two
+in release 2.0 (stages 4 to 9 of the blend). The partial remainder *r*
+enters each stage below *D*, and *t* is *r* shifted left by two with the
+next two dividend bits, so *t* < 4 *D*. The stage forms the three trial
+differences *t* - *D*, *t* - 2 *D* and *t* - 3 *D* at once, and the largest
+non-negative one gives the two quotient bits and the next remainder. This is the same quotient as two
 restoring steps in a row, with one subtraction and a four-way choice in
 place of two subtractions in series. The blend keeps its 11 stages, and the
 lane and blend latencies are stated in ``hnr_pkg``.
@@ -1085,13 +1088,18 @@ left the output buffer and the returned credit is registered (section 6.1).
 The lanes and the blend are not on this path, because a released pixel was
 written into the detail store rows earlier. ``hnr_pkg`` states the cycles
 of the credit's path, and the output buffer's depth is their sum, so that a
-cycle added on that path adds an entry. The coarse queue's room is its
+cycle added on that path adds an entry. The path takes 5 cycles from the
+choice to the merge write, 2 through the output's write stage and register,
+and 2 for the credit counter and the next choice, so the buffer holds 9
+words. The workload reads 1,268 cycles per 1,000 pixels with 9 entries, as
+with release 2.0's 32, and 1,329 with 8. The testbench's credit check holds
+the first of these latencies to the package in every run. The coarse queue's room is its
 depth less the stages from the slot stage to the queue, also taken from the
 package (section 6.1).
 
 Each macro wrapper has a clock gate of its own, opened by the registered
-chip enable of the macro, so the macro's clock pin sees an edge only in a
-cycle in which it is accessed. The gate is placed and fixed beside the
+chip enable of the macro or by the reset, so the macro's clock pin sees an
+edge only in a cycle in which it is accessed. The gate is placed and fixed beside the
 macro's clock pin with the floorplan, and the clock tree takes its clock
 pin as an ordinary sink. This replaces the leaf buffers of section 10,
 which were fed from a register leaf of the macro's clock net within a
