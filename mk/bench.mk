@@ -6,7 +6,7 @@
 
 BENCH_DIR     ?= $(CHECKS)/bench
 BENCH_RTL_DIR ?= rtl
-BENCH_CHECKS  := tb/gating_check.sv tb/branch_check.sv
+BENCH_CHECKS  := tb/gating_check.sv tb/branch_check.sv tb/credit_check.sv
 BENCH_UNITS   := window lane reduce blend merge macro
 BENCH_BRANCHES := reduce window 'lane 0' 'lane 1' 'lane 2' 'lane 3' blend merge search detail control
 
@@ -54,6 +54,7 @@ bench-rtl: $(BENCH_MACRO)
 	        grep -q "^branch check: $$branch, " $$log || reasons="$$reasons, no branch check of $$branch"; \
 	    done; \
 	    ! grep -q '^branch check: .*, [1-9][0-9]* failures ' $$log || reasons="$$reasons, branch check failed"; \
+	    grep -q '^credit check: .*, 0 failures ' $$log || reasons="$$reasons, credit check failed or missing"; \
 	    if [ -z "$$reasons" ]; then \
 	        result=PASS; passed=$$((passed + 1)); \
 	    else \

@@ -172,7 +172,7 @@ module hnr_blend #(
   end
 
   // ==========================================================================
-  // Stages 4 to 9: restoring division by 2 SW, two quotient bits a stage
+  // Stages 4 to 9: division by 2 SW, two quotient bits a stage
   // ==========================================================================
 
   // The quotient is at most 4095 because 2 SX + SW < 8192 SW, so the top 13
@@ -205,26 +205,37 @@ module hnr_blend #(
       assign tag_in          = g_divide[step - 1].tag;
     end
 
-    // Two restoring steps
+    // Two quotient bits from three trial differences of one remainder
     logic [13:0] divisor;
-    logic [13:0] first_trial;
-    logic [13:0] first_difference;
-    logic        first_bit;
-    logic [12:0] first_remainder;
-    logic [13:0] second_trial;
-    logic [13:0] second_difference;
-    logic        second_bit;
+    logic [14:0] trial;
+    logic [16:0] less_one;
+    logic [16:0] less_two;
+    logic [16:0] less_three;
+    logic [1:0]  digit;
+    logic [12:0] remainder_next;
 
     assign divisor = {1'b0, divisor_half_in, 1'b0};
+    assign trial   = {remainder_in, word_in[11:10]};
 
-    assign first_trial      = {remainder_in, word_in[11]};
-    assign first_difference = first_trial - divisor;
-    assign first_bit        = first_trial >= divisor;
-    assign first_remainder  = first_bit ? first_difference[12:0] : first_trial[12:0];
+    assign less_one   = 17'(trial) - 17'(divisor);
+    assign less_two   = 17'(trial) - 17'({divisor, 1'b0});
+    assign less_three = 17'(trial) - 17'(divisor) - 17'({divisor, 1'b0});
 
-    assign second_trial      = {first_remainder, word_in[10]};
-    assign second_difference = second_trial - divisor;
-    assign second_bit        = second_trial >= divisor;
+    always_comb begin
+      if (!less_three[16]) begin
+        digit          = 2'd3;
+        remainder_next = less_three[12:0];
+      end else if (!less_two[16]) begin
+        digit          = 2'd2;
+        remainder_next = less_two[12:0];
+      end else if (!less_one[16]) begin
+        digit          = 2'd1;
+        remainder_next = less_one[12:0];
+      end else begin
+        digit          = 2'd0;
+        remainder_next = trial[12:0];
+      end
+    end
 
     // Stage registers
     logic [11:0]          word;
@@ -234,7 +245,7 @@ module hnr_blend #(
     logic [TAG_WIDTH-1:0] tag;
 
     always_ff @(posedge stage_clock[4 + step]) begin
-      word     <= {word_in[9:0], first_bit, second_bit};
+      word     <= {word_in[9:0], digit};
       empty    <= empty_in;
       center   <= center_in;
       strength <= strength_in;
@@ -247,7 +258,7 @@ module hnr_blend #(
       logic [11:0] divisor_half;
 
       always_ff @(posedge stage_clock[4 + step]) begin
-        remainder    <= second_bit ? second_difference[12:0] : second_trial[12:0];
+        remainder    <= remainder_next;
         divisor_half <= divisor_half_in;
       end
     end

@@ -82,7 +82,7 @@ module hnr_control
   localparam int HALF        = window_half(SEARCH_W);
   localparam int EDGES       = 2 * HALF;
   localparam int QUEUE_DEPTH = 8;
-  localparam int QUEUE_ROOM  = QUEUE_DEPTH - 3 - REDUCE_LATENCY;
+  localparam int QUEUE_ROOM  = QUEUE_DEPTH - SLOT_TO_REDUCE - REDUCE_LATENCY;
   localparam int DRAIN       = 48;
 
   typedef enum logic [1:0] {

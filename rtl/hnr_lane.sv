@@ -92,103 +92,119 @@ module hnr_lane #(
   end
 
   // ==========================================================================
-  // Stage 2: squared differences
+  // Stage 2: partial squares
   // ==========================================================================
 
-  logic [8:0][23:0] square;
-
-  always_comb begin
-    for (int tap = 0; tap < 9; tap++) begin
-      square[tap] = stage1_difference[tap] * stage1_difference[tap];
-    end
-  end
-
-  // Bit 1 of a square is always zero, so it is not stored
-  logic [8:0][22:0] stage2_square;
+  // With d = 64 h + l, d * d = 4096 h * h + l * l + 128 h * l. The two
+  // squares do not overlap, so each tap leaves two terms for the sum.
+  logic [8:0][23:0] stage2_squares;
+  logic [8:0][11:0] stage2_cross;
   logic [11:0]      stage2_pixel;
   logic             stage2_level;
 
   always_ff @(posedge stage_clock[2]) begin
     for (int tap = 0; tap < 9; tap++) begin
-      stage2_square[tap] <= {square[tap][23:2], square[tap][0]};
+      stage2_squares[tap] <= {12'(stage1_difference[tap][11:6] * stage1_difference[tap][11:6]),
+                              12'(stage1_difference[tap][5:0] * stage1_difference[tap][5:0])};
+      stage2_cross[tap]   <= stage1_difference[tap][11:6] * stage1_difference[tap][5:0];
     end
     stage2_pixel <= stage1_pixel;
     stage2_level <= stage1_level;
   end
 
   // ==========================================================================
-  // Stage 3: patch distance
+  // Stage 3: row sums
+  // ==========================================================================
+
+  logic [2:0][25:0] row_sum;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      row_sum[row] = '0;
+      for (int tap = 3 * row; tap < 3 * row + 3; tap++) begin
+        row_sum[row] = row_sum[row] + 26'(stage2_squares[tap]) + {7'd0, stage2_cross[tap], 7'd0};
+      end
+    end
+  end
+
+  logic [2:0][25:0] stage3_row_sum;
+  logic [11:0]      stage3_pixel;
+  logic             stage3_level;
+
+  always_ff @(posedge stage_clock[3]) begin
+    stage3_row_sum <= row_sum;
+    stage3_pixel   <= stage2_pixel;
+    stage3_level   <= stage2_level;
+  end
+
+  // ==========================================================================
+  // Stage 4: patch distance
   // ==========================================================================
 
   logic [27:0] distance;
 
-  always_comb begin
-    distance = '0;
-    for (int tap = 0; tap < 9; tap++) begin
-      distance = distance + {stage2_square[tap][22:1], 1'b0, stage2_square[tap][0]};
-    end
-  end
+  assign distance = 28'(stage3_row_sum[0]) + 28'(stage3_row_sum[1]) + 28'(stage3_row_sum[2]);
 
-  logic [27:0] stage3_distance;
-  logic [11:0] stage3_pixel;
-  logic [15:0] stage3_scale;
-  logic        stage3_level;
+  logic [27:0] stage4_distance;
+  logic [11:0] stage4_pixel;
+  logic [15:0] stage4_scale;
+  logic        stage4_level;
 
-  always_ff @(posedge stage_clock[3]) begin
-    stage3_distance <= distance;
-    stage3_pixel    <= stage2_pixel;
-    // The scale comes from the window two cycles after the window itself
-    stage3_scale    <= in_scale;
-    stage3_level    <= stage2_level;
+  always_ff @(posedge stage_clock[4]) begin
+    stage4_distance <= distance;
+    stage4_pixel    <= stage3_pixel;
+    // The scale comes from the window three cycles after the window itself
+    stage4_scale    <= in_scale;
+    stage4_level    <= stage3_level;
   end
 
   // ==========================================================================
-  // Stage 4: noise scaling, partial products
+  // Stage 5: noise scaling, partial products
   // ==========================================================================
 
   // Four 28x4 products, each short enough for one cycle at the slow corner
-  logic [3:0][31:0] stage4_product;
-  logic [11:0]      stage4_pixel;
-  logic             stage4_level;
+  logic [3:0][31:0] stage5_product;
+  logic [11:0]      stage5_pixel;
+  logic             stage5_level;
 
-  always_ff @(posedge stage_clock[4]) begin
+  always_ff @(posedge stage_clock[5]) begin
     for (int part = 0; part < 4; part++) begin
-      stage4_product[part] <= stage3_distance * stage3_scale[4 * part +: 4];
+      stage5_product[part] <= stage4_distance * stage4_scale[4 * part +: 4];
     end
-    stage4_pixel <= stage3_pixel;
-    stage4_level <= stage3_level;
+    stage5_pixel <= stage4_pixel;
+    stage5_level <= stage4_level;
   end
 
   // ==========================================================================
-  // Stage 5: rounded shift and saturation
+  // Stage 6: rounded shift and saturation
   // ==========================================================================
 
   logic [43:0] scaled;
   logic [5:0]  table_index;
 
-  assign scaled = {12'd0, stage4_product[0]}
-                + {8'd0, stage4_product[1], 4'd0}
-                + {4'd0, stage4_product[2], 8'd0}
-                + {stage4_product[3], 12'd0}
+  assign scaled = {12'd0, stage5_product[0]}
+                + {8'd0, stage5_product[1], 4'd0}
+                + {4'd0, stage5_product[2], 8'd0}
+                + {stage5_product[3], 12'd0}
                 + 44'h80_0000;
 
   assign table_index = |scaled[43:30] ? 6'd63 : scaled[29:24];
 
-  logic [6:0]  stage5_entry;
-  logic [11:0] stage5_pixel;
+  logic [6:0]  stage6_entry;
+  logic [11:0] stage6_pixel;
 
-  always_ff @(posedge stage_clock[5]) begin
-    stage5_entry <= {stage4_level, table_index};
-    stage5_pixel <= stage4_pixel;
+  always_ff @(posedge stage_clock[6]) begin
+    stage6_entry <= {stage5_level, table_index};
+    stage6_pixel <= stage5_pixel;
   end
 
   // ==========================================================================
-  // Stage 6: weight lookup
+  // Stage 7: weight lookup
   // ==========================================================================
 
-  always_ff @(posedge stage_clock[6]) begin
-    out_weight <= weight_table[stage5_entry * 8 +: 8];
-    out_pixel  <= stage5_pixel;
+  always_ff @(posedge stage_clock[7]) begin
+    out_weight <= weight_table[stage6_entry * 8 +: 8];
+    out_pixel  <= stage6_pixel;
   end
 
 endmodule

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module hnr_output #(
-    parameter int DEPTH = 32
+    parameter int DEPTH = hnr_pkg::OUTPUT_DEPTH
 ) (
     input  logic        clk,
     input  logic        scan_en,

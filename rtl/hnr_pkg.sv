@@ -16,8 +16,19 @@ package hnr_pkg;
   endfunction
 
   // Cycles from in_valid to out_valid
-  localparam int LANE_LATENCY   = 6;
+  localparam int LANE_LATENCY   = 7;
   localparam int BLEND_LATENCY  = 11;
   localparam int REDUCE_LATENCY = 3;
+
+  // Stages from the slot stage to the reduce filter: select and column
+  localparam int SLOT_TO_REDUCE = 3;
+
+  // Credit path: slot choice to the merge write, the output's write stage
+  // and register, then the credit counter and the next choice. A credit
+  // comes back after their sum, so the output buffer holds that many words.
+  localparam int RELEASE_LATENCY = 5;
+  localparam int OUTPUT_LATENCY  = 2;
+  localparam int CREDIT_LATENCY  = 2;
+  localparam int OUTPUT_DEPTH    = RELEASE_LATENCY + OUTPUT_LATENCY + CREDIT_LATENCY;
 
 endpackage

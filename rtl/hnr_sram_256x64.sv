@@ -44,10 +44,21 @@ module hnr_sram_256x64 (
   end
 
   // Macro
+  // The macro's own gate passes an edge only in a cycle with a request (or
+  // in reset, as every gate does), so its clock pin is a sink next to the
+  // macro rather than on the store's net.
+  logic        macro_clock;
   logic [63:0] macro_data;
 
+  hnr_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (request_enable | reset),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clock)
+  );
+
   fakeram_256x64 ram (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (request_enable),
     .we_in   (request_write),
     .addr_in (request_address),

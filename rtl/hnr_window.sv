@@ -275,10 +275,19 @@ module hnr_window
       tag    <= delay_tag[stage - 1];
     end
 
-    // The scale of the item that the lanes hold in their second stage
+    // The scale follows the item from the second stage, and the lanes take
+    // it from the third
     if (stage == 2) begin : g_scale
+      logic [15:0] scale;
+
       always_ff @(posedge gated_clk) begin
-        lane_scale <= engine_scale;
+        scale <= engine_scale;
+      end
+    end
+
+    if (stage == 3) begin : g_lane_scale
+      always_ff @(posedge gated_clk) begin
+        lane_scale <= g_delay[2].g_scale.scale;
       end
     end
 
