@@ -157,12 +157,9 @@ set clock_ndr_layers   M6:M7
 set clock_max_skew     60
 set clock_insertion    300
 
-# Each macro clock pin gets a leaf buffer of its own, fed from the branch of
-# a register leaf within this distance. With the store registers on their
-# branch gate, the nearest leaf of one search macro's net stood 126.3 um
-# from its pin.
-set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_reach  160.0
+# Each macro clock pin is driven by its wrapper's own clock gate, which must
+# be placed within this distance of the pin
+set macro_clock_reach 100.0
 
 # Hold is repaired at FF with a small margin for the routed wires, and
 # with a wider one on the scan inputs (read.tcl)
