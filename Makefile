@@ -155,7 +155,7 @@ $(GDS): $(FINAL) $(KLAYOUT_TECH)
 # netlist, parasitics and GDS
 VIEWS     := $(BUILD)/views
 VIEW_LIBS := $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
-VIEW_SDCS := $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_SDCS := $(foreach mode,c_func func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_LEF  := $(VIEWS)/$(DESIGN).lef
 
 .PHONY: views release-views
@@ -163,26 +163,27 @@ views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DES
 
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL) flow/lib/views.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
-	VIEW_CORNER=$* VIEW_MODE=func $(PNR_RUN) flow/lib/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+	VIEW_CORNER=$* VIEW_MODE=c_func $(PNR_RUN) flow/lib/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
 
 # The SS session writes these two beside its model
-$(VIEW_LEF) $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_SS.lib
+$(VIEW_LEF) $(VIEWS)/$(DESIGN)_c_func.sdc: $(VIEWS)/$(DESIGN)_SS.lib
 	@test -f $@ || { echo "views: FAIL, $< was built without $@; remove it to build both"; exit 1; }
 
-$(VIEWS)/$(DESIGN)_shift.sdc: $(FINAL) flow/lib/views.tcl
+# The 1.125 GHz and shift constraints, each from a session of its own
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: $(FINAL) flow/lib/views.tcl
 	@mkdir -p $(@D) $(BUILD)/logs
-	VIEW_CORNER=SS VIEW_MODE=shift $(PNR_RUN) flow/lib/views.tcl 2>&1 | tee $(BUILD)/logs/views_shift.log
+	VIEW_CORNER=SS VIEW_MODE=$* $(PNR_RUN) flow/lib/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
 
 $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Revision B's abstract and timing models are committed in views/b/, and
+# Revision C's abstract and timing models are committed in views/c/, and
 # sign-off holds them to the ones rebuilt from the routed block. Those of
-# releases 1.0 to 1.3 stay in views/ as they were released.
+# releases 1.0 to 2.0 stay in views/ and views/b/ as they were released.
 release-views: $(VIEW_LEF) $(VIEW_LIBS)
-	@mkdir -p views/b
-	cp $^ views/b/
+	@mkdir -p views/c
+	cp $^ views/c/
 
 # Pictures of the placed and the routed block, drawn from the DEF
 $(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
@@ -192,7 +193,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
 # The README's picture, scaled down from the routed one (ImageMagick)
 .PHONY: readme-picture
 readme-picture: $(BUILD)/final.png
-	convert $< -resize 600x doc/images/hazelton_nr_b_routed.png
+	convert $< -resize 600x doc/images/hazelton_nr_c_routed.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -273,33 +274,30 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) spares-ci
 
-# The whole block from a clean checkout: layout to GDS, hand-off views, the
-# full sign-off and the project's own figures. Every step after the layout
-# runs even where one before it fails, and the target fails if any did.
-# Releases 1.0 to 1.3 are rebuilt from their commit at the same time
-# (mk/releases.mk), with a log of their own.
-.PHONY: signoff signoff-b
-signoff:
-	@mkdir -p $(BUILD)/logs
-	@status=0; \
-	echo "signoff: releases 1.0 to 1.3 are rebuilt alongside, log $(BUILD)/logs/releases.log"; \
-	$(MAKE) releases > $(BUILD)/logs/releases.log 2>&1 & releases=$$!; \
-	$(MAKE) signoff-b || status=1; \
-	wait $$releases || { status=1; echo "signoff: FAIL, rebuild of releases 1.0 to 1.3, see $(BUILD)/logs/releases.log"; }; \
-	tail -n 40 $(BUILD)/logs/releases.log; \
-	exit $$status
+# The whole block from a clean checkout: layout to GDS, hand-off views, both
+# sign-offs one after the other and the project's own figures. Every step
+# after the layout runs even where one before it fails, and the target fails
+# if any did. A sign-off takes up to 8 GB, so none runs beside another.
+# Earlier releases are rebuilt by make releases (mk/releases.mk).
+SIGNOFF_CONFIGS := hazelton_nr_c hazelton_nr_c_1125
 
-signoff-b:
+.PHONY: signoff
+signoff:
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) gds views
 	@status=0; \
-	signoff run signoff/$(CONFIG).toml 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/logs/signoff.log || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml 2>&1 | tee $(BUILD)/logs/signoff_$$config.log || status=1; \
+	    grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/logs/signoff_$$config.log || status=1; \
+	done; \
+	python3 scripts/design_grade.py --check || status=1; \
 	$(MAKE) equivalence-final || status=1; \
+	$(MAKE) equivalence-bad || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FINAL:.def=.v) || status=1; \
 	$(MAKE) reset-xcheck NETLIST=$(FINAL:.def=.v) || status=1; \
 	$(MAKE) power || status=1; \
 	$(MAKE) metrics || status=1; \
+	$(MAKE) grade-timing GRADE_RUN=build/signoff/hazelton_nr_c || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) lef-check || status=1; \
 	$(MAKE) spares-check || status=1; \
@@ -380,9 +378,9 @@ view-check: $(if $(VIEW_LIB),,$(VIEW_LIBS))
 	done; \
 	exit $$status
 
-# The abstract's pins against release 1.3's, which the integrators' floorplan
+# The abstract's pins against release 2.0's, which the integrators' floorplan
 # holds, whatever the order of the pins in the file
-LEF_REFERENCE := views/eco2/$(DESIGN).lef
+LEF_REFERENCE := views/b/$(DESIGN).lef
 
 .PHONY: lef-check
 lef-check: $(VIEW_LEF)

@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {
@@ -65,7 +65,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/hazelton_nr_func.sdc"
+      "constraints/hazelton_nr_c_func.sdc"
     ]
   },
   "goal": {

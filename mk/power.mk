@@ -7,6 +7,9 @@
 POWER_DIR   ?= $(BUILD)/power
 POWER_LOADS := workload idle half quarter
 
+# The 1.25 GHz grade is measured at its own period
+POWER_PERIOD_NS ?= 0.800
+
 # NETLIST and DEF name the layout to measure when they are given on the
 # command line. Otherwise the latest stage is measured, and the DEF is the
 # one written beside the netlist. SPEF, if given, replaces the extraction.
@@ -35,7 +38,7 @@ $(POWER_MACRO): $(KIT_MODELS)/fakeram_256x64.v
 # Activity
 # ----------------------------------------------------------------------------
 
-POWER_INPUTS := $(POWER_NETLIST) tb/hazelton_nr_tb.sv tb/power_window.sv tools/tools.mk \
+POWER_INPUTS := $(POWER_NETLIST) mk/power.mk tb/hazelton_nr_tb.sv tb/power_window.sv tools/tools.mk \
                 $(KIT_MODELS)/fakeram_256x64.v $(RVT_MODELS) \
                 $(sort $(wildcard $(patsubst %,tests/cases/%_*.hex,$(POWER_LOADS))))
 
@@ -53,7 +56,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.hash $(VT_MODELS) $(POWER_MACRO)
 	@echo "power: bench run $* on $(POWER_NETLIST)"
 	@{ $(POWER_STAMP); \
 	  $(call SIM_RUN,hazelton_nr_tb,$(call SIM_MODELS,$(POWER_MODELS)) $(POWER_NETLIST) \
-	      tb/hazelton_nr_tb.sv) +test=$*; } 2>&1 | tee $(POWER_DIR)/$*_bench.log
+	      tb/hazelton_nr_tb.sv) +test=$* +period_ns=$(POWER_PERIOD_NS); } 2>&1 | tee $(POWER_DIR)/$*_bench.log
 	@grep -q '^BENCH PASS$$' $(POWER_DIR)/$*_bench.log || { echo "power: FAIL, bench run $* failed on $(POWER_NETLIST)"; exit 1; }
 	@from=$$(sed -n 's/^FIGURE $*_start_ns //p' $(POWER_DIR)/$*_bench.log); \
 	to=$$(sed -n 's/^FIGURE $*_end_ns //p' $(POWER_DIR)/$*_bench.log); \
@@ -63,7 +66,8 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.hash $(VT_MODELS) $(POWER_MACRO)
 	  $(call SIM_RUN,hazelton_nr_tb,$(call SIM_MODELS,$(POWER_MODELS)) $(POWER_NETLIST) \
 	      tb/hazelton_nr_tb.sv tb/power_window.sv \
 	      $(call SIM_ACTIVITY,$@.new,hazelton_nr_tb.dut,$$((from * 1000)))) \
-	      +test=$* +power_from_ns=$$from +power_to_ns=$$to; } 2>&1 | tee $(POWER_DIR)/$*_activity.log
+	      +test=$* +period_ns=$(POWER_PERIOD_NS) +power_from_ns=$$from +power_to_ns=$$to; } 2>&1 \
+	      | tee $(POWER_DIR)/$*_activity.log
 	@mv $@.new $@
 
 # ----------------------------------------------------------------------------
@@ -72,7 +76,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.hash $(VT_MODELS) $(POWER_MACRO)
 
 power: $(patsubst %,$(POWER_DIR)/%.saif,$(POWER_LOADS))
 	POWER_NETLIST=$(POWER_NETLIST) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(SPEF) POWER_DIR=$(POWER_DIR) \
-	    $(PNR_RUN) scripts/power.tcl 2>&1 | tee $(POWER_DIR)/power.log
+	POWER_PERIOD_NS=$(POWER_PERIOD_NS) $(PNR_RUN) scripts/power.tcl 2>&1 | tee $(POWER_DIR)/power.log
 
 # ----------------------------------------------------------------------------
 # Power by instance

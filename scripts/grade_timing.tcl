@@ -166,7 +166,11 @@ if {[catch {
         if {[llength $delays] != 4 || ![regexp -line {^\s*(-?[0-9.]+)\s+slack} $report -> slack]} {
             error "unread report of $from -> $to:\n$report"
         }
-        list [lindex $delays 1] [lindex $delays 3] $slack
+        # The pessimism of the shared clock path is given back on the
+        # capture side; a path without a shared part has no such line
+        set credit 0.0
+        regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $report -> credit
+        list [lindex $delays 1] [lindex $delays 3] $slack $credit
     }
     set derated {}
     foreach path $worst_paths {
@@ -183,17 +187,18 @@ if {[catch {
         set_timing_derate -clock -late  1.0 $kind
     }
     puts $table "worst path of each unit at [lindex [split [lindex $periods end] :] 0] ps: clock arrival (ps) at launch and capture"
-    puts $table [format "  %-12s %8s %8s %8s %8s %8s %8s %8s  %s" unit slack launch capture skew "nom.lau" "nom.cap" "nom.skew" path]
+    puts $table "  (skew is launch less capture; crpr is the shared-path pessimism given back, which the slack includes)"
+    puts $table [format "  %-12s %8s %8s %8s %8s %8s %8s %8s %8s  %s" unit slack launch capture skew crpr "nom.lau" "nom.cap" "nom.skew" path]
     foreach path $worst_paths figures $derated {
         lassign $path unit from to slack
         if {![llength $figures]} {
-            puts $table [format "  %-12s %8.1f %8s %8s %8s %8s %8s %8s  %s -> %s" $unit $slack - - - - - - $from $to]
+            puts $table [format "  %-12s %8.1f %8s %8s %8s %8s %8s %8s %8s  %s -> %s" $unit $slack - - - - - - - $from $to]
             continue
         }
-        lassign $figures launch capture
+        lassign $figures launch capture - credit
         lassign [arrivals $from $to] nominal_launch nominal_capture
-        puts $table [format "  %-12s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s -> %s" $unit $slack \
-                         $launch $capture [expr {$launch - $capture}] \
+        puts $table [format "  %-12s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s -> %s" $unit $slack \
+                         $launch $capture [expr {$launch - $capture}] $credit \
                          $nominal_launch $nominal_capture [expr {$nominal_launch - $nominal_capture}] $from $to]
     }
     close $table

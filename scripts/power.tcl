@@ -22,10 +22,12 @@ set loads {
     quarter  {2 of 5}
 }
 
-# Ratios to full load in percent. Each lower bound, base plus a share of the
+# Full load at most 24.55 pJ a cycle at 1.25 GHz, in mW, and ratios to full
+# load in percent. Each lower bound, base plus a share of the
 # idle ratio, follows from the pixel rates, 0.5 and 0.4 pixel per cycle
 # against 0.789 at full load, since a pixel costs the same energy at every
 # rate (specification, section 12.2).
+set limit_mw(workload)   30.7
 set limit(idle)          15.0
 set limit(half)          60.0
 set bound_base(half)     63.4
@@ -59,6 +61,7 @@ lappend lines [format "%-12s %s" Netlist $netlist]
 lappend lines [format "%-12s %s" Layout $def_file]
 lappend lines [format "%-12s %s" Parasitics $parasitics]
 lappend lines [format "%-12s %s" Clock $clock_mode]
+lappend lines [format "%-12s %s ns in the bench runs" Period $::env(POWER_PERIOD_NS)]
 lappend lines [format "%-12s %s" Activity "zero-delay four-state simulation of the netlist, one bench run a load"]
 lappend lines ""
 lappend lines [format "%-10s %9s %9s %9s %9s %9s %8s %7s %7s  %s" \
@@ -69,6 +72,13 @@ foreach {run name} $loads {
     set limit_text -
     set bound_text -
     set verdict -
+    if {[info exists limit_mw($run)]} {
+        set limit_text [format %.1fmW $limit_mw($run)]
+        set verdict [expr {$total <= $limit_mw($run) ? "pass" : "MISS"}]
+        if {$verdict eq "MISS"} {
+            lappend missed $name
+        }
+    }
     if {[info exists limit($run)]} {
         set limit_text [format %.1f%% $limit($run)]
         set verdict [expr {$ratio <= $limit($run) ? "pass" : "MISS"}]
@@ -87,6 +97,7 @@ lappend lines ""
 lappend lines "Bound: the lowest ratio that the pixel rate allows (specification, section 12.2),"
 lappend lines "$bound_base(half) % + $bound_idle(half) x idle ratio at half load and\
     $bound_base(quarter) % + $bound_idle(quarter) x idle ratio at 2 of 5."
+lappend lines "Release 2.0 read 69.5 % at half load, at 1.125 GHz."
 lappend lines "Macro power is listed apart and is not part of the ratios."
 lappend lines ""
 lappend lines [format "%-10s %-9s %-18s %10s  %s" Load Run "Window ns" "Length ns" "Nets annotated"]

@@ -4,9 +4,10 @@
 
 # A session holds one corner, since with several loaded the fast model
 # takes the slow clock-to-output delays. The ports are ideal drivers, as the
-# constraints allow for the models. The functional sessions write the
-# timing models and the SS session the abstract and the functional
-# constraints. The shift session writes the shift constraints alone.
+# constraints allow for the models. The sessions of the 1.25 GHz grade
+# (c_func) write the timing models and the SS session the abstract and the
+# grade's constraints. The 1.125 GHz (func) and shift sessions write their
+# constraints alone.
 source $::env(FLOW_BLOCK)/setup.tcl
 set view_corner      $::env(VIEW_CORNER)
 set view_mode        $::env(VIEW_MODE)
@@ -42,7 +43,7 @@ proc stamp_view {file first_line} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-if {$view_mode ne "func" || $view_corner eq [lindex $repair_corners 0]} {
+if {$view_mode ne "c_func" || $view_corner eq [lindex $repair_corners 0]} {
     write_sdc -map_hpins $views_dir/${design_name}_$view_mode.sdc
 }
 
@@ -50,7 +51,7 @@ if {$view_mode ne "func" || $view_corner eq [lindex $repair_corners 0]} {
 # Timing model and abstract
 # ----------------------------------------------------------------------------
 
-if {$view_mode eq "func"} {
+if {$view_mode eq "c_func"} {
     set lib_file $views_dir/${design_name}_$view_corner.lib
     write_timing_model -corner $view_corner -library_name ${design_name}_$view_corner $lib_file
     stamp_view $lib_file "/* $view_note at $view_corner; do not edit */"
