@@ -1,76 +1,107 @@
 # ----------------------------------------------------------------------------
-# releases.mk    Rebuild of releases 1.0 to 1.3 from history
+# releases.mk    Rebuild of releases 1.0 to 2.0 from history
 # ----------------------------------------------------------------------------
 
-.PHONY: releases releases-history releases-tree
+.PHONY: releases releases-b releases-1 releases-history
+
+# The last commit of release 2.0, whose make signoff-b builds revision B
+RELEASE_B_COMMIT := 3fe96baba568383411cbe40b3624566df2da1d03
 
 # The last commit whose make signoff builds releases 1.0 (signoff/hazelton_nr.toml),
 # 1.1 (hazelton_nr_eco1), 1.2 (hazelton_nr_spares) and 1.3 (hazelton_nr_eco2)
 RELEASES_COMMIT := 2a97655884bdb701ae0c1aa9cac156a501b8d4fa
-RELEASES_DIR    := build/releases
-RELEASES_TREE   := $(RELEASES_DIR)/tree
-RELEASES_LOG    := $(RELEASES_DIR)/signoff.log
+
+RELEASES_DIR   := build/releases
+RELEASE_B_TREE := $(RELEASES_DIR)/tree-2.0
+RELEASE_B_LOG  := $(RELEASES_DIR)/signoff-2.0.log
+RELEASES_TREE  := $(RELEASES_DIR)/tree
+RELEASES_LOG   := $(RELEASES_DIR)/signoff.log
 
 # ----------------------------------------------------------------------------
 # History
 # ----------------------------------------------------------------------------
 
-# A shallow clone may hold the commit without the history that it needs, so
-# both cases fail rather than skip the rebuild
+# A shallow clone may hold the commits without the history that they need,
+# so both cases fail rather than skip the rebuild
 releases-history:
 	@shallow=$$(git rev-parse --is-shallow-repository); \
 	test "$$shallow" = false || { echo "releases: FAIL, this clone is shallow; fetch its history with git fetch --unshallow"; exit 1; }
-	@git cat-file -e '$(RELEASES_COMMIT)^{commit}' 2>/dev/null \
-	    || { echo "releases: FAIL, commit $(RELEASES_COMMIT) is not in this clone's history"; exit 1; }
+	@for commit in $(RELEASE_B_COMMIT) $(RELEASES_COMMIT); do \
+	    git cat-file -e "$$commit^{commit}" 2>/dev/null \
+	        || { echo "releases: FAIL, commit $$commit is not in this clone's history"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
-# Worktree
+# Worktrees
 # ----------------------------------------------------------------------------
 
-# The worktree is kept between runs, with the build inside it, while it is a
-# clean checkout of the commit. Any other tree in its place is built afresh.
-releases-tree: releases-history
+# A worktree is kept between runs, with the build inside it, while it is a
+# clean checkout of its commit. Any other tree in its place is built afresh.
+# $(call release_tree,TREE,COMMIT)
+define release_tree
 	@mkdir -p $(RELEASES_DIR)
 	git worktree prune
-	@if [ -e $(RELEASES_TREE) ]; then \
-	    path=$$(realpath $(RELEASES_TREE)); \
+	@if [ -e $(1) ]; then \
+	    path=$$(realpath $(1)); \
 	    head=$$(git worktree list --porcelain | awk -v path="$$path" '$$1 == "worktree" { found = ($$2 == path) } found && $$1 == "HEAD" { print $$2 }'); \
-	    if [ "$$head" = $(RELEASES_COMMIT) ] && [ -z "$$(git -C $(RELEASES_TREE) status --porcelain --untracked-files=no)" ]; then \
-	        echo "releases: reusing $(RELEASES_TREE) at $(RELEASES_COMMIT)"; \
+	    if [ "$$head" = $(2) ] && [ -z "$$(git -C $(1) status --porcelain --untracked-files=no)" ]; then \
+	        echo "releases: reusing $(1) at $(2)"; \
 	    else \
-	        echo "releases: $(RELEASES_TREE) is not a clean worktree of $(RELEASES_COMMIT), so it is removed"; \
-	        git worktree remove --force $(RELEASES_TREE) 2>/dev/null || rm -rf $(RELEASES_TREE); \
+	        echo "releases: $(1) is not a clean worktree of $(2), so it is removed"; \
+	        git worktree remove --force $(1) 2>/dev/null || rm -rf $(1); \
 	        git worktree prune; \
 	    fi; \
 	fi
-	@if [ ! -e $(RELEASES_TREE) ]; then \
-	    git worktree add --detach $(RELEASES_TREE) $(RELEASES_COMMIT); \
+	@if [ ! -e $(1) ]; then \
+	    git worktree add --detach $(1) $(2); \
 	fi
+endef
 
 # ----------------------------------------------------------------------------
 # Rebuild and verdict
 # ----------------------------------------------------------------------------
 
-# The old make signoff runs in its own environment, so that variables given
-# on this command line or exported by this Makefile cannot reach it. It exits
+# The old make runs in its own environment, so that variables given on this
+# command line or exported by this Makefile cannot reach it. It exits
 # non-zero for the listed half-load power miss, so the release check judges
-# the run from the four sign-off reports and the log. The call is not marked
-# as recursive, so make -n prints it and does not start the rebuild.
+# the run from the sign-off reports and the log. The call is not marked as
+# recursive, so make -n prints it and does not start the rebuild.
 RELEASES_MAKE := $(MAKE)
 RELEASES_ENV  := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
                  -u FLOW_BLOCK -u FLOW_BUILD -u FLOW_PLATFORM -u FLOW_THREADS -u FLOW_RTL
 
-# Reports of an earlier run are removed first, so that a release whose
-# sign-off does not run this time has no report to pass on
-releases: releases-tree
-	rm -rf $(RELEASES_TREE)/build/signoff
-	@echo "releases: make signoff of $(RELEASES_COMMIT) in $(RELEASES_TREE), log $(RELEASES_LOG)"
-	@echo "releases: start $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), commit $(RELEASES_COMMIT), $(THREADS) threads" \
-	    | tee $(RELEASES_LOG)
+# $(call release_make,TREE,COMMIT,TARGET,LOG): reports of an earlier run are
+# removed first, so that a release whose sign-off does not run this time has
+# no report to pass on
+define release_make
+	rm -rf $(1)/build/signoff
+	@echo "releases: make $(3) of $(2) in $(1), log $(4)"
+	@echo "releases: start $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), commit $(2), $(THREADS) threads" | tee $(4)
 	@status=0; \
-	$(RELEASES_ENV) $(RELEASES_MAKE) -C $(RELEASES_TREE) signoff THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) \
-	    >> $(RELEASES_LOG) 2>&1 || status=$$?; \
-	echo "releases: end $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), make signoff exit $$status" | tee -a $(RELEASES_LOG)
+	$(RELEASES_ENV) $(RELEASES_MAKE) -C $(1) $(3) THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) \
+	    >> $(4) 2>&1 || status=$$?; \
+	echo "releases: end $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), make $(3) exit $$status" | tee -a $(4)
+endef
+
+# Release 2.0, then releases 1.0 to 1.3, one after the other, since two
+# sign-offs at once do not fit the machine's memory. Both verdicts are
+# printed, and the target fails if either release set fails.
+releases:
+	@status=0; \
+	$(MAKE) --no-print-directory releases-b || status=1; \
+	$(MAKE) --no-print-directory releases-1 || status=1; \
+	exit $$status
+
+releases-b: releases-history
+	$(call release_tree,$(RELEASE_B_TREE),$(RELEASE_B_COMMIT))
+	$(call release_make,$(RELEASE_B_TREE),$(RELEASE_B_COMMIT),signoff-b,$(RELEASE_B_LOG))
+	python3 scripts/release_check.py --set 2.0 --reports $(RELEASE_B_TREE)/build/signoff \
+	    --log $(RELEASE_B_LOG) --pending $(RELEASE_B_TREE)/signoff/pending \
+	    | tee $(RELEASES_DIR)/check-2.0.txt
+
+releases-1: releases-history
+	$(call release_tree,$(RELEASES_TREE),$(RELEASES_COMMIT))
+	$(call release_make,$(RELEASES_TREE),$(RELEASES_COMMIT),signoff,$(RELEASES_LOG))
 	python3 scripts/release_check.py --reports $(RELEASES_TREE)/build/signoff --log $(RELEASES_LOG) \
 	    --pending $(RELEASES_TREE)/signoff/pending \
 	    | tee $(RELEASES_DIR)/check.txt

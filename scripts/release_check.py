@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# release_check.py    Verdicts and own checks of releases 1.0 to 1.3
+# release_check.py    Verdicts and own checks of earlier releases
 # ----------------------------------------------------------------------------
-"""Judge a make signoff that rebuilt releases 1.0 to 1.3.
+"""Judge a rebuild of earlier releases from their commit.
 
-That make signoff exits non-zero because of the listed half-load power miss,
+Releases 1.0 to 1.3 come from one make signoff, release 2.0 from make
+signoff-b. Each exits non-zero because of the listed half-load power miss,
 so each release is judged instead by its sign-off report and by the lines
 that the project's own checks print into the make log.
 """
@@ -89,6 +90,16 @@ RELEASES = [
             ]),
 ]
 
+# Release 2.0 (revision B) from make signoff-b of its last commit
+REVISION_B = [
+    Release("2.0", "hazelton_nr_b", None,
+            [signoff_line("hazelton_nr_b"), EQUIVALENCE, SPARE_CHECK,
+             Check("lef check", r"^lef_pins: PASS, ", 1)] + LAYOUT_CHECKS,
+            HALF_LOAD_MISS + [wrapper_error("Makefile", "signoff-b")]),
+]
+
+SETS = {"1.0-1.3": RELEASES, "2.0": REVISION_B}
+
 # Failure lines: a failing word of a check or of sign-off, or an error of make
 FAILURE = re.compile(r"\b(FAIL|FAILED|MISS|ERROR)\b|" + MAKE + r"\*\*\* |\(ignored\)$|^SIGNOFF (?!PASS )")
 
@@ -155,11 +166,11 @@ def read_report(path, config, problems):
 # Make log
 # ----------------------------------------------------------------------------
 
-def split_log(lines, problems):
+def split_log(releases, lines, problems):
     """The log cut into one part per release, at each ECO's first step. A
     release whose first step is not found, or not found once, gets no part."""
-    starts = {RELEASES[0].number: 0}
-    for release in RELEASES[1:]:
+    starts = {releases[0].number: 0}
+    for release in releases[1:]:
         found = [number for number, line in enumerate(lines) if re.search(release.start, line)]
         if len(found) == 1:
             starts[release.number] = found[0]
@@ -167,13 +178,13 @@ def split_log(lines, problems):
             problems.append(f"log: {len(found)} lines start release {release.number} "
                             f"('{release.start}'), expected 1")
 
-    found = [starts[release.number] for release in RELEASES if release.number in starts]
+    found = [starts[release.number] for release in releases if release.number in starts]
     if found != sorted(found):
-        problems.append("log: the releases do not start in the order 1.0 to 1.3")
-        return [[] for release in RELEASES]
+        problems.append("log: the releases do not start in their order")
+        return [[] for release in releases]
 
     sections = []
-    for release in RELEASES:
+    for release in releases:
         if release.number not in starts:
             sections.append([])
             continue
@@ -215,11 +226,12 @@ def judge_section(release, lines, listed, problems):
 # Table
 # ----------------------------------------------------------------------------
 
-def print_tables(reports, results):
-    print("Sign-off of releases 1.0 to 1.3")
+def print_tables(releases, reports, results):
+    numbers = f"s {releases[0].number} to {releases[-1].number}" if len(releases) > 1 else f" {releases[0].number}"
+    print(f"Sign-off of release{numbers}")
     print()
     print(f"{'Release':<8} {'Configuration':<19} {'Verdict':<8} {'Checks passed':<18} Lock check")
-    for release in RELEASES:
+    for release in releases:
         report = reports.get(release.config)
         verdict, passed, lock = ((report["verdict"], report["passed"], report["lock"])
                                  if report else ("none", "-", "no report"))
@@ -227,13 +239,13 @@ def print_tables(reports, results):
     print()
 
     labels = []
-    for release in RELEASES:
+    for release in releases:
         labels += [check.label for check in release.checks if check.label not in labels]
-    header = "".join(f" {release.number:<12}" for release in RELEASES)
+    header = "".join(f" {release.number:<12}" for release in releases)
     print(f"{'Check':<22}{header}".rstrip())
     for label in labels:
         cells = ""
-        for release in RELEASES:
+        for release in releases:
             cells += f" {results.get(release.config, {}).get(label, '-'):<12}"
         print(f"{label:<22}{cells}".rstrip())
     print()
@@ -244,7 +256,9 @@ def main():
     parser.add_argument("--reports", required=True, help="folder that holds NAME/report.json")
     parser.add_argument("--log", required=True, help="log of the make signoff")
     parser.add_argument("--pending", required=True, help="signoff/pending of the rebuilt commit")
+    parser.add_argument("--set", choices=sorted(SETS), default="1.0-1.3", help="releases of the log")
     arguments = parser.parse_args()
+    releases = SETS[arguments.set]
 
     problems = []
     try:
@@ -254,7 +268,7 @@ def main():
         problems.append(f"pending: cannot read {arguments.pending}: {error.strerror}")
         listed = False
     reports = {}
-    for release in RELEASES:
+    for release in releases:
         report = read_report(f"{arguments.reports}/{release.config}/report.json", release.config, problems)
         if report:
             reports[release.config] = report
@@ -267,17 +281,19 @@ def main():
         problems.append(f"log: cannot read {arguments.log}: {error.strerror}")
         lines = None
     if lines is not None:
-        for release, section in zip(RELEASES, split_log(lines, problems)):
+        for release, section in zip(releases, split_log(releases, lines, problems)):
             results[release.config] = judge_section(release, section, listed, problems)
 
-    print_tables(reports, results)
+    print_tables(releases, reports, results)
     if problems:
         for problem in problems:
             print(f"  {problem}")
         print(f"release-check: FAIL, {len(problems)} problem{'s' if len(problems) > 1 else ''}")
         return 1
     misses = sum(result.get("power") == "listed miss" for result in results.values())
-    print(f"release-check: PASS, releases 1.0 to 1.3 signed off, half-load power miss in {misses} of 4 (listed)")
+    numbers = f"{releases[0].number} to {releases[-1].number}" if len(releases) > 1 else releases[0].number
+    print(f"release-check: PASS, release{'s' if len(releases) > 1 else ''} {numbers} signed off, "
+          f"half-load power miss in {misses} of {len(releases)} (listed)")
     return 0
 
 
