@@ -523,12 +523,16 @@ ID      Failing case                        Severity  Fix or reason             
 ======  ==================================  ========  ==================================  ==================
 RV-1    In the half-load run a frame is     High      Not fixed. The control unit's       make power, half
         in flight in every cycle, so the              registers load on the slot choice   load and 2 of 5 on
-        branch gates pass every edge and              of their own cycle (section 6.2),   each routed layout
-        P1 saves at half load what it                 and a gate enable formed a cycle    (run record
-        saves at full load. A saving                  ahead from registered state was     revision-b)
-        equal at both loads lowers the                not written. P1 and the later
-        ratio by 1.1 points per mW, so                changes were measured at half load
-        67.0% needs about 1.5 mW of it.               as the review predicted (69.1% to
+        branch gates pass every edge and              of their own cycle (section 6.2).   each routed layout
+        P1 saves at half load what it                 A gate on the slot state, its       (run record
+        saves at full load. A saving                  enable formed a cycle ahead from    revision-b, section
+        equal at both loads lowers the                registered state, was written and   4.4)
+        ratio by 1.1 points per mW, so                simulated, and its enable stayed
+        67.0% needs about 1.5 mW of it.               high in all 31,556 running cycles
+                                                      of the half run, so it was not
+                                                      laid out. P1 and the later changes
+                                                      were measured at half load as the
+                                                      review predicted (69.1% to
                                                       69.2%), and the half-load aim of
                                                       revision B stays pending with the
                                                       review's cause.
