@@ -269,6 +269,7 @@ function:
 .PHONY: ci function
 ci:
 	@mkdir -p $(BUILD)/logs
+	python3 scripts/design_grade.py --check
 	$(MAKE) function
 	$(MAKE) bench-rtl
 	$(MAKE) ci-flow

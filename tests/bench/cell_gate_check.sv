@@ -20,8 +20,10 @@ package hnr_cell_probe;
   int read_loads  = 0;
 
   // Read requests at the macro pins, by wrapper
-  bit read_request [string];
-  bit read_before [string];
+  bit   read_request [string];
+  bit   read_before [string];
+  logic macro_ce [string];
+  logic macro_we [string];
 
   // The instance path below dut, without the escapes of a netlist
   function automatic string place(string path);
@@ -74,7 +76,10 @@ endpackage
 // ============================================================================
 
 // Every gate is closed in the idle window. The gate of a wrapper's read
-// data register opens only in the cycle after a read at its macro pins.
+// data register opens only in the cycle after a read at its macro pins. The
+// macro's own gate passes an edge only with its enable high, so a read is
+// taken at the falling edge of that gate's free clock from its enable and
+// the macro's pins.
 module hnr_cell_gate_check (
   input logic CLK,
   input logic ENA
@@ -83,12 +88,15 @@ module hnr_cell_gate_check (
   string name;
   string wrapper;
   bit    read_gate;
+  bit    macro_gate;
   logic  enable_seen;
 
   initial begin
     name = hnr_cell_probe::cell_path($sformatf("%m"));
     read_gate = hnr_cell_probe::ends_with(name, ".u_read_gate.icg");
-    wrapper = read_gate ? hnr_cell_probe::strip_tail(name, ".u_read_gate.icg") : "";
+    macro_gate = hnr_cell_probe::ends_with(name, ".u_macro_gate.icg");
+    wrapper = read_gate ? hnr_cell_probe::strip_tail(name, ".u_read_gate.icg")
+            : macro_gate ? hnr_cell_probe::strip_tail(name, ".u_macro_gate.icg") : "";
     hnr_cell_probe::gates++;
     if (read_gate)
       hnr_cell_probe::read_gates++;
@@ -96,6 +104,13 @@ module hnr_cell_gate_check (
 
   always @(negedge CLK) begin
     enable_seen = ENA;
+    if (macro_gate) begin
+      if (!hnr_cell_probe::macro_ce.exists(wrapper))
+        hnr_cell_probe::fail($sformatf("no macro beside macro gate %s", name));
+      hnr_cell_probe::read_before[wrapper] = hnr_cell_probe::read_request[wrapper];
+      hnr_cell_probe::read_request[wrapper] = enable_seen === 1'b1 && hnr_cell_probe::macro_ce[wrapper] === 1'b1
+                                              && hnr_cell_probe::macro_we[wrapper] === 1'b0;
+    end
     if (hnr_cell_probe::idle) begin
       hnr_cell_probe::idle_edges++;
       if (enable_seen !== 1'b0)
@@ -103,7 +118,7 @@ module hnr_cell_gate_check (
     end
   end
 
-  // The macro check moves its request flags at the falling edge, so they
+  // The macro gates move the request flags at the falling edge, so they
   // are read here at the rising edge.
   always @(posedge CLK) begin
     if (read_gate && hnr_cell_probe::settled && enable_seen === 1'b1) begin
@@ -136,14 +151,17 @@ module hnr_cell_macro_check (
     wrapper = hnr_cell_probe::strip_tail(wrapper, ".ram");
     hnr_cell_probe::read_request[wrapper] = 1'b0;
     hnr_cell_probe::read_before[wrapper] = 1'b0;
+    hnr_cell_probe::macro_ce[wrapper] = ce_in;
+    hnr_cell_probe::macro_we[wrapper] = we_in;
     hnr_cell_probe::macros++;
   end
 
-  // Each falling edge holds the request of the next rising edge
-  always @(negedge clk) begin
-    hnr_cell_probe::read_before[wrapper] = hnr_cell_probe::read_request[wrapper];
-    hnr_cell_probe::read_request[wrapper] = ce_in === 1'b1 && we_in === 1'b0;
-  end
+  // The pins as they stand, for the macro's gate to read
+  always @(ce_in, we_in)
+    if (wrapper != "") begin
+      hnr_cell_probe::macro_ce[wrapper] = ce_in;
+      hnr_cell_probe::macro_we[wrapper] = we_in;
+    end
 
 endmodule
 
