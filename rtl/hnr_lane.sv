@@ -96,16 +96,26 @@ module hnr_lane #(
   // ==========================================================================
 
   // With d = 64 h + l, d * d = 4096 h * h + l * l + 128 h * l. The two
-  // squares do not overlap, so each tap leaves two terms for the sum.
-  logic [8:0][23:0] stage2_squares;
+  // squares do not overlap, so each tap leaves two terms for the sum. Bit 1
+  // of a square is always zero, so neither square stores it.
+  logic [8:0][11:0] high_square;
+  logic [8:0][11:0] low_square;
+
+  always_comb begin
+    for (int tap = 0; tap < 9; tap++) begin
+      high_square[tap] = stage1_difference[tap][11:6] * stage1_difference[tap][11:6];
+      low_square[tap]  = stage1_difference[tap][5:0] * stage1_difference[tap][5:0];
+    end
+  end
+
+  logic [8:0][21:0] stage2_squares;
   logic [8:0][11:0] stage2_cross;
   logic [11:0]      stage2_pixel;
   logic             stage2_level;
 
   always_ff @(posedge stage_clock[2]) begin
     for (int tap = 0; tap < 9; tap++) begin
-      stage2_squares[tap] <= {12'(stage1_difference[tap][11:6] * stage1_difference[tap][11:6]),
-                              12'(stage1_difference[tap][5:0] * stage1_difference[tap][5:0])};
+      stage2_squares[tap] <= {high_square[tap][11:2], high_square[tap][0], low_square[tap][11:2], low_square[tap][0]};
       stage2_cross[tap]   <= stage1_difference[tap][11:6] * stage1_difference[tap][5:0];
     end
     stage2_pixel <= stage1_pixel;
@@ -122,7 +132,9 @@ module hnr_lane #(
     for (int row = 0; row < 3; row++) begin
       row_sum[row] = '0;
       for (int tap = 3 * row; tap < 3 * row + 3; tap++) begin
-        row_sum[row] = row_sum[row] + 26'(stage2_squares[tap]) + {7'd0, stage2_cross[tap], 7'd0};
+        row_sum[row] = row_sum[row]
+                     + {2'd0, stage2_squares[tap][21:12], 1'b0, stage2_squares[tap][11:1], 1'b0, stage2_squares[tap][0]}
+                     + {7'd0, stage2_cross[tap], 7'd0};
       end
     end
   end
