@@ -63,6 +63,47 @@ Release  Configuration         Sign-off in the worktree                    Proje
                                                                            rest was still running
 =======  ====================  ==========================================  =============================
 
+1.1 Second clean-clone run
+--------------------------
+
+A second ``make signoff`` ran in a clean clone of commit 3fe96ba with an
+empty build folder, beside the lock as it stood for release 2.0, from 22:02
+UTC. Its logs are not on this machine; its results were reported with the
+figures below. It gives the end that the run above left open.
+
+==================================  ==============================================
+Part                                Result
+==================================  ==============================================
+Revision B's layout, GDS and views  Rebuilt
+Revision B's project scripts        All pass but the listed half-load miss, every
+                                    figure equal to the README: equivalence 1,851
+                                    of 1,851, scan 16 of 16, reset 5 of 5, 27.615
+                                    mW, idle 2.1%, half 69.5%, 2 of 5 58.3%, SLVT
+                                    3.691%, insertion and skew at SS 339.9 and
+                                    46.3 ps, utilization 52.79% and 55.00%, view
+                                    checks within 0.94 ps, LEF pins equal, spare
+                                    check PASS
+Revision B's sign-off in the make   Ended at 22:11 by the kernel's out-of-memory
+                                    killer (the sign-off process held 7.9 GB of
+                                    47 GB), while the sign-off of the release
+                                    rebuild and a static timing run went beside it
+The same sign-off run again alone   SIGNOFF PASS, 30 checks, record 26 of 26,
+on the same build                   setup +28.8 ps, hold +8.7 ps, 16.5 minutes
+``make releases`` beside it         Releases 1.0 to 1.3 SIGNOFF PASS (29, 30, 30
+                                    and 30 checks, lock not applicable in the
+                                    worktree), every script passing but the
+                                    listed miss, release check PASS, 94 minutes
+                                    (22:02 to 23:36)
+Exit of the make                    2, for the ended sign-off and the listed miss
+==================================  ==============================================
+
+Revision B's sign-off in that make was therefore ended for memory and then
+run alone on the same build, where it passed. Two sign-offs at once do not
+fit this machine's memory, so ``make signoff`` no longer rebuilds the
+earlier releases beside the block, and ``make releases`` runs its
+rebuilds one after the other. The loss of processes under heavy load named
+in section 4 may have had the same cause.
+
 2. Release run
 ==============
 
