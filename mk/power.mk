@@ -50,6 +50,9 @@ $(POWER_DIR)/inputs.hash: FORCE
 
 # Each load runs twice on the netlist: the whole bench run gives the window,
 # and a second run counts the activity over that window and ends with it.
+# At 800 ps the window can end on a whole nanosecond, where the end of the
+# run and the bench's figure lines share a time step, so the run ends 1 ps
+# after the window.
 POWER_STAMP = echo "power netlist $(POWER_NETLIST) $$(sha256sum < $(POWER_NETLIST) | cut -c1-64)"
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.hash $(VT_MODELS) $(POWER_MACRO)
@@ -66,7 +69,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.hash $(VT_MODELS) $(POWER_MACRO)
 	  $(call SIM_RUN,hazelton_nr_tb,$(call SIM_MODELS,$(POWER_MODELS)) $(POWER_NETLIST) \
 	      tb/hazelton_nr_tb.sv tb/power_window.sv \
 	      $(call SIM_ACTIVITY,$@.new,hazelton_nr_tb.dut,$$((from * 1000)))) \
-	      +test=$* +period_ns=$(POWER_PERIOD_NS) +power_from_ns=$$from +power_to_ns=$$to; } 2>&1 \
+	      +test=$* +period_ns=$(POWER_PERIOD_NS) +power_from_ns=$$from +power_to_ns=$$to.001; } 2>&1 \
 	      | tee $(POWER_DIR)/$*_activity.log
 	@mv $@.new $@
 

@@ -149,7 +149,7 @@ proc annotate {run} {
         || [log_value $power "FIGURE ${run}_end_ns" $power_log] != $to_ns} {
         fail "the window of $power_log differs from $from_ns to $to_ns ns"
     }
-    if {![regexp -line "^power window: from $from_ns\\.000 to $to_ns\\.000 ns\$" $power]} {
+    if {![regexp -line "^power window: from $from_ns\\.000 to $to_ns\\.001 ns\$" $power]} {
         fail "$power_log did not count over $from_ns to $to_ns ns"
     }
     if {[regexp -line {^(ERROR|BENCH FAIL)} $power line]} {
