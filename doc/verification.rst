@@ -130,6 +130,16 @@ Control          2      Reset and ``reduce_valid`` (queue gate under the
                         frame gate)
 ===============  =====  ====================================================
 
+The output buffer's depth is the sum of the credit path's latencies in
+``hnr_pkg`` (specification, section 16.6). ``tb/credit_check.sv``, which
+``make bench-rtl`` binds as well, holds the first of them: a credit that a
+release takes must become a merge write exactly ``RELEASE_LATENCY`` cycles
+later, unless a reset falls in between. Each run prints the latency, the
+depth, the number of releases and the failures, and fails on a missing
+line or a failure. With ``RELEASE_LATENCY`` set to 4 the check failed
+9,106 times in the workload run, whose figure rose to 1,329 cycles per
+1,000 pixels with the depth of 8 that followed.
+
 The mutant runs of sign-off simulate a netlist to which these checks
 cannot bind. A second testbench checks two of the gating rules in those
 runs, at the clock gate and macro cells (section 5).
@@ -621,11 +631,17 @@ Idle gates              A clock gate enabled at a falling edge of its clock in
                         seen there, and a gate behind a closed one gets no edge
 Read data register      The read gate of a macro wrapper enabled, from the
                         eighth edge after reset, in a cycle that does not
-                        follow a read at its macro pins
+                        follow a read at its macro pins. The read is taken
+                        at the falling edge of the free clock of the
+                        wrapper's macro gate, from that gate's enable and
+                        the macro's chip and write enables, because in
+                        revision C the macro's own clock pin has no edge in
+                        a cycle without an access
 ======================  ========================================================
 
-The gate bench is an extra bench of the sign-off configuration of revision
-B, so it counts for coverage and mutants but not at a release. Its two runs
+The gate bench is an extra bench of both sign-off configurations of
+revision C (and of revision B's), so it counts for coverage and mutants but
+not at a release. Its two runs
 are listed below, with their times on the RTL.
 
 ========================  ====================================================  ======

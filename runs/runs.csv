@@ -64,3 +64,15 @@ so-b-final,257b258,5x1,sign-off revision B --record,28.8,,8.7,0,0,65790,10624.96
 so-b-release,4063bce,5x1,sign-off revision B --release,28.8,,8.7,0,0,65790,10624.96,55.97,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
 ci-b,4063bce,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 927 s; e9448cb passed in 936 s
 clone-2.0,fb4e11b,5x1,make signoff in a clean clone (revision B and releases 1.0 to 1.3),28.8,,8.7,0,0,65790,10624.96,55.97,revision B SIGNOFF PASS 30 with record; DEF equal to so-b-final; releases 1.0 to 1.3 SIGNOFF PASS 29/30/30/30 with records; release 1.3's last scripts and the release check still running at the record (run record release-2.0)
+grade-b,3fe96ba,5x1,release 2.0's routed layout timed at 889 and 800 ps (make grade-timing),-60.3,-14540,,,,,,,+28.7 ps at 889 ps; 573 failing endpoints at 800 ps (lanes 401; blend 106; row stores 35); shared-path pessimism 15 to 41 ps on the worst paths
+exp800-base,8914fbd,5x1,unchanged RTL synthesized and placed at 800 ps,6.9,0,,,,62503,10417.0,54.9,synthesis estimate -12 ps on reset to out_valid; starting utilization 52.9%
+c-a084,a084c09,5x1,revision C first layout at 800 ps (routed; flow figures),18.6,0,8.2,0,0,68758,11121.2,57.1,place +2.7 (ideal clocks); CTS +15.8; GRT +14.6; insertion/skew SS 293.4/28.3 ps; SLVT 4.78%; utilization MISS start 53.78%
+exp-c3,baa8415^,5x1,lanes with two 28x8 scale products (synthesis),,,,,,57031,15637.9,52.9,estimate missed by 31 ps in the scale-product stage; not taken
+exp-c4,baa8415,5x1,partial squares without bit 1 (synthesis and floorplan),,,,,,58795,15860.0,53.6,starting utilization 53.6%
+exp-c5,eab116f,5x1,synthesis at high effort (synthesis and floorplan),,,,,,57514,15721.5,53.2,starting utilization 53.2%
+c-final1,baa8415,5x1,revision C at 800 ps (routed; flow figures),17.6,0,8.4,0,0,67582,10958.9,56.6,place +0.7 (ideal clocks); CTS +20.8; GRT +13.0; insertion/skew SS 310.4/22.2 ps; SLVT 5.46%; utilization PASS start 53.20%; full load 31.898 mW at 800 ps; idle 2.3%; half 69.5%
+so-c-final1,baa8415,5x1,sign-off hazelton_nr_c (800 ps) --record,25.0,,8.3,0,0,67582,10822,56.59,SIGNOFF PASS 29 checks; IR 0.52%; clock slew 31.8 ps; stdcell_power_mw 31.546
+so-c1125-final1,baa8415,5x1,sign-off hazelton_nr_c_1125 (889 ps) --record,91.1,,8.3,0,0,67582,10822,56.59,SIGNOFF PASS 29 checks; IR 0.46%; stdcell_power_mw 28.363
+exp-lvt-gates,baa8415,5x1,LVT clock gates (routed; flow figures),16.2,0,6.7,0,0,,,,clock mean/max at SS 290.1/301.4 ps against 285.6/298.9; not taken
+pa1,baa8415,5x1,clock leaves aimed at 50 ps slew (routed; flow figures),17.0,0,8.6,0,0,67385,,56.5,full load 31.555 mW (-0.343); clock mean/max 262.7/276.3 ps (flow); 974 clock buffers against 1030
+pa2,baa8415,5x1,synthesis with power priced (routed; flow figures),10.0,0,3.6,0,0,63015,,55.4,full load 30.859 mW (-1.039); starting utilization 52.0%
