@@ -89,7 +89,7 @@ if {$flow_stage eq "cts"} {
 
     # Balanced tree from the tap to the clock gates and free registers. The
     # bound on skew keeps the builder from spending skew on data paths.
-    clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none
+    clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_leaf_slew -apply_ndr none
     estimate_parasitics -placement
 
     # Port budgets follow the tree, so the constraints are read again

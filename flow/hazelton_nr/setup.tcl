@@ -155,6 +155,10 @@ set clock_layers       M6-M7
 set clock_route_layers M4-M7
 set clock_ndr_layers   M6:M7
 set clock_max_skew     60
+
+# Leaves aim at this clock slew at the register pins, below sign-off's 60 ps
+# at TT, so that each leaf drives more registers
+set clock_leaf_slew    50
 set clock_insertion    300
 
 # Each macro clock pin is driven by its wrapper's own clock gate, which must
