@@ -40,10 +40,10 @@ set_layout_estimate -figures {derate 0.05}
 # Build and write
 # ----------------------------------------------------------------------------
 
-# High effort, with power priced as much as area: the 1.25 GHz netlist
-# then drew 1.04 mW less at full load than at high effort alone, and
-# 15,334.8 um2 against 15,721.5 (15,860.0 at the default effort)
-synthesize -effort high -power 1 -stages $out_dir/stages
+# At high effort the 1.25 GHz netlist came out 138 um2 smaller than at the
+# default effort (15,721.5 against 15,860.0 um2), which holds the starting
+# utilization in the fixed outline (53.2% against 53.6%)
+synthesize -effort high -stages $out_dir/stages
 
 report_results                > $out_dir/results.txt
 report_cell_usage -flat       > $out_dir/cells.txt
