@@ -542,10 +542,11 @@ RV-2    The full-load target rests on a     Medium    Each change was measured a
         pools that it must cut.                       subtrees, lane flops sized up).     each layout
                                                       Two firm changes followed: hold
                                                       repair with the kit's delay cells
-                                                      and sizing that prices power (flow,
-                                                      -1.15 mW), and the lanes taking the
-                                                      window from the index stage with
-                                                      one shared scale copy (RTL).
+                                                      and sizing that prices power
+                                                      (flow, -1.15 mW), and the lanes
+                                                      taking the window from the index
+                                                      stage with one shared scale copy
+                                                      (RTL).
 RV-3    The output gate under the pointer   Medium    Fixed in the plan before the RTL.   clock tree report
         gate would put the east-edge                  The output and pointer gates stay   and sign-off
         output registers one gate deeper              at the root. Only the 31 entry      insertion
@@ -560,12 +561,12 @@ RV-4    With the spares fixed before        Medium    The extra groups were chec
                                                       the floor are thin and listed.
 RV-5    The plan showed P1 exact at the     Medium    Every branch copy is high from the  branch check in
         end of a frame and in reset, but              cycle after the frame start, and    make bench-rtl,
-        not at its start; the queue gate,             ``frame_clear`` comes later, in the 12 runs in four
-        the gates that open on                        settling state. The branch check    states (packets,
-        ``frame_clear`` and the lower                 asserts at every closed edge that   reset, borders,
-        reader's copy could need an edge              ``frame_clear`` is low and every    drain, random)
-        that a closed branch blocks.                  gate and register under the branch
-                                                      is quiet.
+        not at its start; the queue gate,             ``frame_clear`` comes later, in     12 runs in four
+        the gates that open on                        the settling state. The branch      states (packets,
+        ``frame_clear`` and the lower                 check asserts at every closed edge  reset, borders,
+        reader's copy could need an edge              that ``frame_clear`` is low and     drain, random)
+        that a closed branch blocks.                  every gate and register under the
+                                                      branch is quiet.
 RV-6    The ICGx2 of ``hnr_clock_gate``     Medium    P2 was not built. The macros hang   clock tree report
         in place of a BUFx12 macro leaf               on their store's branch gate, with  (macro arrival at
         changes the macro clock arrival.              their BUFx12 leaf fed one level     SS), sign-off
@@ -602,4 +603,162 @@ RV-11   The plan's breakdown did not add    Low       The per-unit counts of fre
                                                       release 1.3; 4,079 chains end at a
                                                       register in revision B's first
                                                       layout).
+======  ==================================  ========  ==================================  ==================
+
+8. Review of revision C
+=======================
+
+Revision C is the 1.25 GHz grade of the block: new base layers with
+release 2.0's function, outline, pins and macros, closed at 800 ps at SS
+and signed off at the specification's 889 ps as well. Before its RTL and
+clock changes were written, their plan went to one reviewer with no part
+in it, who was given only the requirements and the plan with its figures:
+release 2.0's routed layout timed at 889 and 800 ps in one session with
+sign-off's libraries and parasitics, the unchanged RTL synthesized and
+placed at 800 ps, and workload runs with other output buffer depths and
+extra blend cycles. The plan proposed lanes of seven stages, a division
+step with three trial differences, the output buffer depth and the coarse
+queue's room from package latencies, and a clock gate for each macro.
+
+The reviewer checked the arithmetic by script (the square split for every
+12-bit difference, the division step on 319,200 cases and six stages on
+200,000 random cases, the widths) and the figures against the measurement
+files. The stage balance, the credit loop, the bank schedule after an odd
+latency shift, the macro model under a gated clock, the power and the IR
+drop were reasoned about, not run. The findings of the plan review of this
+revision come first (RC-1 to RC-6), then the reviewer's (RD-1 to RD-14).
+
+======  ==================================  ========  ==================================  ==================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==================
+RC-1    Both lane stages fail at 800 ps,    High      The square and the sum take three   Placed and routed
+        and a single cut after the square             stages: two 6 x 6 squares and the   timing by unit
+        leaves the square stage at about              cross product of each difference,   (run record
+        -60 ps.                                       the row sums, the distance          revision-c), sign-
+                                                      (specification, section 16.4).      off slack
+RC-2    Added latency without added         High      The engine is not on the credit     Workload figure
+        credits lowers throughput: a                  path, because a released pixel was  (sign-off goal),
+        divider of one bit a stage adds 6             written into the detail rows        credit check in
+        cycles, and an unchanged output               earlier. With 2, 6, 12 and 20       make bench-rtl
+        buffer gives about 1,449 cycles               extra blend cycles the workload
+        per 1,000 pixels.                             kept 1,268 cycles; only 40 gave
+                                                      1,376. The division keeps six
+                                                      stages. The credit path (5 + 2 + 2
+                                                      cycles) sets the buffer depth in
+                                                      the package: 9 entries keep 1,268,
+                                                      8 give 1,329.
+RC-3    The 800 ps baseline is not sign-    Medium    Release 2.0 was timed again with    make grade-timing
+        off's analysis, and the launch-to-            sign-off's libraries and            (run record
+        capture difference is mostly                  parasitics: +28.7 ps at 889 ps      revision-c,
+        derate.                                       (sign-off +28.8), 573 failing       section 1)
+                                                      endpoints and -60.3 ps at 800 ps.
+                                                      On the worst path of each unit the
+                                                      timer gives 15 to 41 ps of the
+                                                      derated difference back as
+                                                      shared-path pessimism, and nominal
+                                                      skew is 8 to 28 ps.
+RC-4    Each configuration's locked         Medium    hazelton_nr_c includes the grade's  Lock check, both
+        limits file is named.                         limits file and hazelton_nr_c_1125  sign-offs
+                                                      the specification's.
+RC-5    A shorter tree moves every port     Medium    The integration notes give the      scripts/lib_arcs.py
+        arc; the drop-in claim covers                 mean insertion at each corner and   on views/b and
+        footprint, pins and function only.            the change of each port group's     views/c,
+                                                      arcs against release 2.0's models.  integration notes
+RC-6    The blend has five weighted terms   Low       The plan was corrected.             Placed timing by
+        with the 5 x 1 window, not nine.                                                  unit
+RD-1    Stages that the plan left           High      Measured after the tree rather      Flow reports by
+        unchanged would fail once the tree            than assumed: the netlist built at  stage (run record
+        adds its derate and skew: detail              800 ps placed at +0.7 ps with       revision-c, section
+        read flags, lane outputs into the             ideal clocks, reached +18.8 ps      3), sign-off slack
+        blend, the window paths, the scale            after the tree and +17.0 ps routed
+        product and the center weight.                (flow figures), and sign-off reads
+                                                      +25.4 ps. No unit needed a cut
+                                                      beyond the lanes and the division.
+RD-2    The lane split is unbalanced:       High      Synthesis builds each stage to its  make grade-timing
+        stage 3 removes about one adder               time, so the stages end near each   on the sign-off run
+        level and stage 4 is nearly empty.            other. At 800 ps the lanes' worst   (run record
+                                                      path at sign-off is a row sum at    revision-c,
+                                                      +25.8 ps, the detail store's read   section 6)
+                                                      flags +24.1 ps, the blend +28.6
+                                                      ps. The split of stage 2 into 6 x
+                                                      6 squares also took the square's
+                                                      carry network out of stage 2.
+RD-3    The buffer formula gives 7          High      The package counts 9 (5 cycles to   Workload figure,
+        entries, and 8 already give 1,329             the merge write, 2 through the      credit check in
+        cycles per 1,000 pixels.                      output's write stage and register,  make bench-rtl
+                                                      2 for the counter and the next
+                                                      choice); 9 give 1,268 as 32 did.
+                                                      The credit check fails on a
+                                                      package that misstates the first
+                                                      latency, so a cycle added on the
+                                                      release path cannot go unseen.
+RD-4    The odd shift of one engine cycle   High      make bench-rtl passes 12 of 12      make bench-rtl,
+        was not run bit-exact, and the                runs in four states with            sign-off bench and
+        single-port detail macros could               LANE_LATENCY 7, every output word   gatesim
+        collide.                                      compared with the model, with the
+                                                      wrappers' request assertions
+                                                      bound. Sign-off's bench and
+                                                      gate-level runs pass.
+RD-5    4095 squared needs 24 bits, not     High      Not a fault: release 2.0 stored     borders run (flat
+        23.                                           bits 23:2 and 0 of the square,      full-scale fields
+                                                      since bit 1 of a square is always   and clipped
+                                                      zero. Revision C drops bit 1 of     highlights)
+                                                      each 6 x 6 square the same way.
+RD-6    The 30 ps in the budget is the      Medium    The timing script now prints the    make grade-timing
+        derate of the whole clock path,               shared-path pessimism that the
+        shared trunk included.                        timer gives back on each unit's
+                                                      worst path (15 to 41 ps); the
+                                                      budget's clock item is stated
+                                                      after it (specification, section
+                                                      16.2).
+RD-7    The macro gate makes every macro    Medium    Measured: the tree balances the     make metrics, FF
+        one gate late, so the 300 ps aim              gates' clock pins, and the macro    hold in sign-off
+        needs a lower register mean.                  pins lie within 10 ps of the
+                                                      register mean at every corner.
+                                                      Insertion at SS is 288.7 ps and
+                                                      skew 21.1 ps with the clock leaves
+                                                      aimed at 50 ps (310.4 ps before
+                                                      them); both aims are met.
+RD-8    The macro gate changes simulation,  Medium    The gate's enable is the chip       Gate bench, reset
+        reset, test and equivalence.                  enable ORed with the reset, as      check, scan shift,
+                                                      every gate's. The gate bench's      equivalence
+                                                      read-gate rule now takes reads at
+                                                      the macro gate's free clock, and
+                                                      still fails on a wrapper whose
+                                                      read flag rises on writes.
+                                                      Equivalence 1,827 of 1,827, reset
+                                                      5 of 5, scan 16 of 16.
+RD-9    Utilization: the plan's 52.9% is    Medium    The 52.9% was the floorplan's       make metrics
+        not in its file (54.9% after                  starting figure, the file's 54.9%   (utilization)
+        placement), and the added                     the placed one. Revision C's RTL
+        registers pass 53.5%.                         started at 53.8%; dropping bit 1
+                                                      of the partial squares gave 53.6%,
+                                                      and synthesis at high effort
+                                                      53.20% (PASS).
+RD-10   30.7 mW assumes revision B's        Medium    Confirmed: full load is 31.555 mW   make power,
+        energy per cycle with 6% more                 at 800 ps (25.24 pJ a cycle),       pending row
+        registers.                                    +1.09 mW in the lanes. Three        list
+                                                      attempts aimed at it (clock
+                                                      leaves, power-priced synthesis,
+                                                      the same without inferred gates);
+                                                      the one that met it stopped the
+                                                      scan chains and was reverted
+                                                      (``revision_c_full_load_power``).
+RD-11   Half load and IR drop are missing   Low       make power reports half load        make power, sign-
+        from the plan.                                against 60% and 69.5% with the      off IR check
+                                                      bound; the grade's sign-off takes
+                                                      its activity at 800 ps and 1.67 mW
+                                                      a macro.
+RD-12   No port slack at 800 ps is given.   Low       Sign-off's port budgets at 320 and  Sign-off timing
+                                                      360 ps pass (run record
+                                                      revision-c).
+RD-13   The division text omits the         Low       Specification section 16.5 states   Equivalence,
+        shifted remainder and its bound;              both. 3D is formed in each stage    routed slack of the
+        3D could be formed once.                      as a three-operand difference,      division stages
+                                                      which adds no register; the
+                                                      stages route with positive slack.
+RD-14   Figures and references outside the  Low       The plan quoted run records (sign-  -
+        cited material; the spares need a             off so-b-final +28.8 ps) and the
+        reason.                                       specification; the spares' reason
+                                                      is specification section 15.
 ======  ==================================  ========  ==================================  ==================

@@ -777,8 +777,10 @@ plan reviews.
 14.2 Sign-off
 -------------
 
-Sign-off is ``signoff run signoff/hazelton_nr.toml`` against the locked
-limits, in the modes of section 13. It runs the testbench on the RTL and
+Sign-off is ``signoff run`` against the locked limits, in the modes of
+section 13: ``signoff/hazelton_nr_c.toml`` at the 1.25 GHz grade and
+``signoff/hazelton_nr_c_1125.toml`` at 1.125 GHz, on the same layout
+(section 16.1). It runs the testbench on the RTL and
 the netlists with coverage and mutants, and checks equivalence, clock-domain
 crossings, setup and hold at SS and FF with extracted parasitics and 5% OCV,
 port budgets and skew at the port registers, slew, capacitance and fanout,
@@ -791,8 +793,8 @@ flow through global placement with an equivalence check of its last
 netlist against the RTL, ``signoff run --early`` on the placed design, and
 the floorplan and spare checks of section 14.3 on the global placement.
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs
-the sign-off and the scripts below outside CI, the spare check on the
-routed DEF among them. Until one such
+both sign-offs, one after the other, and the scripts below outside CI,
+the spare check on the routed DEF among them. Until one such
 run passes, each miss stands in ``signoff/pending`` with its figure.
 
 14.3 Project scripts
@@ -808,6 +810,8 @@ Scan shift simulation    A pattern shifts through each chain in ``shift``
 Four-state simulation    No control output is unknown after reset
 Power                    Idle, half-load and 2-of-5 ratios (section 12)
 Implementation figures   SLVT share, insertion delay, skew, utilization
+Two-period timing        The routed layout at 889 and 800 ps in one session,
+                         by unit, with the clock share of the worst paths
 Floorplan check (CI)     Utilization, keep-outs, pin sides, macro orientation,
                          scan chains, routing layers
 Spare check (CI)         Count, mix, spread, density and tie-off of the spare

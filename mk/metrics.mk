@@ -67,3 +67,10 @@ grade-timing:
 	GRADE_RUN=$(GRADE_RUN) GRADE_OUT=$(METRICS_DIR) $(PNR_RUN) scripts/grade_timing.tcl \
 	    2>&1 | tee $(METRICS_DIR)/grade_timing.log
 	@grep -q '^grade_timing: PASS' $(METRICS_DIR)/grade_timing.log
+
+# Hold of the scan inputs at FF in shift mode, on a sign-off run
+.PHONY: scan-in-hold
+scan-in-hold:
+	@mkdir -p $(METRICS_DIR)
+	GRADE_RUN=$(GRADE_RUN) $(PNR_RUN) scripts/scan_in_hold.tcl 2>&1 | tee $(METRICS_DIR)/scan_in_hold.log
+	@grep -q '^scan_in_hold: PASS' $(METRICS_DIR)/scan_in_hold.log

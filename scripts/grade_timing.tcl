@@ -99,7 +99,7 @@ if {[catch {
         set_operating_conditions -analysis_type on_chip_variation
 
         set ends [find_timing_paths -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0.0]
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 100.0]
         array unset count
         array unset tns
         array unset wns
@@ -113,12 +113,19 @@ if {[catch {
             set slack [expr {[$end slack] * 1e12}]
             set endpoint [pin_name [[$end vertex] pin]]
             set unit [unit_of $endpoint]
-            incr count($unit)
-            set tns($unit) [expr {([info exists tns($unit)] ? $tns($unit) : 0.0) + $slack}]
+            # Every unit with an endpoint within 100 ps gets its worst slack;
+            # only failing endpoints are counted and summed
+            if {![info exists count($unit)]} {
+                set count($unit) 0
+                set tns($unit) 0.0
+            }
             if {![info exists wns($unit)] || $slack < $wns($unit)} {
                 set wns($unit) $slack
                 set worst($unit) $end
             }
+            if {$slack >= 0} continue
+            incr count($unit)
+            set tns($unit) [expr {$tns($unit) + $slack}]
             # Register groups: names without bit indices and cell suffixes
             set start [pin_name [sta::get_property $end startpoint]]
             set pair "[register_group $start] -> [register_group $endpoint]"
@@ -130,7 +137,7 @@ if {[catch {
         }
         puts $table [format "period %s ps (input %s ps, output %s ps): %d failing endpoints, WNS %.1f ps, TNS %.2f ns" \
                          $period $input $output $total $wns_all [expr {$total_tns / 1000.0}]]
-        puts $table [format "  %-12s %9s %10s %10s" unit endpoints "WNS ps" "TNS ns"]
+        puts $table [format "  %-12s %9s %10s %10s" unit failing "worst ps" "TNS ns"]
         foreach unit [lsort [array names count]] {
             puts $table [format "  %-12s %9d %10.1f %10.2f" $unit $count($unit) $wns($unit) [expr {$tns($unit) / 1000.0}]]
         }
