@@ -549,3 +549,80 @@ The spare stage of release 1.2, which release 1.3 inherits, reads its
 database back from a DEF, whose pin section lists the supply pins first.
 An integration flow that reads the abstract by pin name sees no
 difference.
+
+15. Release 3.0 (revision C)
+============================
+
+Release 3.0 is revision C of the block, the 1.25 GHz speed grade: new base
+layers with release 2.0's function, outline, pins and macros, closed at
+800 ps at SS with hold at FF. The same routed layout is signed off at the
+1.125 GHz limits as well, so one netlist serves both grades. Its views are
+committed in ``views/c/``, and ``make views`` builds them, with the GDS,
+netlist, parasitics and the constraints of both grades, into
+``build/hazelton_nr_c/views/``. The drop-in claim covers footprint, pins
+and function only: the timing models are new.
+
+The differences that the integrators see are listed below.
+
+=====================  ======================================================
+Item                   Release 3.0 against release 2.0
+=====================  ======================================================
+Grades                 ``clk`` at 800 ps with input and output budgets of
+                       320 and 360 ps (``hazelton_nr_c_func.sdc``), or at
+                       889 ps with 355 and 400 ps (``hazelton_nr_func.sdc``);
+                       shift mode at 10 ns for both
+Outline, pins          Unchanged. ``make lef-check`` finds every pin of the
+                       abstract equal to release 2.0's (79 pins, 118 shapes)
+Timing models          New models (``views/c/``), written with the 1.25 GHz
+                       constraints, which must be used for this release at
+                       either grade. Each agrees with the block's own port
+                       timing within 0.95 ps at SS, 0.36 ps at TT and 0.53 ps
+                       at FF (``make view-check``)
+Clock latency          Mean insertion 277.7 ps at SS, 211.5 ps at TT and
+                       175.1 ps at FF (303.8, 226.6 and 183.8 ps in release
+                       2.0); latest sink 288.7 ps and skew 21.1 ps at SS
+                       (339.9 and 46.3 ps)
+Macro clocks           Each macro's clock pin is driven by a clock gate of
+                       its wrapper, open in the cycles of an access and in
+                       reset, and passes every edge while ``scan_en`` is high
+Latency                The lanes' added stage leaves the workload's figures
+                       as in release 2.0: 1,268 cycles per 1,000 pixels and
+                       a flush of 8,919 cycles. Output latency is not
+                       specified (Hazelton-NR interface, section 6)
+Output buffer          9 words instead of 32. ``out_ready`` low stops the
+                       input after fewer words; no word is lost
+=====================  ======================================================
+
+The port arcs of the SS models (``scripts/lib_arcs.py views/b/hazelton_nr_SS.lib
+views/c/hazelton_nr_SS.lib``) changed as the table gives, in ps, each arc
+read at its table's first entry. The ranges are over the pins of a group.
+
+===============  =====================  ===================  ==================
+Port group       Arc                    Release 2.0          Change
+===============  =====================  ===================  ==================
+Stream inputs    Setup, rise            -58.5 to 120.0       -76.7 to +77.5
+Stream inputs    Hold, rise             129.6 to 180.6       -92.6 to +0.3
+``in_ready``     Clock to output, rise  565.0                -48.9
+Stream outputs   Clock to output, rise  439.4 to 581.4       -44.9 to +3.3
+``out_ready``    Setup, rise            142.1                -46.8
+``out_ready``    Hold, rise             199.2                -9.6
+``rst_n``        Setup, rise            -60.7                +19.1
+``scan_in``      Setup, rise            -77.1 to -2.7        -41.3 to +117.2
+``scan_in``      Hold, rise             90.5 to 158.1        -112.7 to +33.5
+``scan_out``     Clock to output, rise  425.4 to 542.5       -58.2 to +30.8
+===============  =====================  ===================  ==================
+
+At TT and FF the changes have the same signs and are smaller (at FF the
+stream outputs' clock to output changes by -20.0 to +2.3 ps and the stream
+inputs' hold by -31.9 to +0.9 ps). A top that was balanced to release 2.0's
+models must be timed again with these.
+
+The power figures at each grade come from two sources, both at TT. ``make
+power`` runs the workload, idle, half and quarter runs of the testbench at
+0.800 ns on the routed netlist: full load 31.555 mW, idle 2.1%, half load
+69.3% and 2 of 5 58.1% of full load, with the macros at 6.542 mW at full
+load. Sign-off takes the activity of the workload run at each grade's
+period: 31.208 mW of standard cells at 1.25 GHz and 28.058 mW at
+1.125 GHz, with the macros at 1.67 and 1.5 mW each for the IR drop. The
+full-load figure misses the grade's 30.7 mW (``signoff/pending``). The
+macro figures rest on the typical-only macro view and are estimates.

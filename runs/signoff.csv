@@ -55,20 +55,20 @@ hazelton_nr_c,bench_quarter_end_ns,23004
 hazelton_nr_c,bench_quarter_start_ns,14787
 hazelton_nr_c,bench_workload_end_ns,15534
 hazelton_nr_c,bench_workload_start_ns,7226
-hazelton_nr_c,cell_area_um2,10822
+hazelton_nr_c,cell_area_um2,10802.5
 hazelton_nr_c,core_area_um2,31775.3
 hazelton_nr_c,die_area_um2,33367.7
 hazelton_nr_c,excepted_endpoints,0
 hazelton_nr_c,exceptions,1
-hazelton_nr_c,hold_slack_ns,0.008343
+hazelton_nr_c,hold_slack_ns,0.00809
 hazelton_nr_c,period_ns,0.8
-hazelton_nr_c,power_mw,54.788
-hazelton_nr_c,setup_slack_ns,0.025028
-hazelton_nr_c,stdcell_clock_share,0.224767
-hazelton_nr_c,stdcell_power_mw,31.546
+hazelton_nr_c,power_mw,54.4499
+hazelton_nr_c,setup_slack_ns,0.025384
+hazelton_nr_c,stdcell_clock_share,0.219068
+hazelton_nr_c,stdcell_power_mw,31.2078
 hazelton_nr_c,synth_cells,57504
 hazelton_nr_c,timed_endpoints,73944
-hazelton_nr_c,wire_length_um,390271
+hazelton_nr_c,wire_length_um,389224
 hazelton_nr_c_1125,bench_cycles_per_kpixel,1268
 hazelton_nr_c_1125,bench_flush_cycles,8919
 hazelton_nr_c_1125,bench_half_end_ns,20538
@@ -79,20 +79,20 @@ hazelton_nr_c_1125,bench_quarter_end_ns,25592
 hazelton_nr_c_1125,bench_quarter_start_ns,16451
 hazelton_nr_c_1125,bench_workload_end_ns,17282
 hazelton_nr_c_1125,bench_workload_start_ns,8039
-hazelton_nr_c_1125,cell_area_um2,10822
+hazelton_nr_c_1125,cell_area_um2,10802.5
 hazelton_nr_c_1125,core_area_um2,31775.3
 hazelton_nr_c_1125,die_area_um2,33367.7
 hazelton_nr_c_1125,excepted_endpoints,0
 hazelton_nr_c_1125,exceptions,1
-hazelton_nr_c_1125,hold_slack_ns,0.008343
+hazelton_nr_c_1125,hold_slack_ns,0.00809
 hazelton_nr_c_1125,period_ns,0.889
-hazelton_nr_c_1125,power_mw,49.3734
-hazelton_nr_c_1125,setup_slack_ns,0.091086
-hazelton_nr_c_1125,stdcell_clock_share,0.224745
-hazelton_nr_c_1125,stdcell_power_mw,28.3628
+hazelton_nr_c_1125,power_mw,49.0691
+hazelton_nr_c_1125,setup_slack_ns,0.113093
+hazelton_nr_c_1125,stdcell_clock_share,0.219049
+hazelton_nr_c_1125,stdcell_power_mw,28.0584
 hazelton_nr_c_1125,synth_cells,57504
 hazelton_nr_c_1125,timed_endpoints,73944
-hazelton_nr_c_1125,wire_length_um,390271
+hazelton_nr_c_1125,wire_length_um,389224
 hazelton_nr_eco1,bench_cycles_per_kpixel,1268
 hazelton_nr_eco1,bench_flush_cycles,8919
 hazelton_nr_eco1,bench_half_end_ns,20538
