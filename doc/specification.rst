@@ -1103,9 +1103,10 @@ package (section 6.1).
 
 Each macro wrapper has a clock gate of its own, opened by the registered
 chip enable of the macro or by the reset, so the macro's clock pin sees an
-edge only in a cycle in which it is accessed. The gate is placed and fixed beside the
-macro's clock pin with the floorplan, and the clock tree takes its clock
-pin as an ordinary sink. This replaces the leaf buffers of section 10,
+edge only in a cycle in which it is accessed. The placer puts the gate
+between its enable register and the macro's clock pin, the clock stage
+fails if it stands more than 100 um from that pin, and the clock tree
+takes the gate's clock pin as an ordinary sink. This replaces the leaf buffers of section 10,
 which were fed from a register leaf of the macro's clock net within a
 reach, and which left a search macro's pin 126 um from its nearest leaf in
 release 2.0.
@@ -1114,7 +1115,9 @@ release 2.0.
 -------------------------
 
 The aims of section 10 hold at the grade: 300 ps of insertion and 60 ps of
-skew at SS, against limits of 350 ps and 80 ps.
+skew at SS, against limits of 350 ps and 80 ps. The tree's leaves aim at
+50 ps of clock slew, below the sign-off limit of 60 ps, so that each leaf
+drives more registers.
 
 Full-load standard-cell power at TT is at most 30.7 mW at 1.25 GHz, the
 same 24.55 pJ per cycle as release 2.0. Idle is at most 15% of full load,
