@@ -82,3 +82,5 @@ c-final,92a9d82,5x1,revision C released layout at 800 ps (routed; flow figures),
 so-c-final,92a9d82,5x1,sign-off hazelton_nr_c (800 ps) --record,25.4,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS 29 checks; IR 0.54%; clock slew 33.7 ps; stdcell_power_mw 31.208; latency/skew 265.5/22.0 ps
 so-c1125-final,92a9d82,5x1,sign-off hazelton_nr_c_1125 (889 ps) --record,113.1,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS 29 checks; IR 0.49%; stdcell_power_mw 28.058
 ci-c,6e18772,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 997 s beside a sign-off
+so-c-release,a48b7cf,5x1,sign-off hazelton_nr_c --release,25.4,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
+so-c1125-release,a48b7cf,5x1,sign-off hazelton_nr_c_1125 --release,113.1,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26

@@ -54,8 +54,8 @@ otherwise; power is measured at each release's own clock.
 
 | Target | Limit or aim | 1.0 | 1.1 | 1.2 | 1.3 | 2.0 | 3.0 |
 |---|---|---|---|---|---|---|---|
-| Sign-off, 1.125 GHz | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS (so-b-final) | PASS (hazelton_nr_c_1125) |
-| Sign-off, 1.25 GHz | SIGNOFF PASS | - | - | - | - | - | PASS (hazelton_nr_c) |
+| Sign-off, 1.125 GHz | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS (so-b-final) | PASS, and `--release` (hazelton_nr_c_1125) |
+| Sign-off, 1.25 GHz | SIGNOFF PASS | - | - | - | - | - | PASS, and `--release` (hazelton_nr_c) |
 | Setup slack, SS | met | +23.3 ps | +23.8 ps | +24.0 ps | +23.9 ps | +28.8 ps | +25.4 ps at 800 ps, +113.1 ps at 889 ps |
 | Hold slack, FF | met | +3.1 ps | +4.4 ps | +4.5 ps | +3.3 ps | +8.7 ps | +8.1 ps |
 | Scan inputs' hold, FF | 10 ps over the rest | - | - | - | +3.3 ps | +17.1 ps | +19.1 ps (scan_in[11]) |
@@ -104,9 +104,9 @@ Open:
   (pending since release 1.0). Revision B's aim of 67.0% stays pending for
   release 2.0, where only one attempt (a slot gate, simulated, not laid
   out) was aimed at it.
-- Release 3.0's release runs: the `--release` runs of both configurations,
-  one clean-clone `make signoff` and one `make releases` run are not yet in
-  a run record (run record release-3.0).
+- Release 3.0's release runs: both `--release` runs passed (30 checks
+  each, records compared); one clean-clone `make signoff` and one
+  `make releases` run are not yet in a run record (run record release-3.0).
 - Sign-off's own RTL check leaves the lanes' squares to random cycles; the
   project's equivalence job proves them.
 - Mutant survivors (22, 23, 94, 96, 98) and their arguments are in the
