@@ -84,3 +84,4 @@ so-c1125-final,92a9d82,5x1,sign-off hazelton_nr_c_1125 (889 ps) --record,113.1,,
 ci-c,6e18772,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 997 s beside a sign-off
 so-c-release,a48b7cf,5x1,sign-off hazelton_nr_c --release,25.4,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
 so-c1125-release,a48b7cf,5x1,sign-off hazelton_nr_c_1125 --release,113.1,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
+clone-3.0,f7b7220,5x1,make signoff in a clean clone (revision C alone),25.4,,8.1,0,0,66274,10802.5,56.53,both sign-offs SIGNOFF PASS 30 with records; DEF equal to the released layout; every script passing but the listed full-load and half-load misses; 72 minutes

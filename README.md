@@ -105,8 +105,10 @@ Open:
   release 2.0, where only one attempt (a slot gate, simulated, not laid
   out) was aimed at it.
 - Release 3.0's release runs: both `--release` runs passed (30 checks
-  each, records compared); one clean-clone `make signoff` and one
-  `make releases` run are not yet in a run record (run record release-3.0).
+  each, records compared), and one clean-clone `make signoff` of f7b7220
+  passed both sign-offs and every script but the listed power misses in
+  72 minutes; one `make releases` run is not yet in a run record (run
+  record release-3.0).
 - Sign-off's own RTL check leaves the lanes' squares to random cycles; the
   project's equivalence job proves them.
 - Mutant survivors (22, 23, 94, 96, 98) and their arguments are in the
