@@ -153,10 +153,10 @@ and 44.2 ps of skew.
 .. code-block:: text
 
     Load        Cells mW  Internal Switching   Leakage  Macro mW    Ratio   Limit   Bound  Result
-    full load     30.615    18.193    12.364    0.0581     6.512   100.0%  30.7mW       -  pass
-    idle           0.550     0.283     0.198    0.0693     1.289     1.8%   15.0%       -  pass
-    half load     21.008    12.502     8.447    0.0587     4.572    68.6%   60.0%   64.1%  MISS
-    2 of 5        17.560    10.460     7.041    0.0589     3.926    57.4%       -   51.6%  -
+    full load     31.555    19.014    12.467    0.0741     6.542   100.0%  30.7mW       -  MISS
+    idle           0.648     0.338     0.219    0.0907     1.289     2.1%   15.0%       -  pass
+    half load     21.859    13.143     8.641    0.0748     4.591    69.3%   60.0%   64.2%  MISS
+    2 of 5        18.318    11.036     7.207    0.0751     3.941    58.1%       -   51.7%  -
 
 Full load is 31.555 mW, 25.24 pJ a cycle against release 2.0's 24.55 pJ
 (27.615 mW at 889 ps), so the grade's 30.7 mW is missed. On the layout of
