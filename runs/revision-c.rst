@@ -190,6 +190,16 @@ window's samples. Without gating the price saved 0.065 mW and raised the
 starting utilization to 53.6%. The miss stands in ``signoff/pending`` as
 ``revision_c_full_load_power`` with these attempts.
 
+The instance table of ``make power-breakdown`` on the released layout puts
+the first three of those groups at 0.269 mW (the search store's 1,920
+entry flops), 0.106 mW (the detail store's 492 feeder flops) and 0.236 mW
+(the search store's 524 collect flops) at full load, against 7.205 mW for
+the 3,102 flops of the four lanes. The search entries already have a gate
+for each stream and load one of its two entries at a time, so a gate for
+each entry would take at most about half of their 0.269 mW. Gates on these
+groups alone cannot make up the 0.855 mW of the miss, which sits in the
+lanes' registers. No such gate was built or measured.
+
 The half-load ratio is 69.3% against the specification's 60% and release
 2.0's 69.5%; the bound of specification section 12.2 at 2.1% idle is
 64.2%. It stays pending (``half_load_power``). Idle is 2.1% of full load,
