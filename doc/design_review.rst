@@ -676,13 +676,16 @@ RD-1    Stages that the plan left           High      Measured after the tree ra
                                                       beyond the lanes and the division.
 RD-2    The lane split is unbalanced:       High      Synthesis builds each stage to its  make grade-timing
         stage 3 removes about one adder               time, so the stages end near each   on the sign-off run
-        level and stage 4 is nearly empty.            other. At 800 ps the lanes' worst   (run record
-                                                      path at sign-off is a row sum at    revision-c,
-                                                      +25.8 ps, the detail store's read   section 6)
-                                                      flags +24.1 ps, the blend +28.6
-                                                      ps. The split of stage 2 into 6 x
-                                                      6 squares also took the square's
-                                                      carry network out of stage 2.
+        level and stage 4 is nearly empty.            other. At 800 ps on sign-off's      (run record
+                                                      parasitics the lanes' worst path    revision-c,
+                                                      is a row sum at +25.8 ps, the       section 6)
+                                                      detail store's read flags +24.1
+                                                      ps, the blend +28.6 ps (sign-off's
+                                                      own analysis reads +25.4 ps on the
+                                                      read flags). The split of stage 2
+                                                      into 6 x 6 squares also took the
+                                                      square's carry network out of
+                                                      stage 2.
 RD-3    The buffer formula gives 7          High      The package counts 9 (5 cycles to   Workload figure,
         entries, and 8 already give 1,329             the merge write, 2 through the      credit check in
         cycles per 1,000 pixels.                      output's write stage and register,  make bench-rtl

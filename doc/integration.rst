@@ -17,18 +17,20 @@ sends its result to demosaic from its east edge. The two instances share no
 signal, so each can be clocked, reset and tested alone. The ports and the
 stream protocol are specified in Hazelton-NR interface, sections 2 to 6.
 
-Every measured figure in these notes stands in the two tables of section
-11, each with the commit and the run that it comes from. The other sections
-refer to those rows by name.
+Every measured figure of releases 1.0 to 2.0 in these notes stands in the
+two tables of section 11, each with the commit and the run that it comes
+from, and the other sections refer to those rows by name. The figures of
+release 3.0 stand in section 15, each with its source.
 
 2. Hand-off views
 =================
 
-The views below are handed over for each release. For release 2.0
+The views below are handed over for each release. For release 3.0
 ``make views`` builds them from the final database into
-``build/hazelton_nr_b/views/``, and ``make release-views`` copies the
-abstract and the three timing models into ``views/b/``, where they are
-committed. Sign-off holds the committed copies to
+``build/hazelton_nr_c/views/``, and ``make release-views`` copies the
+abstract and the three timing models into ``views/c/``, where they are
+committed. Release 2.0's views stay in ``views/b/`` as they were released,
+and ``make releases`` rebuilds them from commit 3fe96ba. Sign-off holds the committed copies to
 the rebuilt ones, and two rebuilds give the same bytes.
 
 ==========  =========  ======================================================
@@ -578,10 +580,15 @@ Timing models          New models (``views/c/``), written with the 1.25 GHz
                        either grade. Each agrees with the block's own port
                        timing within 0.95 ps at SS, 0.36 ps at TT and 0.53 ps
                        at FF (``make view-check``)
-Clock latency          Mean insertion 277.7 ps at SS, 211.5 ps at TT and
-                       175.1 ps at FF (303.8, 226.6 and 183.8 ps in release
-                       2.0); latest sink 288.7 ps and skew 21.1 ps at SS
-                       (339.9 and 46.3 ps)
+Clock latency          Mean insertion over the block's registers 277.7 ps
+                       at SS, 211.5 ps at TT and 175.1 ps at FF (303.8,
+                       226.6 and 183.8 ps in release 2.0); latest sink
+                       288.7 ps and skew 21.1 ps at SS (339.9 and 46.3 ps),
+                       all from ``make metrics``. Sign-off's own clock
+                       latency figure, 265.5 ps at SS, is a mean over
+                       another set of sinks and reads 9 to 12 ps lower.
+                       The timing models carry the latency in their arcs,
+                       so the ISP needs neither figure to time the block
 Macro clocks           Each macro's clock pin is driven by a clock gate of
                        its wrapper, open in the cycles of an access and in
                        reset, and passes every edge while ``scan_en`` is high

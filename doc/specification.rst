@@ -1005,7 +1005,7 @@ and the ratios of section 12 are measured at 800 ps for the grade.
 A stage between two flops has the budget below at 800 ps. On release 2.0's
 worst paths the launch clock arrived 38 to 57 ps after the capture clock
 with the 5% derates, of which the timer gave 15 to 41 ps back as the
-pessimism of the shared clock path, leaving 15 to 42 ps. The nominal skew of
+pessimism of the shared clock path, leaving 9 to 42 ps. The nominal skew of
 the same pairs was 8 to 28 ps, so the clock's share of a stage is counted
 as about 30 ps.
 

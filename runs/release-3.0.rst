@@ -16,8 +16,10 @@ made.
 1. Release runs
 ===============
 
-``signoff run --release`` on the recorded layout at commit a48b7cf, one
-configuration after the other, each alone on the machine:
+``signoff run --release`` on the recorded layout, one configuration after
+the other, each alone on the machine. The first started 40 s before commit
+a48b7cf was made, on a working tree whose files equal that commit (the
+input hashes of both reports match it):
 
 .. code-block:: text
 

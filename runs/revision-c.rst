@@ -62,8 +62,10 @@ Window      -29.1   310.1   261.6    48.5    33.4      19.9
 ==========  ======  ======  =======  ======  ========  ==========
 
 Most of the derated launch-to-capture difference is given back as the
-pessimism of the shared clock path, so what a path loses to the clock is
-close to its nominal skew (8 to 28 ps). The specification's stage budget
+pessimism of the shared clock path, so what a path loses to the clock (the
+difference less what is given back, 9 to 42 ps) is close to its nominal
+skew (8 to 28 ps) in seven of the nine units. The input and output paths
+lose 42.1 and 27.6 ps against 27.5 and 13.4 ps of nominal skew. The specification's stage budget
 (section 16.2) counts about 30 ps for it. The tree's aims stay at 300 ps
 of insertion and 60 ps of skew.
 
@@ -93,8 +95,10 @@ from synthesis to the routed database at 800 ps.
 =====================  =========  =========  =========  =========  =========
 Figure                 Unchanged  a084c09    baa8415,   92a9d82    Power
                        RTL                   high       (leaves    priced
-                                             effort     50 ps),    (a10cca6,
-                                                        released   rejected)
+                                             effort     50 ps),    with the
+                                                        released   leaves
+                                                                   (58c65ea,
+                                                                   rejected)
 =====================  =========  =========  =========  =========  =========
 Synthesis area, um2    15,648     15,898.8   15,721.5   15,721.5   15,334.8
 Start utilization      52.9%      53.78%     53.20%     53.20%     51.99%
@@ -173,7 +177,7 @@ Attempt                                    Full load    Change      Taken
 Layout of baa8415                          31.898 mW    -           -
 1. Clock leaves aimed at 50 ps (58c65ea)   31.555 mW    -0.343 mW   Yes
 2. Synthesis with power priced (a10cca6)   30.859 mW    -1.039 mW   No, scan
-   with the leaves as well                 30.615 mW    -1.283 mW   No, scan
+   with the leaves as well (58c65ea)       30.615 mW    -1.283 mW   No, scan
 3. The price with clock gating turned off  31.490 mW    -0.065 mW   No
    (beside the leaves)                                  (from 1)
 =========================================  ===========  ==========  ==============
@@ -193,8 +197,8 @@ starting utilization to 53.6%. The miss stands in ``signoff/pending`` as
 The instance table of ``make power-breakdown`` on the released layout puts
 the first three of those groups at 0.269 mW (the search store's 1,920
 entry flops), 0.106 mW (the detail store's 492 feeder flops) and 0.236 mW
-(the search store's 524 collect flops) at full load, against 7.205 mW for
-the 3,102 flops of the four lanes. The search entries already have a gate
+(the search store's 524 collect flops, the 480 bits above among them) at
+full load, against 7.205 mW for the 3,102 flops of the four lanes. The search entries already have a gate
 for each stream and load one of its two entries at a time, so a gate for
 each entry would take at most about half of their 0.269 mW. Gates on these
 groups alone cannot make up the 0.855 mW of the miss, which sits in the
@@ -209,7 +213,11 @@ within the aim of 5%.
 ===========
 
 Both configurations were signed off on the layout of commit 92a9d82 with
-``--record``, one after the other (runs so-c-final and so-c1125-final):
+``--record``, one after the other (runs so-c-final and so-c1125-final;
+their reports are in the sign-off folders of those names, and their console
+logs were the third of each name, since the first two sign-offs of each
+configuration were of the layout of baa8415, rows so-c-final1 and
+so-c1125-final1, and of a run that was stopped, section 8):
 
 .. code-block:: text
 
@@ -238,7 +246,11 @@ configuration's period, with 1.67 and 1.5 mW a macro for the IR drop. The
 mutant survivors are release 2.0's five (22, 23, 94, 96, 98), argued in
 the verification document, section 5. ``make grade-timing`` on run
 so-c-final gives each unit's worst slack at 800 ps with sign-off's
-parasitics:
+parasitics. Its worst figure, +24.1 ps on the detail store's read flags, is
+1.3 ps below sign-off's +25.4 ps on the same path, because this script
+times the whole block with the grade's constraints in a session of its own
+and is a few picoseconds more pessimistic than sign-off's analysis (as its
++20.3 ps against +28.8 ps on release 2.0 at 889 ps showed):
 
 .. code-block:: text
 
@@ -292,7 +304,9 @@ The worst setup paths are the detail store's read flags and the lanes' row
 sums, each with about 25 ps, and the blend's strength stage. The worst hold
 paths are scan links between neighbouring flops, repaired to the flow's
 margin of 5 ps and reading 8 ps at sign-off; the scan inputs' own hold is
-+19.1 ps at ``scan_in[11]`` (``make scan-in-hold``).
++19.1 ps at ``scan_in[11]`` (``make scan-in-hold`` in the clean-clone run of
+run record release-3.0; its first run in the working build failed, because
+it was started before the sign-off folder that it reads was written).
 
 8. Runs that failed or were not made
 ====================================
@@ -305,7 +319,9 @@ margin of 5 ps and reading 8 ps at sign-off; the scan inputs' own hold is
 - A rebuild of the first layout's stages started while that sign-off ran,
   because a make target found the RTL changed; it was stopped, and the
   sign-off was run again on a new layout.
+- A ``hazelton_nr_c`` sign-off started on the power-priced layout was
+  stopped after its macro check, when that layout was rejected for scan.
 - The first ``make power`` at 800 ps failed: the window's end fell on a
   whole nanosecond (59a82c7).
 - The clean-clone ``make signoff``, the ``--release`` runs and the
-  ``make releases`` run are in run record release-3.0.
+  ``make releases`` run are recorded in run record release-3.0.

@@ -67,21 +67,23 @@ clone-2.0,fb4e11b,5x1,make signoff in a clean clone (revision B and releases 1.0
 grade-b,3fe96ba,5x1,release 2.0's routed layout timed at 889 and 800 ps (make grade-timing),-60.3,-14540,,,,,,,+28.7 ps at 889 ps; 573 failing endpoints at 800 ps (lanes 401; blend 106; row stores 35); shared-path pessimism 15 to 41 ps on the worst paths
 exp800-base,8914fbd,5x1,unchanged RTL synthesized and placed at 800 ps,6.9,0,,,,62503,10417.0,54.9,synthesis estimate -12 ps on reset to out_valid; starting utilization 52.9%
 c-a084,a084c09,5x1,revision C first layout at 800 ps (routed; flow figures),18.6,0,8.2,0,0,68758,11121.2,57.1,place +2.7 (ideal clocks); CTS +15.8; GRT +14.6; insertion/skew SS 293.4/28.3 ps; SLVT 4.78%; utilization MISS start 53.78%
-exp-c3,-,5x1,lanes with two 28x8 scale products, RTL not committed (synthesis),,,,,,57031,15637.9,52.9,estimate missed by 31 ps in the scale-product stage; not taken
+exp-c3,-,5x1,lanes with two 28x8 scale products; RTL not committed (synthesis),,,,,,57031,15637.9,52.9,estimate missed by 31 ps in the scale-product stage; not taken
 exp-c4,baa8415,5x1,partial squares without bit 1 (synthesis and floorplan),,,,,,58795,15860.0,53.6,starting utilization 53.6%
 exp-c5,eab116f,5x1,synthesis at high effort (synthesis and floorplan),,,,,,57514,15721.5,53.2,starting utilization 53.2%
+so-c1,0a00b1f,5x1,sign-off hazelton_nr_c (800 ps) on the first layout of revision C,,,,,,,,,ERROR coverage: the gate bench read macro requests at the gated macro clock pin (fixed in 4cbf211); stopped when the RTL of the working tree changed
 c-final1,baa8415,5x1,revision C at 800 ps (routed; flow figures),17.6,0,8.4,0,0,67582,10958.9,56.6,place +0.7 (ideal clocks); CTS +20.8; GRT +13.0; insertion/skew SS 310.4/22.2 ps; SLVT 5.46%; utilization PASS start 53.20%; full load 31.898 mW at 800 ps; idle 2.3%; half 69.5%
 so-c-final1,baa8415,5x1,sign-off hazelton_nr_c (800 ps) --record (superseded by so-c-final),25.0,,8.3,0,0,67582,10822,56.59,SIGNOFF PASS 29 checks; IR 0.52%; clock slew 31.8 ps; stdcell_power_mw 31.546
 so-c1125-final1,baa8415,5x1,sign-off hazelton_nr_c_1125 (889 ps) --record (superseded),91.1,,8.3,0,0,67582,10822,56.59,SIGNOFF PASS 29 checks; IR 0.46%; stdcell_power_mw 28.363
 exp-lvt-gates,baa8415,5x1,LVT clock gates (routed; flow figures),16.2,0,6.7,0,0,,,,clock mean/max at SS 290.1/301.4 ps against 285.6/298.9; not taken
-pa1,baa8415,5x1,clock leaves aimed at 50 ps slew (routed; flow figures),17.0,0,8.6,0,0,67385,,56.5,full load 31.555 mW (-0.343); clock mean/max 262.7/276.3 ps (flow); 974 clock buffers against 1030
-pa2,baa8415,5x1,synthesis with power priced (routed; flow figures),10.0,0,3.6,0,0,63015,,55.4,full load 30.859 mW (-1.039); starting utilization 52.0%
-pa12,a10cca6,5x1,synthesis with power priced beside the 50 ps leaves (routed; flow figures),12.4,0,9.1,0,0,63774,,55.4,full load 30.615 mW (target met); 369 inferred clock gates with test enable tied low; scan shift 0 of 16; reverted in 92a9d82
+pa1,baa8415,5x1,clock leaves aimed at 50 ps slew (routed; flow figures; the tree that 92a9d82 holds),17.0,0,8.6,0,0,67385,,56.5,full load 31.555 mW (-0.343); clock mean/max 262.7/276.3 ps (flow); 974 clock buffers against 1030
+pa2,a10cca6,5x1,synthesis with power priced (routed; flow figures),10.0,0,3.6,0,0,63015,,55.4,full load 30.859 mW (-1.039); starting utilization 52.0%
+pa12,58c65ea,5x1,synthesis with power priced beside the 50 ps leaves (routed; flow figures),12.4,0,9.1,0,0,63774,,55.4,full load 30.615 mW (target met); 369 inferred clock gates with test enable tied low; scan shift 0 of 16; reverted in 92a9d82
 pa2b,-,5x1,synthesis with power priced and clock gating off beside the 50 ps leaves (routed; flow figures),20.3,0,4.3,0,0,,,53.6,full load 31.490 mW; scan shift 16 of 16; not taken
+so-c-priced,58c65ea,5x1,sign-off hazelton_nr_c on the power-priced layout with the leaves,,,,,,,,,stopped after the macro check when the layout was rejected for scan
 c-final,92a9d82,5x1,revision C released layout at 800 ps (routed; flow figures),17.0,0,8.6,0,0,67385,,56.5,place +0.7 (ideal clocks); CTS +18.8; insertion/skew SS 288.7/21.1 ps; SLVT 5.21%; utilization PASS start 53.20%; full load 31.555 mW at 800 ps; idle 2.1%; half 69.3%; 2 of 5 58.1%; scan 16 of 16; equivalence 1827 of 1827
-so-c-final,92a9d82,5x1,sign-off hazelton_nr_c (800 ps) --record,25.4,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS 29 checks; IR 0.54%; clock slew 33.7 ps; stdcell_power_mw 31.208; latency/skew 265.5/22.0 ps
-so-c1125-final,92a9d82,5x1,sign-off hazelton_nr_c_1125 (889 ps) --record,113.1,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS 29 checks; IR 0.49%; stdcell_power_mw 28.058
+so-c-final,92a9d82,5x1,sign-off hazelton_nr_c (800 ps) --record,25.4,,8.1,0,0,67604,10802.5,56.53,SIGNOFF PASS 29 checks; IR 0.54%; clock slew 33.7 ps; stdcell_power_mw 31.208; latency/skew 265.5/22.0 ps
+so-c1125-final,92a9d82,5x1,sign-off hazelton_nr_c_1125 (889 ps) --record,113.1,,8.1,0,0,67604,10802.5,56.53,SIGNOFF PASS 29 checks; IR 0.49%; stdcell_power_mw 28.058
 ci-c,6e18772,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 997 s beside a sign-off
-so-c-release,a48b7cf,5x1,sign-off hazelton_nr_c --release,25.4,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
-so-c1125-release,a48b7cf,5x1,sign-off hazelton_nr_c_1125 --release,113.1,,8.1,0,0,66274,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
-clone-3.0,f7b7220,5x1,make signoff in a clean clone (revision C alone),25.4,,8.1,0,0,66274,10802.5,56.53,both sign-offs SIGNOFF PASS 30 with records; DEF equal to the released layout; every script passing but the listed full-load and half-load misses; 72 minutes
+so-c-release,a48b7cf,5x1,sign-off hazelton_nr_c --release,25.4,,8.1,0,0,67604,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
+so-c1125-release,a48b7cf,5x1,sign-off hazelton_nr_c_1125 --release,113.1,,8.1,0,0,67604,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
+clone-3.0,f7b7220,5x1,make signoff in a clean clone (revision C alone),25.4,,8.1,0,0,67604,10802.5,56.53,both sign-offs SIGNOFF PASS 30 with records; DEF equal to the released layout; every script passing but the listed full-load and half-load misses; 72 minutes

@@ -27,7 +27,7 @@ pins on the south edge. The die is 223.884 x 149.04 um.
 | 1.2 | layout of 9495d26 | 1,330 spare cells in 57 groups added to release 1.1's routed database; views in `views/spares/` |
 | 1.3 | layout of f3129df | ECO 2: *t* from bits 4:0 as a metal-only change on release 1.2's spares; views in `views/eco2/` |
 | 2.0 | layout of e24f7ad | Revision B: release 1.3's function in a new base-layer layout that recovers standard-cell power; views in `views/b/` (run records revision-b, release-2.0) |
-| 3.0 | layout of 92a9d82 | Revision C: release 2.0's function, outline, pins and macros in new base layers closed at 1.25 GHz and signed off at both grades; views in `views/c/` (run records revision-c, release-3.0) |
+| 3.0 | layout of 92a9d82 | Revision C: release 2.0's function, outline, pins and macros in new base layers closed at 1.25 GHz and signed off at both grades; views in `views/c/`, committed in 5ce538e (run records revision-c, release-3.0) |
 
 `make releases` rebuilds the earlier releases from their commits, one
 after the other: release 2.0 by `make signoff-b` of commit 3fe96ba, then
