@@ -90,7 +90,12 @@ queue's room from the package; a clock gate for each macro. The flow
 changes: macro clock pins as sinks of their gates (b390ae4), synthesis at
 high effort (eab116f) and clock leaves aimed at 50 ps of slew (58c65ea).
 The released layout is that of commit 92a9d82. Each layout below was built
-from synthesis to the routed database at 800 ps.
+from synthesis to the routed database at 800 ps. The released layout's own
+flow ran in an experiment folder on the working tree of the leaves trial,
+before 58c65ea and 92a9d82 were committed, and its database was copied
+into the main build. That folder is gone, so its flow log is not kept; the
+clean-clone ``make signoff`` of f7b7220 (run record release-3.0) rebuilt
+the layout from the committed files and wrote a final DEF equal to it.
 
 =====================  =========  =========  =========  =========  =========
 Figure                 Unchanged  a084c09    baa8415,   92a9d82    Power
