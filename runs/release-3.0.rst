@@ -10,8 +10,7 @@ Release 3.0 is revision C's layout of commit 92a9d82, with its records and
 checks up to the head. Its two sign-offs were recorded in runs so-c-final
 (``hazelton_nr_c``) and so-c1125-final (``hazelton_nr_c_1125``). This
 record gives the ``--release`` runs of both configurations, one clean-clone
-``make signoff`` and the CI run, and lists the run that is still to be
-made.
+``make signoff``, the CI run and one ``make releases`` run.
 
 1. Release runs
 ===============
@@ -80,10 +79,42 @@ shift of its netlist (16 of 16), its equivalence proof (1,827 of 1,827
 points, 30 s), ``--early`` and the spare check with its self-test. Later
 commits change documents and records only.
 
-4. Run still to be made
-=======================
+4. Make releases
+================
 
-One ``make releases`` run (release 2.0 from 3fe96ba, then releases 1.0 to
-1.3 from 2a97655), alone on the machine. It takes two to three hours and
-must not run beside another sign-off, so it was left for a session of its
-own.
+One ``make releases`` ran uninterrupted in the clean clone of section 2,
+brought to commit 70f39dc (which changes only records and the README
+against f7b7220), from 05:19:25 to 08:09:37 UTC (2 h 50 min), at 8
+threads. No flow, simulation or sign-off ran beside it. It built release
+2.0 with ``make signoff-b`` of 3fe96ba in a new worktree (05:19 to 05:58),
+then releases 1.0 to 1.3 with ``make signoff`` of 2a97655 (05:58 to
+08:09), and judged both with ``scripts/release_check.py``. The make exited
+with 0.
+
+.. code-block:: text
+
+    Release  Configuration       Verdict  Checks passed
+    2.0      hazelton_nr_b       PASS     29 of 34 (5 n/a)
+    1.0      hazelton_nr         PASS     29 of 34 (5 n/a)
+    1.1      hazelton_nr_eco1    PASS     30 of 34 (4 n/a)
+    1.2      hazelton_nr_spares  PASS     30 of 34 (4 n/a)
+    1.3      hazelton_nr_eco2    PASS     30 of 34 (4 n/a)
+    release-check: PASS, release 2.0 signed off, half-load power miss in 1 of 1 (listed)
+    release-check: PASS, releases 1.0 to 1.3 signed off, half-load power miss in 4 of 4 (listed)
+
+Each sign-off compared its record: 26 of 26 figures for release 2.0 and
+24 of 24 for each of releases 1.0 to 1.3. The slacks equal the recorded
+ones (setup +28.8, +23.3, +23.8, +24.0 and +23.9 ps, hold +8.7, +3.1,
++4.4, +4.5 and +3.3 ps for 2.0 and 1.0 to 1.3). The lock check is not
+applicable in the worktrees, which have no lock beside them, as in the
+earlier release runs. Every project script of each release passed but the
+listed half-load miss: release 2.0 gave equivalence 1,851 of 1,851, scan
+16 of 16, 27.615 mW with idle 2.1% and half 69.5%, SLVT 3.691%, insertion
+and skew at SS 339.9 and 46.3 ps, utilization 52.79% and 55.00%, and view
+checks within 0.94 ps, all equal to the README. The final DEF of each of
+the five releases is equal byte for byte to the one in the main build.
+
+In the clean-clone run of release 2.0's own commit (run record
+release-2.0), revision B's sign-off was ended for memory while the release
+rebuild ran beside it. Here the rebuilds ran one after the other and alone,
+and every sign-off passed.

@@ -90,7 +90,13 @@ credit path in the package, and a clock gate for each macro; its clock
 tree meets both aims (288.7 ps, 21.1 ps), and release 2.0's latest sink,
 a search macro fed from 126 um away, is fixed at its cause. Every
 architecture change was reviewed before it was built (design review,
-sections 3 to 8).
+sections 3 to 8). Release 3.0's release runs are made (run record
+release-3.0): both `--release` runs passed (30 checks each, records
+compared); one clean-clone `make signoff` of f7b7220 passed both
+sign-offs and every script but the listed power misses in 72 minutes; one
+`make releases` run in a clean clone of 70f39dc rebuilt releases 2.0 and
+1.0 to 1.3, each SIGNOFF PASS with its record compared and its final DEF
+equal to the released one, in 170 minutes.
 
 Open:
 
@@ -104,11 +110,6 @@ Open:
   (pending since release 1.0). Revision B's aim of 67.0% stays pending for
   release 2.0, where only one attempt (a slot gate, simulated, not laid
   out) was aimed at it.
-- Release 3.0's release runs: both `--release` runs passed (30 checks
-  each, records compared), and one clean-clone `make signoff` of f7b7220
-  passed both sign-offs and every script but the listed power misses in
-  72 minutes; one `make releases` run is not yet in a run record (run
-  record release-3.0).
 - Sign-off's own RTL check leaves the lanes' squares to random cycles; the
   project's equivalence job proves them.
 - Mutant survivors (22, 23, 94, 96, 98) and their arguments are in the
