@@ -77,7 +77,10 @@ with the gating, branch and credit checks (12 of 12), the flow through
 global placement at 800 ps with the floorplan check (98 of 98), the scan
 shift of its netlist (16 of 16), its equivalence proof (1,827 of 1,827
 points, 30 s), ``--early`` and the spare check with its self-test. Later
-commits change documents and records only.
+commits change documents and records only. The same run on a clean clone
+of f2c0ed1, which holds the ``make releases`` record, passed in 492 s,
+alone on the machine, with the same results (equivalence of the placed
+netlist in 19 s).
 
 4. Make releases
 ================

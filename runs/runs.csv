@@ -88,3 +88,4 @@ so-c-release,a48b7cf,5x1,sign-off hazelton_nr_c --release,25.4,,8.1,0,0,67604,10
 so-c1125-release,a48b7cf,5x1,sign-off hazelton_nr_c_1125 --release,113.1,,8.1,0,0,67604,10802.5,56.53,SIGNOFF PASS with the release bars (30 checks); record 26 of 26
 clone-3.0,f7b7220,5x1,make signoff in a clean clone (revision C alone),25.4,,8.1,0,0,67604,10802.5,56.53,both sign-offs SIGNOFF PASS 30 with records; DEF equal to the released layout; every script passing but the listed full-load and half-load misses; 72 minutes
 releases-3.0,70f39dc,5x1,make releases in a clean clone (release 2.0 from 3fe96ba then 1.0 to 1.3 from 2a97655),,,,,,,,,all five SIGNOFF PASS with records compared; release_check PASS for 2.0 and for 1.0 to 1.3; DEFs equal to the main build; exit 0; 170 minutes
+ci-c2,f2c0ed1,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 492 s alone
