@@ -121,3 +121,18 @@ In the clean-clone run of release 2.0's own commit (run record
 release-2.0), revision B's sign-off was ended for memory while the release
 rebuild ran beside it. Here the rebuilds ran one after the other and alone,
 and every sign-off passed.
+
+5. Correction to the power record
+=================================
+
+Run record revision-c, section 5, and the pending row
+``revision_c_full_load_power`` said from commit fa4200f that clock gates on
+the candidate groups could not make up the 0.855 mW of the full-load miss.
+That rested on the flop power of three groups (0.611 mW). The record's own
+attempts 2 and 3 measure the gating itself at equal clock leaves: 30.615 mW
+with the 369 inferred gates against 31.490 mW without them, a saving of
+0.875 mW, more than the miss. Gated bits also drop their hold multiplexers,
+the clock buffers below a gate run only when it opens, and 1,978 of the
+5,014 gated bits lie outside the named groups. Both texts were corrected in
+release 4.0, in the commit that adds this section. The released layout, its
+sign-offs and its figures are unchanged.

@@ -203,11 +203,20 @@ The instance table of ``make power-breakdown`` on the released layout puts
 the first three of those groups at 0.269 mW (the search store's 1,920
 entry flops), 0.106 mW (the detail store's 492 feeder flops) and 0.236 mW
 (the search store's 524 collect flops, the 480 bits above among them) at
-full load, against 7.205 mW for the 3,102 flops of the four lanes. The search entries already have a gate
-for each stream and load one of its two entries at a time, so a gate for
-each entry would take at most about half of their 0.269 mW. Gates on these
-groups alone cannot make up the 0.855 mW of the miss, which sits in the
-lanes' registers. No such gate was built or measured.
+full load, against 7.205 mW for the 3,102 flops of the four lanes. No such
+gate was built or measured in this revision.
+
+Correction (release 4.0). An earlier text of this section, from commit
+fa4200f, concluded from the flop power of those three groups (0.611 mW)
+that gates on the candidate groups could not make up the 0.855 mW of the
+miss. That conclusion does not follow from the measurements above.
+Attempts 2 and 3 measured the gating itself at equal clock leaves: the
+price with the inferred gates drew 30.615 mW and the same price without
+them 31.490 mW, so the 369 gates saved 0.875 mW, more than the miss. The
+saving exceeds the flop power of the three groups because a gated bit also
+drops its hold multiplexer, the clock buffers below a gate run only when
+it opens, and 1,978 of the 5,014 gated bits lie outside the named groups.
+Revision D builds those gates in RTL (run record revision-d).
 
 The half-load ratio is 69.3% against the specification's 60% and release
 2.0's 69.5%; the bound of specification section 12.2 at 2.1% idle is
