@@ -1,8 +1,15 @@
 # ----------------------------------------------------------------------------
-# releases.mk    Rebuild of releases 1.0 to 2.0 from history
+# releases.mk    Rebuild of releases 1.0 to 3.0 from history
 # ----------------------------------------------------------------------------
 
-.PHONY: releases releases-b releases-1 releases-history
+.PHONY: releases releases-3.0 releases-2.0 releases-1.0-1.3 releases-b releases-1 releases-history
+
+# Releases to rebuild, one after the other in the order given
+RELEASES ?= 3.0 2.0 1.0-1.3
+
+# The last commit of release 3.0, whose make signoff builds revision C and
+# signs it off at both grades
+RELEASE_C_COMMIT := 2e53c05f707fa40e564d251e16a1a398d745fdf5
 
 # The last commit of release 2.0, whose make signoff-b builds revision B
 RELEASE_B_COMMIT := 3fe96baba568383411cbe40b3624566df2da1d03
@@ -12,6 +19,8 @@ RELEASE_B_COMMIT := 3fe96baba568383411cbe40b3624566df2da1d03
 RELEASES_COMMIT := 2a97655884bdb701ae0c1aa9cac156a501b8d4fa
 
 RELEASES_DIR   := build/releases
+RELEASE_C_TREE := $(RELEASES_DIR)/tree-3.0
+RELEASE_C_LOG  := $(RELEASES_DIR)/signoff-3.0.log
 RELEASE_B_TREE := $(RELEASES_DIR)/tree-2.0
 RELEASE_B_LOG  := $(RELEASES_DIR)/signoff-2.0.log
 RELEASES_TREE  := $(RELEASES_DIR)/tree
@@ -26,7 +35,7 @@ RELEASES_LOG   := $(RELEASES_DIR)/signoff.log
 releases-history:
 	@shallow=$$(git rev-parse --is-shallow-repository); \
 	test "$$shallow" = false || { echo "releases: FAIL, this clone is shallow; fetch its history with git fetch --unshallow"; exit 1; }
-	@for commit in $(RELEASE_B_COMMIT) $(RELEASES_COMMIT); do \
+	@for commit in $(RELEASE_C_COMMIT) $(RELEASE_B_COMMIT) $(RELEASES_COMMIT); do \
 	    git cat-file -e "$$commit^{commit}" 2>/dev/null \
 	        || { echo "releases: FAIL, commit $$commit is not in this clone's history"; exit 1; }; \
 	done
@@ -83,14 +92,28 @@ define release_make
 	echo "releases: end $$(date -u '+%Y-%m-%d %H:%M:%S UTC'), make $(3) exit $$status" | tee -a $(4)
 endef
 
-# Release 2.0, then releases 1.0 to 1.3, one after the other, since two
-# sign-offs at once do not fit the machine's memory. Both verdicts are
-# printed, and the target fails if either release set fails.
+# The releases of RELEASES, one after the other, since two sign-offs at
+# once do not fit the machine's memory. Every verdict is printed, and the
+# target fails if any release fails or is not known.
 releases:
 	@status=0; \
-	$(MAKE) --no-print-directory releases-b || status=1; \
-	$(MAKE) --no-print-directory releases-1 || status=1; \
+	for release in $(RELEASES); do \
+	    case $$release in \
+	        3.0|2.0|1.0-1.3) $(MAKE) --no-print-directory releases-$$release || status=1 ;; \
+	        *) echo "releases: FAIL, no release '$$release' (3.0, 2.0 or 1.0-1.3)"; status=1 ;; \
+	    esac; \
+	done; \
 	exit $$status
+
+releases-3.0: releases-history
+	$(call release_tree,$(RELEASE_C_TREE),$(RELEASE_C_COMMIT))
+	$(call release_make,$(RELEASE_C_TREE),$(RELEASE_C_COMMIT),signoff,$(RELEASE_C_LOG))
+	python3 scripts/release_check.py --set 3.0 --reports $(RELEASE_C_TREE)/build/signoff \
+	    --log $(RELEASE_C_LOG) --pending $(RELEASE_C_TREE)/signoff/pending \
+	    | tee $(RELEASES_DIR)/check-3.0.txt
+
+releases-2.0: releases-b
+releases-1.0-1.3: releases-1
 
 releases-b: releases-history
 	$(call release_tree,$(RELEASE_B_TREE),$(RELEASE_B_COMMIT))

@@ -5,9 +5,10 @@
 """Judge a rebuild of earlier releases from their commit.
 
 Releases 1.0 to 1.3 come from one make signoff, release 2.0 from make
-signoff-b. Each exits non-zero because of the listed half-load power miss,
-so each release is judged instead by its sign-off report and by the lines
-that the project's own checks print into the make log.
+signoff-b and release 3.0 from the make signoff of its own commit. Each
+exits non-zero because of listed power misses, so each release is judged
+instead by its sign-off reports and by the lines that the project's own
+checks print into the make log.
 """
 
 import argparse
@@ -17,7 +18,7 @@ import sys
 from collections import namedtuple
 
 Check = namedtuple("Check", "label pattern count")
-Release = namedtuple("Release", "number config start checks allowed")
+Release = namedtuple("Release", "number config start checks allowed others", defaults=((),))
 
 # ----------------------------------------------------------------------------
 # Releases and their checks
@@ -98,7 +99,39 @@ REVISION_B = [
             HALF_LOAD_MISS + [wrapper_error("Makefile", "signoff-b")]),
 ]
 
-SETS = {"1.0-1.3": RELEASES, "2.0": REVISION_B}
+# Release 3.0 (revision C) signs off one layout in two configurations from
+# one make signoff, and lists the full-load and half-load power misses
+FULL_LOAD_KEY = "revision_c_full_load_power"
+REVISION_C_POWER = [
+    (r"^full load .* MISS$", 1),
+    (r"^half load .* MISS$", 1),
+    (r"^power: MISS full load, half load$", 1),
+    (MAKE + r"\*\*\* \[mk/power\.mk:\d+: power\] Error 1$", 1),
+]
+REVISION_C = [
+    Release("3.0", "hazelton_nr_c", None,
+            [signoff_line("hazelton_nr_c"),
+             Check("sign-off 1.125 GHz", r"^SIGNOFF PASS hazelton_nr_c_1125:", 1), EQUIVALENCE,
+             Check("negative proof", r"^equivalence-bad: PASS, ", 1), SPARE_CHECK,
+             Check("lef check", r"^lef_pins: PASS, ", 1),
+             Check("grade timing", r"^grade_timing: PASS$", 1),
+             Check("scan-input hold", r"^scan_in_hold: PASS$", 1)]
+            + [check if check.label != "power"
+               else Check("power", r"^power: (every target met|MISS full load, half load)$", 1)
+               for check in LAYOUT_CHECKS],
+            REVISION_C_POWER + [
+                (r"^equivalence final: FAIL \(exit 1\)$", 1),
+                (MAKE + r"\[Makefile:\d+: equivalence-bad\] Error 1 \(ignored\)$", 1),
+                wrapper_error("Makefile", "signoff"),
+            ],
+            ("hazelton_nr_c_1125",)),
+]
+
+SETS = {"1.0-1.3": RELEASES, "2.0": REVISION_B, "3.0": REVISION_C}
+
+# Power misses that a set may show only while signoff/pending lists them
+SET_KEYS = {"1.0-1.3": (PENDING_KEY,), "2.0": (PENDING_KEY,), "3.0": (PENDING_KEY, FULL_LOAD_KEY)}
+LISTED_MISSES = HALF_LOAD_MISS + REVISION_C_POWER
 
 # Failure lines: a failing word of a check or of sign-off, or an error of make
 FAILURE = re.compile(r"\b(FAIL|FAILED|MISS|ERROR)\b|" + MAKE + r"\*\*\* |\(ignored\)$|^SIGNOFF (?!PASS )")
@@ -201,7 +234,7 @@ def judge_section(release, lines, listed, problems):
         pattern = check.pattern if listed or check.label != "power" else r"^power: every target met$"
         count = sum(1 for line in lines if re.search(pattern, line))
         if count == check.count:
-            miss = check.label == "power" and any(line == "power: MISS half load" for line in lines)
+            miss = check.label == "power" and any(line.startswith("power: MISS ") for line in lines)
             results[check.label] = "listed miss" if miss else "pass"
         else:
             results[check.label] = "no line" if count == 0 else f"{count} lines"
@@ -209,7 +242,7 @@ def judge_section(release, lines, listed, problems):
                             f"'{pattern}', expected {check.count}")
 
     allowed = [[re.compile(pattern), limit] for pattern, limit in release.allowed
-               if listed or (pattern, limit) not in HALF_LOAD_MISS]
+               if listed or (pattern, limit) not in LISTED_MISSES]
     for line in lines:
         if not FAILURE.search(line):
             continue
@@ -232,10 +265,11 @@ def print_tables(releases, reports, results):
     print()
     print(f"{'Release':<8} {'Configuration':<19} {'Verdict':<8} {'Checks passed':<18} Lock check")
     for release in releases:
-        report = reports.get(release.config)
-        verdict, passed, lock = ((report["verdict"], report["passed"], report["lock"])
-                                 if report else ("none", "-", "no report"))
-        print(f"{release.number:<8} {release.config:<19} {verdict:<8} {passed:<18} {lock}")
+        for config in (release.config, *release.others):
+            report = reports.get(config)
+            verdict, passed, lock = ((report["verdict"], report["passed"], report["lock"])
+                                     if report else ("none", "-", "no report"))
+            print(f"{release.number:<8} {config:<19} {verdict:<8} {passed:<18} {lock}")
     print()
 
     labels = []
@@ -263,15 +297,17 @@ def main():
     problems = []
     try:
         with open(arguments.pending) as file:
-            listed = any(line.split()[:1] == [PENDING_KEY] for line in file)
+            keys = {line.split()[0] for line in file if line.split()}
+        listed = all(key in keys for key in SET_KEYS[arguments.set])
     except OSError as error:
         problems.append(f"pending: cannot read {arguments.pending}: {error.strerror}")
         listed = False
     reports = {}
     for release in releases:
-        report = read_report(f"{arguments.reports}/{release.config}/report.json", release.config, problems)
-        if report:
-            reports[release.config] = report
+        for config in (release.config, *release.others):
+            report = read_report(f"{arguments.reports}/{config}/report.json", config, problems)
+            if report:
+                reports[config] = report
 
     results = {}
     try:
@@ -292,8 +328,9 @@ def main():
         return 1
     misses = sum(result.get("power") == "listed miss" for result in results.values())
     numbers = f"{releases[0].number} to {releases[-1].number}" if len(releases) > 1 else releases[0].number
+    kinds = "full-load and half-load" if arguments.set == "3.0" else "half-load"
     print(f"release-check: PASS, release{'s' if len(releases) > 1 else ''} {numbers} signed off, "
-          f"half-load power miss in {misses} of {len(releases)} (listed)")
+          f"{kinds} power miss in {misses} of {len(releases)} (listed)")
     return 0
 
 
