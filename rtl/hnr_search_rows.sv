@@ -127,7 +127,7 @@ module hnr_search_rows (
 
   // The pop counts load only between the start of a frame and the end of its
   // drain, and clear with the frame. The rest of each stream's state loads
-  // behind the gate of its stream.
+  // behind the stream's own gates.
   logic frame_enable;
   logic frame_clock;
 
@@ -252,8 +252,8 @@ module hnr_search_rows (
     assign alloc_tail[stream]        = tail;
 
     // Stream gate
-    // The generator, the allocations, the written count and the write
-    // locations load only on a grant of the stream or on frame_clear.
+    // The row position and the written count load only on a grant of the
+    // stream or on frame_clear.
     logic stream_open;
     logic stream_clock;
 
@@ -271,23 +271,44 @@ module hnr_search_rows (
     // Rows run through the plane pairs in raw row order: (0, i), (1, i), (0, i + 1)
     always_ff @(posedge stream_clock) begin
       if (frame_clear) begin
-        pair          <= 1'b0;
-        row_slot      <= '0;
+        pair     <= 1'b0;
+        row_slot <= '0;
+      end else if (read_grant[stream] && last_group) begin
+        pair     <= !pair;
+        row_slot <= row_slot + 2'(pair);
+      end
+    end
+
+    // Group gate
+    // The group position and the allocation count load on every read grant
+    // of the stream and on frame_clear.
+    logic group_open;
+    logic group_clock;
+
+    always_ff @(posedge branch_clock) begin
+      group_open <= next_read_grant[stream];
+    end
+
+    hnr_clock_gate u_group_gate (
+      .clk       (branch_clock),
+      .enable    (group_open | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      if (frame_clear) begin
         group_macro   <= BASE_MACRO_0;
         group_address <= BASE_ADDRESS_0;
         remaining     <= stream < 2 ? fine_columns : coarse_columns;
-      end else if (read_grant[stream]) begin
-        if (last_group) begin
-          pair          <= !pair;
-          row_slot      <= row_slot + 2'(pair);
-          group_macro   <= pair ? BASE_MACRO_0 : BASE_MACRO_1;
-          group_address <= pair ? BASE_ADDRESS_0 : BASE_ADDRESS_1;
-          remaining     <= stream < 2 ? fine_columns : coarse_columns;
-        end else begin
-          group_macro   <= group_macro == 3'd4 ? 3'd0 : group_macro + 3'd1;
-          group_address <= group_address + 8'(group_macro == 3'd4);
-          remaining     <= remaining - 9'd5;
-        end
+      end else if (last_group) begin
+        group_macro   <= pair ? BASE_MACRO_0 : BASE_MACRO_1;
+        group_address <= pair ? BASE_ADDRESS_0 : BASE_ADDRESS_1;
+        remaining     <= stream < 2 ? fine_columns : coarse_columns;
+      end else begin
+        group_macro   <= group_macro == 3'd4 ? 3'd0 : group_macro + 3'd1;
+        group_address <= group_address + 8'(group_macro == 3'd4);
+        remaining     <= remaining - 9'd5;
       end
     end
 
@@ -297,10 +318,10 @@ module hnr_search_rows (
     assign tail  = allocs[0];
     assign head  = pops[0];
 
-    always_ff @(posedge stream_clock) begin
+    always_ff @(posedge group_clock) begin
       if (frame_clear) begin
         allocs <= '0;
-      end else if (read_grant[stream]) begin
+      end else begin
         allocs <= allocs + 2'd1;
       end
     end
@@ -331,15 +352,29 @@ module hnr_search_rows (
       end
     end
 
-    // The live row of the group goes back into the slot of age 0
-    always_ff @(posedge stream_clock) begin
-      if (read_grant[stream]) begin
-        write_location[tail] <= '{macro: request_macro[stream][0],
-                                  address: request_address[stream][0]};
-      end
-    end
-
+    // The live row of the group goes back into the slot of age 0. The tail
+    // is taken a cycle ahead, which is safe because a stream is never
+    // granted reads in two cycles in a row.
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_location
+      logic location_open;
+      logic location_clock;
+
+      always_ff @(posedge branch_clock) begin
+        location_open <= next_read_grant[stream] && tail == 1'(entry);
+      end
+
+      hnr_clock_gate u_gate (
+        .clk       (branch_clock),
+        .enable    (location_open | core_reset),
+        .scan_en   (scan_en),
+        .gated_clk (location_clock)
+      );
+
+      always_ff @(posedge location_clock) begin
+        write_location[entry] <= '{macro: request_macro[stream][0],
+                                   address: request_address[stream][0]};
+      end
+
       assign entry_write[stream][entry] = write_location[entry];
     end
 
@@ -354,6 +389,9 @@ module hnr_search_rows (
 
     stream_held : assert property (@(posedge clk) disable iff (core_reset)
       (read_grant[stream] || write_grant[stream]) |-> stream_open);
+
+    group_held : assert property (@(posedge clk) disable iff (core_reset)
+      read_grant[stream] |-> group_open);
   end
 
   // ==========================================================================
@@ -551,7 +589,7 @@ module hnr_search_rows (
   logic [1:0]             return_stream [4];
   logic                   return_entry [4];
   logic [3:0][2:0]        return_macro [4];
-  logic [STREAMS-1:0]     entry_enable;
+  logic [STREAMS-1:0][ENTRIES-1:0] entry_enable;
   logic [STREAMS-1:0][ENTRIES-1:0] entry_valid;
 
   always_ff @(posedge branch_clock) begin
@@ -610,29 +648,26 @@ module hnr_search_rows (
     end
   end
 
+  // One gate per entry, opened in the cycle that returns its read group
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_entry_gate
-    logic gated_clk;
-
-    always_ff @(posedge branch_clock) begin
-      entry_enable[stream] <= (return_valid[2] && return_stream[2] == 2'(stream)) | core_reset;
-    end
-
-    hnr_clock_gate u_gate (
-      .clk       (branch_clock),
-      .enable    (entry_enable[stream]),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
-
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      logic             gated_clk;
       logic [3:0][59:0] words;
 
+      always_ff @(posedge branch_clock) begin
+        entry_enable[stream][entry] <= (return_valid[2] && return_stream[2] == 2'(stream)
+                                        && return_entry[2] == 1'(entry)) | core_reset;
+      end
+
+      hnr_clock_gate u_gate (
+        .clk       (branch_clock),
+        .enable    (entry_enable[stream][entry]),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
       always_ff @(posedge gated_clk) begin
-        if (return_valid[3] && return_entry[3] == 1'(entry)) begin
-          for (int age = 0; age < 4; age++) begin
-            words[age] <= return_words[age];
-          end
-        end
+        words <= return_words;
       end
 
       assign entry_words[stream][entry] = words;
@@ -838,11 +873,20 @@ module hnr_search_rows (
   // Live row write-back
   // ==========================================================================
 
-  logic [STREAMS-1:0] select_enable;
+  // Collect and word gates, opened from the push
+  logic [STREAMS-1:0]      select_enable;
+  logic [STREAMS-1:0][4:0] collect_enable;
+  logic                    push_collect;
+
+  assign push_collect = push_valid && !push_edge;
 
   always_ff @(posedge branch_clock) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      select_enable[stream] <= (push_valid && push_stream == 2'(stream)) | core_reset;
+      select_enable[stream] <= (push_collect && push_group_end && push_stream == 2'(stream)) | core_reset;
+      for (int position = 0; position < 5; position++) begin
+        collect_enable[stream][position] <= (push_collect && push_stream == 2'(stream)
+                                             && push_position == 3'(position)) | core_reset;
+      end
     end
   end
 
@@ -852,6 +896,21 @@ module hnr_search_rows (
     logic [4:0][11:0] word;
     location_t        location;
 
+    for (genvar position = 0; position < 5; position++) begin : g_position
+      logic sample_clock;
+
+      hnr_clock_gate u_gate (
+        .clk       (branch_clock),
+        .enable    (collect_enable[stream][position]),
+        .scan_en   (scan_en),
+        .gated_clk (sample_clock)
+      );
+
+      always_ff @(posedge sample_clock) begin
+        collect[position] <= live_sample;
+      end
+    end
+
     hnr_clock_gate u_gate (
       .clk       (branch_clock),
       .enable    (select_enable[stream]),
@@ -860,14 +919,9 @@ module hnr_search_rows (
     );
 
     always_ff @(posedge gated_clk) begin
-      if (select_valid && !select_edge) begin
-        collect[select_position] <= live_sample;
-      end
-      if (select_valid && !select_edge && select_group_end) begin
-        word                  <= collect;
-        word[select_position] <= live_sample;
-        location              <= select_location;
-      end
+      word                  <= collect;
+      word[select_position] <= live_sample;
+      location              <= select_location;
     end
 
     assign pending_data[stream]     = word;

@@ -69,6 +69,9 @@ module hnr_sram_256x64 (
   // Read data register
   // The macro output is unknown after a cycle without a request, so it is
   // captured only in the cycle after a read and held until the next one.
+  // The reset opens the gate as well and loads whatever the macro drives,
+  // which is harmless because the stores use the register only in the cycle
+  // after a read.
   logic read_done;
   logic read_clock;
 
@@ -84,9 +87,7 @@ module hnr_sram_256x64 (
   );
 
   always_ff @(posedge read_clock) begin
-    if (read_done) begin
-      read_data <= macro_data;
-    end
+    read_data <= macro_data;
   end
 
   // Checks

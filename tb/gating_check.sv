@@ -161,3 +161,79 @@ bind hnr_sram_256x64 hnr_read_gating_check u_gating_check (
   .macro_write  (ram.we_in),
   .enable       (u_read_gate.enable)
 );
+
+// ============================================================================
+// Search rows
+// ============================================================================
+
+// Entries: one gate per stream and entry, loaded by the read return
+bind hnr_search_rows hnr_gating_check #(
+  .UNIT  ("search"),
+  .GATES (8)
+) u_entry_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({g_entry_gate[3].g_entry[1].u_gate.enable, g_entry_gate[3].g_entry[0].u_gate.enable,
+            g_entry_gate[2].g_entry[1].u_gate.enable, g_entry_gate[2].g_entry[0].u_gate.enable,
+            g_entry_gate[1].g_entry[1].u_gate.enable, g_entry_gate[1].g_entry[0].u_gate.enable,
+            g_entry_gate[0].g_entry[1].u_gate.enable, g_entry_gate[0].g_entry[0].u_gate.enable}),
+  .valid  ({8{return_valid[3]}} & (8'd1 << {return_stream[3], return_entry[3]}))
+);
+
+// Collect samples: one gate per stream and position
+`define HNR_COLLECT_GATES(stream) \
+  g_collect[stream].g_position[4].u_gate.enable, g_collect[stream].g_position[3].u_gate.enable, \
+  g_collect[stream].g_position[2].u_gate.enable, g_collect[stream].g_position[1].u_gate.enable, \
+  g_collect[stream].g_position[0].u_gate.enable
+
+bind hnr_search_rows hnr_gating_check #(
+  .UNIT  ("search"),
+  .GATES (20)
+) u_collect_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({`HNR_COLLECT_GATES(3), `HNR_COLLECT_GATES(2), `HNR_COLLECT_GATES(1), `HNR_COLLECT_GATES(0)}),
+  .valid  ({20{select_valid && !select_edge && select_position < 3'd5}}
+           & (20'd1 << (5 * select_stream + select_position)))
+);
+
+// Completed words and their locations, on the last push of a group
+bind hnr_search_rows hnr_gating_check #(
+  .UNIT  ("search"),
+  .GATES (4)
+) u_word_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({g_collect[3].u_gate.enable, g_collect[2].u_gate.enable,
+            g_collect[1].u_gate.enable, g_collect[0].u_gate.enable}),
+  .valid  ({4{select_valid && !select_edge && select_group_end}} & (4'd1 << select_stream))
+);
+
+// Group position and allocation count of each stream
+bind hnr_search_rows hnr_gating_check #(
+  .UNIT  ("search"),
+  .GATES (4)
+) u_group_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({g_stream[3].u_group_gate.enable, g_stream[2].u_group_gate.enable,
+            g_stream[1].u_group_gate.enable, g_stream[0].u_group_gate.enable}),
+  .valid  (read_grant | {4{frame_clear}})
+);
+
+// Write locations: one gate per stream and entry, loaded at the tail
+bind hnr_search_rows hnr_gating_check #(
+  .UNIT  ("search"),
+  .GATES (8)
+) u_location_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({g_stream[3].g_location[1].u_gate.enable, g_stream[3].g_location[0].u_gate.enable,
+            g_stream[2].g_location[1].u_gate.enable, g_stream[2].g_location[0].u_gate.enable,
+            g_stream[1].g_location[1].u_gate.enable, g_stream[1].g_location[0].u_gate.enable,
+            g_stream[0].g_location[1].u_gate.enable, g_stream[0].g_location[0].u_gate.enable}),
+  .valid  ({read_grant[3] && alloc_tail[3], read_grant[3] && !alloc_tail[3],
+            read_grant[2] && alloc_tail[2], read_grant[2] && !alloc_tail[2],
+            read_grant[1] && alloc_tail[1], read_grant[1] && !alloc_tail[1],
+            read_grant[0] && alloc_tail[0], read_grant[0] && !alloc_tail[0]})
+);
