@@ -178,35 +178,67 @@ module hnr_detail_rows (
   assign fine_complete       = fine_take && (fine_count == 3'd4 || result_last);
   assign correction_complete = correction_take && (correction_count == 2'd3 || result_last);
 
-  logic writer_gated_clk;
+  // Collect and pending gates
+  // These enables are formed in the cycle of the load, because a result's
+  // valid comes from the last register of the blend and is not known here a
+  // cycle ahead. The path from that register to each gate is a few cells.
+  for (genvar slot = 0; slot < 5; slot++) begin : g_fine_collect
+    logic gated_clk;
 
-  hnr_clock_gate u_writer_gate (
-    .clk       (branch_clock),
-    .enable    (result_valid | core_reset),
-    .scan_en   (scan_en),
-    .gated_clk (writer_gated_clk)
-  );
+    hnr_clock_gate u_gate (
+      .clk       (branch_clock),
+      .enable    ((fine_take && fine_count == 3'(slot)) | core_reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
 
-  always_ff @(posedge writer_gated_clk) begin
-    if (fine_take) begin
-      fine_collect[fine_count] <= result_value;
-    end
-    if (correction_take) begin
-      correction_collect[correction_count] <= cored_correction;
+    always_ff @(posedge gated_clk) begin
+      fine_collect[slot] <= result_value;
     end
   end
 
-  always_ff @(posedge writer_gated_clk) begin
-    if (fine_complete) begin
-      fine_pending_data             <= fine_collect;
-      fine_pending_data[fine_count] <= result_value;
-      fine_pending_pair             <= result_pair;
+  for (genvar slot = 0; slot < 4; slot++) begin : g_correction_collect
+    logic gated_clk;
+
+    hnr_clock_gate u_gate (
+      .clk       (branch_clock),
+      .enable    ((correction_take && correction_count == 2'(slot)) | core_reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      correction_collect[slot] <= cored_correction;
     end
-    if (correction_complete) begin
-      correction_pending_data                   <= correction_collect;
-      correction_pending_data[correction_count] <= cored_correction;
-      correction_pending_pair                   <= result_pair;
-    end
+  end
+
+  logic fine_pending_clock;
+  logic correction_pending_clock;
+
+  hnr_clock_gate u_fine_pending_gate (
+    .clk       (branch_clock),
+    .enable    (fine_complete | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (fine_pending_clock)
+  );
+
+  hnr_clock_gate u_correction_pending_gate (
+    .clk       (branch_clock),
+    .enable    (correction_complete | core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (correction_pending_clock)
+  );
+
+  always_ff @(posedge fine_pending_clock) begin
+    fine_pending_data             <= fine_collect;
+    fine_pending_data[fine_count] <= result_value;
+    fine_pending_pair             <= result_pair;
+  end
+
+  always_ff @(posedge correction_pending_clock) begin
+    correction_pending_data                   <= correction_collect;
+    correction_pending_data[correction_count] <= cored_correction;
+    correction_pending_pair                   <= result_pair;
   end
 
   // ==========================================================================
@@ -218,6 +250,8 @@ module hnr_detail_rows (
   logic [FEEDERS-1:0] read_grant;
   logic       next_fine_pending;
   logic       next_correction_pending;
+  logic       next_fine_pair;
+  logic       next_correction_pair;
   logic [FEEDERS-1:0] next_read_grant;
 
   pointer_t    fine_write_pointer [2];
@@ -316,15 +350,22 @@ module hnr_detail_rows (
   // Each writer and reader loads only on its own grant and on frame_clear,
   // and the lower reader also on the steps that pass a row without reading.
   // Those steps start in the first running cycle, so the lower gate also
-  // opens in the cycle of frame_clear, the last one before running.
+  // opens in the cycle of frame_clear, the last one before running. The
+  // pointers and counts of each pair have gates of their own, opened by the
+  // grant of that pair, and the upper row start by the grant that ends an
+  // odd row.
   logic               lower_step;
+  logic               next_lower_step;
   logic               next_lower_odd;
   logic               next_lower_skip;
-  logic               fine_write_open;
-  logic               correction_write_open;
+  logic               next_lower_pair;
+  logic [1:0]         fine_write_open;
+  logic [1:0]         correction_write_open;
   logic [FEEDERS-1:0] reader_open;
-  logic               fine_write_clock;
-  logic               correction_write_clock;
+  logic [1:0]         fine_read_open;
+  logic [1:0]         upper_read_open;
+  logic [1:0]         upper_start_open;
+  logic [1:0]         lower_read_open;
   wire  [FEEDERS-1:0] reader_clock;
 
   assign lower_step = (running && lower_skip) || read_grant[LOWER];
@@ -332,43 +373,47 @@ module hnr_detail_rows (
   always_comb begin
     next_lower_odd  = lower_odd;
     next_lower_skip = lower_skip;
+    next_lower_pair = lower_pair;
     if (frame_clear) begin
       next_lower_odd  = 1'b1;
       next_lower_skip = 1'b1;
+      next_lower_pair = 1'b0;
     end else if (lower_step) begin
       if (lower_remaining <= 9'd4) begin
-        next_lower_odd = !lower_pair;
+        next_lower_odd  = !lower_pair;
+        next_lower_pair = !lower_pair;
         if (lower_pair) begin
           next_lower_skip = 1'b0;
         end
       end
     end else if (running && !lower_odd) begin
-      next_lower_odd = lower_pair;
+      next_lower_odd  = lower_pair;
+      next_lower_pair = !lower_pair;
     end
   end
 
+  // The run flag of the next cycle is taken as this one's, or set after a
+  // frame_clear outside a reset. It falls at the end of a frame, long after
+  // the lower reader has passed its first row and stopped skipping.
+  assign next_lower_step = next_read_grant[LOWER]
+                           || ((running || (frame_clear && !core_reset)) && next_lower_skip);
+
   always_ff @(posedge branch_clock) begin
-    fine_write_open       <= next_fine_pending;
-    correction_write_open <= next_correction_pending;
-    reader_open[FINE]     <= next_read_grant[FINE];
-    reader_open[UPPER]    <= next_read_grant[UPPER];
-    reader_open[LOWER]    <= next_read_grant[LOWER] || frame_clear
-                             || (running && (next_lower_skip || !next_lower_odd));
+    reader_open[FINE]  <= next_read_grant[FINE];
+    reader_open[UPPER] <= next_read_grant[UPPER];
+    reader_open[LOWER] <= next_read_grant[LOWER] || frame_clear
+                          || (running && (next_lower_skip || !next_lower_odd));
+    for (int pair = 0; pair < 2; pair++) begin
+      fine_write_open[pair]       <= next_fine_pending && next_fine_pair == 1'(pair);
+      correction_write_open[pair] <= next_correction_pending && !next_fine_pending
+                                     && next_correction_pair == 1'(pair);
+      fine_read_open[pair]        <= next_read_grant[FINE] && fine_pair == 1'(pair);
+      upper_read_open[pair]       <= next_read_grant[UPPER] && upper_pair == 1'(pair);
+      upper_start_open[pair]      <= next_read_grant[UPPER] && upper_pair == 1'(pair)
+                                     && upper_odd && upper_remaining <= 9'd4;
+      lower_read_open[pair]       <= next_lower_step && next_lower_pair == 1'(pair);
+    end
   end
-
-  hnr_clock_gate u_fine_write_gate (
-    .clk       (branch_clock),
-    .enable    (fine_write_open | frame_clear),
-    .scan_en   (scan_en),
-    .gated_clk (fine_write_clock)
-  );
-
-  hnr_clock_gate u_correction_write_gate (
-    .clk       (branch_clock),
-    .enable    (correction_write_open | frame_clear),
-    .scan_en   (scan_en),
-    .gated_clk (correction_write_clock)
-  );
 
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_reader_gate
     hnr_clock_gate u_gate (
@@ -380,49 +425,80 @@ module hnr_detail_rows (
   end
 
   // Writers
-  always_ff @(posedge fine_write_clock) begin
-    if (frame_clear) begin
-      for (int pair = 0; pair < 2; pair++) begin
+  for (genvar pair = 0; pair < 2; pair++) begin : g_fine_write
+    logic gated_clk;
+
+    hnr_clock_gate u_gate (
+      .clk       (branch_clock),
+      .enable    (fine_write_open[pair] | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (frame_clear) begin
         fine_write_pointer[pair] <= '0;
         fine_written[pair]       <= '0;
+      end else begin
+        fine_write_pointer[pair] <= advance(fine_write_pointer[pair], FINE_ADDRESSES);
+        fine_written[pair]       <= fine_written[pair] + 20'd1;
       end
-    end else if (fine_write_grant) begin
-      fine_write_pointer[fine_pending_pair] <= advance(fine_write_pointer[fine_pending_pair], FINE_ADDRESSES);
-      fine_written[fine_pending_pair]       <= fine_written[fine_pending_pair] + 20'd1;
     end
   end
 
-  always_ff @(posedge correction_write_clock) begin
-    if (frame_clear) begin
-      for (int pair = 0; pair < 2; pair++) begin
+  for (genvar pair = 0; pair < 2; pair++) begin : g_correction_write
+    logic gated_clk;
+
+    hnr_clock_gate u_gate (
+      .clk       (branch_clock),
+      .enable    (correction_write_open[pair] | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (frame_clear) begin
         correction_write_pointer[pair] <= '0;
         correction_written[pair]       <= '0;
+      end else begin
+        correction_write_pointer[pair] <= advance(correction_write_pointer[pair], CORRECTION_ADDRESSES);
+        correction_written[pair]       <= correction_written[pair] + 20'd1;
       end
-    end else if (correction_write_grant) begin
-      correction_write_pointer[correction_pending_pair] <=
-        advance(correction_write_pointer[correction_pending_pair], CORRECTION_ADDRESSES);
-      correction_written[correction_pending_pair] <= correction_written[correction_pending_pair] + 20'd1;
     end
   end
 
   // Readers
-
+  // The fine and upper reader gates open only on a grant or frame_clear, so
+  // their flags and counts load without a further condition.
   always_ff @(posedge reader_clock[FINE]) begin
     if (frame_clear) begin
       fine_pair      <= 1'b0;
       fine_remaining <= fine_samples;
-      for (int pair = 0; pair < 2; pair++) begin
+    end else if (fine_remaining <= 10'd5) begin
+      fine_remaining <= fine_samples;
+      fine_pair      <= !fine_pair;
+    end else begin
+      fine_remaining <= fine_remaining - 10'd5;
+    end
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_fine_read
+    logic gated_clk;
+
+    hnr_clock_gate u_gate (
+      .clk       (branch_clock),
+      .enable    (fine_read_open[pair] | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (frame_clear) begin
         fine_read_pointer[pair] <= '0;
         fine_read[pair]         <= '0;
-      end
-    end else if (read_grant[FINE]) begin
-      fine_read_pointer[fine_pair] <= advance(fine_read_pointer[fine_pair], FINE_ADDRESSES);
-      fine_read[fine_pair]         <= fine_read[fine_pair] + 20'd1;
-      if (fine_remaining <= 10'd5) begin
-        fine_remaining <= fine_samples;
-        fine_pair      <= !fine_pair;
       end else begin
-        fine_remaining <= fine_remaining - 10'd5;
+        fine_read_pointer[pair] <= advance(fine_read_pointer[pair], FINE_ADDRESSES);
+        fine_read[pair]         <= fine_read[pair] + 20'd1;
       end
     end
   end
@@ -432,30 +508,56 @@ module hnr_detail_rows (
       upper_pair      <= 1'b0;
       upper_odd       <= 1'b0;
       upper_remaining <= correction_samples;
-      for (int pair = 0; pair < 2; pair++) begin
-        upper_read_pointer[pair]  <= '0;
-        upper_read[pair]          <= '0;
+    end else if (upper_remaining <= 9'd4) begin
+      upper_remaining <= correction_samples;
+      upper_pair      <= !upper_pair;
+      upper_odd       <= upper_odd ^ upper_pair;
+    end else begin
+      upper_remaining <= upper_remaining - 9'd4;
+    end
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_upper_read
+    logic gated_clk;
+
+    hnr_clock_gate u_gate (
+      .clk       (branch_clock),
+      .enable    (upper_read_open[pair] | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (frame_clear) begin
+        upper_read_pointer[pair] <= '0;
+        upper_read[pair]         <= '0;
+      end else if (upper_remaining <= 9'd4 && !upper_odd) begin
+        upper_read_pointer[pair] <= upper_start_pointer[pair];
+        upper_read[pair]         <= upper_start[pair];
+      end else begin
+        upper_read_pointer[pair] <= advance(upper_read_pointer[pair], CORRECTION_ADDRESSES);
+        upper_read[pair]         <= upper_read[pair] + 20'd1;
+      end
+    end
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_upper_start
+    logic gated_clk;
+
+    hnr_clock_gate u_gate (
+      .clk       (branch_clock),
+      .enable    (upper_start_open[pair] | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (frame_clear) begin
         upper_start_pointer[pair] <= '0;
         upper_start[pair]         <= '0;
-      end
-    end else if (read_grant[UPPER]) begin
-      if (upper_remaining <= 9'd4) begin
-        if (!upper_odd) begin
-          upper_read_pointer[upper_pair] <= upper_start_pointer[upper_pair];
-          upper_read[upper_pair]         <= upper_start[upper_pair];
-        end else begin
-          upper_read_pointer[upper_pair]  <= advance(upper_read_pointer[upper_pair], CORRECTION_ADDRESSES);
-          upper_read[upper_pair]          <= upper_read[upper_pair] + 20'd1;
-          upper_start_pointer[upper_pair] <= advance(upper_read_pointer[upper_pair], CORRECTION_ADDRESSES);
-          upper_start[upper_pair]         <= upper_read[upper_pair] + 20'd1;
-        end
-        upper_remaining <= correction_samples;
-        upper_pair      <= !upper_pair;
-        upper_odd       <= upper_odd ^ upper_pair;
       end else begin
-        upper_read_pointer[upper_pair] <= advance(upper_read_pointer[upper_pair], CORRECTION_ADDRESSES);
-        upper_read[upper_pair]         <= upper_read[upper_pair] + 20'd1;
-        upper_remaining                <= upper_remaining - 9'd4;
+        upper_start_pointer[pair] <= advance(upper_read_pointer[pair], CORRECTION_ADDRESSES);
+        upper_start[pair]         <= upper_read[pair] + 20'd1;
       end
     end
   end
@@ -463,24 +565,36 @@ module hnr_detail_rows (
   always_ff @(posedge reader_clock[LOWER]) begin
     lower_odd  <= next_lower_odd;
     lower_skip <= next_lower_skip;
+    lower_pair <= next_lower_pair;
     if (frame_clear) begin
-      lower_pair      <= 1'b0;
       lower_remaining <= correction_samples;
-      for (int pair = 0; pair < 2; pair++) begin
-        lower_read_pointer[pair] <= '0;
-        lower_read[pair]         <= '0;
-      end
     end else if (lower_step) begin
-      lower_read_pointer[lower_pair] <= advance(lower_read_pointer[lower_pair], CORRECTION_ADDRESSES);
-      lower_read[lower_pair]         <= lower_read[lower_pair] + 20'd1;
       if (lower_remaining <= 9'd4) begin
         lower_remaining <= correction_samples;
-        lower_pair      <= !lower_pair;
       end else begin
         lower_remaining <= lower_remaining - 9'd4;
       end
-    end else if (running && !lower_odd) begin
-      lower_pair <= !lower_pair;
+    end
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_lower_read
+    logic gated_clk;
+
+    hnr_clock_gate u_gate (
+      .clk       (branch_clock),
+      .enable    (lower_read_open[pair] | frame_clear),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (frame_clear) begin
+        lower_read_pointer[pair] <= '0;
+        lower_read[pair]         <= '0;
+      end else begin
+        lower_read_pointer[pair] <= advance(lower_read_pointer[pair], CORRECTION_ADDRESSES);
+        lower_read[pair]         <= lower_read[pair] + 20'd1;
+      end
     end
   end
 
@@ -548,8 +662,6 @@ module hnr_detail_rows (
   // Macro requests of the next cycle
   // A writer's next macro is its pointer after this cycle's write. A reader
   // granted next was not granted now, so its pointer stays.
-  logic       next_fine_pair;
-  logic       next_correction_pair;
   logic [2:0] next_fine_macro;
   logic [2:0] next_correction_macro;
   logic [2:0] next_read_macro;
@@ -790,32 +902,31 @@ module hnr_detail_rows (
   logic [51:0] lower_entry [DEPTH];
 
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_feeder
-    logic       enable;
-    logic       gated_clk;
-    logic [1:0] count;
-    logic [1:0] allocs;
-    logic [1:0] pops;
-    logic [1:0] tail;
-    logic [1:0] head;
-
-    always_ff @(posedge branch_clock) begin
-      enable <= (return_valid[2] && return_feeder[2] == 2'(feeder)) | core_reset;
-    end
-
-    hnr_clock_gate u_gate (
-      .clk       (branch_clock),
-      .enable    (enable),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
+    logic [DEPTH-1:0] enable;
+    logic [1:0]       count;
+    logic [1:0]       allocs;
+    logic [1:0]       pops;
+    logic [1:0]       tail;
+    logic [1:0]       head;
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic        gated_clk;
       logic [59:0] word;
 
+      always_ff @(posedge branch_clock) begin
+        enable[entry] <= (return_valid[2] && return_feeder[2] == 2'(feeder)
+                          && return_entry[2] == 2'(entry)) | core_reset;
+      end
+
+      hnr_clock_gate u_gate (
+        .clk       (branch_clock),
+        .enable    (enable[entry]),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
       always_ff @(posedge gated_clk) begin
-        if (return_valid[3] && return_entry[3] == 2'(entry)) begin
-          word <= return_word[59:0];
-        end
+        word <= return_word[59:0];
       end
 
       if (feeder == FINE) begin : g_fine
@@ -831,11 +942,12 @@ module hnr_detail_rows (
     // enables registers
     assign count = allocs - pops;
 
+    // The lower gate also opens on steps that read nothing
     always_ff @(posedge reader_clock[feeder]) begin
       if (frame_clear) begin
         allocs <= '0;
         tail   <= '0;
-      end else if (read_grant[feeder]) begin
+      end else if (read_grant[feeder] || feeder != LOWER) begin
         allocs <= allocs + 2'd1;
         tail   <= tail == 2'(DEPTH - 1) ? 2'd0 : tail + 2'd1;
       end
@@ -1123,13 +1235,25 @@ module hnr_detail_rows (
 
   // Every load of a writer or reader has its gate open
   fine_writer_held : assert property (@(posedge clk) disable iff (core_reset)
-    fine_write_grant |-> fine_write_open);
+    fine_write_grant |-> fine_write_open[fine_pending_pair]);
 
   correction_writer_held : assert property (@(posedge clk) disable iff (core_reset)
-    correction_write_grant |-> correction_write_open);
+    correction_write_grant |-> correction_write_open[correction_pending_pair]);
 
   lower_reader_held : assert property (@(posedge clk) disable iff (core_reset)
     (lower_step || (running && !lower_odd)) |-> reader_open[LOWER]);
+
+  fine_pair_held : assert property (@(posedge clk) disable iff (core_reset)
+    read_grant[FINE] |-> fine_read_open[fine_pair]);
+
+  upper_pair_held : assert property (@(posedge clk) disable iff (core_reset)
+    read_grant[UPPER] |-> upper_read_open[upper_pair]);
+
+  upper_start_held : assert property (@(posedge clk) disable iff (core_reset)
+    (read_grant[UPPER] && upper_odd && upper_remaining <= 9'd4) |-> upper_start_open[upper_pair]);
+
+  lower_pair_held : assert property (@(posedge clk) disable iff (core_reset)
+    lower_step |-> lower_read_open[lower_pair]);
 
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_check
     feeder_underflow : assert property (@(posedge clk) disable iff (core_reset)
@@ -1137,6 +1261,9 @@ module hnr_detail_rows (
 
     reader_held : assert property (@(posedge clk) disable iff (core_reset)
       read_grant[feeder] |-> reader_open[feeder]);
+
+    entry_held : assert property (@(posedge clk) disable iff (core_reset)
+      (return_valid[3] && return_feeder[3] == 2'(feeder)) |-> g_feeder[feeder].enable[return_entry[3]]);
   end
 
 endmodule

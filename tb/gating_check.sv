@@ -161,3 +161,66 @@ bind hnr_sram_256x64 hnr_read_gating_check u_gating_check (
   .macro_write  (ram.we_in),
   .enable       (u_read_gate.enable)
 );
+
+// ============================================================================
+// Detail rows
+// ============================================================================
+
+// Feeder entries, collect slots and pending words, then the writers and
+// readers of each pair and the fine and upper reader gates. Each valid is
+// the load condition of the registers behind the gate.
+bind hnr_detail_rows hnr_gating_check #(
+  .UNIT  ("detail"),
+  .GATES (34)
+) u_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({g_feeder[2].g_entry[2].u_gate.enable, g_feeder[2].g_entry[1].u_gate.enable,
+            g_feeder[2].g_entry[0].u_gate.enable, g_feeder[1].g_entry[2].u_gate.enable,
+            g_feeder[1].g_entry[1].u_gate.enable, g_feeder[1].g_entry[0].u_gate.enable,
+            g_feeder[0].g_entry[2].u_gate.enable, g_feeder[0].g_entry[1].u_gate.enable,
+            g_feeder[0].g_entry[0].u_gate.enable,
+            g_fine_collect[4].u_gate.enable, g_fine_collect[3].u_gate.enable,
+            g_fine_collect[2].u_gate.enable, g_fine_collect[1].u_gate.enable,
+            g_fine_collect[0].u_gate.enable,
+            g_correction_collect[3].u_gate.enable, g_correction_collect[2].u_gate.enable,
+            g_correction_collect[1].u_gate.enable, g_correction_collect[0].u_gate.enable,
+            u_correction_pending_gate.enable, u_fine_pending_gate.enable,
+            g_correction_write[1].u_gate.enable, g_correction_write[0].u_gate.enable,
+            g_fine_write[1].u_gate.enable, g_fine_write[0].u_gate.enable,
+            g_lower_read[1].u_gate.enable, g_lower_read[0].u_gate.enable,
+            g_upper_start[1].u_gate.enable, g_upper_start[0].u_gate.enable,
+            g_upper_read[1].u_gate.enable, g_upper_read[0].u_gate.enable,
+            g_reader_gate[1].u_gate.enable,
+            g_fine_read[1].u_gate.enable, g_fine_read[0].u_gate.enable,
+            g_reader_gate[0].u_gate.enable}),
+  .valid  ({return_valid[3] && return_feeder[3] == 2'd2 && return_entry[3] == 2'd2,
+            return_valid[3] && return_feeder[3] == 2'd2 && return_entry[3] == 2'd1,
+            return_valid[3] && return_feeder[3] == 2'd2 && return_entry[3] == 2'd0,
+            return_valid[3] && return_feeder[3] == 2'd1 && return_entry[3] == 2'd2,
+            return_valid[3] && return_feeder[3] == 2'd1 && return_entry[3] == 2'd1,
+            return_valid[3] && return_feeder[3] == 2'd1 && return_entry[3] == 2'd0,
+            return_valid[3] && return_feeder[3] == 2'd0 && return_entry[3] == 2'd2,
+            return_valid[3] && return_feeder[3] == 2'd0 && return_entry[3] == 2'd1,
+            return_valid[3] && return_feeder[3] == 2'd0 && return_entry[3] == 2'd0,
+            fine_take && fine_count == 3'd4, fine_take && fine_count == 3'd3,
+            fine_take && fine_count == 3'd2, fine_take && fine_count == 3'd1,
+            fine_take && fine_count == 3'd0,
+            correction_take && correction_count == 2'd3, correction_take && correction_count == 2'd2,
+            correction_take && correction_count == 2'd1, correction_take && correction_count == 2'd0,
+            correction_complete, fine_complete,
+            frame_clear || (correction_write_grant && correction_pending_pair),
+            frame_clear || (correction_write_grant && !correction_pending_pair),
+            frame_clear || (fine_write_grant && fine_pending_pair),
+            frame_clear || (fine_write_grant && !fine_pending_pair),
+            frame_clear || (lower_step && lower_pair),
+            frame_clear || (lower_step && !lower_pair),
+            frame_clear || (read_grant[UPPER] && upper_pair && upper_odd && upper_remaining <= 9'd4),
+            frame_clear || (read_grant[UPPER] && !upper_pair && upper_odd && upper_remaining <= 9'd4),
+            frame_clear || (read_grant[UPPER] && upper_pair),
+            frame_clear || (read_grant[UPPER] && !upper_pair),
+            frame_clear || read_grant[UPPER],
+            frame_clear || (read_grant[FINE] && fine_pair),
+            frame_clear || (read_grant[FINE] && !fine_pair),
+            frame_clear || read_grant[FINE]})
+);
