@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 DESIGN    := hazelton_nr
-CONFIG    := hazelton_nr_c
+CONFIG    := hazelton_nr_d
 BUILD     := build/$(CONFIG)
 THREADS   := 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -178,12 +178,23 @@ $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Revision C's abstract and timing models are committed in views/c/, and
+# Revision D's abstract and timing models are committed in views/d/, and
 # sign-off holds them to the ones rebuilt from the routed block. Those of
-# releases 1.0 to 2.0 stay in views/ and views/b/ as they were released.
+# releases 1.0 to 3.0 stay in views/, views/b/ and views/c/ as they were
+# released.
 release-views: $(VIEW_LEF) $(VIEW_LIBS)
-	@mkdir -p views/c
-	cp $^ views/c/
+	@mkdir -p views/d
+	cp $^ views/d/
+
+# Routing demand of the global route, as a map and a table for the core and
+# for the window and lanes
+.PHONY: congestion
+congestion: $(GROUTE)
+	@mkdir -p $(BUILD)/reports
+	GUIDES_DB=$(GROUTE) GUIDES_FILE=$(BUILD)/grt.guide GUIDES_DEF=$(BUILD)/grt_guides.def \
+	    $(PNR_RUN) scripts/route_guides.tcl 2>&1 | tee $(BUILD)/logs/guides.log
+	python3 scripts/congestion_map.py --guides $(BUILD)/grt.guide --def $(GROUTE:.odb=.def) \
+	    --png $(BUILD)/reports/congestion.png --label $(CONFIG) | tee $(BUILD)/reports/congestion.txt
 
 # Pictures of the placed and the routed block, drawn from the DEF
 $(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
@@ -193,7 +204,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
 # The README's picture, scaled down from the routed one (ImageMagick)
 .PHONY: readme-picture
 readme-picture: $(BUILD)/final.png
-	convert $< -resize 600x doc/images/hazelton_nr_c_routed.png
+	convert $< -resize 600x doc/images/hazelton_nr_d_routed.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -280,7 +291,7 @@ ci:
 # after the layout runs even where one before it fails, and the target fails
 # if any did. A sign-off takes up to 8 GB, so none runs beside another.
 # Earlier releases are rebuilt by make releases (mk/releases.mk).
-SIGNOFF_CONFIGS := hazelton_nr_c hazelton_nr_c_1125
+SIGNOFF_CONFIGS := hazelton_nr_d hazelton_nr_d_1125
 
 .PHONY: signoff
 signoff:
@@ -298,8 +309,8 @@ signoff:
 	$(MAKE) reset-xcheck NETLIST=$(FINAL:.def=.v) || status=1; \
 	$(MAKE) power || status=1; \
 	$(MAKE) metrics || status=1; \
-	$(MAKE) grade-timing GRADE_RUN=build/signoff/hazelton_nr_c || status=1; \
-	$(MAKE) scan-in-hold GRADE_RUN=build/signoff/hazelton_nr_c || status=1; \
+	$(MAKE) grade-timing GRADE_RUN=build/signoff/hazelton_nr_d || status=1; \
+	$(MAKE) scan-in-hold GRADE_RUN=build/signoff/hazelton_nr_d || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) lef-check || status=1; \
 	$(MAKE) spares-check || status=1; \

@@ -5,7 +5,6 @@
 # Run by make utilization, which sets METRICS_START_DEF (the floorplan),
 # METRICS_DEF (the final layout) and the FLOW_* variables.
 
-set utilization_target    53.0
 set utilization_tolerance 0.5
 
 set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
@@ -59,6 +58,7 @@ if {[catch {
     # ------------------------------------------------------------------------
 
     source $::env(FLOW_BLOCK)/setup.tcl
+    set utilization_target [expr {100.0 * $core_utilization}]
     set start_def $::env(METRICS_START_DEF)
     set final_def $::env(METRICS_DEF)
     foreach file [concat [list $start_def $final_def $tech_lef] $cell_lefs $macro_lefs] {

@@ -14,9 +14,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The outline is fixed. The starting utilization that results counts the
-# netlist's cells and the macros over the core, each flop at the area of the
-# scan flop that replaces it below.
+# The outline comes from the settings. The starting utilization that results
+# counts the netlist's cells and the macros over the core, each flop at the
+# area of the scan flop that replaces it below.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,7 +38,7 @@ set starting    [expr {($cell_area + $macro_area) / $core_width / $core_height}]
 puts [format "floorplan: core %.2f x %.2f um, starting utilization %.3f" $core_width $core_height $starting]
 lassign $utilization_range lowest highest
 if {$starting < $lowest || $starting > $highest} {
-    error [format "floorplan: starting utilization %.3f outside %.2f to %.2f of the fixed outline" \
+    error [format "floorplan: starting utilization %.3f outside %.2f to %.2f of the outline" \
                $starting $lowest $highest]
 }
 
@@ -78,9 +78,13 @@ set channel [expr {($core_width - 6 * $macro_w) / 5}]
 if {$channel < $macro_channel} {
     error "floorplan: macro channels of [format %.2f $channel] um, under $macro_channel um"
 }
-set pitch   [expr {$macro_w + $channel}]
-set north_y [expr {$core_uy - $macro_h}]
-set south_y $core_ly
+# The macro pins lie on M4 tracks only when a macro's y is a whole number
+# of M4 pitches, so the north row drops to the track below the core edge
+set m4_layer [[[ord::get_db] getTech] findLayer M4]
+set m4_pitch [expr {double([$m4_layer getPitch]) / $dbu}]
+set pitch    [expr {$macro_w + $channel}]
+set north_y  [expr {floor(($core_uy - $macro_h) / $m4_pitch + 1e-6) * $m4_pitch}]
+set south_y  [expr {ceil($core_ly / $m4_pitch - 1e-6) * $m4_pitch}]
 
 foreach {pattern pins_to} [list $search_macros $search_pins_to $detail_macros $detail_pins_to] {
     set names [lsort -dictionary [lmap inst [$block getInsts] {
@@ -180,6 +184,24 @@ scan_swap
 # them. Their tie nets are routed with the other signal nets.
 source flow/lib/spare_groups.tcl
 source $::env(FLOW_BLOCK)/spares.tcl
+
+# The plan as placed, which the spare check reads
+set plan [open $build_dir/reports/spare_plan.tcl w]
+puts $plan "# Spare groups of this floorplan, written by floorplan.tcl from spares.tcl"
+puts $plan "set spare_groups {"
+foreach group $spare_groups {
+    puts $plan "    {$group}"
+}
+puts $plan "}"
+puts $plan "set spare_kinds {"
+foreach kind $spare_kinds {
+    puts $plan "    {$kind}"
+}
+puts $plan "}"
+puts $plan "set spare_gate {$spare_gate}"
+puts $plan "set spare_gate_every $spare_gate_every"
+close $plan
+
 lassign [spare_create] spares tie_nets
 spare_legalize $spares
 foreach inst $spares {

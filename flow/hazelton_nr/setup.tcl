@@ -61,15 +61,23 @@ set synth_dont_use [concat $dont_use SDF*]
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is fixed at RTL freeze (specification, section 9.1). A netlist
-# whose starting utilization leaves this range has grown or shrunk by about
-# 6% since the freeze, which needs a new outline rather than a silent fit.
-set die_width         223.884
-set die_height        149.04
+# Revision D's outline (specification, section 17): the die area and the
+# ratio of width to height give whole rows of the core and whole sites of
+# its width, with the die kept under the area. A netlist whose starting
+# utilization leaves the range has grown or shrunk by about 5% since the
+# outline was chosen, which needs a new outline rather than a silent fit.
+set die_area          29000.0
+set die_aspect        1.4
 set core_margin       2.16
-set core_utilization  0.53
-set utilization_range {0.50 0.56}
-set core_aspect       1.5
+set row_height        0.54
+set site_width        0.054
+set core_rows         [expr {int((sqrt($die_area / $die_aspect) - 2 * $core_margin) / $row_height)}]
+set die_height        [expr {$core_rows * $row_height + 2 * $core_margin}]
+set core_sites        [expr {int(($die_area / $die_height - 2 * $core_margin) / $site_width)}]
+set die_width         [expr {$core_sites * $site_width + 2 * $core_margin}]
+set core_aspect       [expr {($die_width - 2 * $core_margin) / ($die_height - 2 * $core_margin)}]
+set core_utilization  0.60
+set utilization_range {0.57 0.63}
 set site_name         asap7sc7p5t
 
 set search_macros  {u_search.*}
@@ -140,7 +148,7 @@ set reset_port    rst_n
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density 0.62
+set place_density 0.72
 set max_fanout    24
 
 # ----------------------------------------------------------------------------

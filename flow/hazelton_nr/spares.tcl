@@ -2,69 +2,105 @@
 # spares.tcl    Spare-cell groups and kinds
 # ----------------------------------------------------------------------------
 
-# Group centres in um (specification, section 15). The band and the
-# channels between the macro rows get a regular grid. The configuration,
-# control, output and detail-row logic get more: at the coring registers,
-# the settings gate and the configuration tables, at the control and
-# output registers, and at the coarse-correction compare.
-set spare_groups {
-    {01    16.0   56.0 band}
-    {02    43.6   56.0 band}
-    {03    71.2   56.0 band}
-    {04    98.8   56.0 band}
-    {05   126.4   56.0 band}
-    {06   154.0   56.0 band}
-    {07   181.6   56.0 band}
-    {08   209.2   56.0 band}
-    {09    16.0   74.0 band}
-    {10    43.6   74.0 band}
-    {11    71.2   74.0 band}
-    {12    98.8   74.0 band}
-    {13   126.4   74.0 band}
-    {14   154.0   74.0 band}
-    {15   181.6   74.0 band}
-    {16   209.2   74.0 band}
-    {17    16.0   92.0 band}
-    {18    43.6   92.0 band}
-    {19    71.2   92.0 band}
-    {20    98.8   92.0 band}
-    {21   126.4   92.0 band}
-    {22   154.0   92.0 band}
-    {23   181.6   92.0 band}
-    {24   209.2   92.0 band}
-    {25    12.3   14.0 south}
-    {26    32.6   14.0 south}
-    {27    71.3   14.0 south}
-    {28   111.9   14.0 south}
-    {29   152.5   14.0 south}
-    {30   191.3   14.0 south}
-    {31   211.6   14.0 south}
-    {32    12.3   34.0 south}
-    {33    32.6   34.0 south}
-    {34    71.3   34.0 south}
-    {35   111.9   34.0 south}
-    {36   152.5   34.0 south}
-    {37   191.3   34.0 south}
-    {38   211.6   34.0 south}
-    {39    30.8  115.0 north}
-    {40    71.3  115.0 north}
-    {41   111.9  115.0 north}
-    {42   152.5  115.0 north}
-    {43   193.1  115.0 north}
-    {44    30.8  137.0 north}
-    {45    71.3  137.0 north}
-    {46   111.9  137.0 north}
-    {47   152.5  137.0 north}
-    {48   193.1  137.0 north}
-    {49   193.0   84.0 config}
-    {50   114.0   82.0 config}
-    {51    32.0   80.0 control}
-    {52    50.0   80.0 control}
-    {53    66.0   93.0 output}
-    {54    78.0   93.0 output}
-    {55   182.0   99.0 detail}
-    {56   194.0   99.0 detail}
-    {57   205.0   36.0 config}
+# Group centres in um, from the outline and the placed macros
+# (specification, section 17). The band between the macro rows gets a grid
+# of eight columns and three rows. Each free span of a macro row, between
+# the halos of its macros or a macro and the core edge, gets one group for
+# every 20 um of its width, at a quarter and three quarters of the row
+# height. The configuration, control, output and detail-row logic get more,
+# at the places that release 3.0's placement gave their registers, as
+# fractions of the core.
+set spare_block [ord::get_db_block]
+set spare_dbu   [$spare_block getDbUnitsPerMicron]
+set spare_core  [$spare_block getCoreArea]
+set core_lx [expr {double([$spare_core xMin]) / $spare_dbu}]
+set core_ly [expr {double([$spare_core yMin]) / $spare_dbu}]
+set core_ux [expr {double([$spare_core xMax]) / $spare_dbu}]
+set core_uy [expr {double([$spare_core yMax]) / $spare_dbu}]
+
+# Macro boxes with their halos, in um, by row
+set south_boxes {}
+set north_boxes {}
+foreach inst [$spare_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set lx [expr {double([$box xMin]) / $spare_dbu - $macro_halo}]
+    set ux [expr {double([$box xMax]) / $spare_dbu + $macro_halo}]
+    set ly [expr {double([$box yMin]) / $spare_dbu}]
+    set uy [expr {double([$box yMax]) / $spare_dbu}]
+    if {$ly - $core_ly < $core_uy - $uy} {
+        lappend south_boxes [list $lx $ux $ly $uy]
+    } else {
+        lappend north_boxes [list $lx $ux $ly $uy]
+    }
+}
+if {[llength $south_boxes] == 0 || [llength $north_boxes] == 0} {
+    error "spares: the plan needs a macro row on each of the south and north edges"
+}
+set band_low  [tcl::mathfunc::max {*}[lmap box $south_boxes { expr {[lindex $box 3] + $macro_halo} }]]
+set band_high [tcl::mathfunc::min {*}[lmap box $north_boxes { expr {[lindex $box 2] - $macro_halo} }]]
+
+# Centres of the groups in the free spans of one macro row
+proc spare_row_centres {boxes row_low row_high} {
+    set centres {}
+    set left $::core_lx
+    foreach box [concat [lsort -real -index 0 $boxes] [list [list $::core_ux $::core_ux]]] {
+        set width [expr {[lindex $box 0] - $left}]
+        set count [expr {int(round($width / 20.0))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set x [expr {$left + ($index + 0.5) * $width / $count}]
+            foreach share {0.25 0.75} {
+                lappend centres [list $x [expr {$row_low + $share * ($row_high - $row_low)}]]
+            }
+        }
+        set left [lindex $box 1]
+    }
+    return $centres
+}
+
+set spare_centres {}
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+
+# Band grid
+foreach row {0 1 2} {
+    for {set column 0} {$column < 8} {incr column} {
+        lappend spare_centres [list [expr {$core_lx + ($column + 0.5) * $core_width / 8}] \
+                                   [expr {$band_low + ($row + 0.5) * ($band_high - $band_low) / 3}] band]
+    }
+}
+
+# Macro rows, by x within each row
+foreach {label boxes low high} [list south $south_boxes $core_ly $band_low \
+                                     north $north_boxes $band_high $core_uy] {
+    set centres [spare_row_centres $boxes $low $high]
+    foreach centre [lsort -real -index 1 [lsort -real -index 0 $centres]] {
+        lappend spare_centres [list {*}$centre $label]
+    }
+}
+
+# Logic that takes more fixes, as fractions of the core
+foreach {share_x share_y label} {
+    0.869 0.565 config
+    0.509 0.552 config
+    0.136 0.538 control
+    0.218 0.538 control
+    0.291 0.628 output
+    0.345 0.628 output
+    0.819 0.669 detail
+    0.874 0.669 detail
+    0.924 0.234 config
+} {
+    lappend spare_centres [list [expr {$core_lx + $share_x * $core_width}] \
+                               [expr {$core_ly + $share_y * $core_height}] $label]
+}
+
+set spare_groups {}
+set number 0
+foreach centre $spare_centres {
+    incr number
+    lassign $centre x y label
+    lappend spare_groups [list [format %02d $number] [format %.1f $x] [format %.1f $y] $label]
 }
 
 # Cells of every group, all inputs tied low through the group's tie cells
