@@ -267,7 +267,6 @@ module hnr_control
   logic [3:0]                   queue_count;
   logic [3:0]                   queue_write;
   logic                         queue_pop;
-  logic                         queue_gated_clk;
 
   assign queue_write = queue_count - 4'(queue_pop);
 
@@ -283,15 +282,20 @@ module hnr_control
     end
   end
 
-  hnr_clock_gate u_queue_gate (
-    .clk       (frame_clock),
-    .enable    (reduce_valid | core_reset),
-    .scan_en   (scan_en),
-    .gated_clk (queue_gated_clk)
-  );
+  // One gate per sample, opened by a write at the tail
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_entry
+    logic gated_clk;
 
-  always_ff @(posedge queue_gated_clk) begin
-    queue_sample[queue_tail] <= reduce_sample;
+    hnr_clock_gate u_queue_gate (
+      .clk       (frame_clock),
+      .enable    ((reduce_valid && queue_tail == 3'(entry)) | core_reset),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      queue_sample[entry] <= reduce_sample;
+    end
   end
 
   always_ff @(posedge frame_clock) begin
@@ -534,55 +538,103 @@ module hnr_control
   // Row job and frame end
   // ==========================================================================
 
+  // The row, column, frame size, coarse row, coarse column, cursor and delay
+  // groups each have a gate beside the frame gate. Their enables take the
+  // slot choice of their own cycle and are not registered, and each is set
+  // only while the frame enable is.
+  logic row_step;
+  logic column_step;
+  logic row_clock;
+  logic column_clock;
+  logic end_clock;
+
+  assign row_step    = fine_go && in_edges && edge_count == 3'(EDGES - 1);
+  assign column_step = fine_go && !in_edges && column != width_last;
+
   always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
-      row           <= '0;
-      column        <= '0;
       in_edges      <= 1'b0;
       edge_count    <= '0;
       fine_position <= '0;
-      column_zero   <= 1'b1;
-      ended         <= 1'b0;
-      row_engine    <= 1'b0;
-      row_reduce    <= 1'b0;
-      row_top       <= '0;
-      frame_rows    <= '0;
-      plane_rows    <= '0;
-      coarse_rows   <= '0;
-    end else begin
-      if (end_take) begin
-        ended      <= 1'b1;
-        frame_rows <= row;
-        plane_rows <= 14'((row + 15'd1) >> 1);
-        coarse_rows <= 13'((row + 15'd3) >> 2);
-      end
-      if (fine_go) begin
-        if (in_edges) begin
-          if (edge_count == 3'(EDGES - 1)) begin
-            in_edges      <= 1'b0;
-            edge_count    <= '0;
-            row           <= row + 15'd1;
-            column        <= '0;
-            column_zero   <= 1'b1;
-            fine_position <= '0;
-            row_engine    <= next_engine;
-            row_reduce    <= next_reduce;
-            row_top       <= next_top;
-          end else begin
-            edge_count <= edge_count + 3'd1;
-          end
+    end else if (fine_go) begin
+      if (in_edges) begin
+        if (edge_count == 3'(EDGES - 1)) begin
+          in_edges      <= 1'b0;
+          edge_count    <= '0;
+          fine_position <= '0;
         end else begin
-          if (column == width_last) begin
-            in_edges <= 1'b1;
-          end else begin
-            column      <= column + 10'd1;
-            column_zero <= 1'b0;
-          end
-          if (column[0]) begin
-            fine_position <= fine_position == 3'd4 ? 3'd0 : fine_position + 3'd1;
-          end
+          edge_count <= edge_count + 3'd1;
+        end
+      end else begin
+        if (column == width_last) begin
+          in_edges <= 1'b1;
+        end
+        if (column[0]) begin
+          fine_position <= fine_position == 3'd4 ? 3'd0 : fine_position + 3'd1;
         end
       end
+    end
+  end
+
+  // Row count and flags
+  hnr_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (frame_clear | row_step),
+    .scan_en   (scan_en),
+    .gated_clk (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    if (frame_clear) begin
+      row        <= '0;
+      row_engine <= 1'b0;
+      row_reduce <= 1'b0;
+      row_top    <= '0;
+    end else begin
+      row        <= row + 15'd1;
+      row_engine <= next_engine;
+      row_reduce <= next_reduce;
+      row_top    <= next_top;
+    end
+  end
+
+  // Column count
+  hnr_clock_gate u_column_gate (
+    .clk       (clk),
+    .enable    (frame_clear | row_step | column_step),
+    .scan_en   (scan_en),
+    .gated_clk (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    if (frame_clear || in_edges) begin
+      column      <= '0;
+      column_zero <= 1'b1;
+    end else begin
+      column      <= column + 10'd1;
+      column_zero <= 1'b0;
+    end
+  end
+
+  // Frame size, taken at the end marker
+  hnr_clock_gate u_end_gate (
+    .clk       (clk),
+    .enable    (frame_clear | end_take),
+    .scan_en   (scan_en),
+    .gated_clk (end_clock)
+  );
+
+  always_ff @(posedge end_clock) begin
+    if (frame_clear) begin
+      ended       <= 1'b0;
+      frame_rows  <= '0;
+      plane_rows  <= '0;
+      coarse_rows <= '0;
+    end else begin
+      ended       <= 1'b1;
+      frame_rows  <= row;
+      plane_rows  <= 14'((row + 15'd1) >> 1);
+      coarse_rows <= 13'((row + 15'd3) >> 2);
     end
   end
 
@@ -590,40 +642,72 @@ module hnr_control
   // Coarse rows
   // ==========================================================================
 
+  logic coarse_row_step;
+  logic coarse_row_clock;
+
+  assign coarse_row_step = coarse_go && coarse_in_edges && coarse_edge_count == 3'(EDGES - 1);
+
   always_ff @(posedge frame_clock) begin
     if (frame_clear) begin
-      coarse_pair       <= 1'b0;
-      coarse_row        <= '0;
-      coarse_column     <= '0;
-      coarse_position   <= '0;
       coarse_in_edges   <= 1'b0;
       coarse_edge_count <= '0;
-      coarse_engine     <= 1'b0;
-      coarse_replay     <= 1'b0;
-      coarse_top        <= '0;
     end else if (coarse_go) begin
       if (coarse_in_edges) begin
         if (coarse_edge_count == 3'(EDGES - 1)) begin
           coarse_in_edges   <= 1'b0;
           coarse_edge_count <= '0;
-          coarse_pair       <= !coarse_pair;
-          coarse_row        <= next_coarse_row;
-          coarse_column     <= '0;
-          coarse_position   <= '0;
-          coarse_engine     <= next_coarse_engine;
-          coarse_replay     <= next_coarse_replay;
-          coarse_top        <= next_coarse_top;
         end else begin
           coarse_edge_count <= coarse_edge_count + 3'd1;
         end
+      end else if (queue_last[0] && coarse_candidate_plane) begin
+        coarse_in_edges <= 1'b1;
+      end
+    end
+  end
+
+  // Coarse row count and flags
+  hnr_clock_gate u_coarse_row_gate (
+    .clk       (clk),
+    .enable    (frame_clear | coarse_row_step),
+    .scan_en   (scan_en),
+    .gated_clk (coarse_row_clock)
+  );
+
+  always_ff @(posedge coarse_row_clock) begin
+    if (frame_clear) begin
+      coarse_pair   <= 1'b0;
+      coarse_row    <= '0;
+      coarse_engine <= 1'b0;
+      coarse_replay <= 1'b0;
+      coarse_top    <= '0;
+    end else begin
+      coarse_pair   <= !coarse_pair;
+      coarse_row    <= next_coarse_row;
+      coarse_engine <= next_coarse_engine;
+      coarse_replay <= next_coarse_replay;
+      coarse_top    <= next_coarse_top;
+    end
+  end
+
+  // Column and word position of each plane
+  for (genvar plane = 0; plane < 2; plane++) begin : g_coarse_column
+    logic gated_clk;
+
+    hnr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (frame_clear | coarse_row_step
+                  | (coarse_go && !coarse_in_edges && coarse_candidate_plane == 1'(plane))),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (frame_clear || coarse_in_edges) begin
+        coarse_column[plane]   <= '0;
+        coarse_position[plane] <= '0;
       end else begin
-        coarse_column[coarse_candidate_plane] <= coarse_column[coarse_candidate_plane] + 8'd1;
-        coarse_position[coarse_candidate_plane] <=
-          coarse_position[coarse_candidate_plane] == 3'd4 ? 3'd0
-                                                          : coarse_position[coarse_candidate_plane] + 3'd1;
-        if (queue_last[0] && coarse_candidate_plane) begin
-          coarse_in_edges <= 1'b1;
-        end
+        coarse_column[plane]   <= coarse_column[plane] + 8'd1;
+        coarse_position[plane] <= coarse_position[plane] == 3'd4 ? 3'd0 : coarse_position[plane] + 3'd1;
       end
     end
   end
@@ -659,10 +743,20 @@ module hnr_control
     end
   end
 
-  always_ff @(posedge frame_clock) begin
+  // Release delay, which counts only until the first release
+  logic delay_clock;
+
+  hnr_clock_gate u_delay_gate (
+    .clk       (clk),
+    .enable    (frame_clear | (real_push && !out_active && release_delay != '0)),
+    .scan_en   (scan_en),
+    .gated_clk (delay_clock)
+  );
+
+  always_ff @(posedge delay_clock) begin
     if (frame_clear) begin
       release_delay <= release_delay_start;
-    end else if (real_push && !out_active && release_delay != '0) begin
+    end else begin
       release_delay <= release_delay - 13'd1;
     end
   end
@@ -675,25 +769,44 @@ module hnr_control
     end
   end
 
-  always_ff @(posedge frame_clock) begin
+  // Cursor column, stepped by every release
+  logic cursor_clock;
+  logic out_row_clock;
+
+  hnr_clock_gate u_cursor_gate (
+    .clk       (clk),
+    .enable    (frame_clear | release_valid_next),
+    .scan_en   (scan_en),
+    .gated_clk (cursor_clock)
+  );
+
+  always_ff @(posedge cursor_clock) begin
     if (frame_clear) begin
-      out_row         <= '0;
       out_column      <= '0;
       out_last_column <= 1'b0;
       out_right       <= 1'b0;
-      out_lower       <= 1'b0;
     end else begin
-      if (release_valid_next) begin
-        if (out_last_column) begin
-          out_column <= '0;
-          out_row    <= out_row + 15'd1;
-          out_lower  <= next_lower;
-        end else begin
-          out_column <= out_column + 10'd1;
-        end
-        out_last_column <= !out_last_column && out_column == width_right;
-        out_right       <= !out_last_column && out_column >= width_before_right;
-      end
+      out_column      <= out_last_column ? '0 : out_column + 10'd1;
+      out_last_column <= !out_last_column && out_column == width_right;
+      out_right       <= !out_last_column && out_column >= width_before_right;
+    end
+  end
+
+  // Cursor row, stepped by the release of a row's last pixel
+  hnr_clock_gate u_out_row_gate (
+    .clk       (clk),
+    .enable    (frame_clear | (release_valid_next && out_last_column)),
+    .scan_en   (scan_en),
+    .gated_clk (out_row_clock)
+  );
+
+  always_ff @(posedge out_row_clock) begin
+    if (frame_clear) begin
+      out_row   <= '0;
+      out_lower <= 1'b0;
+    end else begin
+      out_row   <= out_row + 15'd1;
+      out_lower <= next_lower;
     end
   end
 

@@ -161,3 +161,39 @@ bind hnr_sram_256x64 hnr_read_gating_check u_gating_check (
   .macro_write  (ram.we_in),
   .enable       (u_read_gate.enable)
 );
+
+// ============================================================================
+// Load gates of the control unit
+// ============================================================================
+
+// Each valid below is the condition on which the registers of its gate load
+
+// Control: row, column, frame size, coarse row, coarse columns, cursor
+// column and row, release delay, then the eight queue samples
+bind hnr_control hnr_gating_check #(
+  .UNIT  ("control"),
+  .GATES (17)
+) u_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({g_queue_entry[7].u_queue_gate.enable, g_queue_entry[6].u_queue_gate.enable,
+            g_queue_entry[5].u_queue_gate.enable, g_queue_entry[4].u_queue_gate.enable,
+            g_queue_entry[3].u_queue_gate.enable, g_queue_entry[2].u_queue_gate.enable,
+            g_queue_entry[1].u_queue_gate.enable, g_queue_entry[0].u_queue_gate.enable,
+            u_delay_gate.enable, u_out_row_gate.enable, u_cursor_gate.enable,
+            g_coarse_column[1].u_gate.enable, g_coarse_column[0].u_gate.enable,
+            u_coarse_row_gate.enable, u_end_gate.enable, u_column_gate.enable, u_row_gate.enable}),
+  .valid  ({8'(frame_enable && reduce_valid) << queue_tail,
+            frame_enable && (frame_clear || (real_push && !out_active && release_delay != '0)),
+            frame_enable && (frame_clear || (release_valid_next && out_last_column)),
+            frame_enable && (frame_clear || release_valid_next),
+            frame_enable && (frame_clear || (coarse_go && (coarse_in_edges ? coarse_edge_count == 3'(EDGES - 1)
+                                                                           : coarse_candidate_plane == 1'b1))),
+            frame_enable && (frame_clear || (coarse_go && (coarse_in_edges ? coarse_edge_count == 3'(EDGES - 1)
+                                                                           : coarse_candidate_plane == 1'b0))),
+            frame_enable && (frame_clear || (coarse_go && coarse_in_edges && coarse_edge_count == 3'(EDGES - 1))),
+            frame_enable && (frame_clear || end_take),
+            frame_enable && (frame_clear || (fine_go && (in_edges ? edge_count == 3'(EDGES - 1)
+                                                                  : column != width_last))),
+            frame_enable && (frame_clear || (fine_go && in_edges && edge_count == 3'(EDGES - 1)))})
+);
