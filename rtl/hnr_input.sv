@@ -290,25 +290,55 @@ module hnr_input (
         .gated_clk (frame_gated_clk)
     );
 
+    // The pixel and row enables take pix_take of their own cycle and are not
+    // registered. Each is set only while the frame enable is.
+    logic pixel_load;
+    logic row_load;
+    logic pixel_gated_clk;
+    logic row_gated_clk;
+
+    assign pixel_load = take_pixel | fill_pixel;
+    assign row_load = start_frame | row_done;
+
+    hnr_clock_gate u_pixel_gate (
+        .clk       (clk),
+        .enable    (pixel_load | core_reset),
+        .scan_en   (scan_en),
+        .gated_clk (pixel_gated_clk)
+    );
+
+    hnr_clock_gate u_row_gate (
+        .clk       (clk),
+        .enable    (row_load | core_reset),
+        .scan_en   (scan_en),
+        .gated_clk (row_gated_clk)
+    );
+
+    always_ff @(posedge pixel_gated_clk) begin
+        if (core_reset)
+            columns_left_q <= '0;
+        else if (start_frame)
+            columns_left_q <= width - 1'b1;
+        else if (row_done)
+            columns_left_q <= width;
+        else
+            columns_left_q <= columns_left_q - 1'b1;
+    end
+
+    always_ff @(posedge row_gated_clk) begin
+        if (core_reset)
+            rows_left_q <= '0;
+        else if (start_frame)
+            rows_left_q <= height;
+        else
+            rows_left_q <= rows_left_q - 1'b1;
+    end
+
     always_ff @(posedge frame_gated_clk) begin
         if (core_reset) begin
-            columns_left_q <= '0;
-            rows_left_q <= '0;
             row_open_q <= 1'b0;
             discard_q <= 1'b0;
         end else begin
-            if (start_frame)
-                columns_left_q <= width - 1'b1;
-            else if (row_done)
-                columns_left_q <= width;
-            else if (take_pixel | fill_pixel)
-                columns_left_q <= columns_left_q - 1'b1;
-
-            if (start_frame)
-                rows_left_q <= height;
-            else if (row_done)
-                rows_left_q <= rows_left_q - 1'b1;
-
             if (row_done)
                 row_open_q <= 1'b0;
             else if (take_pixel)
@@ -325,14 +355,14 @@ module hnr_input (
 
     // Completion repeats the sample two columns back. The first sample of a
     // row fills both registers, so column 1 repeats column 0.
-    always_ff @(posedge frame_gated_clk) begin
+    always_ff @(posedge pixel_gated_clk) begin
         if (take_pixel & ~row_open_q) begin
             recent_q <= head.data[11:0];
             older_q <= head.data[11:0];
         end else if (take_pixel) begin
             recent_q <= head.data[11:0];
             older_q <= recent_q;
-        end else if (fill_pixel) begin
+        end else begin
             recent_q <= older_q;
             older_q <= recent_q;
         end
@@ -359,10 +389,10 @@ module hnr_input (
         end
     end
 
-    always_ff @(posedge frame_gated_clk) begin
+    always_ff @(posedge pixel_gated_clk) begin
         if (take_pixel)
             pix_data_q <= head.data[11:0];
-        else if (fill_pixel)
+        else
             pix_data_q <= older_q;
     end
 

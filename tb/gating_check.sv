@@ -163,7 +163,7 @@ bind hnr_sram_256x64 hnr_read_gating_check u_gating_check (
 );
 
 // ============================================================================
-// Load gates of the control unit
+// Load gates of the control and input units
 // ============================================================================
 
 // Each valid below is the condition on which the registers of its gate load
@@ -196,4 +196,16 @@ bind hnr_control hnr_gating_check #(
             frame_enable && (frame_clear || (fine_go && (in_edges ? edge_count == 3'(EDGES - 1)
                                                                   : column != width_last))),
             frame_enable && (frame_clear || (fine_go && in_edges && edge_count == 3'(EDGES - 1)))})
+);
+
+// Input: pixel item, completion samples and column count, then row count
+bind hnr_input hnr_gating_check #(
+  .UNIT  ("input"),
+  .GATES (2)
+) u_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({u_row_gate.enable, u_pixel_gate.enable}),
+  .valid  ({frame_enable && (start_frame || row_done),
+            frame_enable && (take_pixel || fill_pixel)})
 );
