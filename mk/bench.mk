@@ -7,7 +7,7 @@
 BENCH_DIR     ?= $(CHECKS)/bench
 BENCH_RTL_DIR ?= rtl
 BENCH_CHECKS  := tb/gating_check.sv tb/branch_check.sv tb/credit_check.sv
-BENCH_UNITS   := window lane reduce blend merge macro control input
+BENCH_UNITS   := window lane reduce blend merge macro control input 'window newest'
 BENCH_BRANCHES := reduce window 'lane 0' 'lane 1' 'lane 2' 'lane 3' blend merge search detail control
 
 # BENCH_RTL_DIR names a copy of the RTL to run instead, with the same files

@@ -58,13 +58,9 @@ module hnr_window
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_window
     logic                  gated_clk;
+    logic                  newest_gated_clk;
     logic [BITS-1:0]       samples;
     logic [COLS-1:0][13:0] sums;
-    logic [BITS-1:0]       shifted;
-    logic [BITS-1:0]       filled;
-    logic [COLS-1:0][13:0] sums_shifted;
-    logic [59:0]           incoming;
-    logic [13:0]           incoming_sum;
 
     hnr_clock_gate u_gate (
       .clk       (clk),
@@ -73,39 +69,36 @@ module hnr_window
       .gated_clk (gated_clk)
     );
 
-    // An edge push repeats the last column, which replicates the right edge
-    always_comb begin
-      for (int y = 0; y < WINDOW_ROWS; y++) begin
-        incoming[y * 12 +: 12] = column_edge ? samples[(y * COLS + COLS - 1) * 12 +: 12]
-                                             : column_data[y * 12 +: 12];
-      end
-      incoming_sum = column_edge ? sums[COLS - 1] : column_sum;
-      for (int y = 0; y < WINDOW_ROWS; y++) begin
-        for (int x = 0; x < COLS - 1; x++) begin
-          shifted[(y * COLS + x) * 12 +: 12] = samples[(y * COLS + x + 1) * 12 +: 12];
-        end
-        shifted[(y * COLS + COLS - 1) * 12 +: 12] = incoming[y * 12 +: 12];
-        for (int x = 0; x < COLS; x++) begin
-          filled[(y * COLS + x) * 12 +: 12] = column_data[y * 12 +: 12];
-        end
-      end
-      for (int x = 0; x < COLS - 1; x++) begin
-        sums_shifted[x] = sums[x + 1];
-      end
-      sums_shifted[COLS - 1] = incoming_sum;
-    end
+    // An edge push leaves the newest column in place, which replicates the
+    // right edge. This enable is decoded from the column registers in its
+    // own cycle, because the search store registers only the push ahead.
+    hnr_clock_gate u_newest_gate (
+      .clk       (clk),
+      .enable    (column_enable[stream] & (column_first | ~column_edge | core_reset)),
+      .scan_en   (scan_en),
+      .gated_clk (newest_gated_clk)
+    );
 
     // The first column of a row fills the window, which replicates the left
     // edge. The gate alone selects the pushes, because a hold path on the
     // valid would switch the select of every sample at loads below full.
-    always_ff @(posedge gated_clk) begin
-      if (column_first) begin
-        samples <= filled;
-        sums    <= {COLS{column_sum}};
-      end else begin
-        samples <= shifted;
-        sums    <= sums_shifted;
+    for (genvar y = 0; y < WINDOW_ROWS; y++) begin : g_row
+      always_ff @(posedge gated_clk) begin
+        samples[y * COLS * 12 +: (COLS - 1) * 12] <= column_first ? {(COLS - 1){column_data[y * 12 +: 12]}}
+                                                                  : samples[(y * COLS + 1) * 12 +: (COLS - 1) * 12];
       end
+
+      always_ff @(posedge newest_gated_clk) begin
+        samples[(y * COLS + COLS - 1) * 12 +: 12] <= column_data[y * 12 +: 12];
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      sums[COLS - 2:0] <= column_first ? {(COLS - 1){column_sum}} : sums[COLS - 1:1];
+    end
+
+    always_ff @(posedge newest_gated_clk) begin
+      sums[COLS - 1] <= column_sum;
     end
 
     assign window[stream] = samples;

@@ -163,7 +163,7 @@ bind hnr_sram_256x64 hnr_read_gating_check u_gating_check (
 );
 
 // ============================================================================
-// Load gates of the control and input units
+// Load gates of the control, input and window units
 // ============================================================================
 
 // Each valid below is the condition on which the registers of its gate load
@@ -208,4 +208,19 @@ bind hnr_input hnr_gating_check #(
   .enable ({u_row_gate.enable, u_pixel_gate.enable}),
   .valid  ({frame_enable && (start_frame || row_done),
             frame_enable && (take_pixel || fill_pixel)})
+);
+
+// Window: the newest column of each stream, which an edge push keeps
+bind hnr_window hnr_gating_check #(
+  .UNIT  ("window newest"),
+  .GATES (4)
+) u_newest_gating_check (
+  .clk    (clk),
+  .reset  (core_reset),
+  .enable ({g_window[3].u_newest_gate.enable, g_window[2].u_newest_gate.enable,
+            g_window[1].u_newest_gate.enable, g_window[0].u_newest_gate.enable}),
+  .valid  ({column_valid && {column_coarse, column_plane} == 2'd3 && (column_first || !column_edge),
+            column_valid && {column_coarse, column_plane} == 2'd2 && (column_first || !column_edge),
+            column_valid && {column_coarse, column_plane} == 2'd1 && (column_first || !column_edge),
+            column_valid && {column_coarse, column_plane} == 2'd0 && (column_first || !column_edge)})
 );
