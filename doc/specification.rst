@@ -1123,3 +1123,226 @@ Full-load standard-cell power at TT is at most 30.7 mW at 1.25 GHz, the
 same 24.55 pJ per cycle as release 2.0. Idle is at most 15% of full load,
 with an aim of 5%. The half-load ratio is reported against 60% and against
 release 2.0's 69.5%, with the bound of section 12.2.
+
+17. Revision D
+==============
+
+Revision D is an area-recovery derivative of release 3.0, released as 4.0.
+It keeps release 3.0's function, ports (names, edges, order and layers),
+ten ``fakeram_256x64`` macros, clock pin corner and 1.25 GHz grade, in new
+base layers and a smaller outline, and it adds clock gates on the register
+groups that load under an enable. The image signal processor carries two
+instances of the block, so each square micron saved counts twice.
+
+17.1 Departure, limits and configurations
+-----------------------------------------
+
+Revision D departs on purpose from one requirement of the block as
+specified in section 9.1, the starting utilization of 53%. At 53% the
+gated netlist would allow a die only about 2% smaller than release 3.0's,
+against the 10% that the derivative is for. Releases 1.0 to 3.0 keep the
+53% outline and stay buildable from their commits. The project's
+utilization check judges revision D against the starting figure given in
+section 17.2, and the pending list records the departure.
+
+The outline limits are the two locked goals below, in both limits files.
+
+=======================  ==========================================
+Goal                     Limit
+=======================  ==========================================
+Die area                 At most 30,000 um2 (aim 29,000 um2)
+Width over height        1.4 to 1.6
+=======================  ==========================================
+
+The same routed layout is signed off twice.
+
+=========================  ==================================================
+Configuration              Limits and constraints
+=========================  ==================================================
+``hazelton_nr_d``          Revision D's limits at 1.25 GHz, ``hazelton_nr_c_func.sdc``
+``hazelton_nr_d_1125``     Revision D's limits at 1.125 GHz, ``hazelton_nr_func.sdc``
+=========================  ==================================================
+
+Every other limit and target of sections 16 and earlier holds for
+revision D.
+
+17.2 Outline
+------------
+
+The setup gives the die area and the ratio of width to height. The core
+takes the whole number of 0.54 um rows that fits the height of that ratio
+less the 2.16 um margins, then the whole number of sites that keeps the die
+within the area, so the ratio comes out slightly above the one given::
+
+    core rows  = floor((sqrt(area / ratio) - 2 x 2.16) / 0.54)
+    core sites = floor((area / die height - 2 x 2.16) / 0.054)
+
+Three outlines were laid out with release 3.0's netlist through global
+route, at 800 ps with scan flops, clock gates, OCV and uncertainty in, and
+judged by the overflow, the routing demand around the window and lanes
+(``make congestion``, whose ratios compare layouts and are not track use)
+and the worst slack at SS. The table gives the results (run record
+revision-d, section 3).
+
+===================  ============  ============  ============
+Figure               30,000 / 1.5  29,000 / 1.5  29,000 / 1.4
+===================  ============  ============  ============
+Die (um)             212.65 x      208.93 x      201.85 x
+                     140.94        138.78        143.64
+Core (um)            208.49 x      204.61 x      197.53 x
+                     136.62        134.46        139.32
+Band between rows    about 48.6    about 46.5    about 51.3
+(um, less halos)
+Starting             59.4%         61.4%         61.4%
+utilization
+Overflow at the end  0             0             0
+of global route
+Window and lanes     124.7%        130.9%        126.3%
+demand, mean
+Worst slack, placed  +8.2 ps       +1.2 ps       +4.5 ps
+Worst slack, global  +10.5 ps      +10.1 ps      +17.9 ps
+route
+===================  ============  ============  ============
+
+The outline of 29,000 um2 at a ratio of 1.4 is chosen: it meets the aim,
+its taller band gives the window and lanes less demand than the 1.5 ratio
+at the same area, and it had the best slack after global route. Revision D's
+die is 201.852 x 143.64 um (28,994 um2, ratio 1.405), with a core of
+197.532 x 139.32 um. The starting utilization of the gated netlist in this
+outline is the specified figure of revision D, given in section 17.5, and
+the floorplan stops outside 3 points of it.
+
+17.3 Macros
+-----------
+
+The core is 197.5 um wide. A row holds at most six macros with channels of
+at least 15 um (6 x 16.72 + 5 x 15 = 175.3 um, and seven need 207.0 um),
+and a column of three macros with their halos (134 um) would leave no
+channel at a core height of 139.3 um, so the ten macros stay in two rows
+on the north and south core edges, six and four. The data flow sets the
+halves: the search macros lie in the west half, beside the window, lanes
+and input, with their pins facing east, and the detail macros in the east
+half, beside the merge and the output at the east edge, with their pins
+facing west. The south row uses the inner two places of each half, so that
+the southwest corner stays free for the clock root, the southeast corner
+for the output logic. The free width of the north row is shared among five
+equal channels of 19.4 um, the middle one on the centre line, and the south
+macros take the places under the inner north channels, so the 34 scan and
+reset pins (15.8 um at the middle of the south edge) face the middle south
+channel, 19.4 um between the macros. The north row sits on the M4 track just below the
+core edge, because the macro pins lie on M4 tracks only at a whole number
+of M4 pitches.
+
+17.4 Grid, clock tree and spares
+--------------------------------
+
+The power grid keeps its layers, widths and pitches (section 9.4) and is
+drawn over the new core. The clock tree keeps its aims of section 16.7.
+
+The spare groups are derived from the outline and the placed macros: a
+grid of eight columns and three rows over the band, one group for every
+20 um of each free span of a macro row at a quarter and three quarters of
+the row height, and nine groups near the configuration, control, output
+and detail-row logic at the places that release 3.0's placement gave them,
+taken as fractions of the core. Revision D has 57 groups, as release 3.0,
+with the kinds of section 15. The floorplan writes the plan as placed, and
+the spare check reads it.
+
+17.5 Clock gates of revision D
+------------------------------
+
+Release 3.0's synthesis with power priced inferred 369 clock gates on 5,014
+register bits that load under an enable. Revision D builds gates of the
+project's kind on those groups instead (``hnr_clock_gate``, with
+``scan_en`` and the reset term). Each load condition is folded into its
+group's own gate, fed by the clock that fed the group's earlier gate, so no
+gate hangs in series under another, and the registers load without a hold
+multiplexer. Where the condition is known a cycle ahead, the enable is
+registered beside the gate, as for the stage gates of section 6. A
+register that has a reset value gets it through the frame clear or the
+reset term, which open its gate in the same cycle. Data registers without a
+reset may load unknown values while the reset opens their gates, and none
+is read before a valid load. The gated groups are listed below.
+
+========  ==============================  ======  ==================================
+Unit      Registers (bits)                Gates   Enable
+========  ==============================  ======  ==================================
+Search    Entry words (1,920)             8       Registered from the second return
+                                                  stage, a gate per stream and entry
+Search    Collect samples (240)           20      Registered from the push, a gate
+                                                  per stream and sample position
+Search    Completed words and locations   4       The collect gate of each stream,
+          (284)                                   now opened only on the last push
+                                                  of a group, registered
+Search    Write locations (88)            8       Registered from the next read
+                                                  grant and the tail entry
+Search    Group position and allocation   4       Registered next read grant, or the
+          count (88)                              frame clear
+Both      Macro read data (600)           0       The wrapper's read gate was
+                                                  already exact but for the reset;
+                                                  its hold multiplexer is removed
+Detail    Feeder entries (492)            9       Registered from the second return
+                                                  stage, a gate per feeder and entry
+Detail    Fine and correction collect     9       Same cycle: the blend's result
+          slots (112)                             valid, its tag and the slot count
+Detail    Fine and correction pending     2       Same cycle: the word completes
+          words (114)
+Detail    Written words and write         4       Registered from the next pending
+          pointers (120)                          word and its pair
+Detail    Fine, upper and lower read      8       Registered from the next read
+          registers, upper start (240)            grant or lower step and the pair
+Control   Row, column, size, coarse and   9       Same cycle: the slot choice or
+          cursor counters (156)                   release that steps the group, or
+                                                  the frame clear; the coarse row
+                                                  and release delay gates from
+                                                  registers only
+Control   Coarse queue samples (96)       8       Same cycle: a reduce result
+                                                  written at the queue tail
+Input     Pixel and column registers      1       Same cycle: a pixel taken or
+          (46)                                    filled
+Input     Rows left (14)                  1       Same cycle: a frame start or a row
+                                                  done
+Window    Newest column samples and sums  4       Same cycle: the stream's push,
+          (200)                                   except at an edge column
+========  ==============================  ======  ==================================
+
+A condition that is known only in its own cycle reaches the gate's latch
+earlier than it reached the hold multiplexer, by the latch's setup and the
+gate's earlier clock, about 100 to 200 ps (section 16.3). Such a gate is
+kept only where placed and routed timing at SS, with OCV and uncertainty,
+shows its enable path met. The groups below keep their hold multiplexers.
+
+==================================  ============================================
+Registers (bits)                    Reason
+==================================  ============================================
+Search pop and write counts (16)    4 bits a condition, stepped by the slot
+                                    choice of the same cycle
+Detail lower reader count and       A gate would cost about what the
+feeder counts (23)                  multiplexers do
+Detail pointer address fields (70)  They step only when the macro index wraps
+Control drain count (6)             Loads in every running cycle
+Input configuration and pass words  No measurable power; the pass word depends
+(35)                                on the release choice of the same cycle
+Output word (16)                    Loads on out_ready of the same cycle, which
+                                    is high at every measured load, so its gate
+                                    already matches
+Reduce history column (32)          Skips only edge pushes (6 of 262 a row); a
+                                    trial gate and its enable flops cost more
+                                    than they saved
+Configuration fields and settings   No measurable power
+(51)
+==================================  ============================================
+
+Every new gate has a rule in the testbench's gating check: its enable may
+be high only in a cycle in which the old load condition of its registers
+holds, but for the reset cycle and the one after it. A copy of the RTL with
+one new gate's enable forced high fails that rule.
+
+17.6 Power targets
+------------------
+
+Full-load standard-cell power at TT is at most 30.7 mW at 1.25 GHz (the
+24.55 pJ a cycle of release 2.0), measured with the testbench's workload
+at 800 ps. Idle is at most 15% of full load, with an aim of 5%. The
+half-load ratio is reported against 60% and against the bound of
+section 12.2 (63.4% + 0.366 x idle).
