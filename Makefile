@@ -391,14 +391,15 @@ view-check: $(if $(VIEW_LIB),,$(VIEW_LIBS))
 	done; \
 	exit $$status
 
-# The abstract's pins against release 2.0's, which the integrators' floorplan
-# holds, whatever the order of the pins in the file
-LEF_REFERENCE := views/b/$(DESIGN).lef
+# The abstract's pins against release 3.0's: revision D is smaller, so each
+# pin must keep its edge, shapes and offset from the centre of its edge (the
+# clock pin from the corner), whatever the order of the pins in the file
+LEF_REFERENCE := views/c/$(DESIGN).lef
 
 .PHONY: lef-check
 lef-check: $(VIEW_LEF)
 	@mkdir -p $(CHECKS)
-	python3 scripts/lef_pins.py $(VIEW_LEF) $(LEF_REFERENCE) | tee $(CHECKS)/lef_pins.txt
+	python3 scripts/lef_pins.py --resized $(VIEW_LEF) $(LEF_REFERENCE) | tee $(CHECKS)/lef_pins.txt
 
 # Power, SLVT share, clock tree and utilization figures
 -include $(sort $(wildcard mk/*.mk))

@@ -65,3 +65,23 @@ bench-rtl: $(BENCH_MACRO)
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "bench-rtl: $$passed of $$runs runs pass on $(BENCH_RTL_DIR)"; \
 	exit $$status
+
+# A copy of the RTL in which the enable of the search store's entry gates is
+# forced high must fail the gating check
+.PHONY: bench-bad
+
+BENCH_BAD_DIR := $(CHECKS)/bench-bad
+
+bench-bad:
+	@rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)/rtl
+	cp rtl/*.sv $(BENCH_BAD_DIR)/rtl/
+	sed -i 's/\.enable    (entry_enable\[stream\]\[entry\]),/.enable    (1'"'"'b1),/' $(BENCH_BAD_DIR)/rtl/hnr_search_rows.sv
+	@grep -q "\.enable    (1'b1)," $(BENCH_BAD_DIR)/rtl/hnr_search_rows.sv \
+	    || { echo "bench-bad: FAIL, no entry gate enable to force in rtl/hnr_search_rows.sv"; exit 1; }
+	-$(MAKE) --no-print-directory bench-rtl BENCH_RTL_DIR=$(BENCH_BAD_DIR)/rtl BENCH_DIR=$(BENCH_BAD_DIR)/bench \
+	    > $(BENCH_BAD_DIR)/bench.log 2>&1
+	@if grep -q '^gating check: search, 8 gates, [0-9]* loads, [1-9][0-9]* failures' $(BENCH_BAD_DIR)/bench/runs/*.log; then \
+	    echo "bench-bad: PASS, $$(grep -h -m1 '^gating check: search, 8 gates' $(BENCH_BAD_DIR)/bench/runs/test=workload.log)"; \
+	else \
+	    echo "bench-bad: FAIL, the gating check did not fail on a forced entry gate"; exit 1; \
+	fi

@@ -184,7 +184,10 @@ if {[catch {
         check "macro $name upright" [expr {($uy - $ly) > ($ux - $lx)}] \
             "[format %.2f [expr {$ux - $lx}]] x [format %.2f [expr {$uy - $ly}]] um, [$inst getOrient]"
 
-        set flush [expr {abs($ly - $core_ly) < 1e-3 || abs($uy - $core_uy) < 1e-3}]
+        # A north macro may sit below the core edge by less than one M4
+        # pitch, on the track that its pins need
+        set track [um [[$tech findLayer M4] getPitch]]
+        set flush [expr {abs($ly - $core_ly) < 1e-3 || ($uy <= $core_uy + 1e-3 && $core_uy - $uy < $track)}]
         check "macro $name flush" $flush "south edge at [format %.2f $ly], north edge at [format %.2f $uy] um"
 
         # The side on which the signal pins lie, from their shapes

@@ -131,7 +131,7 @@ bind hazelton_nr hnr_branch_check #(
 
 bind hnr_search_rows hnr_branch_check #(
   .UNIT  ("search"),
-  .ITEMS (26 + 5 * 5)
+  .ITEMS (26 + 13 + 5 * 5)
 ) u_branch_check (
   .clk           (clk),
   .branch_enable (branch_enable),
@@ -143,13 +143,20 @@ bind hnr_search_rows hnr_branch_check #(
                    select_enable == '0, pending_valid == '0,
                    !g_stream[0].stream_open, !g_stream[1].stream_open,
                    !g_stream[2].stream_open, !g_stream[3].stream_open,
+                   collect_enable == '0,
+                   !g_stream[0].group_open, !g_stream[1].group_open,
+                   !g_stream[2].group_open, !g_stream[3].group_open,
+                   !g_stream[0].g_location[0].location_open, !g_stream[0].g_location[1].location_open,
+                   !g_stream[1].g_location[0].location_open, !g_stream[1].g_location[1].location_open,
+                   !g_stream[2].g_location[0].location_open, !g_stream[2].g_location[1].location_open,
+                   !g_stream[3].g_location[0].location_open, !g_stream[3].g_location[1].location_open,
                    `HNR_BANK_QUIET(u_bank_0), `HNR_BANK_QUIET(u_bank_1), `HNR_BANK_QUIET(u_bank_2),
                    `HNR_BANK_QUIET(u_bank_3), `HNR_BANK_QUIET(u_bank_4)})
 );
 
 bind hnr_detail_rows hnr_branch_check #(
   .UNIT  ("detail"),
-  .ITEMS (21 + 5 * 5)
+  .ITEMS (21 + 4 + 5 * 5)
 ) u_branch_check (
   .clk           (clk),
   .branch_enable (branch_enable),
@@ -159,6 +166,7 @@ bind hnr_detail_rows hnr_branch_check #(
                    !read_any, read_grant == '0, !fine_pending, !correction_pending,
                    return_valid == '0, !merge_open, !release_valid_next,
                    !g_feeder[0].enable, !g_feeder[1].enable, !g_feeder[2].enable,
+                   fine_read_open == '0, upper_read_open == '0, upper_start_open == '0, lower_read_open == '0,
                    `HNR_BANK_QUIET(u_bank_0), `HNR_BANK_QUIET(u_bank_1), `HNR_BANK_QUIET(u_bank_2),
                    `HNR_BANK_QUIET(u_bank_3), `HNR_BANK_QUIET(u_bank_4)})
 );
