@@ -76,8 +76,8 @@ set die_height        [expr {$core_rows * $row_height + 2 * $core_margin}]
 set core_sites        [expr {int(($die_area / $die_height - 2 * $core_margin) / $site_width)}]
 set die_width         [expr {$core_sites * $site_width + 2 * $core_margin}]
 set core_aspect       [expr {($die_width - 2 * $core_margin) / ($die_height - 2 * $core_margin)}]
-set core_utilization  0.60
-set utilization_range {0.57 0.63}
+set core_utilization  0.593
+set utilization_range {0.563 0.623}
 set site_name         asap7sc7p5t
 
 set search_macros  {u_search.*}
