@@ -6,8 +6,9 @@
 the block in two LEF abstracts, whatever the order of the pins in the files.
 Obstructions are not compared. With --resized the sizes may differ: each
 signal pin must then lie on the same edge with the same shapes, at the same
-offset from the centre of that edge or from its west or south end, and the
-supply pins keep their names, use and layers. Prints PASS or FAIL and exits
+offset from the centre of that edge or from its west or south end, within
+half a track pitch (0.024 um on M4 and M5), since a pin is snapped to a
+track, and the supply pins keep their names, use and layers. Prints PASS or FAIL and exits
 1 on a difference or on a file that cannot be read."""
 
 import argparse
@@ -58,6 +59,10 @@ def read_abstract(path):
     if not pins:
         fail(f"no PIN in {path}")
     return macro.group(1), (size.group(1), size.group(2)), pins
+
+
+# Track pitch of the pin layers, M4 and M5
+TRACK = 0.048
 
 
 def edge_place(shapes, size):
@@ -117,7 +122,7 @@ def main():
             elif place[0] != reference_place[0] or place[1] != reference_place[1]:
                 problems.append(f"pin {pin} on the {place[0]} edge against the {reference_place[0]} edge, "
                                 f"or with other shapes")
-            elif abs(place[2] - reference_place[2]) > 1e-3 and abs(place[3] - reference_place[3]) > 1e-3:
+            elif abs(place[2] - reference_place[2]) > TRACK / 2 + 1e-4 and abs(place[3] - reference_place[3]) > TRACK / 2 + 1e-4:
                 problems.append(f"pin {pin} at {place[2]:+.3f} um from its edge's centre and {place[3]:.3f} um "
                                 f"from its end, against {reference_place[2]:+.3f} and {reference_place[3]:.3f}")
     for problem in problems[:20]:
