@@ -254,26 +254,26 @@ module hnr_detail_rows (
   logic       next_correction_pair;
   logic [FEEDERS-1:0] next_read_grant;
 
-  pointer_t    fine_write_pointer [2];
-  logic [19:0] fine_written [2];
-  pointer_t    correction_write_pointer [2];
-  logic [19:0] correction_written [2];
+  pointer_t [1:0]   fine_write_pointer;
+  logic [1:0][19:0] fine_written;
+  pointer_t [1:0]   correction_write_pointer;
+  logic [1:0][19:0] correction_written;
 
   // Fine rows are read once, in order
   logic        fine_pair;
   logic [9:0]  fine_remaining;
-  pointer_t    fine_read_pointer [2];
-  logic [19:0] fine_read [2];
+  pointer_t [1:0]   fine_read_pointer;
+  logic [1:0][19:0] fine_read;
 
   // The upper correction row of output row r is r / 2, so it is read twice:
   // after an even row the pointer goes back to the start of the row.
   logic        upper_pair;
   logic        upper_odd;
   logic [8:0]  upper_remaining;
-  pointer_t    upper_read_pointer [2];
-  logic [19:0] upper_read [2];
-  pointer_t    upper_start_pointer [2];
-  logic [19:0] upper_start [2];
+  pointer_t [1:0]   upper_read_pointer;
+  logic [1:0][19:0] upper_read;
+  pointer_t [1:0]   upper_start_pointer;
+  logic [1:0][19:0] upper_start;
 
   // The lower correction row (r + 1) / 2 is read in odd output rows only, so
   // it runs through the rows once. It starts as output row -1, whose row 0
@@ -282,8 +282,8 @@ module hnr_detail_rows (
   logic        lower_odd;
   logic        lower_skip;
   logic [8:0]  lower_remaining;
-  pointer_t    lower_read_pointer [2];
-  logic [19:0] lower_read [2];
+  pointer_t [1:0]   lower_read_pointer;
+  logic [1:0][19:0] lower_read;
 
   logic [FEEDERS-1:0] next_read_request;
   logic [FEEDERS-1:0][1:0] next_alloc_count;

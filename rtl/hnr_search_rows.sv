@@ -194,7 +194,7 @@ module hnr_search_rows (
     logic [1:0] writes_asked;
     logic [1:0] writes_done;
     logic       single_group;
-    location_t  write_location [ENTRIES];
+    location_t [ENTRIES-1:0] write_location;
 
     assign single_group = (stream < 2 ? fine_columns : coarse_columns) <= 9'd5;
 
