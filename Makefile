@@ -58,7 +58,8 @@ INPUTS_floorplan := $(NETLIST) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.
                     $(addprefix flow/lib/,read.tcl scan.tcl spare_groups.tcl pdn.tcl) \
                     $(addprefix $(FLOW_BLOCK)/,floorplan.tcl spares.tcl)
 INPUTS_gplace    := $(FLOORPLAN) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.tcl \
-                    $(addprefix flow/lib/,read.tcl scan.tcl report.tcl global_place.tcl) $(FLOW_BLOCK)/clock.tcl
+                    $(addprefix flow/lib/,read.tcl scan.tcl report.tcl global_place.tcl spare_groups.tcl) \
+                    $(addprefix $(FLOW_BLOCK)/,clock.tcl spares.tcl)
 INPUTS_place     := $(GPLACE) $(SDC) $(SETUP) tools/tools.mk tools/layout_hook.tcl \
                     $(addprefix flow/lib/,read.tcl report.tcl detail_place.tcl) \
                     $(FLOW_BLOCK)/clock.tcl $(FLOW_BLOCK)/eco.tcl
@@ -283,6 +284,7 @@ ci:
 	python3 scripts/design_grade.py --check
 	$(MAKE) function
 	$(MAKE) bench-rtl
+	$(MAKE) bench-bad
 	$(MAKE) ci-flow
 	$(MAKE) spares-ci
 

@@ -1240,13 +1240,18 @@ The power grid keeps its layers, widths and pitches (section 9.4) and is
 drawn over the new core. The clock tree keeps its aims of section 16.7.
 
 The spare groups are derived from the outline and the placed macros: a
-grid of eight columns and three rows over the band, one group for every
+grid of eight columns and three rows over the band, and one group for every
 20 um of each free span of a macro row at a quarter and three quarters of
-the row height, and nine groups near the configuration, control, output
-and detail-row logic at the places that release 3.0's placement gave them,
-taken as fractions of the core. Revision D has 57 groups, as release 3.0,
-with the kinds of section 15. The floorplan writes the plan as placed, and
-the spare check reads it.
+the row height, placed and fixed with the floorplan. The configuration,
+control, output and detail-row logic get nine more groups (three, two, two
+and two), 6 um apart along x at the median of each unit's registers. These
+are added after the timing-driven global placement and fixed before
+detailed placement, because in the smaller core the placer moves those
+units by tens of microns from one netlist to the next: with the groups at
+fixed fractions of the core, the output registers lay 20 um from any group
+(spare check, density). Revision D has 57 groups, as release 3.0, with the
+kinds of section 15. The floorplan and the global placement write the plan
+as placed, and the spare check reads it.
 
 17.5 Clock gates of revision D
 ------------------------------

@@ -116,7 +116,7 @@ if {[catch {
 
     set starting [dict get $figures start utilization]
     set verdict [expr {abs($starting - $utilization_target) <= $utilization_tolerance ? "PASS" : "MISS"}]
-    puts [format "utilization: %s start %.2f %% (target %.0f %%, within %.1f points), final %.2f %%;\
+    puts [format "utilization: %s start %.2f %% (target %.1f %%, within %.1f points), final %.2f %%;\
                   logic cells and macros over the core; %.2f %% and %.2f %% outside macros and halos;\
                   %.2f %% with %d spare cells; %s, %s" \
               $verdict $starting $utilization_target $utilization_tolerance [dict get $figures final utilization] \

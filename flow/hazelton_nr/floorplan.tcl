@@ -185,22 +185,7 @@ scan_swap
 source flow/lib/spare_groups.tcl
 source $::env(FLOW_BLOCK)/spares.tcl
 
-# The plan as placed, which the spare check reads
-set plan [open $build_dir/reports/spare_plan.tcl w]
-puts $plan "# Spare groups of this floorplan, written by floorplan.tcl from spares.tcl"
-puts $plan "set spare_groups {"
-foreach group $spare_groups {
-    puts $plan "    {$group}"
-}
-puts $plan "}"
-puts $plan "set spare_kinds {"
-foreach kind $spare_kinds {
-    puts $plan "    {$kind}"
-}
-puts $plan "}"
-puts $plan "set spare_gate {$spare_gate}"
-puts $plan "set spare_gate_every $spare_gate_every"
-close $plan
+spare_write_plan $build_dir/reports/spare_plan.tcl
 
 lassign [spare_create] spares tie_nets
 spare_legalize $spares

@@ -7,9 +7,9 @@
 # of eight columns and three rows. Each free span of a macro row, between
 # the halos of its macros or a macro and the core edge, gets one group for
 # every 20 um of its width, at a quarter and three quarters of the row
-# height. The configuration, control, output and detail-row logic get more,
-# at the places that release 3.0's placement gave their registers, as
-# fractions of the core.
+# height. The configuration, control, output and detail-row logic get more
+# once it is placed (spare_placed set by global placement), at the median
+# of each unit's registers.
 set spare_block [ord::get_db_block]
 set spare_dbu   [$spare_block getDbUnitsPerMicron]
 set spare_core  [$spare_block getCoreArea]
@@ -79,20 +79,36 @@ foreach {label boxes low high} [list south $south_boxes $core_ly $band_low \
     }
 }
 
-# Logic that takes more fixes, as fractions of the core
-foreach {share_x share_y label} {
-    0.869 0.565 config
-    0.509 0.552 config
-    0.136 0.538 control
-    0.218 0.538 control
-    0.291 0.628 output
-    0.345 0.628 output
-    0.819 0.669 detail
-    0.874 0.669 detail
-    0.924 0.234 config
-} {
-    lappend spare_centres [list [expr {$core_lx + $share_x * $core_width}] \
-                               [expr {$core_ly + $share_y * $core_height}] $label]
+# Logic that takes more fixes: groups a unit, 6 um apart along x
+set spare_followers {
+    u_config.  config  3
+    u_control. control 2
+    u_output.  output  2
+    u_detail.  detail  2
+}
+set spare_extras 0
+if {[info exists spare_placed] && $spare_placed} {
+    foreach {prefix label count} $spare_followers {
+        set xs {}
+        set ys {}
+        foreach inst [$spare_block getInsts] {
+            set name [$inst getName]
+            if {[string first $prefix $name] != 0 || [string first {$_} $name] < 0} continue
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] == 0} {
+            error "spares: no registers under $prefix"
+        }
+        set middle [expr {[llength $xs] / 2}]
+        set x [expr {double([lindex [lsort -integer $xs] $middle]) / $spare_dbu}]
+        set y [expr {double([lindex [lsort -integer $ys] $middle]) / $spare_dbu}]
+        for {set index 0} {$index < $count} {incr index} {
+            lappend spare_centres [list [expr {$x + ($index - ($count - 1) / 2.0) * 6.0}] $y $label]
+            incr spare_extras
+        }
+    }
 }
 
 set spare_groups {}

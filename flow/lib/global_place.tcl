@@ -18,6 +18,30 @@ scan_stitch
 # The timing-driven pass goes on from there with the chains in
 global_placement -timing_driven -incremental -density $place_density
 
+# Spare groups that follow the logic they serve are added at its registers
+# and fixed, and detailed placement works around them
+source flow/lib/spare_groups.tcl
+set spare_placed 1
+source $::env(FLOW_BLOCK)/spares.tcl
+if {$spare_extras > 0} {
+    set all_groups   $spare_groups
+    set spare_groups [lrange $all_groups end-[expr {$spare_extras - 1}] end]
+    lassign [spare_create] extras tie_nets
+    spare_legalize $extras
+    foreach inst $extras {
+        $inst setPlacementStatus FIRM
+    }
+    spare_protect $extras $tie_nets
+    lassign [spare_reach $extras] reach farthest
+    set spare_groups $all_groups
+    if {$reach > 6.0} {
+        error [format "global_place: %s lies %.1f um from its group's centre, over 6.0 um" $farthest $reach]
+    }
+    spare_write_plan $build_dir/reports/spare_plan.tcl
+    puts [format "global_place: %d spare cells in %d groups at their logic, farthest %.1f um from its centre" \
+              [llength $extras] $spare_extras $reach]
+}
+
 estimate_parasitics -placement
 report_stage gplace
 

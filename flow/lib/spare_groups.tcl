@@ -170,3 +170,22 @@ proc spare_report {file_name spares} {
     }
     close $report
 }
+
+# The plan as placed, which the spare check reads
+proc spare_write_plan {file_name} {
+    set plan [open $file_name w]
+    puts $plan "# Spare groups of this layout, written by the flow from spares.tcl"
+    puts $plan "set spare_groups {"
+    foreach group $::spare_groups {
+        puts $plan "    {$group}"
+    }
+    puts $plan "}"
+    puts $plan "set spare_kinds {"
+    foreach kind $::spare_kinds {
+        puts $plan "    {$kind}"
+    }
+    puts $plan "}"
+    puts $plan "set spare_gate {$::spare_gate}"
+    puts $plan "set spare_gate_every $::spare_gate_every"
+    close $plan
+}
