@@ -174,9 +174,11 @@ set clock_insertion    300
 set macro_clock_reach 100.0
 
 # Hold is repaired at FF with a small margin for the routed wires, and
-# with a wider one on the scan inputs (read.tcl)
+# with a wider one on the scan inputs (read.tcl). The other paths end a few
+# picoseconds above their margin, so the scan inputs take 14 ps to keep
+# 10 ps over them at sign-off (8.3 ps over with 10 on the layout of 00dde59).
 set hold_margin         5
-set scan_in_hold_margin 10
+set scan_in_hold_margin 14
 
 # ----------------------------------------------------------------------------
 # Routing
