@@ -89,3 +89,15 @@ so-c1125-release,a48b7cf,5x1,sign-off hazelton_nr_c_1125 --release,113.1,,8.1,0,
 clone-3.0,f7b7220,5x1,make signoff in a clean clone (revision C alone),25.4,,8.1,0,0,67604,10802.5,56.53,both sign-offs SIGNOFF PASS 30 with records; DEF equal to the released layout; every script passing but the listed full-load and half-load misses; 72 minutes
 releases-3.0,70f39dc,5x1,make releases in a clean clone (release 2.0 from 3fe96ba then 1.0 to 1.3 from 2a97655),,,,,,,,,all five SIGNOFF PASS with records compared; release_check PASS for 2.0 and for 1.0 to 1.3; DEFs equal to the main build; exit 0; 170 minutes
 ci-c2,f2c0ed1,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 492 s alone
+synth-d,9055cd3,5x1,synthesis (gated RTL),,,,,,51365,15142.3,,revision D RTL: 436 clock gates; 333 flops left behind a hold multiplexer against 5097
+trial-d30,eca8f77,5x1,global route (30000 um2 at 1.5; release 3.0 netlist),10.5,0,,0,,,,59.4,placed +8.2 ps; window and lanes demand 124.7%
+trial-d29,eca8f77,5x1,global route (29000 um2 at 1.5; release 3.0 netlist),10.1,0,,0,,,,61.4,placed +1.2 ps; window and lanes demand 130.9%
+trial-d29n,eca8f77,5x1,global route (29000 um2 at 1.4; release 3.0 netlist),17.9,0,,0,,,,61.4,placed +4.5 ps; window and lanes demand 126.3%; chosen
+gated-c-outline,37e8473+7c1da91,5x1,route (gated RTL in release 3.0's outline),13.1,0,,,0,,,51.4,make power full load 31.033 mW (miss by 0.333 mW); half 69.3%
+route-d1,78e0428,5x1,route (revision D),14.6,0,6.8,,0,,,59.3,make power 30.340 mW; sign-off rtl check error (unpacked arrays on several gated clocks)
+route-d2,128275b,5x1,route (revision D),6.3,0,10.0,,0,,,59.3,make power 30.269 mW; SIGNOFF PASS hazelton_nr_d; spare check density FAIL (output registers)
+route-d3,00dde59,5x1,route (revision D),21.4,0,5.1,,0,,,59.3,make power 30.102 mW; SIGNOFF PASS hazelton_nr_d (+24.5/+7.0); scan-in hold +15.3 ps only 8.3 ps over the rest
+route-d,9055cd3,5x1,route (revision D released),22.0,0,3.4,0,0,60927,10182.2,59.3,flow figures; make power 30.099 mW full; idle 1.8%; half 69.1%
+so-d-final,9055cd3,5x1,sign-off hazelton_nr_d --record,25.6,,7.1,0,0,60927,10182.2,62.99,SIGNOFF PASS (29 checks); IR 0.65%; 29.753 mW standard cells
+ci-d1,20cd5ee,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 1021 s beside the recording sign-off
+so-d1125-final,9055cd3,5x1,sign-off hazelton_nr_d_1125 --record,109.6,,7.1,0,0,60927,10182.2,62.99,SIGNOFF PASS (29 checks); IR 0.58%; 26.750 mW standard cells

@@ -93,6 +93,56 @@ hazelton_nr_c_1125,stdcell_power_mw,28.0584
 hazelton_nr_c_1125,synth_cells,57504
 hazelton_nr_c_1125,timed_endpoints,73944
 hazelton_nr_c_1125,wire_length_um,389224
+hazelton_nr_d,bench_cycles_per_kpixel,1268
+hazelton_nr_d,bench_flush_cycles,8919
+hazelton_nr_d,bench_half_end_ns,18461
+hazelton_nr_d,bench_half_start_ns,11865
+hazelton_nr_d,bench_idle_end_ns,3208
+hazelton_nr_d,bench_idle_start_ns,807
+hazelton_nr_d,bench_quarter_end_ns,23004
+hazelton_nr_d,bench_quarter_start_ns,14787
+hazelton_nr_d,bench_workload_end_ns,15534
+hazelton_nr_d,bench_workload_start_ns,7226
+hazelton_nr_d,cell_area_um2,10182.2
+hazelton_nr_d,core_area_um2,27520.2
+hazelton_nr_d,die_area_um2,28994
+hazelton_nr_d,die_aspect,1.40526
+hazelton_nr_d,excepted_endpoints,0
+hazelton_nr_d,exceptions,1
+hazelton_nr_d,hold_slack_ns,0.007132
+hazelton_nr_d,period_ns,0.8
+hazelton_nr_d,power_mw,52.9917
+hazelton_nr_d,setup_slack_ns,0.025607
+hazelton_nr_d,stdcell_clock_share,0.220749
+hazelton_nr_d,stdcell_power_mw,29.753
+hazelton_nr_d,synth_cells,51365
+hazelton_nr_d,timed_endpoints,74456
+hazelton_nr_d,wire_length_um,354638
+hazelton_nr_d_1125,bench_cycles_per_kpixel,1268
+hazelton_nr_d_1125,bench_flush_cycles,8919
+hazelton_nr_d_1125,bench_half_end_ns,20538
+hazelton_nr_d_1125,bench_half_start_ns,13200
+hazelton_nr_d_1125,bench_idle_end_ns,3568
+hazelton_nr_d_1125,bench_idle_start_ns,897
+hazelton_nr_d_1125,bench_quarter_end_ns,25592
+hazelton_nr_d_1125,bench_quarter_start_ns,16451
+hazelton_nr_d_1125,bench_workload_end_ns,17282
+hazelton_nr_d_1125,bench_workload_start_ns,8039
+hazelton_nr_d_1125,cell_area_um2,10182.2
+hazelton_nr_d_1125,core_area_um2,27520.2
+hazelton_nr_d_1125,die_area_um2,28994
+hazelton_nr_d_1125,die_aspect,1.40526
+hazelton_nr_d_1125,excepted_endpoints,0
+hazelton_nr_d_1125,exceptions,1
+hazelton_nr_d_1125,hold_slack_ns,0.007132
+hazelton_nr_d_1125,period_ns,0.889
+hazelton_nr_d_1125,power_mw,47.7578
+hazelton_nr_d_1125,setup_slack_ns,0.109641
+hazelton_nr_d_1125,stdcell_clock_share,0.220738
+hazelton_nr_d_1125,stdcell_power_mw,26.7502
+hazelton_nr_d_1125,synth_cells,51365
+hazelton_nr_d_1125,timed_endpoints,74456
+hazelton_nr_d_1125,wire_length_um,354638
 hazelton_nr_eco1,bench_cycles_per_kpixel,1268
 hazelton_nr_eco1,bench_flush_cycles,8919
 hazelton_nr_eco1,bench_half_end_ns,20538
