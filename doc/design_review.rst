@@ -765,3 +765,136 @@ RD-14   Figures and references outside the  Low       The plan quoted run record
         reason.                                       specification; the spares' reason
                                                       is specification section 15.
 ======  ==================================  ========  ==================================  ==================
+
+9. Review of revision D
+=======================
+
+Revision D is release 3.0's block in an outline about 13% smaller, with
+clock gates of the project's kind on the register groups that load under an
+enable. Before its RTL and floorplan were changed, its plan went to one
+reviewer with no part in it, who was given only the requirements and the
+plan with its figures, and release 3.0's measurement files: the routed
+layout's reports, the power breakdowns at 0.800 ns, the RTL and the netlist
+of a synthesis with power priced. The reviewer recomputed the outline
+arithmetic, the starting utilization and the channel widths by script,
+parsed the priced netlist for its 369 inferred gates and their load
+conditions, and took the power at stake under each parent gate from the
+breakdown tables. The savings of each fold, the cost of the enable flops
+and the effects on density and wire length were reasoned, not run. The
+findings of the plan review of this revision come first (RE-1 to RE-5),
+then the reviewer's (RF-1 to RF-12), as found, each with what was done.
+
+======  ==================================  ========  ==================================  ==================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==================
+RE-1    The new outline cannot keep the     High      Revision D is named an area-        make metrics
+        specification's 53%: 53% needs a              recovery derivative that departs    (utilization),
+        core of about 31,158 um2, a die               from 53% on purpose                 floorplan check,
+        about 2% under release 3.0's.                 (specification, section 17.1);      both sign-offs
+                                                      releases 1.0 to 3.0 keep it. The
+                                                      utilization check judges revision
+                                                      D against its specified 59.3%, and
+                                                      the departure is a pending row.
+RE-2    The power aim rested on 0.02 mW:    High      The gated RTL was laid out in       make power in both
+        31.555 - 0.875 = 30.680 mW.                   release 3.0's outline first:        layouts (run
+                                                      31.033 mW, a miss by 0.333 mW,      record revision-d,
+                                                      with the gates saving 0.522 mW.     sections 3 and 6)
+                                                      Every group is listed with what
+                                                      was done. Revision D's routed
+                                                      layout gives 30.099 mW.
+RE-3    Same-cycle enables lose 99 to 199   Medium    No new gate hangs in series.        Placed and routed
+        ps; gates in series lengthen the              Enables known a cycle ahead are     timing, sign-off
+        tree.                                         registered; the same-cycle groups   setup, make
+                                                      (detail collect and pending,        metrics
+                                                      control, input, window newest
+                                                      column) are listed in
+                                                      specification section 17.5 and
+                                                      kept because routed timing meets
+                                                      them.
+RE-4    Half load is 5 points over its      Medium    The half-load breakdown puts the    make power, make
+        bound, and about 1.6 mW clocks in             excess in the clock buffers below   power-breakdown
+        gap cycles.                                   the branch gates and in the gates,  (run record
+                                                      which a frame keeps open in every   revision-d,
+                                                      cycle, and in the tree above them.  section 6)
+                                                      The control counters, which ran in
+                                                      every frame cycle, are gated
+                                                      (0.236 to 0.025 mW at half load).
+                                                      Half load is 69.1% against 60% and
+                                                      the bound of 64.1%.
+RE-5    The density figures were            Low       Three trial outlines, one at a      Run record
+        optimistic.                                   ratio of 1.4, judged at global      revision-d,
+                                                      route by overflow, the demand map   section 4
+                                                      around the window and lanes and
+                                                      the slack; the macro arrangement
+                                                      was derived again.
+RF-1    Revision D breaks requirement 4's   High      As RE-1. The project disagrees      Lock check,
+        53% starting utilization, and a               that a configuration claims the     utilization check,
+        limits file named the                         53%: neither limits file carries a  pending list
+        specification's would either relax            utilization limit. The departure
+        it or fail.                                   is the plan's, stated in the
+                                                      specification and the README, and
+                                                      listed as pending.
+RF-2    The routed-logic baseline of        Medium    Accepted. Revision D is judged by   make metrics
+        12,360 um2 does not match the                 the utilization check's own         (utilization)
+        reports (10,632.7 um2), so the 63%            figures: 59.34% at the start and
+        and 66% densities were high.                  61.90% routed (cells and macros
+                                                      over the core), 50.1% and 53.9% of
+                                                      the free core.
+RF-3    Only 10 of 148 load conditions      High      84 gates were added, with enable    make power-
+        cover a whole group, so most need             registers only where the condition  breakdown (run
+        a new gate and enable flop, about             is known a cycle ahead. The gates   record revision-d,
+        0.21 mW.                                      and their enables cost 0.166 mW in  section 3)
+                                                      the breakdown. The macro read data
+                                                      kept its gate and lost only the
+                                                      multiplexer, as the finding
+                                                      expected.
+RF-4    The named groups hold too little    High      Confirmed in release 3.0's outline  make power on both
+        power, and the margin is below the            (31.033 mW). The smaller outline    layouts
+        spread between two layouts (0.34              took 0.934 mW more, and revision
+        mW).                                          D's routed layout gives 30.099 mW,
+                                                      0.601 mW under the target.
+RF-5    An enable registered with the core  High      Registers with a reset value load   make bench-rtl
+        reset opens its gate one edge                 it through the frame clear or an    (reset, malformed,
+        after reset; a state register                 unregistered reset term in their    drain runs), reset
+        without its multiplexer then loads            own cycle; only data registers,     check
+        its next value.                               which are written before they are
+                                                      read, use the registered reset
+                                                      term. The mid-traffic reset runs
+                                                      of the bench pass.
+RF-6    No rule ties the new enables to     Medium    Each new gate has a gating-check    make bench-rtl,
+        release 3.0's load conditions.                rule whose valid is the old load    make bench-bad
+                                                      condition, and the branch checks
+                                                      take the new enable registers. The
+                                                      forced-enable copy fails the rule.
+RF-7    The half-load excess sits mostly    Medium    Accepted; half load moved from      make power-
+        in clock buffers under frame-long             69.3% to 69.1%. The pending row     breakdown
+        branch gates.                                 gives both gaps.
+RF-8    The plan gives two half-load        Low       The project keeps the bound of its  make power
+        bounds.                                       specification, section 12.2 (63.4%
+                                                      + 0.366 x idle), as make power
+                                                      prints it.
+RF-9    The flow printed no overflow, and   Medium    make congestion prints the          Run record
+        placed slack differs from sign-               overflow and the demand map; the    revision-d,
+        off.                                          chosen outline was taken through    sections 4 and 5
+                                                      detail route, with the routed
+                                                      slack and DRC recorded.
+RF-10   The south pins and the clock        Low       The arrangement is written down     Floorplan check,
+        corner constrain the south row.               (specification, section 17.3). The  sign-off routing
+                                                      middle south channel is 19.4 um
+                                                      between macros for 15.8 um of
+                                                      pins, under the 20 um asked; the
+                                                      pins route and the floorplan check
+                                                      passes.
+RF-11   Same-cycle enables are not named    Low       Named in specification section      Specification,
+        by group and conflict with                    17.5. Requirement 5 binds the       sign-off setup
+        requirement 5.                                stage gates of the distance,
+                                                      weighting and merge arithmetic,
+                                                      which keep registered enables; the
+                                                      load gates of the stores and
+                                                      control are not such stages.
+RF-12   Spare cells are not mentioned for   Low       57 groups, 48 derived from the      Spare check on the
+        revision D.                                   outline and 9 at the registers of   final DEF
+                                                      the dense logic (specification,
+                                                      section 17.4); 1.70% of cell area,
+                                                      every cell within 15.1 um.
+======  ==================================  ========  ==================================  ==================

@@ -633,3 +633,76 @@ period: 31.208 mW of standard cells at 1.25 GHz and 28.058 mW at
 1.125 GHz, with the macros at 1.67 and 1.5 mW each for the IR drop. The
 full-load figure misses the grade's 30.7 mW (``signoff/pending``). The
 macro figures rest on the typical-only macro view and are estimates.
+
+16. Release 4.0 (revision D)
+============================
+
+Release 4.0 is revision D of the block, an area-recovery derivative of
+release 3.0: the same function, ports, macros and 1.25 GHz grade in an
+outline of 201.852 x 143.64 um (28,994 um2) instead of 223.884 x 149.04 um
+(33,368 um2), with more clock gates. It is not a drop-in for release 3.0's
+footprint: the ISP's floorplan must take the new size and pin positions.
+Its views are committed in ``views/d/``, and ``make views`` builds them,
+with the GDS, netlist, parasitics and the constraints of both grades, into
+``build/hazelton_nr_d/views/``.
+
+The differences that the integrators see are listed below.
+
+=====================  ======================================================
+Item                   Release 4.0 against release 3.0
+=====================  ======================================================
+Outline                201.852 x 143.64 um against 223.884 x 149.04 um. Two
+                       instances take 57,988 um2 against 66,736 um2, 8,748
+                       um2 less
+Pins                   The same names, directions, layers, shapes and edges,
+                       in the same order. The stream pins stay centred on
+                       the west and east edges and the scan and reset pins on
+                       the south edge, so each pin keeps its offset from the
+                       centre of its edge, and ``clk`` its offset from the
+                       southwest corner (6.48 um). In absolute terms the
+                       west and east pins move down by 2.69 um, and the
+                       south pins left by 11.04 um (``make lef-check``)
+Supply pins            The M9 straps of the grid, at the same width and
+                       pitch, over the new die
+Grades and limits      As release 3.0 (``hazelton_nr_c_func.sdc`` at 800 ps,
+                       ``hazelton_nr_func.sdc`` at 889 ps, shift at 10 ns)
+Clock latency          Mean insertion over the block's registers 274.2 ps
+                       at SS, 207.9 ps at TT and 171.7 ps at FF (277.7,
+                       211.5 and 175.1 ps in release 3.0); latest sink
+                       284.3 ps and skew 27.8 ps at SS (288.7 and 21.1 ps),
+                       all from ``make metrics``
+Function               Unchanged; the locked testbench is bit-exact
+=====================  ======================================================
+
+The port arcs of the SS models (``scripts/lib_arcs.py views/c/hazelton_nr_SS.lib
+views/d/hazelton_nr_SS.lib``) changed as the table gives, in ps, each arc
+read at its table's first entry. The ranges are over the pins of a group.
+
+===============  =====================  ===================  ==================
+Port group       Arc                    Release 3.0          Change
+===============  =====================  ===================  ==================
+Stream inputs    Setup, rise            -36.0 to 61.6        -70.3 to +42.1
+Stream inputs    Hold, rise             81.3 to 147.3        -13.6 to +55.8
+``in_ready``     Clock to output, rise  516.1                +12.0
+Stream outputs   Clock to output, rise  430.0 to 544.7       -80.4 to +19.1
+``out_ready``    Setup, rise            95.2                 +9.9
+``out_ready``    Hold, rise             189.6                -21.7
+``rst_n``        Setup, rise            -41.6                +22.9
+``scan_in``      Setup, rise            -44.5 to 49.1        -49.4 to +45.1
+``scan_in``      Hold, rise             41.6 to 126.7        -38.9 to +46.3
+``scan_out``     Clock to output, rise  397.2 to 510.2       -79.7 to +17.4
+===============  =====================  ===================  ==================
+
+At FF the changes have the same signs and are smaller (the stream outputs'
+clock to output changes by -57.1 to +7.7 ps and the stream inputs' hold by
+-22.7 to +11.7 ps). A top that was timed with release 3.0's models must be
+timed again with these.
+
+The power figures at each grade come from two sources, both at TT. ``make
+power`` runs the workload, idle, half and quarter runs of the testbench at
+0.800 ns on the routed netlist: full load 30.099 mW, idle 1.8%, half
+load 69.1% and 2 of 5 58.0% of full load, with the macros at 6.540 mW
+at full load. Sign-off takes the activity of the workload run at each
+grade's period: 29.753 mW of standard cells at 1.25 GHz and 26.750 mW
+at 1.125 GHz, with the macros at 1.67 and 1.5 mW each for the IR drop. The
+macro figures rest on the typical-only macro view and are estimates.

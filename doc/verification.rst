@@ -88,12 +88,33 @@ Blend            11     ``in_valid`` and the valid of each earlier stage
 Merge            3      Slot, sample and sum valids
 Macro wrapper    1      A read at the macro pins in the cycle before
 (each)
+Search rows      44     Entries: a return of the stream into the entry;
+                        collect samples: a push at the gate's position;
+                        completed words: the last push of a group; group
+                        and location gates: a read grant of the stream (at
+                        the tail entry), or the frame clear
+Detail rows      34     Feeder entries: a return into the entry; collect
+                        slots and pending words: a result taken or a word
+                        complete; writers and readers: a grant or step of
+                        the gate's pair, or the frame clear
+Control          17     The frame enable and the old load condition of
+                        each counter group, and a reduce result at each
+                        queue entry
+Input            2      A pixel taken or filled; a frame start or a row
+                        done
+Window newest    4      A push of the gate's stream, not at an edge column
 ===============  =====  ====================================================
 
-The frame gates (row stores, control, the wrappers' request registers, the
-slot flags of the merge and the detail words ahead of it), the
-configuration tables, the input and the output unit are not checked. Every
-gate check above kept its meaning in revision B, and none was removed.
+The gates of the last five rows came with revision D (specification,
+section 17.5). Their registers load without a hold multiplexer, so each
+rule's valid is the load condition that the register had in release 3.0.
+``make bench-bad`` forces the search store's entry gates open in a copy of
+the RTL and passes only when the gating check fails there (71,302 failures
+in 73,104 loads of the workload run). The other frame gates (the wrappers'
+request registers, the slot flags of the merge and the detail words ahead
+of it), the configuration tables and the output unit are not checked.
+Every gate check above kept its meaning in revisions B to D, and none was
+removed.
 
 The branch gates of revision B (specification, section 6.2) are checked by
 ``tb/branch_check.sv``, which ``make bench-rtl`` binds as well. At every
@@ -118,14 +139,15 @@ Lane (each)      4      Reset, ``engine_valid``, valid and enable registers
 Blend            4      Reset, ``in_valid``, valid and enable registers
 Merge            11     Reset, release valids, slot, sample and sum valids
                         and enables, ``pix_write``
-Search rows      51     Reset, clear, push valids, next and present grants,
-                        return valids, entry, select and column enables,
-                        pending writes, stream gate copies, and each macro
-                        wrapper's request, access and read flags
-Detail rows      46     Reset, clear, running, result valid, pending
+Search rows      64     Reset, clear, push valids, next and present grants,
+                        return valids, entry, select, collect and column
+                        enables, pending writes, stream, group and location
+                        gate copies, and each macro wrapper's request,
+                        access and read flags
+Detail rows      50     Reset, clear, running, result valid, pending
                         writes, read grants, return valids, reader and
-                        writer gate copies, feeder enables, merge gate copy,
-                        and each macro wrapper's flags
+                        writer gate copies of each pair, feeder enables,
+                        merge gate copy, and each macro wrapper's flags
 Control          2      Reset and ``reduce_valid`` (queue gate under the
                         frame gate)
 ===============  =====  ====================================================
@@ -588,6 +610,28 @@ patches, run so-eco2-final) left the same six survivors, 21, 22, 90, 94,
 96 and 98, with the same changes. None lies in the threshold register or
 the compare of release 1.3, whose changes the four runs with bit 4 set
 see (section 3.2), and the table above stands for them.
+
+The sign-off of revision D (configuration ``hazelton_nr_d``, RTL with the
+gates of specification section 17.5) drew a new set and left three alive,
+all of kinds that the tables above already hold.
+
+========  ==================================  ================================================
+Mutant    Change                              Status
+========  ==================================  ================================================
+20        Bit 6 of the select of the second   Of the kind of mutant 22 of the ECO. Applied by
+          lower correction inverted           hand to a copy of the released RTL:
+                                              ``make bench-rtl`` fails 11 of 12 runs (unknown
+                                              output word), all but the idle run
+93        ``item_free`` forced to 1 at frame  As mutant 94 of so-rec4; unseen, for the reason
+          start                               given there
+97        End of frame taken during a coarse  As mutant 99 of so-rec4; unseen, for the reason
+          push (``coarse_go`` held low in     given there
+          ``end_take``)
+========  ==================================  ================================================
+
+None of the survivors lies in a register group that revision D gated. The
+gates themselves are held to their load conditions by the gating check of
+``make bench-rtl``, which the sign-off's two-state runs do not bind.
 
 The sign-off of revision B (configuration ``hazelton_nr_b``, on the RTL of
 commit e24f7ad) left seven mutants alive. Their numbers are those of that
