@@ -1163,8 +1163,8 @@ Configuration              Limits and constraints
 ``hazelton_nr_d_1125``     Revision D's limits at 1.125 GHz, ``hazelton_nr_func.sdc``
 =========================  ==================================================
 
-Every other limit and target of sections 16 and earlier holds for
-revision D.
+Every other limit and target of sections 1 to 16 holds for revision D,
+but for the outline of section 9.1.
 
 17.2 Outline
 ------------
@@ -1208,9 +1208,12 @@ The outline of 29,000 um2 at a ratio of 1.4 is chosen: it meets the aim,
 its taller band gives the window and lanes less demand than the 1.5 ratio
 at the same area, and it had the best slack after global route. Revision D's
 die is 201.852 x 143.64 um (28,994 um2, ratio 1.405), with a core of
-197.532 x 139.32 um. The starting utilization of the gated netlist in this
-outline is the specified figure of revision D, given in section 17.5, and
-the floorplan stops outside 3 points of it.
+197.532 x 139.32 um. The gated netlist starts at 59.3% of this core
+(cells and macros, each flop at the area of its scan flop), which is
+revision D's specified starting utilization: the utilization check holds a
+netlist to it within 0.5 points, and the floorplan stops outside 3 points
+of it. Routed, the logic and macros take 61.9% of the core, and the logic
+alone 53.9% of the core less the macros and their halos.
 
 17.3 Macros
 -----------
