@@ -34,3 +34,72 @@ machine, the simulator's included, was installed on 2026-12-24 at 03:28 to
 none has changed since. The tools are the same, so release 4.0's record
 rebuilds only release 3.0 from its commit (``make releases
 RELEASES=3.0``), and the whole set stands on the run of 70f39dc.
+
+2. Release runs
+===============
+
+``signoff run --release`` on the recorded layout, one configuration after
+the other, each alone on the machine, at commit 59414f1 (which holds the
+recorded rows), from 12:35:05 to 13:09:32 UTC:
+
+.. code-block:: text
+
+    SIGNOFF PASS hazelton_nr_d: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS hazelton_nr_d_1125: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Both compared their records (27 of 27 figures within their bounds) and
+gave the recorded slacks: setup +25.6 ps at 800 ps and +109.6 ps at 889 ps,
+hold +7.1 ps. The gate bench of tests/bench does not count at a release;
+without it the mutant check caught 28 of 30 over all modules and 17 of 20
+in control logic, above its bars of 26 and 14.
+
+3. CI
+=====
+
+``.ci/run`` with ``env -i`` and an empty HOME on a clean clone of commit
+20cd5ee (the released layout's views) passed in 1,021 s, from 11:49:59 to
+12:07:00 UTC, while the recording sign-off of ``hazelton_nr_d`` ran beside
+it: the function sign-off (lock, design, bench, coverage and mutants),
+bench-rtl 12 of 12, bench-bad, the flow through global placement at 800 ps
+in the new outline with the floorplan check (98 of 98), scan shift (16 of
+16), eqcheck on that netlist (2,079 of 2,079 points), ``--early``, and the
+spare check with its self-test.
+
+4. Clean-clone make signoff
+===========================
+
+One ``make signoff`` ran uninterrupted in a clean clone of commit 732c829,
+which holds the recorded rows, with an empty build folder, alone on the
+machine, from 13:11:01 to 13:58:14 UTC (47 minutes). It rebuilt the block
+to GDS and views and ran both sign-offs one after the other, then every
+project script:
+
+.. code-block:: text
+
+    SIGNOFF PASS hazelton_nr_d: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS hazelton_nr_d_1125: 30 passed; not applicable: frozen, antenna, levels, faults
+    equivalence final: PASS
+    equivalence-bad: PASS, equivalence final: 2079 of 2079 compare points of the RTL compared, 0 open, 1 different, 115 s
+    scan shift: 1153 cycles at 10.0 ns, 16 of 16 chains pass
+    reset check: 5 of 5 outputs known
+    power: MISS half load
+    clock_tree_SS: PASS insertion 285.9 ps (at most 350), skew 28.8 ps (at most 80), ...
+    utilization: PASS start 59.34 % (target 59.3 %, within 0.5 points), final 61.90 %; ...
+    scan_in hold FF +19.3 ps scan_in[1] -> u_search.g_entry_gate[1].g_entry[1].words[109]$_DFF_P_/SI
+    lef_pins: PASS, 79 pins (2 supply) on the edges and at the offsets of views/c/hazelton_nr.lef, ...
+    spare_check: PASS
+    exit 2
+
+Both sign-offs compared their records. The final DEF is equal byte for byte
+to the released layout's in the main build. Every project script passed but
+the listed half-load miss, which makes ``make`` exit 2; the only other
+failure lines are the negative proof's expected FAIL, which make ignores.
+
+5. Release 3.0 rebuilt from its commit
+======================================
+
+``make releases RELEASES=3.0`` (the make signoff of commit 2e53c05 in a
+worktree, judged by ``scripts/release_check.py --set 3.0``) has not been
+run for this release: it takes about 75 minutes alone on the machine, and
+did not fit after the runs above. The set of 3.0 was checked on the
+clean-clone log of f7b7220 (commit a7d86cf).

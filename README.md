@@ -67,8 +67,8 @@ measured at each release's own clock.
 
 | Target | Limit or aim | 1.0 | 1.1 | 1.2 | 1.3 | 2.0 | 3.0 | 4.0 |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off, 1.125 GHz | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS (so-b-final) | PASS, and `--release` (hazelton_nr_c_1125) | PASS (so-d1125-final) |
-| Sign-off, 1.25 GHz | SIGNOFF PASS | - | - | - | - | - | PASS, and `--release` (hazelton_nr_c) | PASS (so-d-final) |
+| Sign-off, 1.125 GHz | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS (so-b-final) | PASS, and `--release` (hazelton_nr_c_1125) | PASS, and `--release` (hazelton_nr_d_1125) |
+| Sign-off, 1.25 GHz | SIGNOFF PASS | - | - | - | - | - | PASS, and `--release` (hazelton_nr_c) | PASS, and `--release` (hazelton_nr_d) |
 | Setup slack, SS | met | +23.3 ps | +23.8 ps | +24.0 ps | +23.9 ps | +28.8 ps | +25.4 ps at 800 ps, +113.1 ps at 889 ps | +25.6 ps at 800 ps, +109.6 ps at 889 ps |
 | Hold slack, FF | met | +3.1 ps | +4.4 ps | +4.5 ps | +3.3 ps | +8.7 ps | +8.1 ps | +7.1 ps |
 | Scan inputs' hold, FF | 10 ps over the rest | - | - | - | +3.3 ps | +17.1 ps | +19.1 ps (scan_in[11]) | +19.3 ps (scan_in[1]) |
@@ -111,9 +111,12 @@ releases` takes a selection of releases.
 
 Open:
 
-- Release runs of release 4.0: both `--release` runs, a clean-clone `make
-  signoff` and `make releases RELEASES=3.0` are not yet made (run record
-  release-4.0).
+- Release runs of release 4.0: both `--release` runs passed (30 checks
+  each, records 27 of 27), and one clean-clone `make signoff` of 732c829
+  passed both sign-offs and every script but the listed half-load miss,
+  with a final DEF equal to the released one, in 47 minutes. `make
+  releases RELEASES=3.0`, which rebuilds release 3.0 from its commit, has
+  not been run (run record release-4.0).
 - Half-load power: 69.1% of full load in release 4.0 (69.3% in 3.0, 69.5%
   in 2.0) against the specification's 60%; the bound at 1.8% idle is
   64.1%. A frame keeps every branch gate open in every cycle, so their
@@ -131,6 +134,7 @@ Open:
   document, section 5.
 - Two instances have not been placed together at an ISP level; IR drop is
   taken with the M9 pins as ideal sources.
+
 ## Use
 
     make ci             # what CI runs: function, RTL runs, flow through global placement at 800 ps, spare check
