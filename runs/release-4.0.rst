@@ -65,6 +65,10 @@ in the new outline with the floorplan check (98 of 98), scan shift (16 of
 16), eqcheck on that netlist (2,079 of 2,079 points), ``--early``, and the
 spare check with its self-test.
 
+After the release runs, ``.ci/run`` passed again in the same way on a clean
+clone of commit 96a4ed8 (which holds them), alone on the machine, in 565 s
+(14:05:03 to 14:14:28 UTC).
+
 4. Clean-clone make signoff
 ===========================
 

@@ -104,3 +104,4 @@ so-d1125-final,9055cd3,5x1,sign-off hazelton_nr_d_1125 --record,109.6,,7.1,0,0,6
 so-d-release,59414f1,5x1,sign-off hazelton_nr_d --release,25.6,,7.1,0,0,60927,10182.2,62.99,SIGNOFF PASS with the release bars (30 checks); record 27 of 27
 so-d1125-release,59414f1,5x1,sign-off hazelton_nr_d_1125 --release,109.6,,7.1,0,0,60927,10182.2,62.99,SIGNOFF PASS with the release bars (30 checks); record 27 of 27
 clone-4.0,732c829,5x1,make signoff in a clean clone (revision D alone),25.6,,7.1,0,0,60927,10182.2,62.99,both sign-offs SIGNOFF PASS 30 with records; DEF equal to the released layout; every script passing but the listed half-load miss; 47 minutes
+ci-d2,96a4ed8,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 565 s alone

@@ -5,7 +5,7 @@ camera pipeline. It splits a 12-bit Bayer stream into its four color planes,
 builds a two-level pyramid per plane, denoises both levels with one
 non-local-means engine at one plane-level sample per cycle, and merges the
 coarse correction back into the fine result in Bayer order. It is a flat
-ASAP7 block with fine-grained clock gating, about 55,000 cells at synthesis
+ASAP7 block with fine-grained clock gating, about 51,400 cells at synthesis
 and ten fakeram_256x64 macros, placed twice in the ISP. Release 4.0
 (revision D) is an area-recovery derivative of release 3.0: the same
 function, ports and 1.25 GHz grade in a die 13% smaller, with more clock
