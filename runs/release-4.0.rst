@@ -102,8 +102,37 @@ failure lines are the negative proof's expected FAIL, which make ignores.
 5. Release 3.0 rebuilt from its commit
 ======================================
 
-``make releases RELEASES=3.0`` (the make signoff of commit 2e53c05 in a
-worktree, judged by ``scripts/release_check.py --set 3.0``) has not been
-run for this release: it takes about 75 minutes alone on the machine, and
-did not fit after the runs above. The set of 3.0 was checked on the
-clean-clone log of f7b7220 (commit a7d86cf).
+``make releases RELEASES=3.0`` ran uninterrupted in the clean clone of
+section 4, moved to commit 5bee011, alone on the machine, from 14:26:01 to
+15:14:12 UTC (48 minutes). It made a worktree of commit 2e53c05 (release
+3.0's last commit) under build/releases, ran that commit's ``make signoff``
+with an empty build folder, and judged it by ``scripts/release_check.py
+--set 3.0``:
+
+.. code-block:: text
+
+    releases: start 2026-12-25 14:26:01 UTC, commit 2e53c05f707fa40e564d251e16a1a398d745fdf5, 8 threads
+    SIGNOFF PASS hazelton_nr_c: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS hazelton_nr_c_1125: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    releases: end 2026-12-25 15:14:12 UTC, make signoff exit 2
+    3.0      hazelton_nr_c       PASS     29 of 34 (5 n/a)   n/a: there is no ../shared/lock, so nothing was compared
+    3.0      hazelton_nr_c_1125  PASS     29 of 34 (5 n/a)   n/a: there is no ../shared/lock, so nothing was compared
+    release-check: PASS, release 3.0 signed off, full-load and half-load power miss in 1 of 1 (listed)
+
+Both sign-offs compared their records (26 of 26 figures) and gave release
+3.0's slacks: setup +25.4 ps at 800 ps and +113.1 ps at 889 ps, hold
++8.1 ps. The lock check is not applicable in the worktree, which has no
+lock beside it, as in the earlier release runs. The release check passed
+every other line: equivalence 1,827 of 1,827 and its negative proof, the
+spare check, the LEF check, grade timing, scan-input hold (+19.1 ps at
+scan_in[11]), scan shift 16 of 16, reset 5 of 5, SLVT 5.207%, insertion
+and skew at SS 288.7 and 21.1 ps, utilization 53.20% and 55.56%, and the
+view checks within 0.95 ps. ``make power`` gave 31.555 mW at full load,
+idle 2.1% and half load 69.3%, the two misses listed in release 3.0's
+pending rows, which make ``make`` exit 2. Every figure equals release
+3.0's README.
+
+The final DEF (sha256 fc7391c3...b4642f) is equal byte for byte to the one
+in the main build and to that of release 3.0's clean-clone run of f7b7220.
+With section 1, this closes the release runs of release 4.0: releases 2.0
+and 1.0 to 1.3 stand on the run of 70f39dc with the same tools.

@@ -107,16 +107,18 @@ power (30.099 mW against 30.7 mW), which release 3.0 missed. Release 3.0's
 records were corrected where they said that such gates could not make up
 the miss (run record release-3.0, section 5). Every architecture change was
 reviewed before it was built (design review, sections 3 to 9). `make
-releases` takes a selection of releases.
+releases` takes a selection of releases. The release runs of 4.0 are
+complete (run record release-4.0): both `--release` runs passed (30 checks
+each, records 27 of 27); a clean-clone `make signoff` of 732c829 passed
+both sign-offs and every script but the listed half-load miss, with a final
+DEF equal to the released one, in 47 minutes; and `make releases
+RELEASES=3.0` rebuilt release 3.0 from its commit in a clean clone of
+5bee011 in 48 minutes, both sign-offs passing with their records, the
+release check passing with release 3.0's listed power misses, and a final
+DEF equal to release 3.0's.
 
 Open:
 
-- Release runs of release 4.0: both `--release` runs passed (30 checks
-  each, records 27 of 27), and one clean-clone `make signoff` of 732c829
-  passed both sign-offs and every script but the listed half-load miss,
-  with a final DEF equal to the released one, in 47 minutes. `make
-  releases RELEASES=3.0`, which rebuilds release 3.0 from its commit, has
-  not been run (run record release-4.0).
 - Half-load power: 69.1% of full load in release 4.0 (69.3% in 3.0, 69.5%
   in 2.0) against the specification's 60%; the bound at 1.8% idle is
   64.1%. A frame keeps every branch gate open in every cycle, so their
