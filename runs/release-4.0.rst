@@ -69,6 +69,10 @@ After the release runs, ``.ci/run`` passed again in the same way on a clean
 clone of commit 96a4ed8 (which holds them), alone on the machine, in 565 s
 (14:05:03 to 14:14:28 UTC).
 
+After the rebuild of release 3.0 (section 5), ``.ci/run`` passed in the
+same way on a clean clone of commit f0bdc21, which holds it, alone on the
+machine, in 591 s (15:15:01 to 15:24:52 UTC).
+
 4. Clean-clone make signoff
 ===========================
 

@@ -106,3 +106,4 @@ so-d1125-release,59414f1,5x1,sign-off hazelton_nr_d_1125 --release,109.6,,7.1,0,
 clone-4.0,732c829,5x1,make signoff in a clean clone (revision D alone),25.6,,7.1,0,0,60927,10182.2,62.99,both sign-offs SIGNOFF PASS 30 with records; DEF equal to the released layout; every script passing but the listed half-load miss; 47 minutes
 ci-d2,96a4ed8,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 565 s alone
 releases-4.0,5bee011,5x1,make releases RELEASES=3.0 in a clean clone (release 3.0 from 2e53c05),25.4,,8.1,0,0,67604,10802.5,56.53,both sign-offs SIGNOFF PASS 29 with records (lock n/a in the worktree); release_check --set 3.0 PASS with the listed full-load and half-load misses; DEF equal to the main build; exit 0; 48 minutes
+ci-d3,f0bdc21,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 591 s alone
