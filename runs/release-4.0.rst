@@ -119,8 +119,8 @@ with an empty build folder, and judged it by ``scripts/release_check.py
     SIGNOFF PASS hazelton_nr_c: 29 passed; not applicable: lock, frozen, antenna, levels, faults
     SIGNOFF PASS hazelton_nr_c_1125: 29 passed; not applicable: lock, frozen, antenna, levels, faults
     releases: end 2026-12-25 15:14:12 UTC, make signoff exit 2
-    3.0      hazelton_nr_c       PASS     29 of 34 (5 n/a)   n/a: there is no ../shared/lock, so nothing was compared
-    3.0      hazelton_nr_c_1125  PASS     29 of 34 (5 n/a)   n/a: there is no ../shared/lock, so nothing was compared
+    3.0      hazelton_nr_c       PASS     29 of 34 (5 n/a)   n/a: no lock beside the worktree, so nothing was compared
+    3.0      hazelton_nr_c_1125  PASS     29 of 34 (5 n/a)   n/a: no lock beside the worktree, so nothing was compared
     release-check: PASS, release 3.0 signed off, full-load and half-load power miss in 1 of 1 (listed)
 
 Both sign-offs compared their records (26 of 26 figures) and gave release
