@@ -6,7 +6,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 DESIGN    := hazelton_nr
-CONFIG    := hazelton_nr_d
+MACRO     := fakeram_256x128
+CONFIG    := hazelton_nr_e
 BUILD     := build/$(CONFIG)
 THREADS   := 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -143,7 +144,7 @@ $(KLAYOUT_TECH): $(FLOW_PLATFORM)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	        $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+	        $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_PLATFORM)/lef/$(MACRO).lef \
 	    --reference-dir $(BUILD)
 
 $(GDS): $(FINAL) $(KLAYOUT_TECH)
@@ -339,7 +340,7 @@ CHECK_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(firs
 # The fill, decap and tap cells of every flavor are empty modules.
 RVT_MODELS  := $(sort $(wildcard $(KIT_MODELS)/stdcell/asap7sc7p5t_*_RVT_*.v)) $(KIT_MODELS)/stdcell/empty.v
 VT_MODELS   := $(foreach vt,L SL,$(patsubst $(KIT_MODELS)/stdcell/%,$(CHECKS)/cells/$(vt)/%,$(RVT_MODELS)))
-CELL_MODELS := $(RVT_MODELS) $(VT_MODELS) $(KIT_MODELS)/fakeram_256x64.v
+CELL_MODELS := $(RVT_MODELS) $(VT_MODELS) $(KIT_MODELS)/$(MACRO).v
 
 $(CHECKS)/cells/L/%.v: $(KIT_MODELS)/stdcell/%.v
 	@mkdir -p $(@D)
@@ -351,7 +352,7 @@ $(CHECKS)/cells/SL/%.v: $(KIT_MODELS)/stdcell/%.v
 
 # The macro model prints a line for every access with an unknown address.
 # Shift and reset make many, so those lines go to the log only.
-QUIET_MACRO := grep -v 'in fakeram_256x64$$'
+QUIET_MACRO := grep -v 'in $(MACRO)$$'
 
 # Every chain flushed in shift mode, from scan_in to scan_out
 scan-shift: $(VT_MODELS)

@@ -15,7 +15,7 @@
     "rtl/hnr_reduce.sv",
     "rtl/hnr_reset_sync.sv",
     "rtl/hnr_search_rows.sv",
-    "rtl/hnr_sram_256x64.sv",
+    "rtl/hnr_sram_256x128.sv",
     "rtl/hnr_window.sv"
   ],
   "inc": [],
@@ -59,7 +59,7 @@
   "spec": "doc/interface.rst",
   "model": "model/hnr_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

@@ -42,8 +42,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The macros have a typical view only, so they take twice the cell derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # ----------------------------------------------------------------------------
 # Port budgets

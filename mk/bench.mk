@@ -16,9 +16,9 @@ BENCH_RTL      := $(BENCH_PACKAGES) $(filter-out $(BENCH_PACKAGES),$(sort $(wild
 
 # The kit's macro model ORs every write into the old word, so a row that is
 # written a second time reads back wrong data. The copy stores the word.
-BENCH_MACRO := $(BENCH_DIR)/models/fakeram_256x64.v
+BENCH_MACRO := $(BENCH_DIR)/models/$(MACRO).v
 
-$(BENCH_MACRO): $(KIT_MODELS)/fakeram_256x64.v
+$(BENCH_MACRO): $(KIT_MODELS)/$(MACRO).v
 	@mkdir -p $(@D)
 	sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@.new
 	@grep -q 'mem\[addr_in\] <= wd_in;' $@.new || { echo "bench-rtl: FAIL, no macro write to mend in $<"; exit 1; }

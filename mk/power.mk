@@ -25,10 +25,10 @@ SPEF          ?=
 
 # The kit's macro model ORs every write into the old word, so a row that is
 # written a second time reads back wrong data. The copy stores the word.
-POWER_MACRO  := $(POWER_DIR)/models/fakeram_256x64.v
+POWER_MACRO  := $(POWER_DIR)/models/$(MACRO).v
 POWER_MODELS := $(RVT_MODELS) $(VT_MODELS) $(POWER_MACRO)
 
-$(POWER_MACRO): $(KIT_MODELS)/fakeram_256x64.v
+$(POWER_MACRO): $(KIT_MODELS)/$(MACRO).v
 	@mkdir -p $(@D)
 	sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@.new
 	@grep -q 'mem\[addr_in\] <= wd_in;' $@.new || { echo "power: FAIL, no macro write to mend in $<"; exit 1; }
@@ -39,7 +39,7 @@ $(POWER_MACRO): $(KIT_MODELS)/fakeram_256x64.v
 # ----------------------------------------------------------------------------
 
 POWER_INPUTS := $(POWER_NETLIST) mk/power.mk tb/hazelton_nr_tb.sv tb/power_window.sv tools/tools.mk \
-                $(KIT_MODELS)/fakeram_256x64.v $(RVT_MODELS) \
+                $(KIT_MODELS)/$(MACRO).v $(RVT_MODELS) \
                 $(sort $(wildcard $(patsubst %,tests/cases/%_*.hex,$(POWER_LOADS))))
 
 $(POWER_DIR)/inputs.hash: FORCE

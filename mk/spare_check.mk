@@ -6,7 +6,7 @@
 
 SPARES_PLAN := $(BUILD)/reports/spare_plan.tcl
 SPARE_LEFS  := $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-               $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+               $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_PLATFORM)/lef/$(MACRO).lef
 
 # Count, mix, spread, density and tie-off of the spares
 SPARE_CHECK_DEF ?= $(FINAL)

@@ -74,7 +74,7 @@ module hazelton_nr
   logic [18:0] pass_word;
   logic        pass_grant;
 
-  logic [9:0]           width;
+  logic [10:0]          width;
   logic [13:0]          height;
   logic [4:0]           strength;
   logic [4:0]           coring;
@@ -148,7 +148,7 @@ module hazelton_nr
 
   logic        push_valid_next;
   logic        release_valid_next;
-  logic [2:0]  cursor_column;
+  logic [3:0]  cursor_column;
   logic        cursor_right;
   logic        cursor_lower;
   logic        push_valid;
@@ -157,7 +157,7 @@ module hazelton_nr
   logic        push_pair;
   logic        push_edge;
   logic        push_first;
-  logic [2:0]  push_position;
+  logic [3:0]  push_position;
   logic        push_group_end;
   logic [11:0] push_live;
   logic        push_replay;
@@ -167,7 +167,7 @@ module hazelton_nr
   logic        push_last;
 
   logic        release_valid;
-  logic [2:0]  release_column;
+  logic [3:0]  release_column;
   logic        release_right;
   logic        release_row_end;
   logic        release_lower;

@@ -16,7 +16,7 @@ module hnr_config (
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [15:0]   cfg_data,
 
-    output logic [9:0]    width,
+    output logic [10:0]   width,
     output logic [13:0]   height,
     output logic [4:0]    strength,
     output logic [4:0]    coring,
@@ -37,14 +37,14 @@ module hnr_config (
     // Legal values
     // ------------------------------------------------------------------------
 
-    function automatic logic [9:0] legal_width(input logic [15:0] value);
-        logic [9:0] limited;
-        if (value > 16'd512)
-            limited = 10'd512;
+    function automatic logic [10:0] legal_width(input logic [15:0] value);
+        logic [10:0] limited;
+        if (value > 16'd1040)
+            limited = 11'd1040;
         else
-            limited = {value[9:2], 2'b00};
-        if (limited < 10'd16)
-            limited = 10'd16;
+            limited = {value[10:2], 2'b00};
+        if (limited < 11'd16)
+            limited = 11'd16;
         return limited;
     endfunction
 
@@ -122,7 +122,7 @@ module hnr_config (
 
     logic        first_word;
     logic        settings_gated_clk;
-    logic [9:0]  width_q;
+    logic [10:0] width_q;
     logic [13:0] height_q;
     logic [4:0]  strength_q;
     logic [4:0]  coring_q;
@@ -138,7 +138,7 @@ module hnr_config (
 
     always_ff @(posedge settings_gated_clk) begin
         if (core_reset) begin
-            width_q <= 10'd512;
+            width_q <= 11'd512;
             height_q <= 14'd1024;
             strength_q <= 5'd0;
             coring_q <= 5'd0;

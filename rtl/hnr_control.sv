@@ -13,7 +13,7 @@ module hnr_control
   input  logic        port_reset,
   input  logic        core_reset,
   input  logic        cfg_valid,
-  input  logic [9:0]  width,
+  input  logic [10:0] width,
 
   // Input items
   input  logic        pix_valid,
@@ -48,7 +48,7 @@ module hnr_control
   // Slot choice, a cycle ahead of the slot
   output logic        push_valid_next,
   output logic        release_valid_next,
-  output logic [2:0]  cursor_column,
+  output logic [3:0]  cursor_column,
   output logic        cursor_right,
   output logic        cursor_lower,
 
@@ -59,7 +59,7 @@ module hnr_control
   output logic        push_pair,
   output logic        push_edge,
   output logic        push_first,
-  output logic [2:0]  push_position,
+  output logic [3:0]  push_position,
   output logic        push_group_end,
   output logic [11:0] push_live,
   output logic        push_replay,
@@ -70,7 +70,7 @@ module hnr_control
 
   // Merge slot
   output logic        release_valid,
-  output logic [2:0]  release_column,
+  output logic [3:0]  release_column,
   output logic        release_right,
   output logic        release_row_end,
   output logic        release_lower,
@@ -96,11 +96,11 @@ module hnr_control
   // Frame geometry
   // ==========================================================================
 
-  logic [9:0]  width_last;
-  logic [9:0]  width_right;
-  logic [9:0]  width_before_right;
-  logic [7:0]  coarse_last;
-  logic [12:0] release_delay_start;
+  logic [10:0] width_last;
+  logic [10:0] width_right;
+  logic [10:0] width_before_right;
+  logic [8:0]  coarse_last;
+  logic [13:0] release_delay_start;
   logic        geometry_enable;
   logic        geometry_clock;
 
@@ -117,11 +117,11 @@ module hnr_control
   );
 
   always_ff @(posedge geometry_clock) begin
-    width_last          <= width - 10'd1;
-    width_right         <= width - 10'd2;
-    width_before_right  <= width - 10'd3;
-    coarse_last         <= width[9:2] - 8'd1;
-    release_delay_start <= 13'({width, 3'd0}) + 13'({width, 2'd0}) + 13'({width, 1'd0}) + 13'(LAG);
+    width_last          <= width - 11'd1;
+    width_right         <= width - 11'd2;
+    width_before_right  <= width - 11'd3;
+    coarse_last         <= width[10:2] - 9'd1;
+    release_delay_start <= 14'({width, 3'd0}) + 14'({width, 2'd0}) + 14'({width, 1'd0}) + 14'(LAG);
   end
 
   // ==========================================================================
@@ -325,12 +325,12 @@ module hnr_control
   // ==========================================================================
 
   logic [14:0] row;
-  logic [9:0]  column;
+  logic [10:0] column;
   logic        in_edges;
   logic [2:0]  edge_count;
-  logic [2:0]  fine_position;
+  logic [3:0]  fine_position;
 
-  logic [8:0]  plane_column;
+  logic [9:0]  plane_column;
   logic        column_zero;
   logic        row_start;
   logic        row_engine;
@@ -344,7 +344,7 @@ module hnr_control
   logic        next_reduce;
   logic [2:0]  next_top;
 
-  assign plane_column   = column[9:1];
+  assign plane_column   = column[10:1];
   assign row_start      = column_zero && !in_edges;
   assign next_plane_row = 14'((row + 15'd1) >> 1);
 
@@ -361,8 +361,8 @@ module hnr_control
 
   logic        coarse_pair;
   logic [12:0] coarse_row;
-  logic [1:0][7:0] coarse_column;
-  logic [1:0][2:0] coarse_position;
+  logic [1:0][8:0] coarse_column;
+  logic [1:0][3:0] coarse_position;
   logic        coarse_in_edges;
   logic [2:0]  coarse_edge_count;
 
@@ -386,10 +386,10 @@ module hnr_control
   // Output cursor
   // ==========================================================================
 
-  logic [12:0] release_delay;
+  logic [13:0] release_delay;
   logic        out_active;
   logic [14:0] out_row;
-  logic [9:0]  out_column;
+  logic [10:0] out_column;
   logic [13:0] next_out_row;
   logic        out_last_column;
   logic        out_right;
@@ -403,7 +403,7 @@ module hnr_control
   logic out_last;
 
   assign out_last      = out_last_column && ended && out_row == frame_rows - 15'd1;
-  assign cursor_column = out_column[2:0];
+  assign cursor_column = out_column[3:0];
   assign cursor_right  = out_right;
   assign cursor_lower  = out_lower;
 
@@ -453,7 +453,7 @@ module hnr_control
   logic        slot_pair;
   logic        slot_edge;
   logic        slot_first;
-  logic [2:0]  slot_position;
+  logic [3:0]  slot_position;
   logic        slot_group_end;
   logic [11:0] slot_live;
   logic        slot_replay;
@@ -469,13 +469,13 @@ module hnr_control
       slot_edge      = coarse_in_edges;
       slot_first     = !coarse_in_edges && coarse_column[coarse_candidate_plane] == '0;
       slot_position  = coarse_position[coarse_candidate_plane];
-      slot_group_end = !coarse_in_edges && (coarse_position[coarse_candidate_plane] == 3'd4
+      slot_group_end = !coarse_in_edges && (coarse_position[coarse_candidate_plane] == 4'd9
                        || queue_last[0]);
       slot_live      = queue_sample[queue_head];
       slot_replay    = coarse_replay;
       slot_top       = coarse_top;
       slot_engine    = coarse_engine && (coarse_in_edges
-                       || coarse_column[coarse_candidate_plane] >= 8'(HALF));
+                       || coarse_column[coarse_candidate_plane] >= 9'(HALF));
       slot_reduce    = 1'b0;
       slot_last      = coarse_in_edges && coarse_edge_count == 3'(EDGES - 1);
     end else begin
@@ -484,11 +484,11 @@ module hnr_control
       slot_edge      = in_edges;
       slot_first     = !in_edges && plane_column == '0;
       slot_position  = fine_position;
-      slot_group_end = !in_edges && (fine_position == 3'd4 || column >= width_right);
+      slot_group_end = !in_edges && (fine_position == 4'd9 || column >= width_right);
       slot_live      = pix_data;
       slot_replay    = ended;
       slot_top       = row_top;
-      slot_engine    = row_engine && (in_edges || plane_column >= 9'(HALF));
+      slot_engine    = row_engine && (in_edges || plane_column >= 10'(HALF));
       slot_reduce    = row_reduce;
       slot_last      = in_edges && edge_count == 3'(EDGES - 1);
     end
@@ -525,7 +525,7 @@ module hnr_control
     push_engine     <= slot_engine;
     push_reduce     <= slot_reduce;
     push_last       <= slot_last;
-    release_column  <= out_column[2:0];
+    release_column  <= out_column[3:0];
     release_right   <= out_right;
     release_row_end <= out_last_column;
     release_lower   <= out_lower;
@@ -570,7 +570,7 @@ module hnr_control
           in_edges <= 1'b1;
         end
         if (column[0]) begin
-          fine_position <= fine_position == 3'd4 ? 3'd0 : fine_position + 3'd1;
+          fine_position <= fine_position == 4'd9 ? 4'd0 : fine_position + 4'd1;
         end
       end
     end
@@ -611,7 +611,7 @@ module hnr_control
       column      <= '0;
       column_zero <= 1'b1;
     end else begin
-      column      <= column + 10'd1;
+      column      <= column + 11'd1;
       column_zero <= 1'b0;
     end
   end
@@ -706,8 +706,8 @@ module hnr_control
         coarse_column[plane]   <= '0;
         coarse_position[plane] <= '0;
       end else begin
-        coarse_column[plane]   <= coarse_column[plane] + 8'd1;
-        coarse_position[plane] <= coarse_position[plane] == 3'd4 ? 3'd0 : coarse_position[plane] + 3'd1;
+        coarse_column[plane]   <= coarse_column[plane] + 9'd1;
+        coarse_position[plane] <= coarse_position[plane] == 4'd9 ? 4'd0 : coarse_position[plane] + 4'd1;
       end
     end
   end
@@ -757,7 +757,7 @@ module hnr_control
     if (frame_clear) begin
       release_delay <= release_delay_start;
     end else begin
-      release_delay <= release_delay - 13'd1;
+      release_delay <= release_delay - 14'd1;
     end
   end
 
@@ -786,7 +786,7 @@ module hnr_control
       out_last_column <= 1'b0;
       out_right       <= 1'b0;
     end else begin
-      out_column      <= out_last_column ? '0 : out_column + 10'd1;
+      out_column      <= out_last_column ? '0 : out_column + 11'd1;
       out_last_column <= !out_last_column && out_column == width_right;
       out_right       <= !out_last_column && out_column >= width_before_right;
     end
@@ -834,6 +834,6 @@ module hnr_control
 
   coarse_row_order : assert property (@(posedge clk) disable iff (core_reset)
     (queue_pop && queue_last[0] && coarse_candidate_plane)
-      |-> coarse_column[1] == coarse_last && coarse_column[0] == coarse_last + 8'd1);
+      |-> coarse_column[1] == coarse_last && coarse_column[0] == coarse_last + 9'd1);
 
 endmodule

@@ -10,7 +10,7 @@ module hnr_detail_rows (
   input  logic        running,
   input  logic        frame_enable_next,
   input  logic        cfg_valid,
-  input  logic [9:0]  width,
+  input  logic [10:0] width,
   input  logic [4:0]  coring,
 
   // Engine results
@@ -23,11 +23,11 @@ module hnr_detail_rows (
 
   // Merge slot
   input  logic        release_valid_next,
-  input  logic [2:0]  cursor_column,
+  input  logic [3:0]  cursor_column,
   input  logic        cursor_right,
   input  logic        cursor_lower,
   input  logic        release_valid,
-  input  logic [2:0]  release_column,
+  input  logic [3:0]  release_column,
   input  logic        release_right,
   input  logic        release_row_end,
   input  logic        release_lower,
@@ -40,8 +40,8 @@ module hnr_detail_rows (
 );
 
   // Each plane pair has a ring of fine result rows in raw column order,
-  // five samples a word, and a ring of correction rows with planes A and B
-  // interleaved, four samples a word. Rows start on a fresh word. Ring word
+  // ten samples a word, and a ring of correction rows with planes A and B
+  // interleaved, eight samples a word. Rows start on a fresh word. Ring word
   // k sits in macro k mod 5, so every ring is a whole number of addresses.
   localparam int FINE_ADDRESSES       = 112;
   localparam int CORRECTION_ADDRESSES = 16;
@@ -76,8 +76,8 @@ module hnr_detail_rows (
   // Row geometry
   // ==========================================================================
 
-  logic [9:0] fine_samples;
-  logic [8:0] correction_samples;
+  logic [10:0] fine_samples;
+  logic [9:0]  correction_samples;
   logic       geometry_enable;
   logic       geometry_clock;
 
@@ -95,7 +95,7 @@ module hnr_detail_rows (
 
   always_ff @(posedge geometry_clock) begin
     fine_samples       <= width;
-    correction_samples <= width[9:1];
+    correction_samples <= width[10:1];
   end
 
   // ==========================================================================
@@ -150,16 +150,16 @@ module hnr_detail_rows (
   logic        fine_complete;
   logic        correction_complete;
 
-  logic [4:0][11:0] fine_collect;
-  logic [2:0]       fine_count;
+  logic [9:0][11:0] fine_collect;
+  logic [3:0]       fine_count;
   logic             fine_pending;
-  logic [4:0][11:0] fine_pending_data;
+  logic [9:0][11:0] fine_pending_data;
   logic             fine_pending_pair;
 
-  logic [3:0][12:0] correction_collect;
-  logic [1:0]       correction_count;
+  logic [7:0][12:0] correction_collect;
+  logic [2:0]       correction_count;
   logic             correction_pending;
-  logic [3:0][12:0] correction_pending_data;
+  logic [7:0][12:0] correction_pending_data;
   logic             correction_pending_pair;
 
   // Coring replaces a coarse correction within +-t by zero. D is signed and
@@ -175,19 +175,19 @@ module hnr_detail_rows (
 
   assign fine_take           = result_valid && !result_level;
   assign correction_take     = result_valid && result_level;
-  assign fine_complete       = fine_take && (fine_count == 3'd4 || result_last);
-  assign correction_complete = correction_take && (correction_count == 2'd3 || result_last);
+  assign fine_complete       = fine_take && (fine_count == 4'd9 || result_last);
+  assign correction_complete = correction_take && (correction_count == 3'd7 || result_last);
 
   // Collect and pending gates
   // These enables are formed in the cycle of the load, because a result's
   // valid comes from the last register of the blend and is not known here a
   // cycle ahead. The path from that register to each gate is a few cells.
-  for (genvar slot = 0; slot < 5; slot++) begin : g_fine_collect
+  for (genvar slot = 0; slot < 10; slot++) begin : g_fine_collect
     logic gated_clk;
 
     hnr_clock_gate u_gate (
       .clk       (branch_clock),
-      .enable    ((fine_take && fine_count == 3'(slot)) | core_reset),
+      .enable    ((fine_take && fine_count == 4'(slot)) | core_reset),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -197,12 +197,12 @@ module hnr_detail_rows (
     end
   end
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_correction_collect
+  for (genvar slot = 0; slot < 8; slot++) begin : g_correction_collect
     logic gated_clk;
 
     hnr_clock_gate u_gate (
       .clk       (branch_clock),
-      .enable    ((correction_take && correction_count == 2'(slot)) | core_reset),
+      .enable    ((correction_take && correction_count == 3'(slot)) | core_reset),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -261,7 +261,7 @@ module hnr_detail_rows (
 
   // Fine rows are read once, in order
   logic        fine_pair;
-  logic [9:0]  fine_remaining;
+  logic [10:0] fine_remaining;
   pointer_t [1:0]   fine_read_pointer;
   logic [1:0][19:0] fine_read;
 
@@ -269,7 +269,7 @@ module hnr_detail_rows (
   // after an even row the pointer goes back to the start of the row.
   logic        upper_pair;
   logic        upper_odd;
-  logic [8:0]  upper_remaining;
+  logic [9:0]  upper_remaining;
   pointer_t [1:0]   upper_read_pointer;
   logic [1:0][19:0] upper_read;
   pointer_t [1:0]   upper_start_pointer;
@@ -281,7 +281,7 @@ module hnr_detail_rows (
   logic        lower_pair;
   logic        lower_odd;
   logic        lower_skip;
-  logic [8:0]  lower_remaining;
+  logic [9:0]  lower_remaining;
   pointer_t [1:0]   lower_read_pointer;
   logic [1:0][19:0] lower_read;
 
@@ -379,7 +379,7 @@ module hnr_detail_rows (
       next_lower_skip = 1'b1;
       next_lower_pair = 1'b0;
     end else if (lower_step) begin
-      if (lower_remaining <= 9'd4) begin
+      if (lower_remaining <= 10'd8) begin
         next_lower_odd  = !lower_pair;
         next_lower_pair = !lower_pair;
         if (lower_pair) begin
@@ -410,7 +410,7 @@ module hnr_detail_rows (
       fine_read_open[pair]        <= next_read_grant[FINE] && fine_pair == 1'(pair);
       upper_read_open[pair]       <= next_read_grant[UPPER] && upper_pair == 1'(pair);
       upper_start_open[pair]      <= next_read_grant[UPPER] && upper_pair == 1'(pair)
-                                     && upper_odd && upper_remaining <= 9'd4;
+                                     && upper_odd && upper_remaining <= 10'd8;
       lower_read_open[pair]       <= next_lower_step && next_lower_pair == 1'(pair);
     end
   end
@@ -474,11 +474,11 @@ module hnr_detail_rows (
     if (frame_clear) begin
       fine_pair      <= 1'b0;
       fine_remaining <= fine_samples;
-    end else if (fine_remaining <= 10'd5) begin
+    end else if (fine_remaining <= 11'd10) begin
       fine_remaining <= fine_samples;
       fine_pair      <= !fine_pair;
     end else begin
-      fine_remaining <= fine_remaining - 10'd5;
+      fine_remaining <= fine_remaining - 11'd10;
     end
   end
 
@@ -508,12 +508,12 @@ module hnr_detail_rows (
       upper_pair      <= 1'b0;
       upper_odd       <= 1'b0;
       upper_remaining <= correction_samples;
-    end else if (upper_remaining <= 9'd4) begin
+    end else if (upper_remaining <= 10'd8) begin
       upper_remaining <= correction_samples;
       upper_pair      <= !upper_pair;
       upper_odd       <= upper_odd ^ upper_pair;
     end else begin
-      upper_remaining <= upper_remaining - 9'd4;
+      upper_remaining <= upper_remaining - 10'd8;
     end
   end
 
@@ -531,7 +531,7 @@ module hnr_detail_rows (
       if (frame_clear) begin
         upper_read_pointer[pair] <= '0;
         upper_read[pair]         <= '0;
-      end else if (upper_remaining <= 9'd4 && !upper_odd) begin
+      end else if (upper_remaining <= 10'd8 && !upper_odd) begin
         upper_read_pointer[pair] <= upper_start_pointer[pair];
         upper_read[pair]         <= upper_start[pair];
       end else begin
@@ -569,10 +569,10 @@ module hnr_detail_rows (
     if (frame_clear) begin
       lower_remaining <= correction_samples;
     end else if (lower_step) begin
-      if (lower_remaining <= 9'd4) begin
+      if (lower_remaining <= 10'd8) begin
         lower_remaining <= correction_samples;
       end else begin
-        lower_remaining <= lower_remaining - 9'd4;
+        lower_remaining <= lower_remaining - 10'd8;
       end
     end
   end
@@ -706,8 +706,8 @@ module hnr_detail_rows (
   logic [4:0]       macro_enable;
   logic [4:0]       macro_write;
   logic [7:0]       macro_address;
-  logic [63:0]      macro_write_data;
-  logic [4:0][63:0] macro_read_data;
+  logic [119:0]      macro_write_data;
+  logic [4:0][119:0] macro_read_data;
   pointer_t         write_pointer;
 
   always_comb begin
@@ -719,11 +719,11 @@ module hnr_detail_rows (
     if (fine_write_grant) begin
       write_pointer    = fine_write_pointer[fine_pending_pair];
       macro_address    = (fine_pending_pair ? 8'(FINE_ADDRESSES) : 8'd0) + 8'(write_pointer.address);
-      macro_write_data = {4'd0, fine_pending_data};
+      macro_write_data = fine_pending_data;
     end else if (correction_write_grant) begin
       write_pointer    = correction_write_pointer[correction_pending_pair];
       macro_address    = 8'(CORRECTION_BASE) + 8'({correction_pending_pair, 4'd0}) + 8'(write_pointer.address);
-      macro_write_data = {12'd0, correction_pending_data};
+      macro_write_data = {16'd0, correction_pending_data};
     end else if (read_any) begin
       macro_address = read_address;
     end
@@ -735,7 +735,7 @@ module hnr_detail_rows (
     end
   end
 
-  hnr_sram_256x64 u_bank_0 (
+  hnr_sram_256x128 u_bank_0 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -747,7 +747,7 @@ module hnr_detail_rows (
     .read_data          (macro_read_data[0])
   );
 
-  hnr_sram_256x64 u_bank_1 (
+  hnr_sram_256x128 u_bank_1 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -759,7 +759,7 @@ module hnr_detail_rows (
     .read_data          (macro_read_data[1])
   );
 
-  hnr_sram_256x64 u_bank_2 (
+  hnr_sram_256x128 u_bank_2 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -771,7 +771,7 @@ module hnr_detail_rows (
     .read_data          (macro_read_data[2])
   );
 
-  hnr_sram_256x64 u_bank_3 (
+  hnr_sram_256x128 u_bank_3 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -783,7 +783,7 @@ module hnr_detail_rows (
     .read_data          (macro_read_data[3])
   );
 
-  hnr_sram_256x64 u_bank_4 (
+  hnr_sram_256x128 u_bank_4 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -817,10 +817,10 @@ module hnr_detail_rows (
       correction_count <= '0;
     end else begin
       if (fine_take) begin
-        fine_count <= fine_complete ? 3'd0 : fine_count + 3'd1;
+        fine_count <= fine_complete ? 4'd0 : fine_count + 4'd1;
       end
       if (correction_take) begin
-        correction_count <= correction_complete ? 2'd0 : correction_count + 2'd1;
+        correction_count <= correction_complete ? 3'd0 : correction_count + 3'd1;
       end
     end
   end
@@ -834,7 +834,7 @@ module hnr_detail_rows (
   logic [1:0]  return_feeder [4];
   logic [1:0]  return_entry [4];
   logic [2:0]  return_macro [4];
-  logic [63:0] return_word;
+  logic [119:0] return_word;
   logic [1:0]  read_tail;
 
   always_ff @(posedge branch_clock) begin
@@ -897,9 +897,9 @@ module hnr_detail_rows (
   // ==========================================================================
 
   logic [FEEDERS-1:0][DEPTH-1:0] entry_valid;
-  logic [59:0] fine_entry [DEPTH];
-  logic [51:0] upper_entry [DEPTH];
-  logic [51:0] lower_entry [DEPTH];
+  logic [119:0] fine_entry [DEPTH];
+  logic [103:0] upper_entry [DEPTH];
+  logic [103:0] lower_entry [DEPTH];
 
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_feeder
     logic [DEPTH-1:0] enable;
@@ -910,8 +910,8 @@ module hnr_detail_rows (
     logic [1:0]       head;
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-      logic        gated_clk;
-      logic [59:0] word;
+      logic         gated_clk;
+      logic [119:0] word;
 
       always_ff @(posedge branch_clock) begin
         enable[entry] <= (return_valid[2] && return_feeder[2] == 2'(feeder)
@@ -926,15 +926,15 @@ module hnr_detail_rows (
       );
 
       always_ff @(posedge gated_clk) begin
-        word <= return_word[59:0];
+        word <= return_word;
       end
 
       if (feeder == FINE) begin : g_fine
         assign fine_entry[entry] = word;
       end else if (feeder == UPPER) begin : g_upper
-        assign upper_entry[entry] = word[51:0];
+        assign upper_entry[entry] = word[103:0];
       end else begin : g_lower
-        assign lower_entry[entry] = word[51:0];
+        assign lower_entry[entry] = word[103:0];
       end
     end
 
@@ -990,18 +990,19 @@ module hnr_detail_rows (
 
   // Output column c of plane q = c / 2 needs corrections q / 2 and
   // (q + 1) / 2 of its own plane, which are interleaved samples 2 (c / 4) + c[0]
-  // and two further on. The second lies in the next word for c mod 8 of 6 or 7.
-  logic [2:0]  fine_position;
+  // and two further on. The second lies in the next word for c mod 16 of 14
+  // or 15.
+  logic [3:0]  fine_position;
   logic [1:0]  upper_next;
   logic [1:0]  lower_next;
   logic        second_apart;
   logic        second_next_word;
   logic        correction_pop;
-  logic [59:0] fine_word;
-  logic [51:0] upper_word;
-  logic [51:0] upper_following;
-  logic [51:0] lower_word;
-  logic [51:0] lower_following;
+  logic [119:0] fine_word;
+  logic [103:0] upper_word;
+  logic [103:0] upper_following;
+  logic [103:0] lower_word;
+  logic [103:0] lower_following;
   logic [11:0] fine_sample;
   logic [12:0] upper_first;
   logic [12:0] upper_second;
@@ -1011,8 +1012,8 @@ module hnr_detail_rows (
   assign upper_next       = fifo_head[UPPER] == 2'(DEPTH - 1) ? 2'd0 : fifo_head[UPPER] + 2'd1;
   assign lower_next       = fifo_head[LOWER] == 2'(DEPTH - 1) ? 2'd0 : fifo_head[LOWER] + 2'd1;
   assign second_apart     = release_column[1] && !release_right;
-  assign second_next_word = second_apart && release_column[2];
-  assign correction_pop   = release_column == 3'd7 || release_row_end;
+  assign second_next_word = second_apart && release_column[3:2] == 2'd3;
+  assign correction_pop   = release_column == 4'd15 || release_row_end;
 
   // Words at the heads and after them. An index past the last entry reads
   // an empty word.
@@ -1061,7 +1062,7 @@ module hnr_detail_rows (
 
   assign upper_after_next  = head_after[UPPER] == 2'(DEPTH - 1) ? 2'd0 : head_after[UPPER] + 2'd1;
   assign lower_after_next  = head_after[LOWER] == 2'(DEPTH - 1) ? 2'd0 : head_after[LOWER] + 2'd1;
-  assign cursor_next_word  = cursor_column[1] && !cursor_right && cursor_column[2];
+  assign cursor_next_word  = cursor_column[1] && !cursor_right && cursor_column[3:2] == 2'd3;
 
   always_comb begin
     after_valid            = '0;
@@ -1087,7 +1088,7 @@ module hnr_detail_rows (
   assign merge_ready       = after_valid[FINE] && upper_after_ready
                              && (!cursor_lower || lower_after_ready);
 
-  assign pop[FINE]  = release_valid && (fine_position == 3'd4 || release_row_end);
+  assign pop[FINE]  = release_valid && (fine_position == 4'd9 || release_row_end);
   assign pop[UPPER] = release_valid && correction_pop;
   assign pop[LOWER] = release_valid && release_lower && correction_pop;
 
@@ -1095,28 +1096,28 @@ module hnr_detail_rows (
     if (frame_clear) begin
       fine_position <= '0;
     end else if (release_valid) begin
-      fine_position <= pop[FINE] ? 3'd0 : fine_position + 3'd1;
+      fine_position <= pop[FINE] ? 4'd0 : fine_position + 4'd1;
     end
   end
 
   always_comb begin
     fine_sample = '0;
-    for (int position = 0; position < 5; position++) begin
-      if (fine_position == 3'(position)) begin
+    for (int position = 0; position < 10; position++) begin
+      if (fine_position == 4'(position)) begin
         fine_sample = fine_word[position * 12 +: 12];
       end
     end
-    upper_first  = upper_word[{release_column[2], release_column[0]} * 13 +: 13];
-    lower_first  = lower_word[{release_column[2], release_column[0]} * 13 +: 13];
+    upper_first  = upper_word[{release_column[3:2], release_column[0]} * 13 +: 13];
+    lower_first  = lower_word[{release_column[3:2], release_column[0]} * 13 +: 13];
     if (!second_apart) begin
       upper_second = upper_first;
       lower_second = lower_first;
-    end else if (release_column[2]) begin
-      upper_second = upper_following[{1'b0, release_column[0]} * 13 +: 13];
-      lower_second = lower_following[{1'b0, release_column[0]} * 13 +: 13];
+    end else if (release_column[3:2] == 2'd3) begin
+      upper_second = upper_following[{2'd0, release_column[0]} * 13 +: 13];
+      lower_second = lower_following[{2'd0, release_column[0]} * 13 +: 13];
     end else begin
-      upper_second = upper_word[{1'b1, release_column[0]} * 13 +: 13];
-      lower_second = lower_word[{1'b1, release_column[0]} * 13 +: 13];
+      upper_second = upper_word[{release_column[3:2] + 2'd1, release_column[0]} * 13 +: 13];
+      lower_second = lower_word[{release_column[3:2] + 2'd1, release_column[0]} * 13 +: 13];
     end
     if (!release_lower) begin
       lower_first  = upper_first;
@@ -1250,7 +1251,7 @@ module hnr_detail_rows (
     read_grant[UPPER] |-> upper_read_open[upper_pair]);
 
   upper_start_held : assert property (@(posedge clk) disable iff (core_reset)
-    (read_grant[UPPER] && upper_odd && upper_remaining <= 9'd4) |-> upper_start_open[upper_pair]);
+    (read_grant[UPPER] && upper_odd && upper_remaining <= 10'd8) |-> upper_start_open[upper_pair]);
 
   lower_pair_held : assert property (@(posedge clk) disable iff (core_reset)
     lower_step |-> lower_read_open[lower_pair]);

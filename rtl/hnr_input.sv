@@ -32,7 +32,7 @@ module hnr_input (
     output logic [18:0] pass_word,
     input  logic        pass_grant,
 
-    input  logic [9:0]  width,
+    input  logic [10:0] width,
     input  logic [13:0] height
 );
 
@@ -141,7 +141,7 @@ module hnr_input (
     logic        pix_valid_q;
     logic        cfg_valid_q;
     logic        pass_valid_q;
-    logic [9:0]  columns_left_q;
+    logic [10:0] columns_left_q;
     logic [13:0] rows_left_q;
     logic        row_open_q;
     logic        discard_q;
@@ -150,7 +150,7 @@ module hnr_input (
     assign head_valid = count_q != '0;
     assign item_free = ~pix_valid_q | pix_take;
     assign pass_free = ~pass_valid_q | pass_grant;
-    assign last_column = columns_left_q == 10'd1;
+    assign last_column = columns_left_q == 11'd1;
     assign last_row = rows_left_q == 14'd1;
 
     always_comb begin

@@ -10,7 +10,7 @@ module hnr_search_rows (
   input  logic        running,
   input  logic        frame_enable_next,
   input  logic        cfg_valid,
-  input  logic [9:0]  width,
+  input  logic [10:0] width,
 
   // Engine slot
   input  logic        push_valid_next,
@@ -20,7 +20,7 @@ module hnr_search_rows (
   input  logic        push_pair,
   input  logic        push_edge,
   input  logic        push_first,
-  input  logic [2:0]  push_position,
+  input  logic [3:0]  push_position,
   input  logic        push_group_end,
   input  logic [11:0] push_live,
   input  logic        push_replay,
@@ -77,8 +77,8 @@ module hnr_search_rows (
   // Row geometry
   // ==========================================================================
 
-  logic [8:0] fine_columns;
-  logic [8:0] coarse_columns;
+  logic [9:0] fine_columns;
+  logic [9:0] coarse_columns;
   logic       geometry_enable;
   logic       geometry_clock;
 
@@ -95,8 +95,8 @@ module hnr_search_rows (
   );
 
   always_ff @(posedge geometry_clock) begin
-    fine_columns   <= 9'(width[9:1]);
-    coarse_columns <= 9'(width[9:2]);
+    fine_columns   <= width[10:1];
+    coarse_columns <= 10'(width[10:2]);
   end
 
   // ==========================================================================
@@ -183,7 +183,7 @@ module hnr_search_rows (
     logic [1:0] row_slot;
     logic [2:0] group_macro;
     logic [7:0] group_address;
-    logic [8:0] remaining;
+    logic [9:0] remaining;
     logic       last_group;
     logic [1:0] count;
     logic [1:0] allocs;
@@ -196,7 +196,7 @@ module hnr_search_rows (
     logic       single_group;
     location_t [ENTRIES-1:0] write_location;
 
-    assign single_group = (stream < 2 ? fine_columns : coarse_columns) <= 9'd5;
+    assign single_group = (stream < 2 ? fine_columns : coarse_columns) <= 10'd10;
 
     logic [3:0][2:0] offset_macro;
     logic [3:0][7:0] offset_address;
@@ -205,7 +205,7 @@ module hnr_search_rows (
 
     assign offset_macro   = {OFFSET_MACRO_3, OFFSET_MACRO_2, OFFSET_MACRO_1, 3'd0};
     assign offset_address = {OFFSET_ADDRESS_3, OFFSET_ADDRESS_2, OFFSET_ADDRESS_1, 8'd0};
-    assign last_group     = remaining <= 9'd5;
+    assign last_group     = remaining <= 10'd10;
 
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
       logic [3:0] sum;
@@ -233,7 +233,7 @@ module hnr_search_rows (
     end
 
     // The read request of the next cycle, from the next counts. A coarse row
-    // of one group (W up to 20) reads the group just used two pops later, so
+    // of one group (W up to 40) reads the group just used two pops later, so
     // its reads wait until the live samples are written back.
     // The next values are written as cases of the present counts, which keeps
     // adders off the path to the macro request registers. A grant or a write
@@ -308,7 +308,7 @@ module hnr_search_rows (
       end else begin
         group_macro   <= group_macro == 3'd4 ? 3'd0 : group_macro + 3'd1;
         group_address <= group_address + 8'(group_macro == 3'd4);
-        remaining     <= remaining - 9'd5;
+        remaining     <= remaining - 10'd10;
       end
     end
 
@@ -487,7 +487,7 @@ module hnr_search_rows (
   // ==========================================================================
 
   logic [STREAMS-1:0]        pending_valid;
-  logic [59:0]               pending_data [STREAMS];
+  logic [119:0]              pending_data [STREAMS];
   location_t                 pending_location [STREAMS];
 
   // A write waits a cycle when it is pending and not granted
@@ -500,14 +500,14 @@ module hnr_search_rows (
   logic [4:0]        macro_enable;
   logic [4:0]        macro_write;
   logic [4:0][7:0]   macro_address;
-  logic [63:0]       macro_write_data;
-  logic [4:0][63:0]  macro_read_data;
+  logic [119:0]      macro_write_data;
+  logic [4:0][119:0] macro_read_data;
 
   always_comb begin
     macro_enable     = '0;
     macro_write      = '0;
     macro_address    = '0;
-    macro_write_data = {4'd0, pending_data[write_stream]};
+    macro_write_data = pending_data[write_stream];
     if (read_any) begin
       for (int age = 0; age < 4; age++) begin
         macro_enable[request_macro[read_stream][age]]  = 1'b1;
@@ -520,7 +520,7 @@ module hnr_search_rows (
     end
   end
 
-  hnr_sram_256x64 u_bank_0 (
+  hnr_sram_256x128 u_bank_0 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -532,7 +532,7 @@ module hnr_search_rows (
     .read_data          (macro_read_data[0])
   );
 
-  hnr_sram_256x64 u_bank_1 (
+  hnr_sram_256x128 u_bank_1 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -544,7 +544,7 @@ module hnr_search_rows (
     .read_data          (macro_read_data[1])
   );
 
-  hnr_sram_256x64 u_bank_2 (
+  hnr_sram_256x128 u_bank_2 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -556,7 +556,7 @@ module hnr_search_rows (
     .read_data          (macro_read_data[2])
   );
 
-  hnr_sram_256x64 u_bank_3 (
+  hnr_sram_256x128 u_bank_3 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -568,7 +568,7 @@ module hnr_search_rows (
     .read_data          (macro_read_data[3])
   );
 
-  hnr_sram_256x64 u_bank_4 (
+  hnr_sram_256x128 u_bank_4 (
     .clk                (branch_clock),
     .scan_en            (scan_en),
     .reset              (core_reset),
@@ -633,8 +633,8 @@ module hnr_search_rows (
     assign return_macro[stage]  = macro;
   end
 
-  logic [3:0][59:0] entry_words [STREAMS][ENTRIES];
-  logic [3:0][59:0] return_words;
+  logic [3:0][119:0] entry_words [STREAMS][ENTRIES];
+  logic [3:0][119:0] return_words;
 
   // Returned words by age. A macro index past the last macro reads zero.
   always_comb begin
@@ -642,7 +642,7 @@ module hnr_search_rows (
     for (int age = 0; age < 4; age++) begin
       for (int macro = 0; macro < 5; macro++) begin
         if (return_macro[3][age] == 3'(macro)) begin
-          return_words[age] = macro_read_data[macro][59:0];
+          return_words[age] = macro_read_data[macro];
         end
       end
     end
@@ -651,8 +651,8 @@ module hnr_search_rows (
   // One gate per entry, opened in the cycle that returns its read group
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_entry_gate
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      logic             gated_clk;
-      logic [3:0][59:0] words;
+      logic              gated_clk;
+      logic [3:0][119:0] words;
 
       always_ff @(posedge branch_clock) begin
         entry_enable[stream][entry] <= (return_valid[2] && return_stream[2] == 2'(stream)
@@ -702,7 +702,7 @@ module hnr_search_rows (
   // ==========================================================================
 
   logic [1:0]       push_stream;
-  logic [3:0][59:0] push_words;
+  logic [3:0][119:0] push_words;
   logic [3:0][11:0] push_samples;
   location_t        push_location;
 
@@ -727,12 +727,12 @@ module hnr_search_rows (
   assign push_words    = entry_words[push_stream][fifo_head[push_stream]];
   assign push_location = entry_write[push_stream][fifo_head[push_stream]];
 
-  // A position past the fifth sample of a word reads zero
+  // A position past the tenth sample of a word reads zero
   always_comb begin
     push_samples = '0;
     for (int age = 0; age < 4; age++) begin
-      for (int position = 0; position < 5; position++) begin
-        if (push_position == 3'(position)) begin
+      for (int position = 0; position < 10; position++) begin
+        if (push_position == 4'(position)) begin
           push_samples[age] = push_words[age][position * 12 +: 12];
         end
       end
@@ -746,7 +746,7 @@ module hnr_search_rows (
   logic             select_pair;
   logic             select_edge;
   logic             select_first;
-  logic [2:0]       select_position;
+  logic [3:0]       select_position;
   logic             select_group_end;
   logic [11:0]      select_live;
   logic             select_replay;
@@ -875,7 +875,7 @@ module hnr_search_rows (
 
   // Collect and word gates, opened from the push
   logic [STREAMS-1:0]      select_enable;
-  logic [STREAMS-1:0][4:0] collect_enable;
+  logic [STREAMS-1:0][9:0] collect_enable;
   logic                    push_collect;
 
   assign push_collect = push_valid && !push_edge;
@@ -883,20 +883,20 @@ module hnr_search_rows (
   always_ff @(posedge branch_clock) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       select_enable[stream] <= (push_collect && push_group_end && push_stream == 2'(stream)) | core_reset;
-      for (int position = 0; position < 5; position++) begin
+      for (int position = 0; position < 10; position++) begin
         collect_enable[stream][position] <= (push_collect && push_stream == 2'(stream)
-                                             && push_position == 3'(position)) | core_reset;
+                                             && push_position == 4'(position)) | core_reset;
       end
     end
   end
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_collect
     logic             gated_clk;
-    logic [4:0][11:0] collect;
-    logic [4:0][11:0] word;
+    logic [9:0][11:0] collect;
+    logic [9:0][11:0] word;
     location_t        location;
 
-    for (genvar position = 0; position < 5; position++) begin : g_position
+    for (genvar position = 0; position < 10; position++) begin : g_position
       logic sample_clock;
 
       hnr_clock_gate u_gate (

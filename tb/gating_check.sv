@@ -154,7 +154,7 @@ bind hnr_merge hnr_gating_check #(
 );
 
 // Macro wrappers: the read data register
-bind hnr_sram_256x64 hnr_read_gating_check u_gating_check (
+bind hnr_sram_256x128 hnr_read_gating_check u_gating_check (
   .clk          (clk),
   .reset        (reset),
   .macro_enable (ram.ce_in),
@@ -182,19 +182,21 @@ bind hnr_search_rows hnr_gating_check #(
 
 // Collect samples: one gate per stream and position
 `define HNR_COLLECT_GATES(stream) \
-  g_collect[stream].g_position[4].u_gate.enable, g_collect[stream].g_position[3].u_gate.enable, \
-  g_collect[stream].g_position[2].u_gate.enable, g_collect[stream].g_position[1].u_gate.enable, \
-  g_collect[stream].g_position[0].u_gate.enable
+  g_collect[stream].g_position[9].u_gate.enable, g_collect[stream].g_position[8].u_gate.enable, \
+  g_collect[stream].g_position[7].u_gate.enable, g_collect[stream].g_position[6].u_gate.enable, \
+  g_collect[stream].g_position[5].u_gate.enable, g_collect[stream].g_position[4].u_gate.enable, \
+  g_collect[stream].g_position[3].u_gate.enable, g_collect[stream].g_position[2].u_gate.enable, \
+  g_collect[stream].g_position[1].u_gate.enable, g_collect[stream].g_position[0].u_gate.enable
 
 bind hnr_search_rows hnr_gating_check #(
   .UNIT  ("search"),
-  .GATES (20)
+  .GATES (40)
 ) u_collect_gating_check (
   .clk    (clk),
   .reset  (core_reset),
   .enable ({`HNR_COLLECT_GATES(3), `HNR_COLLECT_GATES(2), `HNR_COLLECT_GATES(1), `HNR_COLLECT_GATES(0)}),
-  .valid  ({20{select_valid && !select_edge && select_position < 3'd5}}
-           & (20'd1 << (5 * select_stream + select_position)))
+  .valid  ({40{select_valid && !select_edge && select_position < 4'd10}}
+           & (40'd1 << (10 * select_stream + select_position)))
 );
 
 // Completed words and their locations, on the last push of a group
@@ -247,7 +249,7 @@ bind hnr_search_rows hnr_gating_check #(
 // the load condition of the registers behind the gate.
 bind hnr_detail_rows hnr_gating_check #(
   .UNIT  ("detail"),
-  .GATES (34)
+  .GATES (43)
 ) u_gating_check (
   .clk    (clk),
   .reset  (core_reset),
@@ -256,9 +258,13 @@ bind hnr_detail_rows hnr_gating_check #(
             g_feeder[1].g_entry[1].u_gate.enable, g_feeder[1].g_entry[0].u_gate.enable,
             g_feeder[0].g_entry[2].u_gate.enable, g_feeder[0].g_entry[1].u_gate.enable,
             g_feeder[0].g_entry[0].u_gate.enable,
-            g_fine_collect[4].u_gate.enable, g_fine_collect[3].u_gate.enable,
-            g_fine_collect[2].u_gate.enable, g_fine_collect[1].u_gate.enable,
-            g_fine_collect[0].u_gate.enable,
+            g_fine_collect[9].u_gate.enable, g_fine_collect[8].u_gate.enable,
+            g_fine_collect[7].u_gate.enable, g_fine_collect[6].u_gate.enable,
+            g_fine_collect[5].u_gate.enable, g_fine_collect[4].u_gate.enable,
+            g_fine_collect[3].u_gate.enable, g_fine_collect[2].u_gate.enable,
+            g_fine_collect[1].u_gate.enable, g_fine_collect[0].u_gate.enable,
+            g_correction_collect[7].u_gate.enable, g_correction_collect[6].u_gate.enable,
+            g_correction_collect[5].u_gate.enable, g_correction_collect[4].u_gate.enable,
             g_correction_collect[3].u_gate.enable, g_correction_collect[2].u_gate.enable,
             g_correction_collect[1].u_gate.enable, g_correction_collect[0].u_gate.enable,
             u_correction_pending_gate.enable, u_fine_pending_gate.enable,
@@ -279,11 +285,15 @@ bind hnr_detail_rows hnr_gating_check #(
             return_valid[3] && return_feeder[3] == 2'd0 && return_entry[3] == 2'd2,
             return_valid[3] && return_feeder[3] == 2'd0 && return_entry[3] == 2'd1,
             return_valid[3] && return_feeder[3] == 2'd0 && return_entry[3] == 2'd0,
-            fine_take && fine_count == 3'd4, fine_take && fine_count == 3'd3,
-            fine_take && fine_count == 3'd2, fine_take && fine_count == 3'd1,
-            fine_take && fine_count == 3'd0,
-            correction_take && correction_count == 2'd3, correction_take && correction_count == 2'd2,
-            correction_take && correction_count == 2'd1, correction_take && correction_count == 2'd0,
+            fine_take && fine_count == 4'd9, fine_take && fine_count == 4'd8,
+            fine_take && fine_count == 4'd7, fine_take && fine_count == 4'd6,
+            fine_take && fine_count == 4'd5, fine_take && fine_count == 4'd4,
+            fine_take && fine_count == 4'd3, fine_take && fine_count == 4'd2,
+            fine_take && fine_count == 4'd1, fine_take && fine_count == 4'd0,
+            correction_take && correction_count == 3'd7, correction_take && correction_count == 3'd6,
+            correction_take && correction_count == 3'd5, correction_take && correction_count == 3'd4,
+            correction_take && correction_count == 3'd3, correction_take && correction_count == 3'd2,
+            correction_take && correction_count == 3'd1, correction_take && correction_count == 3'd0,
             correction_complete, fine_complete,
             frame_clear || (correction_write_grant && correction_pending_pair),
             frame_clear || (correction_write_grant && !correction_pending_pair),
@@ -291,8 +301,8 @@ bind hnr_detail_rows hnr_gating_check #(
             frame_clear || (fine_write_grant && !fine_pending_pair),
             frame_clear || (lower_step && lower_pair),
             frame_clear || (lower_step && !lower_pair),
-            frame_clear || (read_grant[UPPER] && upper_pair && upper_odd && upper_remaining <= 9'd4),
-            frame_clear || (read_grant[UPPER] && !upper_pair && upper_odd && upper_remaining <= 9'd4),
+            frame_clear || (read_grant[UPPER] && upper_pair && upper_odd && upper_remaining <= 10'd8),
+            frame_clear || (read_grant[UPPER] && !upper_pair && upper_odd && upper_remaining <= 10'd8),
             frame_clear || (read_grant[UPPER] && upper_pair),
             frame_clear || (read_grant[UPPER] && !upper_pair),
             frame_clear || read_grant[UPPER],

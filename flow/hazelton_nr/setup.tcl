@@ -35,7 +35,7 @@ set slow_libs [dict get $corner_libs SS]
 set repair_corners {SS FF}
 
 # The macro has a typical view only, derated in the SDC
-set macro_master fakeram_256x64
+set macro_master fakeram_256x128
 set macro_libs   [list $lib_dir/$macro_master.lib]
 
 set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -170,7 +170,7 @@ bind ICGx2_ASAP7_75t_R hnr_cell_gate_check u_cell_check (
   .ENA (ENA)
 );
 
-bind fakeram_256x64 hnr_cell_macro_check u_cell_check (
+bind fakeram_256x128 hnr_cell_macro_check u_cell_check (
   .clk   (clk),
   .ce_in (ce_in),
   .we_in (we_in)

@@ -1,29 +1,29 @@
 // ----------------------------------------------------------------------------
-// hnr_sram_256x64.sv    Registered wrapper of the 256x64 macro
+// hnr_sram_256x128.sv    Registered wrapper of the 256x128 macro
 // ----------------------------------------------------------------------------
 
-module hnr_sram_256x64 (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        reset,
-  input  logic        access_enable_next,
-  input  logic        enable,
-  input  logic        write,
-  input  logic [7:0]  address,
-  input  logic [63:0] write_data,
-  output logic [63:0] read_data
+module hnr_sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         reset,
+  input  logic         access_enable_next,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [119:0] write_data,
+  output logic [119:0] read_data
 );
 
   // Request registers next to the macro pins
   // The request flag runs on the free clock, because it must fall in the
   // cycle after a request. The rest loads only on a request, which the
   // parent announces a cycle ahead.
-  logic        access_enable;
-  logic        request_clock;
-  logic        request_enable;
-  logic        request_write;
-  logic [7:0]  request_address;
-  logic [63:0] request_data;
+  logic         access_enable;
+  logic         request_clock;
+  logic         request_enable;
+  logic         request_write;
+  logic [7:0]   request_address;
+  logic [119:0] request_data;
 
   always_ff @(posedge clk) begin
     access_enable  <= access_enable_next;
@@ -47,8 +47,10 @@ module hnr_sram_256x64 (
   // The macro's own gate passes an edge only in a cycle with a request (or
   // in reset, as every gate does), so its clock pin is a sink next to the
   // macro rather than on the store's net.
-  logic        macro_clock;
-  logic [63:0] macro_data;
+  // The stores use bits 119:0 of the word. The top byte is written as zero
+  // and its read data is left unconnected.
+  logic         macro_clock;
+  logic [127:0] macro_data;
 
   hnr_clock_gate u_macro_gate (
     .clk       (clk),
@@ -57,12 +59,12 @@ module hnr_sram_256x64 (
     .gated_clk (macro_clock)
   );
 
-  fakeram_256x64 ram (
+  fakeram_256x128 ram (
     .clk     (macro_clock),
     .ce_in   (request_enable),
     .we_in   (request_write),
     .addr_in (request_address),
-    .wd_in   (request_data),
+    .wd_in   ({8'd0, request_data}),
     .rd_out  (macro_data)
   );
 
@@ -87,7 +89,7 @@ module hnr_sram_256x64 (
   );
 
   always_ff @(posedge read_clock) begin
-    read_data <= macro_data;
+    read_data <= macro_data[119:0];
   end
 
   // Checks
