@@ -1,11 +1,15 @@
 # ----------------------------------------------------------------------------
-# releases.mk    Rebuild of releases 1.0 to 3.0 from history
+# releases.mk    Rebuild of releases 1.0 to 4.0 from history
 # ----------------------------------------------------------------------------
 
-.PHONY: releases releases-3.0 releases-2.0 releases-1.0-1.3 releases-b releases-1 releases-history
+.PHONY: releases releases-4.0 releases-3.0 releases-2.0 releases-1.0-1.3 releases-b releases-1 releases-history
 
 # Releases to rebuild, one after the other in the order given
-RELEASES ?= 3.0 2.0 1.0-1.3
+RELEASES ?= 4.0 3.0 2.0 1.0-1.3
+
+# The last commit of release 4.0, whose make signoff builds revision D and
+# signs it off at both grades
+RELEASE_D_COMMIT := 8eab39aac5648adae36a2c2f77f565171075eee5
 
 # The last commit of release 3.0, whose make signoff builds revision C and
 # signs it off at both grades
@@ -19,6 +23,8 @@ RELEASE_B_COMMIT := 3fe96baba568383411cbe40b3624566df2da1d03
 RELEASES_COMMIT := 2a97655884bdb701ae0c1aa9cac156a501b8d4fa
 
 RELEASES_DIR   := build/releases
+RELEASE_D_TREE := $(RELEASES_DIR)/tree-4.0
+RELEASE_D_LOG  := $(RELEASES_DIR)/signoff-4.0.log
 RELEASE_C_TREE := $(RELEASES_DIR)/tree-3.0
 RELEASE_C_LOG  := $(RELEASES_DIR)/signoff-3.0.log
 RELEASE_B_TREE := $(RELEASES_DIR)/tree-2.0
@@ -35,7 +41,7 @@ RELEASES_LOG   := $(RELEASES_DIR)/signoff.log
 releases-history:
 	@shallow=$$(git rev-parse --is-shallow-repository); \
 	test "$$shallow" = false || { echo "releases: FAIL, this clone is shallow; fetch its history with git fetch --unshallow"; exit 1; }
-	@for commit in $(RELEASE_C_COMMIT) $(RELEASE_B_COMMIT) $(RELEASES_COMMIT); do \
+	@for commit in $(RELEASE_D_COMMIT) $(RELEASE_C_COMMIT) $(RELEASE_B_COMMIT) $(RELEASES_COMMIT); do \
 	    git cat-file -e "$$commit^{commit}" 2>/dev/null \
 	        || { echo "releases: FAIL, commit $$commit is not in this clone's history"; exit 1; }; \
 	done
@@ -99,11 +105,18 @@ releases:
 	@status=0; \
 	for release in $(RELEASES); do \
 	    case $$release in \
-	        3.0|2.0|1.0-1.3) $(MAKE) --no-print-directory releases-$$release || status=1 ;; \
-	        *) echo "releases: FAIL, no release '$$release' (3.0, 2.0 or 1.0-1.3)"; status=1 ;; \
+	        4.0|3.0|2.0|1.0-1.3) $(MAKE) --no-print-directory releases-$$release || status=1 ;; \
+	        *) echo "releases: FAIL, no release '$$release' (4.0, 3.0, 2.0 or 1.0-1.3)"; status=1 ;; \
 	    esac; \
 	done; \
 	exit $$status
+
+releases-4.0: releases-history
+	$(call release_tree,$(RELEASE_D_TREE),$(RELEASE_D_COMMIT))
+	$(call release_make,$(RELEASE_D_TREE),$(RELEASE_D_COMMIT),signoff,$(RELEASE_D_LOG))
+	python3 scripts/release_check.py --set 4.0 --reports $(RELEASE_D_TREE)/build/signoff \
+	    --log $(RELEASE_D_LOG) --pending $(RELEASE_D_TREE)/signoff/pending \
+	    | tee $(RELEASES_DIR)/check-4.0.txt
 
 releases-3.0: releases-history
 	$(call release_tree,$(RELEASE_C_TREE),$(RELEASE_C_COMMIT))

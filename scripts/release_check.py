@@ -127,10 +127,29 @@ REVISION_C = [
             ("hazelton_nr_c_1125",)),
 ]
 
-SETS = {"1.0-1.3": RELEASES, "2.0": REVISION_B, "3.0": REVISION_C}
+# Release 4.0 (revision D) signs off one layout in two configurations from
+# one make signoff, and lists the half-load miss only
+REVISION_D = [
+    Release("4.0", "hazelton_nr_d", None,
+            [signoff_line("hazelton_nr_d"),
+             Check("sign-off 1.125 GHz", r"^SIGNOFF PASS hazelton_nr_d_1125:", 1), EQUIVALENCE,
+             Check("negative proof", r"^equivalence-bad: PASS, ", 1), SPARE_CHECK,
+             Check("lef check", r"^lef_pins: PASS, ", 1),
+             Check("grade timing", r"^grade_timing: PASS$", 1),
+             Check("scan-input hold", r"^scan_in_hold: PASS$", 1)] + LAYOUT_CHECKS,
+            HALF_LOAD_MISS + [
+                (r"^equivalence final: FAIL \(exit 1\)$", 1),
+                (MAKE + r"\[Makefile:\d+: equivalence-bad\] Error 1 \(ignored\)$", 1),
+                wrapper_error("Makefile", "signoff"),
+            ],
+            ("hazelton_nr_d_1125",)),
+]
+
+SETS = {"1.0-1.3": RELEASES, "2.0": REVISION_B, "3.0": REVISION_C, "4.0": REVISION_D}
 
 # Power misses that a set may show only while signoff/pending lists them
-SET_KEYS = {"1.0-1.3": (PENDING_KEY,), "2.0": (PENDING_KEY,), "3.0": (PENDING_KEY, FULL_LOAD_KEY)}
+SET_KEYS = {"1.0-1.3": (PENDING_KEY,), "2.0": (PENDING_KEY,), "3.0": (PENDING_KEY, FULL_LOAD_KEY),
+            "4.0": (PENDING_KEY,)}
 LISTED_MISSES = HALF_LOAD_MISS + REVISION_C_POWER
 
 # Failure lines: a failing word of a check or of sign-off, or an error of make
