@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 
 DESIGN    := hazelton_nr
 MACRO     := fakeram_256x128
+CASES     := tests/cases/e/
 CONFIG    := hazelton_nr_e
 BUILD     := build/$(CONFIG)
 THREADS   := 8
@@ -180,13 +181,13 @@ $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Revision D's abstract and timing models are committed in views/d/, and
+# Revision E's abstract and timing models are committed in views/e/, and
 # sign-off holds them to the ones rebuilt from the routed block. Those of
-# releases 1.0 to 3.0 stay in views/, views/b/ and views/c/ as they were
-# released.
+# releases 1.0 to 4.0 stay in views/, views/b/, views/c/ and views/d/ as
+# they were released.
 release-views: $(VIEW_LEF) $(VIEW_LIBS)
-	@mkdir -p views/d
-	cp $^ views/d/
+	@mkdir -p views/e
+	cp $^ views/e/
 
 # Routing demand of the global route, as a map and a table for the core and
 # for the window and lanes
@@ -206,7 +207,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/lib/view.tcl
 # The README's picture, scaled down from the routed one (ImageMagick)
 .PHONY: readme-picture
 readme-picture: $(BUILD)/final.png
-	convert $< -resize 600x doc/images/hazelton_nr_d_routed.png
+	convert $< -resize 600x doc/images/hazelton_nr_e_routed.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -294,7 +295,7 @@ ci:
 # after the layout runs even where one before it fails, and the target fails
 # if any did. A sign-off takes up to 8 GB, so none runs beside another.
 # Earlier releases are rebuilt by make releases (mk/releases.mk).
-SIGNOFF_CONFIGS := hazelton_nr_d hazelton_nr_d_1125
+SIGNOFF_CONFIGS := hazelton_nr_e hazelton_nr_e_1125
 
 .PHONY: signoff
 signoff:
@@ -312,8 +313,8 @@ signoff:
 	$(MAKE) reset-xcheck NETLIST=$(FINAL:.def=.v) || status=1; \
 	$(MAKE) power || status=1; \
 	$(MAKE) metrics || status=1; \
-	$(MAKE) grade-timing GRADE_RUN=build/signoff/hazelton_nr_d || status=1; \
-	$(MAKE) scan-in-hold GRADE_RUN=build/signoff/hazelton_nr_d || status=1; \
+	$(MAKE) grade-timing GRADE_RUN=build/signoff/hazelton_nr_e || status=1; \
+	$(MAKE) scan-in-hold GRADE_RUN=build/signoff/hazelton_nr_e || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) lef-check || status=1; \
 	$(MAKE) spares-check || status=1; \
@@ -394,10 +395,10 @@ view-check: $(if $(VIEW_LIB),,$(VIEW_LIBS))
 	done; \
 	exit $$status
 
-# The abstract's pins against release 3.0's: revision D is smaller, so each
+# The abstract's pins against release 4.0's: revision E is larger, so each
 # pin must keep its edge, shapes and offset from the centre of its edge (the
 # clock pin from the corner), whatever the order of the pins in the file
-LEF_REFERENCE := views/c/$(DESIGN).lef
+LEF_REFERENCE := views/d/$(DESIGN).lef
 
 .PHONY: lef-check
 lef-check: $(VIEW_LEF)

@@ -42,18 +42,18 @@
     ],
     "seconds": 12,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=half",
-      "+test=quarter",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=packets",
-      "+test=borders",
-      "+test=malformed",
-      "+test=reset",
-      "+test=strength0",
-      "+test=drain"
+      "+test=workload +cases=tests/cases/e/",
+      "+test=idle +cases=tests/cases/e/",
+      "+test=half +cases=tests/cases/e/",
+      "+test=quarter +cases=tests/cases/e/",
+      "+test=random +seed=1 +cases=tests/cases/e/",
+      "+test=random +seed=2 +cases=tests/cases/e/",
+      "+test=packets +cases=tests/cases/e/",
+      "+test=borders +cases=tests/cases/e/",
+      "+test=malformed +cases=tests/cases/e/",
+      "+test=reset +cases=tests/cases/e/",
+      "+test=strength0 +cases=tests/cases/e/",
+      "+test=drain +cases=tests/cases/e/"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,7 +40,7 @@ $(POWER_MACRO): $(KIT_MODELS)/$(MACRO).v
 
 POWER_INPUTS := $(POWER_NETLIST) mk/power.mk tb/hazelton_nr_tb.sv tb/power_window.sv tools/tools.mk \
                 $(KIT_MODELS)/$(MACRO).v $(RVT_MODELS) \
-                $(sort $(wildcard $(patsubst %,tests/cases/%_*.hex,$(POWER_LOADS))))
+                $(sort $(wildcard $(patsubst %,$(CASES)%_*.hex,$(POWER_LOADS))))
 
 $(POWER_DIR)/inputs.hash: FORCE
 	@test -f "$(POWER_NETLIST)" || { echo "power: FAIL, no netlist '$(POWER_NETLIST)'"; exit 1; }
@@ -59,7 +59,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.hash $(VT_MODELS) $(POWER_MACRO)
 	@echo "power: bench run $* on $(POWER_NETLIST)"
 	@{ $(POWER_STAMP); \
 	  $(call SIM_RUN,hazelton_nr_tb,$(call SIM_MODELS,$(POWER_MODELS)) $(POWER_NETLIST) \
-	      tb/hazelton_nr_tb.sv) +test=$* +period_ns=$(POWER_PERIOD_NS); } 2>&1 | tee $(POWER_DIR)/$*_bench.log
+	      tb/hazelton_nr_tb.sv) +test=$* +cases=$(CASES) +period_ns=$(POWER_PERIOD_NS); } 2>&1 | tee $(POWER_DIR)/$*_bench.log
 	@grep -q '^BENCH PASS$$' $(POWER_DIR)/$*_bench.log || { echo "power: FAIL, bench run $* failed on $(POWER_NETLIST)"; exit 1; }
 	@from=$$(sed -n 's/^FIGURE $*_start_ns //p' $(POWER_DIR)/$*_bench.log); \
 	to=$$(sed -n 's/^FIGURE $*_end_ns //p' $(POWER_DIR)/$*_bench.log); \
@@ -69,7 +69,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/inputs.hash $(VT_MODELS) $(POWER_MACRO)
 	  $(call SIM_RUN,hazelton_nr_tb,$(call SIM_MODELS,$(POWER_MODELS)) $(POWER_NETLIST) \
 	      tb/hazelton_nr_tb.sv tb/power_window.sv \
 	      $(call SIM_ACTIVITY,$@.new,hazelton_nr_tb.dut,$$((from * 1000)))) \
-	      +test=$* +period_ns=$(POWER_PERIOD_NS) +power_from_ns=$$from +power_to_ns=$$to.001; } 2>&1 \
+	      +test=$* +cases=$(CASES) +period_ns=$(POWER_PERIOD_NS) +power_from_ns=$$from +power_to_ns=$$to.001; } 2>&1 \
 	      | tee $(POWER_DIR)/$*_activity.log
 	@mv $@.new $@
 

@@ -2,9 +2,10 @@
 # ----------------------------------------------------------------------------
 # gen_cases.py    Testbench stimulus and expected output
 # ----------------------------------------------------------------------------
-"""Write the vectors of every testbench run into tests/cases."""
+"""Write the vectors of every testbench run from the reference model."""
 
 import argparse
+import functools
 import os
 import sys
 
@@ -259,29 +260,30 @@ def ramp_config(coring=None, height=RAMP_HEIGHT, strength=16):
 # ----------------------------------------------------------------------------
 
 
-def run_workload(rng, search):
+def run_workload(rng, search, width=512, rows=30):
+    """Full load: the window holds the four-row periods from raw row 14 on."""
     seg = Segment()
-    seg.add(full_config(512, 30, 12))
-    start = seg.add(rows_to_words(scene(rng, 30, 512)))
-    seg.event(WINDOW_START, start + 14 * 512 - 1)
-    seg.event(WINDOW_END, start + 30 * 512 - 1, 16 * 512)
-    return [seg], {"flush": start + 30 * 512 - 1}
+    seg.add(full_config(width, rows, 12))
+    start = seg.add(rows_to_words(scene(rng, rows, width)))
+    seg.event(WINDOW_START, start + 14 * width - 1)
+    seg.event(WINDOW_END, start + rows * width - 1, (rows - 14) * width)
+    return [seg], {"flush": start + rows * width - 1}
 
 
-def run_idle(rng, search):
+def run_idle(rng, search, width=16, rows=4):
     seg = Segment()
-    seg.add(full_config(16, 4, 8))
-    seg.add(rows_to_words(scene(rng, 4, 16)))
+    seg.add(full_config(width, rows, 8))
+    seg.add(rows_to_words(scene(rng, rows, width)))
     return [seg], {}
 
 
-def run_load(rng, search):
-    """Half and quarter load: one 512-column frame with two steady periods."""
+def run_load(rng, search, width=512, rows=22):
+    """Half and quarter load: one frame with steady periods from raw row 14."""
     seg = Segment()
-    seg.add(full_config(512, 22, 10))
-    start = seg.add(rows_to_words(scene(rng, 22, 512)))
-    seg.event(WINDOW_START, start + 14 * 512 - 1)
-    seg.event(WINDOW_END, start + 22 * 512 - 1, 8 * 512)
+    seg.add(full_config(width, rows, 10))
+    start = seg.add(rows_to_words(scene(rng, rows, width)))
+    seg.event(WINDOW_START, start + 14 * width - 1)
+    seg.event(WINDOW_END, start + rows * width - 1, (rows - 14) * width)
     return [seg], {}
 
 
@@ -429,7 +431,8 @@ def speckled_4095(rng, height, width):
     return field - dips
 
 
-def run_borders(rng, search):
+def run_borders(rng, search, wider=()):
+    """Stripe borders and short frames, with wider stripes as (width, rows)."""
     seg = Segment()
 
     # Narrowest stripe, smallest and large heights
@@ -443,6 +446,13 @@ def run_borders(rng, search):
     # Widest stripe, short frame
     seg.add(config(width=512, height=4, strength=11))
     seg.add(rows_to_words(scene(rng, 4, 512)))
+
+    # Wider stripes, then back to 512 columns
+    if wider:
+        for width, rows in wider:
+            seg.add(config(width=width, height=rows))
+            seg.add(rows_to_words(scene(rng, rows, width)))
+        seg.add(config(width=512))
 
     # Clipped highlights: distance zero alone gives W = 1 (fine), 2 (coarse)
     noise = np.full((4, 16), 40, dtype=np.int64)
@@ -463,7 +473,15 @@ def run_borders(rng, search):
     return [seg], {}
 
 
-def run_malformed(rng, search):
+# Out-of-range width, height and strength
+RANGES = ((13, 1, 31), (30, 7, 0x25), (1000, 0, 0xFFE3), (0, 20000, 16))
+
+# Widths above 1040, each on a frame of two rows
+WIDE_RANGES = ((13, 1, 31), (30, 7, 0x25), (1041, 0, 0xFFE3), (1044, 3, 0x1F),
+               (2047, 1, 0x0C), (0xFFFF, 2, 0xFFFF), (0, 20000, 16))
+
+
+def run_malformed(rng, search, ranges=RANGES, width_max=model.WIDTH_MAX_RELEASE):
     seg = Segment()
     seg.add(full_config(32, 6, 12))
 
@@ -505,10 +523,9 @@ def run_malformed(rng, search):
     seg.add(rows_to_words(scene(rng, 16, 32)))
 
     # Out-of-range width, height and strength
-    for width, height, strength in ((13, 1, 31), (30, 7, 0x25), (1000, 0, 0xFFE3),
-                                    (0, 20000, 16)):
+    for width, height, strength in ranges:
         seg.add(config(width=width, height=height, strength=strength))
-        legal = model.legal_width(width)
+        legal = model.legal_width(width, width_max)
         rows = min(model.legal_height(height), 4)
         seg.add(rows_to_words(scene(rng, rows, legal)))
         if model.legal_height(height) > rows:
@@ -544,7 +561,7 @@ def run_malformed(rng, search):
     return [seg], {}
 
 
-def run_reset(rng, search):
+def run_reset(rng, search, wide=False):
     segments = []
 
     # Input and output transfers at the edge
@@ -553,6 +570,15 @@ def run_reset(rng, search):
     start = seg.add(rows_to_words(scene(rng, 24, 64)))
     seg.reset(start + 64 * 18, length=4, when=0, care=15, value=15)
     segments.append(seg)
+
+    # Transfers at the edge in row 15 of a 1040-column frame, with every
+    # store in use. The next segment sees the reset width again.
+    if wide:
+        seg = Segment()
+        seg.add(full_config(1040, 16, 12))
+        start = seg.add(rows_to_words(scene(rng, 16, 1040)))
+        seg.reset(start + 1040 * 15 + 520, length=4, when=1, care=15, value=15)
+        segments.append(seg)
 
     # Reset values of width and strength, then reset while idle. The
     # threshold written before the reset must not reach later segments.
@@ -658,6 +684,7 @@ def run_drain(rng, search):
     return [seg], {}
 
 
+# Runs of releases 1.0 to 4.0, at most 512 columns
 RUNS = {
     "workload": (run_workload, 101),
     "idle": (run_idle, 102),
@@ -670,6 +697,26 @@ RUNS = {
     "reset": (run_reset, 109),
     "strength0": (run_strength0, 110),
     "drain": (run_drain, 111),
+}
+
+# Runs of revision E, up to 1040 columns. Random, packets, strength zero
+# and drain are those of release 4.0.
+WIDE_RUNS = dict(RUNS)
+WIDE_RUNS.update({
+    "workload": (functools.partial(run_workload, width=1040, rows=22), 101),
+    "idle": (functools.partial(run_idle, width=1040, rows=2), 102),
+    "half": (functools.partial(run_load, width=1040, rows=18), 103),
+    "quarter": (functools.partial(run_load, width=1040, rows=18), 104),
+    "borders": (functools.partial(run_borders, wider=((1040, 4), (1036, 4))), 107),
+    "malformed": (functools.partial(run_malformed, ranges=WIDE_RANGES,
+                                    width_max=model.WIDTH_MAX), 108),
+    "reset": (functools.partial(run_reset, wide=True), 109),
+})
+
+# Run set and folder of each width limit
+CASES = {
+    model.WIDTH_MAX_RELEASE: (RUNS, os.path.join("tests", "cases")),
+    model.WIDTH_MAX: (WIDE_RUNS, os.path.join("tests", "cases", "e")),
 }
 
 # ----------------------------------------------------------------------------
@@ -766,12 +813,12 @@ def check_changes(name, number, frames, changes, search):
                 name, number, before)
 
 
-def check_stale_coring(name, number, seg, expected, search):
+def check_stale_coring(name, number, seg, expected, search, width_max):
     """A threshold left over from before the reset must change the output."""
     for threshold in seg.stale_coring:
         cfg = model.Config()
         cfg.coring = threshold
-        stale, _ = model.run_stream(seg.words, *search, cfg=cfg)
+        stale, _ = model.run_stream(seg.words, *search, cfg=cfg, width_max=width_max)
         first = next((k for k, (a, b) in enumerate(zip(expected, stale)) if a != b), None)
         assert first is not None, (
             "%s %d: t = %d left over would not be seen" % (name, number, threshold))
@@ -779,9 +826,9 @@ def check_stale_coring(name, number, seg, expected, search):
               % (name, number, threshold, first))
 
 
-def check_stale_words(name, number, seg, expected, search):
+def check_stale_words(name, number, seg, expected, search, width_max):
     """Words cut off by the reset must change the output if they were kept."""
-    stale, _ = model.run_stream(seg.stale_words + seg.words, *search)
+    stale, _ = model.run_stream(seg.stale_words + seg.words, *search, width_max=width_max)
     first = next((k for k, (a, b) in enumerate(zip(expected, stale)) if a != b),
                  min(len(expected), len(stale)))
     assert stale != expected, "%s %d: words before the reset would not be seen" % (name, number)
@@ -840,12 +887,12 @@ def check_ramps(name, number, seg, expected, frames, search):
             % (name, number, threshold))
 
 
-def compare_four_bit_threshold(name, number, seg, expected, search):
+def compare_four_bit_threshold(name, number, seg, expected, search, width_max):
     """Print the output words that differ where t is taken from bits 3:0, as in release 1.1."""
     five_bits = model.legal_coring
     model.legal_coring = lambda value: value & 0xF
     try:
-        older, _ = model.run_stream(seg.words, *search)
+        older, _ = model.run_stream(seg.words, *search, width_max=width_max)
     finally:
         model.legal_coring = five_bits
     assert len(older) == len(expected)
@@ -867,22 +914,23 @@ def write_hex(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def generate(name, builder, seed, out_dir, search_w, search_h):
+def generate(name, builder, seed, out_dir, search_w, search_h, width_max):
     rng = np.random.default_rng(seed)
     segments, options = builder(rng, (search_w, search_h))
     summary = []
     for number, seg in enumerate(segments):
         frames = []
-        expected, _ = model.run_stream(seg.words, search_w, search_h, frames=frames)
+        expected, _ = model.run_stream(seg.words, search_w, search_h, frames=frames,
+                                       width_max=width_max)
         check_thresholds(name, number, frames, (search_w, search_h), seg.sides)
         check_changes(name, number, frames, seg.changes, (search_w, search_h))
         if seg.ramps:
             check_ramps(name, number, seg, expected, frames, (search_w, search_h))
         if seg.stale_coring:
-            check_stale_coring(name, number, seg, expected, (search_w, search_h))
+            check_stale_coring(name, number, seg, expected, (search_w, search_h), width_max)
         if seg.stale_words:
-            check_stale_words(name, number, seg, expected, (search_w, search_h))
-        compare_four_bit_threshold(name, number, seg, expected, (search_w, search_h))
+            check_stale_words(name, number, seg, expected, (search_w, search_h), width_max)
+        compare_four_bit_threshold(name, number, seg, expected, (search_w, search_h), width_max)
         assert len(seg.words) < 1 << 16 and len(expected) < 1 << 16
         if options.get("identity"):
             pixel_words = [model.word(w & 0xFFF, sof=(w >> 17) & 1, eol=(w >> 16) & 1)
@@ -902,19 +950,22 @@ def generate(name, builder, seed, out_dir, search_w, search_h):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(
-        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--max-width", type=int, default=model.WIDTH_MAX, choices=sorted(CASES),
+                        help="largest stripe width, which selects the runs and their folder")
+    parser.add_argument("--out", help="folder of the vectors instead of the run set's own")
     parser.add_argument("--search", default="5x1",
                         help="search window SEARCH_W x SEARCH_H of the RTL")
     args = parser.parse_args()
     search_w, search_h = (int(v) for v in args.search.split("x"))
+    runs, folder = CASES[args.max_width]
+    out = args.out or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", folder)
 
-    os.makedirs(args.out, exist_ok=True)
-    for stale in os.listdir(args.out):
+    os.makedirs(out, exist_ok=True)
+    for stale in os.listdir(out):
         if stale.endswith(".hex"):
-            os.remove(os.path.join(args.out, stale))
-    for name, (builder, seed) in RUNS.items():
-        summary = generate(name, builder, seed, args.out, search_w, search_h)
+            os.remove(os.path.join(out, stale))
+    for name, (builder, seed) in runs.items():
+        summary = generate(name, builder, seed, out, search_w, search_h, args.max_width)
         for number, (count_in, count_out) in enumerate(summary):
             print("%-10s %d  %6d words in  %6d words out" % (name, number, count_in, count_out))
 

@@ -17,8 +17,12 @@ FIELD_CORING = 0x04
 FIELD_NOISE = 0x10
 FIELD_WEIGHT = 0x20
 
+# Largest stripe width: 512 in releases 1.0 to 4.0, 1040 from revision E.
+# The reset width stays 512 in every release.
 WIDTH_MIN = 16
-WIDTH_MAX = 512
+WIDTH_MAX = 1040
+WIDTH_MAX_RELEASE = 512
+WIDTH_RESET = 512
 HEIGHT_MIN = 2
 HEIGHT_MAX = 16382
 
@@ -29,7 +33,7 @@ class Config:
     """Configuration registers as they stand after reset."""
 
     def __init__(self):
-        self.width = WIDTH_MAX
+        self.width = WIDTH_RESET
         self.height = 1024
         self.strength = 0
         self.coring = 0
@@ -47,8 +51,8 @@ class Config:
         return other
 
 
-def legal_width(value):
-    value = min(value, WIDTH_MAX)
+def legal_width(value, width_max=WIDTH_MAX):
+    value = min(value, width_max)
     value = value & ~3
     return max(value, WIDTH_MIN)
 
@@ -206,14 +210,14 @@ def fields(value):
     return value & 0xFFFF, (value >> 17) & 1, (value >> 16) & 1, (value >> 18) & 1
 
 
-def apply_packet(cfg, words):
+def apply_packet(cfg, words, width_max=WIDTH_MAX):
     header = words[0] & 0xFFFF
     payload = [w & 0xFFFF for w in words[1:]]
     field = header & 0xFF
     if not payload:
         return
     if field == FIELD_WIDTH:
-        cfg.width = legal_width(payload[0])
+        cfg.width = legal_width(payload[0], width_max)
     elif field == FIELD_HEIGHT:
         cfg.height = legal_height(payload[0])
     elif field == FIELD_STRENGTH:
@@ -253,13 +257,15 @@ def emit_frame(rows, cfg, search_w, search_h, frames):
     return result
 
 
-def run_stream(words, search_w=5, search_h=1, cfg=None, frames=None):
+def run_stream(words, search_w=5, search_h=1, cfg=None, frames=None,
+               width_max=WIDTH_MAX):
     """Output words for a list of input words, in the order the block sends them.
 
     Returns the output words and the configuration left at the end. A frame
     or packet still open at the end of the list gives no output. A list
     given as frames collects the raw samples and configuration of every
-    frame that is output, odd row counts already extended.
+    frame that is output, odd row counts already extended. WIDTH values
+    are limited to width_max.
     """
     cfg = Config() if cfg is None else cfg
     out = []
@@ -276,12 +282,12 @@ def run_stream(words, search_w=5, search_h=1, cfg=None, frames=None):
         # Packet in flight
         if state == "packet":
             if not pkt:
-                _close_packet(packet, cfg, out)
+                _close_packet(packet, cfg, out, width_max)
                 state = "between"
                 continue
             packet.append(words[index])
             if eol:
-                _close_packet(packet, cfg, out)
+                _close_packet(packet, cfg, out, width_max)
                 state = "between"
             index += 1
             continue
@@ -314,7 +320,7 @@ def run_stream(words, search_w=5, search_h=1, cfg=None, frames=None):
             packet = [words[index]]
             state = "packet"
             if eol:
-                _close_packet(packet, cfg, out)
+                _close_packet(packet, cfg, out, width_max)
                 state = "between"
         elif sof:
             frame = []
@@ -329,9 +335,9 @@ def run_stream(words, search_w=5, search_h=1, cfg=None, frames=None):
     return out, cfg
 
 
-def _close_packet(packet, cfg, out):
+def _close_packet(packet, cfg, out, width_max):
     header = packet[0] & 0xFFFF
     if (header >> 8) == BLOCK_ID:
-        apply_packet(cfg, packet)
+        apply_packet(cfg, packet, width_max)
     else:
         out += packet

@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
-# hazelton_nr_d_1125.toml    Sign-off of revision D at 1.125 GHz
+# hazelton_nr_e_1125.toml    Sign-off of revision E at 1.125 GHz
 # ----------------------------------------------------------------------------
 
-include = "signoff/hazelton_nr_d_1125.limits.toml"
+include = "signoff/hazelton_nr_e_1125.limits.toml"
 design  = "design_1125.json"
 
 [files]
-synth = "build/hazelton_nr_d/synth/hazelton_nr.v"
-def   = "build/hazelton_nr_d/final.def"
-gds   = "build/hazelton_nr_d/final.gds"
+synth = "build/hazelton_nr_e/synth/hazelton_nr.v"
+def   = "build/hazelton_nr_e/final.def"
+gds   = "build/hazelton_nr_e/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -27,7 +27,7 @@ sdc  = ["constraints/hazelton_nr_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 [[macro]]
-name = "fakeram_256x64"
+name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -45,27 +45,27 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 
 # make release-views copies these from the views that make views rebuilds
 [[rebuilt]]
-committed = "views/d/hazelton_nr.lef"
-built     = "build/hazelton_nr_d/views/hazelton_nr.lef"
+committed = "views/e/hazelton_nr.lef"
+built     = "build/hazelton_nr_e/views/hazelton_nr.lef"
 
 [[rebuilt]]
-committed = "views/d/hazelton_nr_SS.lib"
-built     = "build/hazelton_nr_d/views/hazelton_nr_SS.lib"
+committed = "views/e/hazelton_nr_SS.lib"
+built     = "build/hazelton_nr_e/views/hazelton_nr_SS.lib"
 
 [[rebuilt]]
-committed = "views/d/hazelton_nr_TT.lib"
-built     = "build/hazelton_nr_d/views/hazelton_nr_TT.lib"
+committed = "views/e/hazelton_nr_TT.lib"
+built     = "build/hazelton_nr_e/views/hazelton_nr_TT.lib"
 
 [[rebuilt]]
-committed = "views/d/hazelton_nr_FF.lib"
-built     = "build/hazelton_nr_d/views/hazelton_nr_FF.lib"
+committed = "views/e/hazelton_nr_FF.lib"
+built     = "build/hazelton_nr_e/views/hazelton_nr_FF.lib"
 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=tests/cases/e/"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 

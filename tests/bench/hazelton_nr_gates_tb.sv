@@ -15,7 +15,7 @@ module hazelton_nr_gates_tb;
   localparam int    RESET_LOW  = 9;
   localparam int    SETTLE     = 200;
   localparam int    IDLE       = 1000;
-  localparam string CASES      = "tests/cases/";
+  localparam string CASES      = "tests/cases/e/";
 
   localparam logic [19:0] NO_WORD = 20'hF_FFFF;
 
