@@ -37,7 +37,7 @@ bench-rtl: $(BENCH_MACRO)
 	@test -s $(BENCH_DIR)/runs.txt || { echo "bench-rtl: FAIL, no runs in design.json"; exit 1; }
 	@status=0; runs=0; passed=0; \
 	while read -r plusargs; do \
-	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    name=$$(echo "$$plusargs" | sed 's/ *+cases=[^ ]*//' | tr -d '+' | tr ' ' ','); \
 	    log=$(BENCH_DIR)/runs/$$name.log; \
 	    runs=$$((runs + 1)); \
 	    reasons=""; \

@@ -25,15 +25,15 @@ set loads {
 # Full load at most 24.55 pJ a cycle at 1.25 GHz, in mW, and ratios to full
 # load in percent. Each lower bound, base plus a share of the
 # idle ratio, follows from the pixel rates, 0.5 and 0.4 pixel per cycle
-# against 0.789 at full load, since a pixel costs the same energy at every
-# rate (specification, section 12.2).
+# against 0.794 at full load on 1,040-column stripes, since a pixel costs
+# the same energy at every rate (specification, sections 12.2 and 18.10).
 set limit_mw(workload)   30.7
 set limit(idle)          15.0
 set limit(half)          60.0
-set bound_base(half)     63.4
-set bound_idle(half)     0.366
-set bound_base(quarter)  50.7
-set bound_idle(quarter)  0.493
+set bound_base(half)     62.9
+set bound_idle(half)     0.371
+set bound_base(quarter)  50.3
+set bound_idle(quarter)  0.497
 
 # ----------------------------------------------------------------------------
 # Loads
@@ -94,10 +94,10 @@ foreach {run name} $loads {
         $ratio $limit_text $bound_text $verdict]
 }
 lappend lines ""
-lappend lines "Bound: the lowest ratio that the pixel rate allows (specification, section 12.2),"
+lappend lines "Bound: the lowest ratio that the pixel rate allows (specification, section 18.10),"
 lappend lines "$bound_base(half) % + $bound_idle(half) x idle ratio at half load and\
     $bound_base(quarter) % + $bound_idle(quarter) x idle ratio at 2 of 5."
-lappend lines "Release 2.0 read 69.5 % at half load, at 1.125 GHz."
+lappend lines "Release 4.0 read 69.1 % at half load against its bound of 64.1 %."
 lappend lines "Macro power is listed apart and is not part of the ratios."
 lappend lines ""
 lappend lines [format "%-10s %-9s %-18s %10s  %s" Load Run "Window ns" "Length ns" "Nets annotated"]
