@@ -166,14 +166,22 @@ if {[catch {
 
         if {[string match $search_macros $name]} {
             set half west
-            set pins_to $search_pins_to
         } elseif {[string match $detail_macros $name]} {
             set half east
-            set pins_to $detail_pins_to
         } else {
             check "macro $name" 0 "matches neither macro group"
             continue
         }
+
+        # The first macro of a pair faces east, the second west
+        set pins_to none
+        foreach pair $macro_pairs {
+            set position [lsearch -exact $pair $name]
+            if {$position >= 0} {
+                set pins_to [expr {$position == 0 ? "east" : "west"}]
+            }
+        }
+        check "macro $name pair" [expr {$pins_to ne "none"}] "in a pair of the settings"
 
         check "macro $name placed" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
             "status [$inst getPlacementStatus]"
@@ -184,11 +192,11 @@ if {[catch {
         check "macro $name upright" [expr {($uy - $ly) > ($ux - $lx)}] \
             "[format %.2f [expr {$ux - $lx}]] x [format %.2f [expr {$uy - $ly}]] um, [$inst getOrient]"
 
-        # A north macro may sit below the core edge by less than one M4
+        # The row stands on the north edge, below it by less than one M4
         # pitch, on the track that its pins need
         set track [um [[$tech findLayer M4] getPitch]]
-        set flush [expr {abs($ly - $core_ly) < 1e-3 || ($uy <= $core_uy + 1e-3 && $core_uy - $uy < $track)}]
-        check "macro $name flush" $flush "south edge at [format %.2f $ly], north edge at [format %.2f $uy] um"
+        set flush [expr {$uy <= $core_uy + 1e-3 && $core_uy - $uy < $track}]
+        check "macro $name flush" $flush "north edge at [format %.2f $uy] um, core edge [format %.2f $core_uy] um"
 
         # The side on which the signal pins lie, from their shapes
         set west_pins 0
@@ -218,7 +226,8 @@ if {[catch {
             "[format %.2f $front] um free in front of the pins (at least $macro_channel)"
     }
 
-    # Every pair of macros is at least a channel apart
+    # Two macros are at least a channel apart, unless they stand back to
+    # back with their pin edges turned away from each other
     set closest 1e9
     foreach first $macros {
         foreach second $macros {
@@ -227,11 +236,21 @@ if {[catch {
             set b [$second getBBox]
             set dx [expr {max([um [$b xMin]] - [um [$a xMax]], [um [$a xMin]] - [um [$b xMax]], 0)}]
             set dy [expr {max([um [$b yMin]] - [um [$a yMax]], [um [$a yMin]] - [um [$b yMax]], 0)}]
-            set closest [expr {min($closest, max($dx, $dy))}]
+            set apart [expr {max($dx, $dy)}]
+            if {$dy == 0 && $apart < $macro_channel} {
+                set west [expr {[um [$a xMin]] < [um [$b xMin]] ? $first : $second}]
+                set east [expr {$west eq $first ? $second : $first}]
+                set back_to_back [expr {[$west getOrient] eq "R0" && [$east getOrient] eq "MY"
+                                        && abs($apart - 2 * $macro_halo) < 0.1}]
+                check "macro [$west getName] back" $back_to_back \
+                    "[format %.2f $apart] um from [$east getName], back to back at two halos"
+                if {$back_to_back} continue
+            }
+            set closest [expr {min($closest, $apart)}]
         }
     }
     check "macro channels" [expr {$closest >= $macro_channel - 1e-3}] \
-        "closest pair [format %.2f $closest] um apart (at least $macro_channel)"
+        "closest facing pair [format %.2f $closest] um apart (at least $macro_channel)"
 
     # ------------------------------------------------------------------------
     # Pins

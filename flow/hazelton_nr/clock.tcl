@@ -48,25 +48,36 @@ if {$flow_stage eq "cts"} {
     # Trunk
     # ------------------------------------------------------------------------
 
-    # The band between the two macro rows holds the datapath. The trunk runs
-    # from the root buffer at the southwest pin to a tap at its centre.
-    set core      [$block getCoreArea]
-    set band_low  [$core yMin]
-    set band_high [$core yMax]
-    foreach inst $macros {
-        set box [$inst getBBox]
-        if {[$box yMin] == [$core yMin]} {
-            set band_low [expr {max($band_low, [$box yMax])}]
-        } else {
-            set band_high [expr {min($band_high, [$box yMin])}]
-        }
+    # The band under the macro row holds the datapath. The trunk runs from
+    # the root buffer at the southwest pin to a tap at the centre of the
+    # box that holds every clock gate and flop, so that the balanced tree
+    # below it reaches the farthest sinks, the gates of the northeast
+    # macros and the output registers, over equal distances.
+    set sink_lx 1e12
+    set sink_ly 1e12
+    set sink_ux -1e12
+    set sink_uy -1e12
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match ICG* $master] && ![string match *DFF* $master] && ![string match SDF* $master]} continue
+        lassign [$inst getLocation] x y
+        set sink_lx [expr {min($sink_lx, $x)}]
+        set sink_ly [expr {min($sink_ly, $y)}]
+        set sink_ux [expr {max($sink_ux, $x)}]
+        set sink_uy [expr {max($sink_uy, $y)}]
     }
-    set tap_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-    set tap_y [expr {($band_low + $band_high) / 2.0 / $dbu}]
+    if {$sink_ux < $sink_lx} {
+        error "clock: no clock gate or flop to centre the trunk on"
+    }
+    set tap_x [expr {($sink_lx + $sink_ux) / 2.0 / $dbu}]
+    set tap_y [expr {($sink_ly + $sink_uy) / 2.0 / $dbu}]
+    puts [format "clock: sinks from %.1f, %.1f to %.1f, %.1f um, tap at %.1f, %.1f um" \
+              [expr {$sink_lx / double($dbu)}] [expr {$sink_ly / double($dbu)}] \
+              [expr {$sink_ux / double($dbu)}] [expr {$sink_uy / double($dbu)}] $tap_x $tap_y]
 
     set port_box [[$block findBTerm $clock_pin] getBBox]
     set root_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-    set root_y   [expr {double([$core yMin]) / $dbu + 1.0}]
+    set root_y   [expr {double([[$block getCoreArea] yMin]) / $dbu + 1.0}]
 
     set root [insert_buffer -buffer_cell $clock_trunk_buffer -net $clock_pin \
                   -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_tree]

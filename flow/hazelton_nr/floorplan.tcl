@@ -65,71 +65,110 @@ set_routing_layers -signal $signal_layers
 # Macros
 # ----------------------------------------------------------------------------
 
-# Five macros a half: three on the north edge from the outer corner inward,
-# two on the south edge under the inner two, so that the southwest corner
-# stays free for the clock pin and the southeast one for the output logic.
-# The free width of the north row is shared among five equal channels, the
-# middle one on the centre line between the two groups.
+# Ten macros in one row on the north edge, in pairs from west to east. The
+# first macro of a pair is mirrored (MY) so that its pins face east, the
+# second stands in R0 with its pins west, and the two face a shared channel.
+# Neighbouring pairs stand back to back, one halo each apart. The free
+# width of the row is shared among the five channels.
 set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_w [expr {double([$macro_master_db getWidth]) / $dbu}]
 set macro_h [expr {double([$macro_master_db getHeight]) / $dbu}]
+set pairs   [llength $macro_pairs]
 
-set channel [expr {($core_width - 6 * $macro_w) / 5}]
+set channel [expr {($core_width - 2 * $pairs * $macro_w - 2 * ($pairs - 1) * $macro_halo) / $pairs}]
 if {$channel < $macro_channel} {
     error "floorplan: macro channels of [format %.2f $channel] um, under $macro_channel um"
 }
+
 # The macro pins lie on M4 tracks only when a macro's y is a whole number
-# of M4 pitches, so the north row drops to the track below the core edge
+# of M4 pitches, so the row drops to the track below the core edge
 set m4_layer [[[ord::get_db] getTech] findLayer M4]
 set m4_pitch [expr {double([$m4_layer getPitch]) / $dbu}]
-set pitch    [expr {$macro_w + $channel}]
 set north_y  [expr {floor(($core_uy - $macro_h) / $m4_pitch + 1e-6) * $m4_pitch}]
-set south_y  [expr {ceil($core_ly / $m4_pitch - 1e-6) * $m4_pitch}]
 
-foreach {pattern pins_to} [list $search_macros $search_pins_to $detail_macros $detail_pins_to] {
-    set names [lsort -dictionary [lmap inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $macro_master
-            || ![string match $pattern [$inst getName]]} continue
-        $inst getName
-    }]]
-    if {[llength $names] != 5} {
-        error "floorplan: [llength $names] macros match $pattern, not 5"
+set left $core_lx
+foreach pair $macro_pairs {
+    if {[llength $pair] != 2} {
+        error "floorplan: macro pair '$pair' does not name two macros"
     }
-
-    # Pins on the R0 edge face west and the mirror MY turns them east. A
-    # group whose pins face east lies in the west half, and the other way.
-    set orient [expr {$pins_to eq "west" ? "R0" : "MY"}]
-    foreach name $names slot {0 1 2 1 2} y [list $north_y $north_y $north_y $south_y $south_y] {
-        set offset [expr {round($slot * $pitch / $site_width) * $site_width}]
-        if {$pins_to eq "east"} {
-            set x [expr {$core_lx + $offset}]
-        } else {
-            set x [expr {$core_ux - $macro_w - $offset}]
+    foreach name $pair orient {MY R0} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $macro_master} {
+            error "floorplan: no $macro_master named $name"
         }
-        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-        [$block findInst $name] setPlacementStatus FIRM
+        set x [expr {floor($left / $site_width + 1e-6) * $site_width}]
+        place_macro -macro_name $name -location [list $x $north_y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set left [expr {$left + $macro_w + ($orient eq "MY" ? $channel : 2 * $macro_halo)}]
     }
 }
+set placed_macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            error "floorplan: [$inst getName] is in no macro pair"
+        }
+        incr placed_macros
+    }
+}
+if {$placed_macros != 2 * $pairs} {
+    error "floorplan: $placed_macros macros placed, not [expr {2 * $pairs}]"
+}
 
-# The channels between neighbours in a row are kept for the pin wires by
-# soft blockages, which global placement leaves empty and legalization may
-# still use. A blockage stops short of the end caps at the edges of the cut
-# rows, which must not lie under it.
+# The channels between the two macros of a pair are kept for the pin wires
+# by soft blockages, which global placement leaves empty and legalization
+# may still use. A blockage stops short of the end caps at the edges of the
+# cut rows, which must not lie under it.
 set tap_width [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) / $dbu}]
 set inset [expr {$macro_halo + $tap_width + $site_width}]
-foreach y [list $north_y $south_y] {
-    set row {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$inst isBlock] && [$box yMin] == round($y * $dbu)} {
-            lappend row [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-        }
+foreach pair $macro_pairs {
+    set west [[$block findInst [lindex $pair 0]] getBBox]
+    set east [[$block findInst [lindex $pair 1]] getBBox]
+    create_blockage -soft -region [list \
+        [expr {double([$west xMax]) / $dbu + $inset}] $north_y \
+        [expr {double([$east xMin]) / $dbu - $inset}] [expr {$north_y + $macro_h}]]
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------------
+
+# Each macro's clock pin sits at the north end of its pin edge, on the core
+# edge. Its wrapper's clock gate is fixed in the first row under the macro's
+# halo, in front of the pin edge, so that the gate's output wire runs up the
+# channel and stays within the reach that the clock stage checks.
+set gate_row    {}
+set gate_row_uy -1
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= round(($north_y - $macro_halo) * $dbu) && [$row_box yMax] > $gate_row_uy} {
+        set gate_row    $row
+        set gate_row_uy [$row_box yMax]
     }
-    set row [lsort -real -index 0 $row]
-    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-        create_blockage -soft -region [list \
-            [expr {[lindex $left 1] + $inset}] $y [expr {[lindex $right 0] - $inset}] [expr {$y + $macro_h}]]
+}
+if {$gate_row eq ""} {
+    error "floorplan: no row under the macro row for its clock gates"
+}
+set gate_y      [expr {double([[$gate_row getBBox] yMin]) / $dbu}]
+set gate_orient [$gate_row getOrient]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "floorplan: [$inst getName]/clk is not driven by a clock gate"
     }
+    set gate   [$driver getInst]
+    set gate_w [expr {double([[$gate getMaster] getWidth]) / $dbu}]
+    set box    [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x [expr {double([$box xMax]) / $dbu}]
+    } else {
+        set x [expr {double([$box xMin]) / $dbu - $gate_w}]
+    }
+    set x [expr {round($x / $site_width) * $site_width}]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    $gate setOrient $gate_orient
+    $gate setPlacementStatus FIRM
 }
 
 # ----------------------------------------------------------------------------

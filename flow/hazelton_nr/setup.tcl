@@ -61,12 +61,12 @@ set synth_dont_use [concat $dont_use SDF*]
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Revision D's outline (specification, section 17): the die area and the
+# Revision E's outline (specification, section 18): the die area and the
 # ratio of width to height give whole rows of the core and whole sites of
 # its width, with the die kept under the area. A netlist whose starting
 # utilization leaves the range has grown or shrunk by about 5% since the
 # outline was chosen, which needs a new outline rather than a silent fit.
-set die_area          29000.0
+set die_area          49900.0
 set die_aspect        1.4
 set core_margin       2.16
 set row_height        0.54
@@ -76,15 +76,23 @@ set die_height        [expr {$core_rows * $row_height + 2 * $core_margin}]
 set core_sites        [expr {int(($die_area / $die_height - 2 * $core_margin) / $site_width)}]
 set die_width         [expr {$core_sites * $site_width + 2 * $core_margin}]
 set core_aspect       [expr {($die_width - 2 * $core_margin) / ($die_height - 2 * $core_margin)}]
-set core_utilization  0.593
-set utilization_range {0.563 0.623}
+set core_utilization  0.53
+set utilization_range {0.50 0.56}
 set site_name         asap7sc7p5t
 
+# One row of ten macros on the north edge, search macros west and detail
+# macros east, in pairs whose pin edges face a shared channel. Between
+# pairs the macros stand back to back, a halo apart each.
 set search_macros  {u_search.*}
 set detail_macros  {u_detail.*}
-set search_pins_to east
-set detail_pins_to west
-set macro_channel  15.0
+set macro_pairs    {
+    {u_search.u_bank_0.ram u_search.u_bank_1.ram}
+    {u_search.u_bank_2.ram u_search.u_bank_3.ram}
+    {u_search.u_bank_4.ram u_detail.u_bank_0.ram}
+    {u_detail.u_bank_1.ram u_detail.u_bank_2.ram}
+    {u_detail.u_bank_3.ram u_detail.u_bank_4.ram}
+}
+set macro_channel  12.0
 set macro_halo     2.0
 
 set tap_master   TAPCELL_ASAP7_75t_R

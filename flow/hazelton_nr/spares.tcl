@@ -3,13 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # Group centres in um, from the outline and the placed macros
-# (specification, section 17). The band between the macro rows gets a grid
-# of eight columns and three rows. Each free span of a macro row, between
-# the halos of its macros or a macro and the core edge, gets one group for
-# every 20 um of its width, at a quarter and three quarters of the row
-# height. The configuration, control, output and detail-row logic get more
-# once it is placed (spare_placed set by global placement), at the median
-# of each unit's registers.
+# (specification, section 18). The band under the macro row gets a grid
+# with a column and a row for about every 28 um. Each free span of the
+# macro row, between the halos of two macros or a macro and the core edge,
+# gets one group for every 20 um of its width, at a quarter and three
+# quarters of the row height. The configuration, control, output and
+# detail-row logic get more once it is placed (spare_placed set by global
+# placement), at the median of each unit's registers.
 set spare_block [ord::get_db_block]
 set spare_dbu   [$spare_block getDbUnitsPerMicron]
 set spare_core  [$spare_block getCoreArea]
@@ -18,8 +18,7 @@ set core_ly [expr {double([$spare_core yMin]) / $spare_dbu}]
 set core_ux [expr {double([$spare_core xMax]) / $spare_dbu}]
 set core_uy [expr {double([$spare_core yMax]) / $spare_dbu}]
 
-# Macro boxes with their halos, in um, by row
-set south_boxes {}
+# Macro boxes with their halos, in um
 set north_boxes {}
 foreach inst [$spare_block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -29,15 +28,14 @@ foreach inst [$spare_block getInsts] {
     set ly [expr {double([$box yMin]) / $spare_dbu}]
     set uy [expr {double([$box yMax]) / $spare_dbu}]
     if {$ly - $core_ly < $core_uy - $uy} {
-        lappend south_boxes [list $lx $ux $ly $uy]
-    } else {
-        lappend north_boxes [list $lx $ux $ly $uy]
+        error "spares: the plan has no macro in the south half of the core"
     }
+    lappend north_boxes [list $lx $ux $ly $uy]
 }
-if {[llength $south_boxes] == 0 || [llength $north_boxes] == 0} {
-    error "spares: the plan needs a macro row on each of the south and north edges"
+if {[llength $north_boxes] == 0} {
+    error "spares: the plan needs a macro row on the north edge"
 }
-set band_low  [tcl::mathfunc::max {*}[lmap box $south_boxes { expr {[lindex $box 3] + $macro_halo} }]]
+set band_low  $core_ly
 set band_high [tcl::mathfunc::min {*}[lmap box $north_boxes { expr {[lindex $box 2] - $macro_halo} }]]
 
 # Centres of the groups in the free spans of one macro row
@@ -63,20 +61,19 @@ set core_width  [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 
 # Band grid
-foreach row {0 1 2} {
-    for {set column 0} {$column < 8} {incr column} {
-        lappend spare_centres [list [expr {$core_lx + ($column + 0.5) * $core_width / 8}] \
-                                   [expr {$band_low + ($row + 0.5) * ($band_high - $band_low) / 3}] band]
+set band_columns [expr {int(ceil($core_width / 28.0))}]
+set band_rows    [expr {int(ceil(($band_high - $band_low) / 28.0))}]
+for {set row 0} {$row < $band_rows} {incr row} {
+    for {set column 0} {$column < $band_columns} {incr column} {
+        lappend spare_centres [list [expr {$core_lx + ($column + 0.5) * $core_width / $band_columns}] \
+                                   [expr {$band_low + ($row + 0.5) * ($band_high - $band_low) / $band_rows}] band]
     }
 }
 
-# Macro rows, by x within each row
-foreach {label boxes low high} [list south $south_boxes $core_ly $band_low \
-                                     north $north_boxes $band_high $core_uy] {
-    set centres [spare_row_centres $boxes $low $high]
-    foreach centre [lsort -real -index 1 [lsort -real -index 0 $centres]] {
-        lappend spare_centres [list {*}$centre $label]
-    }
+# Macro row, by x
+set centres [spare_row_centres $north_boxes $band_high $core_uy]
+foreach centre [lsort -real -index 1 [lsort -real -index 0 $centres]] {
+    lappend spare_centres [list {*}$centre north]
 }
 
 # Logic that takes more fixes: groups a unit, 6 um apart along x
