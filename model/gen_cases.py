@@ -432,7 +432,7 @@ def speckled_4095(rng, height, width):
 
 
 def run_borders(rng, search, wider=()):
-    """Stripe borders and short frames, with wider stripes as (width, rows)."""
+    """Stripe borders and short frames, with further stripes as (width, rows)."""
     seg = Segment()
 
     # Narrowest stripe, smallest and large heights
@@ -447,7 +447,7 @@ def run_borders(rng, search, wider=()):
     seg.add(config(width=512, height=4, strength=11))
     seg.add(rows_to_words(scene(rng, 4, 512)))
 
-    # Wider stripes, then back to 512 columns
+    # Further stripes, then back to 512 columns
     if wider:
         for width, rows in wider:
             seg.add(config(width=width, height=rows))
@@ -707,7 +707,8 @@ WIDE_RUNS.update({
     "idle": (functools.partial(run_idle, width=1040, rows=2), 102),
     "half": (functools.partial(run_load, width=1040, rows=18), 103),
     "quarter": (functools.partial(run_load, width=1040, rows=18), 104),
-    "borders": (functools.partial(run_borders, wider=((1040, 4), (1036, 4))), 107),
+    # 44 columns give coarse rows of 11 samples, a word and one sample
+    "borders": (functools.partial(run_borders, wider=((1040, 4), (1036, 4), (44, 8))), 107),
     "malformed": (functools.partial(run_malformed, ranges=WIDE_RANGES,
                                     width_max=model.WIDTH_MAX), 108),
     "reset": (functools.partial(run_reset, wide=True), 109),
