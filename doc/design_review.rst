@@ -898,3 +898,106 @@ RF-12   Spare cells are not mentioned for   Low       57 groups, 48 derived from
                                                       section 17.4); 1.70% of cell area,
                                                       every cell within 15.1 um.
 ======  ==================================  ========  ==================================  ==================
+
+10. Review of revision E
+========================
+
+Revision E is release 4.0's block with ten fakeram_256x128 macros, for
+stripes of up to 1,040 raw columns. Before its RTL and floorplan were
+changed, its plan went to one reviewer with no part in it, who was given
+only the requirements and the plan with its figures (specification,
+section 18, as drafted before the trial layouts). The reviewer recomputed
+the outline, channels, store sizes, counters, throughput, half-load bound,
+port budgets and macro power, and reasoned the clock and the testbench
+limits from the plan's distances and rates; nothing was run. The findings
+of the plan review come first (RG-1 to RG-4), then the reviewer's (RH-1 to
+RH-8), as found, each with what was done.
+
+======  ==================================  ========  ==================================  ==================
+ID      Failing case                        Severity  Fix or reason                       Covered by
+======  ==================================  ========  ==================================  ==================
+RG-1    Four stripes of 1,024 do not cover  High      The width cap is 1,040 raw columns  make stripe-check
+        a 4,000-column frame: an output               (520 samples, 52 words at ten a     and
+        depends on G0 nine plane columns              word). The overlap of 36 columns    stripe-check-bad;
+        either side, so stripes overlap by            is derived in specification         borders run at
+        36 columns and four of 1,024 cover            section 18.2 and given for every    1,040 and 1,036
+        3,988.                                        release in the integration notes.   columns
+RG-2    The 20,000-cycle progress limit     Medium    Rejected, as in the plan review:    make bench-rtl and
+        would stop wide runs at partial     (reject-  the locked testbench counts every   sign-off's bench,
+        load.                               ed)       accepted input word as progress.    12 of 12 runs
+                                                      The cases still fit: the longest
+                                                      stretch without progress is
+                                                      15,791 cycles, in the malformed
+                                                      run's two-row frames at 1,040
+                                                      columns.
+RG-3    The 30.7 mW aim has little room in  Medium    Full load was measured on the       make power on the
+        a die 68% larger.                             first trial at 53% before the       trials and on the
+                                                      outline was fixed, and on each of   routed layout (run
+                                                      the three trials; the outline       record
+                                                      with the least power was taken.     revision-e,
+                                                                                          sections 2 and 5)
+RG-4    Channels sized for the whole macro  Low       The buses may cross the macros on   Trial layouts at
+        buses do not fit the row.                     M5 to M7, and a channel is sized    global route:
+                                                      for pin escape: 15.45 um at the     overflow and
+                                                      chosen ratio of 1.4.                demand map (run
+                                                                                          record
+                                                                                          revision-e,
+                                                                                          section 2)
+RH-1    Every macro clock pin sits at the   High      The project disagrees: measured     make metrics
+        far end of the tree, 427 um from              insertion at SS after the tree was  (clock tree); run
+        clk; scaled from release 4.0's                304.7, 300.5 and 285.7 ps in the    record
+        285.9 ps at 345 um, 354 to 365 ps.            three trials, since the tree's      revision-e,
+        Proposed: mirror the macros so                delay does not grow with distance   section 4
+        that their clock pins are at the              alone. Each macro's clock gate is
+        south end.                                    fixed under its macro, within
+                                                      reach, and the macro clock pins
+                                                      arrive 3 to 14 ps after the
+                                                      register mean. The orientation
+                                                      stays, so that the read data pins
+                                                      keep the south end of the edge.
+RH-2    Wide cases have stretches without   Medium    The testbench counts accepted       make bench-rtl,
+        transfers near the 20,000-cycle               inputs, scheduled gaps and stalls   12 of 12
+        limit.                                        as progress. The longest stretch
+                                                      of revision E's cases is 15,791
+                                                      cycles.
+RH-3    At eight corrections a word, a      Medium    A feeder reads a word only once     Detail store's
+        word is complete three coarse                 its writer has passed it (the       read-after-write
+        columns after the one first                   readable flags), so a stale word    assertions in
+        needed, so the merge could read a             cannot be read; a late word only    every run; the
+        stale word.                                   holds the merge. The workload run   workload's
+                                                      shows no lost cycle: 1,259 cycles   throughput figure
+                                                      per 1,000 pixels, the slot count
+                                                      of section 18.1.
+RH-4    The 2,900 added bits leave out the  Low       Each trial's core was sized from    Floorplan and
+        read registers and the detail                 its own synthesized netlist:        utilization check
+        store's collect registers; a core             53.0% at the floorplan.
+        sized from the estimate starts at
+        53.8%.
+RH-5    The plan packs corrections nine to  Low       Eight is kept and stated once, in   make bench-rtl;
+        a word and the specification                  specification section 18.4; the     model and RTL
+        eight.                                        model has no word format.           agree on every
+                                                                                          case
+RH-6    At 1,040 columns the upper and      Low       The detail store makes one macro    make bench-rtl;
+        lower correction words of a                   access a cycle for all its          the workload's
+        column lie in the same macro.                 writers and feeders on one address  throughput figure
+                                                      bus, so the two reads never meet
+                                                      in a cycle; the section 4 rule
+                                                      binds the search store's group
+                                                      reads.
+RH-7    Stream pins centred on the west     Low       The pins keep their edges, order    Floorplan check,
+        and east edges lie level with the             and centring, as release 4.0's      lef-check,
+        bottom of the macro row.                      integrators expect. The ratio of    sign-off routing
+                                                      1.4 was chosen, where only the top
+                                                      three pins of each group (from
+                                                      101.1 um up) stand beside an end
+                                                      macro's halo, which starts at
+                                                      100.3 um, 2.16 um in from the
+                                                      edge.
+RH-8    The 32-column case of the stripe    Low       The 32-column case keeps all but    make
+        check does not say which columns              16 columns at each inner edge and   stripe-check-bad
+        it drops.                                     fails on data (5 kept samples
+                                                      differ). The reach is 16 raw
+                                                      columns at a left inner edge and
+                                                      18 at a right one (specification,
+                                                      section 18.2).
+======  ==================================  ========  ==================================  ==================

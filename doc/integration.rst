@@ -20,7 +20,9 @@ stream protocol are specified in Hazelton-NR interface, sections 2 to 6.
 Every measured figure of releases 1.0 to 2.0 in these notes stands in the
 two tables of section 11, each with the commit and the run that it comes
 from, and the other sections refer to those rows by name. The figures of
-release 3.0 stand in section 15, each with its source.
+release 3.0 stand in section 15, each with its source. Section 17 gives
+the overlap of the stripes of a wide frame, and section 18 the targets and
+measured figures of releases 1.0 to 3.0.
 
 2. Hand-off views
 =================
@@ -706,3 +708,132 @@ at full load. Sign-off takes the activity of the workload run at each
 grade's period: 29.753 mW of standard cells at 1.25 GHz and 26.750 mW
 at 1.125 GHz, with the macros at 1.67 and 1.5 mW each for the IR drop. The
 macro figures rest on the typical-only macro view and are estimates.
+
+17. Stripes of a wide frame
+===========================
+
+A frame wider than the largest stripe is sent to the block as stripes, each
+a frame of its own with its own ``WIDTH`` (Hazelton-NR interface, section
+3.3). An output sample depends on the input up to 18 raw columns to either
+side (Hazelton-NR specification, section 18.2), and the block replicates a
+stripe's edge column where the frame has more samples. The outputs of the 18
+raw columns next to an inner stripe edge therefore differ from those of the
+whole frame, so neighbouring stripes must overlap by at least 36 raw columns
+and each keeps its outputs but for 18 columns at each inner edge. N stripes
+of width S cover N x S - 36 (N - 1) raw columns, and a frame takes the
+smallest N for which this is at least its width. A stripe must start at
+a raw column that is a multiple of 4, so that its color planes and its
+coarse grid fall on those of the frame. Stripes whose widths are multiples
+of 4 and that overlap by 36 columns do so, and the last stripe may be
+narrower or overlap more.
+
+The table gives the overlap and the stripes that a frame of 4,000 raw
+columns takes in each release.
+
+============  ========  ========  ==============  ==================================
+Release       Largest   Overlap   Stripes for     Columns covered
+              stripe              4,000 columns
+============  ========  ========  ==============  ==================================
+1.0 to 4.0    512       36        9               4,320 (eight stripes cover 3,844)
+5.0           1,040     36        4               4,052
+============  ========  ========  ==============  ==================================
+
+The model check ``make stripe-check`` shows the overlap on the model, with
+stripes of up to 1,040 columns against one wide stripe (Hazelton-NR
+specification, section 18.2).
+
+18. Release history
+===================
+
+Releases 1.0 to 3.0 are kept buildable. ``make releases`` rebuilds them in
+worktrees under ``build/releases/``, release 3.0 by ``make signoff`` of
+commit 2e53c05, release 2.0 by ``make signoff-b`` of commit 3fe96ba and
+releases 1.0 to 1.3 by ``make signoff`` of commit 2a97655. ``RELEASES``
+selects some of them (for example ``make releases RELEASES=3.0``). Each
+rebuild is judged by its sign-off verdicts and the project scripts' results,
+with only the listed power misses allowed (``scripts/release_check.py``),
+and the target fails on a shallow clone.
+
+Each figure below comes from the recorded sign-off run of its release
+(``runs/signoff.csv``) and the project's scripts on the same layout.
+Releases 1.0 to 2.0 were closed at 889 ps, and release 3.0 at 800 ps unless
+a line says otherwise. Power is measured at each release's own clock.
+
+The table gives releases 1.0 to 1.3, from the layouts of commits c28622a,
+a3a4e46, 9495d26 and f3129df.
+
+==============================  ====================  ==============  ==============  ==============  ==============
+Target                          Limit or aim          1.0             1.1             1.2             1.3
+==============================  ====================  ==============  ==============  ==============  ==============
+Sign-off, 1.125 GHz             SIGNOFF PASS          PASS            PASS            PASS            PASS
+Sign-off, 1.25 GHz              SIGNOFF PASS          none            none            none            none
+Setup slack, SS                 met                   +23.3 ps        +23.8 ps        +24.0 ps        +23.9 ps
+Hold slack, FF                  met                   +3.1 ps         +4.4 ps         +4.5 ps         +3.3 ps
+Scan inputs' hold, FF           10 ps over the rest   none            none            none            +3.3 ps
+Full-load power, TT             reported              28.841 mW       28.871 mW       28.888 mW       28.904 mW
+Idle power                      at most 15% (aim 5%)  7.9%            7.9%            7.9%            7.9%
+Half-load power                 at most 60%           68.7%, missed   68.7%           68.7%           68.7%
+2-of-5 power                    check, floor 50.7% +  57.4%           57.4%           57.4%           57.4%
+                                0.493 x idle
+Clock insertion / skew, SS      350 / 80 ps (aims     310.1 / 47.1    312.2 / 47.5    312.2 / 47.6    314.5 / 49.8
+                                300 / 60)
+Worst clock slew                60 ps                 none            none            none            58.9 ps
+SLVT share (spares apart)       at most 25%           5.4%            5.45%           5.45%           5.45%
+Utilization, start / routed     start 53%             53.2 / 55.61%   55.64%          55.64 (56.17)%  55.64 (56.17)%
+Static IR drop                  at most 3%            0.53%           0.53%           0.53%           0.53%
+Throughput                      at most 1,270 cycles  1,268           1,268           1,268           1,268
+                                per 1,000 px
+Scan chains shifted             16                    16              16              16              16
+Control outputs after reset     known                 5 of 5          5 of 5          5 of 5          5 of 5
+Netlist proven against RTL      proven                yes             1,818 points    1,818 points    1,818 points
+Timing models against block     within 2 ps           yes             yes             yes             yes
+Pins against previous abstract  equal                 equal           equal           equal           none
+Die area, width / height        fixed at RTL freeze   33,368 um2,     33,368 um2      33,368 um2      33,368 um2
+                                                      1.50
+Spare cells                     at least 1% of cell   none            none            1.59%, 17.3 um  24 of 1,330
+                                area, within 25 um                                                    used
+==============================  ====================  ==============  ==============  ==============  ==============
+
+The table gives releases 2.0 and 3.0, from the layouts of commits e24f7ad
+and 92a9d82.
+
+==============================  ====================  ======================  ==============================
+Target                          Limit or aim          2.0                     3.0
+==============================  ====================  ======================  ==============================
+Sign-off, 1.125 GHz             SIGNOFF PASS          PASS (so-b-final)       PASS, and ``--release``
+                                                                              (hazelton_nr_c_1125)
+Sign-off, 1.25 GHz              SIGNOFF PASS          none                    PASS, and ``--release``
+                                                                              (hazelton_nr_c)
+Setup slack, SS                 met                   +28.8 ps                +25.4 ps at 800 ps, +113.1 ps
+                                                                              at 889 ps
+Hold slack, FF                  met                   +8.7 ps                 +8.1 ps
+Scan inputs' hold, FF           10 ps over the rest   +17.1 ps                +19.1 ps (scan_in[11])
+Full-load power, TT             3.0: at most 30.7 mW  27.615 mW               **31.555 mW, missed**
+                                at 1.25 GHz (2.0 aim
+                                28.0 mW)
+Idle power                      at most 15% (aim 5%)  2.1%                    2.1%
+Half-load power                 at most 60%           69.5%, missed           **69.3%, missed** (bound
+                                                                              64.2%)
+2-of-5 power                    check, floor 50.7% +  58.3%                   58.1% (floor 51.7%)
+                                0.493 x idle
+Clock insertion / skew, SS      350 / 80 ps (aims     339.9 / 46.3            288.7 / 21.1
+                                300 / 60)
+Worst clock slew                60 ps                 31.9 ps                 33.7 ps
+SLVT share (spares apart)       at most 25%           3.69%                   5.21%
+Utilization, start / routed     start 53%             52.79 / 55.00 (55.54)%  53.20 / 55.56 (56.10)%
+Static IR drop                  at most 3%            0.53%                   0.54%
+Throughput                      at most 1,270 cycles  1,268                   1,268
+                                per 1,000 px
+Scan chains shifted             16                    16                      16
+Control outputs after reset     known                 5 of 5                  5 of 5
+Netlist proven against RTL      proven                1,851 points            1,827 points
+Timing models against block     within 2 ps           0.94 ps                 0.95 ps
+Pins against previous abstract  equal                 equal                   equal (2.0's)
+Die area, width / height        fixed at RTL freeze   33,368 um2              33,368 um2
+Spare cells                     at least 1% of cell   1.62%, 17.1 um          1.60%, 17.3 um
+                                area, within 25 um
+==============================  ====================  ======================  ==============================
+
+The utilization row gives the starting figure and the routed one, with the
+spares in parentheses. A cell reads none where the release had no such
+figure.

@@ -10,9 +10,9 @@ Hazelton-NR interface
 ===========
 
 Hazelton-NR denoises a 12-bit Bayer raw stream. It takes stripes of 16 to
-512 raw columns on a 16-bit valid/ready input stream and returns the denoised
-stripe, in the same raster order and with the same framing, on a 16-bit
-valid/ready output stream. Configuration packets share the input stream.
+512 raw columns, or 16 to 1,040 from release 5.0, on a 16-bit valid/ready
+input stream and returns the denoised stripe, in the same raster order and
+with the same framing, on a 16-bit valid/ready output stream. Configuration packets share the input stream.
 Packets addressed to other blocks pass through to the output unchanged. The
 NumPy model in ``model/hnr_model.py`` defines every output bit, and this
 document gives the rules that it implements.
@@ -116,18 +116,24 @@ Field    Name             Words    Contents
 Other field codes for Hazelton-NR are consumed and ignored. Out-of-range
 values are made legal as they are written:
 
-=============  ================================================  ==========
-Register       Rule                                              Reset
-=============  ================================================  ==========
-*W*            min(value, 512), rounded down to a multiple of    512
-               4, then at least 16
-*H*            min(value, 16382), rounded down to even, then     1024
-               at least 2
-*s*            min(bits 4:0, 16)                                 0
-*t*            bits 4:0, 0 to 31                                 0
-``NOISE``      written as given                                  unspecified
-``WEIGHT``     written as given                                  unspecified
-=============  ================================================  ==========
+=========================  ========================================  ===========
+Register                   Rule                                      Reset
+=========================  ========================================  ===========
+*W*, releases 1.0 to 4.0   min(value, 512), rounded down to a        512
+                           multiple of 4, then at least 16
+*W*, release 5.0           min(value, 1,040), rounded down to a      512
+                           multiple of 4, then at least 16
+*H*                        min(value, 16382), rounded down to even,  1024
+                           then at least 2
+*s*                        min(bits 4:0, 16)                         0
+*t*                        bits 4:0, 0 to 31                         0
+``NOISE``                  written as given                          unspecified
+``WEIGHT``                 written as given                          unspecified
+=========================  ========================================  ===========
+
+Release 5.0 keeps the reset width of 512, so a stream whose ``WIDTH`` values
+are all at most 512 gives release 4.0's output bit for bit. A stream that
+writes a larger value can differ only in the frames that use that value.
 
 Field 0x04 was added in release 1.1. Release 1.0 consumes it as one of the
 other field codes and ignores it, which gives the same output as *t* at 0.
@@ -253,11 +259,11 @@ The block accepts at most one word per cycle and may hold ``in_ready`` low at
 any time. After the word that ends a frame it accepts words until its
 four-word input buffer is full, and then holds ``in_ready`` low until the
 flush of the frame's last rows has finished. It also holds ``in_ready`` low
-in the busy rows of the row schedule. In steady rows of a
-512-column frame, with ``in_valid`` and ``out_ready`` always high, it
-accepts 1,000 pixels in at most 1,270 cycles. ``out_ready`` low stops the
-output without loss, and in time stops the input. Output latency is not
-specified: only the order and the values of the output words are.
+in the busy rows of the row schedule. In steady rows of a 512-column frame
+(1,040 columns in release 5.0), with ``in_valid`` and ``out_ready`` always
+high, it accepts 1,000 pixels in at most 1,270 cycles. ``out_ready`` low
+stops the output without loss, and in time stops the input. Output latency
+is not specified: only the order and the values of the output words are.
 
 7. Reset
 ========

@@ -1354,3 +1354,311 @@ Full-load standard-cell power at TT is at most 30.7 mW at 1.25 GHz (the
 at 800 ps. Idle is at most 15% of full load, with an aim of 5%. The
 half-load ratio is reported against 60% and against the bound of
 section 12.2 (63.4% + 0.366 x idle).
+
+18. Revision E
+==============
+
+Revision E is a derivative of release 4.0, released as 5.0, with ten
+``fakeram_256x128`` macros (256 words of 128 bits, 16.72 x 84 um, 267
+signal pins on one 84 um edge, on M4) in place of the ten
+``fakeram_256x64``. It takes stripes of up to 1,040 raw columns, so that a
+frame of 4,000 columns needs four stripes instead of nine. The ports
+(names, edges, order and layers), the clock pin corner, the 5 x 1 window,
+the arithmetic, the clock gating and the 1.25 GHz grade are those of
+release 4.0. Revision E returns to the starting utilization of 53% of
+section 9.1, because the departure of section 17.1 was revision D's purpose
+and not this derivative's. Sections 1 to 17 hold for revision E except
+where this section replaces them.
+
+18.1 Function
+-------------
+
+The stripe width register takes min(value, 1,040), rounded down to a
+multiple of 4, then at least 16. Its reset value stays 512, so a stream
+whose ``WIDTH`` values are all at most 512 gives release 4.0's output bit
+for bit, and a stream that writes a larger value can differ only in the
+frames that use that value. Every other rule of Hazelton-NR interface
+holds. The model takes the largest width as a parameter, 512 for releases
+1.0 to 4.0 and 1,040 for revision E, and release 4.0's cases whose widths
+are all at most 512 must pass on revision E's RTL.
+
+A stripe of 1,040 columns has 520 samples in a fine plane row, which fill
+52 words at ten samples a word. With the 5 x 1 window (HALF 3, section 8),
+the two busy rows of a four-row period of such a stripe take 1,040 + 520 +
+12 slots each and the other two 1,040 + 6, so the period takes 5,236 slots
+for 4,160 pixels, or 1,259 cycles per 1,000 pixels, within the limit of
+1,270.
+
+18.2 Stripe overlap
+-------------------
+
+An output sample depends on the G0 samples of its plane within a reach of
+columns to either side, set by the arithmetic of Hazelton-NR interface,
+section 4. The table gives the reach of each step in fine plane columns for
+the 5 x 1 window. Coarse column *n* stands at fine column 2\ *n*.
+
+================  ======  ========================================================
+Step              Reach   Source of the reach
+================  ======  ========================================================
+Fine engine       3       Patch 1 and offsets 2 fine columns
+Expansion         1       Coarse columns q >> 1 and (q+1) >> 1 of fine column q
+                          stand at fine columns q - 1 to q + 1
+Coarse engine     6       Patch 1 and offsets 2 coarse columns
+Reduce filter     2       Coarse column n reads fine columns 2n - 2 to 2n + 2
+================  ======  ========================================================
+
+The coarse correction of an output sample therefore reaches 1 + 6 + 2 = 9
+fine plane columns and its fine result 3, so an output sample depends on
+G0 nine plane columns, or 18 raw columns, to either side. Odd plane columns
+reach the full nine, because their expansion reads two coarse columns, and
+even ones reach eight.
+
+A stripe replicates its edge columns where the frame has more samples, so
+the outputs within 18 raw columns of an inner stripe edge differ from those
+of the whole frame. Neighbouring stripes therefore overlap by 36 raw
+columns, and each keeps all its outputs but the 18 columns at each inner
+edge. N stripes of width S cover::
+
+    N x S - 36 (N - 1) raw columns
+
+A frame of 4,000 columns thus takes four stripes of 1,040 (4,052 columns)
+or nine of 512, since eight cover only 3,844. A stripe must start at a raw
+column that is a multiple of 4, so that its planes keep the frame's Bayer
+phase and its coarse columns fall on the frame's even plane columns.
+
+The model check ``make stripe-check`` runs a frame of about 2,000 raw
+columns through the model as one stripe and as overlapping stripes of at
+most 1,040 columns that keep all but 18 columns at each inner edge. The
+kept outputs must equal those of the single stripe, and an overlap of 32
+columns fails the check.
+
+18.3 Search store
+-----------------
+
+Samples are packed ten to a word in bits 119:0, and bits 127:120 are
+written as zero. A fine plane row of 520 samples takes 52 words and a
+coarse plane row of 260 samples 26 words, the word counts of release 4.0's
+512-column stripe at five a word. The bank mapping of section 5.2 (word *L*
+in macro *L* mod 5 at address *L* div 5, highest address 249) and the read
+groups are therefore unchanged, and 1,248 of the 1,280 words are used. A
+word now serves ten pushes, so each macro takes half as many accesses per
+pixel.
+
+Each of the four streams (fine A, fine B, coarse A and coarse B) has the
+registers below.
+
+==================  ================================  ======  ================
+Registers           Revision E                        Bits    Release 4.0 bits
+==================  ================================  ======  ================
+Prefetch entries    2 entries of 4 words x 120 bits   960     480
+Collect registers   10 samples x 12 bits              120     60
+Write buffer        1 word of 120 bits                120     60
+==================  ================================  ======  ================
+
+The prefetch depth stays 2, one entry being pushed from while the other is
+fetched ahead. A read group returns 4 cycles after its request and a word
+now lasts ten pushes, so one entry ahead covers the latency with more room
+than in release 4.0.
+
+18.4 Detail store
+-----------------
+
+Each plane pair has a fine ring with its results in raw column order, ten
+samples a word, and a correction ring with the corrections of its two
+planes interleaved. Every row starts on a fresh word, and ring word *k*
+sits in macro *k* mod 5, as in release 4.0.
+
+Coarse corrections are packed eight to a word in bits 103:0, not nine.
+With eight, a correction's word is its raw column divided by 16 and its
+position in the word comes from column bits 3:2 and 0, a bit selection as
+in release 4.0. Nine would need a divide-by-nine position counter on the
+merge's ready path. Eight costs 65 words per correction row of a plane pair
+at 1,040 columns, against 58 at nine, and the ring still holds the row with
+a margin.
+
+The rings of one plane pair are sized below for a 1,040-column stripe. In
+release 4.0 a 512-column pair row took 103 fine words at five a word and 64
+correction words at four.
+
+=============  ==========  ======  ======  ======  ================  ================
+Ring           Addresses   Words   Row,    Rows    Margin, words     Release 4.0
+               x macros            words   held                      margin, words
+=============  ==========  ======  ======  ======  ================  ================
+Fine results   112 x 5     560     104     5       40 (400 samples)  45 (225 samples)
+Corrections    16 x 5      80      65      1       15 (120 samples)  16 (64 samples)
+=============  ==========  ======  ======  ======  ================  ================
+
+The fine margin holds the merge lag, and the correction margin the samples
+of section 5.1 beyond one row. Each detail macro uses all its 256 addresses
+(2 x 112 + 2 x 16), 1,280 words in all, of which the rows of a
+1,040-column stripe use 2 x (520 + 65) = 1,170 at once. The ring-overwrite
+and read-after-write assertions of the detail store check these margins in
+every bench run at 1,040 columns.
+
+The merge reads the store through three feeders, listed below.
+
+==================  ======  ======  ================
+Feeder              Depth   Bits    Release 4.0 bits
+==================  ======  ======  ================
+Fine                3       120     60
+Upper correction    3       104     52
+Lower correction    3       104     52
+==================  ======  ======  ================
+
+A correction feeder needs the head word and the following word where the
+expansion crosses a word boundary, and one more entry in flight for the read
+latency, so the depth stays 3.
+
+18.5 Counters and size
+----------------------
+
+Column counters and compares grow by one bit, as the table gives.
+
+================================  ============  ============
+Counter                           Release 4.0   Revision E
+================================  ============  ============
+Raw column                        10 bits       11 bits
+Plane column                      9 bits        10 bits
+Position in a word                0 to 4        0 to 9
+Release delay, 14 x width + lag   13 bits       14 bits
+================================  ============  ============
+
+The wider stores add about 2,900 register bits to release 4.0's gate list
+(1,920 in the search entries, 480 in the collect registers and write
+buffers, 492 in the detail feeders). Synthesis is expected at about 55,000
+cells.
+
+18.6 Outline
+------------
+
+The figures of sections 18.6 to 18.9 are starting estimates. Two
+or three trial layouts, taken through the clock tree and global route,
+choose the outline and the macro arrangement, and their figures then
+replace these.
+
+The core is sized for 53% starting utilization at a width to height ratio
+of 1.4 to 1.6, from release 4.0's cells at the floorplan with scan flops
+counted. The table gives the estimate.
+
+=====================================  ====================
+Quantity                               Estimate
+=====================================  ====================
+Release 4.0's cells at the floorplan   9,308 um2
+Wider registers                        about 1,500 um2
+Macros, 10 x 16.72 x 84 um             14,045 um2
+Core at 53%                            about 46,900 um2
+Die                                    about 48,800 um2
+Die at a ratio of 1.5                  about 270 x 181 um
+Die area limit, the estimate and 7%    52,000 um2
+=====================================  ====================
+
+The utilization check holds the netlist to 53% within 0.5 points, and the
+floorplan stops outside the range of section 9.1.
+
+18.7 Macros, channels and pins
+------------------------------
+
+Two macro rows need 168 um of height, which leaves no band between them in
+a core of about 177 um, so the ten macros stand in one row on the north
+core edge. The search macros take the west half and the detail macros the
+east half, as the data flow runs. A row of ten with a 15 um channel on each
+pin edge needs 317 um, more than the core's width, so the macros are paired
+with their pin edges facing a shared channel. The ten macros and the 2 um
+halo on the back edge of each take about 187 um, and five channels share
+the rest of the core's width, as the table gives.
+
+========  ==============  ================
+Ratio     Core width      Channel at most
+========  ==============  ================
+1.4       about 257 um    about 14 um
+1.5       about 266 um    about 16 um
+1.6       about 275 um    about 18 um
+========  ==============  ================
+
+The 534 signal pins of a pair, 0.288 um apart on M4, need about 15 um of M5
+and M7 tracks at full use to run south. The buses may therefore cross the
+macros on M5 to M7, which the macro's LEF leaves open, and a channel is
+sized for pin escape and the read and write registers, not for the whole
+bus.
+
+The logic lies in the band of about 90 um below the row, at a placement
+density near release 4.0's, so that it stays compact under the macros
+instead of spreading over the band. The window and lanes lie under the
+search macros, and the merge and output under the detail macros and toward
+the east edge. The stream pins stay centred on the west and east edges, the
+scan and reset pins in the middle of the south edge, and ``clk`` at its
+southwest corner. The power grid keeps the layers, widths and pitches of
+section 9.4 over the new core.
+
+18.8 Clock tree
+---------------
+
+The farthest macro clock pins are at the northeast corner, about 440 um
+from the clock pin by Manhattan distance, against about 345 um in release
+4.0, whose tree measured 285.9 ps at SS. Insertion is the main risk of this
+outline, so the trunk and its branch points are designed from the positions
+of the sinks and not left to the tree builder's defaults. The tree keeps
+the aims and limits below.
+
+==============================  ========  ======================
+Quantity                        Aim       Limit
+==============================  ========  ======================
+Insertion delay, SS             300 ps    350 ps
+Skew, SS                        60 ps     80 ps
+Macro gate to macro clock pin             100 um (section 16.6)
+==============================  ========  ======================
+
+18.9 Spare cells
+----------------
+
+The spare groups keep the kinds of section 15.1 and are derived again from
+the outline and the macro row. They must meet the floors of section 15.2,
+spares of at least 1% of the area of the other cells and no standard cell
+farther than 25 um from a group centre.
+
+18.10 Power targets
+-------------------
+
+Full-load standard-cell power at TT is at most 30.7 mW at 1.25 GHz (the
+24.55 pJ a cycle of section 16.7), measured on the workload of 1,040-column
+frames at 800 ps. It is first measured on the trial at 53%, before the
+outline is fixed, because release 4.0 met the aim by only 0.601 mW and this
+die is about 68% larger. Idle is at most 15% of full load, with an aim of
+5%. With 4,160 pixels in 5,236 slots (section 18.1), the half-load bound of
+section 12.2 becomes::
+
+    0.629 + 0.371 x i
+
+and the half-load ratio is reported against 60% and against this bound.
+
+18.11 Limits and configurations
+-------------------------------
+
+Two locked limits files carry revision E, and two configurations sign off
+the same routed layout from ``build/hazelton_nr_e/``, as listed below.
+
+========================  ==================================  ========  ==============  ===========
+Configuration             Locked limits                       Period    Ports in / out  Macro power
+========================  ==================================  ========  ==============  ===========
+``hazelton_nr_e``         ``hazelton_nr_e.limits.toml``       800 ps    320 / 360 ps    3.34 mW
+``hazelton_nr_e_1125``    ``hazelton_nr_e_1125.limits.toml``  889 ps    355 / 400 ps    3.0 mW
+========================  ==================================  ========  ==============  ===========
+
+The macro power is twice the 64-bit macro's, because an access of 128 bits
+drives twice the bit lines, and the halved access rate is not relied on.
+Both files hold the goals below.
+
+====================  ============================================
+Goal                  Limit
+====================  ============================================
+Die area              At most 52,000 um2
+Width over height     1.4 to 1.6
+Throughput            At most 1,270 cycles per 1,000 pixels,
+                      steady rows of a 1,040-column frame
+Cells                 At most 110,000
+====================  ============================================
+
+The release 1.3 testbench stays locked and serves revision E through its
+own folder of cases, ``tests/cases/e/``, which it reads with
+``+cases=tests/cases/e/``. Its cases at 1,040 columns must fit the
+testbench's 65,536 words a segment and its progress limit of 20,000 cycles.

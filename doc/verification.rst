@@ -170,10 +170,13 @@ runs, at the clock gate and macro cells (section 5).
 ==========
 
 ``model/gen_cases.py`` builds the input words of each run, passes them
-through the model and writes both to ``tests/cases/``. The files are
-generated and are not edited by hand. After a change of the model or of
-the search window they are written again with
-``python3 model/gen_cases.py --search 5x1``.
+through the model and writes both to a folder of cases. The files are
+generated and are not edited by hand. Revision E's runs stand in
+``tests/cases/e/`` and are written by ``python3 model/gen_cases.py``; the
+runs of releases 1.0 to 4.0 stand in ``tests/cases/`` and are written,
+byte for byte as committed, by ``python3 model/gen_cases.py --max-width
+512``. The testbench reads revision E's folder with
+``+cases=tests/cases/e/``.
 
 Each word is one hexadecimal line of 19 bits, ``{pkt, sof, eol, data[15:0]}``.
 A run has one segment, and the reset run has nine, separated by resets.
@@ -335,7 +338,7 @@ The ramp check was seen to fail with the *t* = 15 payloads replaced by
 0x0010, and with a model whose configuration copy leaves out *t*. The last
 check was seen to fail with the header of segment 7 given ``in_eol``. The
 counts below were printed by the generator of eco/coring.patch
-(``python3 model/gen_cases.py --search 5x1``). Frames are numbered from 0
+(``python3 model/gen_cases.py --search 5x1``, a command of that commit). Frames are numbered from 0
 in each run, and in each segment of the reset run.
 
 =============  =====  ===  ======  ====  ===  ====  =========
@@ -465,6 +468,52 @@ checked against the model, with no reference ramp at the same slopes in
 the stream; all ramps run at strength 8; the random run's frame at *t* =
 20 cores every correction; on release 1.1's RTL the packets run stops at
 100 errors, before its ramps.
+
+3.3 Runs of revision E
+----------------------
+
+Revision E takes stripes of up to 1,040 raw columns, so its runs carry the
+same checks as release 4.0's at the wider limit. Random, packets,
+strength0 and drain are release 4.0's runs with the same seeds, and their
+files are equal to those of ``tests/cases/``. The runs that changed are
+listed below.
+
+=========  ===================================================================
+Run        Traffic
+=========  ===================================================================
+workload   Full load on a 1,040 x 22 frame; the window holds raw rows 14 to
+           21, two four-row periods
+idle       A 1,040 x 2 frame, then the idle window
+half       ``in_valid`` every other cycle on a 1,040 x 18 frame, one
+           four-row period in the window
+quarter    ``in_valid`` on 2 of every 5 cycles on the same frame
+borders    Release 4.0's frames, then 1,040 x 4 and 1,036 x 4 frames after
+           the 512-column frame, and back to 512 columns
+malformed  Release 4.0's inputs, with its width of 1,000 replaced by 1,041,
+           1,044, 2,047 and 0xFFFF, each on a two-row frame, and a return
+           from 1,040 to 512 columns
+reset      A new second segment: a 1,040 x 16 frame with a reset in raw row
+           15 while all four handshake signals are high; the segment after
+           it checks the reset width of 512 again
+=========  ===================================================================
+
+The largest segment has 23,084 input words and the largest expected output
+23,174, under the testbench's 65,536. The longest stretch without a
+transfer is 15,791 cycles, in the malformed run's two-row frames at 1,040
+columns, under the watchdog's 20,000. The twelve runs take 615,457 cycles,
+against 392,711 for release 4.0's, and 24.2 s in Verilator in one
+measurement on a shared machine (26.1 to 32.7 s in repeats), under the 40
+seconds that sign-off allows.
+
+Release 4.0's cases were run on revision E's RTL with ``make bench-rtl``
+and their folder (commit 5dbe2b6): eleven of twelve runs pass bit for bit.
+The one case that writes a width above 512 is malformed, with a width of
+1,000: release 4.0 took that frame as two rows of 512 columns and revision
+E as two rows of 1,000, so the model at the 1,040 limit expects 976 more
+output words (16,854 against 15,878), the first difference at output word
+2,011. Revision E's RTL gives that output for the same input stream. Every
+other case of release 4.0 writes widths of 512 or less, and the model's
+output for it is the same under both limits.
 
 4. Figures
 ==========
