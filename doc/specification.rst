@@ -1531,74 +1531,79 @@ cells.
 18.6 Outline
 ------------
 
-The figures of sections 18.6 to 18.9 are starting estimates. Two
-or three trial layouts, taken through the clock tree and global route,
-choose the outline and the macro arrangement, and their figures then
-replace these.
+The outline was chosen from three trial layouts at 53% starting
+utilization and ratios of 1.4, 1.5 and 1.6, taken through the clock tree
+and global route and judged by overflow, the demand map over the macro row
+and around the window and lanes, placed and post-tree slack at SS at 800
+ps, insertion and skew, and full-load power (run record revision-e, section
+2). The ratio of 1.4 gave the least power and the stream pins the most room
+below the macro row. The table gives the outline as fixed in the flow's
+setup.
 
-The core is sized for 53% starting utilization at a width to height ratio
-of 1.4 to 1.6, from release 4.0's cells at the floorplan with scan flops
-counted. The table gives the estimate.
-
-=====================================  ====================
-Quantity                               Estimate
-=====================================  ====================
-Release 4.0's cells at the floorplan   9,308 um2
-Wider registers                        about 1,500 um2
+=====================================  ==============================
+Quantity                               Revision E
+=====================================  ==============================
+Die                                    264.924 x 188.46 um, 49,928 um2
+Width to height                        1.406
+Core, 2.16 um margins                  260.604 x 184.14 um
+Cells at the floorplan, scan flops     11,368 um2
 Macros, 10 x 16.72 x 84 um             14,045 um2
-Core at 53%                            about 46,900 um2
-Die                                    about 48,800 um2
-Die at a ratio of 1.5                  about 270 x 181 um
-Die area limit, the estimate and 7%    52,000 um2
-=====================================  ====================
+Starting utilization                   53.0%
+Placement density                      0.80
+=====================================  ==============================
 
+The die is 1,168 sites wider than release 4.0's, a whole number of 0.096
+um, so that the centre of the south edge falls on the same place between
+M5 tracks and the south pins keep release 4.0's offsets from it. The
+logic fills the band under the macro row at about half its area, and the
+placer is held to a density of 0.80, above release 4.0's 0.72, so that it
+stays compact: at global route this cut the full-load estimate by 0.36 mW.
 The utilization check holds the netlist to 53% within 0.5 points, and the
-floorplan stops outside the range of section 9.1.
+floorplan stops outside 50% to 56%.
 
 18.7 Macros, channels and pins
 ------------------------------
 
-Two macro rows need 168 um of height, which leaves no band between them in
-a core of about 177 um, so the ten macros stand in one row on the north
-core edge. The search macros take the west half and the detail macros the
-east half, as the data flow runs. A row of ten with a 15 um channel on each
-pin edge needs 317 um, more than the core's width, so the macros are paired
-with their pin edges facing a shared channel. The ten macros and the 2 um
-halo on the back edge of each take about 187 um, and five channels share
-the rest of the core's width, as the table gives.
+Two macro rows would need 168 um of height, which leaves no band between
+them, so the ten macros stand in one row on the north core edge, on the M4
+track below it. The search macros take the west half and the detail macros
+the east half, as the data flow runs. A row of ten with a 15 um channel on
+each pin edge needs 317 um, more than the core's width, so the macros are
+paired with their pin edges facing a shared channel, and neighbouring pairs
+stand back to back, a halo each apart. The pairs from west to east are
+search banks 0 and 1, 2 and 3, search bank 4 and detail bank 0, and detail
+banks 1 and 2, 3 and 4. The ten macros and the 2 um halos between pairs
+take 183.2 um, and the five channels share the rest of the core's width,
+15.48 um each.
 
-========  ==============  ================
-Ratio     Core width      Channel at most
-========  ==============  ================
-1.4       about 257 um    about 14 um
-1.5       about 266 um    about 16 um
-1.6       about 275 um    about 18 um
-========  ==============  ================
+The 534 signal pins of a pair, 0.288 um apart on M4, need about 15 um of
+M5 and M7 tracks at full use to run south. The buses may therefore cross
+the macros on M5 to M7, which the macro's LEF leaves open, and a channel
+is sized for pin escape and the read and write registers, not for the whole
+bus. A soft blockage keeps global placement out of each channel.
 
-The 534 signal pins of a pair, 0.288 um apart on M4, need about 15 um of M5
-and M7 tracks at full use to run south. The buses may therefore cross the
-macros on M5 to M7, which the macro's LEF leaves open, and a channel is
-sized for pin escape and the read and write registers, not for the whole
-bus.
+Each macro's clock pin sits at the north end of its pin edge, on the core
+edge. Its wrapper's clock gate is fixed before placement in the first row
+under the macro, in front of the pin edge, about 87 um from the pin and
+within the reach of section 16.6.
 
-The logic lies in the band of about 90 um below the row, at a placement
-density near release 4.0's, so that it stays compact under the macros
-instead of spreading over the band. The window and lanes lie under the
-search macros, and the merge and output under the detail macros and toward
-the east edge. The stream pins stay centred on the west and east edges, the
-scan and reset pins in the middle of the south edge, and ``clk`` at its
-southwest corner. The power grid keeps the layers, widths and pitches of
-section 9.4 over the new core.
+The logic lies in the band of 98 um below the row. The stream pins stay
+centred on the west and east edges, where only the top three pins of each
+group stand beside an end macro's halo, the scan and reset pins in the
+middle of the south edge, and ``clk`` 6.48 um from its southwest corner.
+The power grid keeps the layers, widths and pitches of section 9.4 over
+the new core.
 
 18.8 Clock tree
 ---------------
 
 The farthest macro clock pins are at the northeast corner, about 440 um
 from the clock pin by Manhattan distance, against about 345 um in release
-4.0, whose tree measured 285.9 ps at SS. Insertion is the main risk of this
-outline, so the trunk and its branch points are designed from the positions
-of the sinks and not left to the tree builder's defaults. The tree keeps
-the aims and limits below.
+4.0. The trunk runs from the root buffer at the southwest pin to a tap at
+the centre of the box that holds every clock gate and flop, so that the
+balanced tree below it reaches the farthest sinks over equal distances. The
+tree keeps the aims and limits below, judged by ``make metrics`` as the
+latest sink at SS.
 
 ==============================  ========  ======================
 Quantity                        Aim       Limit
@@ -1611,10 +1616,13 @@ Macro gate to macro clock pin             100 um (section 16.6)
 18.9 Spare cells
 ----------------
 
-The spare groups keep the kinds of section 15.1 and are derived again from
-the outline and the macro row. They must meet the floors of section 15.2,
-spares of at least 1% of the area of the other cells and no standard cell
-farther than 25 um from a group centre.
+The spare groups keep the kinds of section 15.1. The band under the macro
+row gets a grid of groups about 28 um apart, and each channel gets groups
+at a quarter and three quarters of the row's height; the configuration,
+control, output and detail-row logic get more groups at the median of their
+registers after global placement. They must meet the floors of section
+15.2, spares of at least 1% of the area of the other cells and no standard
+cell farther than 25 um from a group centre.
 
 18.10 Power targets
 -------------------
@@ -1630,6 +1638,8 @@ section 12.2 becomes::
     0.629 + 0.371 x i
 
 and the half-load ratio is reported against 60% and against this bound.
+The 2-of-5 figure, with 0.4 pixel per cycle, has the floor 0.503 + 0.497 x
+*i*.
 
 18.11 Limits and configurations
 -------------------------------

@@ -66,7 +66,11 @@ set synth_dont_use [concat $dont_use SDF*]
 # its width, with the die kept under the area. A netlist whose starting
 # utilization leaves the range has grown or shrunk by about 5% since the
 # outline was chosen, which needs a new outline rather than a silent fit.
-set die_area          49900.0
+# The area gives a die 1,168 sites wider than release 4.0's, a whole
+# number of 0.096 um, so that the centre of the south edge falls on the
+# same place between M5 tracks and the south pins keep release 4.0's
+# offsets from it.
+set die_area          49930.0
 set die_aspect        1.4
 set core_margin       2.16
 set row_height        0.54
