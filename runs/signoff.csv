@@ -209,3 +209,28 @@ hazelton_nr_spares,setup_slack_ns,0.023992
 hazelton_nr_spares,synth_cells,57072
 hazelton_nr_spares,timed_endpoints,73935
 hazelton_nr_spares,wire_length_um,399277
+hazelton_nr_e,bench_cycles_per_kpixel,1259
+hazelton_nr_e,bench_flush_cycles,17895
+hazelton_nr_e,bench_half_end_ns,30370
+hazelton_nr_e,bench_half_start_ns,23692
+hazelton_nr_e,bench_idle_end_ns,18718
+hazelton_nr_e,bench_idle_start_ns,16317
+hazelton_nr_e,bench_quarter_end_ns,37904
+hazelton_nr_e,bench_quarter_start_ns,29571
+hazelton_nr_e,bench_workload_end_ns,22786
+hazelton_nr_e,bench_workload_start_ns,14407
+hazelton_nr_e,cell_area_um2,12535.4
+hazelton_nr_e,core_area_um2,47987.6
+hazelton_nr_e,die_area_um2,49927.6
+hazelton_nr_e,die_aspect,1.40573
+hazelton_nr_e,excepted_endpoints,0
+hazelton_nr_e,exceptions,1
+hazelton_nr_e,hold_slack_ns,0.009658
+hazelton_nr_e,period_ns,0.8
+hazelton_nr_e,power_mw,67.4197
+hazelton_nr_e,setup_slack_ns,0.025495
+hazelton_nr_e,stdcell_clock_share,0.215959
+hazelton_nr_e,stdcell_power_mw,30.0869
+hazelton_nr_e,synth_cells,59646
+hazelton_nr_e,timed_endpoints,97378
+hazelton_nr_e,wire_length_um,505022
