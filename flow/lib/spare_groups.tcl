@@ -36,10 +36,8 @@ proc spare_create {} {
 
     set spares {}
     set tie_nets {}
-    set count 0
     foreach group $::spare_groups {
         lassign $group id x y region
-        incr count
 
         set ties {}
         set members {}
@@ -60,8 +58,10 @@ proc spare_create {} {
         }
         set loads {0 0}
 
+        # The gate goes by the group's number in the whole plan, so that the
+        # groups added after global placement keep one gate in every few
         set cells $::spare_kinds
-        if {$count % $::spare_gate_every == 0} {
+        if {([scan $id %d] - 1) % $::spare_gate_every == 0} {
             lappend cells $::spare_gate
         }
         foreach entry $cells {
