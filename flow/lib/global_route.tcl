@@ -34,8 +34,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
 
+# Only the cells of failing paths are sized. Sizing every cell together
+# once swapped 5,626 cells to faster thresholds (SLVT from 5.4% to 10.3%
+# of the cells) and cost about 1 mW at full load (run record revision-e,
+# section 5).
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -few_cells
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
