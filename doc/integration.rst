@@ -21,8 +21,9 @@ Every measured figure of releases 1.0 to 2.0 in these notes stands in the
 two tables of section 11, each with the commit and the run that it comes
 from, and the other sections refer to those rows by name. The figures of
 release 3.0 stand in section 15, each with its source. Section 17 gives
-the overlap of the stripes of a wide frame, and section 18 the targets and
-measured figures of releases 1.0 to 3.0.
+the overlap of the stripes of a wide frame, section 18 the targets and
+measured figures of releases 1.0 to 3.0, and section 19 what changed at
+release 5.0.
 
 2. Hand-off views
 =================
@@ -837,3 +838,83 @@ Spare cells                     at least 1% of cell   1.62%, 17.1 um          1.
 The utilization row gives the starting figure and the routed one, with the
 spares in parentheses. A cell reads none where the release had no such
 figure.
+
+19. Release 5.0 (revision E)
+============================
+
+Release 5.0 is revision E of the block: release 4.0's function, ports,
+clock gating and 1.25 GHz grade with ten fakeram_256x128 macros, which take
+stripes of up to 1,040 raw columns (Hazelton-NR specification, section
+18). The stripe width register takes min(value, 1,040), rounded down to a
+multiple of 4, then at least 16, and resets to 512, so a stream whose
+``WIDTH`` values are all at most 512 gives release 4.0's output bit for
+bit. Stripes of a wide frame overlap by 36 raw columns (section 17), and a
+frame of 4,000 columns takes four stripes instead of nine. It is not a
+drop-in for release 4.0's footprint: the ISP's floorplan must take the new
+size, macro row and pin positions. Its views are committed in ``views/e/``,
+and ``make views`` builds them, with the GDS, netlist, parasitics and the
+constraints of both grades, into ``build/hazelton_nr_e/views/``.
+
+The differences that the integrators see are listed below.
+
+=====================  ======================================================
+Item                   Release 5.0 against release 4.0
+=====================  ======================================================
+Outline                264.924 x 188.46 um (49,928 um2) against 201.852 x
+                       143.64 um (28,994 um2). Two instances take 99,855
+                       um2 against 57,988 um2, 41,867 um2 more
+Macro row              The ten macros stand in one row on the north core
+                       edge, 84 um tall, with the logic in the band below
+                       them (specification, section 18.7)
+Pins                   The same names, directions, layers, shapes and
+                       edges, in the same order. Each pin keeps its offset
+                       from the centre of its edge, and ``clk`` its offset
+                       from the southwest corner (6.48 um), so the west and
+                       east pins move up by 22.41 um and the south pins
+                       right by 31.536 um in absolute terms (``make
+                       lef-check``)
+Supply pins            The M9 straps of the grid, at the same width and
+                       pitch, over the new die
+Grades and limits      As release 4.0 (``hazelton_nr_c_func.sdc`` at 800 ps,
+                       ``hazelton_nr_func.sdc`` at 889 ps, shift at 10 ns);
+                       IR drop is judged with 3.34 and 3.0 mW per macro
+Clock latency          Mean insertion over the block's registers 298.8 ps
+                       at SS, 229.5 ps at TT and 191.6 ps at FF; latest sink
+                       322.7 ps and skew 39.0 ps at SS, all from ``make
+                       metrics``
+Function               Stripes of up to 1,040 columns; release 4.0's output
+                       for every stream whose widths are at most 512
+=====================  ======================================================
+
+The port arcs of the SS models (``scripts/lib_arcs.py
+views/d/hazelton_nr_SS.lib views/e/hazelton_nr_SS.lib``) changed as the
+table gives, in ps, each arc read at its table's first entry. The ranges
+are over the pins of a group.
+
+===============  =====================  ===================  ==================
+Port group       Arc                    Release 4.0          Change
+===============  =====================  ===================  ==================
+Stream inputs    Setup, rise            -90.6 to 89.9        -72.1 to +57.3
+Stream inputs    Hold, rise             82.5 to 177.5        -37.7 to +90.8
+``in_ready``     Clock to output, rise  527.1                +31.0
+Stream outputs   Clock to output, rise  431.7 to 464.4       +21.1 to +79.0
+``out_ready``    Setup, rise            104.2                -40.9
+``out_ready``    Hold, rise             169.0                +47.0
+``rst_n``        Setup, rise            -18.1                -57.1
+``rst_n``        Hold, rise             98.2                 +59.5
+``scan_in``      Setup, rise            -48.9 to 42.5        -61.8 to +56.1
+``scan_in``      Hold, rise             49.2 to 126.9        -38.3 to +63.3
+``scan_out``     Clock to output, rise  395.2 to 488.4       -21.2 to +72.9
+===============  =====================  ===================  ==================
+
+At FF the changes have the same signs and are smaller (the stream outputs'
+clock to output changes by +15.5 to +40.7 ps and the stream inputs' hold by
+-13.8 to +38.5 ps). The longer tree raises the hold that the stream inputs
+need and the clock to output of every output, so a top that was timed with
+release 4.0's models must be timed again with these.
+
+The power figures come from ``make power`` at TT, with the workload, idle,
+half and quarter runs of revision E's cases (1,040-column frames) at 0.800
+ns on the routed netlist: full load 30.671 mW, idle 2.3%, half load 69.0%
+and 2 of 5 58.0% of full load, with the macros at 3.932 mW at full load.
+The macro figures rest on the typical-only macro view and are estimates.

@@ -682,6 +682,37 @@ None of the survivors lies in a register group that revision D gated. The
 gates themselves are held to their load conditions by the gating check of
 ``make bench-rtl``, which the sign-off's two-state runs do not bind.
 
+The sign-offs of revision E (configurations ``hazelton_nr_e`` and
+``hazelton_nr_e_1125``, on the RTL of specification section 18) drew from
+the changed RTL. The first, on the layout of commit 52450de, left four
+mutants alive; one got a better test, and the runs on the released layout
+of commit 412e370 caught 30 of 30 over all modules and 17 of 20 in control
+logic, with coverage at 99.6% of lines and 99.3% of branches.
+
+========  ==================================  ================================================
+Mutant    Change                              Status
+========  ==================================  ================================================
+26        Bit 0 of the coarse stream's        It acts only where a coarse row has 10k + 1
+          remaining count stuck at 0 in the   samples, which no case had. The borders run
+          last-group compare                  now ends with a 44 x 8 frame, whose coarse
+                                              rows are 11 samples (commit cc1a59a). Applied
+                                              by hand to a copy of the RTL, ``make
+                                              bench-rtl`` fails the borders run (stale read
+                                              and unknown output word); sign-off's later
+                                              runs catch it
+93        ``item_free`` forced to 1 at frame  As mutant 94 of so-rec4; unseen, for the reason
+          start                               given there
+96        End of frame taken during a coarse  As mutant 99 of so-rec4; unseen, for the reason
+          push (``coarse_go`` held low in     given there
+          ``end_take``)
+111       The gate of the window's index      Of the kind of mutant 13 of revision B: the
+          stage enabled in every cycle        index registers also load in cycles without
+          outside reset and closed in reset   valid data, which no later stage uses, so no
+                                              port changes in two states. Applied by hand to
+                                              a copy of the RTL, ``make bench-rtl`` fails 12
+                                              of 12 runs on the gating and branch checks
+========  ==================================  ================================================
+
 The sign-off of revision B (configuration ``hazelton_nr_b``, on the RTL of
 commit e24f7ad) left seven mutants alive. Their numbers are those of that
 run, and the table gives the outcome of each.

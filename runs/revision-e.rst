@@ -106,3 +106,170 @@ with the box of the window and lane registers in white.
 
 .. image:: ../doc/images/revision-e-trial-14-dense.png
    :alt: Routing demand of the trial at a ratio of 1.4 and a density of 0.80
+
+3. Released layout
+==================
+
+The released layout is the one that ``make final`` built in the main build
+folder at commit 9c8083e, by the committed flow at the default 8 threads,
+from the floorplan to the repaired routed database in about three minutes
+after synthesis. A second build from the floorplan gave the same final DEF,
+byte for byte. The flow's reports give the figures below.
+
+========================  ==============  ==============
+Figure                    Global route    Final
+========================  ==============  ==============
+Worst slack, SS, 800 ps   +8.1 ps         +7.6 ps
+Worst hold, FF                            +9.6 ps
+SLVT cells                5.2%            5.1%
+Routing violations                        0
+========================  ==============  ==============
+
+Four layouts before it did not become the release; each fault was found
+by a check and mended in the flow, and the table of runs keeps them
+(``route-e2`` to ``route-e5``).
+
+- The layout of 52450de failed sign-off's hold at FF by 2.4 ps on three
+  paths from the request registers of ``u_search.u_bank_3`` and
+  ``u_bank_0`` into their macros, which the flow timed at +4.8 ps: the
+  flow gave the capture clock at the macro pin 197.4 ps and sign-off 202.8
+  ps, so sign-off's extraction of the wire from each macro's gate to its
+  pin reads about 5 ps more. The repair stage
+  (``flow/hazelton_nr/eco_route.tcl``, commit d98a6af) now sets 8 ps more
+  hold uncertainty on the macro clock pins while it repairs, and one round
+  clears them.
+- That layout failed ``make lef-check``: its 34 south pins stood 0.033 um
+  from release 4.0's offsets from the edge's centre, over the half track
+  that the check allows, because the two dies' centres fall at different
+  places between M5 tracks. The die was widened by three sites (commit
+  412e370, specification section 18.6).
+- The layout of 412e370 signed off at 1.25 GHz (run so-e-3) but failed
+  ``make spares-check``: 19 of 59 spare groups held a clock gate, one short
+  of one in every three, because the nine groups that global placement adds
+  counted from one again. The gate now goes by the group's number in the
+  whole plan (commit 69737cb).
+- The layout of 69737cb gave 31.355 mW at full load, 0.96 mW over that of
+  412e370, although only the spare gates had moved: its global-route repair
+  sized every cell together on a failing path and swapped 5,626 cells to
+  faster thresholds (SLVT from 5.4% to 10.3% of the cells). That repair now
+  sizes only the cells of failing paths (``-few_cells``, commit 9c8083e).
+
+The floorplan check was seen to fail on a bad input with its new rules:
+with ``u_search.u_bank_1`` mirrored in a copy of the placed DEF, it failed
+the macro's pin edge, its pin channel, its back-to-back rule and the
+closest facing pair (108 passed, 4 failed).
+
+4. Clock tree
+=============
+
+``make metrics`` on the released layout gives the tree at each corner.
+The latest sink at SS is a macro clock pin, because the tree builder
+buffered the 87 um wire from each macro's gate to its pin twice.
+
+======  ===========  ===========  ==========  ========  ===============================
+Corner  Latest sink  Register     Earliest    Skew      Latest macro clock pin
+                     mean         sink
+======  ===========  ===========  ==========  ========  ===============================
+SS      322.7 ps     298.8 ps     283.8 ps    39.0 ps   ``u_detail.u_bank_1``, +23.9 ps
+TT      247.6 ps     229.5 ps     218.0 ps    29.6 ps   ``u_detail.u_bank_1``, +18.1 ps
+FF      206.4 ps     191.6 ps     178.7 ps    27.7 ps   ``u_detail.u_bank_1``, +14.8 ps
+======  ===========  ===========  ==========  ========  ===============================
+
+Insertion meets the limit of 350 ps and misses the aim of 300 ps by 22.7
+ps, while the register mean stands at 298.8 ps; skew meets its aim of 60
+ps. Release 4.0's tree measured 285.9 ps at a
+farthest distance of about 345 um, against about 440 um here. No attempt
+aimed at the insertion aim was made beyond the trunk's tap at the centre of
+the sinks; moving the macro clock gates up to their pins, so that the tree
+balances them as sinks, was not tried.
+
+5. Power
+========
+
+``make power`` on the released layout, at TT with extracted parasitics and
+the load runs of ``tests/cases/e/`` at 0.800 ns:
+
+============  ==========  ========  =============  ==========
+Load          Cells       Ratio     Bound          Result
+============  ==========  ========  =============  ==========
+Full load     30.671 mW   100.0%    aim 30.7 mW    met
+Idle          0.710 mW    2.3%      limit 15%      met
+Half load     21.174 mW   69.0%     63.8%          missed 60%
+2 of 5        17.793 mW   58.0%     51.5%          check
+============  ==========  ========  =============  ==========
+
+The macros add 3.932 mW at full load, an estimate from their typical-only
+view. Three changes aimed at full load, each measured with ``make power``:
+
+==================================  ==============================  ===========
+Change                              Layout                          Full load
+==================================  ==============================  ===========
+Ratio of 1.4 of the three trials    Routed, density 0.72            30.637 mW
+Placer density 0.80                 Routed, 52450de                 30.333 mW
+                                    Routed, 412e370                 30.392 mW
+                                    Routed, 69737cb (repair sized   31.355 mW
+                                    every cell)
+Global-route repair of failing      Routed, 9c8083e (released)      30.671 mW
+paths only
+==================================  ==============================  ===========
+
+The aim is met by 0.029 mW. The figures of the same flow moved by up to
+1 mW between layouts that differed only in their spare cells, through the
+cells that repair swapped to faster thresholds, so the margin rests on
+the flow's repair as much as on the design. Half load stays in the pending
+row ``half_load_power`` with revision E's figure; no attempt in this
+revision aimed at it.
+
+6. Sign-off
+===========
+
+Both configurations sign off the released layout. The runs were made with
+``--record``, which writes the figures to ``runs/signoff.csv`` in place of
+comparing them.
+
+=====================  ==================================  ==================================
+Figure                 ``hazelton_nr_e`` (so-e-3)          ``hazelton_nr_e_1125`` (so-e1125-1)
+=====================  ==================================  ==================================
+Verdict                SIGNOFF PASS, 29 checks             SO1125_VERDICT
+Setup, SS              +25.5 ps at 800 ps                  SO1125_SETUP
+Hold, FF               +9.7 ps                             SO1125_HOLD
+IR drop                0.50% VDD, 0.49% VSS                SO1125_IR
+Clock slew, TT         35.6 ps                             SO1125_SLEW
+Standard cells,        30.087 mW                           SO1125_POWER
+sign-off's activity
+Mutants                30 of 30, control 17 of 20          SO1125_MUTANTS
+Coverage               99.6% lines, 99.3% branches         SO1125_COVERAGE
+=====================  ==================================  ==================================
+
+The mutant survivors 93, 96 and 111 are argued in the verification
+document, section 5. Survivor 26 of the first run (sign-off of 52450de)
+got a better test, the 44-column frame of the borders run (commit
+cc1a59a), and the later runs caught it.
+
+7. Worst paths
+==============
+
+``scripts/path_table.py`` on the run of ``hazelton_nr_e`` gives:
+
+.. code-block:: text
+
+    func   setup SS  +25.5     lane arithmetic         g_lane[1].u_lane.stage2_squares[89]   g_lane[1].u_lane.stage3_row_sum[47]/D
+    func   setup SS  +29.5     control and row stores  u_search.column_data[2]               u_reduce.stage1_column_sum[15]/D
+    func   setup SS  +30.2     blend division          u_blend.stage10_strength[1]           u_blend.out_correction[12]/D
+    func   hold FF   +9.7      scan chain link         u_output.g_entry[6].value_q[10]       u_output.g_entry[3].value_q[12]/SI
+    func   hold FF   +9.7      scan chain link         u_blend.g_divide[2].g_carry.divisor_half[1]  u_blend.stage3_center[11]/SI
+
+The worst setup paths are those of release 4.0, in the lanes, the reduce
+filter's column sum and the blend; the wider stores add no path within 30
+ps of the worst. The worst hold paths are scan links, repaired to the
+flow's margin.
+
+8. What failed or was not run
+=============================
+
+- The insertion aim of 300 ps is missed (331.7 ps at SS), and half load
+  stays 5.3 points over its bound.
+- Power, IR drop and the timing through the macros rest on the
+  typical-only macro view and are estimates; IR drop takes the M9 pins as
+  ideal sources.
+- Two instances have not been placed together at an ISP level.

@@ -107,3 +107,15 @@ clone-4.0,732c829,5x1,make signoff in a clean clone (revision D alone),25.6,,7.1
 ci-d2,96a4ed8,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 565 s alone
 releases-4.0,5bee011,5x1,make releases RELEASES=3.0 in a clean clone (release 3.0 from 2e53c05),25.4,,8.1,0,0,67604,10802.5,56.53,both sign-offs SIGNOFF PASS 29 with records (lock n/a in the worktree); release_check --set 3.0 PASS with the listed full-load and half-load misses; DEF equal to the main build; exit 0; 48 minutes
 ci-d3,f0bdc21,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 591 s alone
+releases-5.0-a,0c31f91,5x1,make releases RELEASES=4.0 in a clean clone (release 4.0 from 8eab39a),25.6,,7.1,0,0,60927,10182.2,62.99,both sign-offs SIGNOFF PASS 29 (lock n/a in the worktree); release_check --set 4.0 PASS with the listed half-load miss; final DEF equal to the released one; 61 minutes
+synth-e,5dbe2b6,5x1,synthesis (revision E RTL),,,,,,59656,23766.2,,9721 um2 of cells and 14045 um2 of fakeram_256x128
+trial-e14,ac084ca,5x1,global route (49900 um2 at 1.4; density 0.72),10.3,0,7.4,3,,,,53.0,placed +3.4 ps; mean insertion 304.7 ps; window and lanes demand 100.8%; full load estimated 31.060 mW
+trial-e15,ac084ca,5x1,global route (49900 um2 at 1.5; density 0.72),21.5,0,8.6,5,,,,53.0,placed -14.5 ps; mean insertion 300.5 ps; window and lanes demand 100.4%; full load estimated 31.921 mW; SLVT 10.4%
+trial-e16,ac084ca,5x1,global route (49900 um2 at 1.6; density 0.72),9.5,0,7.3,13,,,,53.0,placed +5.6 ps; mean insertion 285.7 ps; window and lanes demand 98.6%; full load estimated 31.250 mW
+trial-e14d,ac084ca,5x1,global route (49900 um2 at 1.4; density 0.80),9.1,0,7.2,8,,,,53.0,placed +6.6 ps; window and lanes demand 105.8%; full load estimated 30.696 mW; chosen
+route-e1,ac084ca,5x1,final (1.4; density 0.72),15.4,0,2.9,,0,,,53.0,make power 30.637 mW at full load; not kept
+route-e2,52450de,5x1,final (density 0.80),10.1,0,4.8,,0,71534,12598.6,53.0,make power 30.333 mW; sign-off so-e-1 FAIL: hold -2.4 ps at three macro inputs (FF)
+route-e3,d98a6af,5x1,final (macro input hold repaired in the ECO),10.1,0,8.1,,0,,,53.0,lef-check FAIL: south pins 0.033 um off release 4.0's offsets
+route-e4,412e370,5x1,final (die three sites wider),10.1,0,9.5,,0,72959,12702.8,53.0,SIGNOFF PASS hazelton_nr_e (so-e-3); make power 30.392 mW; spares-check FAIL (19 of 59 groups with a clock gate)
+route-e5,69737cb,5x1,final (spare gates by group number),11.7,0,8.8,,0,72468,12742.3,53.0,lef-check and spares-check PASS; make power 31.355 mW (miss): global-route repair sized every cell (SLVT 10.1%)
+route-e,9c8083e,5x1,final (revision E released; global-route repair of failing paths only),7.6,0,9.6,,0,,,53.0,flow figures; make power 30.671 mW full; idle 2.3%; half 69.0%; SLVT 5.1%; DEF equal in a second build

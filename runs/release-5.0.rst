@@ -1,0 +1,59 @@
+.. ===========================================================================
+.. release-5.0.rst    Release runs of release 5.0 (revision E)
+.. ===========================================================================
+
+=============================
+Run record: release 5.0
+=============================
+
+Release 5.0 is revision E's layout of commit 69737cb, with its records and
+checks up to the head. This record gives the rebuild of release 4.0 from
+its commit, which release 5.0's ``make releases`` adds, and the release
+runs of revision E.
+
+1. Release 4.0 rebuilt from its commit
+======================================
+
+``make releases RELEASES=4.0`` ran alone on the machine in a clean clone of
+commit 0c31f91 (script run by hand, log kept outside the repository), with
+the same tool versions as release 4.0's record (run record release-4.0,
+section 1). It built release 4.0 by ``make signoff`` of commit 8eab39a in
+``build/releases/tree-4.0`` and judged it with ``scripts/release_check.py
+--set 4.0``. It started at 16:49:31 and ended at 17:50:17 UTC on
+2026-12-25, 61 minutes. The final DEF of the rebuild has the same SHA-256
+as the main build's released layout (7654dc08...). The release check
+printed:
+
+.. code-block:: text
+
+    Release  Configuration       Verdict  Checks passed
+    4.0      hazelton_nr_d       PASS     29 of 34 (5 n/a)
+    4.0      hazelton_nr_d_1125  PASS     29 of 34 (5 n/a)
+
+    sign-off               pass
+    sign-off 1.125 GHz     pass
+    equivalence            pass
+    negative proof         pass
+    spare check            pass
+    lef check              pass
+    grade timing           pass
+    scan-input hold        pass
+    scan shift             pass
+    reset check            pass
+    power                  listed miss
+    slvt                   pass
+    clock tree SS          pass
+    clock tree TT          pass
+    clock tree FF          pass
+    utilization            pass
+    view check SS          pass
+    view check TT          pass
+    view check FF          pass
+
+    release-check: PASS, release 4.0 signed off, half-load power miss in 1 of 1 (listed)
+
+The lock column is left out of the excerpt: the worktree has no lock
+beside it, so both reports give the lock as not applicable, as release
+3.0's rebuild did. The set's checks were first seen to fail on the log of
+release 4.0's clean-clone ``make signoff`` with its LEF check line
+removed.
