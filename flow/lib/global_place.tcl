@@ -45,6 +45,12 @@ if {$spare_extras > 0} {
               [llength $extras] $spare_extras $reach]
 }
 
+# Global placement leaves some cells where none can stand, such as in the
+# halo gap between two macros that stand back to back, and the spare check
+# of CI found a flop there 33 um from every group. The stage therefore ends
+# legalized, so that its database and the checks on it see legal places.
+detailed_placement
+
 estimate_parasitics -placement
 report_stage gplace
 
