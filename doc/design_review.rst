@@ -945,19 +945,19 @@ RG-4    Channels sized for the whole macro  Low       The buses may cross the ma
                                                                                           section 2)
 RH-1    Every macro clock pin sits at the   High      The project disagrees with the      make metrics
         far end of the tree, 427 um from              figure: on the released layout the  (clock tree); run
-        clk; scaled from release 4.0's                latest sink at SS is 322.7 ps       record
-        285.9 ps at 345 um, 354 to 365 ps.            (register mean 298.8 ps), under     revision-e,
+        clk; scaled from release 4.0's                latest sink at SS is 321.7 ps       record
+        285.9 ps at 345 um, 354 to 365 ps.            (register mean 304.0 ps), under     revision-e,
         Proposed: mirror the macros so                the 350 ps limit, since the tree's  section 4
         that their clock pins are at the              delay does not grow with distance
         south end.                                    alone. The 300 ps aim is missed by
-                                                      22.7 ps, and the latest sinks are
-                                                      macro clock pins. Each macro's
-                                                      clock gate is fixed under its
-                                                      macro, within reach. The
-                                                      orientation stays, so that the
-                                                      read data pins keep the south end
-                                                      of the edge; the mirrored row was
-                                                      not tried.
+                                                      21.7 ps; the macro clock pins
+                                                      arrive up to 15.7 ps after the
+                                                      register mean. Each macro's clock
+                                                      gate is fixed under its macro,
+                                                      within reach. The orientation
+                                                      stays, so that the read data pins
+                                                      keep the south end of the edge;
+                                                      the mirrored row was not tried.
 RH-2    Wide cases have stretches without   Medium    The testbench counts accepted       make bench-rtl,
         transfers near the 20,000-cycle               inputs, scheduled gaps and stalls   12 of 12
         limit.                                        as progress. The longest stretch

@@ -878,9 +878,9 @@ Supply pins            The M9 straps of the grid, at the same width and
 Grades and limits      As release 4.0 (``hazelton_nr_c_func.sdc`` at 800 ps,
                        ``hazelton_nr_func.sdc`` at 889 ps, shift at 10 ns);
                        IR drop is judged with 3.34 and 3.0 mW per macro
-Clock latency          Mean insertion over the block's registers 298.8 ps
-                       at SS, 229.5 ps at TT and 191.6 ps at FF; latest sink
-                       322.7 ps and skew 39.0 ps at SS, all from ``make
+Clock latency          Mean insertion over the block's registers 304.0 ps
+                       at SS, 228.3 ps at TT and 187.2 ps at FF; latest sink
+                       321.7 ps and skew 34.2 ps at SS, all from ``make
                        metrics``
 Function               Stripes of up to 1,040 columns; release 4.0's output
                        for every stream whose widths are at most 512
@@ -915,6 +915,6 @@ release 4.0's models must be timed again with these.
 
 The power figures come from ``make power`` at TT, with the workload, idle,
 half and quarter runs of revision E's cases (1,040-column frames) at 0.800
-ns on the routed netlist: full load 30.671 mW, idle 2.3%, half load 69.0%
-and 2 of 5 58.0% of full load, with the macros at 3.932 mW at full load.
+ns on the routed netlist: full load 30.506 mW, idle 2.2%, half load 69.1%
+and 2 of 5 58.1% of full load, with the macros at 3.933 mW at full load.
 The macro figures rest on the typical-only macro view and are estimates.

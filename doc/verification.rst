@@ -500,10 +500,12 @@ reset      A new second segment: a 1,040 x 16 frame with a reset in raw row
 The largest segment has 23,084 input words and the largest expected output
 23,174, under the testbench's 65,536. The longest stretch without a
 transfer is 15,791 cycles, in the malformed run's two-row frames at 1,040
-columns, under the watchdog's 20,000. The twelve runs take 615,457 cycles,
-against 392,711 for release 4.0's, and 24.2 s in Verilator in one
-measurement on a shared machine (26.1 to 32.7 s in repeats), under the 40
-seconds that sign-off allows.
+columns, under the watchdog's 20,000. Before the 44-column frame was
+added to the borders run, the twelve runs took 615,457 cycles, against
+392,711 for release 4.0's, and 24.2 s in Verilator in one measurement on a
+shared machine (26.1 to 32.7 s in repeats). Sign-off's bench took 25.5 s
+for the twelve runs with that frame (run so-e-6), under the 40 seconds that
+it allows.
 
 Release 4.0's cases were run on revision E's RTL with ``make bench-rtl``
 and their folder (commit 5dbe2b6): eleven of twelve runs pass bit for bit.
@@ -686,7 +688,7 @@ The sign-offs of revision E (configurations ``hazelton_nr_e`` and
 ``hazelton_nr_e_1125``, on the RTL of specification section 18) drew from
 the changed RTL. The first, on the layout of commit 52450de, left four
 mutants alive; one got a better test, and the runs on the released layout
-of commit 412e370 caught 30 of 30 over all modules and 17 of 20 in control
+of commit f26b972 caught 30 of 30 over all modules and 17 of 20 in control
 logic, with coverage at 99.6% of lines and 99.3% of branches.
 
 ========  ==================================  ================================================

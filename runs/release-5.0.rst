@@ -57,3 +57,27 @@ beside it, so both reports give the lock as not applicable, as release
 3.0's rebuild did. The set's checks were first seen to fail on the log of
 release 4.0's clean-clone ``make signoff`` with its LEF check line
 removed.
+
+2. CI
+=====
+
+``.ci/run`` ran with ``env -i`` and an empty HOME on a clean clone of
+commit f26b972, beside a sign-off run of the released layout, and passed
+in 1,256 s (20:38:44 to 20:59:40 UTC): the lock, design, bench, coverage
+and mutant checks of ``hazelton_nr_e``, ``make bench-rtl`` (12 of 12),
+``make bench-bad``, the flow through global placement with the floorplan,
+scan and spare checks, the proof of the global placement's netlist, and
+``signoff run --early``. An earlier clone, of e0536e7, failed CI's spare
+check on its global placement (run record revision-e, section 3).
+
+3. Release runs not made
+========================
+
+The release runs of revision E were not all made in this session. Both
+sign-off configurations passed with ``--record`` on the released layout
+(run record revision-e, section 6), but the two ``--release`` runs and the
+clean-clone ``make signoff`` of a commit that holds the recorded rows were
+not run. Each is a sign-off of about 25 minutes, and the clean-clone build
+about an hour, each alone on the machine, and the session's time went to
+the five layouts that checks turned down (run record revision-e, section
+3). They are the first runs of the next session.

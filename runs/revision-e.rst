@@ -111,23 +111,24 @@ with the box of the window and lane registers in white.
 ==================
 
 The released layout is the one that ``make final`` built in the main build
-folder at commit 9c8083e, by the committed flow at the default 8 threads,
+folder at commit f26b972, by the committed flow at the default 8 threads,
 from the floorplan to the repaired routed database in about three minutes
-after synthesis. A second build from the floorplan gave the same final DEF,
-byte for byte. The flow's reports give the figures below.
+after synthesis. At the commit before it, a second build from the
+floorplan gave the same final DEF, byte for byte. The flow's reports give
+the figures below.
 
 ========================  ==============  ==============
 Figure                    Global route    Final
 ========================  ==============  ==============
-Worst slack, SS, 800 ps   +8.1 ps         +7.6 ps
-Worst hold, FF                            +9.6 ps
-SLVT cells                5.2%            5.1%
+Worst slack, SS, 800 ps   +19.2 ps        +19.9 ps
+Worst hold, FF                            +8.9 ps
+SLVT cells                4.8%            4.7%
 Routing violations                        0
 ========================  ==============  ==============
 
-Four layouts before it did not become the release; each fault was found
+Five layouts before it did not become the release; each fault was found
 by a check and mended in the flow, and the table of runs keeps them
-(``route-e2`` to ``route-e5``).
+(``route-e2`` to ``route-e6``).
 
 - The layout of 52450de failed sign-off's hold at FF by 2.4 ps on three
   paths from the request registers of ``u_search.u_bank_3`` and
@@ -153,6 +154,14 @@ by a check and mended in the flow, and the table of runs keeps them
   sized every cell together on a failing path and swapped 5,626 cells to
   faster thresholds (SLVT from 5.4% to 10.3% of the cells). That repair now
   sizes only the cells of failing paths (``-few_cells``, commit 9c8083e).
+- The layout of 9c8083e signed off at 1.25 GHz (run so-e-5: setup +14.2
+  ps, hold +9.2 ps) and gave 30.671 mW, but CI's spare check failed on its
+  global placement: a request flop of ``u_search.u_bank_4`` stood in the
+  4 um halo gap between two macros that stand back to back, 33.15 um from
+  every spare group, where no cell can be legalized. A hard placement
+  blockage over the gap left global placement unchanged, so the stage now
+  ends with a detailed placement (commit f26b972), and the spare check
+  passes on it (22.01 um).
 
 The floorplan check was seen to fail on a bad input with its new rules:
 with ``u_search.u_bank_1`` mirrored in a copy of the placed DEF, it failed
@@ -163,25 +172,25 @@ closest facing pair (108 passed, 4 failed).
 =============
 
 ``make metrics`` on the released layout gives the tree at each corner.
-The latest sink at SS is a macro clock pin, because the tree builder
-buffered the 87 um wire from each macro's gate to its pin twice.
 
 ======  ===========  ===========  ==========  ========  ===============================
 Corner  Latest sink  Register     Earliest    Skew      Latest macro clock pin
                      mean         sink
 ======  ===========  ===========  ==========  ========  ===============================
-SS      322.7 ps     298.8 ps     283.8 ps    39.0 ps   ``u_detail.u_bank_1``, +23.9 ps
-TT      247.6 ps     229.5 ps     218.0 ps    29.6 ps   ``u_detail.u_bank_1``, +18.1 ps
-FF      206.4 ps     191.6 ps     178.7 ps    27.7 ps   ``u_detail.u_bank_1``, +14.8 ps
+SS      321.7 ps     304.0 ps     287.5 ps    34.2 ps   ``u_detail.u_bank_1``, +15.7 ps
+TT      242.4 ps     228.3 ps     214.7 ps    27.7 ps   ``u_search.u_bank_2``, +11.2 ps
+FF      204.5 ps     187.2 ps     174.1 ps    30.4 ps   ``u_search.u_bank_2``, +9.4 ps
 ======  ===========  ===========  ==========  ========  ===============================
 
-Insertion meets the limit of 350 ps and misses the aim of 300 ps by 22.7
-ps, while the register mean stands at 298.8 ps; skew meets its aim of 60
-ps. Release 4.0's tree measured 285.9 ps at a
-farthest distance of about 345 um, against about 440 um here. No attempt
-aimed at the insertion aim was made beyond the trunk's tap at the centre of
-the sinks; moving the macro clock gates up to their pins, so that the tree
-balances them as sinks, was not tried.
+The latest sink at SS is a read data register of ``u_search.u_bank_0``,
+next to its macro, and the macro clock pins arrive up to 15.7 ps after the
+register mean, because the tree builder buffered the 87 um wire from each
+macro's gate to its pin. Insertion meets the limit of 350 ps and misses
+the aim of 300 ps by 21.7 ps; skew meets its aim of 60 ps. Release 4.0's
+tree measured 285.9 ps at a farthest distance of about 345 um, against
+about 440 um here. No attempt aimed at the insertion aim was made beyond
+the trunk's tap at the centre of the sinks; moving the macro clock gates up
+to their pins, so that the tree balances them as sinks, was not tried.
 
 5. Power
 ========
@@ -192,10 +201,10 @@ the load runs of ``tests/cases/e/`` at 0.800 ns:
 ============  ==========  ========  =============  ==========
 Load          Cells       Ratio     Bound          Result
 ============  ==========  ========  =============  ==========
-Full load     30.671 mW   100.0%    aim 30.7 mW    met
-Idle          0.710 mW    2.3%      limit 15%      met
-Half load     21.174 mW   69.0%     63.8%          missed 60%
-2 of 5        17.793 mW   58.0%     51.5%          check
+Full load     30.506 mW   100.0%    aim 30.7 mW    met
+Idle          0.683 mW    2.2%      limit 15%      met
+Half load     21.076 mW   69.1%     63.7%          missed 60%
+2 of 5        17.724 mW   58.1%     51.4%          check
 ============  ==========  ========  =============  ==========
 
 The macros add 3.932 mW at full load, an estimate from their typical-only
@@ -209,11 +218,11 @@ Placer density 0.80                 Routed, 52450de                 30.333 mW
                                     Routed, 412e370                 30.392 mW
                                     Routed, 69737cb (repair sized   31.355 mW
                                     every cell)
-Global-route repair of failing      Routed, 9c8083e (released)      30.671 mW
-paths only
+Global-route repair of failing      Routed, 9c8083e                 30.671 mW
+paths only                          Routed, f26b972 (released)      30.506 mW
 ==================================  ==============================  ===========
 
-The aim is met by 0.029 mW. The figures of the same flow moved by up to
+The aim is met by 0.194 mW. The figures of the same flow moved by up to
 1 mW between layouts that differed only in their spare cells, through the
 cells that repair swapped to faster thresholds, so the margin rests on
 the flow's repair as much as on the design. Half load stays in the pending
@@ -228,14 +237,14 @@ Both configurations sign off the released layout. The runs were made with
 comparing them.
 
 =====================  ==================================  ==================================
-Figure                 ``hazelton_nr_e`` (so-e-3)          ``hazelton_nr_e_1125`` (so-e1125-1)
+Figure                 ``hazelton_nr_e`` (so-e-6)          ``hazelton_nr_e_1125`` (so-e1125-4)
 =====================  ==================================  ==================================
 Verdict                SIGNOFF PASS, 29 checks             SO1125_VERDICT
-Setup, SS              +25.5 ps at 800 ps                  SO1125_SETUP
-Hold, FF               +9.7 ps                             SO1125_HOLD
-IR drop                0.50% VDD, 0.49% VSS                SO1125_IR
-Clock slew, TT         35.6 ps                             SO1125_SLEW
-Standard cells,        30.087 mW                           SO1125_POWER
+Setup, SS              +27.9 ps at 800 ps                  SO1125_SETUP
+Hold, FF               +8.3 ps                             SO1125_HOLD
+IR drop                0.59% VDD, 0.56% VSS                SO1125_IR
+Clock slew, TT         35.3 ps                             SO1125_SLEW
+Standard cells,        30.203 mW                           SO1125_POWER
 sign-off's activity
 Mutants                30 of 30, control 17 of 20          SO1125_MUTANTS
 Coverage               99.6% lines, 99.3% branches         SO1125_COVERAGE
@@ -244,7 +253,20 @@ Coverage               99.6% lines, 99.3% branches         SO1125_COVERAGE
 The mutant survivors 93, 96 and 111 are argued in the verification
 document, section 5. Survivor 26 of the first run (sign-off of 52450de)
 got a better test, the 44-column frame of the borders run (commit
-cc1a59a), and the later runs caught it.
+cc1a59a), and the later runs caught it. The layouts of 412e370 (run
+so-e-3: setup +25.5 ps, hold +9.7 ps) and 9c8083e (run so-e-5: +14.2 ps,
++9.2 ps) had also signed off at 1.25 GHz before the faults of section 3
+were found on them.
+
+The project's scripts on the released layout: the scan shift passes 16 of
+16 chains; the reset check finds 5 of 5 outputs known on the RTL and the
+netlist; the routed netlist is proven against its RTL on 2,806 compare
+points, and the proof of a netlist with one changed gate fails as it
+should; the scan inputs' hold at FF is +29.2 ps (``scan_in[12]``), 20.9 ps
+over the other paths; ``make grade-timing`` passes; each corner's timing
+model holds 303 of 304 figures within 2 ps and misses on ``in_valid``'s
+setup for a falling input (pending row ``revision_e_view_check``); ``make
+lef-check`` and ``make spares-check`` pass.
 
 7. Worst paths
 ==============
@@ -253,22 +275,27 @@ cc1a59a), and the later runs caught it.
 
 .. code-block:: text
 
-    func   setup SS  +25.5     lane arithmetic         g_lane[1].u_lane.stage2_squares[89]   g_lane[1].u_lane.stage3_row_sum[47]/D
-    func   setup SS  +29.5     control and row stores  u_search.column_data[2]               u_reduce.stage1_column_sum[15]/D
-    func   setup SS  +30.2     blend division          u_blend.stage10_strength[1]           u_blend.out_correction[12]/D
-    func   hold FF   +9.7      scan chain link         u_output.g_entry[6].value_q[10]       u_output.g_entry[3].value_q[12]/SI
-    func   hold FF   +9.7      scan chain link         u_blend.g_divide[2].g_carry.divisor_half[1]  u_blend.stage3_center[11]/SI
+    func   setup SS  +27.9     blend division          g_lane[0].u_lane.out_pixel[3]          u_blend.stage1_product[39]/D
+    func   setup SS  +28.1     lane arithmetic         g_lane[2].u_lane.stage2_squares[156]   g_lane[2].u_lane.stage3_row_sum[73]/D
+    func   setup SS  +28.3     detail store and merge  u_detail.lower_read[21]                u_detail.readable[2][1]/D
+    func   setup SS  +29.4     blend division          u_blend.stage10_strength[1]            u_blend.out_correction[12]/D
+    func   hold FF   +8.3      scan chain link         g_lane[3].u_lane.out_pixel[5]          g_lane[3].u_lane.stage6_pixel[8]/SI
 
-The worst setup paths are those of release 4.0, in the lanes, the reduce
-filter's column sum and the blend; the wider stores add no path within 30
-ps of the worst. The worst hold paths are scan links, repaired to the
-flow's margin.
+The worst setup paths are those of release 4.0, from the lanes into the
+blend and inside the lanes and the division, with the detail store's
+readable flags, which compare a reader's 20-bit word count, plus one,
+with its writer's, close behind. The worst hold paths are scan links,
+repaired to the flow's margin.
 
 8. What failed or was not run
 =============================
 
-- The insertion aim of 300 ps is missed (331.7 ps at SS), and half load
-  stays 5.3 points over its bound.
+- The insertion aim of 300 ps is missed (321.7 ps at SS), and half load
+  stays 5.4 points over its bound.
+- The timing models miss the view check on one figure at each corner
+  (pending row ``revision_e_view_check``); its cause was not found.
+- The two ``--release`` runs and the clean-clone ``make signoff`` of
+  release 5.0 were not run in this session (run record release-5.0).
 - Power, IR drop and the timing through the macros rest on the
   typical-only macro view and are estimates; IR drop takes the M9 pins as
   ideal sources.

@@ -118,4 +118,7 @@ route-e2,52450de,5x1,final (density 0.80),10.1,0,4.8,,0,71534,12598.6,53.0,make 
 route-e3,d98a6af,5x1,final (macro input hold repaired in the ECO),10.1,0,8.1,,0,,,53.0,lef-check FAIL: south pins 0.033 um off release 4.0's offsets
 route-e4,412e370,5x1,final (die three sites wider),10.1,0,9.5,,0,72959,12702.8,53.0,SIGNOFF PASS hazelton_nr_e (so-e-3); make power 30.392 mW; spares-check FAIL (19 of 59 groups with a clock gate)
 route-e5,69737cb,5x1,final (spare gates by group number),11.7,0,8.8,,0,72468,12742.3,53.0,lef-check and spares-check PASS; make power 31.355 mW (miss): global-route repair sized every cell (SLVT 10.1%)
-route-e,9c8083e,5x1,final (revision E released; global-route repair of failing paths only),7.6,0,9.6,,0,,,53.0,flow figures; make power 30.671 mW full; idle 2.3%; half 69.0%; SLVT 5.1%; DEF equal in a second build
+route-e6,9c8083e,5x1,final (global-route repair of failing paths only),7.6,0,9.6,,0,,,53.0,SIGNOFF PASS hazelton_nr_e (so-e-5); make power 30.671 mW; DEF equal in a second build; CI spare check FAIL on the global placement (flop in a halo gap 33.15 um from every group)
+route-e,f26b972,5x1,final (revision E released; global placement stage legalized),19.9,0,8.9,,0,,,53.0,flow figures; make power 30.506 mW full; idle 2.2%; half 69.1%; SLVT 4.7%
+ci-e1,f26b972,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 1256 s beside a sign-off run
+so-e-6,f26b972,5x1,sign-off hazelton_nr_e --record,27.9,,8.3,0,0,,,55.06,SIGNOFF PASS (29 checks); IR 0.59%; 30.203 mW standard cells; mutants 30 of 30 and 17 of 20

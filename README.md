@@ -33,7 +33,7 @@ south edge.
 | 2.0 | layout of e24f7ad | `views/b/` | Revision B, new base layers that recover standard-cell power |
 | 3.0 | layout of 92a9d82 | `views/c/` (5ce538e) | Revision C, closed at 1.25 GHz and signed off at both grades |
 | 4.0 | layout of 9055cd3 | `views/d/` (20cd5ee) | Revision D, the area-recovery derivative in 28,994 um2 |
-| 5.0 | layout of 9c8083e | `views/e/` (9c8083e) | Revision E, stripes of up to 1,040 columns with fakeram_256x128, in 49,928 um2 |
+| 5.0 | layout of f26b972 | `views/e/` (f26b972) | Revision E, stripes of up to 1,040 columns with fakeram_256x128, in 49,928 um2 |
 
 `make signoff` builds release 5.0. `make releases` rebuilds releases 4.0,
 3.0, 2.0 and 1.0 to 1.3 from their commits, one after the other
@@ -45,7 +45,7 @@ the figures of releases 1.0 to 3.0 in their release history (section 18).
 
 The columns come from the sign-off runs (`runs/signoff.csv`) and the
 project's scripts on the layout of commit 9055cd3 (4.0) and of commit
-9c8083e (5.0), at 800 ps unless a line says otherwise; 4.0 runs 512-column
+f26b972 (5.0), at 800 ps unless a line says otherwise; 4.0 runs 512-column
 loads and 5.0 1,040-column loads. Figures that rest on the macro's
 typical-only view are estimates.
 
@@ -54,25 +54,25 @@ typical-only view are estimates.
 | Sign-off, 1.125 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d_1125) | SO1125 |
 | Sign-off, 1.25 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d) | SOE |
 | Setup slack, SS | met | +25.6 ps at 800 ps, +109.6 ps at 889 ps | SETUP |
-| Hold slack, FF | met | +7.1 ps | HOLD |
-| Scan inputs' hold, FF | 10 ps over the rest | +19.3 ps (scan_in[1]) | SCANHOLD |
-| Full-load power, TT | at most 30.7 mW at 1.25 GHz | 30.099 mW | 30.671 mW |
-| Idle power | at most 15% (aim 5%) | 1.8% | 2.3% |
-| Half-load power | at most 60% | **69.1%, missed** (bound 64.1%) | **69.0%, missed** (bound 63.8%) |
-| 2-of-5 power | check against its floor | 58.0% (floor 51.6%) | 58.0% (floor 51.5%) |
-| Clock insertion / skew, SS | 350 / 80 ps (aims 300 / 60) | 285.9 / 28.8 | 322.7 / 39.0, **aim of 300 ps missed** |
-| Worst clock slew | 60 ps | 33.4 ps | SLEW |
-| SLVT share (spares apart) | at most 25% | 5.22% | 5.19% |
-| Utilization, start / routed (with spares) | start 53% (4.0: 59.3%, a planned departure) | 59.34 / 61.90 (62.52)% | 52.96 / 54.99 (55.35)% |
-| Static IR drop | at most 3% | 0.65% | IRDROP |
+| Hold slack, FF | met | +7.1 ps | +9.2 ps |
+| Scan inputs' hold, FF | 10 ps over the rest | +19.3 ps (scan_in[1]) | +29.2 ps (scan_in[12]) |
+| Full-load power, TT | at most 30.7 mW at 1.25 GHz | 30.099 mW | 30.506 mW |
+| Idle power | at most 15% (aim 5%) | 1.8% | 2.2% |
+| Half-load power | at most 60% | **69.1%, missed** (bound 64.1%) | **69.1%, missed** (bound 63.7%) |
+| 2-of-5 power | check against its floor | 58.0% (floor 51.6%) | 58.1% (floor 51.4%) |
+| Clock insertion / skew, SS | 350 / 80 ps (aims 300 / 60) | 285.9 / 28.8 | 321.7 / 34.2, **aim of 300 ps missed** |
+| Worst clock slew | 60 ps | 33.4 ps | 35.3 ps |
+| SLVT share (spares apart) | at most 25% | 5.22% | 4.77% |
+| Utilization, start / routed (with spares) | start 53% (4.0: 59.3%, a planned departure) | 59.34 / 61.90 (62.52)% | 52.96 / 55.06 (55.43)% |
+| Static IR drop | at most 3% | 0.65% | 0.59% |
 | Throughput | at most 1,270 cycles per 1,000 px | 1,268 | 1,259 |
-| Scan chains shifted | 16 | 16 | SCANCHAINS |
-| Control outputs after reset | known | 5 of 5 | RESETX |
-| Routed netlist proven against its RTL | proven | 2,079 points | EQUIV |
-| Timing models against the block | within 2 ps | 0.89 ps | VIEWS |
+| Scan chains shifted | 16 | 16 | 16 |
+| Control outputs after reset | known | 5 of 5 | 5 of 5 |
+| Routed netlist proven against its RTL | proven | 2,079 points | 2,806 points |
+| Timing models against the block | within 2 ps | 0.89 ps | **missed** on one figure at each corner, in_valid setup (6.80, 4.95 and 3.97 ps at SS, TT and FF); 303 of 304 within |
 | Pins against the previous abstract | same edges and offsets | 3.0's | 4.0's |
 | Die area, width / height | 4.0: at most 30,000 um2; 5.0: at most 52,000 um2; 1.4 to 1.6 | 28,994 um2, 1.405 | 49,928 um2, 1.406 |
-| Spare cells | at least 1% of cell area, within 25 um | 1.70%, 15.1 um | 1.43%, 22.1 um |
+| Spare cells | at least 1% of cell area, within 25 um | 1.70%, 15.1 um | 1.42%, 22.1 um |
 | Stripe overlap, model check | 36 columns pass, 32 fail | - | pass, fail |
 
 ## Closed and open
@@ -84,8 +84,8 @@ with an equal final DEF (run record release-5.0). Half-load power misses the
 specification's 60% in all releases, because a frame keeps the branch
 gates open and their clock subtrees run in the gap cycles (run record
 revision-d, section 6). Revision E misses the insertion aim of 300 ps by
-22.7 ps (limit 350 ps met) and meets the full-load aim by only 0.029 mW.
-OPENITEMS The other rows of `signoff/pending` and the mutant survivors
+21.7 ps (limit 350 ps met) and meets the full-load aim by 0.194 mW.
+Its timing models miss the view check on one figure at each corner (pending row `revision_e_view_check`). The other rows of `signoff/pending` and the mutant survivors
 (verification document, section 5) stay open. Two instances have not been
 placed together, and the IR drop takes the M9 pins as ideal sources.
 
