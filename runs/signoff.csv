@@ -143,6 +143,56 @@ hazelton_nr_d_1125,stdcell_power_mw,26.7502
 hazelton_nr_d_1125,synth_cells,51365
 hazelton_nr_d_1125,timed_endpoints,74456
 hazelton_nr_d_1125,wire_length_um,354638
+hazelton_nr_e,bench_cycles_per_kpixel,1259
+hazelton_nr_e,bench_flush_cycles,17895
+hazelton_nr_e,bench_half_end_ns,30370
+hazelton_nr_e,bench_half_start_ns,23692
+hazelton_nr_e,bench_idle_end_ns,18718
+hazelton_nr_e,bench_idle_start_ns,16317
+hazelton_nr_e,bench_quarter_end_ns,37904
+hazelton_nr_e,bench_quarter_start_ns,29571
+hazelton_nr_e,bench_workload_end_ns,22786
+hazelton_nr_e,bench_workload_start_ns,14407
+hazelton_nr_e,cell_area_um2,12554.1
+hazelton_nr_e,core_area_um2,47987.6
+hazelton_nr_e,die_area_um2,49927.6
+hazelton_nr_e,die_aspect,1.40573
+hazelton_nr_e,excepted_endpoints,0
+hazelton_nr_e,exceptions,1
+hazelton_nr_e,hold_slack_ns,0.008336
+hazelton_nr_e,period_ns,0.8
+hazelton_nr_e,power_mw,67.5371
+hazelton_nr_e,setup_slack_ns,0.027914
+hazelton_nr_e,stdcell_clock_share,0.218365
+hazelton_nr_e,stdcell_power_mw,30.2031
+hazelton_nr_e,synth_cells,59646
+hazelton_nr_e,timed_endpoints,97378
+hazelton_nr_e,wire_length_um,509130
+hazelton_nr_e_1125,bench_cycles_per_kpixel,1259
+hazelton_nr_e_1125,bench_flush_cycles,17895
+hazelton_nr_e_1125,bench_half_end_ns,33786
+hazelton_nr_e_1125,bench_half_start_ns,26357
+hazelton_nr_e_1125,bench_idle_end_ns,20824
+hazelton_nr_e_1125,bench_idle_start_ns,18153
+hazelton_nr_e_1125,bench_quarter_end_ns,42168
+hazelton_nr_e_1125,bench_quarter_start_ns,32898
+hazelton_nr_e_1125,bench_workload_end_ns,25349
+hazelton_nr_e_1125,bench_workload_start_ns,16028
+hazelton_nr_e_1125,cell_area_um2,12554.1
+hazelton_nr_e_1125,core_area_um2,47987.6
+hazelton_nr_e_1125,die_area_um2,49927.6
+hazelton_nr_e_1125,die_aspect,1.40573
+hazelton_nr_e_1125,excepted_endpoints,0
+hazelton_nr_e_1125,exceptions,1
+hazelton_nr_e_1125,hold_slack_ns,0.008336
+hazelton_nr_e_1125,period_ns,0.889
+hazelton_nr_e_1125,power_mw,60.8245
+hazelton_nr_e_1125,setup_slack_ns,0.109121
+hazelton_nr_e_1125,stdcell_clock_share,0.218349
+hazelton_nr_e_1125,stdcell_power_mw,27.1579
+hazelton_nr_e_1125,synth_cells,59646
+hazelton_nr_e_1125,timed_endpoints,97378
+hazelton_nr_e_1125,wire_length_um,509130
 hazelton_nr_eco1,bench_cycles_per_kpixel,1268
 hazelton_nr_eco1,bench_flush_cycles,8919
 hazelton_nr_eco1,bench_half_end_ns,20538
@@ -209,28 +259,3 @@ hazelton_nr_spares,setup_slack_ns,0.023992
 hazelton_nr_spares,synth_cells,57072
 hazelton_nr_spares,timed_endpoints,73935
 hazelton_nr_spares,wire_length_um,399277
-hazelton_nr_e,bench_cycles_per_kpixel,1259
-hazelton_nr_e,bench_flush_cycles,17895
-hazelton_nr_e,bench_half_end_ns,30370
-hazelton_nr_e,bench_half_start_ns,23692
-hazelton_nr_e,bench_idle_end_ns,18718
-hazelton_nr_e,bench_idle_start_ns,16317
-hazelton_nr_e,bench_quarter_end_ns,37904
-hazelton_nr_e,bench_quarter_start_ns,29571
-hazelton_nr_e,bench_workload_end_ns,22786
-hazelton_nr_e,bench_workload_start_ns,14407
-hazelton_nr_e,cell_area_um2,12535.4
-hazelton_nr_e,core_area_um2,47987.6
-hazelton_nr_e,die_area_um2,49927.6
-hazelton_nr_e,die_aspect,1.40573
-hazelton_nr_e,excepted_endpoints,0
-hazelton_nr_e,exceptions,1
-hazelton_nr_e,hold_slack_ns,0.009658
-hazelton_nr_e,period_ns,0.8
-hazelton_nr_e,power_mw,67.4197
-hazelton_nr_e,setup_slack_ns,0.025495
-hazelton_nr_e,stdcell_clock_share,0.215959
-hazelton_nr_e,stdcell_power_mw,30.0869
-hazelton_nr_e,synth_cells,59646
-hazelton_nr_e,timed_endpoints,97378
-hazelton_nr_e,wire_length_um,505022
