@@ -936,13 +936,15 @@ RG-3    The 30.7 mW aim has little room in  Medium    Full load was measured on 
                                                       the three trials; the outline       record
                                                       with the least power was taken.     revision-e,
                                                                                           sections 2 and 5)
-RG-4    Channels sized for the whole macro  Low       The buses may cross the macros on   Trial layouts at
-        buses do not fit the row.                     M5 to M7, and a channel is sized    global route:
-                                                      for pin escape: 15.45 um at the     overflow and
-                                                      chosen ratio of 1.4.                demand map (run
-                                                                                          record
-                                                                                          revision-e,
-                                                                                          section 2)
+RG-4    Channels sized for the whole macro  Low       The buses cross the macros on M5    Trial layouts at
+        buses do not fit the row.                     to M7, and the five channels share  global route:
+                                                      the width that the macros leave:    overflow and
+                                                      15.48 um at the chosen ratio of     demand map (run
+                                                      1.4, over the plan's 14 um because  record
+                                                      the core came out 3.6 um wider      revision-e,
+                                                      than its estimate. No channel       section 2); the
+                                                      edge overflowed, and the route      routed layout
+                                                      has no violation.                   (sign-off)
 RH-1    Every macro clock pin sits at the   High      The project disagrees with the      make metrics
         far end of the tree, 427 um from              figure: on the released layout the  (clock tree); run
         clk; scaled from release 4.0's                latest sink at SS is 321.7 ps       record

@@ -917,4 +917,7 @@ The power figures come from ``make power`` at TT, with the workload, idle,
 half and quarter runs of revision E's cases (1,040-column frames) at 0.800
 ns on the routed netlist: full load 30.506 mW, idle 2.2%, half load 69.1%
 and 2 of 5 58.1% of full load, with the macros at 3.933 mW at full load.
-The macro figures rest on the typical-only macro view and are estimates.
+Sign-off takes the activity of the workload run at each grade's period:
+30.203 mW of standard cells at 1.25 GHz and 27.158 mW at 1.125 GHz, with
+the macros at 3.34 and 3.0 mW each for the IR drop. The macro figures rest
+on the typical-only macro view and are estimates.

@@ -239,15 +239,15 @@ comparing them.
 =====================  ==================================  ==================================
 Figure                 ``hazelton_nr_e`` (so-e-6)          ``hazelton_nr_e_1125`` (so-e1125-4)
 =====================  ==================================  ==================================
-Verdict                SIGNOFF PASS, 29 checks             SO1125_VERDICT
-Setup, SS              +27.9 ps at 800 ps                  SO1125_SETUP
-Hold, FF               +8.3 ps                             SO1125_HOLD
-IR drop                0.59% VDD, 0.56% VSS                SO1125_IR
-Clock slew, TT         35.3 ps                             SO1125_SLEW
-Standard cells,        30.203 mW                           SO1125_POWER
+Verdict                SIGNOFF PASS, 29 checks             SIGNOFF PASS, 29 checks
+Setup, SS              +27.9 ps at 800 ps                  +109.1 ps at 889 ps
+Hold, FF               +8.3 ps                             +8.3 ps
+IR drop                0.59% VDD, 0.56% VSS                0.53% VDD, 0.50% VSS
+Clock slew, TT         35.3 ps                             35.3 ps
+Standard cells,        30.203 mW                           27.158 mW
 sign-off's activity
-Mutants                30 of 30, control 17 of 20          SO1125_MUTANTS
-Coverage               99.6% lines, 99.3% branches         SO1125_COVERAGE
+Mutants                30 of 30, control 17 of 20          30 of 30, control 17 of 20
+Coverage               99.6% lines, 99.3% branches         99.6% lines, 99.3% branches
 =====================  ==================================  ==================================
 
 The mutant survivors 93, 96 and 111 are argued in the verification
