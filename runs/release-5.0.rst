@@ -70,14 +70,19 @@ scan and spare checks, the proof of the global placement's netlist, and
 ``signoff run --early``. An earlier clone, of e0536e7, failed CI's spare
 check on its global placement (run record revision-e, section 3).
 
-3. Release runs not made
-========================
+3. Release runs
+===============
 
-The release runs of revision E were not all made in this session. Both
-sign-off configurations passed with ``--record`` on the released layout
-(run record revision-e, section 6), but the two ``--release`` runs and the
-clean-clone ``make signoff`` of a commit that holds the recorded rows were
-not run. Each is a sign-off of about 25 minutes, and the clean-clone build
-about an hour, each alone on the machine, and the session's time went to
-the five layouts that checks turned down (run record revision-e, section
-3). They are the first runs of the next session.
+Both sign-off configurations passed with ``--record`` on the released
+layout (run record revision-e, section 6), and the rows were committed in
+772b69f. ``signoff run signoff/hazelton_nr_e.toml --release`` then ran
+alone on the machine from that commit, from 21:30:05 to 21:54 UTC, and
+gave ``SIGNOFF PASS hazelton_nr_e: 30 passed; not applicable: frozen,
+antenna, levels, faults``, with the record check at 27 of 27 items.
+
+The ``--release`` run of ``hazelton_nr_e_1125`` and the clean-clone ``make
+signoff`` of a commit that holds the recorded rows were not run in this
+session. The first is a sign-off of about 25 minutes and the second about
+an hour, each alone on the machine, and the session's time went to the
+five layouts that checks turned down (run record revision-e, section 3).
+They are the first runs of the next session.

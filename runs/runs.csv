@@ -123,3 +123,4 @@ route-e,f26b972,5x1,final (revision E released; global placement stage legalized
 ci-e1,f26b972,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 1256 s beside a sign-off run
 so-e-6,f26b972,5x1,sign-off hazelton_nr_e --record,27.9,,8.3,0,0,,,55.06,SIGNOFF PASS (29 checks); IR 0.59%; 30.203 mW standard cells; mutants 30 of 30 and 17 of 20
 so-e1125-4,f26b972,5x1,sign-off hazelton_nr_e_1125 --record,109.1,,8.3,0,0,,,55.06,SIGNOFF PASS (29 checks); IR 0.53%; 27.158 mW standard cells
+so-e-release,772b69f,5x1,sign-off hazelton_nr_e --release,27.9,,8.3,0,0,,,55.06,SIGNOFF PASS with the release bars (30 checks); record 27 of 27

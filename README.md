@@ -51,10 +51,10 @@ typical-only view are estimates.
 
 | Target | Limit or aim | 4.0 | 5.0 |
 |---|---|---|---|
-| Sign-off, 1.125 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d_1125) | SO1125 |
-| Sign-off, 1.25 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d) | SOE |
-| Setup slack, SS | met | +25.6 ps at 800 ps, +109.6 ps at 889 ps | SETUP |
-| Hold slack, FF | met | +7.1 ps | +9.2 ps |
+| Sign-off, 1.125 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d_1125) | PASS (hazelton_nr_e_1125); `--release` not run |
+| Sign-off, 1.25 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d) | PASS, and `--release` (hazelton_nr_e) |
+| Setup slack, SS | met | +25.6 ps at 800 ps, +109.6 ps at 889 ps | +27.9 ps at 800 ps, +109.1 ps at 889 ps |
+| Hold slack, FF | met | +7.1 ps | +8.3 ps |
 | Scan inputs' hold, FF | 10 ps over the rest | +19.3 ps (scan_in[1]) | +29.2 ps (scan_in[12]) |
 | Full-load power, TT | at most 30.7 mW at 1.25 GHz | 30.099 mW | 30.506 mW |
 | Idle power | at most 15% (aim 5%) | 1.8% | 2.2% |
@@ -77,17 +77,21 @@ typical-only view are estimates.
 
 ## Closed and open
 
-Releases 1.0 to 5.0 each passed their own sign-off and the project's
+Releases 1.0 to 4.0 each passed their own sign-off and the project's
 checks, and each architecture change was reviewed before it was built
-(design review, sections 3 to 10). Release 4.0 was rebuilt from its commit
-with an equal final DEF (run record release-5.0). Half-load power misses the
-specification's 60% in all releases, because a frame keeps the branch
-gates open and their clock subtrees run in the gap cycles (run record
-revision-d, section 6). Revision E misses the insertion aim of 300 ps by
-21.7 ps (limit 350 ps met) and meets the full-load aim by 0.194 mW.
-Its timing models miss the view check on one figure at each corner (pending row `revision_e_view_check`). The other rows of `signoff/pending` and the mutant survivors
-(verification document, section 5) stay open. Two instances have not been
-placed together, and the IR drop takes the M9 pins as ideal sources.
+(design review, sections 3 to 10). Release 5.0 passes both sign-offs and
+every project check but the view check, whose timing models miss on one
+figure at each corner (pending row `revision_e_view_check`).
+Its `--release` run at 1.125 GHz and its clean-clone `make signoff` are
+not yet made (run record release-5.0). Release 4.0 was rebuilt from its
+commit with an equal final DEF. Half-load power misses the specification's
+60% in all releases, because a frame keeps the branch gates open and their
+clock subtrees run in the gap cycles (run record revision-d, section 6).
+Revision E misses the insertion aim of 300 ps by 21.7 ps (limit 350 ps
+met) and meets the full-load aim by 0.194 mW. The other rows of
+`signoff/pending` and the mutant survivors (verification document,
+section 5) stay open. Two instances have not been placed together, and the
+IR drop takes the M9 pins as ideal sources.
 
 ## Use
 
