@@ -76,7 +76,7 @@ check on its global placement (run record revision-e, section 3).
 Both sign-off configurations passed with ``--record`` on the released
 layout (run record revision-e, section 6), and the rows were committed in
 772b69f. ``signoff run signoff/hazelton_nr_e.toml --release`` then ran
-alone on the machine from that commit, from 21:30:05 to 21:54 UTC, and
+alone on the machine from that commit, from 21:30:05 to 21:53:48 UTC, and
 gave ``SIGNOFF PASS hazelton_nr_e: 30 passed; not applicable: frozen,
 antenna, levels, faults``, with the record check at 27 of 27 items.
 
