@@ -89,10 +89,14 @@ below held for the plan and has been fixed.
 Case    Failing case                        Severity  Fix                                 Covered by
 ======  ==================================  ========  ==================================  ==================
 1       The AND gates of DR-5 put the       Medium    ``rst_n`` is synchronized on both   reset (ports
-        asynchronous ``rst_n`` on a                   edges. The port registers are       steady between
-        combinational path to ``in_ready``            cleared first and the core one      edges while
-        and ``out_valid``, so these ports             cycle later, and no gate lies       ``rst_n`` moves)
-        were no longer register outputs.              between ``rst_n`` and a port.
+        asynchronous ``rst_n`` on a                   edges. ``in_ready`` and             steady between
+        combinational path to ``in_ready``            ``out_valid`` are their registers   edges while
+        and ``out_valid``, so these ports             ANDed with the synchronized port    ``rst_n`` moves)
+        were no longer register outputs.              and core resets, so ``rst_n``
+                                                      reaches a port only through the
+                                                      synchronizer. The port registers
+                                                      are cleared first and the core
+                                                      one cycle later.
 2       Words of a pass-through packet      High      Each pass-through word reserves a   packets (long
         took no credit, so a long packet              credit before it enters the         pass-through
         arriving while ``out_ready`` was              output buffer.                      packet with

@@ -182,8 +182,9 @@ models needs no latency of its own at the pin.
 6. Timing at the ports
 ======================
 
-Every input is registered at its edge, and ``in_ready``, ``out_valid`` and
-the output word come straight from registers, so no path runs
+Every input is registered at its edge, ``in_ready`` and ``out_valid`` come
+from registers through one AND gate with the two synchronized resets, and
+the output word comes straight from registers, so no path runs
 combinationally through the block. The budgets below are those of the
 block's constraints, counted from the mean clock arrival at its registers.
 
@@ -221,7 +222,10 @@ section 7, and the table below sums it up.
 Edge of ``clk``                              Ports
 ===========================================  =================================
 k, the first to sample ``rst_n`` low         Unchanged
-k + 2                                        ``in_ready`` and ``out_valid`` low
+k + 1                                        Synchronized reset asserted,
+                                             ``in_ready`` and ``out_valid`` low
+k + 2                                        Port registers and core reset
+                                             flop capture the reset
 k + 3                                        All other state reset
 First edge to sample ``rst_n`` high          ``in_ready`` and ``out_valid``
                                              still low

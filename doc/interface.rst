@@ -45,10 +45,12 @@ Port              Dir    Width   Function
 ``scan_out``      out    16      Scan chain outputs
 ================  =====  ======  ==============================================
 
-``in_ready``, ``out_valid`` and the output word come straight from
-registers. A word is transferred at every rising edge at which valid and
-ready are both high. Either side may change valid or ready in any cycle. A
-word is held stable while ``out_valid`` is high and ``out_ready`` is low.
+``in_ready`` and ``out_valid`` come from registers through one AND gate
+with the two synchronized resets, and the output word comes straight from
+registers. No path runs from an input to an output. A word is transferred
+at every rising edge at which valid and ready are both high. Either side
+may change valid or ready in any cycle. A word is held stable while
+``out_valid`` is high and ``out_ready`` is low.
 
 3. Stream words
 ===============
@@ -68,7 +70,8 @@ belong to color plane ``2*(r mod 2) + (c mod 2)``.
 A row ends at its word with ``in_eol`` high or at its *W*-th word, whichever
 comes first. A row that ends on its *W*-th word without ``in_eol`` is
 followed by a discard phase: the next words are dropped up to and including
-the next word with ``in_eol``.
+the next word with ``in_eol``. A packet word or a word with ``in_sof`` ends
+the discard phase and is taken as usual.
 
 The output frame has exactly as many rows as the input frame, each of *W*
 words. ``out_sof`` is high on the first pixel of the frame and ``out_eol`` on
@@ -86,8 +89,9 @@ word between frames.
 The header names the target block in bits 15:8 and a field in bits 7:0. The
 target of Hazelton-NR is ``0x4E``. A packet with any other target passes to
 the output unchanged, with the same ``out_pkt``, ``out_sof`` and ``out_eol``
-bits as it had at the input. A packet for Hazelton-NR is consumed and does
-not appear at the output.
+bits as it had at the input. Its words leave as they arrive, without
+waiting for the end of the packet. A packet for Hazelton-NR is consumed
+and does not appear at the output.
 
 Packets are taken only between frames. A packet word that arrives inside a
 frame ends that frame first (section 5).
@@ -240,9 +244,9 @@ Packet word inside a frame     The frame ends: a partly received row is
 Frame shorter than *H*         Ended by a packet word or ``in_sof``; the
                                output has the rows received, the last one
                                completed
-Frame with an odd row count    The missing row of planes 2 and 3 is taken as
-                               a copy of their last row (edge replication),
-                               and is not output
+Frame with an odd row count    Planes 2 and 3 get a copy of their last row
+                               as one more row, at both levels, which is not
+                               output
 Width or height out of range   Made legal as written (section 3.3)
 Packet with a header alone     Consumed, or passed through, changes nothing
 Packet cut by a pixel word     Ends before that word (section 3.2)
@@ -264,22 +268,28 @@ in the busy rows of the row schedule. In steady rows of a 512-column frame
 high, it accepts 1,000 pixels in at most 1,270 cycles. ``out_ready`` low
 stops the output without loss, and in time stops the input. Output latency
 is not specified: only the order and the values of the output words are.
+With ``out_ready`` high, ``in_ready`` stays low, and the output silent, for
+at most one flush, about 9,000 cycles at 512 columns and 18,000 cycles at
+1,040 columns.
 
 7. Reset
 ========
 
 ``rst_n`` is sampled by a two-stage synchronizer on both edges, so its
 assertion and its release both act synchronously. The synchronized reset
-first clears the ``in_ready`` and ``out_valid`` registers, and one cycle
-later resets the rest of the block. No port accepts or offers a transfer
-while the logic behind it is in reset.
+holds ``in_ready`` and ``out_valid`` low at once through their AND gate,
+clears their registers one edge later, and resets the rest of the block an
+edge after that. No port accepts or offers a transfer while the logic
+behind it is in reset.
 
 ===========================================  =================================
 Event, counted in rising edges of ``clk``    Effect
 ===========================================  =================================
 Edge k: first edge to sample ``rst_n`` low   Synchronizer first stage low
-Edge k+1                                     Synchronized reset asserted
-Edge k+2                                     ``in_ready``, ``out_valid`` low
+Edge k+1                                     Synchronized reset asserted,
+                                             ``in_ready`` and ``out_valid`` low
+Edge k+2                                     Port registers and core reset
+                                             flop capture the reset
 Edge k+3                                     All other state reset
 First edge to sample ``rst_n`` high          Release starts
 Three edges later                            ``in_ready`` may rise

@@ -151,7 +151,7 @@ In the busy rows the engine needs 776 cycles for 512 input pixels, so
 figure (``FIGURE cycles_per_kpixel``) over whole four-row periods from raw
 row 14 to the last input row of a 512-column frame. The flush at the end of
 each frame is reported separately, because a 512 x 128 frame with its
-flush reads about 1,340 cycles per 1,000 pixels.
+flush reads about 1,400 cycles per 1,000 pixels.
 
 5. Memories
 ===========
@@ -369,17 +369,19 @@ edges. No register has an asynchronous reset, because the ASAP7 scan flops
 have none. The synchronizer output is the port reset, which clears the
 ``in_ready`` and ``out_valid`` registers. One more flop delays it by a cycle
 into the core reset, which resets the control registers of all units. The
-ports are therefore cleared one cycle before the core. They open no
-earlier than the first edge at which the core is out of reset, because
-``in_ready`` and ``out_valid`` are held low while either reset is asserted.
-No port accepts or offers a transfer while the logic behind it is in reset,
-and no gate lies between ``rst_n`` and a port. The sequence edge by edge is
-given in Hazelton-NR interface, section 7.
+ports ``in_ready`` and ``out_valid`` are their registers ANDed with the
+synchronized port and core resets, so they fall as soon as the port reset
+is asserted, a cycle before their registers are cleared, and open no
+earlier than the first edge at which the core is out of reset. No port
+accepts or offers a transfer while the logic behind it is in reset, and
+``rst_n`` reaches a port only through the synchronizer. The sequence edge
+by edge is given in Hazelton-NR interface, section 7.
 
 The minimum reset length follows from that sequence. Counting from edge *k*,
 the first edge that samples ``rst_n`` low, the synchronizer asserts the port
-reset at edge *k* + 1. The port registers and the core reset flop capture
-it at edge *k* + 2, and the core registers at edge *k* + 3. The core reset
+reset at edge *k* + 1, and ``in_ready`` and ``out_valid`` fall after it.
+The port registers and the core reset flop capture it at edge *k* + 2,
+and the core registers at edge *k* + 3. The core reset
 reaches the gate enables through the OR gate ahead of each gate latch,
 which is transparent while ``clk`` is low, so the gated clocks run at edge
 *k* + 3. ``rst_n`` must therefore stay low for four rising edges of ``clk``
@@ -401,6 +403,9 @@ each offset other than zero. The design is planned at 3 x 3. The macros do
 not change with the window, and the throughput changes only through HALF.
 A five-column window has HALF = 3, which gives 2,596 slots per four-row
 period and 1,268 cycles per 1,000 pixels, still within the limit of 1,270.
+Its edge pushes depart from the requirement that the throughput does not
+change with the window by at most 0.5%, and every legal window meets the
+limit of 1,270.
 
 The legal windows are listed below with the trial synthesis of each, all
 from one RTL at SS with registers kept (run record window-trial). The window
@@ -615,9 +620,10 @@ register's setup and its clock's deviation from the mean. An output has
 clock-to-output of about 80 ps and the wire to the pin. A register beside
 the pin meets either budget with room for the wire and for the skew,
 wherever the logic behind it is placed. Each input is therefore registered
-at its edge, ``in_ready``, ``out_valid`` and the output word come straight
-from registers, and no path runs combinationally from an input to an
-output.
+at its edge, ``in_ready`` and ``out_valid`` come from registers through
+one AND gate with the two synchronized resets, the output word comes
+straight from registers, and no path runs combinationally from an input to
+an output.
 
 11.4 Macros
 -----------
