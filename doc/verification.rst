@@ -62,8 +62,9 @@ Sign-off runs the testbench in two states and without the RTL's
 assertions. ``make bench-rtl`` therefore runs the same twelve runs, as
 ``design.json`` lists them, on the RTL in the simulator's four-state mode,
 with the RTL's assertions compiled in and with the gating checks of
-``tb/gating_check.sv`` bound to the design. ``make ci`` runs it, and the
-twelve runs take about 40 s. A run passes when the simulator exits with 0,
+``tb/gating_check.sv`` bound to the design, and then the scan mode run
+described below. ``make ci`` runs it, and the thirteen runs take about a
+minute. A run passes when the simulator exits with 0,
 the testbench prints ``BENCH PASS`` and every gated unit below has printed
 its summary without a failure. A missing RTL folder, a crash or a missing
 summary fails the run. ``BENCH_RTL_DIR`` names a copy of the RTL to run
@@ -165,6 +166,40 @@ line or a failure. With ``RELEASE_LATENCY`` set to 4 the check failed
 The mutant runs of sign-off simulate a netlist to which these checks
 cannot bind. A second testbench checks two of the gating rules in those
 runs, at the clock gate and macro cells (section 5).
+
+Every assertion of the RTL rests while ``scan_en`` is high, because every
+gated register then loads on each edge, and the function is not defined in
+``shift``. ``make bench-rtl`` ends with a thirteenth run,
+``tb/scan_mode_tb.sv``, which checks that the block returns to function
+after shift. It runs case ``reset_3`` of revision E (a 32 x 20 frame with
+all tables and an 8-word pass-through packet) with random ``out_ready``,
+raises ``scan_en`` in mid-frame (790 of 853 words in, 64 of 649 out) and
+clocks 400 edges at 10 ns with random functional and scan inputs. ``rst_n``
+falls for the last three of those edges and one edge after ``scan_en``
+falls, four edges in all, and the same case then runs again from its first
+word, with every output word compared. The run takes about a second. It
+passes when the simulator exits with 0, its log holds no ``ERROR`` line
+and it ends with ``SCAN MODE PASS``. A timeout, a missing case file, an
+unknown, missing or extra output word, or a transfer in reset fails it.
+
+On the RTL whose assertions rested in reset alone, the run failed with
+1,682 assertion failures from the third edge with ``scan_en`` high, in nine
+assertions of the macro wrapper, the search store and the detail store.
+Its limits are these:
+
+* The assertions of ``hnr_control``, ``hnr_input`` and ``hnr_output`` did
+  not fire in that run, so it does not show that they needed the change.
+* The testbench cannot see an assertion fail, because the design's
+  assertions have no action blocks, so its last line stays
+  ``SCAN MODE PASS`` and only the simulator's exit and ``ERROR`` lines fail
+  the run.
+* Resets of two and three edges after shift also passed in a trial, so the
+  run does not show the four-edge minimum.
+* It runs one case at one seed. A sweep of 32 runs (seeds 1 to 8, 1 to 500
+  output words before shift, resets of 4 to 10 edges, 0.8 ns) passed, and
+  is not part of ``make bench-rtl``.
+* It starts from the simulator's four-state start. It is not in
+  ``design.json``, so sign-off's Verilator bench does not run it.
 
 2. Vectors
 ==========

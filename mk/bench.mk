@@ -9,6 +9,7 @@ BENCH_RTL_DIR ?= rtl
 BENCH_CHECKS  := tb/gating_check.sv tb/branch_check.sv tb/credit_check.sv
 BENCH_UNITS   := window lane reduce blend merge macro search detail control input 'window newest'
 BENCH_BRANCHES := reduce window 'lane 0' 'lane 1' 'lane 2' 'lane 3' blend merge search detail control
+BENCH_SCAN_CASE := reset_3
 
 # BENCH_RTL_DIR names a copy of the RTL to run instead, with the same files
 BENCH_PACKAGES := $(sort $(wildcard $(BENCH_RTL_DIR)/*_pkg.sv))
@@ -28,6 +29,11 @@ $(BENCH_MACRO): $(KIT_MODELS)/$(MACRO).v
 # and the stage gating checks bound in. A run passes when the simulator
 # exits 0, the testbench ends with BENCH PASS and every gated unit reports
 # its check without a failure.
+#
+# The scan mode run follows, with the design's assertions alone, since the
+# gating checks do not apply while scan_en holds every gate open. It passes
+# when the simulator exits 0, its log holds no error and it ends with
+# SCAN MODE PASS.
 bench-rtl: $(BENCH_MACRO)
 	@test -n "$(strip $(BENCH_RTL))" || { echo "bench-rtl: FAIL, no RTL in '$(BENCH_RTL_DIR)'"; exit 1; }
 	@rm -rf $(BENCH_DIR)/runs
@@ -63,6 +69,22 @@ bench-rtl: $(BENCH_MACRO)
 	    fi; \
 	    echo "bench-rtl: $$name: $$result"; \
 	done < $(BENCH_DIR)/runs.txt; \
+	log=$(BENCH_DIR)/runs/scan_mode.log; \
+	runs=$$((runs + 1)); \
+	reasons=""; \
+	$(call SIM_RUN,scan_mode_tb,$(call SIM_MODELS,$(RVT_MODELS) $(BENCH_MACRO)) \
+	    $(BENCH_RTL) tb/scan_mode_tb.sv) +cases=$(CASES) +case=$(BENCH_SCAN_CASE) \
+	    < /dev/null > $$log 2>&1 || reasons="$$reasons, exit $$?"; \
+	! grep -q '^ERROR' $$log || reasons="$$reasons, $$(grep -c '^ERROR' $$log) errors"; \
+	grep -q '^SCAN MODE PASS$$' $$log || reasons="$$reasons, no SCAN MODE PASS"; \
+	if [ -z "$$reasons" ]; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	else \
+	    result="FAIL$$reasons"; status=1; \
+	    grep -m3 -A1 '^ERROR' $$log || true; \
+	    grep -m1 '^SCAN MODE FAIL' $$log || true; \
+	fi; \
+	echo "bench-rtl: scan_mode: $$result"; \
 	echo "bench-rtl: $$passed of $$runs runs pass on $(BENCH_RTL_DIR)"; \
 	exit $$status
 

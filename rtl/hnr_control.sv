@@ -814,25 +814,28 @@ module hnr_control
   // Checks
   // ==========================================================================
 
-  queue_overflow : assert property (@(posedge clk) disable iff (core_reset)
+  // The checks rest while scan_en is high, because every gated register
+  // then loads on each edge.
+
+  queue_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     reduce_valid |-> queue_count != 4'(QUEUE_DEPTH) || queue_pop);
 
-  queue_underflow : assert property (@(posedge clk) disable iff (core_reset)
+  queue_underflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     queue_pop |-> queue_count != '0);
 
-  reduce_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
+  reduce_outside_frame : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     reduce_valid |-> frame_enable);
 
-  row_end_aligned : assert property (@(posedge clk) disable iff (core_reset)
+  row_end_aligned : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (fine_go && !in_edges && !ended) |-> pix_row_end == (column == width_last));
 
-  end_at_row_start : assert property (@(posedge clk) disable iff (core_reset)
+  end_at_row_start : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (running && pix_valid && pix_end && !in_edges) |-> column == '0);
 
-  release_needs_row : assert property (@(posedge clk) disable iff (core_reset)
+  release_needs_row : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     release_valid_next |-> !ended || out_row < frame_rows);
 
-  coarse_row_order : assert property (@(posedge clk) disable iff (core_reset)
+  coarse_row_order : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (queue_pop && queue_last[0] && coarse_candidate_plane)
       |-> coarse_column[1] == coarse_last && coarse_column[0] == coarse_last + 9'd1);
 

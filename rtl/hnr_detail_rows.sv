@@ -1152,6 +1152,9 @@ module hnr_detail_rows (
   // Checks
   // ==========================================================================
 
+  // The checks rest while scan_en is high, because every gated register
+  // then loads on each edge.
+
   logic        upper_even [2];
   logic [19:0] correction_needed [2];
 
@@ -1173,27 +1176,27 @@ module hnr_detail_rows (
     end
   end
 
-  fine_pending_overflow : assert property (@(posedge clk) disable iff (core_reset)
+  fine_pending_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     fine_complete |-> !fine_pending || fine_write_grant);
 
-  correction_pending_overflow : assert property (@(posedge clk) disable iff (core_reset)
+  correction_pending_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     correction_complete |-> !correction_pending || correction_write_grant);
 
-  fine_ring_overwrite : assert property (@(posedge clk) disable iff (core_reset)
+  fine_ring_overwrite : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     fine_write_grant |-> fine_written[fine_pending_pair]
                          < fine_read[fine_pending_pair] + 20'(FINE_WORDS));
 
-  correction_ring_overwrite : assert property (@(posedge clk) disable iff (core_reset)
+  correction_ring_overwrite : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     correction_write_grant |-> correction_written[correction_pending_pair]
                                < correction_needed[correction_pending_pair] + 20'(CORRECTION_WORDS));
 
-  fine_read_after_write : assert property (@(posedge clk) disable iff (core_reset)
+  fine_read_after_write : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     read_grant[FINE] |-> fine_read[fine_pair] < fine_written[fine_pair]);
 
-  upper_read_after_write : assert property (@(posedge clk) disable iff (core_reset)
+  upper_read_after_write : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     read_grant[UPPER] |-> upper_read[upper_pair] < correction_written[upper_pair]);
 
-  lower_read_after_write : assert property (@(posedge clk) disable iff (core_reset)
+  lower_read_after_write : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     read_grant[LOWER] |-> lower_read[lower_pair] < correction_written[lower_pair]);
 
   // Words of the release in the slot stage
@@ -1225,45 +1228,45 @@ module hnr_detail_rows (
   assign upper_ready = head_valid[UPPER] && (!second_next_word || upper_next_valid);
   assign lower_ready = head_valid[LOWER] && (!second_next_word || lower_next_valid);
 
-  release_without_data : assert property (@(posedge clk) disable iff (core_reset)
+  release_without_data : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     release_valid |-> head_valid[FINE] && upper_ready && (!release_lower || lower_ready));
 
-  write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
+  write_outside_frame : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (result_valid || fine_pending || correction_pending) |-> frame_enable);
 
-  write_at_clear : assert property (@(posedge clk) disable iff (core_reset)
+  write_at_clear : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     frame_clear |-> !result_valid && !fine_pending && !correction_pending);
 
   // Every load of a writer or reader has its gate open
-  fine_writer_held : assert property (@(posedge clk) disable iff (core_reset)
+  fine_writer_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     fine_write_grant |-> fine_write_open[fine_pending_pair]);
 
-  correction_writer_held : assert property (@(posedge clk) disable iff (core_reset)
+  correction_writer_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     correction_write_grant |-> correction_write_open[correction_pending_pair]);
 
-  lower_reader_held : assert property (@(posedge clk) disable iff (core_reset)
+  lower_reader_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (lower_step || (running && !lower_odd)) |-> reader_open[LOWER]);
 
-  fine_pair_held : assert property (@(posedge clk) disable iff (core_reset)
+  fine_pair_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     read_grant[FINE] |-> fine_read_open[fine_pair]);
 
-  upper_pair_held : assert property (@(posedge clk) disable iff (core_reset)
+  upper_pair_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     read_grant[UPPER] |-> upper_read_open[upper_pair]);
 
-  upper_start_held : assert property (@(posedge clk) disable iff (core_reset)
+  upper_start_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     (read_grant[UPPER] && upper_odd && upper_remaining <= 10'd8) |-> upper_start_open[upper_pair]);
 
-  lower_pair_held : assert property (@(posedge clk) disable iff (core_reset)
+  lower_pair_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     lower_step |-> lower_read_open[lower_pair]);
 
   for (genvar feeder = 0; feeder < FEEDERS; feeder++) begin : g_check
-    feeder_underflow : assert property (@(posedge clk) disable iff (core_reset)
+    feeder_underflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       pop[feeder] |-> alloc_count[feeder] != '0);
 
-    reader_held : assert property (@(posedge clk) disable iff (core_reset)
+    reader_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       read_grant[feeder] |-> reader_open[feeder]);
 
-    entry_held : assert property (@(posedge clk) disable iff (core_reset)
+    entry_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       (return_valid[3] && return_feeder[3] == 2'(feeder)) |-> g_feeder[feeder].enable[return_entry[3]]);
   end
 

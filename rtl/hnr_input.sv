@@ -447,19 +447,20 @@ module hnr_input (
     // Checks
     // ------------------------------------------------------------------------
 
-    // The checks also rest while the reset is unknown, before its first
-    // assertion in a four-state simulation.
+    // The checks rest while scan_en is high, because every gated register
+    // then loads on each edge, and while the reset is unknown, before its
+    // first assertion in a four-state simulation.
 
-    buffer_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    buffer_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         accept |-> count_q != 3'(SLOTS));
 
-    take_without_item : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    take_without_item : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         pix_take |-> pix_valid_q);
 
-    grant_without_word : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    grant_without_word : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         pass_grant |-> pass_valid_q);
 
-    done_outside_wait : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    done_outside_wait : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         frame_done |-> state_q == WAIT_DONE);
 
 endmodule

@@ -228,22 +228,23 @@ module hnr_output #(
 
     initial assert (DEPTH >= 3);
 
-    // The checks also rest while the reset is unknown, before its first
-    // assertion in a four-state simulation.
+    // The checks rest while scan_en is high, because every gated register
+    // then loads on each edge, and while the reset is unknown, before its
+    // first assertion in a four-state simulation.
 
-    credit_underflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    credit_underflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         take |-> credit_q != '0);
 
-    credit_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    credit_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         credit_q <= ALL_CREDITS);
 
-    credit_balance : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    credit_balance : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         occupancy + (CREDIT_W + 1)'(credit_q) <= (CREDIT_W + 1)'(DEPTH));
 
-    write_when_full : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    write_when_full : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         (pix_write | pass_grant) |-> occupancy < (CREDIT_W + 1)'(DEPTH));
 
-    store_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    store_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
         write_valid_q |-> store_count_q != COUNT_W'(STORE));
 
 endmodule

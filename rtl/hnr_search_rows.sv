@@ -378,19 +378,19 @@ module hnr_search_rows (
       assign entry_write[stream][entry] = write_location[entry];
     end
 
-    group_underflow : assert property (@(posedge clk) disable iff (core_reset)
+    group_underflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       pop[stream] |-> count != '0);
 
-    read_into_full : assert property (@(posedge clk) disable iff (core_reset)
+    read_into_full : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       read_grant[stream] |-> count != 2'(ENTRIES));
 
-    write_not_due : assert property (@(posedge clk) disable iff (core_reset)
+    write_not_due : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       write_grant[stream] |-> writes_due != '0);
 
-    stream_held : assert property (@(posedge clk) disable iff (core_reset)
+    stream_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       (read_grant[stream] || write_grant[stream]) |-> stream_open);
 
-    group_held : assert property (@(posedge clk) disable iff (core_reset)
+    group_held : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       read_grant[stream] |-> group_open);
   end
 
@@ -953,17 +953,20 @@ module hnr_search_rows (
   // Checks
   // ==========================================================================
 
+  // The checks rest while scan_en is high, because every gated register
+  // then loads on each edge.
+
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_check
-    write_buffer_overflow : assert property (@(posedge clk) disable iff (core_reset)
+    write_buffer_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       completion[stream] |-> !pending_valid[stream] || write_grant[stream]);
 
-    write_without_word : assert property (@(posedge clk) disable iff (core_reset)
+    write_without_word : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       write_grant[stream] |-> pending_valid[stream]);
 
-    write_at_clear : assert property (@(posedge clk) disable iff (core_reset)
+    write_at_clear : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       frame_clear |-> !pending_valid[stream] && !completion[stream]);
 
-    group_missing : assert property (@(posedge clk) disable iff (core_reset)
+    group_missing : assert property (@(posedge clk) disable iff (core_reset || scan_en)
       (push_valid && !push_edge && push_stream == 2'(stream)) |-> entry_valid[stream][fifo_head[stream]]);
   end
 
@@ -988,18 +991,18 @@ module hnr_search_rows (
     end
   end
 
-  read_after_write : assert property (@(posedge clk) disable iff (core_reset)
+  read_after_write : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     read_any |-> !read_stale);
 
-  write_outside_frame : assert property (@(posedge clk) disable iff (core_reset)
+  write_outside_frame : assert property (@(posedge clk) disable iff (core_reset || scan_en)
     |pending_valid |-> frame_enable);
 
-  one_bank_access : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  one_bank_access : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || scan_en !== 1'b0)
     !(write_any && read_any));
 
   for (genvar age = 1; age < 4; age++) begin : g_distinct
     for (genvar other = 0; other < age; other++) begin : g_other
-      distinct_banks : assert property (@(posedge clk) disable iff (core_reset)
+      distinct_banks : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         read_any |-> request_macro[read_stream][age] != request_macro[read_stream][other]);
     end
   end

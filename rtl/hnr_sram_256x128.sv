@@ -93,10 +93,12 @@ module hnr_sram_256x128 (
   end
 
   // Checks
-  request_outside_access : assert property (@(posedge clk) disable iff (reset)
+  // The checks rest while scan_en is high, because every gated register
+  // then loads on each edge.
+  request_outside_access : assert property (@(posedge clk) disable iff (reset || scan_en)
     enable |-> access_enable);
 
-  access_without_request : assert property (@(posedge clk) disable iff (reset)
+  access_without_request : assert property (@(posedge clk) disable iff (reset || scan_en)
     access_enable |-> enable);
 
 endmodule
