@@ -315,6 +315,7 @@ signoff:
 	$(MAKE) metrics || status=1; \
 	$(MAKE) grade-timing GRADE_RUN=build/signoff/hazelton_nr_e || status=1; \
 	$(MAKE) scan-in-hold GRADE_RUN=build/signoff/hazelton_nr_e || status=1; \
+	$(MAKE) scan-in-hold-bad GRADE_RUN=build/signoff/hazelton_nr_e || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) lef-check || status=1; \
 	$(MAKE) spares-check || status=1; \

@@ -647,7 +647,8 @@ those between sibling gated branches lose the arrival difference of the
 branches. Hold repair takes the kit's HB delay cells, one of which stands
 for a chain of two to four small buffers. A scan input reaches the first
 flop of its chain over a short path, so the layout repairs these paths to
-10 ps more than the others.
+10 ps more than the others. ``make scan-in-hold`` checks that margin at FF
+on the routed layout (Hazelton-NR verification, section 6).
 
 12. Power
 =========

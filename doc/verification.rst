@@ -961,6 +961,23 @@ and the floorplan check were seen to fail on a spare flop that a fix uses
 but leaves off the chains, and ``def_splice.py`` on a net that the patched
 DEF lacks.
 
+The scan inputs' hold check (``make scan-in-hold``) times a sign-off run's
+final DEF at FF, with that run's FF libraries, parasitics and constraints,
+in one session for each mode. It takes the worst hold slack of the 16
+paths from the scan inputs to the first flops of their chains in
+``shift``, and the worst hold slack of every other endpoint in both modes,
+and prints both. It prints PASS when the first is at least 10 ps above the
+second, and MISS with a non-zero exit otherwise. A missing input, fewer
+than 16 scan inputs timed in ``shift`` or a figure that cannot be read
+fails it. ``make scan-in-hold-bad``, which ``make signoff`` runs after it,
+reads one more constraint that makes the scan inputs arrive 15 ps earlier
+at their hold, and passes only when the check gives MISS. On the layout of
+f26b972 the check gives +29.2 ps (``scan_in[12]``) against +8.3 ps, 20.9 ps
+over, and the bad input 5.9 ps over, a MISS (run record revision-e,
+section 9). The release check judges releases 3.0 and 4.0, whose own check
+printed the scan inputs' slacks alone, against sign-off's worst hold slack
+of the same layout.
+
 Known weaknesses of these checks:
 
 - The equivalence check of sign-off leaves the squares of the lanes'

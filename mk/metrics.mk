@@ -68,9 +68,34 @@ grade-timing:
 	    2>&1 | tee $(METRICS_DIR)/grade_timing.log
 	@grep -q '^grade_timing: PASS' $(METRICS_DIR)/grade_timing.log
 
-# Hold of the scan inputs at FF in shift mode, on a sign-off run
-.PHONY: scan-in-hold
+# Hold at FF of the scan inputs against every other endpoint, on a sign-off
+# run, one session for each mode. SCAN_IN_HOLD_SDC adds a constraints file.
+.PHONY: scan-in-hold scan-in-hold-bad
+SCAN_IN_HOLD_DIR ?= $(METRICS_DIR)
+SCAN_IN_HOLD_SDC ?=
+
 scan-in-hold:
-	@mkdir -p $(METRICS_DIR)
-	GRADE_RUN=$(GRADE_RUN) $(PNR_RUN) scripts/scan_in_hold.tcl 2>&1 | tee $(METRICS_DIR)/scan_in_hold.log
-	@grep -q '^scan_in_hold: PASS' $(METRICS_DIR)/scan_in_hold.log
+	@mkdir -p $(SCAN_IN_HOLD_DIR)
+	@rm -f $(SCAN_IN_HOLD_DIR)/scan_in_hold*.log
+	for mode in func shift; do \
+	    SCAN_IN_HOLD_MODE=$$mode SCAN_IN_HOLD_SDC=$(SCAN_IN_HOLD_SDC) GRADE_RUN=$(GRADE_RUN) \
+	        $(PNR_RUN) scripts/scan_in_hold.tcl > $(SCAN_IN_HOLD_DIR)/scan_in_hold_$$mode.log 2>&1 || true; \
+	    grep '^scan_in' $(SCAN_IN_HOLD_DIR)/scan_in_hold_$$mode.log || true; \
+	done
+	python3 scripts/scan_in_hold.py --func $(SCAN_IN_HOLD_DIR)/scan_in_hold_func.log \
+	    --shift $(SCAN_IN_HOLD_DIR)/scan_in_hold_shift.log 2>&1 | tee $(SCAN_IN_HOLD_DIR)/scan_in_hold.log
+	@grep -q '^scan_in_hold: PASS,' $(SCAN_IN_HOLD_DIR)/scan_in_hold.log
+
+# The scan inputs made 15 ps early at their hold must take the margin below
+# 10 ps on the released layout and give MISS
+scan-in-hold-bad:
+	@mkdir -p $(METRICS_DIR)/scan-in-hold-bad
+	echo 'set_input_delay {*}$$outside -min -15 [get_ports {scan_in[*]}]' > $(METRICS_DIR)/scan-in-hold-bad/early.sdc
+	-$(MAKE) --no-print-directory scan-in-hold SCAN_IN_HOLD_DIR=$(METRICS_DIR)/scan-in-hold-bad \
+	    SCAN_IN_HOLD_SDC=$(METRICS_DIR)/scan-in-hold-bad/early.sdc > /dev/null 2>&1
+	@cat $(METRICS_DIR)/scan-in-hold-bad/scan_in_hold.log
+	@if grep -q '^scan_in_hold: MISS,' $(METRICS_DIR)/scan-in-hold-bad/scan_in_hold.log; then \
+	    echo "scan-in-hold-bad: PASS, the check misses scan inputs made 15 ps early"; \
+	else \
+	    echo "scan-in-hold-bad: FAIL, the check did not miss scan inputs made 15 ps early"; exit 1; \
+	fi

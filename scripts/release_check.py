@@ -207,10 +207,14 @@ def read_report(path, config, problems):
         texts = [item.get("text", "") for item in lock.get("items", []) if isinstance(item, dict)]
         lock_message = f"{lock['status']}: {'; '.join(texts or lock.get('notes', [])) or 'no message'}"
 
+    figures = report.get("figures")
     return {
         "verdict": report["verdict"],
         "passed": f"{passed} of {len(statuses)} ({not_applicable} n/a)",
         "lock": lock_message,
+        "hold_ps": (figures["hold_slack_ns"] * 1000.0
+                    if isinstance(figures, dict) and isinstance(figures.get("hold_slack_ns"), (int, float))
+                    else None),
     }
 
 
@@ -272,6 +276,37 @@ def judge_section(release, lines, listed, problems):
         else:
             problems.append(f"{release.config}: failure line: {line.strip()}")
     return results
+
+
+# The scan inputs' worst hold slack at FF must lie 10 ps above the worst of
+# the other paths. The releases' own check printed the scan inputs' three
+# worst slacks alone, so the rest is sign-off's worst hold slack of the same
+# layout. Where a scan input is itself the worst path, the margin is 0.
+SCAN_IN_MARGIN_PS = 10.0
+SCAN_IN_SLACK = re.compile(r"^scan_in hold FF ([+-]\d+\.\d) ps ")
+
+
+def judge_scan_in_hold(release, lines, report, results, problems):
+    label = "scan-input hold"
+    if label not in results or results[label] != "pass":
+        return
+    slacks = [float(match.group(1)) for match in map(SCAN_IN_SLACK.match, lines) if match]
+    if len(slacks) != 3:
+        results[label] = "no figure"
+        problems.append(f"{release.config}: {label}: {len(slacks)} scan input slacks in the log, expected 3")
+        return
+    if report is None or report.get("hold_ps") is None:
+        results[label] = "no figure"
+        problems.append(f"{release.config}: {label}: no hold_slack_ns in the sign-off report")
+        return
+    over = min(slacks) - report["hold_ps"]
+    if over < SCAN_IN_MARGIN_PS:
+        results[label] = "MISS"
+        problems.append(f"{release.config}: {label}: MISS, scan inputs {min(slacks):+.1f} ps, "
+                        f"{over:.1f} ps over the sign-off hold of {report['hold_ps']:+.1f} ps, "
+                        f"{SCAN_IN_MARGIN_PS:.0f} ps asked")
+    else:
+        results[label] = f"{over:.1f} ps over"
 
 
 # ----------------------------------------------------------------------------
@@ -338,6 +373,8 @@ def main():
     if lines is not None:
         for release, section in zip(releases, split_log(releases, lines, problems)):
             results[release.config] = judge_section(release, section, listed, problems)
+            judge_scan_in_hold(release, section, reports.get(release.config), results[release.config],
+                               problems)
 
     print_tables(releases, reports, results)
     if problems:
