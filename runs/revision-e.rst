@@ -301,3 +301,72 @@ repaired to the flow's margin.
   typical-only macro view and are estimates; IR drop takes the M9 pins as
   ideal sources.
 - Two instances have not been placed together at an ISP level.
+
+9. Assertions in shift and the scan-input hold check
+====================================================
+
+The RTL's 51 concurrent assertions rested only in reset, so they fired in
+``shift``, where every clock gate passes every edge. Commit 7d2a675 lets
+each of them rest while ``scan_en`` is high as well, and adds the scan mode
+run to ``make bench-rtl`` (verification document, section 1). The run
+failed on the RTL of e2fd08a and passes on the changed RTL:
+
+.. code-block:: text
+
+    bench-rtl: scan_mode: FAIL, exit 1, 1682 errors
+    bench-rtl: 12 of 13 runs pass on /tmp/head-rtl/rtl
+    ...
+    bench-rtl: scan_mode: PASS
+    bench-rtl: 13 of 13 runs pass on rtl
+
+The first failures were ``request_outside_access`` and
+``access_without_request`` of the macro wrapper at the third edge with
+``scan_en`` high, followed by ``upper_pair_held``, ``read_into_full``,
+``upper_start_held``, ``fine_pair_held``, ``feeder_underflow``,
+``group_underflow`` and ``read_after_write``. Synthesis of the changed RTL
+wrote a netlist equal byte for byte to that of e2fd08a, and the flow on
+this machine rebuilt the layout of f26b972 from that netlist at 8 threads
+with the same sign-off figures, so the released layout stands.
+
+Both configurations were signed off again on that layout with the RTL of
+7d2a675 (``--record``; the recorded figures did not change):
+
+=====================  ==================================  ==================================
+Figure                 ``hazelton_nr_e`` (so-e-7)          ``hazelton_nr_e_1125`` (so-e1125-5)
+=====================  ==================================  ==================================
+Verdict                SIGNOFF PASS, 29 checks             SIGNOFF PASS, 29 checks
+Setup, SS              +27.9 ps at 800 ps                  +109.1 ps at 889 ps
+Hold, FF               +8.3 ps                             +8.3 ps
+IR drop                0.59% VDD, 0.56% VSS                0.53% VDD, 0.50% VSS
+Standard cells,        30.203 mW                           27.158 mW
+sign-off's activity
+RTL proof              18,022 of 18,677 next states        the same
+                       proven, 655 on random cycles,
+                       0 differences in 64 runs
+Mutants                30 of 30, control 17 of 20          30 of 30, control 17 of 20
+Coverage               99.6% lines, 99.3% branches         99.6% lines, 99.3% branches
+=====================  ==================================  ==================================
+
+The survivors are 93, 96 and 111, as before. A first run of
+``hazelton_nr_e`` on the rebuilt layout failed only its rebuilt check,
+because the views had not been built yet; ``make views`` mended it.
+
+The scan inputs' hold check of commit 08e0fd4 compares the scan inputs
+with the other paths. On the run so-e-7:
+
+.. code-block:: text
+
+    scan_in_hold: scan inputs +29.2 ps (scan_in[12] -> g_lane[3].u_lane.out_pixel[11]$_DFF_P_/SI, shift)
+    scan_in_hold: other endpoints +8.3 ps (g_lane[3].u_lane.stage6_pixel[8]$_DFF_P_/SI, func)
+    scan_in_hold: PASS, 20.9 ps over the rest, 10 ps asked
+
+With the scan inputs 15 ps earlier at their hold (``make
+scan-in-hold-bad``) it gives 5.9 ps over and MISS, and a missing run
+folder fails. Its worst other endpoint, +8.308 ps, is a scan link and
+lies 0.03 ps under sign-off's hold slack of +8.336 ps, since the check
+times with the router's timer and sign-off with its own. With both modes
+in one session the func scene moved the scan inputs' slack from +33.9 to
++30.3 ps, so each mode has a session of its own. The release check's new
+judgment of releases 3.0 and 4.0 was tried on a short synthetic log and
+report only (12.2 ps over at a hold of +7.1 ps, MISS at +12.0 ps); no
+release was rebuilt with it.

@@ -124,3 +124,7 @@ ci-e1,f26b972,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 1256 s bes
 so-e-6,f26b972,5x1,sign-off hazelton_nr_e --record,27.9,,8.3,0,0,,,55.06,SIGNOFF PASS (29 checks); IR 0.59%; 30.203 mW standard cells; mutants 30 of 30 and 17 of 20
 so-e1125-4,f26b972,5x1,sign-off hazelton_nr_e_1125 --record,109.1,,8.3,0,0,,,55.06,SIGNOFF PASS (29 checks); IR 0.53%; 27.158 mW standard cells
 so-e-release,772b69f,5x1,sign-off hazelton_nr_e --release,27.9,,8.3,0,0,,,55.06,SIGNOFF PASS with the release bars (30 checks); record 27 of 27
+bench-scan,7d2a675,5x1,make bench-rtl (RTL),,,,,,,,,13 of 13 in four states; the scan mode run fails on the RTL of e2fd08a (12 of 13; 1682 assertion failures)
+so-e-7,7d2a675,5x1,sign-off hazelton_nr_e --record (layout of f26b972),27.9,,8.3,0,0,,,55.06,SIGNOFF PASS (29 checks); IR 0.59%; 30.203 mW standard cells; mutants 30 of 30 and 17 of 20; figures unchanged
+so-e1125-5,7d2a675,5x1,sign-off hazelton_nr_e_1125 --record (layout of f26b972),109.1,,8.3,0,0,,,55.06,SIGNOFF PASS (29 checks); IR 0.53%; 27.158 mW standard cells; figures unchanged
+scan-in-e,08e0fd4,5x1,make scan-in-hold on so-e-7,,,8.3,,,,,,scan inputs +29.2 ps against +8.3 ps: 20.9 ps over (PASS); scan-in-hold-bad 5.9 ps over (MISS)

@@ -33,7 +33,12 @@ south edge.
 | 2.0 | layout of e24f7ad | `views/b/` | Revision B, new base layers that recover standard-cell power |
 | 3.0 | layout of 92a9d82 | `views/c/` (5ce538e) | Revision C, closed at 1.25 GHz and signed off at both grades |
 | 4.0 | layout of 9055cd3 | `views/d/` (20cd5ee) | Revision D, the area-recovery derivative in 28,994 um2 |
-| 5.0 | layout of f26b972 | `views/e/` (f26b972) | Revision E, stripes of up to 1,040 columns with fakeram_256x128, in 49,928 um2 |
+| 5.0 | layout of f26b972, RTL of 7d2a675 | `views/e/` (f26b972) | Revision E, stripes of up to 1,040 columns with fakeram_256x128, in 49,928 um2 |
+
+Release 5.0's RTL is that of commit 7d2a675, whose assertions rest while
+`scan_en` is high. It synthesizes to the netlist of f26b972's layout byte
+for byte, and both sign-offs were run again with it on that layout (run
+record revision-e, section 9).
 
 `make signoff` builds release 5.0. `make releases` rebuilds releases 4.0,
 3.0, 2.0 and 1.0 to 1.3 from their commits, one after the other
@@ -45,7 +50,7 @@ the figures of releases 1.0 to 3.0 in their release history (section 18).
 
 The columns come from the sign-off runs (`runs/signoff.csv`) and the
 project's scripts on the layout of commit 9055cd3 (4.0) and of commit
-f26b972 (5.0), at 800 ps unless a line says otherwise; 4.0 runs 512-column
+f26b972 with the RTL of 7d2a675 (5.0), at 800 ps unless a line says otherwise; 4.0 runs 512-column
 loads and 5.0 1,040-column loads. Figures that rest on the macro's
 typical-only view are estimates.
 
@@ -55,7 +60,7 @@ typical-only view are estimates.
 | Sign-off, 1.25 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d) | PASS, and `--release` (hazelton_nr_e) |
 | Setup slack, SS | met | +25.6 ps at 800 ps, +109.6 ps at 889 ps | +27.9 ps at 800 ps, +109.1 ps at 889 ps |
 | Hold slack, FF | met | +7.1 ps | +8.3 ps |
-| Scan inputs' hold, FF | 10 ps over the rest | +19.3 ps (scan_in[1]) | +29.2 ps (scan_in[12]) |
+| Scan inputs' hold, FF | 10 ps over the rest | +19.3 ps (scan_in[1]), 12.2 ps over sign-off's +7.1 ps | +29.2 ps (scan_in[12]) against +8.3 ps, 20.9 ps over |
 | Full-load power, TT | at most 30.7 mW at 1.25 GHz | 30.099 mW | 30.506 mW |
 | Idle power | at most 15% (aim 5%) | 1.8% | 2.2% |
 | Half-load power | at most 60% | **69.1%, missed** (bound 64.1%) | **69.1%, missed** (bound 63.7%) |
@@ -91,7 +96,12 @@ Revision E misses the insertion aim of 300 ps by 21.7 ps (limit 350 ps
 met) and meets the full-load aim by 0.194 mW. The other rows of
 `signoff/pending` and the mutant survivors (verification document,
 section 5) stay open. Two instances have not been placed together, and the
-IR drop takes the M9 pins as ideal sources.
+IR drop takes the M9 pins as ideal sources. The RTL's assertions rest in
+`shift`, and `make bench-rtl` shows the block back in function after a
+shift in mid-frame and a minimum reset, with the limits that the
+verification document lists (section 1). The scan inputs' hold check
+misses below 10 ps over the other paths, and its figures for 5.0 come
+from that check (section 6).
 
 ## Use
 
