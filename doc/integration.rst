@@ -247,7 +247,11 @@ one shift enable, ``scan_en``, all on the south edge. The chain lengths of
 the routed netlist are given in table 11.1. In ``shift`` the ISP drives
 ``scan_en`` high and clocks ``clk`` at 100 MHz (10 ns). ``scan_en`` also
 drives the SE pins of all clock gates, so every scan flop is clocked while
-it is high. In ``func`` it must be held low.
+it is high. In ``func`` it must be held low. The function is not defined
+in ``shift``, and the RTL's assertions rest while ``scan_en`` is high, so
+an RTL simulation of the ISP may enter ``shift``. After shift a reset of
+the minimum length (section 7) returns the block to function, and the
+tables must be written again.
 
 The ISP connects the chains to its own scan ports or to its test
 compression, for example as 32 chains of the two instances side by side.
