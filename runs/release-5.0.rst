@@ -70,6 +70,11 @@ scan and spare checks, the proof of the global placement's netlist, and
 ``signoff run --early``. An earlier clone, of e0536e7, failed CI's spare
 check on its global placement (run record revision-e, section 3).
 
+On a clean clone of f51f525 (RTL of 7d2a675, with the scan mode run and
+the new scan-input hold check) ``.ci/run`` ran in the same way, beside the
+clean-clone ``make signoff`` of section 3, and passed in 976 s, with
+``make bench-rtl`` at 13 of 13.
+
 3. Release runs
 ===============
 
@@ -80,9 +85,36 @@ alone on the machine from that commit, from 21:30:05 to 21:53:48 UTC, and
 gave ``SIGNOFF PASS hazelton_nr_e: 30 passed; not applicable: frozen,
 antenna, levels, faults``, with the record check at 27 of 27 items.
 
-The ``--release`` run of ``hazelton_nr_e_1125`` and the clean-clone ``make
-signoff`` of a commit that holds the recorded rows were not run in this
-session. The first is a sign-off of about 25 minutes and the second about
-an hour, each alone on the machine, and the session's time went to the
-five layouts that checks turned down (run record revision-e, section 3).
-They are the first runs of the next session.
+The ``--release`` run of ``hazelton_nr_e_1125`` has not been run.
+
+After the RTL change of 7d2a675 (run record revision-e, section 9), a
+clean clone of 3f505d6, which holds the recorded rows, ran ``make
+signoff`` with an empty build folder from 06:48 to 07:42 UTC (54 minutes),
+beside the CI run below for its first 16 minutes. Its final DEF is equal
+to the released layout's. The log holds:
+
+.. code-block:: text
+
+    SIGNOFF PASS hazelton_nr_e: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS hazelton_nr_e_1125: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    equivalence final: PASS
+    equivalence-bad: PASS, equivalence final: 2806 of 2806 compare points of the RTL compared, 0 open, 1 different, 111 s
+    scan shift: 1423 cycles at 10.0 ns, 16 of 16 chains pass
+    reset check: 5 of 5 outputs known
+    power: MISS half load
+    slvt: PASS 4.773 % SLVT, 3422 of 71696 logic cells (at most 25 %); ...
+    clock_tree_SS: PASS insertion 321.7 ps (at most 350), skew 34.2 ps (at most 80), ...
+    utilization: PASS start 52.96 % (target 53.0 %, within 0.5 points), final 55.06 %; ...
+    grade_timing: PASS
+    scan_in_hold: PASS, 20.9 ps over the rest, 10 ps asked
+    scan-in-hold-bad: PASS, the check misses scan inputs made 15 ps early
+    view_check_SS: FAIL 303 of 304 figures within 2.0 ps, worst -6.80 ps at in_valid setup_fall; ...
+    lef_pins: PASS, 79 pins (2 supply) on the edges and at the offsets of views/d/hazelton_nr.lef, ...
+    spare_check: PASS
+    make: *** [Makefile:304: signoff] Error 1
+
+The record check passed 27 of 27 items in both sign-offs, and the lock
+check was not applicable, because the clone has no lock folder beside it.
+Make exits with an error for the two listed misses, half load (pending
+row ``half_load_power``) and the view check at each corner (pending row
+``revision_e_view_check``), and for nothing else.

@@ -87,8 +87,9 @@ checks, and each architecture change was reviewed before it was built
 (design review, sections 3 to 10). Release 5.0 passes both sign-offs and
 every project check but the view check, whose timing models miss on one
 figure at each corner (pending row `revision_e_view_check`).
-Its `--release` run at 1.125 GHz and its clean-clone `make signoff` are
-not yet made (run record release-5.0). Release 4.0 was rebuilt from its
+Its `--release` run at 1.125 GHz is not yet made. A clean-clone `make
+signoff` of commit 3f505d6 rebuilt the released layout with an equal final
+DEF and passed both sign-offs (run record release-5.0). Release 4.0 was rebuilt from its
 commit with an equal final DEF. Half-load power misses the specification's
 60% in all releases, because a frame keeps the branch gates open and their
 clock subtrees run in the gap cycles (run record revision-d, section 6).
