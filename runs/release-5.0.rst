@@ -85,7 +85,11 @@ alone on the machine from that commit, from 21:30:05 to 21:53:48 UTC, and
 gave ``SIGNOFF PASS hazelton_nr_e: 30 passed; not applicable: frozen,
 antenna, levels, faults``, with the record check at 27 of 27 items.
 
-The ``--release`` run of ``hazelton_nr_e_1125`` has not been run.
+``signoff run signoff/hazelton_nr_e_1125.toml --release`` ran alone on
+the machine from commit a23eba8 (RTL of 7d2a675, layout of f26b972), from
+07:47 to 08:08 UTC, and gave ``SIGNOFF PASS hazelton_nr_e_1125: 30 passed;
+not applicable: frozen, antenna, levels, faults``, with the record check at
+27 of 27 items.
 
 After the RTL change of 7d2a675 (run record revision-e, section 9), a
 clean clone of 3f505d6, which holds the recorded rows, ran ``make

@@ -56,7 +56,7 @@ typical-only view are estimates.
 
 | Target | Limit or aim | 4.0 | 5.0 |
 |---|---|---|---|
-| Sign-off, 1.125 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d_1125) | PASS (hazelton_nr_e_1125); `--release` not run |
+| Sign-off, 1.125 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d_1125) | PASS, and `--release` (hazelton_nr_e_1125) |
 | Sign-off, 1.25 GHz | SIGNOFF PASS | PASS, and `--release` (hazelton_nr_d) | PASS, and `--release` (hazelton_nr_e) |
 | Setup slack, SS | met | +25.6 ps at 800 ps, +109.6 ps at 889 ps | +27.9 ps at 800 ps, +109.1 ps at 889 ps |
 | Hold slack, FF | met | +7.1 ps | +8.3 ps |
@@ -87,7 +87,7 @@ checks, and each architecture change was reviewed before it was built
 (design review, sections 3 to 10). Release 5.0 passes both sign-offs and
 every project check but the view check, whose timing models miss on one
 figure at each corner (pending row `revision_e_view_check`).
-Its `--release` run at 1.125 GHz is not yet made. A clean-clone `make
+`--release` passes in both configurations, and a clean-clone `make
 signoff` of commit 3f505d6 rebuilt the released layout with an equal final
 DEF and passed both sign-offs (run record release-5.0). Release 4.0 was rebuilt from its
 commit with an equal final DEF. Half-load power misses the specification's
