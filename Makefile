@@ -287,6 +287,8 @@ ci:
 	$(MAKE) function
 	$(MAKE) bench-rtl
 	$(MAKE) bench-bad
+	$(MAKE) bench-windows
+	$(MAKE) bench-windows-bad
 	$(MAKE) ci-flow
 	$(MAKE) spares-ci
 

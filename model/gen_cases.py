@@ -956,9 +956,17 @@ def main():
     parser.add_argument("--out", help="folder of the vectors instead of the run set's own")
     parser.add_argument("--search", default="5x1",
                         help="search window SEARCH_W x SEARCH_H of the RTL")
+    parser.add_argument("--runs",
+                        help="comma-separated names of the runs to write, instead of every run of the set")
     args = parser.parse_args()
     search_w, search_h = (int(v) for v in args.search.split("x"))
     runs, folder = CASES[args.max_width]
+    if args.runs:
+        names = args.runs.split(",")
+        unknown = [name for name in names if name not in runs]
+        if unknown:
+            parser.error("no run %s in the set of %d columns" % (", ".join(unknown), args.max_width))
+        runs = {name: runs[name] for name in names}
     out = args.out or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", folder)
 
     os.makedirs(out, exist_ok=True)
