@@ -406,6 +406,9 @@ period and 1,268 cycles per 1,000 pixels, still within the limit of 1,270.
 Its edge pushes depart from the requirement that the throughput does not
 change with the window by at most 0.5%, and every legal window meets the
 limit of 1,270.
+The RTL takes every legal window. ``make bench-windows`` runs the
+testbench on it at 3 x 3 and 5 x 3 as well as at the built 5 x 1 (Hazelton-NR
+verification, section 3.4); 3 x 1 is not run.
 
 The legal windows are listed below with the trial synthesis of each, all
 from one RTL at SS with registers kept (run record window-trial). The window

@@ -552,6 +552,51 @@ output words (16,854 against 15,878), the first difference at output word
 other case of release 4.0 writes widths of 512 or less, and the model's
 output for it is the same under both limits.
 
+3.4 Runs at other search windows
+--------------------------------
+
+The design is built at a search window of 5 x 1 (specification, section
+8), where every lane's vertical offset is zero, so the runs above cannot
+see a fault in the use of a vertical offset. ``make bench-windows`` runs
+the testbench at the two legal windows with three rows of offsets, 3 x 3
+(eight lanes) and 5 x 3 (fourteen lanes). The testbench instantiates
+``hazelton_nr`` with its default parameters and is not changed, so each
+window runs a copy of the RTL in the build folder in which only the
+defaults of ``SEARCH_W`` and ``SEARCH_H`` differ. The model writes each
+window's vectors into the build folder (``python3 model/gen_cases.py
+--search 3x3 --runs ...``); they are not committed. Each window runs the
+eleven runs of ``design.json`` other than packets, in four states with the
+design's assertions and the gating, branch and credit checks, and a run
+passes by the rules of ``make bench-rtl`` and when the log holds the
+gating checks of W x H - 1 lanes. ``make ci`` runs the target after
+``make bench-bad``.
+
+On the RTL of commit bfd8a7c all 22 runs passed, in about two minutes.
+``make bench-windows-bad`` changes one line of a copy of the RTL, in
+``hnr_lane.sv``, so that a lane takes the sample that it blends from row
+2 - OFFSET_Y of the window instead of 2 + OFFSET_Y, and runs the 3 x 3
+window on it. The target passes only if the workload run fails on output
+words. Nine of the eleven runs failed, the workload run from output word
+0. Idle and strength0 passed: the idle run's frame has one row per plane,
+and with the edges replicated the rows above and below a sample are its
+own row; at strength 0 the output equals the input. At 5 x 1 that copy is
+the same design as the RTL, so no output of the design as built can show
+that fault. A copy with the parameter lines of ``hazelton_nr.sv`` written
+differently, and a copy with the lane count fixed at 4, each failed
+``make bench-windows`` (no defaults to set; 4 lanes checked, not 8).
+
+Its limits are these:
+
+* The packets run does not run at these windows. The generator refuses
+  its vectors there, because its check that the coarse corrections of
+  frame 6 lie on both sides of *t* = 7 fails at 3 x 3 and at 5 x 3.
+* The 3 x 1 window does not run. The branch checks of
+  ``tb/branch_check.sv`` name lanes 2 and 3, which a 3 x 1 window does
+  not have, so the run does not compile; a 3 x 1 window has no vertical
+  offset either.
+* The runs are the simulator's four-state runs. Sign-off's bench, its
+  coverage and its mutants run at 5 x 1 alone.
+
 4. Figures
 ==========
 

@@ -102,7 +102,10 @@ IR drop takes the M9 pins as ideal sources. The RTL's assertions rest in
 shift in mid-frame and a minimum reset, with the limits that the
 verification document lists (section 1). The scan inputs' hold check
 misses below 10 ps over the other paths, and its figures for 5.0 come
-from that check (section 6).
+from that check (section 6). `make bench-windows` runs the testbench on
+the RTL at the 3x3 and 5x3 search windows as well, where the lanes have
+vertical offsets; it leaves out the packets run there and the 3x1 window
+(section 3.4).
 
 ## Use
 
@@ -116,6 +119,7 @@ are used as installed. The test command is `make ci`.
     make signoff        # layout, views, both sign-offs and every project script, from a clean checkout
     make releases       # earlier releases from their commits (RELEASES=4.0 for one)
     make bench-rtl      # every testbench run on the RTL in four states, with the gating checks
+    make bench-windows  # the testbench's runs on the RTL at the 3x3 and 5x3 search windows
     make power metrics  # power with its targets, SLVT share, clock tree, utilization
     make stripe-check   # the stripe overlap on the model
     python3 model/gen_cases.py   # regenerate tests/cases/e (--max-width 512: tests/cases)
