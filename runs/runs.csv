@@ -131,3 +131,6 @@ scan-in-e,08e0fd4,5x1,make scan-in-hold on so-e-7,,,8.3,,,,,,scan inputs +29.2 p
 ci-e2,f51f525,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 976 s beside a clean-clone make signoff; bench-rtl 13 of 13
 clone-signoff-e,3f505d6,5x1,clean-clone make signoff (layout of f26b972),27.9,,8.3,0,0,,,55.06,both SIGNOFF PASS (29 checks; record 27 of 27); final DEF equal; scan_in_hold PASS 20.9 ps over; listed misses half load and view check; 54 min
 so-e1125-release,a23eba8,5x1,sign-off hazelton_nr_e_1125 --release,109.1,,8.3,0,0,,,55.06,SIGNOFF PASS with the release bars (30 checks); record 27 of 27
+bench-windows,bfd8a7c,3x3 5x3,make bench-windows on the RTL,,,,,,,,,22 of 22 runs pass (eleven runs of design.json but packets at each window); about 2 min
+bench-windows-bad,bfd8a7c,3x3,make bench-windows-bad (lane blends row 2 - OFFSET_Y),,,,,,,,,PASS: 9 of 11 runs fail at 3x3 and workload from output word 0; idle and strength0 pass
+ci-39,497d172,5x1,.ci/run on a clean clone (env -i),,,,,,,,,passed in 821 s; bench-rtl 13 of 13; bench-windows 22 of 22; bench-windows-bad PASS (9 of 11 runs at 3x3 fail)
